@@ -1,0 +1,524 @@
+==================================
+Tautog-ITD interface specification
+==================================
+
+The block ``itd`` takes four-sample ADC words on its west edge, takes command
+words and sends LLR beats on its east edge, and passes the decoder's write-back
+bus from its north edge to its south edge. The LLR values follow from the
+samples, the sector's configuration and the carried offset by the rules in the
+Tautog-ITD detector specification, section Detection algorithm. This document
+gives the rest of what you see at the ports and the configuration registers,
+including the outcome wherever two requests can meet.
+
+Ports
+=====
+
+All ports are sampled and driven at rising edges of the clock given. Each output
+is driven from registers of its clock domain, and no input reaches an output
+without passing a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 6 7 10 42 20
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+     - During reset
+   * - adc_clk
+     - in
+     - 1
+     -
+     - ADC word clock, 437.5 MHz, asynchronous to the others
+     -
+   * - adc_rst_n
+     - in
+     - 1
+     -
+     - adc_clk domain reset, active low
+     -
+   * - adc_data
+     - in
+     - 24
+     - adc_clk
+     - four samples, sample i in bits 6i+5 to 6i, sample 0 earliest
+     - discarded in adc and det reset
+   * - adc_valid
+     - in
+     - 1
+     - adc_clk
+     - word valid, no back-pressure
+     - as adc_data
+   * - det_clk
+     - in
+     - 1
+     -
+     - detector clock, 1.0 GHz
+     -
+   * - det_rst_n
+     - in
+     - 1
+     -
+     - det_clk domain reset, active low
+     -
+   * - fab_clk
+     - in
+     - 1
+     -
+     - fabric clock, 500 MHz, det_clk divided by two outside the block with
+       its rising edges on det_clk's even rising edges
+     -
+   * - fab_rst_n
+     - in
+     - 1
+     -
+     - fab_clk domain reset, active low
+     -
+   * - cmd_data
+     - in
+     - 32
+     - fab_clk
+     - command word
+     - ignored
+   * - cmd_valid
+     - in
+     - 1
+     - fab_clk
+     - command word offered
+     - ignored
+   * - cmd_ready
+     - out
+     - 1
+     - fab_clk
+     - block takes the word
+     - 0 in fab and det reset
+   * - llr_data
+     - out
+     - 40
+     - fab_clk
+     - eight LLRs, LLR i of the beat in bits 5i+4 to 5i
+     - no meaning while llr_valid is 0
+   * - llr_last
+     - out
+     - 1
+     - fab_clk
+     - last beat of a sector, also set on drop and marker beats
+     - 0 in fab reset
+   * - llr_drop
+     - out
+     - 1
+     - fab_clk
+     - drop or marker beat
+     - 0 in fab reset
+   * - llr_valid
+     - out
+     - 1
+     - fab_clk
+     - beat offered
+     - 0 in fab reset
+   * - llr_ready
+     - in
+     - 1
+     - fab_clk
+     - decoder takes the beat
+     - ignored in fab reset
+   * - wb_in
+     - in
+     - 264
+     - fab_clk
+     - write-back bus from the north
+     - ignored in fab reset
+   * - wb_out
+     - out
+     - 264
+     - fab_clk
+     - wb_in two cycles later, to the south
+     - 0 in fab reset
+   * - scan_clk
+     - in
+     - 1
+     -
+     - shift clock, 100 MHz
+     -
+   * - scan_mode
+     - in
+     - 1
+     -
+     - 0 in func, 1 in shift, static within a mode
+     -
+   * - scan_en
+     - in
+     - 1
+     -
+     - 0 in func, 1 in shift, static within a mode
+     -
+   * - scan_in
+     - in
+     - 8
+     - scan_clk
+     - chain inputs
+     -
+   * - scan_out
+     - out
+     - 8
+     - scan_clk
+     - chain outputs, no meaning in func
+     -
+
+ADC input
+=========
+
+A word is taken at every rising adc_clk edge at which adc_valid is high. The
+port has no back-pressure. Each sample is a 6-bit two's complement value, and
+sample k of a sector is sample k mod 4 of the sector's valid word k / 4.
+adc_valid may be low in any cycle, inside a sector too, and only valid words
+count. One valid word per adc_clk cycle is the top zone's 1.75 GS/s, and a
+sector then takes 21,065 ns.
+
+Sector framing
+--------------
+
+The ingest is either framing or discarding. After adc reset and after det reset
+it discards all ADC words. A resync command sets it framing, and the next valid
+word that reaches det_clk begins a sector. A sector is 9,216 valid words, and
+the valid word after them begins the next sector.
+
+When a sector begins, it claims a free sample group. If neither group is free,
+the sector is dropped whole, which means its 9,216 words are discarded and it is
+sent as one drop beat. A group is free again once the engines have read the last
+samples of the sector in it.
+
+Commands and configuration
+==========================
+
+A command word is taken at every rising fab_clk edge at which cmd_valid and
+cmd_ready are both high. cmd_ready is 0 from the time fab reset or det reset
+takes effect until |TBD-cmd-ready-delay| fab_clk cycles after the later of
+fab_rst_n and det_rst_n rises. Otherwise it is 1, and the block takes one
+command per fab_clk cycle. Commands act in the order taken. Bits 31:28 hold the
+opcode, and bits that a command does not use are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Opcode
+     - Command
+     - Fields and action
+   * - 1
+     - taps
+     - g0 in bits 4:0, g1 in 9:5, g2 in 14:10, g3 in 19:15, each 5-bit two's
+       complement
+   * - 2
+     - spacing
+     - sp in bits 2:0
+   * - 3
+     - iterations
+     - bits 1:0 = 1 or 2 set the count, 0 and 3 leave it unchanged
+   * - 4
+     - resync
+     - sector resynchronisation, acts at once
+   * - 0, 5 to 15
+     -
+     - taken and ignored
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 20 20
+
+   * - Register
+     - Format
+     - Reset value
+     - Set by opcode
+   * - Taps g0, g1, g2, g3
+     - 5-bit two's complement each
+     - 4, 12, 8, 2
+     - 1
+   * - Offset spacing sp
+     - 3 bits unsigned
+     - 2
+     - 2
+   * - Iteration count
+     - 1 or 2
+     - 2
+     - 3
+
+The registers are in the fab_clk domain and only fab reset returns them to their
+reset values. They cannot be read back.
+
+Configuration capture
+---------------------
+
+All three registers are captured together when a sector's first ADC word reaches
+det_clk. The captured values stay with the sector's sample group and are used
+when the sector is detected. A command taken later therefore affects only
+sectors that begin later. Measured at the ports, a configuration command applies
+to each sector whose first valid word comes to the ADC port more than
+|TBD-config-after| after the fab_clk edge that takes the command. It applies to
+no sector whose first valid word came more than |TBD-config-before| before that
+edge. For a first word in between, each register is captured with either its old
+or its new value, never a mix of bits. Two commands sent close together can thus
+give a sector the new taps and the old spacing. To be sure of the outcome, send
+configuration while no sector's first word falls in that window, for example in
+the middle of a sector.
+
+A sector that began before a fab reset keeps what it captured. Sectors that
+begin after it use the reset values until new commands arrive.
+
+LLR output
+==========
+
+Beats
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 54
+
+   * - Beat
+     - llr_drop
+     - llr_last
+     - llr_data
+   * - Data beat
+     - 0
+     - 1 on beat 4,607 of the sector, else 0
+     - LLRs 8b to 8b+7 of beat b, LLR 8b+i in bits 5i+4 to 5i
+   * - Drop beat
+     - 1
+     - 1
+     - 0
+   * - Marker beat
+     - 1
+     - 1
+     - 1 (bit 0 set, the rest 0)
+
+A detected sector is 4,608 data beats in sample order. Each LLR is 5-bit two's
+complement, and a positive value means bit 1 is more likely.
+
+Handshake
+---------
+
+* A beat is taken at every rising fab_clk edge at which llr_valid and llr_ready
+  are both high. The block offers at most one beat per fab_clk cycle.
+* Once llr_valid is 1, llr_valid, llr_data, llr_last and llr_drop keep their
+  values until the beat is taken, whatever happens in det_clk, det reset
+  included. Only fab reset withdraws a beat.
+* llr_valid rises without waiting for llr_ready. llr_ready may change in any
+  cycle and may stay low for any time.
+* While llr_valid is 0 the other three outputs carry no meaning.
+
+With llr_ready held high, a sector's beats come one per fab_clk cycle, except
+where the output stage waits for windows that are not yet written (three engines
+at one iteration). To keep the top zone's line rate at four or five engines, the
+decoder must take beats in at least 4,608 of every 10,532 fab_clk cycles on
+average (44%). Below that, sectors are dropped.
+
+Stream order
+------------
+
+The block keeps a stream item for each sector that begins and for each resync
+command that is taken, in the order in which these events happen. The stream
+sends the items in that order and each item appears as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Beats
+   * - Sector detected
+     - 4,608 data beats
+   * - Sector dropped because no group was free at its first word
+     - one drop beat
+   * - Sector cut while filling by a resync or by adc reset
+     - one drop beat
+   * - Sector cut while being sent by det reset or fab reset
+     - the data beats taken before, then one drop beat
+   * - Sector filling, full, being detected or waiting in the store at det
+       reset, and a drop beat not yet begun at det reset
+     - nothing
+   * - Resync
+     - one marker beat
+   * - Marker not yet begun at det reset
+     - nothing
+
+A sector therefore always ends with a beat that has llr_last set, and it is lost
+when that beat has llr_drop set, whatever data beats came before it. The decoder
+can number sectors by counting beats with llr_last that are not markers, and it
+restarts its numbering at each marker. After det reset the block sends nothing
+but the closing drop beat, if one is due, until the marker of the next resync.
+Each gap that det reset leaves is thus followed by a marker. After power-on the
+first beat is the marker of the first resync.
+
+The output stage holds up to |TBD-token-queue-depth| items that have not begun
+to be sent. |TBD-token-queue-full|
+
+Resynchronisation
+=================
+
+A resync acts at once. A sector that is filling is cut and gets its drop beat,
+the marker follows it in the stream, and the next valid word that reaches
+det_clk begins a sector. Sectors that are full, being detected or in the store
+are not affected and are sent before the marker. A sector that is being dropped
+keeps its one drop beat, and the discarding of its remaining words ends. A
+resync while the ingest discards after a reset gives only the marker. Two
+resyncs with no valid word between them give two markers.
+
+The command and the ADC words reach the ingest through paths of different
+latency. The sequencer must therefore hold adc_valid low from at least
+|TBD-resync-quiet-before| before the fab_clk edge that takes the resync until at
+least |TBD-resync-quiet-after| after it. The last valid word before the window
+then belongs to the old state, either the cut sector or the discarded words, and
+the first valid word after the window begins the new sector. A valid word inside
+the window can land on either side, which shifts the framing by one word.
+
+Write-back pass-through
+=======================
+
+wb_out after fab_clk edge k equals wb_in sampled at edge k-1. A value that the
+north neighbour launches at edge j is therefore captured by the south neighbour
+at edge j+2, two fab_clk cycles later. wb_out is 0 after each edge k at which
+fab reset is in effect at k or at k-1. The block never reads the bus.
+
+Resets
+======
+
+Each reset input is asynchronous and active low, and must stay low for at least
+four cycles of its clock while that clock runs. The domain's logic is held in
+reset from the third rising edge after the input falls up to the second rising
+edge after it rises, each one edge later if the synchronizer resolves late. A
+reset of one domain alone does the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 22 26 18
+
+   * - Reset
+     - Clears
+     - Ports while in reset
+     - Sectors in flight
+     - Afterwards
+   * - adc
+     - ADC input registers, the FIFO on both sides
+     - ADC words discarded, other ports unaffected
+     - The filling sector is cut with a drop beat. Full, detecting and
+       stored sectors are sent normally.
+     - ADC words are discarded until a resync
+   * - det
+     - all det_clk logic, the FIFO on both sides, the carried offset (to 0)
+     - ADC words discarded, cmd_ready 0, a beat on offer stays
+     - The sector being sent is closed with one drop beat after the beat on
+       offer is taken, unless the last beat taken had llr_last. All other
+       items give nothing.
+     - ADC words are discarded until a resync, whose marker is the next item.
+       Configuration is kept
+   * - fab
+     - configuration registers (to reset values), the beat register, the
+       command parser, ``wb_pipe``
+     - cmd_ready 0, llr_valid 0, wb_out 0, framing and detection go on
+     - An item that had begun to be sent and whose last beat had not been
+       taken is closed after the reset, a sector by one drop beat (its
+       remaining LLRs are discarded) and a marker by the marker again. Later
+       items are sent normally.
+     - no resync is needed and no marker is sent
+
+With det reset and fab reset both in effect, as at power-on, the block starts
+empty and sends nothing before the first resync's marker. The outcome of a
+resync taken while adc_rst_n is low, or shortly after it rises, is
+|TBD-resync-during-adc-reset|. To avoid that case, send the resync only once
+adc reset has ended.
+
+An access in the first cycle after a reset ends has the following outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Reset
+     - First access after it
+   * - adc
+     - A valid ADC word in the first adc_clk cycle is discarded, because no
+       resync has come yet.
+   * - det
+     - A valid ADC word is discarded. A command offered from the first cycle is
+       taken at the first edge with cmd_ready high and acts normally.
+   * - fab
+     - A command offered from the first cycle is taken at the first edge with
+       cmd_ready high. With llr_ready high from the first cycle, the first
+       beat offered is taken at once, and it is the closing drop beat if one is
+       due. A wb_in value in the first cycle is on wb_out two cycles later.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Meeting
+     - Outcome at the ports
+   * - Two engines write one LLR store bank in one cycle
+     - The lower engine number goes first and the other waits in its queue.
+       This changes timing only, not the LLRs or their order.
+   * - The output stage reads and an engine writes one bank in one cycle
+     - The read goes first. Timing only.
+   * - The output stage reaches a window that its writer has not finished
+     - The output stage waits. A beat carries only LLRs of its sector.
+   * - An engine reaches window k of a sector before window k of the sector
+       before has been read
+     - The engine waits and no unread LLR is overwritten. Long back-pressure on
+       llr_ready thus stops detection, both groups stay busy and later sectors
+       are dropped.
+   * - Engines finish windows out of order
+     - Beats stay in sample order.
+   * - Several engines read one sample macro in one cycle
+     - Round-robin grant. Timing only.
+   * - Ingest writes and engine reads of the sample memory
+     - Never on one group, because a group is either filling or detecting.
+   * - A sector begins while no group is free
+     - The sector is dropped whole and sent as one drop beat in its place.
+       Which sectors this hits depends on timing inside the block.
+   * - A configuration command while a sector fills or is detected
+     - That sector keeps the configuration captured at its first word. The
+       command applies to sectors that begin later, as in Configuration
+       capture.
+   * - Two commands on one register
+     - The later one wins for sectors that begin after it.
+   * - A resync and a filling, dropped, full or stored sector
+     - As in Resynchronisation.
+   * - A valid ADC word inside the resync quiet window
+     - Free. The word can fall on either side of the resync, and the
+       sequencer must avoid it.
+   * - fab reset and a beat on offer
+     - The beat is withdrawn and its item is closed after the reset, as in
+       Resets.
+   * - det reset and a beat on offer
+     - The beat stays until taken.
+   * - Items waiting for the LLR port at det reset
+     - Lost without beats, and the next resync's marker follows.
+
+When verification cannot know which sectors are dropped, it accepts for each
+sector either its 4,608 data beats or one drop beat, in stream order.
+
+Scan ports
+==========
+
+In func, scan_mode and scan_en are held at 0, scan_in is ignored and scan_out
+has no meaning. A functional check must not look at it. In shift, both are held
+at 1 and scan_clk clocks all three domains. Chain c shifts scan_in[c] in at each
+rising scan_clk edge and shows its last flop on scan_out[c]. Chains 0 to 5 hold
+det_clk flops, chain 6 fab_clk flops and chain 7 adc_clk flops. The macros'
+contents are not kept across shift.
+
+.. Values still open. Each is filled in once here.
+
+.. |TBD-cmd-ready-delay| replace:: **TBD-cmd-ready-delay**
+.. |TBD-config-after| replace:: **TBD-config-after**
+.. |TBD-config-before| replace:: **TBD-config-before**
+.. |TBD-token-queue-depth| replace:: **TBD-token-queue-depth**
+.. |TBD-token-queue-full| replace:: **TBD-token-queue-full**
+.. |TBD-resync-quiet-before| replace:: **TBD-resync-quiet-before**
+.. |TBD-resync-quiet-after| replace:: **TBD-resync-quiet-after**
+.. |TBD-resync-during-adc-reset| replace:: **TBD-resync-during-adc-reset**

@@ -1,0 +1,967 @@
+=================================
+Tautog-ITD detector specification
+=================================
+
+The block ``itd`` is the iterative offset-estimating detector of a drive read
+channel, built in ASAP7 for 1.0 GHz. It takes one 4 KiB sector of 36,864 six-bit
+ADC samples at a time and runs a windowed max-log soft-output trellis over it.
+An offset smoother then estimates the residual DC and timing offset of each
+32-sample segment from the trellis output, the trellis runs a second time with
+branch metrics corrected by those estimates, and 36,864 five-bit LLRs go to the
+LDPC decoder. The decoder's 264-bit write-back bus passes through the block in
+two fab_clk cycles.
+
+The block is implemented flat as one level with the top module ``itd``. It must
+take one sector per 21,000 det_clk cycles, which covers the top zone's 1.75 GS/s
+(one sector every 21,065 ns). What is seen at the ports and the configuration
+registers is given in the Tautog-ITD interface specification, and the chip-level
+view in the Tautog-ITD integration notes.
+
+Sizes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Sector
+     - 36,864 six-bit samples, which are 9,216 ADC words of four samples or
+       6,144 buffer words of six samples
+   * - Segment and window
+     - 32 samples, 1,152 per sector, numbered 0 to 1151
+   * - Warm-up
+     - 16 samples ahead of the window (forward) and 16 after it (backward)
+   * - NUM_ENGINES (N)
+     - top parameter, 3 to 5, set at the first synthesis
+   * - LLR
+     - 5-bit two's complement, -16 to 15, positive when bit 1 is more likely
+   * - LLR beat
+     - eight LLRs, 4,608 beats per sector
+
+Units and data flow
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 52 16
+
+   * - Unit
+     - Clock
+     - Function
+     - Planned cells
+   * - ``ingest``
+     - adc_clk, det_clk
+     - ADC input registers, an asynchronous FIFO of 16 words with Gray
+       pointers, repacking of four-sample into six-sample words, sector
+       framing, resynchronisation, configuration capture, drop decisions and
+       stream-order tokens
+     - 1,500
+   * - ``sample_buffer``
+     - det_clk
+     - Six sample macros in groups A and B, the engines' read ports and the
+       detect sequencer (group states, iteration order, window dispatch,
+       smoother control, carried offset)
+     - 800
+   * - ``trellis_engine`` x N
+     - det_clk
+     - One window per 32 cycles: three 8-state ACS arrays (forward, backward,
+       and one shared by the two warm-ups), a 32-entry store of forward
+       metrics in flops, a sample fetch, LLRs, the segment statistic
+       and LLR word packing
+     - 11,500 each
+   * - ``offset_smoother``
+     - det_clk, gated
+     - Eight offset states per segment, first pass into the forward-message
+       macro, second pass into a ring of 16 estimates
+     - 3,500
+   * - ``llr_store``
+     - det_clk
+     - Three single-port banks, a queue per requester, the bank arbiter and
+       the per-window order rules
+     - 3,000
+   * - ``output_stage``
+     - det_clk, fab_clk
+     - Token queue, store reader, packing into beats, the 2:1 crossing into
+       fab_clk, the LLR port, the command parser and configuration registers
+     - 2,500
+   * - ``wb_pipe``
+     - fab_clk
+     - Two register stages of the write-back bus (``u_stage1``,
+       ``u_stage2``)
+     - 1,100
+   * - ``clock_mux``, ``clock_gate``, ``sync_cell``, ``reset_sync``
+     -
+     - Wrappers of the clock mux, the integrated clock gate, the two-flop
+       synchronizer and the reset synchronizer
+     - 100
+
+ADC words enter ``ingest`` on the west edge at adc_clk and cross into det_clk
+through the FIFO. The ingest turns each three ADC words into two buffer words
+and writes them into the filling sample group. When a group is full, the detect
+sequencer sends the sector's windows to the engines. Each engine reads its
+window and warm-up samples from the detecting group, computes LLRs and the
+segment statistic, and writes LLR words into the store or statistics to the
+smoother. The output stage reads the store in sector order, packs eight LLRs per
+beat and sends the beats on the east edge at fab_clk. Tokens from the ingest
+tell the output stage the order of detected, dropped and cut sectors and of
+resynchronisation markers.
+
+Each unit-to-unit interface is registered at both ends. NUM_ENGINES is the
+sizing parameter. At the first synthesis you count the synthesized cells and set
+it to the value that comes nearest 48,000 instances. The estimates above give
+47,000 cells at three engines, 58,500 at four and 70,000 at five, which makes
+three the likely outcome. Three engines miss the 21,000-cycle goal (see the
+cycle budget below). In that case the goal is listed as pending with its figure,
+and the design is neither padded nor cut to move the count.
+
+Detection algorithm
+===================
+
+The model and the RTL must agree on every LLR. All arithmetic below is exact
+integer arithmetic, and ``floor`` is an arithmetic shift right.
+
+Channel target and configuration
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Quantity
+     - Format
+     - Reset value
+   * - Taps g0, g1, g2, g3
+     - 5-bit two's complement each, -16 to 15
+     - 4, 12, 8, 2
+   * - Offset spacing ``sp``
+     - 3 bits, 0 to 7
+     - 2
+   * - Iteration count
+     - 1 or 2
+     - 2
+   * - Sample r_k
+     - 6-bit two's complement, -32 to 31
+     -
+
+Each sector uses the configuration captured with it when its first ADC word
+reached det_clk (see the interface specification, section Configuration
+capture).
+
+Trellis and branch metrics
+--------------------------
+
+Bits are a_k in {0, 1} with symbols x_k = 2 a_k - 1. The state after sample k is
+s_k = 4 a_k + 2 a_(k-1) + a_(k-2), which gives eight states. A transition from
+state p (before sample k) with input bit a goes to s' = 4 a + (p >> 1). The
+predecessors of s' are p0 = 2 (s' mod 4) and p1 = p0 + 1, with a = s' >> 2. For
+the transition (p, a) the earlier bits are a_(k-1) = (p >> 2) & 1,
+a_(k-2) = (p >> 1) & 1 and a_(k-3) = p & 1, and the expected sample is::
+
+    e(p, a)   = g0 x_k + g1 x_(k-1) + g2 x_(k-2) + g3 x_(k-3)        (-64 .. 64)
+    r'_k      = r_k - d                                              (8 bits signed)
+    bm_k(p,a) = min(|r'_k - e(p, a)|, 63)                            (6 bits)
+
+Here d is the offset estimate of the segment that sample k belongs to, and r'_k
+stays within -53 to 60.
+
+Recursions and windows
+----------------------
+
+Lower metrics are more likely. The path metrics are kept modulo 1024 in 10 bits
+in the RTL, and each comparison or difference of two metrics is taken modulo
+1024 and read as a signed 10-bit number. The spread of the metrics stays below
+512 (3 x 63 + 63 + 3 x 63), and the model may therefore use unbounded integers
+with identical results. ::
+
+    alpha_(k+1)(s') = min(alpha_k(p0) + bm_k(p0, a), alpha_k(p1) + bm_k(p1, a))
+    beta_k(p)       = min(bm_k(p, 0) + beta_(k+1)(s'(p, 0)),
+                          bm_k(p, 1) + beta_(k+1)(s'(p, 1)))
+
+On a tie the forward recursion takes the p0 candidate, which gives the same
+value. beta_k(p) is indexed by the state p before sample k. Each recursion that
+starts, whether a warm-up or an edge window without warm-up, starts from all
+eight metrics equal to 0.
+
+Window w covers samples 32w to 32w+31 of the sector.
+
+* The forward warm-up runs over samples 32w-16 to 32w-1 from alpha = 0 and gives
+  alpha at 32w. Window 0 has no forward warm-up and starts from alpha_0 = 0.
+* The backward warm-up runs over samples 32w+47 down to 32w+32 from beta = 0
+  and gives beta at 32w+32. Window 1151 has no backward warm-up and starts from
+  beta_36864 = 0.
+* Warm-up samples are corrected with the offset of the segment they belong to,
+  which is segment w-1 for the forward warm-up and w+1 for the backward one.
+
+Windows 0 and 1151 therefore never read samples outside the sector.
+
+LLRs
+----
+
+For each sample k of the window::
+
+    M_a      = min over p of (alpha_k(p) + bm_k(p, a) + beta_(k+1)(s'(p, a)))   for a = 0, 1
+    Lambda_k = M_0 - M_1                                                       (|Lambda| < 512)
+    L_k      = clamp(floor(Lambda_k / 4), -16, 15)
+
+The block has no a priori input, and L_k is therefore both the a posteriori and
+the extrinsic LLR of the detector.
+
+Segment statistic
+-----------------
+
+The statistic of a window comes from its LLRs. Inside the window
+q_j = clamp(L_j, -8, 8), and q_j = 0 for the up to three samples before the
+window's first sample that the sum reaches. With r_k the raw sample, not the
+corrected one::
+
+    rho_k = clamp(floor((8 r_k - (g0 q_k + g1 q_(k-1) + g2 q_(k-2) + g3 q_(k-3))) / 8), -32, 31)
+    S_w   = sum of rho_k over the 32 samples of window w                  (11 bits, -1024 .. 992)
+
+Offset smoother
+---------------
+
+State j = 0 to 7 stands for the offset d_j = (j - 4) sp, which lies within -28
+to 21 (6 bits signed). The observation cost is
+``c_n(j) = min(|S_n - 32 d_j| >> 4, 31)`` in 5 bits. Staying in a state between
+segments costs 0, moving by one state costs TAU = 2, and larger moves are not
+allowed. The normalisation N(v) subtracts the minimum over
+the eight states and then saturates each value at 31.
+
+The first pass runs during iteration 1 from segment 1151 down to 0::
+
+    R_1151(j) = N(c_1151(j))
+    R_n(j)    = N(c_n(j) + min over i in {j-1, j, j+1} within 0..7 of (R_(n+1)(i) + TAU |i - j|))
+
+R_n (eight values of 5 bits) and S_n (11 bits) are stored in the forward-message
+macro. The second pass runs ahead of iteration 2 from segment 0 up to 1151::
+
+    G_0(j) = 0
+    G_n(j) = N(min over i in {j-1, j, j+1} within 0..7 of (G_(n-1)(i) + c_(n-1)(i) + TAU |i - j|))
+    P_n(j) = G_n(j) + R_n(j)                                              (0 .. 62)
+
+The estimate index is the first minimum of P_n found in the order 4, 3, 5, 2, 6,
+1, 7, 0, and est_n = (index - 4) sp.
+
+Iterations and the carried offset
+---------------------------------
+
+With two iterations, iteration 1 runs the windows from 1151 down to 0 with d
+equal to the carried offset for all samples, including the warm-ups. Its LLRs
+give the statistics S_w and are not stored. The smoother's first pass takes
+S_1151 to S_0 in that order, and its second pass then gives est_0, est_1 and so
+on. Iteration 2 runs the windows from 0 up to 1151, uses est_(w-1), est_w and
+est_(w+1) for the forward warm-up, the window and the backward warm-up, and
+writes the LLRs.
+
+With one iteration, iteration 1 runs in sector order with d equal to the carried
+offset and writes the LLRs. The smoother is not used and its clock is gated.
+
+The carried offset is est_1151 of the last two-iteration sector detected since
+the last det reset. It is carried as a value, and a later change of ``sp`` does
+not change it. A one-iteration sector, a dropped or cut sector and a
+resynchronisation leave it unchanged, and det reset sets it to 0. The LLRs do
+not depend on the engine count or on any timing inside the block, only on the
+samples, on the configuration of the sector and on the carried offset.
+
+Detection schedule
+==================
+
+Within one iteration the i-th window in processing order goes to engine i mod N,
+counting from i = 0 at the start of each iteration. In iteration 1 of a
+two-iteration sector, window w therefore goes to engine (1151 - w) mod N, and in
+iteration 2 to engine w mod N. An engine processes its commands in order and
+finishes its windows in processing order.
+
+A window of iteration 2 is started only when the estimates of its segment and of
+its neighbours (those that exist) are valid. The sequencer learns this from the
+smoother's estimate count by handshake and never by a fixed count of cycles. The
+smoother keeps its estimates in a ring of 16 and produces est_n only while n is
+below the lowest window not yet dispatched plus 14.
+
+Iteration 2 writes in sector order, and the output stage reads each window right
+behind the engine that writes it. Iteration 1 of the next sector writes nothing
+to the store, and the output stage drains the sector during that time too.
+
+Cycle budget
+------------
+
+The table gives det_clk cycles per sector for each engine count. Iteration 1
+takes ceil(1,152 / N) rounds of 32 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Step, two iterations
+     - N = 3
+     - N = 4
+     - N = 5
+   * - Sector start, configuration load
+     - 20
+     - 20
+     - 20
+   * - Iteration 1, windows
+     - 12,288
+     - 9,216
+     - 7,392
+   * - Engine fill and drain
+     - 110
+     - 110
+     - 110
+   * - Smoother turnaround (needed: 12 N)
+     - 60 (36)
+     - 60 (48)
+     - 60 (60)
+   * - Iteration 2 with fill and drain
+     - 12,398
+     - 9,326
+     - 7,502
+   * - **Total**
+     - **24,876**
+     - **18,732**
+     - **15,084**
+   * - Samples per second at 1.0 GHz
+     - 1.48 G
+     - 1.97 G
+     - 2.44 G
+   * - Margin to the top zone's 21,065 cycles
+     - -3,811
+     - 2,333
+     - 5,981
+   * - Total with one iteration
+     - 12,418
+     - 9,346
+     - 7,522
+
+The fill and drain of an iteration comes from its first window, which cannot
+start its backward pass before its forward warm-up and forward pass are done (48
+cycles), and from its last window, which ends with the backward pass, the LLR
+computation and the store write, plus the sample fetch latency.
+
+The smoother takes about six cycles per segment. It keeps up with iteration 1
+when that step is at most 32 / N cycles, which is 6.4 at five engines. The
+turnaround is derived as follows. The last N windows of iteration 1 end
+together, which leaves the first pass up to N - 1 segments (6 (N - 1) cycles).
+The last engine of the first round of iteration 2 then needs est_0 to est_N (6
+(N + 1) cycles). The sum is 12 N cycles, which the 60 budgeted cycles cover up
+to five engines.
+
+The goal is at most 21,000 cycles. At four engines 2,268 cycles are left for
+stalls (sample read arbitration, bank conflicts in the store and waits for
+estimates). At three engines the goal is missed by 3,876 cycles. At the top
+zone's line rate the ADC then delivers a new sector before the previous one is
+detected, and a continuous stream loses one sector in three as dropped sectors,
+so three engines serve zones up to about 1.48 GS/s without loss.
+
+Decoder acceptance
+------------------
+
+A sector is 4,608 beats, and the line rate gives 10,532 fab_clk cycles per
+sector. At four or five engines the block keeps line rate as long as the decoder
+takes beats in at least 4,608 of every 10,532 fab_clk cycles on average, which
+is 44%. Below that the writers of the next sector wait for the reader, the
+sample groups stay busy and sectors are dropped. With iteration 2 in reverse
+sector order the store would hold a sector whose first window is written last,
+reading could not overlap writing, and at 60% acceptance a sector would take
+15,360 + 9,326 = 24,686 cycles. That order needed 79% acceptance and is not
+used.
+
+Throughput figure
+-----------------
+
+The testbench's workload run prints ``FIGURE sector_cycles N``. N is the mean
+number of det_clk cycles from the start of a sector's iteration 1 to the last
+LLR write of its last iteration, taken over at least three consecutive sectors
+with engine stalls included. The specification's goal is at most 21,000.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 17 7 30 30
+
+   * - Role
+     - Macro
+     - Count
+     - Word layout
+     - Mapping
+   * - Sample groups A and B
+     - fakeram7_2048x39
+     - 3 + 3
+     - six samples in bits 35:0, sample 0 lowest, bits 38:36 written 0
+     - buffer word v (0 to 6143) in macro v mod 3 of the group at address v / 3
+   * - LLR store, banks 0 to 2
+     - fakeram7_2048x39
+     - 3
+     - seven LLRs in bits 34:0, LLR 0 in bits 4:0, bits 38:35 written 0
+     - word i (0 to 4) of window w holds LLRs 7i to 7i+6 of the window (word 4
+       holds LLRs 28 to 31 in bits 19:0, the rest 0). Global word g = 5w + i is
+       in bank g mod 3 at address g / 3 (0 to 1919)
+   * - Forward messages
+     - fakeram7_256x256
+     - 1
+     - five slots of 51 bits, slot t in bits 51t+50 to 51t. In a slot R(j) is in
+       bits 5j+4 to 5j for j = 0 to 7 and S in bits 50 to 40. Bit 255 written 0
+     - segment n in word n / 5 (0 to 230), slot n mod 5
+
+The macros have the ports clk, ce_in, we_in, addr_in, wd_in and rd_out. A read
+issued at edge t (ce_in high, we_in low) puts its data on rd_out after edge t,
+and the logic captures it at edge t+1. With ce_in low the read data is unknown,
+so the logic uses rd_out only in the cycle right after a read. A write replaces
+the whole word. The kit's Verilog view ORs a write into the old word, and the
+project's own simulations use the word-replacing models in tests/models instead.
+The macros need 50 ps of hold at their inputs at all corners, and their address,
+enable and data registers therefore sit next to the pins. A fakeram7_2048x39 is
+20.33 x 166.6 µm and the fakeram7_256x256 is 33.25 x 84 µm.
+
+Bandwidth
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Memory
+     - Need
+     - Use of the macros
+   * - Sample group, writes
+     - 1.75 GS/s at six samples per word, 0.29 words per cycle
+     - one macro of three written every 10 cycles on average
+   * - Sample group, reads
+     - a window and its warm-ups are 64 samples, which span 11 to 13 words
+       (12 on average) with the engine's two fetch streams. N x 12 / 32 words
+       per cycle, 1.125, 1.5 and 1.875 at N = 3, 4, 5
+     - 3 reads per cycle available, 63% used at N = 5
+   * - LLR store, writes
+     - five words per window, 5 N / 32 words per cycle, 0.47, 0.63 and 0.78 at
+       N = 3, 4, 5
+     - three banks, one access each per cycle
+   * - LLR store, reads
+     - four beats per window at one beat per fab_clk cycle, five words per 8
+       cycles, 0.63 words per cycle
+     - reads and writes together use at most 47% of the banks at N = 5
+   * - Forward messages
+     - one write per five segments in pass 1, one read per five segments in
+       pass 2
+     - 231 of 256 words
+
+Writes go only to the filling group and reads only to detecting groups, so they
+never meet in a macro. Each sample macro serves one read per cycle, granted
+round-robin among the engines, and the data returns four cycles after the grant
+in grant order. Consecutive buffer words lie in consecutive macros, which
+spreads the reads of each fetch stream evenly. Pass 1 of a sector and pass 2 of
+the previous sector never meet in the forward-message macro, because pass 2 ends
+before the last windows of its iteration 2 are dispatched and pass 1 waits for
+the next sector's first statistic.
+
+LLR store order
+---------------
+
+A window of 32 LLRs takes five words (7, 7, 7, 7 and 4 LLRs). A sector fills
+5,760 of the 6,144 words, and the store holds one sector. The order between the
+writing iteration and the output stage is kept per window at all iteration and
+engine counts.
+
+* The reader reads window k of a sector only once the engine that owns it has
+  written word 0 of window k in that sector. An engine writes the words of a
+  window in the order 4, 3, 2, 1, 0, and word 0 therefore marks the window
+  complete. The windows of one engine complete in ascending order, and a
+  progress counter and a sector tag per engine decide the rule.
+* A writer writes the first word of window k of sector r only once the reader
+  has read all five words of window k of sector r-1 or has moved past that
+  sector.
+* A bank serves one access per cycle. The read has priority, and writers are
+  ordered by lower engine number. Each requester has a queue, and a loser
+  waits there without blocking the others. The reader moves to the next sector
+  after
+  word 4 of window 1151 or when the rest of the sector is abandoned after fab
+  reset.
+
+The first rule is needed because three engines at one iteration write a window
+per 10.7 cycles while the reader can take one per 8 cycles. The second is needed
+because back-pressure on llr_ready can hold the reader back for a whole sector.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 30 40
+
+   * - Clock
+     - Period
+     - Source
+     - Logic
+   * - det_clk
+     - 1.000 ns
+     - SoC clock unit, south edge
+     - everything not listed below, and all ten macros
+   * - fab_clk
+     - 2.000 ns
+     - det_clk divided by two outside, rising edges on det_clk's even rising
+       edges
+     - command parser and configuration registers, the fab side of the beat
+       handover and the LLR port, ``wb_pipe``
+   * - adc_clk
+     - 2.2857 ns
+     - AFE word clock, west edge, asynchronous to both
+     - ADC input registers and the FIFO's write side
+   * - scan_clk
+     - 10.000 ns
+     - tester, shift only
+     - all scan flops in mode shift, through a ``clock_mux`` at each domain
+       root
+
+Paths between det_clk and fab_clk are ordinary single-cycle paths of det_clk in
+both directions, with no synchronizer and no multicycle path. A fab_clk register
+is stable for two det_clk cycles, and det logic samples it directly. A det_clk
+signal that fab logic reads is held for at least two det_clk cycles as a level
+or a toggle, never as a one-cycle pulse. Both ends of these paths are registers.
+
+Between adc_clk and det_clk only the FIFO's Gray pointers and the reset
+indications cross, each through a ``sync_cell``. The FIFO's storage flops are
+read in det_clk only after the synchronized write pointer shows them, two det
+cycles or more after they were written.
+
+Each domain has an active-low reset input (``adc_rst_n``, ``det_rst_n``,
+``fab_rst_n``) that goes through a ``reset_sync`` in its domain. Assertion and
+release therefore both reach the logic on a clock edge. All other flops use the
+synchronous active-high reset of their domain, and only control flops are reset.
+Clocks run during reset, and a reset input must stay low for at least four
+cycles of its clock. What each reset does is given in the interface
+specification, section Resets.
+
+The modes are func (``scan_mode`` = 0, ``scan_en`` = 0) and shift (both 1), set
+by case analysis. ``scan_mode`` selects scan_clk at the three clock muxes, and
+each clock gate takes ``scan_en`` as its test enable.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The ten macros cover 33,276 µm² (nine of 3,387 µm² and one of 2,793 µm²), about
+three times the standard-cell area, and the macros therefore set the floorplan.
+The starting utilization of 53% counts cells and macros over the core at the
+floorplan. The nine tall macros stand in one row along the north edge, which
+fixes the core width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Width item, west to east
+     - µm
+   * - Nine fakeram7_2048x39 at 20.33
+     - 183.0
+   * - Slot of the forward-message macro with the pocket above it
+     - 40.0
+   * - Five shared pin channels at 10
+     - 50.0
+   * - Seven gaps at back-to-back macro edges and core edges, about 4.5 each
+     - 31.5
+   * - **Core width**
+     - **about 305**
+
+The core height then follows from the area, and the logic band is what remains
+below the 166.6 µm macro row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Estimate
+     - N = 3
+     - N = 4
+     - N = 5
+   * - Cells
+     - 47,000
+     - 58,500
+     - 70,000
+   * - Standard-cell area with scan, µm²
+     - 9,500
+     - 11,000
+     - 12,500
+   * - Core area at 53%, µm²
+     - 80,700
+     - 83,500
+     - 86,400
+   * - Core height at 305 µm wide, µm
+     - 265
+     - 274
+     - 283
+   * - Logic band height, µm
+     - about 96
+     - about 105
+     - about 114
+   * - Cell density in the logic band
+     - 32%
+     - 34%
+     - 36%
+
+The aspect ratio stays between 0.87 and 0.93 at all three engine counts. The low
+density of the logic band leaves room for hold cells, the clock trees and the
+engines' placement regions. The final figures are fixed from the first
+synthesized area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Final figure
+     - Value
+   * - NUM_ENGINES
+     - |TBD-num-engines|
+   * - Synthesized cells
+     - |TBD-cell-count|
+   * - Standard-cell area, µm²
+     - |TBD-cell-area|
+   * - Core width x height, µm
+     - |TBD-core-width| x |TBD-core-height|
+   * - Die width x height, µm
+     - |TBD-die-width| x |TBD-die-height|
+   * - Utilization at the floorplan
+     - |TBD-utilization|
+
+Macro placement
+---------------
+
+West to east the row holds sample groups A and B, the forward-message macro and
+the LLR store, following the data from the ADC on the west to the decoder on the
+east. The macros stand in face-to-face pairs, R180 on the left and MX on the
+right, with both pin edges facing one shared channel of about 10 µm. In these
+orientations the clock, address and enable pins sit at the macro's south end
+next to the logic band, the write data lies above them, and the read data leaves
+from the north end, up to 166 µm away. The third LLR bank stands alone with a
+separate channel. The forward-message macro sits at the south of its slot in MX,
+and the pocket above it, about 40 by 80 µm, holds ``wb_pipe/u_stage1`` right
+behind the wb_in pins. ``wb_pipe/u_stage2`` sits at the south edge directly
+below, beside the wb_out pins.
+
+In the logic band, from west to east, you place the ingest at the ADC pins, the
+sample fetch below the channels of the sample macros, the engines in order below
+groups A and B, the smoother below the forward-message macro, the LLR arbiter
+below the LLR store, and the output stage and command parser at the east pins.
+Each engine gets a placement region of its own to keep its ACS loops compact.
+
+Long interfaces
+---------------
+
+A unit-to-unit net that crosses more than about 150 µm of the floorplan gets one
+more register stage. In this floorplan that applies to the tokens from the
+ingest to the output stage and to the configuration and resync signals in the
+other direction (about 270 µm), to the LLR writes from the engines to the store
+(up to about 250 µm), and to the statistics from the western engines to the
+smoother (up to about 180 µm). These stages add latency only, and the quiet
+windows in the interface specification include them. The write-back bus is the
+exception, because its two stages are fixed. Its middle segment of up to 265 µm
+has the whole 2 ns fab_clk period.
+
+Pins and layers
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 46 30
+
+   * - Edge
+     - Layers
+     - Pins
+     - Room
+   * - West
+     - M4, M6
+     - adc_data, adc_valid, adc_clk, adc_rst_n (27)
+     - beside the ingest in the logic band
+   * - East
+     - M4, M6
+     - ``cmd_*``, ``llr_*``, fab_rst_n (79)
+     - beside the output stage in the logic band
+   * - North
+     - M5, M7
+     - wb_in (264)
+     - above the pocket, where 40 µm of edge hold 833 M5 and 625 M7 tracks
+   * - South
+     - M5, M7
+     - wb_out (264) below the pocket, det_clk and fab_clk side by side at the
+       centre, det_rst_n, scan ports (19)
+     - 305 µm
+
+Signals and supplies stay at or below M7. Cell rails run on M1 and M2, with
+straps on M5 and M6 and M7 straps over the whole block as its supply pins. Over
+the macros the M5 straps land on the macros' M4 supply stripes, since the macros
+block M1 to M4 and leave M5 and above free.
+
+Power and power grid
+====================
+
+The estimate is for TT, 0.7 V and 1.0 GHz at four engines. The macro figures are
+those that the requirements fix, and the cell figures rest on the kit's TT
+library (about 1 fJ of internal clock energy per flop per cycle, 0.47 fF of
+clock pin) with the flop's share of the clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Consumer
+     - Basis
+     - mW
+   * - Nine fakeram7_2048x39
+     - 3 mW each
+     - 27
+   * - One fakeram7_256x256
+     - 6 mW
+     - 6
+   * - About 18,000 flops with the clock tree
+     - about 2 fJ per flop per cycle
+     - 36
+   * - About 40,000 other cells
+     - 15% activity, about 1 fJ per toggle
+     - 6
+   * - **Total**
+     - about 107 mA from 0.7 V
+     - **75**
+
+The 42 mW of cells spread over a logic band of about 32,000 µm² give a mean of
+1.9 µA/µm². The engines hold most of the cells in about half the band, and the
+grid is therefore sized for 3 µA/µm², which also covers the densest macro (the
+fakeram7_256x256 at 3.1 µA/µm²). The specification's static drop limit is 2% per
+rail, 14 mV at 0.7 V. The M7 straps are the block's supply pins and the chip
+feeds them along their length. They are taken as the source, and the drop in the
+chip's grid is the chip level's share. A strap with resistance r per µm that
+collects a current i per µm between feeds at pitch p drops i r p² / 8 at its
+midpoint. The resistances are the kit's per-length values scaled to the strap
+width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 12 14 16 18
+
+   * - Layer
+     - Use
+     - Width, µm
+     - Pitch, µm
+     - Resistance, Ω/µm
+     - Drop at 3 µA/µm², mV
+   * - M1 and M2
+     - rails, one VDD rail per 0.54 µm
+     - 0.018
+     - 0.54
+     - 27.9 together
+     - 0.7 (feeds at 10.8)
+   * - M5
+     - vertical straps, VDD and VSS
+     - 0.12
+     - 10.8
+     - 3.86
+     - 1.8 (feeds at 10.8)
+   * - M6
+     - horizontal straps
+     - 0.288
+     - 10.8
+     - 1.32
+     - 2.5 (feeds at 21.6)
+   * - M7
+     - vertical straps, supply pins
+     - 0.288
+     - 21.6
+     -
+     - source
+   * - Vias
+     - rail to M5, M5 to M6, M6 to M7
+     -
+     -
+     -
+     - 2.5
+   * - **Total**
+     -
+     -
+     -
+     -
+     - **7.5 of 14**
+
+The margin of 1.9 covers an error of that size in the power estimate, which the
+workload run's activity replaces. The straps take about 4% of the M5 and M7
+tracks and 7% of the M6 tracks. The pitches are multiples of the 0.27 µm row and
+the 0.054 µm site.
+
+Timing and hold plan
+====================
+
+Setup is met at SS, 0.63 V, 100 °C with 5% OCV. Hold is met at SS, TT and FF in
+both modes. The macros have a typical-only timing view. Figures that rest on
+them are estimates, and the budgets add 10% to their 218 ps clock-to-output. The
+block is flat and needs no budgets between levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 28 28
+
+   * - Path
+     - Clocks
+     - Budget at SS
+     - Plan and hold
+   * - ACS recursion (two-way add-compare-select on 10-bit modulo metrics)
+     - det_clk
+     - about 900 ps after uncertainty, setup and OCV
+     - about 450 ps
+   * - Macro read into the logic band
+     - det_clk
+     - about 900 ps
+     - 240 ps of macro and up to 166 µm of wire, about 400 ps
+   * - Register to macro input
+     - det_clk
+     - about 850 ps after the 50 ps setup
+     - 50 ps hold plus 8 ps at all corners, delay cells at the pins
+   * - det_clk to fab_clk and back
+     - single cycle of det_clk
+     - about 900 ps
+     - hold at FF covers the difference of the tree means, up to 40 ps
+   * - FIFO pointers and storage, reset indications
+     - adc_clk to det_clk and back
+     - max delay of one det_clk period
+     - hold cut, no other path
+   * - ADC inputs
+     - adc_clk
+     - 2,285.7 - 1,030 - 70 = 1,186 ps
+     - registers at the west pins, 60 ps minimum input delay
+   * - cmd_data, cmd_valid, llr_ready
+     - fab_clk
+     - 2,000 - 800 - 50 = 1,150 ps
+     - registers at the east pins, 40 ps minimum
+   * - ``llr_*``, cmd_ready
+     - fab_clk
+     - 2,000 - 1,000 - 50 = 950 ps from the register
+     - 30 ps hold at the decoder, so at least 38 ps at FF
+   * - wb_in to stage 1
+     - fab_clk
+     - 2,000 - 700 - 50 = 1,250 ps
+     - stage 1 in the pocket, 20 ps minimum
+   * - Stage 1 to stage 2
+     - fab_clk
+     - about 1,900 ps
+     - up to 265 µm of buffered wire, about 400 ps
+   * - Stage 2 to wb_out
+     - fab_clk
+     - 1,250 ps
+     - 20 ps minimum output delay
+   * - Scan shift
+     - scan_clk
+     - 10 ns
+     - hold at FF along the chains
+
+The port budgets count from the mean clock arrival at the registers. The setup
+uncertainties are 30 ps on det_clk, 50 ps on fab_clk and 70 ps on adc_clk, and
+the hold uncertainty is 8 ps.
+
+Clock trees
+-----------
+
+The det_clk and fab_clk trees start side by side at the south edge and are built
+alike from LVT clock buffers and inverters, with clock wires on M5 and above. An
+RVT tree of this size would take about 370 ps against the 350 ps limit. Macro
+clock pins hang on the register tree at the latency of the flops, not ahead of
+it. Flops are RVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure at SS
+     - Target
+     - Limit
+   * - Insertion delay
+     - under 300 ps
+     - 350 ps
+   * - Skew in each domain
+     - under 60 ps
+     - 80 ps
+   * - Difference of the det_clk and fab_clk means
+     - under 25 ps
+     - 40 ps
+
+Hold area
+---------
+
+The kit's RVT flop has a clock-to-output of about 35 ps and a hold time near 0
+at FF. Hold cells are needed where the capture needs more than that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 18 20
+
+   * - Source
+     - Endpoints
+     - Cells each
+     - Delay cells
+   * - Macro inputs (50 ps hold)
+     - about 700
+     - 2
+     - 1,400
+   * - Scan links in shift at FF
+     - about 18,000
+     - 0.3
+     - 5,400
+   * - det_clk and fab_clk crossings at FF
+     - about 150
+     - 1
+     - 150
+   * - Ports with 20 to 60 ps minimum delay and the LLR outputs
+     - about 400
+     - 1
+     - 400
+   * - **Total**
+     -
+     -
+     - **about 7,400**
+
+At about 0.058 µm² per delay cell that is about 430 µm², 4% of the standard-cell
+area against the limit of 10%. SLVT cells are used only where RVT and LVT miss
+setup, mainly in the ACS arrays, and stay under the limit of 32% of cells.
+
+Scan
+====
+
+There are eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. No chain
+crosses between clock trees, and no lockup latch is needed. Flops are swapped
+for the kit's scan flops after the floorplan and stitched in placement order
+after the first global placement. Synchronizer and reset-synchronizer flops stay
+off the chains. The smoother's gated flops shift because its clock gate takes
+``scan_en`` as test enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Chains
+     - Domain
+     - Flops, estimated at four engines
+   * - 0 to 5
+     - det_clk
+     - about 2,800 each
+   * - 6
+     - fab_clk
+     - about 800 (``wb_pipe``, the fab side of the output stage, the
+       configuration registers)
+   * - 7
+     - adc_clk
+     - about 450 (FIFO storage, input registers, write pointer)
+
+A load of the longest chain takes about 28 µs at 100 MHz. The macros keep their
+clock in shift and their contents are not kept across it. ``scan_en`` fans out
+to all scan flops and gets a separate buffer tree.
+
+.. Values still open. Each is filled in once here.
+
+.. |TBD-num-engines| replace:: **TBD-num-engines**
+.. |TBD-cell-count| replace:: **TBD-cell-count**
+.. |TBD-cell-area| replace:: **TBD-cell-area**
+.. |TBD-core-width| replace:: **TBD-core-width**
+.. |TBD-core-height| replace:: **TBD-core-height**
+.. |TBD-die-width| replace:: **TBD-die-width**
+.. |TBD-die-height| replace:: **TBD-die-height**
+.. |TBD-utilization| replace:: **TBD-utilization**
