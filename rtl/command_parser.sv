@@ -1,0 +1,78 @@
+// Command parser and configuration registers
+
+module command_parser (
+  input  logic        clk,
+  input  logic        rst,
+
+  // det_clk reset, read directly
+  input  logic        det_rst,
+
+  input  logic [31:0] cmd_data,
+  input  logic        cmd_valid,
+  output logic        cmd_ready,
+
+  output logic [19:0] cfg_taps,
+  output logic [2:0]  cfg_spacing,
+  output logic        cfg_two_iter,
+  output logic        resync_toggle
+);
+
+  // opcodes
+  localparam logic [3:0] OP_TAPS = 4'd1;
+  localparam logic [3:0] OP_SPACING = 4'd2;
+  localparam logic [3:0] OP_ITERATIONS = 4'd3;
+  localparam logic [3:0] OP_RESYNC = 4'd4;
+
+  // reset values
+  localparam logic [19:0] DEFAULT_TAPS = {5'd2, 5'd8, 5'd12, 5'd4};
+  localparam logic [2:0]  DEFAULT_SPACING = 3'd2;
+
+  // Track det reset on fab_clk. The flop has no reset of its own, so the port is
+  // ready in the first fab_clk cycle after fab reset ends.
+  logic det_ready;
+
+  always_ff @(posedge clk) begin
+    det_ready <= !det_rst;
+  end
+
+  assign cmd_ready = det_ready && !rst;
+
+  // decode the accepted command
+  logic       accept;
+  logic [3:0] opcode;
+
+  assign accept = cmd_valid && cmd_ready;
+  assign opcode = cmd_data[31:28];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_taps <= DEFAULT_TAPS;
+      cfg_spacing <= DEFAULT_SPACING;
+      cfg_two_iter <= 1'b1;
+    end else if (accept) begin
+      if (opcode == OP_TAPS) begin
+        cfg_taps <= cmd_data[19:0];
+      end
+      if (opcode == OP_SPACING) begin
+        cfg_spacing <= cmd_data[2:0];
+      end
+      if (opcode == OP_ITERATIONS && cmd_data[1:0] == 2'd1) begin
+        cfg_two_iter <= 1'b0;
+      end
+      if (opcode == OP_ITERATIONS && cmd_data[1:0] == 2'd2) begin
+        cfg_two_iter <= 1'b1;
+      end
+    end
+  end
+
+  // The resync toggle follows det reset, not fab reset, so that a fab reset can
+  // never look like a resync to the ingest.
+  always_ff @(posedge clk) begin
+    if (det_rst) begin
+      resync_toggle <= 1'b0;
+    end else if (accept && opcode == OP_RESYNC) begin
+      resync_toggle <= !resync_toggle;
+    end
+  end
+
+endmodule

@@ -1,0 +1,754 @@
+// Output stage testbench
+
+`timescale 1ns/1ps
+
+module output_stage_tb;
+
+  localparam int WINDOWS = 1152;
+  localparam int BEATS = 4608;
+
+  // item kinds of the expected stream
+  localparam int SECTOR = 0;
+  localparam int DROP = 1;
+  localparam int MARKER = 2;
+
+  // det_clk 1 ns, fab_clk 2 ns, rising together on det_clk's even edges
+  logic det_clk;
+  logic fab_clk;
+
+  initial begin
+    det_clk = 1'b0;
+    fab_clk = 1'b0;
+    forever begin
+      #0.5;
+      det_clk = 1'b1;
+      fab_clk = !fab_clk;
+      #0.5;
+      det_clk = 1'b0;
+    end
+  end
+
+  logic        det_rst;
+  logic        fab_rst;
+  logic        token_valid;
+  logic [1:0]  token_kind;
+  logic        rd_valid;
+  logic        rd_ready;
+  logic [10:0] rd_window;
+  logic [2:0]  rd_word;
+  logic        rd_data_valid;
+  logic [34:0] rd_data;
+  logic        rd_abandon;
+  logic [31:0] cmd_data;
+  logic        cmd_valid;
+  logic        cmd_ready;
+  logic [39:0] llr_data;
+  logic        llr_last;
+  logic        llr_drop;
+  logic        llr_valid;
+  logic        llr_ready;
+  logic [19:0] cfg_taps;
+  logic [2:0]  cfg_spacing;
+  logic        cfg_two_iter;
+  logic        resync_toggle;
+
+  output_stage dut (
+    .det_clk(det_clk),
+    .det_rst(det_rst),
+    .fab_clk(fab_clk),
+    .fab_rst(fab_rst),
+    .token_valid(token_valid),
+    .token_kind(token_kind),
+    .rd_valid(rd_valid),
+    .rd_ready(rd_ready),
+    .rd_window(rd_window),
+    .rd_word(rd_word),
+    .rd_data_valid(rd_data_valid),
+    .rd_data(rd_data),
+    .rd_abandon(rd_abandon),
+    .cmd_data(cmd_data),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .llr_data(llr_data),
+    .llr_last(llr_last),
+    .llr_drop(llr_drop),
+    .llr_valid(llr_valid),
+    .llr_ready(llr_ready),
+    .cfg_taps(cfg_taps),
+    .cfg_spacing(cfg_spacing),
+    .cfg_two_iter(cfg_two_iter),
+    .resync_toggle(resync_toggle)
+  );
+
+  int errors;
+  string fault;
+
+  task automatic fail(input string message);
+    $display("ERROR at %0t: %s", $time, message);
+    errors = errors + 1;
+  endtask
+
+  // LLR words of the store model, seven 5-bit LLRs, word 4 holds four
+  function automatic logic [34:0] word_value(int pass, int window, int word);
+    logic [63:0] mix;
+    mix = (64'(pass + 1) * 64'h9E3779B97F4A7C15) ^ (64'(window) * 64'hC2B2AE3D27D4EB4F)
+        ^ (64'(word + 1) * 64'h165667B19E3779F9);
+    mix = mix ^ (mix >> 31);
+    mix = mix * 64'hBF58476D1CE4E5B9;
+    mix = mix ^ (mix >> 29);
+    return (word == 4) ? {15'd0, mix[19:0]} : mix[34:0];
+  endfunction
+
+  function automatic logic [39:0] sector_beat(int pass, int beat);
+    logic [39:0] data;
+    int window;
+    window = beat / 4;
+    for (int lane = 0; lane < 8; lane++) begin
+      int llr;
+      logic [34:0] word;
+      llr = 8 * (beat % 4) + lane;
+      word = word_value(pass, window, llr / 7);
+      data[5*lane +: 5] = word[5*(llr % 7) +: 5];
+    end
+    return data;
+  endfunction
+
+  // expected stream: sectors (or a slice of one), drops and markers
+  typedef struct {
+    int kind;
+    int pass;
+    int first;
+    int last;
+  } item_t;
+
+  item_t items [$];
+  int    beat_index;
+  int    beats_taken;
+
+  function automatic item_t make_item(int kind, int pass);
+    item_t item;
+    item.kind = kind;
+    item.pass = pass;
+    item.first = 0;
+    item.last = (kind == SECTOR) ? BEATS - 1 : 0;
+    return item;
+  endfunction
+
+  // ---------------------------------------------------------------- det side
+
+  // LLR store model: reads in sector order, data exactly four cycles after the grant
+  int          store_ready_percent;
+  int          store_pass;
+  int          store_window;
+  int          store_word;
+  int          sector_tokens;
+  int          abandons;
+  int          cuts_expected;
+  longint      det_cycle;
+  logic [35:0] return_line [longint];
+  int          token_plan [$];
+  int          token_spacing;
+  int          token_wait;
+
+  initial begin
+    token_valid = 1'b0;
+    token_kind = '0;
+    rd_ready = 1'b0;
+    rd_data_valid = 1'b0;
+    rd_data = '0;
+    det_cycle = 0;
+    store_pass = 0;
+    store_window = 0;
+    store_word = 0;
+    sector_tokens = 0;
+    abandons = 0;
+    cuts_expected = 0;
+    token_wait = 0;
+    forever begin
+      @(posedge det_clk);
+      #0.1;
+      det_cycle = det_cycle + 1;
+
+      // drive the store's ready and returning data
+      rd_ready = ($urandom_range(99, 0) < store_ready_percent);
+      if (return_line.exists(det_cycle)) begin
+        rd_data_valid = 1'b1;
+        rd_data = return_line[det_cycle][34:0];
+        return_line.delete(det_cycle);
+      end else begin
+        rd_data_valid = 1'b0;
+        rd_data = 'x;
+      end
+
+      // send the next planned token
+      token_valid = 1'b0;
+      if (token_wait > 0) begin
+        token_wait = token_wait - 1;
+      end else if (token_plan.size() != 0 && !det_rst) begin
+        int kind;
+        kind = token_plan.pop_front();
+        token_valid = 1'b1;
+        token_kind = 2'(kind);
+        if (kind == SECTOR) begin
+          items.push_back(make_item(SECTOR, sector_tokens));
+          sector_tokens = sector_tokens + 1;
+        end else begin
+          items.push_back(make_item(kind, 0));
+        end
+        token_wait = token_spacing;
+      end
+
+      #0.7;
+
+      // observe the reader
+      if (det_rst) begin
+        return_line.delete();
+        store_pass = 0;
+        store_window = 0;
+        store_word = 0;
+        sector_tokens = 0;
+      end else begin
+        if (rd_valid && rd_ready) begin
+          if (rd_window != 11'(store_window) || rd_word != 3'(store_word)) begin
+            fail($sformatf("read of window %0d word %0d, expected window %0d word %0d",
+                           rd_window, rd_word, store_window, store_word));
+          end
+          return_line[det_cycle + 4] = {1'b1, word_value(store_pass, rd_window, rd_word)};
+          store_word = store_word + 1;
+          if (store_word == 5) begin
+            store_word = 0;
+            store_window = store_window + 1;
+          end
+          if (store_window == WINDOWS) begin
+            store_window = 0;
+            store_pass = store_pass + 1;
+          end
+        end
+        if (rd_abandon) begin
+          if (rd_valid) begin
+            fail("rd_abandon together with rd_valid");
+          end
+          abandons = abandons + 1;
+          store_window = 0;
+          store_word = 0;
+          store_pass = store_pass + 1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- fab side
+
+  int        ready_percent;
+  int        command_percent;
+  logic      command_pending;
+  logic [31:0] command_next;
+  logic      first_command;
+  logic [19:0] model_taps;
+  logic [2:0]  model_spacing;
+  logic        model_two_iter;
+  logic        model_toggle;
+  int          commands_accepted;
+  int          commands_first_cycle;
+  logic        det_rst_at_edge;
+  logic        det_rst_seen;
+  logic        held_valid;
+  logic [41:0] held_beat;
+  longint      fab_cycle;
+  longint      first_beat_cycle;
+  longint      last_beat_cycle;
+
+  function automatic logic [31:0] random_command();
+    logic [31:0] word;
+    word = $urandom();
+    case ($urandom_range(9, 0))
+      0, 1: word[31:28] = 4'd1;
+      2, 3: word[31:28] = 4'd2;
+      4, 5: word[31:28] = 4'd3;
+      6: word[31:28] = 4'd4;
+      default: word[31:28] = 4'($urandom_range(15, 5));
+    endcase
+    if (word[31:28] == 4'd3) begin
+      word[1:0] = 2'($urandom_range(3, 0));
+    end
+    return word;
+  endfunction
+
+  // check one beat taken at the port against the expected stream
+  task automatic check_beat(input logic [39:0] data, input logic last, input logic drop);
+    item_t item;
+    logic [39:0] want_data;
+    logic want_last;
+    logic want_drop;
+    if (items.size() == 0) begin
+      fail($sformatf("unexpected beat data %h last %0d drop %0d", data, last, drop));
+      return;
+    end
+    item = items[0];
+    if (item.kind == SECTOR) begin
+      want_data = sector_beat(item.pass, item.first + beat_index);
+      want_last = (item.first + beat_index == BEATS - 1);
+      want_drop = 1'b0;
+    end else begin
+      want_data = (item.kind == MARKER) ? 40'h1 : 40'h0;
+      want_last = 1'b1;
+      want_drop = 1'b1;
+    end
+    if (data !== want_data || last !== want_last || drop !== want_drop) begin
+      fail($sformatf("beat %0d of item kind %0d pass %0d: got %h last %0d drop %0d, want %h last %0d drop %0d",
+                     item.first + beat_index, item.kind, item.pass, data, last, drop, want_data, want_last, want_drop));
+    end
+    beats_taken = beats_taken + 1;
+    if (item.kind == SECTOR && item.first + beat_index == 0) begin
+      first_beat_cycle = fab_cycle;
+    end
+    if (item.kind == SECTOR && item.first + beat_index == BEATS - 1) begin
+      last_beat_cycle = fab_cycle;
+    end
+    if (item.first + beat_index == item.last) begin
+      void'(items.pop_front());
+      beat_index = 0;
+    end else begin
+      beat_index = beat_index + 1;
+    end
+  endtask
+
+  initial begin
+    llr_ready = 1'b0;
+    cmd_valid = 1'b0;
+    cmd_data = '0;
+    command_pending = 1'b0;
+    first_command = 1'b0;
+    commands_accepted = 0;
+    commands_first_cycle = 0;
+    beat_index = 0;
+    beats_taken = 0;
+    held_valid = 1'b0;
+    fab_cycle = 0;
+    det_rst_at_edge = 1'b1;
+    det_rst_seen = 1'b1;
+    model_taps = {5'd2, 5'd8, 5'd12, 5'd4};
+    model_spacing = 3'd2;
+    model_two_iter = 1'b1;
+    model_toggle = 1'b0;
+    forever begin
+      @(posedge fab_clk);
+      #0.25;
+      fab_cycle = fab_cycle + 1;
+      det_rst_at_edge = det_rst_seen;
+
+      // drive ready and the next command
+      llr_ready = ($urandom_range(99, 0) < ready_percent);
+      if (!command_pending && (first_command || $urandom_range(99, 0) < command_percent)) begin
+        command_pending = 1'b1;
+        command_next = random_command();
+      end
+      cmd_valid = command_pending;
+      cmd_data = command_pending ? command_next : 32'($urandom());
+
+      #1.5;
+
+      // the port holds an offered beat until it is taken
+      if (held_valid && !fab_rst) begin
+        if (!llr_valid || {llr_drop, llr_last, llr_data} !== held_beat) begin
+          fail("offered beat withdrawn or changed");
+        end
+      end
+      held_valid = llr_valid && !llr_ready;
+      held_beat = {llr_drop, llr_last, llr_data};
+
+      if (llr_valid && llr_ready) begin
+        check_beat(llr_data, llr_last, llr_drop);
+      end
+
+      // cmd_ready is low in reset and in every fab cycle after an edge that saw det reset
+      if (cmd_ready !== (!fab_rst && !det_rst_at_edge)) begin
+        fail($sformatf("cmd_ready %0d with fab_rst %0d and det_rst at the last edge %0d",
+                       cmd_ready, fab_rst, det_rst_at_edge));
+      end
+      if (cmd_valid && cmd_ready) begin
+        commands_accepted = commands_accepted + 1;
+        if (first_command) begin
+          commands_first_cycle = commands_first_cycle + 1;
+        end
+        command_pending = 1'b0;
+        first_command = 1'b0;
+        case (cmd_data[31:28])
+          4'd1: model_taps = cmd_data[19:0];
+          4'd2: model_spacing = cmd_data[2:0];
+          4'd3: begin
+            if (cmd_data[1:0] == 2'd1) model_two_iter = 1'b0;
+            if (cmd_data[1:0] == 2'd2) model_two_iter = 1'b1;
+          end
+          4'd4: model_toggle = !model_toggle;
+          default: ;
+        endcase
+      end else if (first_command && !fab_rst && !det_rst_at_edge) begin
+        fail("command in the first cycle after reset not accepted");
+        first_command = 1'b0;
+      end
+      if (fab_rst) begin
+        model_taps = {5'd2, 5'd8, 5'd12, 5'd4};
+        model_spacing = 3'd2;
+        model_two_iter = 1'b1;
+      end
+      if (det_rst) begin
+        model_toggle = 1'b0;
+      end
+      det_rst_seen = det_rst;
+    end
+  end
+
+  // configuration registers follow the accepted commands
+  always @(negedge fab_clk) begin
+    if (!fab_rst && fab_cycle > 2) begin
+      if (cfg_taps !== model_taps || cfg_spacing !== model_spacing || cfg_two_iter !== model_two_iter) begin
+        fail($sformatf("configuration %h %0d %0d, model %h %0d %0d", cfg_taps, cfg_spacing, cfg_two_iter,
+                       model_taps, model_spacing, model_two_iter));
+      end
+    end
+    if (!det_rst && fab_cycle > 2 && resync_toggle !== model_toggle) begin
+      fail($sformatf("resync toggle %0d, model %0d", resync_toggle, model_toggle));
+    end
+  end
+
+  // count which way the det side met each fab reset
+  int reacted_replace;
+  int reacted_slot;
+  int reacted_fifo;
+  int reacted_reader;
+
+  initial begin
+    reacted_replace = 0;
+    reacted_slot = 0;
+    reacted_fifo = 0;
+    reacted_reader = 0;
+    forever begin
+      @(negedge det_clk);
+      if (!det_rst && dut.u_handover.react) begin
+        if (!dut.u_handover.cut_sector) reacted_replace = reacted_replace + 1;
+        else if (dut.u_handover.abandon) reacted_reader = reacted_reader + 1;
+        else if (dut.u_handover.cut_from_fifo) reacted_fifo = reacted_fifo + 1;
+        else reacted_slot = reacted_slot + 1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- resets
+
+  // fab reset: the item half handed over is replaced by one beat
+  task automatic fab_reset(input int cycles);
+    @(posedge fab_clk);
+    #0.25;
+    if (items.size() != 0 && (beat_index > 0 || llr_valid)) begin
+      items[0].kind = (items[0].kind == MARKER) ? MARKER : DROP;
+      items[0].first = 0;
+      items[0].last = 0;
+      beat_index = 0;
+      cuts_expected = cuts_expected + 1;
+    end
+    fab_rst = 1'b1;
+    repeat (cycles) @(posedge fab_clk);
+    #0.2;
+    first_command = 1'b1;
+    fab_rst = 1'b0;
+    $display("  fab reset for %0d cycles ends at %0t", cycles, $time);
+  endtask
+
+  // det reset: a beat in the register still goes out, an open sector gets a close beat
+  // on_fab_edge picks whether det reset rises on a det_clk edge that is also a fab_clk edge
+  task automatic det_reset(input int cycles, input int plan [$], input logic on_fab_edge);
+    item_t kept [$];
+    do begin
+      @(posedge det_clk);
+    end while (fab_clk != on_fab_edge);
+    #0.1;
+    if (items.size() != 0) begin
+      item_t item;
+      item = items[0];
+      if (llr_valid) begin
+        item.first = item.first + beat_index;
+        item.last = item.first;
+        kept.push_back(item);
+        if (item.kind == SECTOR && item.first != BEATS - 1) begin
+          kept.push_back(make_item(DROP, 0));
+        end
+      end else if (beat_index > 0) begin
+        kept.push_back(make_item(DROP, 0));
+      end
+    end
+    items = kept;
+    beat_index = 0;
+    token_plan.delete();
+    det_rst = 1'b1;
+    repeat (cycles) @(posedge det_clk);
+    #0.05;
+    token_plan = plan;
+    token_wait = 0;
+    first_command = 1'b1;
+    det_rst = 1'b0;
+    $display("  det reset for %0d cycles, from a det_clk edge %s a fab_clk edge, ends at %0t", cycles,
+             on_fab_edge ? "on" : "between", $time);
+  endtask
+
+  task automatic wait_drained(input string phase);
+    int guard;
+    guard = 0;
+    while ((items.size() != 0 || token_plan.size() != 0) && guard < 400000) begin
+      @(posedge fab_clk);
+      guard = guard + 1;
+    end
+    if (guard >= 400000) begin
+      fail($sformatf("%s: stream not drained, %0d items left", phase, items.size()));
+    end
+    repeat (20) @(posedge fab_clk);
+    $display("%s: done at %0t, %0d beats taken, %0d errors", phase, $time, beats_taken, errors);
+  endtask
+
+  // hold the port once the given beat of a sector is offered
+  task automatic hold_at_beat(input int beat);
+    ready_percent = 70;
+    forever begin
+      @(posedge fab_clk);
+      #1.0;
+      if (llr_valid && items.size() != 0 && items[0].kind == SECTOR && items[0].first + beat_index == beat) begin
+        break;
+      end
+    end
+    llr_ready = 1'b0;
+    ready_percent = 0;
+    repeat (40) @(posedge fab_clk);
+  endtask
+
+  task automatic wait_beat(input int beat);
+    while (!(items.size() != 0 && items[0].kind == SECTOR && beat_index >= beat)) begin
+      @(posedge fab_clk);
+    end
+  endtask
+
+  // hold the port until a beat with the given flags is offered
+  task automatic hold_until(input logic last, input logic drop, input logic [39:0] data);
+    ready_percent = 70;
+    forever begin
+      @(posedge fab_clk);
+      #1.0;
+      if (llr_valid && llr_last == last && llr_drop == drop && (!drop || llr_data == data)) begin
+        break;
+      end
+    end
+    llr_ready = 1'b0;
+    ready_percent = 0;
+    repeat (3) @(posedge fab_clk);
+  endtask
+
+  // ---------------------------------------------------------------- scenario
+
+  initial begin
+    int seed;
+    errors = 0;
+    fault = "";
+    void'($value$plusargs("fault=%s", fault));
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    det_rst = 1'b1;
+    fab_rst = 1'b1;
+    store_ready_percent = 85;
+    ready_percent = 70;
+    command_percent = 20;
+    token_spacing = 40;
+    repeat (6) @(posedge fab_clk);
+    #0.25;
+    fab_rst = 1'b0;
+    @(posedge det_clk);
+    #0.1;
+    det_rst = 1'b0;
+    first_command = 1'b1;
+
+    // deliberate faults, one assertion each
+    if (fault == "token_overflow") begin
+      ready_percent = 0;
+      token_spacing = 2;
+      for (int index = 0; index < 24; index++) begin
+        token_plan.push_back((index % 2 == 0) ? DROP : MARKER);
+      end
+      repeat (100) @(posedge fab_clk);
+    end
+    if (fault == "beat_withdrawn") begin
+      token_plan = '{SECTOR};
+      hold_at_beat(10);
+      force dut.u_port.beat_valid = 1'b0;
+      repeat (4) @(posedge fab_clk);
+    end
+    if (fault == "abandon_idle" || fault == "fifo_underflow" || fault == "consume_empty") begin
+      repeat (10) @(posedge det_clk);
+      #0.1;
+      if (fault == "abandon_idle") force dut.abandon = 1'b1;
+      if (fault == "fifo_underflow") force dut.fifo_pop = 1'b1;
+      if (fault == "consume_empty") force dut.consume = 1'b1;
+      repeat (2) @(posedge det_clk);
+    end
+    if (fault == "fifo_overflow") begin
+      ready_percent = 0;
+      token_plan = '{SECTOR};
+      wait (dut.fifo_used == 3'd6);
+      @(posedge det_clk);
+      #0.1;
+      force dut.push = 1'b1;
+      repeat (2) @(posedge det_clk);
+    end
+    if (fault == "react_pending" || fault == "abandon_inactive") begin
+      token_plan = '{SECTOR};
+      wait_beat(100);
+      if (fault == "react_pending") force dut.u_handover.discard = 1'b1;
+      if (fault == "abandon_inactive") force dut.sector_active = 1'b0;
+      fab_reset(4);
+      repeat (4) @(posedge fab_clk);
+    end
+
+    $display("basic: sectors, drops and markers with random ready");
+    token_plan = '{SECTOR, DROP, SECTOR, MARKER, DROP, DROP, SECTOR};
+    wait_drained("basic");
+
+    $display("rate: ready always high, store always ready");
+    ready_percent = 100;
+    store_ready_percent = 100;
+    command_percent = 0;
+    token_plan = '{SECTOR, SECTOR};
+    wait_drained("rate");
+    $display("rate: last sector took %0d fab cycles for %0d beats", last_beat_cycle - first_beat_cycle + 1, BEATS);
+    if (last_beat_cycle - first_beat_cycle + 1 > BEATS + 8) begin
+      fail("output slower than one beat per fab_clk cycle");
+    end
+    store_ready_percent = 85;
+    command_percent = 20;
+
+    $display("backpressure: tokens pile up while the port is held");
+    ready_percent = 0;
+    token_spacing = 300;
+    token_plan = '{SECTOR, SECTOR, DROP, DROP, DROP, DROP, DROP, MARKER, MARKER, DROP, DROP, DROP, SECTOR};
+    repeat (4000) @(posedge fab_clk);
+    ready_percent = 60;
+    token_spacing = 40;
+    wait_drained("backpressure");
+
+    $display("fab reset in mid-sector");
+    token_plan = '{SECTOR, SECTOR};
+    wait_beat(1500);
+    fab_reset(5);
+    wait_drained("fab reset in mid-sector");
+
+    $display("fab reset with the last beat of a sector offered");
+    token_plan = '{SECTOR, DROP};
+    hold_until(1'b1, 1'b0, 40'h0);
+    fab_reset(4);
+    ready_percent = 70;
+    wait_drained("fab reset on a last beat");
+
+    $display("fab reset with a marker offered");
+    token_plan = '{MARKER, SECTOR};
+    hold_until(1'b1, 1'b1, 40'h1);
+    fab_reset(6);
+    ready_percent = 70;
+    wait_drained("fab reset on a marker");
+
+    $display("fab reset with a drop offered");
+    token_plan = '{DROP, SECTOR};
+    hold_until(1'b1, 1'b1, 40'h0);
+    fab_reset(5);
+    ready_percent = 70;
+    wait_drained("fab reset on a drop");
+
+    $display("fab reset with the sector's last beat still in the FIFO");
+    token_plan = '{SECTOR, DROP, SECTOR};
+    hold_at_beat(BEATS - 4);
+    fab_reset(4);
+    ready_percent = 70;
+    wait_drained("fab reset with the last beat queued");
+
+    $display("fab reset with the sector's last beat in the handover slot");
+    token_plan = '{SECTOR, MARKER};
+    hold_at_beat(BEATS - 2);
+    fab_reset(5);
+    ready_percent = 70;
+    wait_drained("fab reset with the last beat in the slot");
+
+    $display("fab reset with no item open");
+    fab_reset(4);
+    token_plan = '{SECTOR};
+    wait_drained("fab reset between items");
+
+    $display("fab reset with beat 0 of a sector offered");
+    token_plan = '{SECTOR, DROP};
+    hold_at_beat(0);
+    fab_reset(4);
+    ready_percent = 70;
+    wait_drained("fab reset on beat 0");
+
+    $display("fab reset right after a sector starts");
+    token_plan = '{SECTOR, MARKER};
+    wait_beat(1);
+    fab_reset(4);
+    wait_drained("fab reset after the first beat");
+
+    $display("det reset with a beat of a sector offered");
+    token_plan = '{SECTOR, SECTOR};
+    wait_beat(800);
+    ready_percent = 0;
+    repeat (5) @(posedge fab_clk);
+    det_reset(7, '{SECTOR, DROP}, 1'b1);
+    ready_percent = 70;
+    wait_drained("det reset on an offered beat");
+
+    $display("det reset with the register empty in mid-sector");
+    token_plan = '{SECTOR, SECTOR};
+    wait_beat(2000);
+    while (llr_valid) begin
+      @(posedge fab_clk);
+      #1.0;
+    end
+    det_reset(5, '{MARKER, SECTOR}, 1'b0);
+    wait_drained("det reset with the register empty");
+
+    $display("det reset with the last beat offered");
+    token_plan = '{SECTOR, SECTOR};
+    hold_until(1'b1, 1'b0, 40'h0);
+    det_reset(6, '{SECTOR}, 1'b0);
+    ready_percent = 70;
+    wait_drained("det reset on a last beat");
+
+    $display("det reset between fab_clk edges with a beat offered");
+    token_plan = '{SECTOR, MARKER};
+    wait_beat(3000);
+    ready_percent = 0;
+    repeat (5) @(posedge fab_clk);
+    det_reset(4, '{DROP, SECTOR}, 1'b0);
+    ready_percent = 70;
+    wait_drained("det reset between edges");
+
+    $display("det reset on a fab_clk edge in mid-sector with random ready");
+    token_plan = '{SECTOR};
+    wait_beat(1234);
+    det_reset(8, '{SECTOR}, 1'b1);
+    wait_drained("det reset on an edge");
+
+    $display("commands: %0d accepted, %0d in the first cycle after a reset; %0d abandons for %0d cuts",
+             commands_accepted, commands_first_cycle, abandons, cuts_expected);
+    $display("fab reset reactions: %0d replacements, %0d cut in the slot, %0d cut from the FIFO, %0d cut at the reader",
+             reacted_replace, reacted_slot, reacted_fifo, reacted_reader);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #5ms;
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule

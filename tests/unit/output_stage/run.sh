@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Output stage unit testbench
+
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=${BUILD_DIR:-$root/build/unit/output_stage}
+mkdir -p "$build"
+
+# build once
+echo "building the testbench in $build"
+if ! verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-WIDTH -Wno-DECLFILENAME \
+    --top-module output_stage_tb -F "$here/files.f" -Mdir "$build/obj" -o output_stage_tb > "$build/build.log" 2>&1; then
+  echo "FAIL: build, see $build/build.log"
+  exit 1
+fi
+
+failures=0
+
+# run the stream, reset and command scenarios
+echo "running the stream, reset and command scenarios"
+if "$build/obj/output_stage_tb" +seed=1 > "$build/scenarios.log" 2>&1 && grep -q "^BENCH PASS" "$build/scenarios.log" && ! grep -qE "BENCH FAIL|%Error|^ERROR" "$build/scenarios.log"; then
+  grep -E "done at|rate:|commands:|reactions:" "$build/scenarios.log"
+  echo "pass: scenarios"
+else
+  tail -n 5 "$build/scenarios.log"
+  echo "FAIL: scenarios"
+  failures=$((failures + 1))
+fi
+
+# each deliberate fault must trip its own assertion
+while read -r fault assertion; do
+  "$build/obj/output_stage_tb" +seed=1 +fault="$fault" > "$build/fault_$fault.log" 2>&1
+  if grep -q "Assertion failed.*\.$assertion:" "$build/fault_$fault.log"; then
+    echo "pass: fault $fault trips $assertion"
+  else
+    echo "FAIL: fault $fault did not trip $assertion"
+    failures=$((failures + 1))
+  fi
+done <<'FAULTS'
+token_overflow u_token_queue.a_no_overflow
+beat_withdrawn a_beat_held
+abandon_idle a_abandon_in_sector
+fifo_overflow u_beat_fifo.a_no_overflow
+fifo_underflow a_no_underflow
+consume_empty a_consume_head
+react_pending a_react_clean
+abandon_inactive a_abandon_active
+FAULTS
+
+if [ "$failures" -ne 0 ]; then
+  echo "output_stage: $failures failed"
+  exit 1
+fi
+echo "output_stage: all passed"
