@@ -1,0 +1,54 @@
+# Scan flop replacement
+
+source [file join [file dirname [info script]] common.tcl]
+read_stage 2_1_floorplan
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} { error "scan: no scan_en net" }
+
+# swap each plain flop for the scan flop of the same drive and threshold
+# The kit's SDFH cells have QN only, like the DFFHQN cells that synthesis used, so D, CLK
+# and QN keep their nets. The scan flop has more pins, so it is made anew under the old
+# name and group. Synchronizer flops (the two stages of each sync_cell, reset
+# synchronizers included) stay plain and off the chains.
+set swapped 0
+set kept 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master -> drive vt]} continue
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {\.stage[12]\$} $name]} {
+    incr kept
+    continue
+  }
+  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  if {$scan_master eq "NULL"} { error "scan: no SDFHx${drive}_ASAP7_75t_$vt in the libraries" }
+  set old_name [$inst getName]
+  set scan_inst [odb::dbInst_create $block $scan_master "${old_name}_scan"]
+  foreach pin {D CLK QN} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} { [$scan_inst findITerm $pin] connect $net }
+  }
+  [$scan_inst findITerm SE] connect $scan_enable
+  set group [$inst getGroup]
+  odb::dbInst_destroy $inst
+  $scan_inst rename $old_name
+  if {$group ne "NULL"} { $group addInst $scan_inst }
+  incr swapped
+}
+puts "scan: $swapped flops replaced, $kept synchronizer flops kept plain"
+
+# report any flop left without a scan twin
+set plain 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DFF|ASYNC)} $master] && ![regexp {\.stage[12]\$} [string map {\\ ""} [$inst getName]]]} {
+    puts "scan: $master [$inst getName] has no scan twin"
+    incr plain
+  }
+}
+if {$plain > 0} { error "scan: $plain flops could not be replaced" }
+
+write_stage 2_2_scan

@@ -1,0 +1,63 @@
+# Flow settings by stage
+
+# kit and run
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export THREADS = 6
+export DESIGN_NAME = itd
+export RESULTS_DIR = build/flow
+export SDC_FILE = constraints/func.sdc
+# empty keeps the top's own default
+export NUM_ENGINES ?=
+
+# libraries at the slow corner: flops RVT, logic RVT and LVT
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+export SLOW_LIB_FILES = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(foreach vt,RVT LVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 \
+    AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz)) \
+  $(LIB_DIR)/fakeram7_2048x39.lib $(LIB_DIR)/fakeram7_256x256.lib
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+export DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* \
+  DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* ICG*_ASAP7_75t_* HB*_ASAP7_75t_* *xp33_ASAP7_75t_*
+
+# floorplan
+export CORE_UTILIZATION = 53
+export CORE_MARGIN = 1.08
+export MACRO_CHANNEL = 10
+export MACRO_GAP = 2
+export MACRO_HALO = 1.08
+export ROW_MIN_WIDTH = 14
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+export FETCH_STRIP = 15
+export INGEST_STRIP = 10
+export ENGINE_DENSITY = 0.6
+export WB_STAGE_DENSITY = 0.4
+
+# pins and routing layers
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export CLOCK_PIN_LAYER = M7
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLOCK_ROUTING_LAYER = M4
+export CLOCK_WIRE_LAYER = M5
+
+# power grid
+export PDN_RAIL_WIDTH = 0.018
+export PDN_M5_WIDTH = 0.12
+export PDN_M5_PITCH = 5.4
+export PDN_M6_WIDTH = 0.288
+export PDN_M6_PITCH = 10.8
+export PDN_M7_WIDTH = 0.544
+export PDN_M7_PITCH = 21.6
+export PDN_MACRO_M5_PITCH = 5.4
+export MACRO_GRID_HALO = 0.5
+export IR_ACTIVITY = 0.2
+
+# placement
+export PLACE_DENSITY = 0.62
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export SETUP_SLACK_MARGIN = 0
