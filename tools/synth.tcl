@@ -1,0 +1,101 @@
+# Synthesis of itd
+#
+# gatesyn tools/synth.tcl OUT_DIR NUM_ENGINES THREADS SDC SOURCE...
+# A NUM_ENGINES of "-" keeps the top's own default.
+
+lassign $argv out_dir num_engines threads sdc
+set sources [lrange $argv 4 end]
+set platform $env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+file mkdir $out_dir
+
+puts "synth: itd with NUM_ENGINES=$num_engines on $threads threads"
+set parameters {}
+if {$num_engines ne "-"} { set parameters [list -parameter NUM_ENGINES=$num_engines] }
+set_thread_count $threads
+
+# slow corner libraries: flops RVT, logic RVT and LVT, memories last
+read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+foreach vt {RVT LVT} {
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+read_liberty $lib_dir/fakeram7_2048x39.lib
+read_liberty $lib_dir/fakeram7_256x256.lib
+
+# wires of the process
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/fakeram7_2048x39.lef
+read_lef $platform/lef/fakeram7_256x256.lef
+flow_source $platform/setRC.tcl
+
+# Flops must have a scan twin with the same clock edge and no asynchronous pin, so
+# DFFHQx4, falling-edge, set/reset and latch cells are barred; scan flops come later.
+set_dont_use {
+  DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* SDF*_ASAP7_75t_*
+  DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* HB*_ASAP7_75t_* *xp33_ASAP7_75t_*
+}
+
+# registers as written, stored uninverted
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Units, clock muxes and clock gates stay whole, so the floorplan finds the cells of a
+# unit by name. Synchronizers are flattened into their unit, which gives their flops the
+# same dotted names in synthesis as in the layout.
+set_keep_hierarchy {
+  ingest sample_buffer trellis_engine offset_smoother llr_store output_stage wb_pipe wb_stage
+  clock_mux clock_gate
+}
+
+read_rtl -top itd {*}$parameters $sources
+read_sdc -read_dir /opt/signoff $sdc
+
+puts "synth: building"
+synthesize -stages $out_dir/stages
+
+report_results > $out_dir/results.txt
+report_cell_usage > $out_dir/cell_usage.txt
+report_estimate > $out_dir/estimate.txt
+write_register_record -flat $out_dir/registers.tsv
+write_netlist -flat -paths $out_dir/itd.v
+
+# count cells per unit of the top
+set units {u_ingest u_sample_buffer u_offset_smoother u_llr_store u_output_stage u_wb_pipe}
+set engines 0
+foreach cell [get_cells *] {
+  if {[regexp {^g_engine\[(\d+)\]} [get_full_name $cell] -> engine]} { set engines [expr {max($engines, $engine + 1)}] }
+}
+for {set engine 0} {$engine < $engines} {incr engine} {
+  lappend units "g_engine\[$engine\].u_trellis_engine"
+}
+set counts [dict create]
+foreach unit $units { dict set counts $unit 0 }
+dict set counts wrappers 0
+dict set counts top 0
+foreach cell [get_cells *] {
+  set name [get_full_name $cell]
+  set owner top
+  foreach unit $units {
+    if {[string first "$unit/" $name] == 0 || [string first "$unit." $name] == 0} {
+      set owner $unit
+      break
+    }
+  }
+  if {$owner eq "top" && [regexp {^u_\w+_(clock_mux|reset_sync)[./]} $name]} { set owner wrappers }
+  dict incr counts $owner
+}
+set report [open $out_dir/unit_cells.txt w]
+set total 0
+dict for {unit count} $counts {
+  puts $report [format "%-36s %7d" $unit $count]
+  incr total $count
+}
+puts $report [format "%-36s %7d" total $total]
+close $report
+puts "synth: [llength [get_cells *]] cells in $engines engines, netlist $out_dir/itd.v"
