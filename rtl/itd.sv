@@ -3,7 +3,7 @@
 module itd
   import itd_pkg::*;
 #(
-  parameter int NUM_ENGINES = 4
+  parameter int NUM_ENGINES = 3
 ) (
   input  logic         adc_clk,
   input  logic         adc_rst_n,
