@@ -378,6 +378,14 @@ module detect_sequencer
     end
   end
 
+  // check that iteration 2 waits for its estimates
+  always @(posedge clk) begin
+    if (!rst && dispatch && step == STEP_SECOND) begin
+      a_estimates_valid: assert (est_count_in > 12'(last ? window : window + 11'd1))
+        else $error("detect_sequencer: window %0d dispatched with %0d estimates valid", window, est_count_in);
+    end
+  end
+
   for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_command
     always_ff @(posedge clk) begin
       if (rst)

@@ -549,4 +549,12 @@ module trellis_engine
     end
   end
 
+  // check that every read stays inside the sector
+  always @(posedge clk) begin
+    if (!rst && rd_valid) begin
+      a_read_in_sector: assert (rd_word < 13'd6144)
+        else $error("trellis_engine: read of buffer word %0d outside the sector", rd_word);
+    end
+  end
+
 endmodule
