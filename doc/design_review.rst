@@ -7,8 +7,8 @@ alone, by working concrete cases through it and recomputing its budgets. Each
 fault below was shown with its failing case. The rows DR-1 to DR-9 come from the
 first review and SR-1 to SR-6 from the second. The fixes are part of the
 Tautog-ITD detector specification and the Tautog-ITD interface specification.
-The runs named in the last column are those planned for the testbench
-(|TBD-bench-names|).
+The runs and assertions named in the last column are those of the testbench and
+the RTL, described in the Tautog-ITD verification plan.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +31,8 @@ The runs named in the last column are those planned for the testbench
      - Order kept per window at all iteration and engine counts. The reader
        takes window k only once it is written, and a writer waits on window k
        until the previous sector's window k has been read.
-     - one_iteration, iteration_switch, the LLR store assertions, and a short
-       run at three engines if the chosen count differs
+     - one_iteration and iteration_switch at three engines, the
+       ``llr_store`` assertions a_read_after_write and a_write_after_read
    * - DR-2
      - serious
      - The LLR port had no sector mark. det reset during output withdrew an
@@ -42,7 +42,8 @@ The runs named in the last column are those planned for the testbench
      - llr_last on the last beat of each sector. A dropped or cut sector is
        sent in stream order as one beat with llr_drop and llr_last. Only fab
        reset clears the beat register, and an offered beat stays offered.
-     - reset_det, backpressure, the handshake check in all runs
+     - reset_det, backpressure, the handshake check in all runs, the
+       ``beat_port`` assertion a_beat_held
    * - DR-3
      - serious
      - Sectors are framed by counting 9,216 ADC words. After adc or det reset
@@ -63,8 +64,8 @@ The runs named in the last column are those planned for the testbench
      - Engine re-estimated at 11,500 cells and the outline at about
        83,000 µm². The sizing rule stands. With three engines the throughput
        goal is listed as pending with its figure.
-     - the first synthesis's cells per unit and NUM_ENGINES in its run
-       record, workload (``FIGURE sector_cycles``)
+     - run R01 (about 17,500 cells per engine, NUM_ENGINES = 3), workload
+       (``FIGURE sector_cycles`` 26,032, goal pending)
    * - DR-5
      - serious
      - RVT clock buffers give about 370 ps of insertion against the 350 ps
@@ -74,7 +75,7 @@ The runs named in the last column are those planned for the testbench
      - Both trees from LVT clock buffers and inverters, with clock wires on M5
        and above. Flops stay RVT.
      - the clock tree script on each database after the tree, per domain and
-       corner
+       corner (not run yet)
    * - DR-6
      - minor
      - Windows 0 and 1151 read their outer warm-up from buffer words -3 to -1
@@ -83,8 +84,9 @@ The runs named in the last column are those planned for the testbench
        differ there.
      - The outer warm-up of the two edge windows is skipped and the recursion
        starts from equal metrics, in the model and in the RTL.
-     - workload with sector ends that differ strongly, the engine assertion
-       on the sample address range
+     - workload with sector ends that differ strongly and the bit-exact
+       comparison of windows 0 and 1151 in all runs, the ``trellis_engine``
+       unit bench's edge windows
    * - DR-7
      - minor
      - The smoother turnaround of 40 cycles was shorter than its dependency,
@@ -92,7 +94,8 @@ The runs named in the last column are those planned for the testbench
        for the estimates of the first round of iteration 2.
      - 60 cycles budgeted, and each window of iteration 2 starts on a
        handshake that its estimates are valid.
-     - the engine assertion on estimate validity, workload
+     - the ``sample_buffer`` unit bench's check of the estimates at each
+       dispatch, the ``offset_smoother`` assertions, workload
    * - DR-8
      - minor
      - The rule that nets over 150 µm get one more stage would give the 255 µm
@@ -100,7 +103,7 @@ The runs named in the last column are those planned for the testbench
      - The write-back bus is exempt, and its middle segment has the whole
        2 ns period.
      - the latency check of wb_out in all runs, the segment's slack in the
-       run records
+       run records (after routing)
    * - DR-9
      - minor
      - Three engines were given as about 1.3 GS/s, but 24,876 cycles per
@@ -114,8 +117,9 @@ The runs named in the last column are those planned for the testbench
        applied the new taps, spacing or iteration count to samples recorded
        under the old ones.
      - The three registers are captured when the sector's first ADC word
-       reaches det_clk and are kept with its sample group.
-     - config_midstream, iteration_switch
+       reaches det_clk and are kept with its sample group. Fixed in the design
+       as built.
+     - config_midstream, iteration_switch, reset_adc, reset_fab
    * - SR-2
      - serious
      - Nothing bounded adc_valid around a resync. A word sent before the
@@ -123,7 +127,8 @@ The runs named in the last column are those planned for the testbench
        framing after the resync and begin the new sector one word early.
      - adc_valid must be low for a quiet window before and after the fab_clk
        edge that takes the resync, derived from the worst latencies of the
-       command path and the ADC path.
+       command path and the ADC path. The design needs about a quarter of the
+       specified window. Fixed in the design as built.
      - resync_limits at both limits
    * - SR-3
      - serious
@@ -132,8 +137,10 @@ The runs named in the last column are those planned for the testbench
        launching flop between clock edges violates setup or hold at the
        capturing flop of the other domain.
      - Each reset is synchronized in its domain for assertion and release, and
-       all other flops use a synchronous reset. Crossing signals then change only on clock edges.
-     - reset_adc, reset_det, reset_fab, the four-state reset simulation, the
+       all other flops use a synchronous reset. Crossing signals then change
+       only on clock edges. Fixed in the design as built.
+     - reset_adc, reset_det, reset_fab, the ingest unit bench with
+       synchronizers that resolve late, the four-state reset simulation, the
        sign-off crossing and timing checks
    * - SR-4
      - serious
@@ -146,16 +153,17 @@ The runs named in the last column are those planned for the testbench
      - With two iterations, iteration 1 and the smoother's first pass run from
        the last window to the first and iteration 2 runs in sector order. One
        iteration stays in sector order. The decoder then needs 44% at line
-       rate.
-     - backpressure (60% at line rate with no drop), workload
+       rate. Fixed in the design as built.
+     - backpressure (60% acceptance), iteration_switch, workload
    * - SR-5
      - serious
      - fab reset during LLR output withdrew the beat on offer and left a short
        sector that was not marked as dropped, so the decoder took a damaged
        sector for a whole one.
      - After fab reset the rest of any sector whose last beat had not been
-       taken is discarded, and the sector is closed by one drop beat.
-     - reset_fab
+       taken is discarded, and the sector is closed by one drop beat. Fixed in
+       the design as built.
+     - reset_fab, token_queue
    * - SR-6
      - serious
      - Sectors lost in det reset gave no drop beat, so the decoder's numbering
@@ -163,7 +171,7 @@ The runs named in the last column are those planned for the testbench
      - Each resync puts a marker beat (llr_drop and llr_last with data 1) into
        the stream in order, and the decoder restarts its numbering there. The
        interface specification states which unsent sectors det reset
-       discards.
+       discards. Fixed in the design as built.
      - reset_det, resync_limits
 
 Two points of the first review did not change the plan. Fixing NUM_ENGINES at
@@ -171,7 +179,3 @@ four from the cycle budget was not taken, because the requirements make the
 engine count the sizing parameter, set from the first cell count, and accept
 three. The minimum of 20 ps on wb_out is taken as written, as an output delay
 with a minimum of 20 ps.
-
-.. Values still open. Each is filled in once here.
-
-.. |TBD-bench-names| replace:: **TBD-bench-names: confirm against the testbench when it lands**

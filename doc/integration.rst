@@ -85,8 +85,9 @@ After power-on you bring the block up as follows:
 2. Send the configuration commands, if the reset values do not suit the zone.
 3. Send a resync command while adc_valid is held low for the quiet window of the
    interface specification, section Resynchronisation.
-4. Start the ADC stream at the first sector. The first LLR beat is the marker of
-   that resync.
+4. Start the ADC stream at the first sector, keeping the recovery times after
+   reset of the interface specification, section Resets. The first LLR beat is
+   the marker of that resync.
 
 After an adc or det reset alone, steps 3 and 4 are needed again. A fab reset
 alone needs no resync, but the configuration returns to its reset values.
@@ -146,13 +147,25 @@ Port timing
      - output 3,000 ps
      - output 0 ps
      - shift
+   * - scan_in
+     - clock of its chain
+     - south
+     - input 300 ps
+     - input 50 ps
+     - func
+   * - scan_out
+     - clock of its chain
+     - south
+     - output 300 ps
+     - output 0 ps
+     - func
 
 scan_en and scan_mode are static within each mode and are held by case analysis.
 They carry no timed path. The ready signals take the budgets of their
 interface's direction, since they face the same fab_clk neighbours. Inputs are
-driven by |TBD-driver-cell| and outputs drive |TBD-output-load| in the
-constraints and the timing models. Each output is driven from registers placed
-near its pin, with no path from an input.
+driven by BUFx4_ASAP7_75t_R and outputs drive 4 fF in the constraints and the
+timing models. Each output is driven from registers placed near its pin, with no
+path from an input.
 
 Pins and layers
 ===============
@@ -196,15 +209,16 @@ block never reads the bus, and the chip may use any encoding on it.
 Power
 =====
 
-The supply pins are the VDD and VSS straps on M7 over the whole block, 0.288 µm
+The supply pins are the VDD and VSS straps on M7 over the whole block, 0.544 µm
 wide at a pitch of 21.6 µm per pair. The chip connects to them along their
 length from M8. The drop inside the block stays under the specification's 2% per
 rail with the M7 straps held at the supply, and the drop in the chip's grid adds
-to it as the chip level's share. The block draws about 75 mW at TT, 0.7 V and
-1.0 GHz with four engines, which is about 107 mA per rail. Of that, 33 mW are
-the macros at the fixed figures of 3 mW for each fakeram7_2048x39 and 6 mW for
-the fakeram7_256x256, and about 42 mW are cells and clock trees. The workload
-run's activity replaces the cell figure.
+to it as the chip level's share. The flow's estimate for the placed block with
+three engines is 65.4 mW at SS, 0.63 V and an activity of 0.2, with a static
+drop of 0.92% on VDD and 0.75% on VSS. These are estimates, not sign-off
+figures. The grid is sized with the macro figures that the requirements fix,
+3 mW for each fakeram7_2048x39 and 6 mW for the fakeram7_256x256, and the
+workload run's activity will replace the assumed one.
 
 Scan
 ====
@@ -212,10 +226,11 @@ Scan
 The block has eight scan chains, shifted at up to 100 MHz on scan_clk with
 scan_mode and scan_en both held at 1. Chains 0 to 5 hold det_clk flops, chain 6
 fab_clk flops and chain 7 adc_clk flops. No chain crosses between clock trees,
-so none has a lockup latch. The chains are stitched after placement, and their
-lengths are |TBD-chain-lengths|. The synchronizer flops and the macros are not
-on the chains, and the macros' contents are lost in shift. Capture is not a mode
-of this block.
+so none has a lockup latch. The chains are stitched after placement. With three
+engines chains 0 to 5 hold about 2,754 flops each, chain 6 holds 600 and chain 7
+holds 422, 17,546 scan flops in all. The 20 synchronizer flops and the macros
+are not on the chains, and the macros' contents are lost in shift. Capture is
+not a mode of this block.
 
 Hand-off views
 ==============
@@ -239,12 +254,8 @@ Hand-off views
    * - SDC
      - constraints for the modes func and shift
 
-The Makefile builds all of these from a clean checkout. The macros have a
-typical-only timing view, and the figures in the timing models that rest on them
-are estimates. The hold-buffer area is measured on the final routed database.
-
-.. Values still open. Each is filled in once here.
-
-.. |TBD-driver-cell| replace:: **TBD-driver-cell**
-.. |TBD-output-load| replace:: **TBD-output-load**
-.. |TBD-chain-lengths| replace:: **TBD-chain-lengths**
+The Makefile is to build all of these from a clean checkout. The clock tree and
+routing have not been run yet, so the views and the clock tree figures above are
+still targets. The macros have a typical-only timing view, and the figures in
+the timing models that rest on them are estimates. The hold-buffer area is
+measured on the final routed database.

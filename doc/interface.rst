@@ -194,11 +194,13 @@ Commands and configuration
 ==========================
 
 A command word is taken at every rising fab_clk edge at which cmd_valid and
-cmd_ready are both high. cmd_ready is 0 from the time fab reset or det reset
-takes effect until |TBD-cmd-ready-delay| fab_clk cycles after the later of
-fab_rst_n and det_rst_n rises. Otherwise it is 1, and the block takes one
-command per fab_clk cycle. Commands act in the order taken. Bits 31:28 hold the
-opcode, and bits that a command does not use are ignored.
+cmd_ready are both high. cmd_ready is 0 while fab reset or det reset is in
+effect, and it rises at the second rising fab_clk edge after the later of
+fab_rst_n and det_rst_n rises, so the first command can be taken at the third.
+Otherwise it is 1, and the block takes one command per fab_clk cycle. Commands
+act in the order taken. Bits 31:28 hold the opcode, and bits that a command does
+not use are ignored. At det reset cmd_ready falls one fab_clk cycle late, as
+given in Resets, section Limitations.
 
 .. list-table::
    :header-rows: 1
@@ -254,15 +256,16 @@ Configuration capture
 All three registers are captured together when a sector's first ADC word reaches
 det_clk. The captured values stay with the sector's sample group and are used
 when the sector is detected. A command taken later therefore affects only
-sectors that begin later. Measured at the ports, a configuration command applies
-to each sector whose first valid word comes to the ADC port more than
-|TBD-config-after| after the fab_clk edge that takes the command. It applies to
-no sector whose first valid word came more than |TBD-config-before| before that
-edge. For a first word in between, each register is captured with either its old
-or its new value, never a mix of bits. Two commands sent close together can thus
-give a sector the new taps and the old spacing. To be sure of the outcome, send
-configuration while no sector's first word falls in that window, for example in
-the middle of a sector.
+sectors that begin later. Measured at the ports, a command taken at a fab_clk
+edge applies to every sector whose first valid word is sampled at the ADC port
+later than 4 ns before that edge, and to none whose first word was sampled 7 ns
+or more before it. The ADC word takes longer to reach the capture than the
+command does, and the Tautog-ITD detector specification, section Ingest, derives
+these figures. For a first word in between, the configuration is captured either
+before or after the command as a whole, and two commands sent close together can
+thus give a sector the new taps and the old spacing. To be sure of the outcome,
+keep each configuration command at least 100 ns away from any sector's first
+valid word, for example by sending it in the middle of a sector.
 
 A sector that began before a fab reset keeps what it captured. Sectors that
 begin after it use the reset values until new commands arrive.
@@ -310,10 +313,14 @@ Handshake
 * While llr_valid is 0 the other three outputs carry no meaning.
 
 With llr_ready held high, a sector's beats come one per fab_clk cycle, except
-where the output stage waits for windows that are not yet written (three engines
-at one iteration). To keep the top zone's line rate at four or five engines, the
-decoder must take beats in at least 4,608 of every 10,532 fab_clk cycles on
-average (44%). Below that, sectors are dropped.
+where the output stage waits for windows that are not yet written. Three
+engines write a window per 10.7 det_clk cycles in a sector's last iteration, and
+its beats then come at that pace, about three beats in four fab_clk cycles. To
+keep the top zone's line rate at four or five engines, the decoder must take
+beats in at least 4,608 of every 10,532 fab_clk cycles on average (44%). Below
+that, sectors are dropped. At three engines some sectors are dropped at line
+rate whatever the decoder does (see the Tautog-ITD detector specification,
+section Cycle budget).
 
 Stream order
 ------------
@@ -352,8 +359,13 @@ but the closing drop beat, if one is due, until the marker of the next resync.
 Each gap that det reset leaves is thus followed by a marker. After power-on the
 first beat is the marker of the first resync.
 
-The output stage holds up to |TBD-token-queue-depth| items that have not begun
-to be sent. |TBD-token-queue-full|
+The output stage keeps the items that have not begun to be sent in a queue of
+eight entries. One entry holds a detected sector, a run of up to 4,095 drop
+beats or a run of up to 4,095 markers in a row. An item that finds the queue
+full, and cannot join the newest entry, is lost and its beat is missing from the
+stream. This cannot happen unless more than one resync is taken, or more than
+4,095 sectors in a row are dropped, while the decoder holds the output back
+(see the Tautog-ITD detector specification, section Output stage).
 
 Resynchronisation
 =================
@@ -367,12 +379,14 @@ resync while the ingest discards after a reset gives only the marker. Two
 resyncs with no valid word between them give two markers.
 
 The command and the ADC words reach the ingest through paths of different
-latency. The sequencer must therefore hold adc_valid low from at least
-|TBD-resync-quiet-before| before the fab_clk edge that takes the resync until at
-least |TBD-resync-quiet-after| after it. The last valid word before the window
-then belongs to the old state, either the cut sector or the discarded words, and
-the first valid word after the window begins the new sector. A valid word inside
-the window can land on either side, which shifts the framing by one word.
+latency. The sequencer must therefore hold adc_valid low from at least 20 ns
+before the fab_clk edge that takes the resync until at least 10 ns after it.
+The last valid word before the window then belongs to the old state, either the
+cut sector or the discarded words, and the first valid word after the window
+begins the new sector. A valid word inside the window can land on either side,
+which shifts the framing by one word. The design needs only about 7 ns before
+the edge and 0 ns after it (derived in the Tautog-ITD detector specification,
+section Ingest), so these limits hold with margin.
 
 Write-back pass-through
 =======================
@@ -409,26 +423,52 @@ reset of one domain alone does the following.
    * - det
      - all det_clk logic, the FIFO on both sides, the carried offset (to 0)
      - ADC words discarded, cmd_ready 0, a beat on offer stays
-     - The sector being sent is closed with one drop beat after the beat on
-       offer is taken, unless the last beat taken had llr_last. All other
-       items give nothing.
+     - The port takes no more beats from inside the block. If the last beat
+       that reached the beat register, on offer or taken, is not the last
+       beat of its item, the item is closed with one drop beat after the beat
+       on offer is taken. If that beat has llr_last, no close beat follows.
+       All other items give nothing.
      - ADC words are discarded until a resync, whose marker is the next item.
        Configuration is kept
    * - fab
      - configuration registers (to reset values), the beat register, the
        command parser, ``wb_pipe``
      - cmd_ready 0, llr_valid 0, wb_out 0, framing and detection go on
-     - An item that had begun to be sent and whose last beat had not been
-       taken is closed after the reset, a sector by one drop beat (its
-       remaining LLRs are discarded) and a marker by the marker again. Later
-       items are sent normally.
+     - An item is open when one of its beats is on offer, or when the last
+       beat taken is not its last beat. The open item is replaced by one beat,
+       sent first after the reset. A sector or a drop beat is replaced by a
+       drop beat and a marker by a marker beat. The rest of a cut sector is
+       discarded, and a sector whose first beat was on offer gives only the
+       drop beat. Later items are sent normally.
      - no resync is needed and no marker is sent
 
 With det reset and fab reset both in effect, as at power-on, the block starts
-empty and sends nothing before the first resync's marker. The outcome of a
-resync taken while adc_rst_n is low, or shortly after it rises, is
-|TBD-resync-during-adc-reset|. To avoid that case, send the resync only once
-adc reset has ended.
+empty and sends nothing before the first resync's marker.
+
+After adc or det reset the FIFO is flushed, and ADC words are dropped at its
+write side until the flush has ended. The sequencer must keep the following
+times, on top of the resync quiet window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Reset
+     - Resync
+     - First valid word of the new sector
+   * - adc
+     - taken at least 15 ns after adc_rst_n falls, while adc_rst_n is low or
+       after it rises
+     - sampled at least 15 ns after adc_rst_n rises
+   * - det
+     - taken at any edge with cmd_ready high
+     - sampled at least 35 ns after det_rst_n rises (the design needs
+       28.5 ns at worst)
+
+A resync taken while adc_rst_n is low is kept through the flush, and the first
+valid word after the flush begins the sector. A resync taken less than 15 ns
+after adc_rst_n falls can come before the flush starts. Its marker is sent,
+but the flush sets the ingest discarding again, and another resync is needed.
 
 An access in the first cycle after a reset ends has the following outcome.
 
@@ -449,6 +489,24 @@ An access in the first cycle after a reset ends has the following outcome.
        cmd_ready high. With llr_ready high from the first cycle, the first
        beat offered is taken at once, and it is the closing drop beat if one is
        due. A wb_in value in the first cycle is on wb_out two cycles later.
+
+Limitations
+-----------
+
+The design as built has two known limitations at resets.
+
+* cmd_ready follows det reset through one fab_clk register, so when det reset
+  takes effect between two fab_clk edges, the block can still take a command
+  at the next edge. A configuration command taken there reaches its register,
+  but a resync taken there is lost, with no marker, and the ingest keeps
+  discarding. To avoid this, send no resync from the time det_rst_n falls until
+  cmd_ready is 0.
+* Overlapping fab and det resets during traffic are not handled, and this item
+  is open. A sector open at the port is not closed, and a fab reset that comes
+  before a det reset's close beat has been taken loses that beat. The marker
+  of the next resync restarts the decoder's numbering. To avoid this, assert
+  the two resets together only as at power-on, or apply one only after the
+  other has ended and its close beat has been taken.
 
 Where requests meet
 ===================
@@ -491,11 +549,20 @@ Where requests meet
    * - A valid ADC word inside the resync quiet window
      - Free. The word can fall on either side of the resync, and the
        sequencer must avoid it.
+   * - A resync and the FIFO flush of adc reset
+     - The resync is kept if taken at least 15 ns after adc_rst_n falls, as
+       in Resets.
+   * - A resync and the onset of det reset
+     - The resync can be lost, as in Resets, section Limitations.
+   * - A new item and a full token queue
+     - The item is lost, as in Stream order.
    * - fab reset and a beat on offer
-     - The beat is withdrawn and its item is closed after the reset, as in
+     - The beat is withdrawn and its item is replaced after the reset, as in
        Resets.
    * - det reset and a beat on offer
      - The beat stays until taken.
+   * - fab reset and det reset overlapping in traffic
+     - Not handled, as in Resets, section Limitations.
    * - Items waiting for the LLR port at det reset
      - Lost without beats, and the next resync's marker follows.
 
@@ -511,14 +578,3 @@ at 1 and scan_clk clocks all three domains. Chain c shifts scan_in[c] in at each
 rising scan_clk edge and shows its last flop on scan_out[c]. Chains 0 to 5 hold
 det_clk flops, chain 6 fab_clk flops and chain 7 adc_clk flops. The macros'
 contents are not kept across shift.
-
-.. Values still open. Each is filled in once here.
-
-.. |TBD-cmd-ready-delay| replace:: **TBD-cmd-ready-delay**
-.. |TBD-config-after| replace:: **TBD-config-after**
-.. |TBD-config-before| replace:: **TBD-config-before**
-.. |TBD-token-queue-depth| replace:: **TBD-token-queue-depth**
-.. |TBD-token-queue-full| replace:: **TBD-token-queue-full**
-.. |TBD-resync-quiet-before| replace:: **TBD-resync-quiet-before**
-.. |TBD-resync-quiet-after| replace:: **TBD-resync-quiet-after**
-.. |TBD-resync-during-adc-reset| replace:: **TBD-resync-during-adc-reset**

@@ -5,11 +5,12 @@ Tautog-ITD detector specification
 The block ``itd`` is the iterative offset-estimating detector of a drive read
 channel, built in ASAP7 for 1.0 GHz. It takes one 4 KiB sector of 36,864 six-bit
 ADC samples at a time and runs a windowed max-log soft-output trellis over it.
-An offset smoother then estimates the residual DC and timing offset of each
+An offset smoother then estimates an additive offset in sample units for each
 32-sample segment from the trellis output, the trellis runs a second time with
 branch metrics corrected by those estimates, and 36,864 five-bit LLRs go to the
-LDPC decoder. The decoder's 264-bit write-back bus passes through the block in
-two fab_clk cycles.
+LDPC decoder. The offset absorbs DC offset and the slowly varying mean error
+that a residual timing offset leaves. No timing phase is estimated. The
+decoder's 264-bit write-back bus passes through the block in two fab_clk cycles.
 
 The block is implemented flat as one level with the top module ``itd``. It must
 take one sector per 21,000 det_clk cycles, which covers the top zone's 1.75 GS/s
@@ -34,7 +35,7 @@ Sizes
    * - Warm-up
      - 16 samples ahead of the window (forward) and 16 after it (backward)
    * - NUM_ENGINES (N)
-     - top parameter, 3 to 5, set at the first synthesis
+     - top parameter, 3 to 5, set to 3 by the first synthesis (run R01)
    * - LLR
      - 5-bit two's complement, -16 to 15, positive when bit 1 is more likely
    * - LLR beat
@@ -45,12 +46,13 @@ Units and data flow
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 52 16
+   :widths: 18 14 44 12 12
 
    * - Unit
      - Clock
      - Function
      - Planned cells
+     - Cells in R01
    * - ``ingest``
      - adc_clk, det_clk
      - ADC input registers, an asynchronous FIFO of 16 words with Gray
@@ -58,12 +60,14 @@ Units and data flow
        framing, resynchronisation, configuration capture, drop decisions and
        stream-order tokens
      - 1,500
+     - 1,788
    * - ``sample_buffer``
      - det_clk
      - Six sample macros in groups A and B, the engines' read ports and the
        detect sequencer (group states, iteration order, window dispatch,
        smoother control, carried offset)
      - 800
+     - 5,092
    * - ``trellis_engine`` x N
      - det_clk
      - One window per 32 cycles: three 8-state ACS arrays (forward, backward,
@@ -71,31 +75,37 @@ Units and data flow
        metrics in flops, a sample fetch, LLRs, the segment statistic
        and LLR word packing
      - 11,500 each
+     - about 17,500 each
    * - ``offset_smoother``
      - det_clk, gated
      - Eight offset states per segment, first pass into the forward-message
        macro, second pass into a ring of 16 estimates
      - 3,500
+     - 4,519
    * - ``llr_store``
      - det_clk
      - Three single-port banks, a queue per requester, the bank arbiter and
        the per-window order rules
      - 3,000
+     - 3,367
    * - ``output_stage``
      - det_clk, fab_clk
      - Token queue, store reader, packing into beats, the 2:1 crossing into
        fab_clk, the LLR port, the command parser and configuration registers
      - 2,500
+     - 2,422
    * - ``wb_pipe``
      - fab_clk
      - Two register stages of the write-back bus (``u_stage1``,
        ``u_stage2``)
      - 1,100
+     - 1,588
    * - ``clock_mux``, ``clock_gate``, ``sync_cell``, ``reset_sync``
      -
      - Wrappers of the clock mux, the integrated clock gate, the two-flop
        synchronizer and the reset synchronizer
      - 100
+     - 28 with the top
 
 ADC words enter ``ingest`` on the west edge at adc_clk and cross into det_clk
 through the FIFO. The ingest turns each three ADC words into two buffer words
@@ -109,12 +119,14 @@ tell the output stage the order of detected, dropped and cut sectors and of
 resynchronisation markers.
 
 Each unit-to-unit interface is registered at both ends. NUM_ENGINES is the
-sizing parameter. At the first synthesis you count the synthesized cells and set
-it to the value that comes nearest 48,000 instances. The estimates above give
-47,000 cells at three engines, 58,500 at four and 70,000 at five, which makes
-three the likely outcome. Three engines miss the 21,000-cycle goal (see the
-cycle budget below). In that case the goal is listed as pending with its figure,
-and the design is neither padded nor cut to move the count.
+sizing parameter, set to the count whose synthesized cells come nearest 48,000
+instances. Run R01 synthesized the RTL at commit 5dcc99a at each allowed count
+and gave 71,189 cells at three engines, 90,309 at four and 109,771 at five, so
+NUM_ENGINES is 3. The engine is about half again its planned size, because each
+enabled register of its 32-entry metric store costs a flop, an inverter and a
+hold multiplexer, and the store alone takes about 7,100 cells. Three engines
+miss the 21,000-cycle goal (see Cycle budget). The goal stays pending with its
+figure, and the design is neither padded nor cut to move the count.
 
 Detection algorithm
 ===================
@@ -244,6 +256,13 @@ macro. The second pass runs ahead of iteration 2 from segment 0 up to 1151::
 The estimate index is the first minimum of P_n found in the order 4, 3, 5, 2, 6,
 1, 7, 0, and est_n = (index - 4) sp.
 
+The offset states have a limited reach. With the default taps the expected
+values e(p, a) lie on a grid of 2 g3 = 4, so an offset error of 4 moves every
+level onto another one. The trellis can then explain the shifted samples with
+other bits, and S_w shows little of the error. In the reference model, with the
+default taps and sp = 2, the smoother tracks drift and steps of up to about two
+LSB per sector but not a jump of four or more within a sector.
+
 Iterations and the carried offset
 ---------------------------------
 
@@ -268,17 +287,29 @@ samples, on the configuration of the sector and on the carried offset.
 Detection schedule
 ==================
 
+The detect sequencer inside ``sample_buffer`` keeps a state per sample group,
+FREE, FILLING, FULL and DETECTING in turn. The ingest claims a free group at a
+sector's first word, a complete fill makes it FULL, and a cut returns it to
+FREE. Full groups are detected in fill order. A sector starts once every window
+of the sector before has been dispatched and, with two iterations, once the
+smoother's second pass for it has ended. A group becomes FREE 3 to 4
+cycles after its last window reports done, so iteration 1 of the next sector
+overlaps the drain of the previous one by about 80 cycles.
+
 Within one iteration the i-th window in processing order goes to engine i mod N,
 counting from i = 0 at the start of each iteration. In iteration 1 of a
 two-iteration sector, window w therefore goes to engine (1151 - w) mod N, and in
-iteration 2 to engine w mod N. An engine processes its commands in order and
-finishes its windows in processing order.
+iteration 2 to engine w mod N. An engine holds at most eight windows
+outstanding, processes its commands in order and finishes its windows in
+processing order.
 
-A window of iteration 2 is started only when the estimates of its segment and of
-its neighbours (those that exist) are valid. The sequencer learns this from the
-smoother's estimate count by handshake and never by a fixed count of cycles. The
-smoother keeps its estimates in a ring of 16 and produces est_n only while n is
-below the lowest window not yet dispatched plus 14.
+A window w of iteration 2 is dispatched only once est_0 to est_(w+1) (up to
+est_1151) have been read from the smoother's ring, each after the smoother's
+estimate count has passed its index. The sequencer therefore waits on the
+smoother by handshake and never by a fixed count of cycles. The smoother keeps
+its estimates in a ring of 16 and produces est_n only while n is below the
+lowest window not yet dispatched plus 14. The carried offset takes est_1151 when
+the second pass ends.
 
 Iteration 2 writes in sector order, and the output stage reads each window right
 behind the engine that writes it. Iteration 1 of the next sector writes nothing
@@ -310,9 +341,9 @@ takes ceil(1,152 / N) rounds of 32 cycles.
      - 110
      - 110
      - 110
-   * - Smoother turnaround (needed: 12 N)
-     - 60 (36)
-     - 60 (48)
+   * - Smoother turnaround (needed: 28 + 8 (N - 1))
+     - 60 (44)
+     - 60 (52)
      - 60 (60)
    * - Iteration 2 with fill and drain
      - 12,398
@@ -334,26 +365,42 @@ takes ceil(1,152 / N) rounds of 32 cycles.
      - 12,418
      - 9,346
      - 7,522
+   * - Measured on the sample-buffer unit bench, behavioural engines
+     - 24,713
+     - 18,574
+     - 14,920
+   * - Measured there with one iteration
+     -
+     - 9,298
+     -
 
 The fill and drain of an iteration comes from its first window, which cannot
 start its backward pass before its forward warm-up and forward pass are done (48
 cycles), and from its last window, which ends with the backward pass, the LLR
 computation and the store write, plus the sample fetch latency.
 
-The smoother takes about six cycles per segment. It keeps up with iteration 1
-when that step is at most 32 / N cycles, which is 6.4 at five engines. The
-turnaround is derived as follows. The last N windows of iteration 1 end
-together, which leaves the first pass up to N - 1 segments (6 (N - 1) cycles).
-The last engine of the first round of iteration 2 then needs est_0 to est_N (6
-(N + 1) cycles). The sum is 12 N cycles, which the 60 budgeted cycles cover up
-to five engines.
+The smoother takes at most one statistic every four cycles, so it keeps up with
+iteration 1 up to eight engines. Its first pass takes about 4,616 cycles when
+the statistics are always offered, and it reports the pass done 10 to 12 cycles
+after the last statistic. The second pass counts est_0 8 cycles after its start
+and est_1 after 12, then one estimate every four cycles while the ring has
+room, so est_1 is ready about 28 cycles after the last statistic. The
+turnaround follows from these figures. The last N windows of iteration 1 end
+together, which leaves the first pass up to N - 1 statistics (4 (N - 1)
+cycles). The last engine of the first round of iteration 2 then needs est_0 to
+est_N, which come 4 (N - 1) cycles after est_1. The sum of 28 + 8 (N - 1)
+cycles is 44 at three engines and stays within the 60 budgeted up to five. The
+smoother's clock is gated between passes, while it waits for a statistic and
+while its ring is full.
 
-The goal is at most 21,000 cycles. At four engines 2,268 cycles are left for
-stalls (sample read arbitration, bank conflicts in the store and waits for
-estimates). At three engines the goal is missed by 3,876 cycles. At the top
-zone's line rate the ADC then delivers a new sector before the previous one is
-detected, and a continuous stream loses one sector in three as dropped sectors,
-so three engines serve zones up to about 1.48 GS/s without loss.
+The goal is at most 21,000 cycles. Three engines take about 24,900 cycles per
+sector, so the goal stays open, listed as pending with its figure (see
+Throughput figure). At the top zone's line rate a sector arrives every 21,065
+cycles, and the detector keeps about 85% of the sectors. The others begin
+while both sample groups are busy and are dropped, each with a drop beat. Three
+engines serve zones up to about 1.48 GS/s without loss. At four engines 2,268
+cycles would be left for stalls (sample read arbitration, bank conflicts in the
+store and waits for estimates).
 
 Decoder acceptance
 ------------------
@@ -371,10 +418,13 @@ used.
 Throughput figure
 -----------------
 
-The testbench's workload run prints ``FIGURE sector_cycles N``. N is the mean
-number of det_clk cycles from the start of a sector's iteration 1 to the last
-LLR write of its last iteration, taken over at least three consecutive sectors
-with engine stalls included. The specification's goal is at most 21,000.
+The testbench's workload run prints ``FIGURE sector_cycles N``, which sign-off
+takes as the figure bench_sector_cycles against the goal of 21,000. N is the
+mean number of det_clk cycles from a sector's last ADC word at the port to its
+llr_last beat, over at least three sectors. Measured at the ports it adds the
+ingest and output latencies, and any wait for the sector before, to the time
+from the start of iteration 1 to the last LLR write of the last iteration, so
+it bounds that time from above. With three engines it is 26,032.
 
 Memories
 ========
@@ -431,10 +481,10 @@ Bandwidth
      - 1.75 GS/s at six samples per word, 0.29 words per cycle
      - one macro of three written every 10 cycles on average
    * - Sample group, reads
-     - a window and its warm-ups are 64 samples, which span 11 to 13 words
-       (12 on average) with the engine's two fetch streams. N x 12 / 32 words
-       per cycle, 1.125, 1.5 and 1.875 at N = 3, 4, 5
-     - 3 reads per cycle available, 63% used at N = 5
+     - a window and its warm-ups are 64 samples, which the engine's two
+       fetch streams read as 12.66 words on average. N x 12.66 / 32 words
+       per cycle, 1.19, 1.58 and 1.98 at N = 3, 4, 5
+     - 3 reads per cycle available, 66% used at N = 5
    * - LLR store, writes
      - five words per window, 5 N / 32 words per cycle, 0.47, 0.63 and 0.78 at
        N = 3, 4, 5
@@ -449,13 +499,24 @@ Bandwidth
      - 231 of 256 words
 
 Writes go only to the filling group and reads only to detecting groups, so they
-never meet in a macro. Each sample macro serves one read per cycle, granted
-round-robin among the engines, and the data returns four cycles after the grant
-in grant order. Consecutive buffer words lie in consecutive macros, which
-spreads the reads of each fetch stream evenly. Pass 1 of a sector and pass 2 of
-the previous sector never meet in the forward-message macro, because pass 2 ends
-before the last windows of its iteration 2 are dispatched and pass 1 waits for
-the next sector's first statistic.
+never meet in a macro. A write reaches its macro four edges after the ingest
+offers it. The first read of a newly full group reaches its macro at least 5
+cycles after the last write, and a refill's first write reaches the macro at
+least 9 cycles after the group's last window is done.
+
+Each sample macro serves one read per cycle, granted round-robin among the
+engines that wait for it. An engine holds rd_valid and rd_word until the grant.
+The buffer grants from its registered copy of the requests, so never in a
+request's first cycle, and gives one engine at most one grant every two cycles.
+The word returns exactly four cycles after the grant, in grant order (macro
+input register, macro, a register at the data pins and one beside the engines).
+Consecutive buffer words lie in consecutive macros, which spreads the reads of
+each fetch stream evenly.
+
+In the forward-message macro the first pass writes words 230 down to 0, one per
+five segments, with slots 2 to 4 of word 230 written 0, and the second pass
+reads words 0 up to 230 once each. The two passes never meet there, because a
+sector starts only after the second pass of the sector before has ended.
 
 LLR store order
 ---------------
@@ -463,26 +524,42 @@ LLR store order
 A window of 32 LLRs takes five words (7, 7, 7, 7 and 4 LLRs). A sector fills
 5,760 of the 6,144 words, and the store holds one sector. The order between the
 writing iteration and the output stage is kept per window at all iteration and
-engine counts.
+engine counts. The store numbers the LLR-writing passes, one per detected
+sector, with 3-bit pass numbers that start at 0 after det reset. The 2-bit
+sector tags that the engines send are not enough at five engines, because after
+abandoned sectors a writer two passes ahead would look like one two passes
+behind. With P the writer's pass, R the reader's pass and read_window the number
+of windows of pass R fully read, the rules are:
 
-* The reader reads window k of a sector only once the engine that owns it has
-  written word 0 of window k in that sector. An engine writes the words of a
-  window in the order 4, 3, 2, 1, 0, and word 0 therefore marks the window
-  complete. The windows of one engine complete in ascending order, and a
-  progress counter and a sector tag per engine decide the rule.
-* A writer writes the first word of window k of sector r only once the reader
-  has read all five words of window k of sector r-1 or has moved past that
-  sector.
-* A bank serves one access per cycle. The read has priority, and writers are
-  ordered by lower engine number. Each requester has a queue, and a loser
-  waits there without blocking the others. The reader moves to the next sector
-  after
-  word 4 of window 1151 or when the rest of the sector is abandoned after fab
-  reset.
+* A write is held while P - R = 2, and while P - R = 1 and its window is at or
+  beyond read_window.
+* Window k is readable in pass R once its owner, engine k mod N, has completed
+  window k in pass R or any window of pass R + 1. An engine writes the words of
+  a window in the order 4, 3, 2, 1, 0, and the window is complete when word 0
+  wins its bank. The windows of one engine complete in ascending order, so a
+  progress counter and a pass number per engine decide the rule.
+* A bank serves one access per cycle. The read has priority, then the writers by
+  lower engine number. Each engine has a write queue of three slots, and a
+  writer that loses a bank or is held by the order rule waits there without
+  blocking the others. wr_ready is low for a cycle when all three slots are
+  full.
 
-The first rule is needed because three engines at one iteration write a window
-per 10.7 cycles while the reader can take one per 8 cycles. The second is needed
-because back-pressure on llr_ready can hold the reader back for a whole sector.
+As a result a write of window k never reaches its bank before the read of word 4
+of window k in the previous pass, and a read reaches its bank at least 3 cycles
+after the word-0 write of its window. The reader moves to the next pass after word 4 of
+window 1151, or to window 0 of the next pass when the output stage abandons the
+rest of a sector after fab reset.
+
+The first rule is needed because three engines write a window per 10.7 cycles
+while the reader can take one per 8 cycles. The second is needed because
+back-pressure on llr_ready can hold the reader back for a whole sector.
+
+The output stage's read is granted when rd_valid and rd_ready are both high,
+and the data follows exactly four cycles later. rd_ready is a register that is
+high only when the window of the next request is readable (one window of
+look-ahead). It is low for a cycle after a sector's last word and after an
+abandon. Bank and address come from the store's own reader position, and the
+requests must follow it.
 
 Clocks, resets and modes
 ========================
@@ -521,10 +598,10 @@ is stable for two det_clk cycles, and det logic samples it directly. A det_clk
 signal that fab logic reads is held for at least two det_clk cycles as a level
 or a toggle, never as a one-cycle pulse. Both ends of these paths are registers.
 
-Between adc_clk and det_clk only the FIFO's Gray pointers and the reset
-indications cross, each through a ``sync_cell``. The FIFO's storage flops are
-read in det_clk only after the synchronized write pointer shows them, two det
-cycles or more after they were written.
+Between adc_clk and det_clk only the FIFO's Gray write pointer and the two
+signals of its flush handshake cross, each bit through a ``sync_cell``. The
+FIFO's storage flops are read in det_clk only after the synchronized write
+pointer shows them, two det cycles or more after they were written.
 
 Each domain has an active-low reset input (``adc_rst_n``, ``det_rst_n``,
 ``fab_rst_n``) that goes through a ``reset_sync`` in its domain. Assertion and
@@ -538,6 +615,115 @@ The modes are func (``scan_mode`` = 0, ``scan_en`` = 0) and shift (both 1), set
 by case analysis. ``scan_mode`` selects scan_clk at the three clock muxes, and
 each clock gate takes ``scan_en`` as its test enable.
 
+Ingest
+======
+
+FIFO and flush
+--------------
+
+The ADC port is registered at adc_clk, and each valid word is written into a
+FIFO of 16 words of 24 bits in flops, with 5-bit Gray pointers. Only the write
+pointer crosses into det_clk. The det side reads one word per cycle into a head
+register for the framer, and at line rate the FIFO holds no more than about
+four words.
+
+Both adc reset and det reset flush the FIFO on both sides. det reset sets a
+flush request that stays set until the adc side reports the flush, so the
+length of the reset pulse never matters and a stopped adc_clk only delays the
+flush. The adc side blocks writes while adc reset or the request is set and for
+three cycles after, raises its flush report, and clears its write pointer two
+adc_clk cycles after the report rises. The det side is flushing while det reset,
+the request or the synchronized report is set. It reads nothing then and copies
+the synchronized write pointer into its read pointer, so both sides agree on an
+empty FIFO. Words that are read around a reset were written before it. They are
+framed into the sector that the flush cuts, which then gives one drop beat, or
+discarded.
+
+Framing
+-------
+
+Three ADC words make two buffer words. Buffer word 2j holds
+{w(3j+1)[11:0], w(3j)} and buffer word 2j+1 holds {w(3j+2), w(3j+1)[23:12]},
+where w(i) is the sector's ADC word i. At a sector's first word the framer
+claims group A if it is free, else group B, and captures the configuration. If
+neither group is free it sends a drop token at once and discards the sector's
+9,216 words.
+
+The framer handles one event per cycle, in this order of priority: a pending
+marker, the start of a flush, a resync, a word. A flush start cuts a filling
+sector (drop token) and sets the framer discarding. A resync cuts a filling
+sector (drop token, then the marker in the next cycle) and otherwise sends the
+marker alone. During a dropped sector it also sends only the marker, because
+that sector's drop token went out at its first word. A word that waits in the
+same cycle as a resync belongs to the new sector. A resync taken while a flush
+runs is kept, and the first word after the flush begins the sector.
+
+Resync and configuration timing
+-------------------------------
+
+Let A be the adc_clk edge that samples a word at the port. The word is written
+into the FIFO at A + 2.29 ns and then crosses the pointer synchronizer, whose
+delay varies by up to 1 ns with the det_clk edge grid, by 1 ns more if a flop
+resolves late, and by -0.30 to +0.55 ns of clock skew and clock-to-output. The
+framer therefore takes the word between A + 4.99 and A + 7.84 ns.
+
+A command taken at fab_clk edge F changes its fab register (resync_toggle or a
+configuration register) just after F. The framer registers these fab registers
+directly at every det_clk edge, so its copy shows the new value from F + 1, and
+it acts on that copy at F + 2. Words that the framer takes up to F + 1 see the
+old state and words from F + 2 on see the new one. The resync quiet window
+follows from this.
+
+* The last word of the old state must reach the framer by F + 1, which holds
+  when A + 7.84 ns <= F + 1 ns, that is A <= F - 6.84 ns. With the 0.06 ns
+  minimum input delay, adc_valid must be low from F - 6.78 ns.
+* The first word of the new state must reach the framer at F + 2 or later,
+  which holds when A > F - 3.99 ns. A word whose adc_valid rises at or after F
+  is sampled no earlier than F + 1.26 ns (one adc_clk period less the 1.03 ns
+  maximum input delay), so no quiet time is needed after F.
+
+The design thus needs about 7 ns before the accepting edge and 0 ns after it,
+and the limits of 20 ns and 10 ns in the interface specification hold with
+margin.
+
+A sector's first word captures the framer's copy of the configuration, which
+gives the same timing. A command taken at F applies to every sector whose first
+word is sampled after F - 3.99 ns and to none whose first word is sampled at or
+before F - 6.84 ns. Only a first word in the 2.85 ns between can go either way,
+against the 100 ns that the interface specification asks the sequencer to keep.
+
+Output stage
+============
+
+The output stage keeps the stream-order tokens of the ingest in a queue of
+eight entries. An entry holds a kind and a run count of 1 to 4,095. Consecutive
+drop tokens share one entry and so do consecutive markers, while a sector token
+always takes a new entry and a full run starts a new one. A token that can
+neither join the newest entry nor find a free one is lost, and an assertion
+reports it in simulation. While the decoder holds the output back, at most two
+sectors wait (one per sample group), at most three drop runs lie before, between
+and after them, and each resync adds a marker entry and the drop run after it.
+That is 5 + 2 r entries for r resyncs, so a token can be lost only when more
+than one resync is taken, or more than 4,095 sectors in a row are dropped,
+during one hold.
+
+The reader takes the head entry. For a sector it reads the store in sector
+order, window by window, and packs the five words of each window into four
+beats in a beat FIFO of six. Beat j of a window holds the rest of word j
+followed by the first j + 1 LLRs of word j + 1. A drop run or a marker run gives
+one beat per count. The det side holds the next beat in a slot and signals it
+with an offer toggle, and the fab side answers with a take toggle. A beat counts
+as handed over once it is in the fab beat register, and the handover moves one
+beat per fab_clk cycle.
+
+After fab reset the det side removes the rest of a cut sector from the slot and
+the beat FIFO, and abandons the store reader once its reads in flight have
+returned. After det reset the fab side takes no more beats from the det side.
+The close and replacement beats that follow both resets, and cmd_ready, are
+given in the interface specification, section Resets. resync_toggle is cleared
+by det reset and never by fab reset, so a fab reset cannot look like a resync,
+and the framer follows the toggle while it is in reset.
+
 Floorplan
 =========
 
@@ -546,9 +732,8 @@ Outline
 
 The ten macros cover 33,276 µm² (nine of 3,387 µm² and one of 2,793 µm²), about
 three times the standard-cell area, and the macros therefore set the floorplan.
-The starting utilization of 53% counts cells and macros over the core at the
-floorplan. The nine tall macros stand in one row along the north edge, which
-fixes the core width.
+The nine tall macros and the forward-message macro stand in one row along the
+north edge, and the core must be at least as wide as that row.
 
 .. list-table::
    :header-rows: 1
@@ -558,74 +743,44 @@ fixes the core width.
      - µm
    * - Nine fakeram7_2048x39 at 20.33
      - 183.0
-   * - Slot of the forward-message macro with the pocket above it
-     - 40.0
-   * - Five shared pin channels at 10
-     - 50.0
-   * - Seven gaps at back-to-back macro edges and core edges, about 4.5 each
-     - 31.5
-   * - **Core width**
-     - **about 305**
+   * - One fakeram7_256x256
+     - 33.3
+   * - Six pin channels at 10 (four shared by face-to-face pairs, one each for
+       the two macros that stand alone)
+     - 60.0
+   * - Three gaps at back-to-back macro edges, 2 each
+     - 6.0
+   * - **Macro row**
+     - **282.2**
 
-The core height then follows from the area, and the logic band is what remains
-below the 166.6 µm macro row.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Estimate
-     - N = 3
-     - N = 4
-     - N = 5
-   * - Cells
-     - 47,000
-     - 58,500
-     - 70,000
-   * - Standard-cell area with scan, µm²
-     - 9,500
-     - 11,000
-     - 12,500
-   * - Core area at 53%, µm²
-     - 80,700
-     - 83,500
-     - 86,400
-   * - Core height at 305 µm wide, µm
-     - 265
-     - 274
-     - 283
-   * - Logic band height, µm
-     - about 96
-     - about 105
-     - about 114
-   * - Cell density in the logic band
-     - 32%
-     - 34%
-     - 36%
-
-The aspect ratio stays between 0.87 and 0.93 at all three engine counts. The low
-density of the logic band leaves room for hold cells, the clock trees and the
-engines' placement regions. The final figures are fixed from the first
-synthesized area.
+The core area is set by the starting utilization of 53%, which counts cells and
+macros over the core at the floorplan, and the core is made square unless the
+macro row is wider. At three engines the first placement has 9,839 µm² of cells
+(tap cells included) and 33,276 µm² of macros, which needs 81,324 µm², a square
+of 285.2 µm. That is wider than the macro row, so the outline is square and the
+flow widens each channel by about 0.5 µm to fill the width. The logic band below
+the 166.6 µm macro row is about 118 µm tall, and the cells fill about 29% of it.
+The low density leaves room for hold cells, the clock trees and the engines'
+placement regions.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Final figure
+   * - Figure
      - Value
    * - NUM_ENGINES
-     - |TBD-num-engines|
+     - 3 (run R01)
    * - Synthesized cells
-     - |TBD-cell-count|
-   * - Standard-cell area, µm²
-     - |TBD-cell-area|
+     - 71,189, of which 17,572 registers (run R01)
+   * - Synthesized area with memories, µm²
+     - 42,741, of which about 9,460 standard cells (run R01)
    * - Core width x height, µm
-     - |TBD-core-width| x |TBD-core-height|
+     - 285.23 x 285.12 (first placement)
    * - Die width x height, µm
-     - |TBD-die-width| x |TBD-die-height|
+     - 287.39 x 287.28 (first placement)
    * - Utilization at the floorplan
-     - |TBD-utilization|
+     - 53.02% (first placement)
 
 Macro placement
 ---------------
@@ -636,11 +791,12 @@ east. The macros stand in face-to-face pairs, R180 on the left and MX on the
 right, with both pin edges facing one shared channel of about 10 µm. In these
 orientations the clock, address and enable pins sit at the macro's south end
 next to the logic band, the write data lies above them, and the read data leaves
-from the north end, up to 166 µm away. The third LLR bank stands alone with a
-separate channel. The forward-message macro sits at the south of its slot in MX,
-and the pocket above it, about 40 by 80 µm, holds ``wb_pipe/u_stage1`` right
-behind the wb_in pins. ``wb_pipe/u_stage2`` sits at the south edge directly
-below, beside the wb_out pins.
+from the north end, up to 166 µm away. The forward-message macro and the third
+LLR bank stand alone in MX, each with a channel of its own on its west side. The
+forward-message macro sits at the south of its slot, and the pocket above it and
+its channel, about 44 by 80 µm, holds ``wb_pipe/u_stage1`` right behind the
+wb_in pins. ``wb_pipe/u_stage2`` sits at the south edge directly below, beside
+the wb_out pins.
 
 In the logic band, from west to east, you place the ingest at the ADC pins, the
 sample fetch below the channels of the sample macros, the engines in order below
@@ -656,10 +812,13 @@ more register stage. In this floorplan that applies to the tokens from the
 ingest to the output stage and to the configuration and resync signals in the
 other direction (about 270 µm), to the LLR writes from the engines to the store
 (up to about 250 µm), and to the statistics from the western engines to the
-smoother (up to about 180 µm). These stages add latency only, and the quiet
-windows in the interface specification include them. The write-back bus is the
-exception, because its two stages are fixed. Its middle segment of up to 265 µm
-has the whole 2 ns fab_clk period.
+smoother (up to about 180 µm). These stages add latency only. The RTL as built
+has none of them yet, and each of these interfaces is registered at both ends
+only. Whether a stage is needed follows from timing after placement. One more
+stage on the resync and configuration path would move the framer's switch one
+det_clk cycle later and keep the margins derived in section Ingest. The
+write-back bus is the exception, because its two stages are fixed. Its middle
+segment of up to 265 µm has the whole 2 ns fab_clk period.
 
 Pins and layers
 ---------------
@@ -698,10 +857,10 @@ block M1 to M4 and leave M5 and above free.
 Power and power grid
 ====================
 
-The estimate is for TT, 0.7 V and 1.0 GHz at four engines. The macro figures are
-those that the requirements fix, and the cell figures rest on the kit's TT
-library (about 1 fJ of internal clock energy per flop per cycle, 0.47 fF of
-clock pin) with the flop's share of the clock tree.
+The plan's estimate is for TT, 0.7 V and 1.0 GHz at four engines. The macro
+figures are those that the requirements fix, and the cell figures rest on the
+kit's TT library (about 1 fJ of internal clock energy per flop per cycle,
+0.47 fF of clock pin) with the flop's share of the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -752,13 +911,13 @@ width.
      - 0.018
      - 0.54
      - 27.9 together
-     - 0.7 (feeds at 10.8)
+     - 0.2 (feeds at 5.4)
    * - M5
-     - vertical straps, VDD and VSS
+     - vertical straps, VDD and VSS, also over the macros
      - 0.12
-     - 10.8
+     - 5.4
      - 3.86
-     - 1.8 (feeds at 10.8)
+     - 0.9 (feeds at 10.8)
    * - M6
      - horizontal straps
      - 0.288
@@ -767,7 +926,7 @@ width.
      - 2.5 (feeds at 21.6)
    * - M7
      - vertical straps, supply pins
-     - 0.288
+     - 0.544
      - 21.6
      -
      - source
@@ -782,19 +941,26 @@ width.
      -
      -
      -
-     - **7.5 of 14**
+     - **6.1 of 14**
 
-The margin of 1.9 covers an error of that size in the power estimate, which the
-workload run's activity replaces. The straps take about 4% of the M5 and M7
-tracks and 7% of the M6 tracks. The pitches are multiples of the 0.27 µm row and
-the 0.054 µm site.
+The M5 straps were first planned at a pitch of 10.8 µm, where the flow's static
+analysis found 2.13% at a corner of the pocket, and they are therefore at a
+pitch of 5.4 µm, over the macros too. The vias between M6 and M7 are placed at a
+cut pitch of 0.08 µm. The pitches are multiples of the 0.27 µm row and the
+0.054 µm site.
+
+The flow's estimate for the placed design at three engines, at SS, 0.63 V and an
+activity of 0.2, is 65.4 mW, with a static drop of 0.92% on VDD and 0.75% on
+VSS. These are estimates of the flow and not sign-off figures, and the workload
+run's activity will replace the assumed one.
 
 Timing and hold plan
 ====================
 
 Setup is met at SS, 0.63 V, 100 °C with 5% OCV. Hold is met at SS, TT and FF in
 both modes. The macros have a typical-only timing view. Figures that rest on
-them are estimates, and the budgets add 10% to their 218 ps clock-to-output. The
+them are estimates, and the constraints derate the macros by 10% on top of the
+5% OCV, which the budgets below apply to their 218 ps clock-to-output. The
 block is flat and needs no budgets between levels.
 
 .. list-table::
@@ -821,7 +987,7 @@ block is flat and needs no budgets between levels.
      - single cycle of det_clk
      - about 900 ps
      - hold at FF covers the difference of the tree means, up to 40 ps
-   * - FIFO pointers and storage, reset indications
+   * - FIFO write pointer and storage, flush request and report
      - adc_clk to det_clk and back
      - max delay of one det_clk period
      - hold cut, no other path
@@ -929,8 +1095,8 @@ Scan
 There are eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. No chain
 crosses between clock trees, and no lockup latch is needed. Flops are swapped
 for the kit's scan flops after the floorplan and stitched in placement order
-after the first global placement. Synchronizer and reset-synchronizer flops stay
-off the chains. The smoother's gated flops shift because its clock gate takes
+after the first global placement. The 20 synchronizer and reset-synchronizer
+flops stay off the chains. The smoother's gated flops shift because its clock gate takes
 ``scan_en`` as test enable.
 
 .. list-table::
@@ -939,29 +1105,21 @@ off the chains. The smoother's gated flops shift because its clock gate takes
 
    * - Chains
      - Domain
-     - Flops, estimated at four engines
+     - Flops at three engines
    * - 0 to 5
      - det_clk
-     - about 2,800 each
+     - about 2,754 each
    * - 6
      - fab_clk
-     - about 800 (``wb_pipe``, the fab side of the output stage, the
+     - 600 (``wb_pipe``, the fab side of the output stage, the
        configuration registers)
    * - 7
      - adc_clk
-     - about 450 (FIFO storage, input registers, write pointer)
+     - 422 (FIFO storage, input registers, write pointer)
+   * - All
+     -
+     - 17,546
 
 A load of the longest chain takes about 28 µs at 100 MHz. The macros keep their
 clock in shift and their contents are not kept across it. ``scan_en`` fans out
 to all scan flops and gets a separate buffer tree.
-
-.. Values still open. Each is filled in once here.
-
-.. |TBD-num-engines| replace:: **TBD-num-engines**
-.. |TBD-cell-count| replace:: **TBD-cell-count**
-.. |TBD-cell-area| replace:: **TBD-cell-area**
-.. |TBD-core-width| replace:: **TBD-core-width**
-.. |TBD-core-height| replace:: **TBD-core-height**
-.. |TBD-die-width| replace:: **TBD-die-width**
-.. |TBD-die-height| replace:: **TBD-die-height**
-.. |TBD-utilization| replace:: **TBD-utilization**
