@@ -1,0 +1,103 @@
+#!/usr/bin/env python3
+"""Clock skew and insertion delay per domain"""
+
+import argparse
+import sys
+
+from own_common import CheckError, progress, read_table, result, run
+
+SKEW_LIMIT_PS = 80.0
+INSERTION_LIMIT_PS = 350.0
+MEAN_GAP_LIMIT_PS = 40.0
+MODE_CLOCKS = {"func": ["det_clk", "fab_clk", "adc_clk"], "shift": ["scan_clk"]}
+MATCHED = ("det_clk", "fab_clk")
+
+
+def expected_names(modes):
+    names = []
+    for mode in modes:
+        for clock in MODE_CLOCKS[mode]:
+            names += [("clock_skew_" + clock, "%.0f" % SKEW_LIMIT_PS),
+                      ("clock_insertion_" + clock, "%.0f" % INSERTION_LIMIT_PS)]
+        if mode == "func":
+            names.append(("clock_mean_gap_det_fab", "%.0f" % MEAN_GAP_LIMIT_PS))
+    return names
+
+
+def read_arrivals(path):
+    """Return the header and {clock: [(kind, pin, arrival)]} of one table.
+
+    A sink's arrival is taken midway between its early and late arrival, as for the
+    port budgets, so the early and late derates cancel.
+    """
+    header, rows = read_table(path, ("corner", "mode", "wires", "unit"), {"sink": 6})
+    if header["unit"] != "ps":
+        raise CheckError("%s is in %s, not ps" % (path, header["unit"]))
+    if header["mode"] not in MODE_CLOCKS:
+        raise CheckError("%s is of an unknown mode %s" % (path, header["mode"]))
+    clocks = {}
+    for _, clock, kind, pin, early, late in rows:
+        if kind not in ("register", "macro"):
+            raise CheckError("%s: sink %s of unknown kind %s" % (path, pin, kind))
+        clocks.setdefault(clock, []).append((kind, pin, (float(early) + float(late)) / 2))
+    return header, clocks
+
+
+def summary(sinks):
+    arrivals = [arrival for _, _, arrival in sinks]
+    return min(arrivals), max(arrivals), sum(arrivals) / len(arrivals)
+
+
+def check(paths):
+    passed = True
+    for path in paths:
+        header, clocks = read_arrivals(path)
+        mode = header["mode"]
+        progress("clock_figures", "%s: mode %s at %s, %s wires" % (path, mode, header["corner"], header["wires"]))
+        if header["corner"] != "SS":
+            raise CheckError("%s is at %s; the limits hold at SS" % (path, header["corner"]))
+        means = {}
+        for clock in MODE_CLOCKS[mode]:
+            sinks = clocks.get(clock)
+            if not sinks:
+                raise CheckError("%s has no sinks of %s" % (path, clock))
+            low, high, mean = summary(sinks)
+            means[clock] = mean
+            for kind in ("register", "macro"):
+                part = [sink for sink in sinks if sink[0] == kind]
+                if part:
+                    part_low, part_high, part_mean = summary(part)
+                    progress("clock_figures", "%s %d %ss: min %.1f, max %.1f, mean %.1f ps"
+                             % (clock, len(part), kind, part_low, part_high, part_mean))
+            earliest = min(sinks, key=lambda sink: sink[2])[1]
+            latest = max(sinks, key=lambda sink: sink[2])[1]
+            progress("clock_figures", "%s earliest %s, latest %s" % (clock, earliest, latest))
+            passed &= result("clock_skew_" + clock, high - low, "%.0f" % SKEW_LIMIT_PS, high - low < SKEW_LIMIT_PS)
+            passed &= result("clock_insertion_" + clock, high, "%.0f" % INSERTION_LIMIT_PS, high <= INSERTION_LIMIT_PS)
+        if mode == "func":
+            gap = abs(means[MATCHED[0]] - means[MATCHED[1]])
+            passed &= result("clock_mean_gap_det_fab", gap, "%.0f" % MEAN_GAP_LIMIT_PS, gap <= MEAN_GAP_LIMIT_PS)
+    return passed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--modes", required=True, help="modes that the tables must cover, such as \"func shift\"")
+    parser.add_argument("tables", nargs="+", help="tables of clock_arrivals.tcl")
+    arguments = parser.parse_args()
+    modes = arguments.modes.split()
+    if not set(modes) <= set(MODE_CLOCKS):
+        parser.error("modes are %s" % ", ".join(sorted(MODE_CLOCKS)))
+
+    def checked():
+        found = [read_table(path, ("corner", "mode", "wires", "unit"), {"sink": 6})[0]["mode"]
+                 for path in arguments.tables]
+        if sorted(found) != sorted(modes):
+            raise CheckError("the tables cover modes %s, not %s" % (" ".join(found), " ".join(modes)))
+        return check(arguments.tables)
+
+    return run(checked, expected_names(modes))
+
+
+if __name__ == "__main__":
+    sys.exit(main())
