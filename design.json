@@ -103,7 +103,9 @@
       "+test=reset_adc",
       "+test=reset_det",
       "+test=reset_fab",
-      "+test=resync_limits"
+      "+test=resync_limits",
+      "+test=token_queue",
+      "+test=strong_target"
     ]
   },
   "spec": "doc/specification.rst",

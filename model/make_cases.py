@@ -39,6 +39,7 @@ DOMAINS = ("adc", "det", "fab")
 MARGIN_PS = 30000
 
 OTHER_TAPS = (6, 13, 7, -3)
+STRONG_TAPS = (15, -16, 15, 15)
 
 # sector inputs: channel seeds, chosen so that the workload's carried offset
 # is the same after sectors 1 and 2, which keeps the expected stream valid
@@ -134,9 +135,11 @@ class Scenario:
         self.control.append(word(CONTROL_COMMAND, 0, value))
         self.control_text.append(f"command {value:08x}")
 
-    def resync(self, before_ps=MARGIN_PS):
+    def resync(self, before_ps=MARGIN_PS, text=None):
         self.control.append(word(CONTROL_RESYNC, 0, before_ps))
-        self.control_text.append("resync command" + (" at the quiet limit" if before_ps == 0 else ""))
+        if text is None:
+            text = "resync command" + (" at the quiet limit" if before_ps == 0 else "")
+        self.control_text.append(text)
 
     def reset(self, domain, cycles=20):
         self.control.append(word(CONTROL_RESET, domain, cycles))
@@ -552,8 +555,76 @@ A word that crosses a resync on either side misframes B.
 """
 
 
+def token_queue(library):
+    run = Scenario(library, "token_queue",
+                   "Queued drop beats and markers, and a cut at the last beats", 150)
+    run.start()
+    run.send("A")
+    run.gap(2000)
+
+    # four short sectors, each cut by a resync, and one more resync after the last
+    for count in range(4):
+        run.send("E", 0, 40)
+        run.hold(resyncs=2 if count == 3 else 1)
+
+    # queue every drop beat and marker behind A while its beats wait
+    for _ in range(5):
+        run.resync()
+    run.wait_ns(500)
+    run.ready(READY_HIGH)
+
+    # stop with A's last beat in the output buffer, then cut A by fab reset
+    run.wait_beats(1 + im.BEATS - 5)
+    run.ready(READY_LOW)
+    run.wait_ns(3000)
+    run.reset(FAB_DOMAIN)
+    run.ready(READY_HIGH)
+
+    run.sector("A", flags=CUT)
+    for count in range(4):
+        run.drop(f"short sector {count + 1} cut by a resync")
+        run.marker()
+    run.marker()
+    return run, """
+llr_ready is low from the start, so the first marker and A's first beats wait
+in the output stage while nine items queue behind A. Four short sectors of 40
+words, each cut by a resync, give a drop beat and a marker in turn, and a fifth
+resync with no word before it gives a second marker in a row. llr_ready then
+goes high until all but five of A's beats are taken, goes low for 3 us so that
+A's last beat waits in the output stage behind two others, and fab_rst_n is
+pulsed. A must end with one drop beat, and the nine waiting items must follow
+it in order.
+"""
+
+
+def strong_target(library):
+    run = Scenario(library, "strong_target",
+                   "Two resyncs at power-on and taps at the ends of their range", 100)
+
+    # two resyncs as soon as cmd_ready rises, with no ADC word between them
+    run.hold(resyncs=2, after_ps=500000)
+    for _ in range(2):
+        run.resync(0, "resync command as soon as it can be taken")
+    run.marker()
+    run.marker()
+    run.ready(READY_HIGH)
+
+    # taps at the ends of their range
+    run.command(im.taps_command(STRONG_TAPS))
+    run.send("A")
+    run.sector("A", taps=STRONG_TAPS)
+    return run, """
+Right after the power-on resets, two resyncs are taken at the first fab_clk
+edges with cmd_ready high and give two markers. Taps (15, -16, 15, 15) are
+sent 500 ns before A's first word, which is detected with two iterations. The
+target is far from the channel's, so path metrics grow fast in the warm-ups,
+many LLRs are clipped at both limits and many residuals of the segment
+statistic at both of theirs. Every LLR is compared.
+"""
+
+
 SCENARIOS = (workload, one_iteration, iteration_switch, config_midstream, backpressure,
-             reset_adc, reset_det, reset_fab, resync_limits)
+             reset_adc, reset_det, reset_fab, resync_limits, token_queue, strong_target)
 
 
 def write_words(path, values, digits, count):

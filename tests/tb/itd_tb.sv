@@ -60,10 +60,13 @@ module itd_tb;
 
   // Port reaction to a reset, in fab_clk edges after the raw reset changes.
   // These allow for the two synchronizer flops and one register stage, and
-  // det reset also for the crossing into fab_clk.
+  // det reset also for the crossing into fab_clk. cmd_ready stays low up to
+  // the second edge after the later release and must be high from the fourth,
+  // one edge late if a synchronizer resolves late.
   localparam int FAB_CLOSE_EDGES = 3;
   localparam int DET_CLOSE_EDGES = 4;
-  localparam int OPEN_EDGES = 6;
+  localparam int READY_EDGES = 2;
+  localparam int OPEN_EDGES = 3;
 
   localparam int COMMAND_TIMEOUT_EDGES = 2000;
   localparam int POWER_ON_CYCLES = 20;
@@ -200,7 +203,6 @@ module itd_tb;
   logic        armed;
   logic        fab_sync1;
   logic        fab_sync2;
-  logic        previous_reset_seen;
   int          fab_low_edges;
   int          fab_high_edges;
   int          det_low_edges;
@@ -464,7 +466,6 @@ module itd_tb;
     armed = 1'b0;
     fab_sync1 = 1'b0;
     fab_sync2 = 1'b0;
-    previous_reset_seen = 1'b1;
     fab_low_edges = 0;
     fab_high_edges = 0;
     det_low_edges = 0;
@@ -985,11 +986,15 @@ module itd_tb;
         report_error("cmd_ready is not low during a reset");
       if (fab_high_edges >= OPEN_EDGES && det_high_edges >= OPEN_EDGES && cmd_ready !== 1'b1)
         report_error("cmd_ready is not high outside resets");
+      if (((fab_rst_n && fab_high_edges < READY_EDGES) || (det_rst_n && det_high_edges < READY_EDGES))
+          && cmd_ready !== 1'b0)
+        report_error("cmd_ready is high before the third fab_clk edge after a reset release");
       if ($isunknown({llr_valid, llr_last, llr_drop, cmd_ready}) || (llr_valid && $isunknown(beat)))
         report_error("unknown bits on cmd_ready or the LLR port");
 
-      // check that an offered beat stays until taken
-      if (previous_offered && !previous_reset_seen && (llr_valid !== 1'b1 || beat !== previous_beat))
+      // Check that an offered beat stays until taken. Fab reset may withdraw it
+      // from the first edge at which the synchronized reset is in effect.
+      if (previous_offered && !reset_seen && (llr_valid !== 1'b1 || beat !== previous_beat))
         report_error($sformatf("offered beat changed before it was taken: was drop %0d last %0d data %010h, now valid %0d drop %0d last %0d data %010h",
                                previous_beat[41], previous_beat[40], previous_beat[39:0], llr_valid, beat[41], beat[40], beat[39:0]));
 
@@ -1014,7 +1019,6 @@ module itd_tb;
     previous_offered = armed && llr_valid === 1'b1 && !llr_ready;
     previous_cmd_ready = cmd_ready;
     previous_beat = beat;
-    previous_reset_seen = reset_seen;
 
     // compare wb_out with two stages cleared by the synchronized fab reset
     if (wb_clear_edges >= 2) begin
