@@ -2,6 +2,8 @@
 
 include flow/settings.mk
 include tools/tools.mk
+include tools/equivalence.mk
+include tools/own_checks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -79,3 +81,79 @@ $(RESULTS_DIR)/3_1_floorplan_check.log: $(RESULTS_DIR)/3_1_floorplan_check.input
 	@cat $@.new; mv $@.new $@
 
 ci-flow: $(RESULTS_DIR)/3_1_check.log $(RESULTS_DIR)/3_1_floorplan_check.log
+
+# continuous integration
+.PHONY: ci ci-function ci-model ci-units ci-early
+ci: ci-function ci-model ci-units ci-flow ci-equivalence ci-early
+
+# testbench, mutants and the lock
+ci-function:
+	@echo "make: sign-off of the function"
+	signoff run signoff/itd.toml --only lock,design,bench,mutants --out build/signoff/function
+
+# reference model
+ci-model:
+	@echo "make: reference model tests"
+	python3 -m pytest -q tests/test_model.py
+
+# unit benches
+ci-units:
+	@echo "make: unit benches"
+	@set -e; for script in tests/unit/*/run.sh; do echo "make: $$script"; bash $$script; done
+
+# constraints and taps of the placed design
+ci-early: ci-flow
+	@echo "make: early sign-off of the placed design"
+	signoff run signoff/itd.toml --early $(RESULTS_DIR)/3_1_place_gp.def --out build/signoff/early
+
+.PHONY: cts route final gds picture signoff
+
+# clock trees and timing repair
+$(RESULTS_DIR)/4_cts.inputs: $(RESULTS_DIR)/3_2_place.odb flow/cts.tcl $(CONSTRAINTS) $(SHIFT_SDC_FILE) $(FLOW_COMMON)
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/4_cts.inputs
+	@echo "make: clock trees"
+	@$(call layout,flow/cts.tcl,$(RESULTS_DIR)/4_cts.log)
+cts: $(RESULTS_DIR)/4_cts.odb
+
+# global and detailed routing
+$(RESULTS_DIR)/5_2_route.inputs: $(RESULTS_DIR)/4_cts.odb flow/route.tcl $(CONSTRAINTS) $(SHIFT_SDC_FILE) $(FLOW_COMMON)
+$(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_2_route.inputs
+	@echo "make: routing"
+	@$(call layout,flow/route.tcl,$(RESULTS_DIR)/5_2_route.log)
+route: $(RESULTS_DIR)/5_2_route.odb
+
+# fill, final database, DEF and netlist
+$(RESULTS_DIR)/6_final.inputs: $(RESULTS_DIR)/5_2_route.odb flow/final.tcl $(FLOW_COMMON)
+$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v &: $(RESULTS_DIR)/6_final.inputs
+	@echo "make: fill and final views"
+	@$(call layout,flow/final.tcl,$(RESULTS_DIR)/6_final.log)
+final: $(RESULTS_DIR)/6_final.def
+
+# GDS from the final DEF and the kit's cell layouts
+$(RESULTS_DIR)/6_final_gds.inputs: $(RESULTS_DIR)/6_final.def scripts/merge_gds.py flow/settings.mk
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final_gds.inputs
+	@echo "make: GDS merge"
+	@$(PYTHON_EXE) scripts/merge_gds.py --def $(RESULTS_DIR)/6_final.def --top $(DESIGN_NAME) \
+	  --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(CELL_GDS) \
+	  --black-box '$(BLACK_BOXES)' --out $@.new > $(RESULTS_DIR)/6_final_gds.log 2>&1 \
+	  || { cat $(RESULTS_DIR)/6_final_gds.log; exit 1; }
+	@grep '^gds: ' $(RESULTS_DIR)/6_final_gds.log; mv $@.new $@
+gds: $(RESULTS_DIR)/6_final.gds
+
+# layout picture for the README
+$(RESULTS_DIR)/6_final_picture.inputs: $(RESULTS_DIR)/6_final.def flow/picture.tcl flow/settings.mk
+$(PICTURE): $(RESULTS_DIR)/6_final_picture.inputs
+	@echo "make: layout picture"
+	@QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
+	  > $(RESULTS_DIR)/6_final_picture.log 2>&1 || { tail -20 $(RESULTS_DIR)/6_final_picture.log; exit 1; }
+picture: $(PICTURE)
+
+# sign-off of the whole block
+# OWN_CHECKS names the make targets of the project's own checks. They run after the
+# command whether it passed or not, and the command's result is given last.
+OWN_CHECKS =
+signoff: $(RESULTS_DIR)/6_final.gds $(PICTURE)
+	@echo "make: sign-off"
+	@signoff run signoff/itd.toml --out build/signoff/full; echo $$? > $(RESULTS_DIR)/signoff.status
+	$(if $(strip $(OWN_CHECKS)),@$(MAKE) -k $(OWN_CHECKS))
+	@exit $$(cat $(RESULTS_DIR)/signoff.status)

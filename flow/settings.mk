@@ -61,3 +61,37 @@ export PLACE_DENSITY = 0.62
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export SETUP_SLACK_MARGIN = 0
+
+# clock tree and timing repair
+# Repair sees the slow and the fast corner, the memories' typical view in both, and the
+# shift mode beside the functional one.
+export FAST_LIB_FILES = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
+  $(foreach vt,RVT LVT,$(foreach group,INVBUF_$(vt)_FF_nldm_220122 SIMPLE_$(vt)_FF_nldm_211120 \
+    AO_$(vt)_FF_nldm_211120 OA_$(vt)_FF_nldm_211120,$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz)) \
+  $(LIB_DIR)/fakeram7_2048x39.lib $(LIB_DIR)/fakeram7_256x256.lib
+export SHIFT_SDC_FILE = constraints/shift.sdc
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L INVx4_ASAP7_75t_L INVx8_ASAP7_75t_L INVx11_ASAP7_75t_L \
+  INVx13_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export PORT_BUFFER = BUFx4_ASAP7_75t_R
+export CLOCK_PORT_BUFFER = BUFx4f_ASAP7_75t_L
+export CTS_MAX_SKEW = 40
+export HOLD_SLACK_MARGIN = 15
+export CTS_MATCH = 10
+
+# routing
+# Capacity kept back on each layer for the detailed router, as layer range and share.
+export GLOBAL_ROUTE_ADJUSTMENTS = M2-M7 0.25
+
+# fill and final views
+export FILL_CELLS = $(foreach vt,R L,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# GDS and picture
+# The kit ships no layout of its memories, so they stay black boxes in the GDS.
+export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+export BLACK_BOXES = fakeram7_.*
+export PICTURE = doc/layout.png
+export PICTURE_WIDTH = 560
+PYTHON_EXE ?= python3

@@ -1,0 +1,221 @@
+# Clock trees and timing repair
+
+source [file join [file dirname [info script]] common.tcl]
+
+# read the placed design at both corners and in both modes
+define_corners slow fast
+read_db $::env(RESULTS_DIR)/3_2_place.odb
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_mode func
+read_sdc $::env(SDC_FILE)
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+set_mode func
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_WIRE_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# release the placement regions
+# The engines and the write-back stages are placed now. Cells that the tree and the
+# repairs add join no region and would be legalized outside them, far from their loads.
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
+# put a buffer at every port
+# buffer_ports leaves out the clock inputs and the ports under case analysis, so each
+# input that still meets logic directly gets its buffer by hand.
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT"} continue
+  set net [$port getNet]
+  set terms [$net getITerms]
+  if {[llength $terms] == 1 && [regexp {^BUF} [[[[lindex $terms 0] getInst] getMaster] getName]]} continue
+  set cell $::env(PORT_BUFFER)
+  if {[$port getName] in {det_clk fab_clk adc_clk scan_clk}} { set cell $::env(CLOCK_PORT_BUFFER) }
+  insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name [$port getName]_port \
+    -net_name [$port getName]_port
+}
+
+# set the root muxes beside their clock pins, in LVT
+# Each mux takes its select inverter along. Placement pulls all three muxes towards the
+# scan pins. det_clk and fab_clk must start
+# side by side at the south edge centre, and adc_clk enters at the west edge next to the
+# ingest.
+set core [$block getCoreArea]
+set step [expr {round(0.5 * $dbu)}]
+foreach {clock side} {det_clk west fab_clk east adc_clk north} {
+  set mux ""
+  set buffer [[lindex [[[$block findBTerm $clock] getNet] getITerms] 0] getInst]
+  foreach term [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$term isInputSignal]} { set mux [$term getInst] }
+  }
+  $mux swapMaster [[ord::get_db] findMaster [regsub {_R$} [[$mux getMaster] getName] _L]]
+  set pin [[$block findBTerm $clock] getBBox]
+  set x [$pin xMin]
+  set y [$pin yMin]
+  set y [expr {max($y, [$core yMin])}]
+  switch $side {
+    west { set x [expr {$x - [[$mux getMaster] getWidth] - $step}] }
+    east { set x [expr {$x + $step}] }
+    north { set x [$core xMin] }
+  }
+  $mux setLocation $x $y
+  $buffer setLocation $x $y
+  set wrapper [regsub {\.[^.]*$} [$mux getName] ""]
+  foreach inst [$block getInsts] {
+    if {[string first $wrapper. [$inst getName]] == 0} { $inst setLocation $x $y }
+  }
+  if {$clock eq "fab_clk"} { set fab_mux $mux }
+  puts [format "cts: %s root %s at %.2f %.2f" $clock [$mux getName] [expr {double($x) / $dbu}] \
+    [expr {double($y) / $dbu}]]
+}
+detailed_placement
+
+# take the memories off the clock while the tree is built
+# Left on, the ten memories are balanced as macros apart from the registers, and every
+# memory input then needs hold buffers. They are hung on the register tree once it
+# stands.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set term [$inst findITerm clk]
+  lappend memory_clocks $term [$term getNet]
+  $term disconnect
+}
+puts "cts: [expr {[llength $memory_clocks] / 2}] memory clock pins set aside"
+
+# build from the mux outputs
+# The clock ports reach only their muxes a few microns away, and the scan clock serves
+# shift alone, so those nets get no tree.
+set_cts_config -skip_nets [get_nets {det_clk fab_clk adc_clk scan_clk det_clk_port* fab_clk_port*
+  adc_clk_port* scan_clk_port*}]
+puts "cts: building the clock trees"
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -max_skew $::env(CTS_MAX_SKEW)
+report_cts -out_file $::env(RESULTS_DIR)/4_cts_tree.txt
+
+# list the nets below a clock net that drive registers
+proc leaf_nets {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    set registers 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set master [[$term getInst] getMaster]
+      if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+        lappend pending [[[$term getInst] findITerm Y] getNet]
+      } elseif {[$master isSequential] && ![$master isBlock]} {
+        incr registers
+      }
+    }
+    if {$registers > 0} { lappend leaves $net }
+  }
+  return $leaves
+}
+
+# hang each memory beside the nearest leaf of its own tree
+# Each memory gets a buffer like that leaf's driver, fed from the same net, so the
+# memory sees the clock at the latency of the registers around it and the leaf keeps
+# its own load.
+foreach {term net} $memory_clocks {
+  set memory [[$term getInst] getName]
+  set pin_x [[$term getBBox] xMin]
+  set pin_y [[$term getBBox] yMin]
+  set best ""
+  foreach leaf [leaf_nets $net] {
+    foreach driver [$leaf getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set box [$driver getBBox]
+      set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [$driver getInst]
+        set best_distance $distance
+      }
+    }
+  }
+  $term connect [[$best findITerm A] getNet]
+  insert_buffer -load_pins [get_pins $memory/clk] -buffer_cell [[$best getMaster] getName] \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+    -buffer_name ${memory}_clock -net_name ${memory}_clock
+  puts [format "cts: %s beside %s, %.1f um away" $memory [$best getName] \
+    [expr {double($best_distance) / $dbu}]]
+}
+
+# buffer any register clock that got no tree
+# The tree builder can leave a clock of a few registers on its root net, which then
+# has no clock cell at all.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+  set net [[$inst findITerm CLK] getNet]
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && ![regexp {^(BUF|INV|CKINV)} [[[$term getInst] getMaster] getName]]} {
+      puts "cts: buffering [$net getName], which has no tree"
+      insert_buffer -net [$net getName] -buffer_cell $::env(CTS_ROOT_BUFFER) \
+        -buffer_name [$net getName]_tree -net_name [$net getName]_tree
+    }
+  }
+}
+
+# delay the fab_clk tree to the mean of det_clk
+# fab_clk has a thirtieth of the registers of det_clk and comes out shallower. Both are
+# timed as one synchronous pair, so buffers are added at the fab_clk root until the
+# means at the slow corner lie within the aim.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set fab_root [[$fab_mux findITerm Y] getNet]
+for {set added 0} {$added < 4} {incr added} {
+  set lag [expr {[mean_clock_arrival det_clk slow] - [mean_clock_arrival fab_clk slow]}]
+  puts [format "cts: det_clk mean lies %.1f ps after fab_clk" $lag]
+  if {$lag < $::env(CTS_MATCH)} break
+  insert_buffer -net [$fab_root getName] -buffer_cell $::env(CTS_ROOT_BUFFER) \
+    -buffer_name fab_clk_match -net_name fab_clk_match
+  estimate_parasitics -placement
+}
+detailed_placement
+
+# read the constraints again, now with port budgets from the tree
+read_sdc $::env(SDC_FILE)
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+estimate_parasitics -placement
+file delete $::env(RESULTS_DIR)/4_cts_clocks.txt
+foreach corner {slow fast} {
+  report_clock_latency -scenes $corner >> $::env(RESULTS_DIR)/4_cts_clocks.txt
+  report_clock_skew -scenes $corner >> $::env(RESULTS_DIR)/4_cts_clocks.txt
+}
+
+# repair limits, setup and hold at both corners
+puts "cts: repairing slew, load and fanout"
+repair_design -case_ports
+puts "cts: repairing setup"
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+set before [llength [$block getInsts]]
+puts "cts: repairing hold"
+# Pad only the ends that miss the margin. Left alone, the repair also pads ends that
+# already meet it narrowly, which took some 3,000 buffers on this block's global routes.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
+puts "cts: hold repair added [expr {[llength [$block getInsts]] - $before}] cells"
+
+# legalize and improve
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_timing_by_clock_and_unit $::env(RESULTS_DIR)/4_cts_timing.txt
+report_checks -path_delay min -group_path_count 5 -format end -scenes fast > $::env(RESULTS_DIR)/4_cts_hold.txt
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
+report_design_area
+
+write_stage 4_cts

@@ -1,0 +1,10 @@
+# Netlist of the global placement
+
+source [file join [file dirname [info script]] common.tcl]
+read_stage 3_1_place_gp
+
+# write the logic cells only
+# Tap cells have no function and no timing view, so they are left out of the netlist.
+set netlist $::env(RESULTS_DIR)/3_1_place_gp.v
+puts "flow: writing $netlist"
+write_verilog -remove_cells [list $::env(TAP_CELL_NAME)] $netlist
