@@ -12,3 +12,6 @@ synthesize = gatesyn tools/synth.tcl $(1) $(or $(NUM_ENGINES),-) $(THREADS) $(2)
 # run a layout stage: SCRIPT, LOG
 layout = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1) | { $(PROGRESS); } \
   || { tail -20 $(2); exit 1; }
+
+# progress lines of the clock tree, routing and final stages too
+PROGRESS = grep --line-buffered -E '^(synth|floorplan|scan|pdn|place|timing|check|flow|cts|route|final): ' || true

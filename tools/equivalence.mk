@@ -1,0 +1,45 @@
+# Equivalence of the placed netlist with the RTL
+
+# keep the Makefile's own first target as the default goal
+equivalence_default_goal := $(.DEFAULT_GOAL)
+
+EQUIVALENCE_DIR = build/equivalence
+EQUIVALENCE_NETLIST ?= $(RESULTS_DIR)/3_1_place_gp.v
+EQUIVALENCE_SYNTHESIZED ?= $(RESULTS_DIR)/synth/itd.v
+EQUIVALENCE_STAGES = $(RESULTS_DIR)/synth/stages
+EQUIVALENCE_CLOCKS = adc_clk det_clk fab_clk
+EQUIVALENCE_HELD_LOW = scan_en scan_mode
+EQUIVALENCE_WALL = 600
+
+# netlist of the global placement
+$(RESULTS_DIR)/3_1_netlist.inputs: $(RESULTS_DIR)/3_1_place_gp.odb flow/write_netlist.tcl flow/common.tcl \
+  flow/settings.mk tools/tools.mk tools/equivalence.mk
+$(RESULTS_DIR)/3_1_place_gp.v: $(RESULTS_DIR)/3_1_netlist.inputs
+	@echo "make: netlist of the global placement"
+	@$(call layout,flow/write_netlist.tcl,$(RESULTS_DIR)/3_1_netlist.log)
+
+# check one job in the real folder: JOB
+# eqcheck refuses a path through a symbolic link, and build/ may be one. Only exit 0 is a
+# pass; 2 (no answer within the budget) fails like a difference.
+equivalence_job = cd "$$(realpath $(EQUIVALENCE_DIR))" && rm -f $(1).json $(1).log \
+  && eqcheck --config $(1).yaml 2>&1 | tee $(1).out
+
+.PHONY: ci-equivalence
+ci-equivalence: $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_SYNTHESIZED)
+	@echo "make: equivalence of the placed netlist with the RTL"
+	@mkdir -p $(EQUIVALENCE_DIR)/inputs
+	@echo "equivalence: reference from the RTL"
+	@gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIB_FILES)) --remove-port scan_out \
+	  --findings $(EQUIVALENCE_DIR)/inputs/findings.txt -o $(EQUIVALENCE_DIR)/inputs/reference.v $(RTL_FILES) \
+	  > $(EQUIVALENCE_DIR)/reference.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
+	@python3 tools/equivalence_job.py --folder "$$(realpath $(EQUIVALENCE_DIR))" \
+	  --synthesized $(EQUIVALENCE_SYNTHESIZED) --placed $(EQUIVALENCE_NETLIST) \
+	  --stages "$$(realpath $(EQUIVALENCE_STAGES))" --liberty $(SLOW_LIB_FILES) \
+	  --clock $(EQUIVALENCE_CLOCKS) --hold-low $(EQUIVALENCE_HELD_LOW) --threads $(THREADS) --wall $(EQUIVALENCE_WALL)
+	@echo "equivalence: RTL against the synthesized netlist"
+	@$(call equivalence_job,rtl_synthesized)
+	@echo "equivalence: synthesized against the placed netlist"
+	@$(call equivalence_job,synthesized_placed)
+	@echo "equivalence: the placed netlist $(EQUIVALENCE_NETLIST) matches the RTL"
+
+.DEFAULT_GOAL := $(equivalence_default_goal)
