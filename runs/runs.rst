@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is one run of the flow. Setup WNS and TNS are for det_clk at the
+slow corner (SS, 0.63 V, 100 C) with 5% derates and the specification's
+uncertainty, hold is the worst hold slack over the corners, overflow is the
+global router's, DRC is the router's own check, and area is standard-cell area
+without fill and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Source
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - R01
+     - 5dcc99a
+     - synthesis, 3, 4 and 5 engines
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,464 cells at 3 engines (42,741 with memories)
+   * - R02
+     - 5dcc99a RTL, first back-end scripts
+     - routed, GDS
+     - +69.3
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 12,038
+   * - R03
+     - 5dcc99a RTL, back-end scripts of 7fb00f0
+     - routed, GDS, partial sign-off
+     - +60.5 (sign-off +71.9)
+     - 0
+     - +9.0 (sign-off +7.2, FF)
+     - 0
+     - 0
+     - 11,802
