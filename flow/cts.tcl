@@ -72,7 +72,7 @@ foreach {clock side} {det_clk west fab_clk east adc_clk north} {
   foreach inst [$block getInsts] {
     if {[string first $wrapper. [$inst getName]] == 0} { $inst setLocation $x $y }
   }
-  if {$clock eq "fab_clk"} { set fab_mux $mux }
+  set root_mux($clock) $mux
   puts [format "cts: %s root %s at %.2f %.2f" $clock [$mux getName] [expr {double($x) / $dbu}] \
     [expr {double($y) / $dbu}]]
 }
@@ -165,20 +165,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# delay the fab_clk tree to the mean of det_clk
-# fab_clk has a thirtieth of the registers of det_clk and comes out shallower. Both are
-# timed as one synchronous pair, so buffers are added at the fab_clk root until the
-# means at the slow corner lie within the aim.
+# delay the fab_clk and adc_clk trees to the mean of det_clk
+# fab_clk has a thirtieth of the registers of det_clk and comes out shallower, and the
+# two are timed as one synchronous pair. adc_clk is asynchronous in func, but in shift
+# scan_clk reaches all three trees through their muxes, so a shallow adc_clk tree is
+# skew there. Buffers are added at each root until the means at the slow corner lie
+# within the aim.
 set ::clock_tree_built 1
 estimate_parasitics -placement
-set fab_root [[$fab_mux findITerm Y] getNet]
-for {set added 0} {$added < 4} {incr added} {
-  set lag [expr {[mean_clock_arrival det_clk slow] - [mean_clock_arrival fab_clk slow]}]
-  puts [format "cts: det_clk mean lies %.1f ps after fab_clk" $lag]
-  if {$lag < $::env(CTS_MATCH)} break
-  insert_buffer -net [$fab_root getName] -buffer_cell $::env(CTS_ROOT_BUFFER) \
-    -buffer_name fab_clk_match -net_name fab_clk_match
-  estimate_parasitics -placement
+foreach clock {fab_clk adc_clk} {
+  set root [[$root_mux($clock) findITerm Y] getNet]
+  for {set added 0} {$added < 6} {incr added} {
+    set lag [expr {[mean_clock_arrival det_clk slow] - [mean_clock_arrival $clock slow]}]
+    puts [format "cts: det_clk mean lies %.1f ps after %s" $lag $clock]
+    if {$lag < $::env(CTS_MATCH)} break
+    insert_buffer -net [$root getName] -buffer_cell $::env(CTS_ROOT_BUFFER) \
+      -buffer_name ${clock}_match -net_name ${clock}_match
+    estimate_parasitics -placement
+  }
 }
 detailed_placement
 
