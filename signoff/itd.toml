@@ -78,3 +78,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
+
+# command word bits that no opcode uses
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[20]", "cmd_data[21]", "cmd_data[22]", "cmd_data[23]", "cmd_data[24]", "cmd_data[25]", "cmd_data[26]", "cmd_data[27]"]
+reason = "bits 27:20 of a command word carry no field in any opcode of the interface specification, so they are read by nothing"
