@@ -30,17 +30,21 @@ foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 # put a buffer at every port
 # buffer_ports leaves out the clock inputs and the ports under case analysis, so each
-# input that still meets logic directly gets its buffer by hand.
+# input that still meets logic directly gets its buffer by hand. An input that nothing
+# reads gets none: a buffer there would drive nothing, and the bracketed name that it
+# took from a bus bit did not match between the DEF and the parasitics.
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 foreach port [$block getBTerms] {
   if {[$port getIoType] ne "INPUT"} continue
   set net [$port getNet]
   set terms [$net getITerms]
+  if {[llength $terms] == 0} continue
   if {[llength $terms] == 1 && [regexp {^BUF} [[[[lindex $terms 0] getInst] getMaster] getName]]} continue
   set cell $::env(PORT_BUFFER)
   if {[$port getName] in {det_clk fab_clk adc_clk scan_clk}} { set cell $::env(CLOCK_PORT_BUFFER) }
-  insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name [$port getName]_port \
-    -net_name [$port getName]_port
+  set name [regsub -all {[][]} [$port getName] _]
+  insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name ${name}_port \
+    -net_name ${name}_port
 }
 
 # set the root muxes beside their clock pins, in LVT
