@@ -89,7 +89,7 @@ ci: ci-function ci-model ci-units ci-flow ci-equivalence ci-early
 # testbench, mutants and the lock
 ci-function:
 	@echo "make: sign-off of the function"
-	signoff run signoff/itd.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/itd.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # reference model
 ci-model:
@@ -151,7 +151,7 @@ picture: $(PICTURE)
 # sign-off of the whole block
 # OWN_CHECKS names the make targets of the project's own checks. They run after the
 # command whether it passed or not, and the command's result is given last.
-OWN_CHECKS =
+OWN_CHECKS = own-checks
 signoff: $(RESULTS_DIR)/6_final.gds $(PICTURE)
 	@echo "make: sign-off"
 	@signoff run signoff/itd.toml --out build/signoff/full; echo $$? > $(RESULTS_DIR)/signoff.status
