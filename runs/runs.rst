@@ -46,3 +46,21 @@ without fill and taps.
      - 0
      - 0
      - 11,802
+   * - R04
+     - ab62b21 (RTL of c478dbe)
+     - routed, GDS, whole sign-off (failed)
+     - +60.1 (sign-off +71.2)
+     - 0
+     - +8.2 (sign-off, FF)
+     - 0
+     - 0
+     - 11,803
+   * - R05
+     - 50eae40 (RTL of c478dbe)
+     - routed, GDS, whole sign-off (open: throughput goal)
+     - +64.3 (sign-off +71.9)
+     - 0
+     - +3.3 (sign-off, FF)
+     - 0
+     - 0
+     - 11,802
