@@ -132,6 +132,12 @@ Own checks
     OWN slvt_cell_share 0.0 32 PASS
     OWN start_utilization 53.0 53.0+-0.5 PASS
 
+``make signoff`` was then run as one command on the same build (commit
+4d367ca, layout stages unchanged) and took 28 minutes: the command ended
+``SIGNOFF OPEN itd (not signed off): 28 passed; open: goals``, its record
+check passing against runs/signoff.csv, and the own checks reported
+``own: 0 of 8 checks failed``.
+
 Weaknesses left: hold at FF is +3.3 ps on a memory write-data input, the
 thinnest margin of the block; scan_clk insertion is 329.7 ps against 350; the
 DRC deck sampled 169 of 841 windows; IR drop assumes ideal supplies at the
