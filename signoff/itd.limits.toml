@@ -74,3 +74,8 @@ output_ns = [0.020, 0.700]
 [[goal]]
 figure = "bench_sector_cycles"
 max = 21000
+
+# outline fixed at RTL freeze: 53% starting utilization, near square
+[[goal]]
+figure = "die_area_um2"
+max = 82530
