@@ -66,15 +66,21 @@ foreach slot $band {
   }
 }
 
-# size the core at the starting utilization, near square
+# take the core of the outline fixed at RTL freeze
+# The outline stays put when the netlist changes, so the starting utilization is
+# measured on it rather than sized from it.
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_width [expr {max($band_width, sqrt($core_area))}]
-set sites [expr {int(ceil($core_width / $site_width))}]
+set sites [expr {int(round($::env(CORE_WIDTH) / $site_width))}]
+set rows [expr {int(round($::env(CORE_HEIGHT) / $row_height))}]
 set core_width [expr {$sites * $site_width}]
-set rows [expr {int(round($core_area / $core_width / $row_height))}]
 set core_height [expr {$rows * $row_height}]
+if {abs($core_width - $::env(CORE_WIDTH)) > 1e-6 || abs($core_height - $::env(CORE_HEIGHT)) > 1e-6} {
+  error "floorplan: core $::env(CORE_WIDTH) x $::env(CORE_HEIGHT) um is not a whole number of sites and rows"
+}
+if {$core_width < $band_width} {
+  error "floorplan: core width $core_width um is narrower than the macro band's $band_width um"
+}
 set channel [expr {0.108 * floor(($channel + ($core_width - $band_width) / $channels) / 0.108)}]
 puts [format "floorplan: core %.2f x %.2f um, %d rows of %d sites, channels %.2f um" \
   $core_width $core_height $rows $sites $channel]

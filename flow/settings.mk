@@ -22,7 +22,12 @@ export DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQNx1_ASAP7
   DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* ICG*_ASAP7_75t_* HB*_ASAP7_75t_* *xp33_ASAP7_75t_*
 
 # floorplan
+# The core is fixed at RTL freeze: 53% starting utilization on the frozen netlist, a
+# die of 287.28 x 287.28 um with the margin. CORE_UTILIZATION is the target that the
+# floorplan check measures against.
 export CORE_UTILIZATION = 53
+export CORE_WIDTH = 285.12
+export CORE_HEIGHT = 285.12
 export CORE_MARGIN = 1.08
 export MACRO_CHANNEL = 10
 export MACRO_GAP = 2
