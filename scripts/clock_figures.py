@@ -11,16 +11,18 @@ INSERTION_LIMIT_PS = 350.0
 MEAN_GAP_LIMIT_PS = 40.0
 MODE_CLOCKS = {"func": ["det_clk", "fab_clk", "adc_clk"], "shift": ["scan_clk"]}
 MATCHED = ("det_clk", "fab_clk")
+CORNERS = ("SS", "FF")
 
 
-def expected_names(modes):
+def expected_names(modes, corners):
     names = []
-    for mode in modes:
-        for clock in MODE_CLOCKS[mode]:
-            names += [("clock_skew_" + clock, "%.0f" % SKEW_LIMIT_PS),
-                      ("clock_insertion_" + clock, "%.0f" % INSERTION_LIMIT_PS)]
-        if mode == "func":
-            names.append(("clock_mean_gap_det_fab", "%.0f" % MEAN_GAP_LIMIT_PS))
+    for corner in corners:
+        for mode in modes:
+            for clock in MODE_CLOCKS[mode]:
+                names += [("clock_skew_%s_%s" % (clock, corner), "%.0f" % SKEW_LIMIT_PS),
+                          ("clock_insertion_%s_%s" % (clock, corner), "%.0f" % INSERTION_LIMIT_PS)]
+            if mode == "func":
+                names.append(("clock_mean_gap_det_fab_" + corner, "%.0f" % MEAN_GAP_LIMIT_PS))
     return names
 
 
@@ -53,9 +55,10 @@ def check(paths):
     for path in paths:
         header, clocks = read_arrivals(path)
         mode = header["mode"]
-        progress("clock_figures", "%s: mode %s at %s, %s wires" % (path, mode, header["corner"], header["wires"]))
-        if header["corner"] != "SS":
-            raise CheckError("%s is at %s; the limits hold at SS" % (path, header["corner"]))
+        corner = header["corner"]
+        progress("clock_figures", "%s: mode %s at %s, %s wires" % (path, mode, corner, header["wires"]))
+        if corner not in CORNERS:
+            raise CheckError("%s is at %s; the limits hold at %s" % (path, corner, " and ".join(CORNERS)))
         means = {}
         for clock in MODE_CLOCKS[mode]:
             sinks = clocks.get(clock)
@@ -72,31 +75,41 @@ def check(paths):
             earliest = min(sinks, key=lambda sink: sink[2])[1]
             latest = max(sinks, key=lambda sink: sink[2])[1]
             progress("clock_figures", "%s earliest %s, latest %s" % (clock, earliest, latest))
-            passed &= result("clock_skew_" + clock, high - low, "%.0f" % SKEW_LIMIT_PS, high - low < SKEW_LIMIT_PS)
-            passed &= result("clock_insertion_" + clock, high, "%.0f" % INSERTION_LIMIT_PS, high <= INSERTION_LIMIT_PS)
+            passed &= result("clock_skew_%s_%s" % (clock, corner), high - low, "%.0f" % SKEW_LIMIT_PS,
+                             high - low < SKEW_LIMIT_PS)
+            passed &= result("clock_insertion_%s_%s" % (clock, corner), high, "%.0f" % INSERTION_LIMIT_PS,
+                             high <= INSERTION_LIMIT_PS)
         if mode == "func":
             gap = abs(means[MATCHED[0]] - means[MATCHED[1]])
-            passed &= result("clock_mean_gap_det_fab", gap, "%.0f" % MEAN_GAP_LIMIT_PS, gap <= MEAN_GAP_LIMIT_PS)
+            passed &= result("clock_mean_gap_det_fab_" + corner, gap, "%.0f" % MEAN_GAP_LIMIT_PS,
+                             gap <= MEAN_GAP_LIMIT_PS)
     return passed
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--modes", required=True, help="modes that the tables must cover, such as \"func shift\"")
+    parser.add_argument("--corners", default="SS FF", help="corners that the tables must cover")
     parser.add_argument("tables", nargs="+", help="tables of clock_arrivals.tcl")
     arguments = parser.parse_args()
     modes = arguments.modes.split()
+    corners = arguments.corners.split()
     if not set(modes) <= set(MODE_CLOCKS):
         parser.error("modes are %s" % ", ".join(sorted(MODE_CLOCKS)))
+    if not set(corners) <= set(CORNERS):
+        parser.error("corners are %s" % ", ".join(CORNERS))
 
     def checked():
-        found = [read_table(path, ("corner", "mode", "wires", "unit"), {"sink": 6})[0]["mode"]
-                 for path in arguments.tables]
-        if sorted(found) != sorted(modes):
-            raise CheckError("the tables cover modes %s, not %s" % (" ".join(found), " ".join(modes)))
+        found = []
+        for path in arguments.tables:
+            header = read_table(path, ("corner", "mode", "wires", "unit"), {"sink": 6})[0]
+            found.append("%s/%s" % (header["mode"], header["corner"]))
+        wanted = ["%s/%s" % (mode, corner) for mode in modes for corner in corners]
+        if sorted(found) != sorted(wanted):
+            raise CheckError("the tables cover %s, not %s" % (" ".join(sorted(found)), " ".join(sorted(wanted))))
         return check(arguments.tables)
 
-    return run(checked, expected_names(modes))
+    return run(checked, expected_names(modes, corners))
 
 
 if __name__ == "__main__":

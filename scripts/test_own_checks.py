@@ -99,11 +99,14 @@ def main():
 
     # list each case with its fault, the result that must fail and its run
     cases = [
-        ("clock_unparsed", "a clock table with a short line", "clock_skew_det_clk",
-         lambda: script("scripts/clock_figures.py", "--modes", "func", CASES + "/clock_unparsed.tsv")),
-        ("clock_skewed", "a clock table with 100 ps of skew", "clock_skew_det_clk",
-         lambda: script("scripts/clock_figures.py", "--modes", "func", CASES + "/clock_skewed.tsv")),
-        ("clock_no_tree", "a database placed without a clock tree", "clock_skew_det_clk",
+        ("clock_unparsed", "a clock table with a short line", "clock_skew_det_clk_SS",
+         lambda: script("scripts/clock_figures.py", "--modes", "func", "--corners", "SS", CASES + "/clock_unparsed.tsv")),
+        ("clock_skewed", "a clock table with 100 ps of skew", "clock_skew_det_clk_SS",
+         lambda: script("scripts/clock_figures.py", "--modes", "func", "--corners", "SS", CASES + "/clock_skewed.tsv")),
+        ("clock_skewed_ff", "a clock table at FF with 100 ps of skew", "clock_skew_det_clk_FF",
+         lambda: script("scripts/clock_figures.py", "--modes", "func", "--corners", "FF",
+                        CASES + "/clock_skewed_ff.tsv")),
+        ("clock_no_tree", "a database placed without a clock tree", "clock_skew_det_clk_SS",
          lambda: make("own-clock", OWN_ROUTED_DB=arguments.placed, OWN_DIR=run("clock"))),
         ("hold_table", "a hold table with a miss", "hold_tt_shift",
          lambda: script("scripts/hold_figures.py", "--mode", "shift", CASES + "/hold_shift_miss.tsv")),
