@@ -28,15 +28,16 @@ own_simulate = poppy sim -f $(1)/files.f --top $(2) $(3) --threads $(OWN_THREADS
 # judge and add the result lines to the check's record: NAME, COMMAND
 own_judge = mkdir -p $(OWN_RESULTS); $(2) | tee -a $(OWN_RESULTS)/$(1).txt
 
-# clock skew, insertion delay and the det_clk and fab_clk match at SS
+# clock skew, insertion delay and the det_clk and fab_clk match at SS and FF
 own-clock:
 	@rm -f $(OWN_RESULTS)/clock.txt
 	@echo "own: clock tree of $(OWN_ROUTED_DB)"
 	@mkdir -p $(OWN_DIR)
-	@$(call own_measure,$(OWN_ROUTED_DB),SS,func,$(OWN_DIR)/clock_func.tsv,scripts/clock_arrivals.tcl)
-	@$(call own_measure,$(OWN_ROUTED_DB),SS,shift,$(OWN_DIR)/clock_shift.tsv,scripts/clock_arrivals.tcl)
-	@$(call own_judge,clock,python3 scripts/clock_figures.py --modes "func shift" \
-	  $(OWN_DIR)/clock_func.tsv $(OWN_DIR)/clock_shift.tsv)
+	@for corner in SS FF; do for mode in func shift; do \
+	  $(call own_measure,$(OWN_ROUTED_DB),$$corner,$$mode,$(OWN_DIR)/clock_$${mode}_$$corner.tsv,scripts/clock_arrivals.tcl); \
+	  done; done
+	@$(call own_judge,clock,python3 scripts/clock_figures.py --modes "func shift" --corners "SS FF" \
+	  $(OWN_DIR)/clock_func_SS.tsv $(OWN_DIR)/clock_shift_SS.tsv $(OWN_DIR)/clock_func_FF.tsv $(OWN_DIR)/clock_shift_FF.tsv)
 
 # hold at TT in both modes
 own-hold:
