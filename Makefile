@@ -106,7 +106,7 @@ ci-early: ci-flow
 	@echo "make: early sign-off of the placed design"
 	signoff run signoff/itd.toml --early $(RESULTS_DIR)/3_1_place_gp.def --out build/signoff/early
 
-.PHONY: cts route final gds picture signoff
+.PHONY: cts route eco final gds picture signoff
 
 # clock trees and timing repair
 $(RESULTS_DIR)/4_cts.inputs: $(RESULTS_DIR)/3_2_place.odb flow/cts.tcl $(CONSTRAINTS) $(SHIFT_SDC_FILE) $(FLOW_COMMON)
@@ -122,8 +122,15 @@ $(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_2_route.inputs
 	@$(call layout,flow/route.tcl,$(RESULTS_DIR)/5_2_route.log)
 route: $(RESULTS_DIR)/5_2_route.odb
 
+# hold repair on the extracted routes
+$(RESULTS_DIR)/5_3_eco.inputs: $(RESULTS_DIR)/5_2_route.odb flow/eco.tcl $(CONSTRAINTS) $(SHIFT_SDC_FILE) $(FLOW_COMMON)
+$(RESULTS_DIR)/5_3_eco.odb: $(RESULTS_DIR)/5_3_eco.inputs
+	@echo "make: hold repair on the routed design"
+	@$(call layout,flow/eco.tcl,$(RESULTS_DIR)/5_3_eco.log)
+eco: $(RESULTS_DIR)/5_3_eco.odb
+
 # fill, final database, DEF and netlist
-$(RESULTS_DIR)/6_final.inputs: $(RESULTS_DIR)/5_2_route.odb flow/final.tcl $(FLOW_COMMON)
+$(RESULTS_DIR)/6_final.inputs: $(RESULTS_DIR)/5_3_eco.odb flow/final.tcl $(FLOW_COMMON)
 $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v &: $(RESULTS_DIR)/6_final.inputs
 	@echo "make: fill and final views"
 	@$(call layout,flow/final.tcl,$(RESULTS_DIR)/6_final.log)

@@ -1089,6 +1089,40 @@ At about 0.058 µm² per delay cell that is about 430 µm², 4% of the standard-
 area against the limit of 10%. SLVT cells are used only where RVT and LVT miss
 setup, mainly in the ACS arrays, and stay under the limit of 32% of cells.
 
+Hold margin
+-----------
+
+The block is signed off alone, but the chip times it flat, with its own clock
+tree ahead of the block's clock pins. Flat timing of ASAP7 chips has read hold
+inside a block 4 to 6 ps worse than the block timed alone, so the block keeps
+6 ps of hold slack at every register. A memory input keeps 5 ps more, 11 ps,
+because its 50 ps hold time comes from a typical-only view. The constraints
+derate the memories' delays by 10% but not their hold time, and 10% of it is
+5 ps. Output ports need no margin of their own, since their hold budget is the
+decoder's 30 ps in the port constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Endpoint
+     - Hold margin
+     - Where it holds
+   * - Register data, scan and enable pins
+     - 6 ps
+     - SS, TT and FF, both modes, extracted wires
+   * - Memory inputs
+     - 11 ps
+     - SS, TT and FF, both modes, extracted wires
+
+Hold is repaired twice. After global routing the repair works on estimated
+wires, which make long nets into the memory pins about 8 ps slower at FF than
+their extracted wires, so a margin left there shrinks after detailed routing.
+A second repair on the extracted routes therefore pads every endpoint to 14 ps,
+3 ps above the memory margin for the nets that it adds, which are timed on
+estimated wires until they are routed. The own hold check measures both margins
+at each corner and mode.
+
 Scan
 ====
 

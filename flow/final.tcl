@@ -1,7 +1,7 @@
 # Fill and final views
 
 source [file join [file dirname [info script]] common.tcl]
-read_stage 5_2_route
+read_stage 5_3_eco
 set failures {}
 
 # fill every gap in the rows

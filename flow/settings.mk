@@ -83,6 +83,9 @@ export PORT_BUFFER = BUFx4_ASAP7_75t_R
 export CLOCK_PORT_BUFFER = BUFx4f_ASAP7_75t_L
 export CTS_MAX_SKEW = 40
 export HOLD_SLACK_MARGIN = 15
+# The repair on the routed wires aims 3 ps above the specification's 11 ps at the
+# memory pins, for the estimated wires of the nets that it adds.
+export HOLD_ECO_MARGIN = 14
 export CTS_MATCH = 10
 
 # routing

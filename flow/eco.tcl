@@ -1,0 +1,93 @@
+# Hold repair on the routed wires
+
+source [file join [file dirname [info script]] common.tcl]
+
+# read the routed design at both corners and in both modes
+define_corners slow fast
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+set_mode func
+read_sdc $::env(SDC_FILE)
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+set_mode func
+set block [ord::get_db_block]
+
+# print the worst hold slack of each fast scene
+proc report_fast_hold {when} {
+  foreach scene {fast shift_fast} {
+    set worst [lindex [find_timing_paths -path_delay min -scenes $scene -sort_by_slack] 0]
+    puts [format "eco: worst hold slack in %s %s %.1f ps" $scene $when [sta::time_sta_ui [$worst slack]]]
+  }
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_WIRE_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layers share} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $share
+}
+
+# time the routed wires
+# The repair after global routing worked on estimated wires, which make the long nets
+# into the memories' pins some 8 ps slower at FF than their extracted wires, so hold
+# there comes out thinner than the repair left it.
+puts "eco: timing on extracted wires"
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_fast_hold "before the repair"
+
+# remember where every cell stands
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+
+# pad the ends below the margin, keeping the routes of everything else
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) -hold_missed_only
+detailed_placement
+global_connect
+
+# unroute each net whose pins were added or moved
+set touched [dict create]
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    if {[dict get $before $name] eq [$inst getLocation]} continue
+  } else {
+    incr added
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: $added cells added, [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/5_3_eco_congestion.rpt
+
+puts "eco: detailed routing of the changed nets"
+detailed_route -output_drc $::env(RESULTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $::env(RESULTS_DIR)/5_3_eco_antennas.rpt
+
+# save before extraction, which drops the router's patches
+write_stage 5_3_eco
+
+# time the repaired design on extracted wires
+puts "eco: timing on extracted wires"
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_timing_by_clock_and_unit $::env(RESULTS_DIR)/5_3_eco_timing.txt
+report_checks -path_delay min -group_path_count 5 -format end -scenes fast > $::env(RESULTS_DIR)/5_3_eco_hold.txt
+report_checks -path_delay min -group_path_count 5 -format end -scenes shift_fast >> $::env(RESULTS_DIR)/5_3_eco_hold.txt
+report_fast_hold "after the repair"
+report_worst_slack -max
+report_tns -min
+report_design_area
