@@ -1,35 +1,81 @@
 #!/usr/bin/env python3
-"""Hold at the typical corner"""
+"""Hold slack and the hold margins at every corner"""
 
 import argparse
 import sys
 
 from own_common import CheckError, progress, read_table, result, run
 
-CORNER = "TT"
+CORNERS = ("SS", "TT", "FF")
+MODES = ("func", "shift")
+KINDS = ("register", "memory", "port")
+
+# margins that the block keeps for the chip's flat timing, as the specification derives
+MARGIN_PS = {"register": 6.0, "memory": 11.0}
 
 
-def check(path, mode):
-    header, rows = read_table(path, ("corner", "mode", "wires", "unit", "worst"), {"miss": 4})
+def expected_names(modes, corners):
+    names = []
+    for corner in corners:
+        for mode in modes:
+            if corner == "TT":
+                names.append(("hold_tt_" + mode, "0"))
+            for kind in MARGIN_PS:
+                names.append(("hold_margin_%s_%s_%s" % (kind, mode, corner), "%.0f" % MARGIN_PS[kind]))
+    return names
+
+
+def check(path):
+    keys = ("corner", "mode", "wires", "unit") + tuple("worst_" + kind for kind in KINDS)
+    header, rows = read_table(path, keys, {"end": 5})
     if header["unit"] != "ps":
         raise CheckError("%s is in %s, not ps" % (path, header["unit"]))
-    if header["mode"] != mode or header["corner"] != CORNER:
-        raise CheckError("%s holds mode %s at %s, not %s at %s" % (path, header["mode"], header["corner"], mode, CORNER))
-    worst = float(header["worst"])
-    progress("hold_figures", "%s: %s wires, %d endpoints miss" % (path, header["wires"], len(rows)))
-    if (worst < 0) != bool(rows):
-        raise CheckError("%s: the worst slack %.1f ps and its %d misses disagree" % (path, worst, len(rows)))
-    for _, endpoint, startpoint, slack in rows[:10]:
-        progress("hold_figures", "%8.1f ps  %s -> %s" % (float(slack), startpoint, endpoint))
-    return result("hold_tt_" + mode, worst, "0", worst >= 0)
+    corner = header["corner"]
+    mode = header["mode"]
+    progress("hold_figures", "%s: mode %s at %s, %s wires, %d endpoints listed" % (path, mode, corner, header["wires"], len(rows)))
+    worst = dict((kind, float(header["worst_" + kind])) for kind in KINDS)
+    for _, kind, endpoint, startpoint, slack in rows:
+        if kind not in KINDS:
+            raise CheckError("%s: endpoint %s of unknown kind %s" % (path, endpoint, kind))
+        if float(slack) < worst[kind]:
+            raise CheckError("%s: %s at %s ps lies below the worst %s slack" % (path, endpoint, slack, kind))
+    for _, kind, endpoint, startpoint, slack in rows[:8]:
+        progress("hold_figures", "%8.1f ps  %-8s %s -> %s" % (float(slack), kind, startpoint, endpoint))
+
+    passed = True
+    if corner == "TT":
+        overall = min(worst.values())
+        passed &= result("hold_tt_" + mode, overall, "0", overall >= 0)
+    for kind, margin in MARGIN_PS.items():
+        passed &= result("hold_margin_%s_%s_%s" % (kind, mode, corner), worst[kind], "%.0f" % margin,
+                         worst[kind] >= margin)
+    return header, passed
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--mode", required=True, help="mode of the table")
-    parser.add_argument("table", help="table of hold_slack.tcl")
+    parser.add_argument("--modes", default="func shift", help="modes that the tables must cover")
+    parser.add_argument("--corners", default="SS TT FF", help="corners that the tables must cover")
+    parser.add_argument("tables", nargs="+", help="tables of hold_slack.tcl")
     arguments = parser.parse_args()
-    return run(lambda: check(arguments.table, arguments.mode), [("hold_tt_" + arguments.mode, "0")])
+    modes = arguments.modes.split()
+    corners = arguments.corners.split()
+    if not set(modes) <= set(MODES) or not set(corners) <= set(CORNERS):
+        parser.error("modes are %s and corners %s" % (", ".join(MODES), ", ".join(CORNERS)))
+
+    def checked():
+        passed = True
+        found = []
+        for path in arguments.tables:
+            header, table_passed = check(path)
+            found.append("%s/%s" % (header["mode"], header["corner"]))
+            passed &= table_passed
+        wanted = ["%s/%s" % (mode, corner) for mode in modes for corner in corners]
+        if sorted(found) != sorted(wanted):
+            raise CheckError("the tables cover %s, not %s" % (" ".join(sorted(found)), " ".join(sorted(wanted))))
+        return passed
+
+    return run(checked, expected_names(modes, corners))
 
 
 if __name__ == "__main__":
