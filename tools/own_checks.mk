@@ -39,17 +39,16 @@ own-clock:
 	@$(call own_judge,clock,python3 scripts/clock_figures.py --modes "func shift" --corners "SS FF" \
 	  $(OWN_DIR)/clock_func_SS.tsv $(OWN_DIR)/clock_shift_SS.tsv $(OWN_DIR)/clock_func_FF.tsv $(OWN_DIR)/clock_shift_FF.tsv)
 
-# hold at TT in both modes
+# hold at SS, TT and FF in both modes, against the margins at registers and memory pins
 own-hold:
-	@rm -f $(OWN_RESULTS)/hold_func.txt $(OWN_RESULTS)/hold_shift.txt
-	@echo "own: hold at TT of $(OWN_ROUTED_DB)"
+	@rm -f $(OWN_RESULTS)/hold.txt
+	@echo "own: hold of $(OWN_ROUTED_DB)"
 	@mkdir -p $(OWN_DIR)
-	@$(call own_measure,$(OWN_ROUTED_DB),TT,func,$(OWN_DIR)/hold_func.tsv,scripts/hold_slack.tcl)
-	@$(call own_measure,$(OWN_ROUTED_DB),TT,shift,$(OWN_DIR)/hold_shift.tsv,scripts/hold_slack.tcl)
-	@failed=0; \
-	$(call own_judge,hold_func,python3 scripts/hold_figures.py --mode func $(OWN_DIR)/hold_func.tsv) || failed=1; \
-	$(call own_judge,hold_shift,python3 scripts/hold_figures.py --mode shift $(OWN_DIR)/hold_shift.tsv) || failed=1; \
-	[ $$failed -eq 0 ]
+	@for corner in SS TT FF; do for mode in func shift; do \
+	  $(call own_measure,$(OWN_ROUTED_DB),$$corner,$$mode,$(OWN_DIR)/hold_$${mode}_$$corner.tsv,scripts/hold_slack.tcl); \
+	  done; done
+	@$(call own_judge,hold,python3 scripts/hold_figures.py --modes "func shift" --corners "SS TT FF" \
+	  $(foreach corner,SS TT FF,$(foreach mode,func shift,$(OWN_DIR)/hold_$(mode)_$(corner).tsv)))
 
 # hold cells as a share of standard-cell area, and the SLVT share
 own-hold-area:
