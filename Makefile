@@ -141,11 +141,13 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final_gds.inputs
 gds: $(RESULTS_DIR)/6_final.gds
 
 # layout picture for the README
-$(RESULTS_DIR)/6_final_picture.inputs: $(RESULTS_DIR)/6_final.def flow/picture.tcl flow/settings.mk
+$(RESULTS_DIR)/6_final_picture.inputs: $(RESULTS_DIR)/6_final.def flow/picture.py flow/settings.mk
 $(PICTURE): $(RESULTS_DIR)/6_final_picture.inputs
 	@echo "make: layout picture"
-	@QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
+	@$(PYTHON_EXE) flow/picture.py --def $(RESULTS_DIR)/6_final.def \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --width $(PICTURE_WIDTH) --out $@ \
 	  > $(RESULTS_DIR)/6_final_picture.log 2>&1 || { tail -20 $(RESULTS_DIR)/6_final_picture.log; exit 1; }
+	@grep '^picture: ' $(RESULTS_DIR)/6_final_picture.log
 picture: $(PICTURE)
 
 # sign-off of the whole block
