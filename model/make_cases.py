@@ -229,11 +229,14 @@ def workload(library):
         raise SystemExit("workload: sectors B and C carry different offsets")
     return run, """
 Four sectors back to back at line rate with default configuration and llr_ready
-high. The figure sector_cycles is the mean number of det_clk cycles from a
-sector's last ADC word to its llr_last beat. Sectors C and D may be replaced by
-a drop beat if both sample groups are busy when they arrive, which happens only
-with three engines. B and C carry the same offset, so D's LLRs do not depend on
-whether C was dropped.
+high. The figure sector_cycles is the sustained period, the mean number of
+det_clk cycles between the llr_last beats of successive detected sectors,
+counted from the llr_last of sector A. busy_sector_cycles takes only the
+intervals in which the later sector was already buffered whole, and
+latency_cycles is the mean from a sector's last ADC word to its llr_last beat.
+Sectors C and D may be replaced by a drop beat if both sample groups are busy
+when they arrive, which happens only with three engines. B and C carry the same
+offset, so D's LLRs do not depend on whether C was dropped.
 """
 
 

@@ -260,17 +260,17 @@ module itd_tb;
     $display("[%10.3f us] %s: %0d beats taken, %0d sectors matched, %0d dropped, %0d cut, %0d drop beats, %0d markers, %0d commands, %0d wb_out checks",
              now_us(), reason, beats_taken, sectors_matched, sectors_dropped, sectors_cut,
              drops_matched, markers_matched, commands_accepted, wb_checks);
-    // The figure is taken at the ports, from a sector's last ADC word to its
-    // llr_last beat, so it bounds the time from the start of iteration 1 to the
-    // last LLR write from above, by the ingest and output latencies.
+    // The latency is taken at the ports, from a sector's last ADC word to its
+    // llr_last beat, and includes the time the sector waits for the detector.
     if (figure_index > 0 && figure_count < 3)
       report_error($sformatf("only %0d sectors measured for the figure", figure_count));
     if (figure_count > 0) begin
       cycles = int'(figure_sum / figure_count);
-      $display("sector cycles, last ADC word to llr_last, mean over %0d sectors: %0d", figure_count, cycles);
+      $display("sector latency, last ADC word to llr_last, mean over %0d sectors: %0d", figure_count, cycles);
       if (figure_count >= 3 && errors == 0)
-        $display("FIGURE sector_cycles %0d", cycles);
+        $display("FIGURE latency_cycles %0d", cycles);
     end
+    report_throughput();
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -285,6 +285,50 @@ module itd_tb;
       text = {text, $sformatf(" %0d", $signed(data[5 * i +: 5]))};
     return text;
   endfunction
+
+  // sustained throughput
+  // The period counts from the llr_last of the first detected sector, so that
+  // sector's latency, which fills the pipeline, is left out. A sector dropped
+  // at the ADC port stays inside the interval that spans it.
+  int  sustained_sectors = 0;
+  real sustained_first_ns = 0.0;
+  real sustained_previous_ns = 0.0;
+  real busy_sum = 0.0;
+  int  busy_count = 0;
+
+  task automatic note_detected_sector(input real last_ns, input real word_ns);
+    real interval;
+    if (sustained_sectors > 0) begin
+      interval = (last_ns - sustained_previous_ns) / period_ns;
+      $display("[%10.3f us] %.0f det_clk cycles since the llr_last before", now_us(), interval);
+
+      // count a busy interval when the sector was buffered whole before the one ahead left
+      if (word_ns < sustained_previous_ns) begin
+        busy_sum = busy_sum + interval;
+        busy_count = busy_count + 1;
+      end
+    end else
+      sustained_first_ns = last_ns;
+    sustained_previous_ns = last_ns;
+    sustained_sectors = sustained_sectors + 1;
+  endtask
+
+  task automatic report_throughput();
+    int cycles;
+    if (sustained_sectors >= 3) begin
+      cycles = int'((sustained_previous_ns - sustained_first_ns) / period_ns / (sustained_sectors - 1));
+      $display("sustained sector period, llr_last to llr_last, mean over the %0d detected sectors after the first: %0d",
+               sustained_sectors - 1, cycles);
+      if (errors == 0)
+        $display("FIGURE sector_cycles %0d", cycles);
+    end
+    if (busy_count > 0) begin
+      cycles = int'(busy_sum / busy_count);
+      $display("detector period, over %0d intervals with the next sector already buffered: %0d", busy_count, cycles);
+      if (errors == 0)
+        $display("FIGURE busy_sector_cycles %0d", cycles);
+    end
+  endtask
 
   // load plans and data
   task automatic load_plans();
@@ -929,6 +973,7 @@ module itd_tb;
                 figure_count = figure_count + 1;
                 $display("[%10.3f us] %.0f det_clk cycles from the last ADC word", now_us(),
                          (edge_ns - figure_word_ns[figure_index]) / period_ns);
+                note_detected_sector(edge_ns, figure_word_ns[figure_index]);
               end
               figure_index = figure_index + 1;
             end
