@@ -238,6 +238,30 @@ module trellis_engine_tb;
     end
   end
 
+  // check that the read port alternates between the fetch streams
+  // A stream that requests is never passed over at two port loads in a row,
+  // which the engine's timing alone would not show.
+  logic [1:0]  passed_over;
+  int unsigned turn_errors = 0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      passed_over <= '0;
+    end else if (dut.u_window_fetch.port_load && |dut.u_window_fetch.request_valid) begin
+      for (int stream = 0; stream < 2; stream++) begin
+        if (dut.u_window_fetch.request_valid[stream] && !dut.u_window_fetch.request_issue[stream]
+            && passed_over[stream]) begin
+          if (turn_errors < 5)
+            $display("BENCH FAIL: cycle %0d, stream %0d (1 is the window stream) passed over at two port loads in a row",
+                     cycle, stream);
+          turn_errors <= turn_errors + 1;
+        end
+        passed_over[stream] <= dut.u_window_fetch.request_valid[stream]
+                               && !dut.u_window_fetch.request_issue[stream];
+      end
+    end
+  end
+
   // run, report and measure
   initial begin
     int unsigned first_steady;
@@ -267,7 +291,7 @@ module trellis_engine_tb;
       end
     end
     repeat (20) @(posedge clk);
-    errors = mismatches;
+    errors = mismatches + turn_errors;
 
     if (cycle >= WATCHDOG_CYCLES) begin
       $display("BENCH FAIL: watchdog after %0d cycles (%0d words, %0d sums checked)",
@@ -285,8 +309,8 @@ module trellis_engine_tb;
     $display("FIGURE window_cycles %0.2f",
              real'(finish_cycle[last_steady] - finish_cycle[first_steady])
              / real'(last_steady - first_steady));
-    $display("trellis_engine_tb: %0d commands, %0d LLR words, %0d sums, %0d reads, %0d cycles, %0d mismatches",
-             command_count, words_checked, sums_checked, grants, cycle, errors);
+    $display("trellis_engine_tb: %0d commands, %0d LLR words, %0d sums, %0d reads, %0d cycles, %0d mismatches, %0d port turn errors",
+             command_count, words_checked, sums_checked, grants, cycle, mismatches, turn_errors);
     if (errors != 0) begin
       $display("BENCH FAIL");
       $fatal(1);
