@@ -691,6 +691,26 @@ module output_stage_tb;
     fab_reset(4);
     wait_drained("fab reset after the first beat");
 
+    // Read the store slowly, so that the FIFO entry of the drop beat is not yet
+    // written again when the cut comes. The reader must still be abandoned.
+    $display("fab reset early in a slowly read sector after a drop beat");
+    begin
+      int abandons_before;
+      store_ready_percent = 3;
+      ready_percent = 100;
+      token_plan = '{DROP, SECTOR, MARKER};
+      wait_beat(1);
+      abandons_before = abandons;
+      fab_reset(4);
+      store_ready_percent = 85;
+      repeat (100) @(posedge fab_clk);
+      if (abandons != abandons_before + 1) begin
+        fail($sformatf("sector cut at beat 1 gave %0d store reader abandons, expected 1", abandons - abandons_before));
+      end
+      ready_percent = 70;
+      wait_drained("fab reset early in a slow sector");
+    end
+
     $display("det reset with a beat of a sector offered");
     token_plan = '{SECTOR, SECTOR};
     wait_beat(800);
