@@ -418,13 +418,28 @@ used.
 Throughput figure
 -----------------
 
-The testbench's workload run prints ``FIGURE sector_cycles N``, which sign-off
-takes as the figure bench_sector_cycles against the goal of 21,000. N is the
-mean number of det_clk cycles from a sector's last ADC word at the port to its
-llr_last beat, over at least three sectors. Measured at the ports it adds the
-ingest and output latencies, and any wait for the sector before, to the time
-from the start of iteration 1 to the last LLR write of the last iteration, so
-it bounds that time from above. With three engines it is 26,032.
+The testbench's workload run offers sectors back to back at line rate with
+llr_ready high and prints ``FIGURE sector_cycles N``, which sign-off takes as the
+figure bench_sector_cycles against the goal of 21,000. N is the sustained
+period: the mean number of det_clk cycles between the llr_last beats of
+successive detected sectors, counted from the llr_last of the first sector, so
+that the first sector's latency, which fills the pipeline, is left out. A sector
+dropped at the ADC port stays inside the interval that spans it, because it was
+not detected.
+
+At three engines the detector needs about 24,700 cycles per sector, more than
+the 21,065 cycles of a sector at line rate. A sector that begins while both
+sample groups are busy is dropped, and the next one then finds a free group but
+must wait for its own last word. Two sectors of every three are detected, so the
+sustained period is 1.5 x 21,065 = 31,597 cycles. The four sectors of the
+workload run cover exactly one such group of three after the first sector.
+
+The run prints two more figures. ``busy_sector_cycles`` takes only the
+intervals in which the later sector was already buffered whole when the sector
+ahead of it left the port, and so gives the detector's own period, against the
+floor of 2 x 36,864 / 3 = 24,576 cycles at one sample per engine per cycle.
+``latency_cycles`` is the mean from a sector's last ADC word to its llr_last
+beat, waits for the sector ahead included.
 
 Memories
 ========
