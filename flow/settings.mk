@@ -95,3 +95,15 @@ export BLACK_BOXES = fakeram7_.*
 export PICTURE = doc/layout.png
 export PICTURE_WIDTH = 560
 PYTHON_EXE ?= python3
+
+# hand-off views
+# Timing views are written at each corner from one extraction; see flow/views_layout.tcl.
+export VIEWS_DIR = $(RESULTS_DIR)/views
+export VIEWS_CORNERS = SS TT FF
+export VIEWS_MODES = func shift
+export VIEWS_THREADS = 3
+# A timing model may differ from the routed netlist by this much on a port path (ps).
+export VIEWS_LIMIT = 5
+# These ports are bounded by set_max_delay -ignore_clock_latency, which a timing model
+# cannot follow because its checks hold the clock latency, so they are reported only.
+export VIEWS_LATENCY_FREE_PORTS = det_rst_n fab_rst_n adc_rst_n
