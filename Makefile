@@ -4,6 +4,7 @@ include flow/settings.mk
 include tools/tools.mk
 include tools/equivalence.mk
 include tools/own_checks.mk
+include tools/views.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -151,8 +152,8 @@ picture: $(PICTURE)
 # sign-off of the whole block
 # OWN_CHECKS names the make targets of the project's own checks. They run after the
 # command whether it passed or not, and the command's result is given last.
-OWN_CHECKS = own-checks
-signoff: $(RESULTS_DIR)/6_final.gds $(PICTURE)
+OWN_CHECKS = own-checks views-check
+signoff: $(RESULTS_DIR)/6_final.gds $(PICTURE) views
 	@echo "make: sign-off"
 	@signoff run signoff/itd.toml --out build/signoff/full; echo $$? > $(RESULTS_DIR)/signoff.status
 	$(if $(strip $(OWN_CHECKS)),@$(MAKE) -k $(OWN_CHECKS))

@@ -84,3 +84,44 @@ reason = "scan flops are swapped in and the chains stitched after placement"
 what = "unread_input"
 names = ["cmd_data[20]", "cmd_data[21]", "cmd_data[22]", "cmd_data[23]", "cmd_data[24]", "cmd_data[25]", "cmd_data[26]", "cmd_data[27]"]
 reason = "bits 27:20 of a command word carry no field in any opcode of the interface specification, so they are read by nothing"
+
+# hand-off views, as make views writes them from the final routed database
+[[rebuilt]]
+committed = "views/itd.lef"
+built = "build/flow/views/itd.lef"
+
+[[rebuilt]]
+committed = "views/itd_ss.lib"
+built = "build/flow/views/itd_ss.lib"
+
+[[rebuilt]]
+committed = "views/itd_tt.lib"
+built = "build/flow/views/itd_tt.lib"
+
+[[rebuilt]]
+committed = "views/itd_ff.lib"
+built = "build/flow/views/itd_ff.lib"
+
+[[rebuilt]]
+committed = "views/itd_func_ss.sdc"
+built = "build/flow/views/itd_func_ss.sdc"
+
+[[rebuilt]]
+committed = "views/itd_func_tt.sdc"
+built = "build/flow/views/itd_func_tt.sdc"
+
+[[rebuilt]]
+committed = "views/itd_func_ff.sdc"
+built = "build/flow/views/itd_func_ff.sdc"
+
+[[rebuilt]]
+committed = "views/itd_shift_ss.sdc"
+built = "build/flow/views/itd_shift_ss.sdc"
+
+[[rebuilt]]
+committed = "views/itd_shift_tt.sdc"
+built = "build/flow/views/itd_shift_tt.sdc"
+
+[[rebuilt]]
+committed = "views/itd_shift_ff.sdc"
+built = "build/flow/views/itd_shift_ff.sdc"
