@@ -107,3 +107,6 @@ export VIEWS_LIMIT = 5
 # These ports are bounded by set_max_delay -ignore_clock_latency, which a timing model
 # cannot follow because its checks hold the clock latency, so they are reported only.
 export VIEWS_LATENCY_FREE_PORTS = det_rst_n fab_rst_n adc_rst_n
+# The abstract must carry the supplies on M7 and block every layer the block routes on.
+export VIEWS_SUPPLY_LAYER = M7
+export VIEWS_BLOCKED_LAYERS = M1 M2 M3 M4 M5 M6 M7

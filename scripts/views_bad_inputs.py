@@ -1,19 +1,23 @@
 #!/usr/bin/env python3
-"""Timing model with one late clock-to-output arc moved, for the model check to catch"""
+"""Views with one fault each, for the checks of the views to catch"""
 
 import argparse
 import re
 import sys
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("model")
-    parser.add_argument("output")
-    parser.add_argument("--pin", required=True)
-    parser.add_argument("--add", type=float, required=True, help="ps added to every delay of the arc")
-    options = parser.parse_args()
+def drop_pin(options):
+    text = open(options.abstract).read()
+    changed, count = re.subn(rf"  PIN {re.escape(options.pin)}\n.*?  END {re.escape(options.pin)}\n", "", text,
+                             flags=re.S)
+    if count != 1:
+        sys.exit(f"views: no pin {options.pin} in {options.abstract}")
+    open(options.output, "w").write(changed)
+    print(f"views: wrote {options.output} without pin {options.pin}")
+    return 0
 
+
+def move_arc(options):
     lines = open(options.model).read().split("\n")
 
     # find the pin's first timing group without sdf_cond, which holds the late delays
@@ -53,6 +57,22 @@ def main():
     open(options.output, "w").write("\n".join(lines))
     print(f"views: wrote {options.output}, {changed} rows of {options.pin}'s late arc moved by {options.add:+g} ps")
     return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    kinds = parser.add_subparsers(dest="kind", required=True)
+    model = kinds.add_parser("model", help="a timing model with one late clock-to-output arc moved")
+    model.add_argument("model")
+    model.add_argument("output")
+    model.add_argument("--pin", required=True)
+    model.add_argument("--add", type=float, required=True, help="ps added to every delay of the arc")
+    abstract = kinds.add_parser("abstract", help="an abstract without one pin")
+    abstract.add_argument("abstract")
+    abstract.add_argument("output")
+    abstract.add_argument("--pin", required=True)
+    options = parser.parse_args()
+    return move_arc(options) if options.kind == "model" else drop_pin(options)
 
 
 if __name__ == "__main__":
