@@ -72,10 +72,14 @@ $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model_slacks,$(corner))))
 # Outputs may show less slack under the hand-off constraints, because sign-off credits the
 # common clock path between the launching register and the budget's reference register.
 VIEWS_COMPARE = python3 scripts/compare_port_slacks.py --limit $(VIEWS_LIMIT)
+VIEWS_ABSTRACT_CHECK = python3 scripts/check_abstract.py --def $(RESULTS_DIR)/6_final.def \
+  --supply-layer $(VIEWS_SUPPLY_LAYER) --routing-layers "$(VIEWS_BLOCKED_LAYERS)"
 views-check: $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNER_NAMES), \
     $(VIEWS_DIR)/slacks_project_$(mode)_$(corner).tsv $(VIEWS_DIR)/slacks_handoff_$(mode)_$(corner).tsv)) \
-  $(foreach corner,$(VIEWS_CORNER_NAMES),$(VIEWS_DIR)/slacks_model_func_$(corner).tsv) scripts/compare_port_slacks.py
+  $(foreach corner,$(VIEWS_CORNER_NAMES),$(VIEWS_DIR)/slacks_model_func_$(corner).tsv) scripts/compare_port_slacks.py \
+  $(VIEWS_DIR)/itd.lef $(RESULTS_DIR)/6_final.def scripts/check_abstract.py
 	@failed=0; \
+	$(VIEWS_ABSTRACT_CHECK) --lef $(VIEWS_DIR)/itd.lef || failed=$$((failed + 1)); \
 	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNER_NAMES); do \
 	  $(VIEWS_COMPARE) --name "$$mode constraints at $$corner" --lower-allowed output \
 	    $(VIEWS_DIR)/slacks_project_$${mode}_$$corner.tsv $(VIEWS_DIR)/slacks_handoff_$${mode}_$$corner.tsv \
@@ -86,14 +90,19 @@ views-check: $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNER_NAMES
 	    $(VIEWS_DIR)/slacks_handoff_func_$$corner.tsv $(VIEWS_DIR)/slacks_model_func_$$corner.tsv \
 	    --report $(VIEWS_DIR)/compare_model_$$corner.tsv || failed=$$((failed + 1)); \
 	done; \
-	echo "views: $$failed comparisons failed"; [ $$failed -eq 0 ]
+	echo "views: $$failed checks of the views failed"; [ $$failed -eq 0 ]
 
-# the model check seen to fail on a model with one arc moved by 10 ps
+# the checks seen to fail on an abstract without VDD and a model with one arc moved by 10 ps
 VIEWS_TEST_DIR = $(VIEWS_DIR)/test
 views-check-test: $(VIEWS_DIR)/itd_ss.lib $(VIEWS_DIR)/itd_func_ss.sdc $(VIEWS_DIR)/slacks_handoff_func_ss.tsv \
-  scripts/views_bad_model.py scripts/views_slacks.tcl scripts/compare_port_slacks.py
+  $(VIEWS_DIR)/itd.lef scripts/views_bad_inputs.py scripts/views_slacks.tcl scripts/compare_port_slacks.py \
+  scripts/check_abstract.py
 	@mkdir -p $(VIEWS_TEST_DIR)
-	@python3 scripts/views_bad_model.py $< $(VIEWS_TEST_DIR)/itd_ss.lib --pin llr_valid --add 10
+	@python3 scripts/views_bad_inputs.py abstract $(VIEWS_DIR)/itd.lef $(VIEWS_TEST_DIR)/itd.lef --pin VDD
+	@if $(VIEWS_ABSTRACT_CHECK) --lef $(VIEWS_TEST_DIR)/itd.lef; then \
+	  echo "views: the abstract check missed the missing VDD pin"; exit 1; \
+	else echo "views: the abstract check caught the missing VDD pin"; fi
+	@python3 scripts/views_bad_inputs.py model $< $(VIEWS_TEST_DIR)/itd_ss.lib --pin llr_valid --add 10
 	@$(call views_run,scripts/views_slacks.tcl,$(VIEWS_TEST_DIR)/slacks.log,VIEWS_DESIGN=model VIEWS_CORNER=SS \
 	  VIEWS_MODEL=$(VIEWS_TEST_DIR)/itd_ss.lib VIEWS_SDC=$(VIEWS_DIR)/itd_func_ss.sdc VIEWS_OUT=$(VIEWS_TEST_DIR)/slacks.tsv)
 	@if $(VIEWS_COMPARE) --name "moved model at ss" --unjudged "$(VIEWS_LATENCY_FREE_PORTS)" \
