@@ -82,8 +82,13 @@ proc port_constraints {path} {
   return $kept
 }
 
+# The netlist is read from the hand-off Verilog, not the database, so that the netlist and
+# the SPEF are checked together as an integrator reads them.
 if {$design eq "netlist"} {
-  read_final_corner $corner
+  read_corner_libraries $corner
+  read_verilog $views/itd.v
+  link_design itd
+  read_spef $views/itd.spef
   read_sdc $constraints
   read_spef $views/itd.spef
 } elseif {$design eq "model"} {
