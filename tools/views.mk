@@ -54,7 +54,7 @@ views-update: $(VIEWS_TEXT)
 # port slacks of the hand-off constraints on the routed netlist: MODE, CORNER
 define views_handoff_slacks
 $(VIEWS_DIR)/slacks_handoff_$(1)_$(call VIEWS_LOWER,$(2)).tsv: $(VIEWS_DIR)/itd_$(1)_$(call VIEWS_LOWER,$(2)).sdc \
-  scripts/views_slacks.tcl $(VIEWS_SCRIPTS)
+  $(VIEWS_DIR)/itd.v scripts/views_slacks.tcl $(VIEWS_SCRIPTS)
 	@$$(call views_run,scripts/views_slacks.tcl,$$@.log,VIEWS_DESIGN=netlist VIEWS_CORNER=$(2) VIEWS_SDC=$$< VIEWS_OUT=$$@)
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_handoff_slacks,$(mode),$(corner)))))
