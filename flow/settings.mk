@@ -104,9 +104,10 @@ export VIEWS_MODES = func shift
 export VIEWS_THREADS = 3
 # A timing model may differ from the routed netlist by this much on a port path (ps).
 export VIEWS_LIMIT = 5
-# These ports are bounded by set_max_delay -ignore_clock_latency, which a timing model
-# cannot follow because its checks hold the clock latency, so they are reported only.
-export VIEWS_LATENCY_FREE_PORTS = det_rst_n fab_rst_n adc_rst_n
+# In the functional mode these ports are bounded by set_max_delay -ignore_clock_latency,
+# which a timing model cannot follow because its checks hold the clock latency, so their
+# differences are reported only.
+export VIEWS_FUNC_LATENCY_FREE_PORTS = det_rst_n fab_rst_n adc_rst_n
 # The abstract must carry the supplies on M7 and block every layer the block routes on.
 export VIEWS_SUPPLY_LAYER = M7
 export VIEWS_BLOCKED_LAYERS = M1 M2 M3 M4 M5 M6 M7
