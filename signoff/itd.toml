@@ -91,16 +91,16 @@ committed = "views/itd.lef"
 built = "build/flow/views/itd.lef"
 
 [[rebuilt]]
-committed = "views/itd_ss.lib"
-built = "build/flow/views/itd_ss.lib"
+committed = "views/itd_func_ss.lib"
+built = "build/flow/views/itd_func_ss.lib"
 
 [[rebuilt]]
-committed = "views/itd_tt.lib"
-built = "build/flow/views/itd_tt.lib"
+committed = "views/itd_func_tt.lib"
+built = "build/flow/views/itd_func_tt.lib"
 
 [[rebuilt]]
-committed = "views/itd_ff.lib"
-built = "build/flow/views/itd_ff.lib"
+committed = "views/itd_func_ff.lib"
+built = "build/flow/views/itd_func_ff.lib"
 
 [[rebuilt]]
 committed = "views/itd_func_ss.sdc"
@@ -125,3 +125,15 @@ built = "build/flow/views/itd_shift_tt.sdc"
 [[rebuilt]]
 committed = "views/itd_shift_ff.sdc"
 built = "build/flow/views/itd_shift_ff.sdc"
+
+[[rebuilt]]
+committed = "views/itd_shift_ss.lib"
+built = "build/flow/views/itd_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/itd_shift_tt.lib"
+built = "build/flow/views/itd_shift_tt.lib"
+
+[[rebuilt]]
+committed = "views/itd_shift_ff.lib"
+built = "build/flow/views/itd_shift_ff.lib"
