@@ -1,4 +1,4 @@
-# Shared steps of the hand-off views
+# Common steps of the hand-off views
 
 # read the libraries of one corner
 # The typical libraries are the slow list with each _SS_ taken as _TT_. The memories have

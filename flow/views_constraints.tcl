@@ -59,19 +59,19 @@ proc resolve_budget {line arrivals} {
   return [format "%s%s -clock %s -%s %.1f %s" $indent $command $clock $side $resolved $rest]
 }
 
-# write the constraints with the shared file inlined and every budget a number
+# write the constraints with the included file inlined and every budget a number
 proc hand_off_text {text budget_lines arrivals clocks_driven} {
   set lines {}
   foreach line [split $text \n] {
-    if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]$} $line -> shared]} {
-      set in [open constraints/$shared]
-      set shared_lines [lrange [split [read -nonewline $in] \n] 1 end]
+    if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]$} $line -> included]} {
+      set in [open constraints/$included]
+      set included_lines [lrange [split [read -nonewline $in] \n] 1 end]
       close $in
-      foreach shared_line $shared_lines {
-        if {!$clocks_driven && [regexp {^set_driving_cell .*\[all_inputs\]$} $shared_line]} {
-          set shared_line [string map {{[all_inputs]} {[all_inputs -no_clocks]}} $shared_line]
+      foreach included_line $included_lines {
+        if {!$clocks_driven && [regexp {^set_driving_cell .*\[all_inputs\]$} $included_line]} {
+          set included_line [string map {{[all_inputs]} {[all_inputs -no_clocks]}} $included_line]
         }
-        lappend lines $shared_line
+        lappend lines $included_line
       }
     } elseif {[regexp {^\s*source\s+/} $line]} {
       lappend lines "set_propagated_clock \[all_clocks\]"
