@@ -38,10 +38,13 @@ module trellis_engine
   logic                 intake_group;
   logic                 intake_first;
   logic                 intake_last;
-  logic [21:0]          third_product;
+  logic [10:0]          third;
+  logic [1:0]           remainder;
+  logic [2:0]           partial;
   logic                 split_valid;
   logic [10:0]          split_window;
   logic [8:0]           split_third;
+  logic [1:0]           split_phase;
   logic                 split_group;
   logic                 split_first;
   logic                 split_last;
@@ -159,19 +162,30 @@ module trellis_engine
   end
 
   // Find the window's first buffer word 32w / 6 = 5w + w / 3 and the phase
-  // w mod 3. The product by 683 gives w / 3 exactly for w below 2048.
-  assign third_product = intake_window * 11'd683;
+  // w mod 3 by long division, one window bit per stage from the top. A
+  // product by the reciprocal of 3 is shorter, but the equivalence proof of
+  // the final netlist could not close the restructured multiplier.
+  always_comb begin
+    remainder = 2'd0;
+    for (int index = 10; index >= 0; index--) begin
+      partial = {remainder, intake_window[index]};
+      third[index] = partial >= 3'd3;
+      remainder = third[index] ? 2'(partial - 3'd3) : partial[1:0];
+    end
+  end
 
+  // Keep w / 3 to 9 bits, which covers the 1152 windows of a sector.
   always_ff @(posedge clk) begin
     split_window <= intake_window;
-    split_third <= third_product[19:11];
+    split_third <= third[8:0];
+    split_phase <= remainder;
     split_group <= intake_group;
     split_first <= intake_first;
     split_last <= intake_last;
   end
 
-  assign phase = 2'(split_window - 11'(split_third) * 11'd3);
-  assign base = 13'(split_window) * 13'd5 + 13'(split_third);
+  assign phase = split_phase;
+  assign base = {split_window, 2'b00} + 13'(split_window) + 13'(split_third);
 
   window_fetch u_window_fetch (
     .clk(clk),
