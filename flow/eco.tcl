@@ -40,6 +40,15 @@ puts "eco: timing on extracted wires"
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_fast_hold "before the repair"
 
+# hold the east outputs above their budget for the hand-off constraints
+# The hand-off constraints give the output budgets as numbers from the clock port, which
+# cannot credit the clock path that the launching register shares with the budget's
+# reference register. At FF that costs the outputs up to 28 ps of hold, so the repair
+# here keeps them OUTPUT_HOLD_PAD above the decoder's 30 ps.
+set_mode func
+set east_outputs [get_ports {cmd_ready llr_data[*] llr_last llr_drop llr_valid}]
+set_output_delay {*}[at_mean_arrival fab_clk] -min [expr {-30 - $::env(OUTPUT_HOLD_PAD)}] $east_outputs
+
 # remember where every cell stands
 set before [dict create]
 foreach inst [$block getInsts] {

@@ -86,6 +86,8 @@ export HOLD_SLACK_MARGIN = 15
 # The repair on the routed wires aims 3 ps above the specification's 11 ps at the
 # memory pins, for the estimated wires of the nets that it adds.
 export HOLD_ECO_MARGIN = 14
+# The east outputs keep 20 ps more for the budgets of the hand-off constraints.
+export OUTPUT_HOLD_PAD = 20
 export CTS_MATCH = 10
 
 # routing
