@@ -162,8 +162,10 @@ picture: $(PICTURE)
 # OWN_CHECKS names the make targets of the project's own checks. They run after the
 # command whether it passed or not, and the command's result is given last.
 OWN_CHECKS = own-checks views-check
+# The whole run writes its figures to runs/signoff.csv, which is then committed.
+SIGNOFF_FLAGS = --record
 signoff: $(RESULTS_DIR)/6_final.gds $(PICTURE) views
 	@echo "make: sign-off"
-	@signoff run signoff/itd.toml --out build/signoff/full; echo $$? > $(RESULTS_DIR)/signoff.status
+	@signoff run signoff/itd.toml $(SIGNOFF_FLAGS) --out build/signoff/full; echo $$? > $(RESULTS_DIR)/signoff.status
 	$(if $(strip $(OWN_CHECKS)),@$(MAKE) -k $(OWN_CHECKS))
 	@exit $$(cat $(RESULTS_DIR)/signoff.status)
