@@ -11,6 +11,7 @@
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/command_parser.sv",
+    "rtl/det_reset_align.sv",
     "rtl/detect_estimates.sv",
     "rtl/detect_release.sv",
     "rtl/detect_sequencer.sv",

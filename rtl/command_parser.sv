@@ -4,8 +4,9 @@ module command_parser (
   input  logic        clk,
   input  logic        rst,
 
-  // det_clk reset, read directly
+  // det_clk reset: the fab_clk register that applies it, and its next value
   input  logic        det_rst,
+  input  logic        det_rst_sync,
 
   input  logic [31:0] cmd_data,
   input  logic        cmd_valid,
@@ -27,15 +28,9 @@ module command_parser (
   localparam logic [19:0] DEFAULT_TAPS = {5'd2, 5'd8, 5'd12, 5'd4};
   localparam logic [2:0]  DEFAULT_SPACING = 3'd2;
 
-  // Track det reset on fab_clk. The flop has no reset of its own, so the port is
-  // ready in the first fab_clk cycle after fab reset ends.
-  logic det_ready;
-
-  always_ff @(posedge clk) begin
-    det_ready <= !det_rst;
-  end
-
-  assign cmd_ready = det_ready && !rst;
+  // The det_clk logic is in reset from the det_clk edge after det_rst rises, so
+  // the port is closed at every edge at which that logic is in reset.
+  assign cmd_ready = !det_rst && !rst;
 
   // decode the accepted command
   logic       accept;
@@ -65,12 +60,41 @@ module command_parser (
     end
   end
 
+  // find the edges at which det reset starts and ends
+  logic det_onset;
+  logic det_release;
+
+  assign det_onset = det_rst_sync && !det_rst;
+  assign det_release = det_rst && !det_rst_sync;
+
+  // Keep a resync taken at the edge at which det reset starts, or at the edge
+  // before, and give it again when det reset ends. The ingest acts on a resync
+  // two det_clk edges after it is taken, so these two would otherwise be
+  // undone by the reset although both come after det_rst_n falls.
+  logic resync_accept;
+  logic resync_before;
+  logic resync_kept;
+
+  assign resync_accept = accept && opcode == OP_RESYNC;
+
+  always_ff @(posedge clk) begin
+    resync_before <= resync_accept;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      resync_kept <= 1'b0;
+    end else if (det_onset) begin
+      resync_kept <= resync_accept || resync_before;
+    end
+  end
+
   // The resync toggle follows det reset, not fab reset, so that a fab reset can
   // never look like a resync to the ingest.
   always_ff @(posedge clk) begin
     if (det_rst) begin
-      resync_toggle <= 1'b0;
-    end else if (accept && opcode == OP_RESYNC) begin
+      resync_toggle <= det_release && resync_kept;
+    end else if (resync_accept) begin
       resync_toggle <= !resync_toggle;
     end
   end

@@ -64,6 +64,7 @@ module itd
 
   // domain resets
   logic adc_rst;
+  logic det_rst_sync;
   logic det_rst;
   logic fab_rst;
 
@@ -76,7 +77,13 @@ module itd
   reset_sync u_det_reset_sync (
     .clk(det_clk_root),
     .rst_n_in(det_rst_n),
-    .rst(det_rst)
+    .rst(det_rst_sync)
+  );
+
+  det_reset_align u_det_reset_align (
+    .clk(fab_clk_root),
+    .det_rst_sync(det_rst_sync),
+    .det_rst(det_rst)
   );
 
   reset_sync u_fab_reset_sync (
@@ -299,6 +306,7 @@ module itd
   output_stage u_output_stage (
     .det_clk(det_clk_root),
     .det_rst(det_rst),
+    .det_rst_sync(det_rst_sync),
     .fab_clk(fab_clk_root),
     .fab_rst(fab_rst),
     .token_valid(token_valid),

@@ -3,6 +3,7 @@
 module output_stage (
   input  logic        det_clk,
   input  logic        det_rst,
+  input  logic        det_rst_sync,
   input  logic        fab_clk,
   input  logic        fab_rst,
 
@@ -143,6 +144,7 @@ module output_stage (
     .clk(fab_clk),
     .rst(fab_rst),
     .det_rst(det_rst),
+    .det_rst_sync(det_rst_sync),
     .cmd_data(cmd_data),
     .cmd_valid(cmd_valid),
     .cmd_ready(cmd_ready),

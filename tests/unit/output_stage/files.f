@@ -5,5 +5,6 @@
 ../../../rtl/beat_handover.sv
 ../../../rtl/beat_port.sv
 ../../../rtl/command_parser.sv
+../../../rtl/det_reset_align.sv
 ../../../rtl/output_stage.sv
 output_stage_tb.sv

@@ -28,6 +28,7 @@ module output_stage_tb;
     end
   end
 
+  logic        det_rst_sync;
   logic        det_rst;
   logic        fab_rst;
   logic        token_valid;
@@ -52,9 +53,17 @@ module output_stage_tb;
   logic        cfg_two_iter;
   logic        resync_toggle;
 
+  // the det reset that the stage gets, a fab_clk register behind the synchronizer
+  det_reset_align u_det_reset_align (
+    .clk(fab_clk),
+    .det_rst_sync(det_rst_sync),
+    .det_rst(det_rst)
+  );
+
   output_stage dut (
     .det_clk(det_clk),
     .det_rst(det_rst),
+    .det_rst_sync(det_rst_sync),
     .fab_clk(fab_clk),
     .fab_rst(fab_rst),
     .token_valid(token_valid),
@@ -248,6 +257,9 @@ module output_stage_tb;
   logic [2:0]  model_spacing;
   logic        model_two_iter;
   logic        model_toggle;
+  logic        model_kept;
+  logic        model_resync_before;
+  logic        resync_now;
   int          commands_accepted;
   int          commands_first_cycle;
   logic        det_rst_at_edge;
@@ -331,6 +343,8 @@ module output_stage_tb;
     model_spacing = 3'd2;
     model_two_iter = 1'b1;
     model_toggle = 1'b0;
+    model_kept = 1'b0;
+    model_resync_before = 1'b0;
     forever begin
       @(posedge fab_clk);
       #0.25;
@@ -366,6 +380,7 @@ module output_stage_tb;
         fail($sformatf("cmd_ready %0d with fab_rst %0d and det_rst at the last edge %0d",
                        cmd_ready, fab_rst, det_rst_at_edge));
       end
+      resync_now = cmd_valid && cmd_ready && cmd_data[31:28] == 4'd4;
       if (cmd_valid && cmd_ready) begin
         commands_accepted = commands_accepted + 1;
         if (first_command) begin
@@ -392,10 +407,20 @@ module output_stage_tb;
         model_spacing = 3'd2;
         model_two_iter = 1'b1;
       end
+      // a resync taken at the edge det reset starts or the one before comes back when it ends
       if (det_rst) begin
-        model_toggle = 1'b0;
+        model_toggle = !det_rst_sync && model_kept;
       end
-      det_rst_seen = det_rst;
+      if (fab_rst) begin
+        model_kept = 1'b0;
+      end else if (det_rst_sync && !det_rst) begin
+        model_kept = resync_now || model_resync_before;
+        if (model_kept) begin
+          $display("  resync kept through det reset at %0t", $time);
+        end
+      end
+      model_resync_before = resync_now;
+      det_rst_seen = det_rst_sync;
     end
   end
 
@@ -463,6 +488,11 @@ module output_stage_tb;
       @(posedge det_clk);
     end while (fab_clk != on_fab_edge);
     #0.1;
+    det_rst_sync = 1'b1;
+
+    // the stage enters reset at the next fab_clk edge
+    @(posedge det_rst);
+    #0.1;
     if (items.size() != 0) begin
       item_t item;
       item = items[0];
@@ -480,13 +510,12 @@ module output_stage_tb;
     items = kept;
     beat_index = 0;
     token_plan.delete();
-    det_rst = 1'b1;
     repeat (cycles) @(posedge det_clk);
     #0.05;
     token_plan = plan;
     token_wait = 0;
     first_command = 1'b1;
-    det_rst = 1'b0;
+    det_rst_sync = 1'b0;
     $display("  det reset for %0d cycles, from a det_clk edge %s a fab_clk edge, ends at %0t", cycles,
              on_fab_edge ? "on" : "between", $time);
   endtask
@@ -551,7 +580,7 @@ module output_stage_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
-    det_rst = 1'b1;
+    det_rst_sync = 1'b1;
     fab_rst = 1'b1;
     store_ready_percent = 85;
     ready_percent = 70;
@@ -562,7 +591,7 @@ module output_stage_tb;
     fab_rst = 1'b0;
     @(posedge det_clk);
     #0.1;
-    det_rst = 1'b0;
+    det_rst_sync = 1'b0;
     first_command = 1'b1;
 
     // deliberate faults, one assertion each
