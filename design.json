@@ -106,7 +106,11 @@
       "+test=reset_fab",
       "+test=resync_limits",
       "+test=token_queue",
-      "+test=strong_target"
+      "+test=strong_target",
+      "+test=reset_det_command",
+      "+test=reset_det_fab",
+      "+test=reset_fab_det",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/specification.rst",

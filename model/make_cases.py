@@ -21,6 +21,7 @@ CONTROL_WAIT_BEATS = 0x12
 CONTROL_COMMAND = 0x20
 CONTROL_RESYNC = 0x21
 CONTROL_RESET = 0x30
+CONTROL_RESET_PAIR = 0x31
 CONTROL_READY = 0x40
 EXPECT_END, EXPECT_SECTOR, EXPECT_DROP, EXPECT_MARKER = range(4)
 EXPECT_WATCHDOG = 0x0F
@@ -29,6 +30,7 @@ FIGURE_FLAG = 1 << 23
 MAY_DROP = 1
 CUT = 2
 FIGURE = 4
+MARKER_CLOSE = 8
 
 HOLD_PLAIN, HOLD_TIGHT_BEFORE, HOLD_TIGHT_AFTER = range(3)
 ADC_DOMAIN, DET_DOMAIN, FAB_DOMAIN = range(3)
@@ -141,9 +143,25 @@ class Scenario:
             text = "resync command" + (" at the quiet limit" if before_ps == 0 else "")
         self.control_text.append(text)
 
-    def reset(self, domain, cycles=20):
-        self.control.append(word(CONTROL_RESET, domain, cycles))
-        self.control_text.append(f"{DOMAINS[domain]} reset for {cycles} cycles of its clock")
+    def reset(self, domain, cycles=20, phase=0, background=False):
+        self.control.append(word(CONTROL_RESET, (int(background) << 16) | (phase << 8) | domain,
+                                 cycles))
+        text = f"{DOMAINS[domain]} reset for {cycles} cycles of its clock"
+        if phase:
+            text += f", asserted {phase / 10:.1f} det_clk periods after a fab_clk edge"
+        if background:
+            text += ", with the next steps running while it is held"
+        self.control_text.append(text)
+
+    def reset_pair(self, first, second, gap, first_out, release_gap, hold=20):
+        self.control.append(word(CONTROL_RESET_PAIR, (first_out << 8) | (second << 4) | first,
+                                 (release_gap << 16) | (hold << 8) | gap))
+        last_out = second if first_out == first else first
+        together = "together with" if gap == 0 else f"{gap} fab_clk cycles before"
+        self.control_text.append(
+            f"{DOMAINS[first]} reset {together} {DOMAINS[second]} reset, both held "
+            f"{hold} fab_clk cycles or more; {DOMAINS[first_out]} released first and "
+            f"{DOMAINS[last_out]} {release_gap} fab_clk cycles later")
 
     def ready(self, mode, percent=0, seed=0, high=0, low=0):
         if mode == READY_BURST:
@@ -165,7 +183,8 @@ class Scenario:
             f"sector {name}: taps {taps}, spacing {spacing}, {iterations} iteration(s), "
             f"offset in {self.carried}, out {result.carried}, expected file llr_{number}.hex"
             + (", may be dropped" if flags & MAY_DROP else "")
-            + (", cut by a reset" if flags & CUT else ""))
+            + (", cut by a reset" if flags & CUT else "")
+            + (", or closed by the marker that follows" if flags & MARKER_CLOSE else ""))
         self.carried = result.carried
         self.beats += im.BEATS
         return result
@@ -623,8 +642,120 @@ statistic at both of theirs. Every LLR is compared.
 """
 
 
+def reset_det_command(library):
+    run = Scenario(library, "reset_det_command", "Commands on offer as det reset starts", 300)
+    run.start()
+    run.ready(READY_HIGH)
+    run.send("A")
+    run.wait_release(DET_DOMAIN)
+    run.gap(40)
+    run.send("B")
+    run.wait_release(DET_DOMAIN)
+    run.gap(40)
+    run.send("C")
+
+    # det_rst_n falls between the det_clk edge on a fab_clk edge and the next one
+    run.wait_beats(1 + im.BEATS)
+    run.reset(DET_DOMAIN, phase=3, background=True)
+    run.command(im.resync_command())
+    run.command(im.taps_command(OTHER_TAPS))
+
+    # and between the det_clk edge after a fab_clk edge and the next fab_clk edge
+    run.wait_beats(1 + im.BEATS + 1 + im.BEATS)
+    run.reset(DET_DOMAIN, phase=13, background=True)
+    run.command(im.resync_command())
+    run.command(im.spacing_command(3))
+
+    run.sector("A")
+    run.marker()
+    run.det_reset_offset()
+    run.sector("B", taps=OTHER_TAPS)
+    run.marker()
+    run.det_reset_offset()
+    run.sector("C", taps=OTHER_TAPS, spacing=3)
+    return run, """
+det_rst_n falls twice, each time after a sector's last beat with cmd_valid high
+and a resync, then a configuration command, on offer from the fab_clk edge
+before. The first time it falls 0.3 ns after a fab_clk edge, the second time
+1.3 ns after one, so once between the det_clk edge on a fab_clk edge and the
+next and once between that edge and the next fab_clk edge. In both cases the
+resync is taken at the first fab_clk edge after the fall and the configuration
+at the second, and cmd_ready must be 0 from the third. No other resync is sent:
+each resync must act after the reset, give its marker and frame the sector that
+follows (first word about 40 ns after the release), and each configuration must
+apply to it. The carried offset is 0 after each reset.
+"""
+
+
+def overlapping_reset(library, name, title, first, second, gap, first_out, release_gap,
+                      description):
+    last_out = second if first_out == first else first
+    run = Scenario(library, name, title, 400)
+    run.start()
+    run.send("A")
+    second_sector = run.send("B")
+    run.wait_release(last_out)
+    run.junk(100)
+    run.hold()
+    run.send("C")
+
+    # both resets while A is sent and B is full or detected, a command right after them
+    run.wait_adc(second_sector, im.ADC_WORDS)
+    run.ready(READY_RANDOM, percent=70, seed=31 + first + 2 * second)
+    run.wait_beats(1 + 1500)
+    run.reset_pair(first, second, gap, first_out, release_gap)
+    run.command(im.taps_command(OTHER_TAPS))
+    run.resync()
+
+    run.sector("A", flags=CUT | MARKER_CLOSE)
+    run.marker()
+    run.det_reset_offset()
+    run.sector("C", taps=OTHER_TAPS)
+    return run, description
+
+
+def reset_det_fab(library):
+    return overlapping_reset(library, "reset_det_fab", "det reset, then fab reset, in traffic",
+                             DET_DOMAIN, FAB_DOMAIN, 3, DET_DOMAIN, 3, """
+det_rst_n falls after 1500 of A's beats, with llr_ready random (70% high) and B
+full or detecting, and fab_rst_n falls 3 fab_clk cycles later. det_rst_n rises
+first and fab_rst_n 3 fab_clk cycles after it. A taps command is on offer from
+the first fab_clk edge after the last release and an ADC word comes in the first
+adc_clk cycle after it, which must be discarded. A ends with a drop beat or,
+where fab reset leaves no time for that beat, with the marker of the next
+resync; B gives nothing. C follows the marker with the new taps and offset 0.
+""")
+
+
+def reset_fab_det(library):
+    return overlapping_reset(library, "reset_fab_det", "fab reset, then det reset, in traffic",
+                             FAB_DOMAIN, DET_DOMAIN, 3, DET_DOMAIN, 3, """
+fab_rst_n falls after 1500 of A's beats, with llr_ready random (70% high) and B
+full or detecting, and det_rst_n falls 3 fab_clk cycles later. det_rst_n rises
+first and fab_rst_n 3 fab_clk cycles after it. A taps command is on offer from
+the first fab_clk edge after the last release and an ADC word comes in the first
+adc_clk cycle after it, which must be discarded. A ends with the marker of the
+next resync, because det reset clears the drop beat that the fab reset had
+queued, or with that drop beat; B gives nothing. C follows the marker with the
+new taps and offset 0.
+""")
+
+
+def reset_both(library):
+    return overlapping_reset(library, "reset_both", "det and fab reset together, in traffic",
+                             DET_DOMAIN, FAB_DOMAIN, 0, FAB_DOMAIN, 3, """
+det_rst_n and fab_rst_n fall together after 1500 of A's beats, with llr_ready
+random (70% high) and B full or detecting. fab_rst_n rises first and det_rst_n 3
+fab_clk cycles after it. A taps command is on offer from the first fab_clk edge
+after the last release and an ADC word comes in the first adc_clk cycle after
+it, which must be discarded. A ends with the marker of the next resync and B
+gives nothing. C follows the marker with the new taps and offset 0.
+""")
+
+
 SCENARIOS = (workload, one_iteration, iteration_switch, config_midstream, backpressure,
-             reset_adc, reset_det, reset_fab, resync_limits, token_queue, strong_target)
+             reset_adc, reset_det, reset_fab, resync_limits, token_queue, strong_target,
+             reset_det_command, reset_det_fab, reset_fab_det, reset_both)
 
 
 def write_words(path, values, digits, count):

@@ -19,6 +19,7 @@ module itd_tb;
   localparam logic [7:0] CONTROL_COMMAND = 8'h20;
   localparam logic [7:0] CONTROL_RESYNC = 8'h21;
   localparam logic [7:0] CONTROL_RESET = 8'h30;
+  localparam logic [7:0] CONTROL_RESET_PAIR = 8'h31;
   localparam logic [7:0] CONTROL_READY = 8'h40;
 
   localparam logic [7:0] EXPECT_END = 8'h00;
@@ -30,6 +31,7 @@ module itd_tb;
   localparam int MAY_DROP = 1;
   localparam int CUT = 2;
   localparam int FIGURE = 4;
+  localparam int MARKER_CLOSE = 8;
 
   localparam int HOLD_TIGHT_BEFORE = 1;
   localparam int HOLD_TIGHT_AFTER = 2;
@@ -65,6 +67,10 @@ module itd_tb;
   // one edge late if a synchronizer resolves late.
   localparam int FAB_CLOSE_EDGES = 3;
   localparam int DET_CLOSE_EDGES = 4;
+
+  // With plain synchronizers cmd_ready must be 0 from the third fab_clk edge
+  // after det_rst_n falls, the edges counted from 1.
+  localparam int DET_READY_LOW_EDGE = 3;
   localparam int READY_EDGES = 2;
   localparam int OPEN_EDGES = 3;
 
@@ -176,6 +182,7 @@ module itd_tb;
   int          resync_count;
   real         resync_accept_ns;
   real         release_ns [3];
+  real         det_fall_ns;
   int          release_count [3];
   int          ready_mode;
   int          ready_percent;
@@ -440,6 +447,7 @@ module itd_tb;
     commands_accepted = 0;
     resync_count = 0;
     resync_accept_ns = 0.0;
+    det_fall_ns = 0.0;
     for (int i = 0; i < 3; i++) begin
       release_ns[i] = 0.0;
       release_count[i] = 0;
@@ -753,56 +761,140 @@ module itd_tb;
     resync_count = resync_count + 1;
   endtask
 
-  task automatic pulse_reset(input int domain, input int cycles);
-    real   domain_period;
-    real   assert_ns;
-    real   release_at;
-    string name;
+  function automatic real domain_period(input int domain);
     case (domain)
-      ADC_DOMAIN: begin
-        domain_period = adc_period_ns;
-        name = "adc";
-      end
-      DET_DOMAIN: begin
-        domain_period = period_ns;
-        name = "det";
-      end
-      default: begin
-        domain_period = 2.0 * period_ns;
-        name = "fab";
-      end
+      ADC_DOMAIN: return adc_period_ns;
+      DET_DOMAIN: return period_ns;
+      default: return 2.0 * period_ns;
     endcase
+  endfunction
+
+  function automatic string domain_name(input int domain);
+    case (domain)
+      ADC_DOMAIN: return "adc";
+      DET_DOMAIN: return "det";
+      default: return "fab";
+    endcase
+  endfunction
+
+  task automatic set_reset(input int domain, input logic level);
+    case (domain)
+      ADC_DOMAIN: adc_rst_n = level;
+      DET_DOMAIN: det_rst_n = level;
+      default: fab_rst_n = level;
+    endcase
+    if (domain == DET_DOMAIN && !level)
+      det_fall_ns = $realtime;
+    $display("[%10.3f us] %s reset %s", now_us(), domain_name(domain), level ? "released" : "asserted");
+  endtask
+
+  // move a release off the adc_clk edges, so the first ADC cycle after it is clear
+  function automatic real clear_release(input real release_at);
+    real moved;
+    moved = release_at;
+    while (adc_edge_from(moved - 0.05) - moved < 0.05)
+      moved = moved + 2.0 * period_ns;
+    return moved;
+  endfunction
+
+  // Pulse one reset, starting a tenth of det_clk periods after this fab_clk edge
+  // (3 when 0). In the background the plan goes on while the reset is held.
+  task automatic pulse_reset(input int domain, input int cycles, input int phase_tenths,
+                             input logic background);
+    real assert_offset;
+    real release_at;
+    assert_offset = (phase_tenths == 0 ? 3 : phase_tenths) * period_ns / 10.0;
 
     // change the raw reset away from every clock edge
-    assert_ns = $realtime + 0.3 * period_ns;
-    release_at = fab_edge_from(assert_ns + cycles * domain_period) + 0.3 * period_ns;
-    while (adc_edge_from(release_at - 0.05) - release_at < 0.05)
-      release_at = release_at + 2.0 * period_ns;
+    release_at = clear_release(fab_edge_from($realtime + assert_offset + cycles * domain_period(domain))
+                               + 0.3 * period_ns);
     release_ns[domain] = release_at;
     release_count[domain] = release_count[domain] + 1;
-    #(0.3 * period_ns);
-    case (domain)
-      ADC_DOMAIN: adc_rst_n = 1'b0;
-      DET_DOMAIN: det_rst_n = 1'b0;
-      default: fab_rst_n = 1'b0;
-    endcase
-    $display("[%10.3f us] %s reset asserted", now_us(), name);
 
-    // release after an edge, so that a command set now meets the first edge after it
-    while ($realtime < release_at - 0.3 * period_ns - 1.0e-3)
-      @(posedge fab_clk);
+    // In the background the plan goes on at this edge, so that a command that
+    // follows is on offer before the reset input falls.
+    if (background) begin
+      fork
+        begin
+          automatic int held = domain;
+          automatic real fall_at = $realtime + assert_offset;
+          #(fall_at - $realtime);
+          set_reset(held, 1'b0);
+          #(release_at - $realtime);
+          set_reset(held, 1'b1);
+        end
+      join_none
+    end else begin
+      #(assert_offset);
+      set_reset(domain, 1'b0);
+
+      // release after an edge, so that a command set now meets the first edge after it
+      while ($realtime < release_at - 0.3 * period_ns - 1.0e-3)
+        @(posedge fab_clk);
+      fork
+        begin
+          automatic int held = domain;
+          #(0.3 * period_ns);
+          set_reset(held, 1'b1);
+        end
+      join_none
+      report_first_access(release_at);
+    end
+  endtask
+
+  // Pulse det and fab reset, the second one gap fab_clk cycles after the first
+  // (together at 0), each held at least hold fab_clk cycles. The one named
+  // first_out is released first, the other release_gap fab_clk cycles later.
+  task automatic pulse_two_resets(input int first, input int second, input int gap,
+                                  input int hold, input int first_out, input int release_gap);
+    real first_ns;
+    real second_ns;
+    real out_ns;
+    real last_ns;
+    int  last_out;
+    first_ns = $realtime + 0.3 * period_ns;
+    second_ns = first_ns + gap * 2.0 * period_ns;
+    last_out = (first_out == first) ? second : first;
+    out_ns = second_ns + hold * 2.0 * period_ns;
+    last_ns = clear_release(out_ns + release_gap * 2.0 * period_ns);
+    if (release_gap == 0)
+      out_ns = last_ns;
+    release_ns[first_out] = out_ns;
+    release_ns[last_out] = last_ns;
+    release_count[first_out] = release_count[first_out] + 1;
+    release_count[last_out] = release_count[last_out] + 1;
+    $display("[%10.3f us] %s reset, then %s reset %0d fab_clk cycles later; %s released first, %s %0d cycles after",
+             now_us(), domain_name(first), domain_name(second), gap, domain_name(first_out),
+             domain_name(last_out), release_gap);
+
+    // assert and release at the planned times
     fork
       begin
-        #(0.3 * period_ns);
-        case (domain)
-          ADC_DOMAIN: adc_rst_n = 1'b1;
-          DET_DOMAIN: det_rst_n = 1'b1;
-          default: fab_rst_n = 1'b1;
-        endcase
-        $display("[%10.3f us] %s reset released", now_us(), name);
+        automatic int domain_a = first;
+        automatic int domain_b = second;
+        automatic real at_b = second_ns;
+        #(first_ns - $realtime);
+        set_reset(domain_a, 1'b0);
+        #(at_b - $realtime);
+        set_reset(domain_b, 1'b0);
+      end
+      begin
+        automatic int domain_a = first_out;
+        automatic int domain_b = last_out;
+        automatic real at_a = out_ns;
+        automatic real at_b = last_ns;
+        #(at_a - $realtime);
+        set_reset(domain_a, 1'b1);
+        #(at_b - $realtime);
+        set_reset(domain_b, 1'b1);
       end
     join_none
-    report_first_access(release_at);
+
+    // come back on the fab_clk edge before the last release
+    @(posedge fab_clk);
+    while ($realtime < last_ns - 0.3 * period_ns - 1.0e-3)
+      @(posedge fab_clk);
+    report_first_access(last_ns);
   endtask
 
   // report the ADC word and the command on the first edges after a release
@@ -850,7 +942,9 @@ module itd_tb;
           $display("[%10.3f us] command %08h taken", now_us(), step[31:0]);
         end
         CONTROL_RESYNC: resync_at_limit(real'(step[31:0]) / 1000.0);
-        CONTROL_RESET: pulse_reset(int'(step[39:32]), int'(step[31:0]));
+        CONTROL_RESET: pulse_reset(int'(step[39:32]), int'(step[31:0]), int'(step[47:40]), step[48]);
+        CONTROL_RESET_PAIR: pulse_two_resets(int'(step[35:32]), int'(step[39:36]), int'(step[7:0]),
+                                             int'(step[15:8]), int'(step[43:40]), int'(step[23:16]));
         CONTROL_READY: begin
           ready_mode = step[39:32];
           ready_percent = step[7:0];
@@ -903,6 +997,13 @@ module itd_tb;
           $display("[%10.3f us] stream step %0d: llr_%0d.hex closed by a drop beat after %0d beats", now_us(), expect_step, number, beat_index);
           sectors_cut = sectors_cut + 1;
           expect_advance();
+        end else if (beat == MARKER_BEAT && (flags & MARKER_CLOSE) != 0 &&
+                     expect_plan[expect_step + 1][63:56] == EXPECT_MARKER) begin
+          // the marker closes the cut sector and is also the next step's beat
+          $display("[%10.3f us] stream step %0d: llr_%0d.hex closed by the next marker after %0d beats", now_us(), expect_step, number, beat_index);
+          sectors_cut = sectors_cut + 1;
+          expect_advance();
+          check_beat(beat, edge_ns);
         end else begin
           expected = {1'b0, beat_index == BEATS - 1, expected_beats[number * (BEATS + 1) + beat_index]};
           if (beat !== expected) begin
@@ -984,6 +1085,8 @@ module itd_tb;
         report_error("llr_valid, llr_last or llr_drop is not low during fab reset");
       if ((fab_low_edges >= FAB_CLOSE_EDGES || det_low_edges >= DET_CLOSE_EDGES) && cmd_ready !== 1'b0)
         report_error("cmd_ready is not low during a reset");
+      if (det_low_edges + 1 >= DET_READY_LOW_EDGE && cmd_ready !== 1'b0)
+        report_error($sformatf("cmd_ready is high at fab_clk edge %0d after det_rst_n fell", det_low_edges + 1));
       if (fab_high_edges >= OPEN_EDGES && det_high_edges >= OPEN_EDGES && cmd_ready !== 1'b1)
         report_error("cmd_ready is not high outside resets");
       if (((fab_rst_n && fab_high_edges < READY_EDGES) || (det_rst_n && det_high_edges < READY_EDGES))
@@ -1011,6 +1114,9 @@ module itd_tb;
 
       // note a command taken at this edge
       if (cmd_valid && cmd_ready === 1'b1) begin
+        if (!det_rst_n)
+          $display("[%10.3f us] command %08h taken at fab_clk edge %0d after det_rst_n fell, %.1f ns after it",
+                   now_us(), cmd_data, det_low_edges + 1, edge_ns - det_fall_ns);
         command_pending = 1'b0;
         command_accept_ns = edge_ns;
         commands_accepted = commands_accepted + 1;
