@@ -107,10 +107,7 @@
       "+test=resync_limits",
       "+test=token_queue",
       "+test=strong_target",
-      "+test=reset_det_command",
-      "+test=reset_det_fab",
-      "+test=reset_fab_det",
-      "+test=reset_both"
+      "+test=reset_overlap"
     ]
   },
   "spec": "doc/specification.rst",

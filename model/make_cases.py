@@ -133,6 +133,10 @@ class Scenario:
         self.control.append(word(CONTROL_WAIT_BEATS, 0, count))
         self.control_text.append(f"wait until {count} beats are taken")
 
+    def wait_sector_beats(self, count):
+        self.control.append(word(CONTROL_WAIT_BEATS, 1, count))
+        self.control_text.append(f"wait until {count} beats of the sector being sent are taken")
+
     def command(self, value):
         self.control.append(word(CONTROL_COMMAND, 0, value))
         self.control_text.append(f"command {value:08x}")
@@ -642,10 +646,15 @@ statistic at both of theirs. Every LLR is compared.
 """
 
 
-def reset_det_command(library):
-    run = Scenario(library, "reset_det_command", "Commands on offer as det reset starts", 300)
+def reset_overlap(library):
+    run = Scenario(library, "reset_overlap", "Commands at det reset, and det and fab reset in traffic",
+                   500)
     run.start()
     run.ready(READY_HIGH)
+    sent = {}
+
+    # ADC words: one sector after each of the two det resets, then two pairs of
+    # sectors in traffic for each case of both resets, and a last sector
     run.send("A")
     run.wait_release(DET_DOMAIN)
     run.gap(40)
@@ -653,18 +662,41 @@ def reset_det_command(library):
     run.wait_release(DET_DOMAIN)
     run.gap(40)
     run.send("C")
+    run.gap(30000)
+    cases = ((DET_DOMAIN, FAB_DOMAIN, 3, DET_DOMAIN, 3, "DE"),
+             (FAB_DOMAIN, DET_DOMAIN, 3, DET_DOMAIN, 3, "AB"),
+             (DET_DOMAIN, FAB_DOMAIN, 0, FAB_DOMAIN, 3, "CD"))
+    for first, second, gap, first_out, release_gap, pair in cases:
+        last_out = second if first_out == first else first
+        run.send(pair[0])
+        sent[pair] = run.send(pair[1])
+        run.wait_release(last_out)
+        run.junk(100)
+        run.hold()
+    run.send("E")
 
-    # det_rst_n falls between the det_clk edge on a fab_clk edge and the next one
+    # det_rst_n falls 0.3 ns after a fab_clk edge with a resync, then taps, on offer
     run.wait_beats(1 + im.BEATS)
     run.reset(DET_DOMAIN, phase=3, background=True)
     run.command(im.resync_command())
     run.command(im.taps_command(OTHER_TAPS))
 
-    # and between the det_clk edge after a fab_clk edge and the next fab_clk edge
-    run.wait_beats(1 + im.BEATS + 1 + im.BEATS)
+    # and 1.3 ns after one, with a resync, then spacing 3
+    run.wait_beats(2 + 2 * im.BEATS)
     run.reset(DET_DOMAIN, phase=13, background=True)
     run.command(im.resync_command())
     run.command(im.spacing_command(3))
+
+    # both resets after 1500 beats of a sector with the next one full, taps right after
+    run.wait_beats(3 + 3 * im.BEATS)
+    run.ready(READY_RANDOM, percent=70, seed=31)
+    for first, second, gap, first_out, release_gap, pair in cases:
+        run.wait_adc(sent[pair], im.ADC_WORDS)
+        run.wait_ns(100)
+        run.wait_sector_beats(1500)
+        run.reset_pair(first, second, gap, first_out, release_gap)
+        run.command(im.taps_command(OTHER_TAPS))
+        run.resync()
 
     run.sector("A")
     run.marker()
@@ -673,89 +705,37 @@ def reset_det_command(library):
     run.marker()
     run.det_reset_offset()
     run.sector("C", taps=OTHER_TAPS, spacing=3)
+    run.sector("D", taps=OTHER_TAPS, spacing=3, flags=CUT | MARKER_CLOSE)
+    for name in "ACE":
+        run.marker()
+        run.det_reset_offset()
+        run.sector(name, taps=OTHER_TAPS, flags=0 if name == "E" else CUT | MARKER_CLOSE)
     return run, """
-det_rst_n falls twice, each time after a sector's last beat with cmd_valid high
-and a resync, then a configuration command, on offer from the fab_clk edge
-before. The first time it falls 0.3 ns after a fab_clk edge, the second time
-1.3 ns after one, so once between the det_clk edge on a fab_clk edge and the
-next and once between that edge and the next fab_clk edge. In both cases the
-resync is taken at the first fab_clk edge after the fall and the configuration
-at the second, and cmd_ready must be 0 from the third. No other resync is sent:
-each resync must act after the reset, give its marker and frame the sector that
-follows (first word about 40 ns after the release), and each configuration must
-apply to it. The carried offset is 0 after each reset.
+First, det_rst_n falls twice, each time after a sector's last beat with
+cmd_valid high and a resync, then a configuration command, on offer from the
+fab_clk edge before: 0.3 ns after a fab_clk edge (between the det_clk edge on
+it and the next) and 1.3 ns after one (between the det_clk edge after it and
+the next fab_clk edge). The resync is taken at the first fab_clk edge after the
+fall and the configuration at the second, and cmd_ready must be 0 from the
+third. No other resync is sent, so B and C are framed only if each resync acts
+after its reset, and each must follow a marker with the new configuration and
+offset 0.
+
+Then det and fab reset are asserted three times after 1500 or more beats of a
+sector, with llr_ready random (70% high) and the next sector full: det
+first and fab 3 fab_clk cycles later, det released first (D cut, E full); fab
+first and det 3 cycles later, det released first (A cut, B full); both
+together, fab released 3 cycles before det (C cut, D full). Each time a taps
+command is on offer from the first fab_clk edge after the last release and an
+ADC word comes in the first adc_clk cycle after it, which must be discarded.
+The cut sector ends with a drop beat or with the marker of the next resync, the
+full sector gives nothing, and the next sector follows the marker with the new
+taps, spacing 2 (the reset value) and offset 0.
 """
-
-
-def overlapping_reset(library, name, title, first, second, gap, first_out, release_gap,
-                      description):
-    last_out = second if first_out == first else first
-    run = Scenario(library, name, title, 400)
-    run.start()
-    run.send("A")
-    second_sector = run.send("B")
-    run.wait_release(last_out)
-    run.junk(100)
-    run.hold()
-    run.send("C")
-
-    # both resets while A is sent and B is full or detected, a command right after them
-    run.wait_adc(second_sector, im.ADC_WORDS)
-    run.ready(READY_RANDOM, percent=70, seed=31 + first + 2 * second)
-    run.wait_beats(1 + 1500)
-    run.reset_pair(first, second, gap, first_out, release_gap)
-    run.command(im.taps_command(OTHER_TAPS))
-    run.resync()
-
-    run.sector("A", flags=CUT | MARKER_CLOSE)
-    run.marker()
-    run.det_reset_offset()
-    run.sector("C", taps=OTHER_TAPS)
-    return run, description
-
-
-def reset_det_fab(library):
-    return overlapping_reset(library, "reset_det_fab", "det reset, then fab reset, in traffic",
-                             DET_DOMAIN, FAB_DOMAIN, 3, DET_DOMAIN, 3, """
-det_rst_n falls after 1500 of A's beats, with llr_ready random (70% high) and B
-full or detecting, and fab_rst_n falls 3 fab_clk cycles later. det_rst_n rises
-first and fab_rst_n 3 fab_clk cycles after it. A taps command is on offer from
-the first fab_clk edge after the last release and an ADC word comes in the first
-adc_clk cycle after it, which must be discarded. A ends with a drop beat or,
-where fab reset leaves no time for that beat, with the marker of the next
-resync; B gives nothing. C follows the marker with the new taps and offset 0.
-""")
-
-
-def reset_fab_det(library):
-    return overlapping_reset(library, "reset_fab_det", "fab reset, then det reset, in traffic",
-                             FAB_DOMAIN, DET_DOMAIN, 3, DET_DOMAIN, 3, """
-fab_rst_n falls after 1500 of A's beats, with llr_ready random (70% high) and B
-full or detecting, and det_rst_n falls 3 fab_clk cycles later. det_rst_n rises
-first and fab_rst_n 3 fab_clk cycles after it. A taps command is on offer from
-the first fab_clk edge after the last release and an ADC word comes in the first
-adc_clk cycle after it, which must be discarded. A ends with the marker of the
-next resync, because det reset clears the drop beat that the fab reset had
-queued, or with that drop beat; B gives nothing. C follows the marker with the
-new taps and offset 0.
-""")
-
-
-def reset_both(library):
-    return overlapping_reset(library, "reset_both", "det and fab reset together, in traffic",
-                             DET_DOMAIN, FAB_DOMAIN, 0, FAB_DOMAIN, 3, """
-det_rst_n and fab_rst_n fall together after 1500 of A's beats, with llr_ready
-random (70% high) and B full or detecting. fab_rst_n rises first and det_rst_n 3
-fab_clk cycles after it. A taps command is on offer from the first fab_clk edge
-after the last release and an ADC word comes in the first adc_clk cycle after
-it, which must be discarded. A ends with the marker of the next resync and B
-gives nothing. C follows the marker with the new taps and offset 0.
-""")
-
 
 SCENARIOS = (workload, one_iteration, iteration_switch, config_midstream, backpressure,
              reset_adc, reset_det, reset_fab, resync_limits, token_queue, strong_target,
-             reset_det_command, reset_det_fab, reset_fab_det, reset_both)
+             reset_overlap)
 
 
 def write_words(path, values, digits, count):

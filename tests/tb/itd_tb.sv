@@ -934,8 +934,14 @@ module itd_tb;
             @(posedge fab_clk);
         end
         CONTROL_WAIT_BEATS: begin
-          while (beats_taken < int'(step[31:0]))
-            @(posedge fab_clk);
+          // bit 32 counts the beats of the sector now being sent instead
+          if (step[32]) begin
+            while (expect_plan[expect_step][63:56] != EXPECT_SECTOR || beat_index < int'(step[31:0]))
+              @(posedge fab_clk);
+          end else begin
+            while (beats_taken < int'(step[31:0]))
+              @(posedge fab_clk);
+          end
         end
         CONTROL_COMMAND: begin
           offer_command(step[31:0]);
