@@ -75,8 +75,9 @@ The three reset inputs (``adc_rst_n``, ``det_rst_n``, ``fab_rst_n``) are
 asynchronous and active low, and may be asserted and released in any order. Each
 is synchronized in its domain for both assertion and release, and all logic
 behind it uses a synchronous reset. A reset must stay low for at least four
-cycles of its clock, and the clock must run during reset. The input is not timed
-as data, because only the synchronizer's first flop sees it.
+cycles of its clock, and the clock must run during reset. fab_clk must also run
+during det reset, because det reset is applied through a fab_clk register. The
+input is not timed as data, because only the synchronizer's first flop sees it.
 
 After power-on you bring the block up as follows:
 
@@ -90,7 +91,9 @@ After power-on you bring the block up as follows:
    the marker of that resync.
 
 After an adc or det reset alone, steps 3 and 4 are needed again. A fab reset
-alone needs no resync, but the configuration returns to its reset values.
+alone needs no resync, but the configuration returns to its reset values. After
+a soft reset of the whole block, with det and fab reset overlapping in either
+order, steps 2 to 4 are needed again, as after power-on.
 
 Port timing
 ===========

@@ -199,8 +199,10 @@ effect, and it rises at the second rising fab_clk edge after the later of
 fab_rst_n and det_rst_n rises, so the first command can be taken at the third.
 Otherwise it is 1, and the block takes one command per fab_clk cycle. Commands
 act in the order taken. Bits 31:28 hold the opcode, and bits that a command does
-not use are ignored. At det reset cmd_ready falls one fab_clk cycle late, as
-given in Resets, section Limitations.
+not use are ignored. When det_rst_n falls, cmd_ready is 0 from the third fab_clk
+edge after the fall (the fourth if the synchronizer resolves late), and a
+command taken at the first or second edge acts as given in Resets, section
+Commands at det reset.
 
 .. list-table::
    :header-rows: 1
@@ -343,6 +345,9 @@ sends the items in that order and each item appears as follows.
      - one drop beat
    * - Sector cut while being sent by det reset or fab reset
      - the data beats taken before, then one drop beat
+   * - Sector cut while being sent by det reset and fab reset together
+     - the data beats taken before, then one drop beat or none, as in Resets,
+       section Both resets
    * - Sector filling, full, being detected or waiting in the store at det
        reset, and a drop beat not yet begun at det reset
      - nothing
@@ -400,10 +405,11 @@ Resets
 ======
 
 Each reset input is asynchronous and active low, and must stay low for at least
-four cycles of its clock while that clock runs. The domain's logic is held in
-reset from the third rising edge after the input falls up to the second rising
-edge after it rises, each one edge later if the synchronizer resolves late. A
-reset of one domain alone does the following.
+four cycles of its clock while that clock runs. The adc and fab logic is held in
+reset from the third rising edge of its clock after the input falls up to the
+second rising edge after it rises, each one edge later if the synchronizer
+resolves late. det reset takes effect a little later, as given below. A reset of
+one domain alone does the following.
 
 .. list-table::
    :header-rows: 1
@@ -442,8 +448,12 @@ reset of one domain alone does the following.
        drop beat. Later items are sent normally.
      - no resync is needed and no marker is sent
 
-With det reset and fab reset both in effect, as at power-on, the block starts
-empty and sends nothing before the first resync's marker.
+For det reset the synchronized reset is applied through a fab_clk register. The
+det_clk logic is therefore held in reset from the det_clk edge after the second
+fab_clk edge after det_rst_n falls, up to the det_clk edge on the second fab_clk
+edge after it rises, each at most one fab_clk edge later if the synchronizer
+resolves late. cmd_ready follows the same register, so the block never takes a command
+at an edge at which the det_clk logic is in reset.
 
 After adc or det reset the FIFO is flushed, and ADC words are dropped at its
 write side until the flush has ended. The sequencer must keep the following
@@ -461,9 +471,10 @@ times, on top of the resync quiet window.
        after it rises
      - sampled at least 15 ns after adc_rst_n rises
    * - det
-     - taken at any edge with cmd_ready high
+     - taken at any edge with cmd_ready high, or at the first or second
+       fab_clk edge after det_rst_n falls
      - sampled at least 35 ns after det_rst_n rises (the design needs
-       28.5 ns at worst)
+       30.5 ns at worst)
 
 A resync taken while adc_rst_n is low is kept through the flush, and the first
 valid word after the flush begins the sector. A resync taken less than 15 ns
@@ -490,23 +501,70 @@ An access in the first cycle after a reset ends has the following outcome.
        beat offered is taken at once, and it is the closing drop beat if one is
        due. A wb_in value in the first cycle is on wb_out two cycles later.
 
-Limitations
+Commands at det reset
+---------------------
+
+det_rst_n is asynchronous, so commands can be taken at the first and second
+fab_clk edges after it falls. Such a command acts as follows.
+
+* A configuration command is applied, because det reset keeps the
+  configuration.
+* A resync acts when det reset ends. Its marker is the next item after the
+  reset, and the first valid word after the FIFO flush begins the sector, as
+  for a resync taken after the reset. Two resyncs taken at these two edges give
+  one marker.
+
+If det_rst_n falls less than 1 ns before a fab_clk edge, the synchronizer can
+resolve the fall one det_clk edge late. A resync taken at that edge then acts
+before the reset and is undone by it, like a resync taken before det_rst_n
+falls. Its framing ends at the reset and its marker is sent only if it has begun,
+as in Stream order. To be sure of the outcome, send the resync after det reset,
+at an edge with cmd_ready high.
+
+Both resets
 -----------
 
-The design as built has two known limitations at resets.
+The two resets can overlap in any order, as a soft reset of the whole block
+does. While either is in effect, cmd_ready is 0, and while fab reset is in
+effect llr_valid is 0 as for fab reset alone. The following holds whichever
+reset is asserted first and whichever is released first. It also holds when
+the second reset comes after the first has ended, but before the closing or
+replacement beat of the first has reached the port.
 
-* cmd_ready follows det reset through one fab_clk register, so when det reset
-  takes effect between two fab_clk edges, the block can still take a command
-  at the next edge. A configuration command taken there reaches its register,
-  but a resync taken there is lost, with no marker, and the ingest keeps
-  discarding. To avoid this, send no resync from the time det_rst_n falls until
-  cmd_ready is 0.
-* Overlapping fab and det resets during traffic are not handled, and this item
-  is open. A sector open at the port is not closed, and a fab reset that comes
-  before a det reset's close beat has been taken loses that beat. The marker
-  of the next resync restarts the decoder's numbering. To avoid this, assert
-  the two resets together only as at power-on, or apply one only after the
-  other has ended and its close beat has been taken.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Outcome at the ports
+   * - det first
+     - The sector open at the port gets its closing drop beat, as for det reset
+       alone, if that beat is taken before fab reset takes effect. Otherwise fab
+       reset clears it, together with a beat on offer, and the sector stays
+       open until the marker of the next resync.
+   * - fab first
+     - fab reset withdraws a beat on offer, and det reset clears the
+       replacement beat that fab reset alone would send. A sector open at the
+       port stays open until the marker of the next resync.
+   * - together
+     - As fab first.
+
+A drop or marker beat that fab reset withdraws is not sent again in any of the
+three cases.
+
+In every case the items inside the block at det reset give no beats, the
+configuration returns to its reset values, the carried offset is 0, and a resync
+taken at the start of det reset is undone if fab reset takes effect before det
+reset ends. After the later release the block sends nothing until the marker of
+the next resync, and the first command can be taken at the third fab_clk edge
+after the later release. With both resets in effect from power-on the block
+starts empty in the same way, and the first beat is the marker of the first
+resync.
+
+An open sector therefore ends with a beat that has llr_last and llr_drop set,
+either its drop beat or the marker, and the decoder treats it as lost. None of
+its data beats follows the resets, and the decoder restarts its numbering at the
+marker.
 
 Where requests meet
 ===================
@@ -552,8 +610,9 @@ Where requests meet
    * - A resync and the FIFO flush of adc reset
      - The resync is kept if taken at least 15 ns after adc_rst_n falls, as
        in Resets.
-   * - A resync and the onset of det reset
-     - The resync can be lost, as in Resets, section Limitations.
+   * - A resync at the first or second fab_clk edge after det_rst_n falls
+     - The resync acts when det reset ends and gives the next marker, as in
+       Resets, section Commands at det reset.
    * - A new item and a full token queue
      - The item is lost, as in Stream order.
    * - fab reset and a beat on offer
@@ -562,7 +621,8 @@ Where requests meet
    * - det reset and a beat on offer
      - The beat stays until taken.
    * - fab reset and det reset overlapping in traffic
-     - Not handled, as in Resets, section Limitations.
+     - The open sector ends with its drop beat or with the next marker, and the
+       items inside the block give nothing, as in Resets, section Both resets.
    * - Items waiting for the LLR port at det reset
      - Lost without beats, and the next resync's marker follows.
 

@@ -100,10 +100,12 @@ Units and data flow
        ``u_stage2``)
      - 1,100
      - 1,588
-   * - ``clock_mux``, ``clock_gate``, ``sync_cell``, ``reset_sync``
+   * - ``clock_mux``, ``clock_gate``, ``sync_cell``, ``reset_sync``,
+       ``det_reset_align``
      -
      - Wrappers of the clock mux, the integrated clock gate, the two-flop
-       synchronizer and the reset synchronizer
+       synchronizer and the reset synchronizer, and the fab_clk register that
+       applies det reset
      - 100
      - 28 with the top
 
@@ -611,6 +613,13 @@ Clocks run during reset, and a reset input must stay low for at least four
 cycles of its clock. What each reset does is given in the interface
 specification, section Resets.
 
+The synchronized det reset is registered once more on fab_clk
+(``det_reset_align``), and that register resets all det_clk logic as an
+ordinary single-cycle fab_clk to det_clk path. The det_clk logic thus enters and
+leaves reset at the det_clk edge after a fab_clk edge, and cmd_ready, which
+reads the same register, is 0 at every fab_clk edge at which that logic is in
+reset. fab_clk must run during det reset.
+
 The modes are func (``scan_mode`` = 0, ``scan_en`` = 0) and shift (both 1), set
 by case analysis. ``scan_mode`` selects scan_clk at the three clock muxes, and
 each clock gate takes ``scan_en`` as its test enable.
@@ -722,7 +731,11 @@ returned. After det reset the fab side takes no more beats from the det side.
 The close and replacement beats that follow both resets, and cmd_ready, are
 given in the interface specification, section Resets. resync_toggle is cleared
 by det reset and never by fab reset, so a fab reset cannot look like a resync,
-and the framer follows the toggle while it is in reset.
+and the framer follows the toggle while it is in reset. The framer acts on a
+resync two det_clk edges after the fab_clk edge that takes it, so a resync taken
+at the edge at which det reset starts, or at the edge before, would be undone by
+the reset. The command parser keeps such a resync and sets resync_toggle again at
+the fab_clk edge at which det reset ends, unless fab reset came in between.
 
 Floorplan
 =========
