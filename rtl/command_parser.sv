@@ -28,9 +28,24 @@ module command_parser (
   localparam logic [19:0] DEFAULT_TAPS = {5'd2, 5'd8, 5'd12, 5'd4};
   localparam logic [2:0]  DEFAULT_SPACING = 3'd2;
 
-  // The det_clk logic is in reset from the det_clk edge after det_rst rises, so
-  // the port is closed at every edge at which that logic is in reset.
-  assign cmd_ready = !det_rst && !rst;
+  // Give the port its own copy of the det reset register, so that cmd_ready does
+  // not wait behind the det reset tree. Both sample det_rst_sync at the same
+  // edge, so the port is closed at every edge at which the det_clk logic is in
+  // reset, from the det_clk edge after det_rst rises.
+  logic det_ready;
+
+  always_ff @(posedge clk) begin
+    det_ready <= !det_rst_sync;
+  end
+
+  assign cmd_ready = det_ready && !rst;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      a_ready_copy: assert (det_ready == !det_rst)
+        else $error("command_parser: port copy of the det reset register differs from it");
+    end
+  end
 
   // decode the accepted command
   logic       accept;
