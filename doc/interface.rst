@@ -452,8 +452,8 @@ For det reset the synchronized reset is applied through a fab_clk register. The
 det_clk logic is therefore held in reset from the det_clk edge after the second
 fab_clk edge after det_rst_n falls, up to the det_clk edge on the second fab_clk
 edge after it rises, each at most one fab_clk edge later if the synchronizer
-resolves late. cmd_ready follows the same register, so the block never takes a command
-at an edge at which the det_clk logic is in reset.
+resolves late. cmd_ready comes from a copy of that register, so the block never
+takes a command at an edge at which the det_clk logic is in reset.
 
 After adc or det reset the FIFO is flushed, and ADC words are dropped at its
 write side until the flush has ended. The sequencer must keep the following

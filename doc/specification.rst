@@ -616,9 +616,11 @@ specification, section Resets.
 The synchronized det reset is registered once more on fab_clk
 (``det_reset_align``), and that register resets all det_clk logic as an
 ordinary single-cycle fab_clk to det_clk path. The det_clk logic thus enters and
-leaves reset at the det_clk edge after a fab_clk edge, and cmd_ready, which
-reads the same register, is 0 at every fab_clk edge at which that logic is in
-reset. fab_clk must run during det reset.
+leaves reset at the det_clk edge after a fab_clk edge. cmd_ready comes from a
+copy of that register in the command parser, which samples the same signal at
+the same edge and keeps the output path off the reset tree, so cmd_ready is 0
+at every fab_clk edge at which the det_clk logic is in reset. fab_clk must run
+during det reset.
 
 The modes are func (``scan_mode`` = 0, ``scan_en`` = 0) and shift (both 1), set
 by case analysis. ``scan_mode`` selects scan_clk at the three clock muxes, and
