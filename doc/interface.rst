@@ -471,8 +471,8 @@ times, on top of the resync quiet window.
        after it rises
      - sampled at least 15 ns after adc_rst_n rises
    * - det
-     - taken at any edge with cmd_ready high, or at the first or second
-       fab_clk edge after det_rst_n falls
+     - taken at any edge with cmd_ready high after det_rst_n falls, as in
+       Commands at det reset
      - sampled at least 35 ns after det_rst_n rises (the design needs
        30.5 ns at worst)
 
@@ -500,26 +500,32 @@ An access in the first cycle after a reset ends has the following outcome.
        cmd_ready high. With llr_ready high from the first cycle, the first
        beat offered is taken at once, and it is the closing drop beat if one is
        due. A wb_in value in the first cycle is on wb_out two cycles later.
+   * - det and fab
+     - After the later release, a valid ADC word is discarded, and a command
+       offered from the first cycle is taken at the first edge with cmd_ready
+       high and acts on the reset values of the configuration. The next beat
+       is the marker of the next resync.
 
 Commands at det reset
 ---------------------
 
-det_rst_n is asynchronous, so commands can be taken at the first and second
-fab_clk edges after it falls. Such a command acts as follows.
+det_rst_n is asynchronous, so commands can still be taken at the first two
+fab_clk edges after it falls, and at the third if the synchronizer resolves the
+fall late. Such a command acts as follows.
 
 * A configuration command is applied, because det reset keeps the
   configuration.
 * A resync acts when det reset ends. Its marker is the next item after the
   reset, and the first valid word after the FIFO flush begins the sector, as
-  for a resync taken after the reset. Two resyncs taken at these two edges give
-  one marker.
+  for a resync taken after the reset. Two resyncs taken at these edges give one
+  marker.
 
-If det_rst_n falls less than 1 ns before a fab_clk edge, the synchronizer can
-resolve the fall one det_clk edge late. A resync taken at that edge then acts
-before the reset and is undone by it, like a resync taken before det_rst_n
-falls. Its framing ends at the reset and its marker is sent only if it has begun,
-as in Stream order. To be sure of the outcome, send the resync after det reset,
-at an edge with cmd_ready high.
+If det_rst_n falls less than 1 ns before a fab_clk edge and the synchronizer
+resolves the fall one det_clk edge late, a resync taken at that edge acts before
+the reset and is undone by it, like a resync taken before det_rst_n falls. Its
+framing ends at the reset and its marker is sent only if it has begun, as in
+Stream order. To be sure of the outcome, send the resync after det reset, at an
+edge with cmd_ready high.
 
 Both resets
 -----------
