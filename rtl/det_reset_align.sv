@@ -8,8 +8,8 @@ module det_reset_align (
 
   // Register the synchronized det reset on fab_clk and apply it to the det_clk
   // logic from here. The det_clk logic then enters and leaves reset at the
-  // det_clk edge after a fab_clk edge, and the command port, which reads the
-  // same register, never takes a command at an edge at which it is in reset.
+  // det_clk edge after a fab_clk edge, and the command port, which keeps a copy
+  // of this register, never takes a command at an edge at which it is in reset.
   always_ff @(posedge clk) begin
     det_rst <= det_rst_sync;
   end
