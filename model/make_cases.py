@@ -157,15 +157,17 @@ class Scenario:
             text += ", with the next steps running while it is held"
         self.control_text.append(text)
 
-    def reset_pair(self, first, second, gap, first_out, release_gap, hold=20):
-        self.control.append(word(CONTROL_RESET_PAIR, (first_out << 8) | (second << 4) | first,
+    def reset_pair(self, first, second, gap, first_out, release_gap, hold=20, background=False):
+        self.control.append(word(CONTROL_RESET_PAIR,
+                                 (int(background) << 12) | (first_out << 8) | (second << 4) | first,
                                  (release_gap << 16) | (hold << 8) | gap))
         last_out = second if first_out == first else first
         together = "together with" if gap == 0 else f"{gap} fab_clk cycles before"
         self.control_text.append(
             f"{DOMAINS[first]} reset {together} {DOMAINS[second]} reset, both held "
             f"{hold} fab_clk cycles or more; {DOMAINS[first_out]} released first and "
-            f"{DOMAINS[last_out]} {release_gap} fab_clk cycles later")
+            f"{DOMAINS[last_out]} {release_gap} fab_clk cycles later"
+            + (", with the next steps running while they are held" if background else ""))
 
     def ready(self, mode, percent=0, seed=0, high=0, low=0):
         if mode == READY_BURST:
@@ -662,6 +664,13 @@ def reset_overlap(library):
     run.wait_release(DET_DOMAIN)
     run.gap(40)
     run.send("C")
+    run.wait_release(DET_DOMAIN)
+    run.gap(40)
+    run.send("E")
+    run.wait_release(FAB_DOMAIN)
+    run.junk(20)
+    run.hold()
+    run.send("A")
     run.gap(30000)
     cases = ((DET_DOMAIN, FAB_DOMAIN, 3, DET_DOMAIN, 3, "DE"),
              (FAB_DOMAIN, DET_DOMAIN, 3, DET_DOMAIN, 3, "AB"),
@@ -687,8 +696,21 @@ def reset_overlap(library):
     run.command(im.resync_command())
     run.command(im.spacing_command(3))
 
-    # both resets after 1500 beats of a sector with the next one full, taps right after
+    # and once more with the configuration first, so the resync comes at the second edge
     run.wait_beats(3 + 3 * im.BEATS)
+    run.reset(DET_DOMAIN, phase=3, background=True)
+    run.command(im.spacing_command(5))
+    run.command(im.resync_command())
+
+    # a resync at the first edge after det_rst_n falls, then fab reset while det
+    # reset is held: the resync is undone and another one is needed
+    run.wait_beats(4 + 4 * im.BEATS)
+    run.reset_pair(DET_DOMAIN, FAB_DOMAIN, 3, DET_DOMAIN, 3, background=True)
+    run.command(im.resync_command())
+    run.resync()
+
+    # both resets after 1500 beats of a sector with the next one full, taps right after
+    run.wait_beats(5 + 5 * im.BEATS)
     run.ready(READY_RANDOM, percent=70, seed=31)
     for first, second, gap, first_out, release_gap, pair in cases:
         run.wait_adc(sent[pair], im.ADC_WORDS)
@@ -705,7 +727,13 @@ def reset_overlap(library):
     run.marker()
     run.det_reset_offset()
     run.sector("C", taps=OTHER_TAPS, spacing=3)
-    run.sector("D", taps=OTHER_TAPS, spacing=3, flags=CUT | MARKER_CLOSE)
+    run.marker()
+    run.det_reset_offset()
+    run.sector("E", taps=OTHER_TAPS, spacing=5)
+    run.marker()
+    run.det_reset_offset()
+    run.sector("A")
+    run.sector("D", flags=CUT | MARKER_CLOSE)
     for name in "ACE":
         run.marker()
         run.det_reset_offset()
@@ -717,9 +745,14 @@ fab_clk edge before: 0.3 ns after a fab_clk edge (between the det_clk edge on
 it and the next) and 1.3 ns after one (between the det_clk edge after it and
 the next fab_clk edge). The resync is taken at the first fab_clk edge after the
 fall and the configuration at the second, and cmd_ready must be 0 from the
-third. No other resync is sent, so B and C are framed only if each resync acts
-after its reset, and each must follow a marker with the new configuration and
-offset 0.
+third. A third det reset, 0.3 ns after a fab_clk edge, has spacing 5 and then
+the resync on offer, so the resync is taken at the second edge. No other
+resync is sent, so B, C and E are framed only if each resync acts after its
+reset, and each must follow a marker with the new configuration and offset 0.
+After E, det_rst_n falls with a resync on offer, which is taken at the first
+edge, and fab_rst_n falls 3 fab_clk cycles later. fab reset undoes the resync,
+so only the resync sent after both resets gives a marker, and A follows it with
+the reset values of the configuration.
 
 Then det and fab reset are asserted three times after 1500 or more beats of a
 sector, with llr_ready random (70% high) and the next sector full: det

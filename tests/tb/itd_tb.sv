@@ -845,8 +845,10 @@ module itd_tb;
   // Pulse det and fab reset, the second one gap fab_clk cycles after the first
   // (together at 0), each held at least hold fab_clk cycles. The one named
   // first_out is released first, the other release_gap fab_clk cycles later.
+  // In the background the plan goes on at this edge.
   task automatic pulse_two_resets(input int first, input int second, input int gap,
-                                  input int hold, input int first_out, input int release_gap);
+                                  input int hold, input int first_out, input int release_gap,
+                                  input logic background);
     real first_ns;
     real second_ns;
     real out_ns;
@@ -891,10 +893,12 @@ module itd_tb;
     join_none
 
     // come back on the fab_clk edge before the last release
-    @(posedge fab_clk);
-    while ($realtime < last_ns - 0.3 * period_ns - 1.0e-3)
+    if (!background) begin
       @(posedge fab_clk);
-    report_first_access(last_ns);
+      while ($realtime < last_ns - 0.3 * period_ns - 1.0e-3)
+        @(posedge fab_clk);
+      report_first_access(last_ns);
+    end
   endtask
 
   // report the ADC word and the command on the first edges after a release
@@ -950,7 +954,8 @@ module itd_tb;
         CONTROL_RESYNC: resync_at_limit(real'(step[31:0]) / 1000.0);
         CONTROL_RESET: pulse_reset(int'(step[39:32]), int'(step[31:0]), int'(step[47:40]), step[48]);
         CONTROL_RESET_PAIR: pulse_two_resets(int'(step[35:32]), int'(step[39:36]), int'(step[7:0]),
-                                             int'(step[15:8]), int'(step[43:40]), int'(step[23:16]));
+                                             int'(step[15:8]), int'(step[43:40]), int'(step[23:16]),
+                                             step[44]);
         CONTROL_READY: begin
           ready_mode = step[39:32];
           ready_percent = step[7:0];
