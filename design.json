@@ -11,6 +11,7 @@
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/command_parser.sv",
+    "rtl/det_reset_align.sv",
     "rtl/detect_estimates.sv",
     "rtl/detect_release.sv",
     "rtl/detect_sequencer.sv",
@@ -105,7 +106,8 @@
       "+test=reset_fab",
       "+test=resync_limits",
       "+test=token_queue",
-      "+test=strong_target"
+      "+test=strong_target",
+      "+test=reset_overlap"
     ]
   },
   "spec": "doc/specification.rst",

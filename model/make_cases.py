@@ -21,6 +21,7 @@ CONTROL_WAIT_BEATS = 0x12
 CONTROL_COMMAND = 0x20
 CONTROL_RESYNC = 0x21
 CONTROL_RESET = 0x30
+CONTROL_RESET_PAIR = 0x31
 CONTROL_READY = 0x40
 EXPECT_END, EXPECT_SECTOR, EXPECT_DROP, EXPECT_MARKER = range(4)
 EXPECT_WATCHDOG = 0x0F
@@ -29,6 +30,7 @@ FIGURE_FLAG = 1 << 23
 MAY_DROP = 1
 CUT = 2
 FIGURE = 4
+MARKER_CLOSE = 8
 
 HOLD_PLAIN, HOLD_TIGHT_BEFORE, HOLD_TIGHT_AFTER = range(3)
 ADC_DOMAIN, DET_DOMAIN, FAB_DOMAIN = range(3)
@@ -131,6 +133,10 @@ class Scenario:
         self.control.append(word(CONTROL_WAIT_BEATS, 0, count))
         self.control_text.append(f"wait until {count} beats are taken")
 
+    def wait_sector_beats(self, count):
+        self.control.append(word(CONTROL_WAIT_BEATS, 1, count))
+        self.control_text.append(f"wait until {count} beats of the sector being sent are taken")
+
     def command(self, value):
         self.control.append(word(CONTROL_COMMAND, 0, value))
         self.control_text.append(f"command {value:08x}")
@@ -141,9 +147,27 @@ class Scenario:
             text = "resync command" + (" at the quiet limit" if before_ps == 0 else "")
         self.control_text.append(text)
 
-    def reset(self, domain, cycles=20):
-        self.control.append(word(CONTROL_RESET, domain, cycles))
-        self.control_text.append(f"{DOMAINS[domain]} reset for {cycles} cycles of its clock")
+    def reset(self, domain, cycles=20, phase=0, background=False):
+        self.control.append(word(CONTROL_RESET, (int(background) << 16) | (phase << 8) | domain,
+                                 cycles))
+        text = f"{DOMAINS[domain]} reset for {cycles} cycles of its clock"
+        if phase:
+            text += f", asserted {phase / 10:.1f} det_clk periods after a fab_clk edge"
+        if background:
+            text += ", with the next steps running while it is held"
+        self.control_text.append(text)
+
+    def reset_pair(self, first, second, gap, first_out, release_gap, hold=20, background=False):
+        self.control.append(word(CONTROL_RESET_PAIR,
+                                 (int(background) << 12) | (first_out << 8) | (second << 4) | first,
+                                 (release_gap << 16) | (hold << 8) | gap))
+        last_out = second if first_out == first else first
+        together = "together with" if gap == 0 else f"{gap} fab_clk cycles before"
+        self.control_text.append(
+            f"{DOMAINS[first]} reset {together} {DOMAINS[second]} reset, both held "
+            f"{hold} fab_clk cycles or more; {DOMAINS[first_out]} released first and "
+            f"{DOMAINS[last_out]} {release_gap} fab_clk cycles later"
+            + (", with the next steps running while they are held" if background else ""))
 
     def ready(self, mode, percent=0, seed=0, high=0, low=0):
         if mode == READY_BURST:
@@ -165,7 +189,8 @@ class Scenario:
             f"sector {name}: taps {taps}, spacing {spacing}, {iterations} iteration(s), "
             f"offset in {self.carried}, out {result.carried}, expected file llr_{number}.hex"
             + (", may be dropped" if flags & MAY_DROP else "")
-            + (", cut by a reset" if flags & CUT else ""))
+            + (", cut by a reset" if flags & CUT else "")
+            + (", or closed by the marker that follows" if flags & MARKER_CLOSE else ""))
         self.carried = result.carried
         self.beats += im.BEATS
         return result
@@ -626,8 +651,127 @@ statistic at both of theirs. Every LLR is compared.
 """
 
 
+def reset_overlap(library):
+    run = Scenario(library, "reset_overlap", "Commands at det reset, and det and fab reset in traffic",
+                   500)
+    run.start()
+    run.ready(READY_HIGH)
+    sent = {}
+
+    # ADC words: one sector after each of the two det resets, then two pairs of
+    # sectors in traffic for each case of both resets, and a last sector
+    run.send("A")
+    run.wait_release(DET_DOMAIN)
+    run.gap(40)
+    run.send("B")
+    run.wait_release(DET_DOMAIN)
+    run.gap(40)
+    run.send("C")
+    run.wait_release(DET_DOMAIN)
+    run.gap(40)
+    run.send("E")
+    run.wait_release(FAB_DOMAIN)
+    run.junk(20)
+    run.hold()
+    run.send("A")
+    run.gap(30000)
+    cases = ((DET_DOMAIN, FAB_DOMAIN, 3, DET_DOMAIN, 3, "DE"),
+             (FAB_DOMAIN, DET_DOMAIN, 3, DET_DOMAIN, 3, "AB"),
+             (DET_DOMAIN, FAB_DOMAIN, 0, FAB_DOMAIN, 3, "CD"))
+    for first, second, gap, first_out, release_gap, pair in cases:
+        last_out = second if first_out == first else first
+        run.send(pair[0])
+        sent[pair] = run.send(pair[1])
+        run.wait_release(last_out)
+        run.junk(100)
+        run.hold()
+    run.send("E")
+
+    # det_rst_n falls 0.3 ns after a fab_clk edge with a resync, then taps, on offer
+    run.wait_beats(1 + im.BEATS)
+    run.reset(DET_DOMAIN, phase=3, background=True)
+    run.command(im.resync_command())
+    run.command(im.taps_command(OTHER_TAPS))
+
+    # and 1.3 ns after one, with a resync, then spacing 3
+    run.wait_beats(2 + 2 * im.BEATS)
+    run.reset(DET_DOMAIN, phase=13, background=True)
+    run.command(im.resync_command())
+    run.command(im.spacing_command(3))
+
+    # and once more with the configuration first, so the resync comes at the second edge
+    run.wait_beats(3 + 3 * im.BEATS)
+    run.reset(DET_DOMAIN, phase=3, background=True)
+    run.command(im.spacing_command(5))
+    run.command(im.resync_command())
+
+    # a resync at the first edge after det_rst_n falls, then fab reset while det
+    # reset is held: the resync is undone and another one is needed
+    run.wait_beats(4 + 4 * im.BEATS)
+    run.reset_pair(DET_DOMAIN, FAB_DOMAIN, 3, DET_DOMAIN, 3, background=True)
+    run.command(im.resync_command())
+    run.resync()
+
+    # both resets after 1500 beats of a sector with the next one full, taps right after
+    run.wait_beats(5 + 5 * im.BEATS)
+    run.ready(READY_RANDOM, percent=70, seed=31)
+    for first, second, gap, first_out, release_gap, pair in cases:
+        run.wait_adc(sent[pair], im.ADC_WORDS)
+        run.wait_ns(100)
+        run.wait_sector_beats(1500)
+        run.reset_pair(first, second, gap, first_out, release_gap)
+        run.command(im.taps_command(OTHER_TAPS))
+        run.resync()
+
+    run.sector("A")
+    run.marker()
+    run.det_reset_offset()
+    run.sector("B", taps=OTHER_TAPS)
+    run.marker()
+    run.det_reset_offset()
+    run.sector("C", taps=OTHER_TAPS, spacing=3)
+    run.marker()
+    run.det_reset_offset()
+    run.sector("E", taps=OTHER_TAPS, spacing=5)
+    run.marker()
+    run.det_reset_offset()
+    run.sector("A")
+    run.sector("D", flags=CUT | MARKER_CLOSE)
+    for name in "ACE":
+        run.marker()
+        run.det_reset_offset()
+        run.sector(name, taps=OTHER_TAPS, flags=0 if name == "E" else CUT | MARKER_CLOSE)
+    return run, """
+First, det_rst_n falls twice, each time after a sector's last beat with
+cmd_valid high and a resync, then a configuration command, on offer from the
+fab_clk edge before: 0.3 ns after a fab_clk edge (between the det_clk edge on
+it and the next) and 1.3 ns after one (between the det_clk edge after it and
+the next fab_clk edge). The resync is taken at the first fab_clk edge after the
+fall and the configuration at the second, and cmd_ready must be 0 from the
+third. A third det reset, 0.3 ns after a fab_clk edge, has spacing 5 and then
+the resync on offer, so the resync is taken at the second edge. No other
+resync is sent, so B, C and E are framed only if each resync acts after its
+reset, and each must follow a marker with the new configuration and offset 0.
+After E, det_rst_n falls with a resync on offer, which is taken at the first
+edge, and fab_rst_n falls 3 fab_clk cycles later. fab reset undoes the resync,
+so only the resync sent after both resets gives a marker, and A follows it with
+the reset values of the configuration.
+
+Then det and fab reset are asserted three times after 1500 or more beats of a
+sector, with llr_ready random (70% high) and the next sector full: det
+first and fab 3 fab_clk cycles later, det released first (D cut, E full); fab
+first and det 3 cycles later, det released first (A cut, B full); both
+together, fab released 3 cycles before det (C cut, D full). Each time a taps
+command is on offer from the first fab_clk edge after the last release and an
+ADC word comes in the first adc_clk cycle after it, which must be discarded.
+The cut sector ends with a drop beat or with the marker of the next resync, the
+full sector gives nothing, and the next sector follows the marker with the new
+taps, spacing 2 (the reset value) and offset 0.
+"""
+
 SCENARIOS = (workload, one_iteration, iteration_switch, config_midstream, backpressure,
-             reset_adc, reset_det, reset_fab, resync_limits, token_queue, strong_target)
+             reset_adc, reset_det, reset_fab, resync_limits, token_queue, strong_target,
+             reset_overlap)
 
 
 def write_words(path, values, digits, count):
