@@ -29,30 +29,55 @@ foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 # put a buffer at every port
-# buffer_ports leaves out the clock inputs and the ports under case analysis, so each
-# input that still meets logic directly gets its buffer by hand. An input that nothing
-# reads gets none: a buffer there would drive nothing, and the bracketed name that it
-# took from a bus bit did not match between the DEF and the parasitics.
+# buffer_ports leaves out the clock inputs and the ports under case analysis, and also an
+# input that placement's repair already buffered, wherever that buffer stands. Each input
+# that still meets logic directly, or only through a buffer away from its pin, gets its
+# buffer by hand at the pin. An input that nothing reads gets none: a buffer there would
+# drive nothing, and the bracketed name that it took from a bus bit did not match between
+# the DEF and the parasitics.
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
+set core [$block getCoreArea]
+# A buffer more than 5 um from its pin is taken for a repair buffer, not a port buffer.
+set reach [expr {round(5.0 * $dbu)}]
 foreach port [$block getBTerms] {
   if {[$port getIoType] ne "INPUT"} continue
   set net [$port getNet]
   set terms [$net getITerms]
   if {[llength $terms] == 0} continue
-  if {[llength $terms] == 1 && [regexp {^BUF} [[[[lindex $terms 0] getInst] getMaster] getName]]} continue
+  set pin [$port getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax])}]
+  if {[llength $terms] == 1} {
+    set load [[lindex $terms 0] getInst]
+    lassign [$load getLocation] load_x load_y
+    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {[regexp {^BUF} [[$load getMaster] getName]] && $distance <= $reach} continue
+  }
   set cell $::env(PORT_BUFFER)
   if {[$port getName] in {det_clk fab_clk adc_clk scan_clk}} { set cell $::env(CLOCK_PORT_BUFFER) }
   set name [regsub -all {[][]} [$port getName] _]
   insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name ${name}_port \
-    -net_name ${name}_port
+    -net_name ${name}_port -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  puts "cts: port buffer at [$port getName]"
 }
+
+# keep the port buffers through the later repairs
+# The repairs otherwise remove or resize a port buffer when they rebuffer its net, which
+# left scan_en with three buffers a dozen microns from its pin.
+set port_buffers {}
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT"} continue
+  set terms [[$port getNet] getITerms]
+  if {[llength $terms] == 1} { lappend port_buffers [[[lindex $terms 0] getInst] getName] }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "cts: [llength $port_buffers] input port buffers kept"
 
 # set the root muxes beside their clock pins, in LVT
 # Each mux takes its select inverter along. Placement pulls all three muxes towards the
 # scan pins. det_clk and fab_clk must start
 # side by side at the south edge centre, and adc_clk enters at the west edge next to the
 # ingest.
-set core [$block getCoreArea]
 set step [expr {round(0.5 * $dbu)}]
 foreach {clock side} {det_clk west fab_clk east adc_clk north} {
   set mux ""
