@@ -46,28 +46,28 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fa
 
 # budgets from the mean clock arrival at the registers
 set_propagated_clock [all_clocks]
-# The mean det_clk arrival at the registers is 246.8 ps early and 296.8 ps late at SS.
-# The mean fab_clk arrival at the registers is 250.5 ps early and 296.0 ps late at SS.
-# The mean adc_clk arrival at the registers is 258.6 ps early and 305.1 ps late at SS.
+# The mean det_clk arrival at the registers is 262.0 ps early and 313.5 ps late at SS.
+# The mean fab_clk arrival at the registers is 275.4 ps early and 325.9 ps late at SS.
+# The mean adc_clk arrival at the registers is 263.0 ps early and 309.7 ps late at SS.
 
 # ADC interface, west
 set adc_inputs [get_ports {adc_data[*] adc_valid}]
-set_input_delay -clock adc_clk -max 1335.1 $adc_inputs
-set_input_delay -clock adc_clk -min 318.6 $adc_inputs
+set_input_delay -clock adc_clk -max 1339.7 $adc_inputs
+set_input_delay -clock adc_clk -min 323.0 $adc_inputs
 
 # command and LLR interfaces, east
 set east_inputs [get_ports {cmd_data[*] cmd_valid llr_ready}]
 set east_outputs [get_ports {cmd_ready llr_data[*] llr_last llr_drop llr_valid}]
-set_input_delay -clock fab_clk -max 1096.0 $east_inputs
-set_input_delay -clock fab_clk -min 290.5 $east_inputs
-set_output_delay -clock fab_clk -max 749.5 $east_outputs
-set_output_delay -clock fab_clk -min -326.0 $east_outputs
+set_input_delay -clock fab_clk -max 1125.9 $east_inputs
+set_input_delay -clock fab_clk -min 315.4 $east_inputs
+set_output_delay -clock fab_clk -max 724.6 $east_outputs
+set_output_delay -clock fab_clk -min -355.9 $east_outputs
 
 # write-back pass-through, north to south
-set_input_delay -clock fab_clk -max 996.0 [get_ports {wb_in[*]}]
-set_input_delay -clock fab_clk -min 270.5 [get_ports {wb_in[*]}]
-set_output_delay -clock fab_clk -max 449.5 [get_ports {wb_out[*]}]
-set_output_delay -clock fab_clk -min -276.0 [get_ports {wb_out[*]}]
+set_input_delay -clock fab_clk -max 1025.9 [get_ports {wb_in[*]}]
+set_input_delay -clock fab_clk -min 295.4 [get_ports {wb_in[*]}]
+set_output_delay -clock fab_clk -max 424.6 [get_ports {wb_out[*]}]
+set_output_delay -clock fab_clk -min -305.9 [get_ports {wb_out[*]}]
 
 # scan ports
 # The chains are idle in this mode, but each scan_in and scan_out still reaches the first
@@ -75,18 +75,18 @@ set_output_delay -clock fab_clk -min -276.0 [get_ports {wb_out[*]}]
 # chains 0 to 5 on det_clk, 6 on fab_clk and 7 on adc_clk.
 set det_chains_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set det_chains_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_input_delay -clock det_clk -max 596.8 $det_chains_in
-set_input_delay -clock det_clk -min 296.8 $det_chains_in
-set_output_delay -clock det_clk -max 53.2 $det_chains_out
-set_output_delay -clock det_clk -min -296.8 $det_chains_out
-set_input_delay -clock fab_clk -max 596.0 [get_ports {scan_in[6]}]
-set_input_delay -clock fab_clk -min 300.5 [get_ports {scan_in[6]}]
-set_output_delay -clock fab_clk -max 49.5 [get_ports {scan_out[6]}]
-set_output_delay -clock fab_clk -min -296.0 [get_ports {scan_out[6]}]
-set_input_delay -clock adc_clk -max 605.1 [get_ports {scan_in[7]}]
-set_input_delay -clock adc_clk -min 308.6 [get_ports {scan_in[7]}]
-set_output_delay -clock adc_clk -max 41.4 [get_ports {scan_out[7]}]
-set_output_delay -clock adc_clk -min -305.1 [get_ports {scan_out[7]}]
+set_input_delay -clock det_clk -max 613.5 $det_chains_in
+set_input_delay -clock det_clk -min 312.0 $det_chains_in
+set_output_delay -clock det_clk -max 38.0 $det_chains_out
+set_output_delay -clock det_clk -min -313.5 $det_chains_out
+set_input_delay -clock fab_clk -max 625.9 [get_ports {scan_in[6]}]
+set_input_delay -clock fab_clk -min 325.4 [get_ports {scan_in[6]}]
+set_output_delay -clock fab_clk -max 24.6 [get_ports {scan_out[6]}]
+set_output_delay -clock fab_clk -min -325.9 [get_ports {scan_out[6]}]
+set_input_delay -clock adc_clk -max 609.7 [get_ports {scan_in[7]}]
+set_input_delay -clock adc_clk -min 313.0 [get_ports {scan_in[7]}]
+set_output_delay -clock adc_clk -max 37.0 [get_ports {scan_out[7]}]
+set_output_delay -clock adc_clk -min -309.7 [get_ports {scan_out[7]}]
 
 # asynchronous resets
 # Each raw reset goes only to the two flops of its reset_sync, which settle it, so the
