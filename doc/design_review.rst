@@ -5,7 +5,9 @@ Tautog-ITD design review
 The plan of the detector was reviewed twice from the requirements and the plan
 alone, by working concrete cases through it and recomputing its budgets. Each
 fault below was shown with its failing case. The rows DR-1 to DR-9 come from the
-first review and SR-1 to SR-6 from the second. The fixes are part of the
+first review and SR-1 to SR-6 from the second. The rows CR-1 to CR-8 come from
+the closure review of the whole sign-off R05, which read the sign-off reports,
+the documents and the layout against the requirements. The fixes are part of the
 Tautog-ITD detector specification and the Tautog-ITD interface specification.
 The runs and assertions named in the last column are those of the testbench and
 the RTL, described in the Tautog-ITD verification plan.
@@ -74,8 +76,8 @@ the RTL, described in the Tautog-ITD verification plan.
        40 ps allowed between the det_clk and fab_clk means.
      - Both trees from LVT clock buffers and inverters, with clock wires on M5
        and above. Flops stay RVT.
-     - the clock tree script on each database after the tree, per domain and
-       corner (not run yet)
+     - the own clock check on the final database, per domain, at SS in run
+       R05 and at SS and FF in run R07
    * - DR-6
      - minor
      - Windows 0 and 1151 read their outer warm-up from buffer words -3 to -1
@@ -173,6 +175,95 @@ the RTL, described in the Tautog-ITD verification plan.
        interface specification states which unsent sectors det reset
        discards. Fixed in the design as built.
      - reset_det, resync_limits
+   * - CR-1
+     - serious
+     - cmd_ready followed det reset through one fab_clk register, so the
+       block could take a command at the fab_clk edge after det reset had
+       taken effect in the det_clk logic. A resync taken there was lost with
+       no marker, and the interface specification listed this as a
+       limitation with a workaround.
+     - det reset reaches the det_clk logic through a fab_clk register
+       (``det_reset_align``), and cmd_ready comes from a copy of that
+       register, so cmd_ready is 0 at every fab_clk edge at which the det_clk
+       logic is in reset. A resync taken as det reset starts is kept and acts
+       when it ends. The limitation and its workaround are removed.
+     - reset_overlap (det_rst_n falling 0.3 ns and 1.3 ns after a fab_clk
+       edge, that is at each of the two det_clk phases, with a resync and a
+       configuration command on offer in both orders), reset_det (access in
+       the first cycle after det reset)
+   * - CR-2
+     - serious
+     - Overlapping det and fab resets in traffic were an open item: a sector
+       open at the port was not closed, and a close beat could be lost, which
+       is what a chip's soft reset of the whole block does.
+     - The outcome at the ports is specified for det first, fab first and
+       both together, with release in either order: an open sector ends with
+       its drop beat or with the marker of the next resync, no data beat of it
+       follows the resets, and numbering restarts at a marker. The design as
+       built met it, and no RTL change was needed beyond CR-1.
+     - reset_overlap (det first, fab first, together, each in mid-traffic with
+       llr_ready random and followed by a command and an ADC word in the first
+       cycle after the last release)
+   * - CR-3
+     - serious
+     - Sign-off read +3.3 ps of hold at FF on a sample buffer memory's
+       write-data input in both modes, though the flow repaired hold with a
+       15 ps margin. The flow's repair after global routing timed the long
+       net into that pin on estimated wires, about 8 ps slower at FF than its
+       extracted wire, so the margin shrank after detailed routing.
+     - A second hold repair on the extracted routes pads every endpoint to
+       14 ps before fill. The specification, section Hold margin, derives
+       6 ps at registers (flat chip timing 4 to 6 ps worse than the block
+       alone) and 11 ps at memory inputs (10% of the typical-only 50 ps hold
+       on top).
+     - the own hold check's register and memory margins at SS, TT and FF in
+       both modes, and the sign-off slack check, in run R07
+   * - CR-4
+     - serious
+     - The sign-off equivalence check of RTL and netlist was not a full
+       proof: 5 of 53,769 compare points rested on 20,000 random cycles,
+       those of the engines' window split, a product with 683.
+     - The engine derives a window's base word and phase by a registered
+       long division instead of the reciprocal product.
+     - the sign-off rtl check, a full proof in run R07; the
+       ``trellis_engine`` unit bench
+   * - CR-5
+     - minor
+     - Four mutants survived the sign-off mutant check (26 of 30 caught), and
+       the verification plan gave neither a test nor a reason for them.
+     - A check in a unit bench for each of mutants 18, 20, 26 and 95, each
+       seen to fail on the mutated RTL. Mutant 8 is shown to be equivalent
+       in the verification plan, section Mutants and coverage.
+     - the ``detect_release``, ``trellis_engine`` and ``output_stage`` unit
+       benches; sign-off still counts 26 of 30, since it runs the top-level
+       bench only
+   * - CR-6
+     - minor
+     - ``FIGURE sector_cycles`` measured latency from a sector's last ADC
+       word to its llr_last, not the sustained period that the goal sets, and
+       the pending row mixed two figures.
+     - The figure is the mean interval between successive llr_last beats of
+       detected sectors with the pipeline full, sectors back to back and
+       llr_ready high. The busy period and the latency are printed apart.
+     - workload: 31,600 sustained, 24,704 busy, 26,032 latency, in run R07's
+       bench check
+   * - CR-7
+     - minor
+     - The det_clk and fab_clk trees were judged at SS only, though the
+       requirements single out the 2:1 crossings' trees drifting apart at FF.
+     - The own clock check measures skew, insertion delay and the det-fab
+       gap at SS and at FF under the same bounds, and was seen to fail on a
+       case with an FF skew over the limit.
+     - the own clock check in run R07
+   * - CR-8
+     - minor
+     - The verification plan said that gate-level simulation was in progress
+       and that the clock tree and routing had not run, and DR-5 said "not run
+       yet".
+     - The specification, interface specification, verification plan,
+       integration notes and design review give the state of run R07, naming
+       the run behind each figure.
+     - none needed
 
 Two points of the first review did not change the plan. Fixing NUM_ENGINES at
 four from the cycle budget was not taken, because the requirements make the
