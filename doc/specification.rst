@@ -107,7 +107,7 @@ Units and data flow
        synchronizer and the reset synchronizer, and the fab_clk register that
        applies det reset
      - 100
-     - 28 with the top
+     - 28 with the top (``det_reset_align`` came after R01)
 
 ADC words enter ``ingest`` on the west edge at adc_clk and cross into det_clk
 through the FIFO. The ingest turns each three ADC words into two buffer words
@@ -783,12 +783,15 @@ north edge, and the core must be at least as wide as that row.
    * - **Macro row**
      - **282.2**
 
-The core area is set by the starting utilization of 53%, which counts cells and
-macros over the core at the floorplan, and the core is made square unless the
-macro row is wider. At three engines the first placement has 9,839 µm² of cells
-(tap cells included) and 33,276 µm² of macros, which needs 81,324 µm², a square
-of 285.2 µm. That is wider than the macro row, so the outline is square and the
-flow widens each channel by about 0.5 µm to fill the width. The logic band below
+The core area was set by the starting utilization of 53%, which counts cells
+and macros over the core at the floorplan, and the core is square because that
+is wider than the macro row. At three engines the first placement had 9,839 µm²
+of cells (tap cells included) and 33,276 µm² of macros, which needs 81,324 µm²,
+a square of 285.2 µm. The outline was fixed at RTL freeze as a core of
+285.12 x 285.12 µm, a whole number of rows and sites, in a die of
+287.28 x 287.28 µm (82,530 µm²), and the floorplan takes it from the flow's
+settings, so that a netlist change keeps it. The flow widens each channel by
+about 0.5 µm to fill the width. The logic band below
 the 166.6 µm macro row is about 118 µm tall, and the cells fill about 29% of it.
 The low density leaves room for hold cells, the clock trees and the engines'
 placement regions.
@@ -806,11 +809,13 @@ placement regions.
    * - Synthesized area with memories, µm²
      - 42,741, of which about 9,460 standard cells (run R01)
    * - Core width x height, µm
-     - 285.23 x 285.12 (first placement)
+     - 285.12 x 285.12 (fixed at RTL freeze)
    * - Die width x height, µm
-     - 287.39 x 287.28 (first placement)
+     - 287.28 x 287.28, 82,530 µm² (fixed at RTL freeze)
+   * - Cells at the floorplan, µm²
+     - 9,828.4 of 71,440 synthesized cells (run R07)
    * - Utilization at the floorplan
-     - 53.02% (first placement)
+     - 53.02% (run R07)
 
 Macro placement
 ---------------
@@ -979,10 +984,13 @@ pitch of 5.4 µm, over the macros too. The vias between M6 and M7 are placed at 
 cut pitch of 0.08 µm. The pitches are multiples of the 0.27 µm row and the
 0.054 µm site.
 
-The flow's estimate for the placed design at three engines, at SS, 0.63 V and an
-activity of 0.2, is 65.4 mW, with a static drop of 0.92% on VDD and 0.75% on
-VSS. These are estimates of the flow and not sign-off figures, and the workload
-run's activity will replace the assumed one.
+The sign-off power and IR checks of run R07 read the routed block with the
+activity of the workload run at TT: 94.98 mW, of which 59.6 mW is the memories'
+stated power, 7.7 mW the clock network and 1.3 mW leakage, and a static drop of
+0.71% (4.96 mV) on VDD and 0.60% (4.20 mV) on VSS, with the supplies ideal at
+the 13 M7 pin shapes of each rail. The memories' figures are those that the
+requirements state, so both are estimates. The cell power is about 35 mW
+against the plan's 42 mW.
 
 Timing and hold plan
 ====================
@@ -1080,6 +1088,43 @@ it. Flops are RVT.
      - under 25 ps
      - 40 ps
 
+The own clock check of run R07 measured the final layout at SS and at FF.
+Every input port, the clock ports included, has a buffer at its pin, which adds
+a stage ahead of each tree; fab_clk's insertion at SS lies 1.7 ps over its
+target and within its limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Run R07, ps
+     - det_clk
+     - fab_clk
+     - adc_clk
+     - scan_clk
+   * - Insertion at SS
+     - 299.6
+     - 301.7
+     - 287.4
+     - 334.3
+   * - Skew at SS
+     - 17.8
+     - 6.0
+     - 2.6
+     - 20.1
+   * - Insertion at FF
+     - 184.1
+     - 193.0
+     - 181.4
+     - 208.4
+   * - Skew at FF
+     - 12.7
+     - 5.1
+     - 2.6
+     - 24.2
+
+The det_clk and fab_clk means lie 12.9 ps apart at SS and 14.4 ps at FF.
+
 Hold area
 ---------
 
@@ -1119,6 +1164,10 @@ At about 0.058 µm² per delay cell that is about 430 µm², 4% of the standard-
 area against the limit of 10%. SLVT cells are used only where RVT and LVT miss
 setup, mainly in the ACS arrays, and stay under the limit of 32% of cells.
 
+The routed block of run R07 has 730 hold buffers and delay cells of 55.6 µm²,
+0.5% of its 11,794 µm² of standard cells, far below the estimate above. It has
+no SLVT cell.
+
 Hold margin
 -----------
 
@@ -1151,7 +1200,9 @@ their extracted wires, so a margin left there shrinks after detailed routing.
 A second repair on the extracted routes therefore pads every endpoint to 14 ps,
 3 ps above the memory margin for the nets that it adds, which are timed on
 estimated wires until they are routed. The own hold check measures both margins
-at each corner and mode.
+at each corner and mode. In run R07 the worst hold slack at FF was 14.1 ps at a
+register and 14.4 ps at a memory input in both modes, and the sign-off slack
+check read +11.5 ps at FF on a sample memory's write-data input.
 
 Scan
 ====

@@ -64,3 +64,21 @@ without fill and taps.
      - 0
      - 0
      - 11,802
+   * - R06
+     - c8dabf0, and the RTL of b8353bd on it (two trial sign-offs)
+     - routed, GDS, whole sign-off on working builds
+     - sign-off +59.1 and +62.1
+     - 0
+     - +11.8 (sign-off, FF, trial 1)
+     - 0
+     - 0
+     - 11,770 (trial 2)
+   * - R07
+     - ac4de03 (RTL of b8353bd), clean clone, ``make signoff``
+     - routed, GDS, views, whole sign-off (open: throughput goal)
+     - +73.6 (sign-off +80.7)
+     - 0
+     - +11.5 (sign-off, FF)
+     - 0
+     - 0
+     - 11,794
