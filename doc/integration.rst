@@ -8,7 +8,9 @@ ADC side abuts the AFE on the west, the decoder and the sequencer sit on the
 east, and the write-back bus runs through the block from its northern neighbour
 to its southern one. The behaviour at the ports is given in the Tautog-ITD
 interface specification, and this document covers what the chip must provide and
-what it receives.
+what it receives. Figures of the layout come from run R07, the clean build and
+whole sign-off of the frozen design, and the hand-off views in the repository
+were built by that run.
 
 Clocks
 ======
@@ -46,27 +48,66 @@ the difference of the block's two tree means (at most 40 ps) and must stay
 inside the hold margin of those crossings. Between adc_clk and det_clk only the
 FIFO and the reset indications cross, through synchronizers.
 
+Insertion delay
+---------------
+
+The block's trees start at buffers right behind the clock pins. The chip's tree
+balances against the mean arrival of each clock at the block's registers, which
+the hand-off constraints of run R07 give in their comments, early (0.95 derate)
+and late (1.05 derate), and which the timing models contain in their arcs.
+
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 16 28 28 28
 
-   * - Inside the block, at SS
-     - Target
-     - Limit
-   * - Insertion delay of each tree
-     - under 300 ps
-     - 350 ps
-   * - Skew within each domain
-     - under 60 ps
-     - 80 ps
-   * - Difference of the det_clk and fab_clk means
-     - under 25 ps
-     - 40 ps
+   * - Clock
+     - SS, early / late (ps)
+     - TT (ps)
+     - FF (ps)
+   * - det_clk
+     - 262.0 / 313.5
+     - 197.5 / 235.1
+     - 160.2 / 191.8
+   * - fab_clk
+     - 275.4 / 325.9
+     - 211.7 / 249.4
+     - 175.2 / 205.7
+   * - adc_clk
+     - 263.0 / 309.7
+     - 201.3 / 236.1
+     - 166.0 / 194.0
+   * - scan_clk (shift)
+     - 287.4 / 354.5
+     - 212.7 / 260.7
+     - 171.0 / 208.5
 
-The port budgets below count from the mean arrival of the clock at the block's
-port registers. A neighbour that launches into the block or captures from it
-must therefore be balanced to that insertion delay, which the timing models
-give.
+The own clock check of run R07 measured the trees against the specification's
+limits (insertion at most 350 ps, skew under 80 ps, det_clk and fab_clk means
+within 40 ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Run R07, ps
+     - det_clk
+     - fab_clk
+     - adc_clk
+     - scan_clk
+   * - Insertion at SS / FF
+     - 299.6 / 184.1
+     - 301.7 / 193.0
+     - 287.4 / 181.4
+     - 334.3 / 208.4
+   * - Skew at SS / FF
+     - 17.8 / 12.7
+     - 6.0 / 5.1
+     - 2.6 / 2.6
+     - 20.1 / 24.2
+
+The det_clk and fab_clk means lie 12.9 ps apart at SS and 14.4 ps at FF. A phase
+difference that the chip brings between the two clocks at the pins adds to this
+and must stay inside the crossings' hold margin.
 
 Resets
 ======
@@ -78,6 +119,16 @@ behind it uses a synchronous reset. A reset must stay low for at least four
 cycles of its clock, and the clock must run during reset. fab_clk must also run
 during det reset, because det reset is applied through a fab_clk register. The
 input is not timed as data, because only the synchronizer's first flop sees it.
+
+What each reset does at the ports, and to the sectors in flight, is given in the
+interface specification, section Resets: adc reset discards ADC words and cuts
+the filling sector with a drop beat; det reset holds cmd_ready at 0, keeps a
+beat on offer and closes the sector at the port with a drop beat; fab reset
+holds cmd_ready, llr_valid and wb_out at 0, returns the configuration to its
+reset values and replaces the open item by one beat after the reset. With det
+and fab reset overlapping, in either order or together, an open sector ends
+with its drop beat or with the marker of the next resync, and none of its data
+beats follows the resets (section Both resets).
 
 After power-on you bring the block up as follows:
 
@@ -97,6 +148,12 @@ order, steps 2 to 4 are needed again, as after power-on.
 
 Port timing
 ===========
+
+The budgets count from the mean arrival of the clock at the block's registers,
+so that a neighbour balanced to that arrival sees them as written. The
+project's constraints compute that arrival when they are read; the hand-off
+constraints state the same budgets with the arrival resolved for each corner.
+In mode func:
 
 .. list-table::
    :header-rows: 1
@@ -163,6 +220,16 @@ Port timing
      - output 0 ps
      - func
 
+In mode shift the tester drives every input but the clocks, scan_mode and
+scan_en, and strobes every output, on scan_clk at 100 MHz: inputs settle within
+3,000 ps and hold 500 ps past the edge, and outputs are strobed 3,000 ps before
+the next edge, with no minimum.
+
+The east outputs are repaired to hold 20 ps above their 30 ps budget, so that
+the hand-off constraints, which cannot credit the clock path that a launching
+register shares with the mean, still hold; at FF the output hold slack is
++35.7 ps in run R07.
+
 scan_en and scan_mode are static within each mode and are held by case analysis.
 They carry no timed path. The ready signals take the budgets of their
 interface's direction, since they face the same fab_clk neighbours. Inputs are
@@ -196,7 +263,10 @@ Pins and layers
        centre, det_rst_n, scan_clk, scan_en, scan_mode, scan_in and scan_out
 
 The block uses the layers up to M7 for signals and supplies, and the chip may
-route over it on M8 and above.
+route over it on M8 and above. The abstract (LEF) gives 656 signal pins as
+placed, the supply straps on M7 and obstructions over M1 to M7 and the device
+layers across the whole block, so that the chip routes above M7 and nowhere
+inside. Every input pin meets a buffer of the block at the pin.
 
 Write-back pass-through
 =======================
@@ -212,53 +282,109 @@ block never reads the bus, and the chip may use any encoding on it.
 Power
 =====
 
-The supply pins are the VDD and VSS straps on M7 over the whole block, 0.544 µm
-wide at a pitch of 21.6 µm per pair. The chip connects to them along their
-length from M8. The drop inside the block stays under the specification's 2% per
-rail with the M7 straps held at the supply, and the drop in the chip's grid adds
-to it as the chip level's share. The flow's estimate for the placed block with
-three engines is 65.4 mW at SS, 0.63 V and an activity of 0.2, with a static
-drop of 0.92% on VDD and 0.75% on VSS. These are estimates, not sign-off
-figures. The grid is sized with the macro figures that the requirements fix,
-3 mW for each fakeram7_2048x39 and 6 mW for the fakeram7_256x256, and the
-workload run's activity will replace the assumed one.
+The supply pins are 26 straps on M7, 13 for VDD and 13 for VSS, 0.544 µm wide,
+running north to south over the whole block at a pitch of 21.6 µm per pair. The
+chip connects to them along their length from M8.
+
+The sign-off of run R07 read 94.98 mW at TT on the workload run, 59.6 mW of it
+the memories' stated power (3 mW for each fakeram7_2048x39 and 6 mW for the
+fakeram7_256x256, as the requirements fix them). With the M7 straps held at the
+supply, the static drop inside the block is 0.71% on VDD (4.96 mV) and 0.60% on
+VSS (4.20 mV). The block thus uses 0.71 of the 2% per rail, and the chip's grid
+and bumps must keep their drop to the M7 straps within the remaining 1.29%
+(9.0 mV at 0.7 V). Both figures are estimates, because the memories' power is
+their stated figure and the activity comes from a simulation without cell
+delays.
 
 Scan
 ====
 
 The block has eight scan chains, shifted at up to 100 MHz on scan_clk with
-scan_mode and scan_en both held at 1. Chains 0 to 5 hold det_clk flops, chain 6
-fab_clk flops and chain 7 adc_clk flops. No chain crosses between clock trees,
-so none has a lockup latch. The chains are stitched after placement. With three
-engines chains 0 to 5 hold about 2,754 flops each, chain 6 holds 600 and chain 7
-holds 422, 17,546 scan flops in all. The 20 synchronizer flops and the macros
-are not on the chains, and the macros' contents are lost in shift. Capture is
+scan_mode and scan_en both held at 1. Chain n runs from scan_in[n] to
+scan_out[n], all on the south edge. Chains 0 to 5 hold det_clk flops, chain 6
+fab_clk flops and chain 7 adc_clk flops; in shift all of them run on scan_clk
+through the root clock muxes. No chain crosses between clock trees, so none has
+a lockup latch. The chains are stitched after placement. In run R07 chains 0 to
+5 hold 2,756 flops each, chain 6 holds 603 and chain 7 holds 422, 17,561 scan
+flops in all, and the own scan shift simulation passed a pattern through each
+of them in the final netlist; no chain inverts its data. The 20 synchronizer
+flops and the macros are not on the chains, and the macros' contents are lost in shift. Capture is
 not a mode of this block.
+
+Hold margin
+===========
+
+The block is signed off alone, and the chip times it flat with its own tree
+ahead of the clock pins. Flat timing of ASAP7 chips has read hold inside a block
+4 to 6 ps worse than the block alone, so the block keeps 6 ps of hold slack at
+every register, and 11 ps at every memory input, whose 50 ps hold time comes
+from a typical-only view (10% of it on top). Run R07 kept at least 14.1 ps at
+registers and 14.4 ps at memory inputs at FF in both modes (own hold check),
+and the sign-off slack check read +11.5 ps at FF on a sample memory's
+write-data input. Output ports keep the decoder's 30 ps in their budgets.
+
+The routed block has 730 hold buffers and delay cells, 55.6 µm² or 0.5% of its
+11,794 µm² of standard cells, counted on the final routed database of run R07.
+
+Memories
+========
+
+The ten memories (nine fakeram7_2048x39 and one fakeram7_256x256) have a
+typical-only timing view. The constraints derate their delays by 10% either way
+on top of the 5% OCV, but every figure on a path through them is an estimate:
+the setup and hold slack at their pins, the clock-to-output of the sample and
+LLR reads, the timing models' arcs that reach them, and their share of power
+and IR drop, which is the figure that the requirements state. The memories'
+contents are not kept across shift, and the test program does not test them.
 
 Hand-off views
 ==============
 
+Each view is built from the final routed database by ``make views``, and
+``make signoff`` builds them too. The text views are committed under views/,
+each with a first line that names it as generated by ``make views``; the GDS,
+netlists and SPEF are built in build/flow/views/ and are not committed.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 20 44 36
 
    * - View
      - Contents
+     - File
    * - GDS
-     - the routed block merged with the kit's cell and macro layouts
+     - the routed block merged with the kit's cell layouts; the memories stay
+       as their abstracts
+     - build/flow/views/itd.gds
    * - LEF
-     - the abstract with pins on the edges and the M7 supply straps
+     - the abstract: signal pins as placed, VDD and VSS on M7, obstructions
+       over M1 to M7
+     - views/itd.lef
    * - Liberty
-     - timing models at SS and FF
+     - timing models of the routed block per mode at SS, TT and FF, with port
+       arcs and setup and hold checks; each corner written in a session of
+       its own from constraints without a driving cell on the clock ports
+     - views/itd_{func,shift}_{ss,tt,ff}.lib
    * - Netlist
-     - the routed Verilog netlist with scan
+     - the routed Verilog netlist with scan, and a version with supply pins
+     - build/flow/views/itd.v, itd_supplies.v
    * - SPEF
-     - parasitics of the routed block
+     - parasitics of the routed block, extracted once; one set of RC rules
+       serves all three corners
+     - build/flow/views/itd.spef
    * - SDC
-     - constraints for the modes func and shift
+     - constraints of the modes func and shift for each corner, with the port
+       budgets resolved, readable with only the kit's libraries and the views
+     - views/itd_{func,shift}_{ss,tt,ff}.sdc
 
-The Makefile is to build all of these from a clean checkout. The clock tree and
-routing have not been run yet, so the views and the clock tree figures above are
-still targets. The macros have a typical-only timing view, and the figures in
-the timing models that rest on them are estimates. The hold-buffer area is
-measured on the final routed database.
+``make views-check`` compares the abstract with the final layout, and each
+hand-off constraint file and each timing model with the routed netlist and its
+parasitics at the same corner, port by port. In run R07 the constraints agreed
+within 0.05 ps, the func models within 0.69 ps, and the shift models within
+2.77 ps at TT and 1.92 ps at FF. The shift model at SS gives cmd_data[31]
+6.66 ps more input setup slack than the routed netlist (6,594 against
+6,587 ps), over the check's 5 ps; the difference is open and listed, and the
+chip should take the shift timing at SS from the netlist where a few
+picoseconds matter. ``make views-update`` copies newly built text views into
+views/, and the sign-off's rebuilt check holds the committed views equal to
+the ones built from the layout.
