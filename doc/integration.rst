@@ -9,8 +9,8 @@ east, and the write-back bus runs through the block from its northern neighbour
 to its southern one. The behaviour at the ports is given in the Tautog-ITD
 interface specification, and this document covers what the chip must provide and
 what it receives. Figures of the layout come from run R07, the clean build and
-whole sign-off of the frozen design, and the hand-off views in the repository
-were built by that run.
+whole sign-off of the frozen design, and from run R08, the release build, which
+gave the same layout; the hand-off views in the repository were built by R08.
 
 Clocks
 ======
@@ -53,7 +53,7 @@ Insertion delay
 
 The block's trees start at buffers right behind the clock pins. The chip's tree
 balances against the mean arrival of each clock at the block's registers, which
-the hand-off constraints of run R07 give in their comments, early (0.95 derate)
+the hand-off constraints of runs R07 and R08 give in their comments, early (0.95 derate)
 and late (1.05 derate), and which the timing models contain in their arcs.
 
 .. list-table::
@@ -379,12 +379,13 @@ netlists and SPEF are built in build/flow/views/ and are not committed.
 
 ``make views-check`` compares the abstract with the final layout, and each
 hand-off constraint file and each timing model with the routed netlist and its
-parasitics at the same corner, port by port. In run R07 the constraints agreed
-within 0.05 ps, the func models within 0.69 ps, and the shift models within
-2.77 ps at TT and 1.92 ps at FF. The shift model at SS gives cmd_data[31]
-6.66 ps more input setup slack than the routed netlist (6,594 against
-6,587 ps), over the check's 5 ps; the difference is open and listed, and the
-chip should take the shift timing at SS from the netlist where a few
-picoseconds matter. ``make views-update`` copies newly built text views into
+parasitics at the same corner, port by port. In run R08, the release build,
+the constraints agreed within 0.05 ps, the func models within 0.69 ps and the
+shift models within 0.67 ps. The shift models are written with scan_en left
+free, because the model writer misjudged, while scan_en was held high, the
+inputs of one gate that switch together on the path from cmd_data[31] (6.66 ps
+at SS in run R07); the hold moves no port path of the routed netlist. They
+therefore carry arcs on scan_en as well, which the hand-off constraints switch
+off by holding it high. ``make views-update`` copies newly built text views into
 views/, and the sign-off's rebuilt check holds the committed views equal to
 the ones built from the layout.

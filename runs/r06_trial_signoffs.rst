@@ -1,5 +1,5 @@
 R06 Trial whole sign-offs during closure
-=======================================
+========================================
 
 Run R06 is two whole sign-offs, ``signoff run signoff/itd.toml``, on working
 builds while the closure fixes went in, to see each fix at sign-off before the

@@ -69,7 +69,8 @@ det_clk and fab_clk means moved 12.9 ps apart.
 Before and after
 ----------------
 
-R05 figures are from runs/r05_whole_signoff.rst. Slacks are the sign-off slack
+R05 figures are from the run record "R05 Whole sign-off with the unread inputs
+unbuffered". Slacks are the sign-off slack
 check's (ps).
 
 .. list-table::
@@ -214,12 +215,18 @@ Views check excerpt::
 The six hand-off constraint files agree with the project's constraints within
 0.05 ps on every port check.
 
+The shift model's difference at SS lies in the model writer's timing of gate
+inputs that switch together, on the path from cmd_data[31] into the command
+parser's resync_toggle register, which it got wrong only while scan_en was held
+high. After this run the shift models are written with scan_en free, and run
+R08 brought all six models within 0.69 ps.
+
 Failed or unchecked
 -------------------
 
 * The throughput goal: 31,600 against 21,000 cycles, pending.
-* The shift timing model at SS gives cmd_data[31] 6.66 ps more input setup
-  slack than the routed netlist, over the 5 ps tolerance; pending.
+* The shift timing model at SS gave cmd_data[31] 6.66 ps less input setup
+  slack than the routed netlist, over the 5 ps tolerance (fixed for run R08).
 * The DRC deck ran on 169 of the die's 841 windows.
 * IR drop is static, with the supplies ideal at the 13 M7 pin shapes of each
   rail, and the memories' power is their stated figure.

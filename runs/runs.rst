@@ -82,3 +82,13 @@ without fill and taps.
      - 0
      - 0
      - 11,794
+   * - R08
+     - 1ca3b59 (RTL of b8353bd), clean clone, ``make signoff``, release bars
+     - the layout of R07, views, whole sign-off (open: throughput goal),
+       release run (fails only on the open throughput goal)
+     - +73.6 (sign-off +80.7)
+     - 0
+     - +11.5 (sign-off, FF)
+     - 0
+     - 0
+     - 11,794
