@@ -396,10 +396,12 @@ smoother's clock is gated between passes, while it waits for a statistic and
 while its ring is full.
 
 The goal is at most 21,000 cycles. Three engines take about 24,900 cycles per
-sector, so the goal stays open, listed as pending with its figure (see
-Throughput figure). At the top zone's line rate a sector arrives every 21,065
-cycles, and the detector keeps about 85% of the sectors. The others begin
-while both sample groups are busy and are dropped, each with a drop beat. Three
+sector by this budget, and the workload run measured 24,704 (run R07), so the
+goal stays open, listed as pending with its figure (see Throughput figure). At
+the top zone's line rate a sector arrives every 21,065 cycles. A sector that
+begins while both sample groups are busy is dropped with a drop beat, and the
+next one then finds a group free, so the detector keeps two sectors in three
+and sustains one detected sector per 31,600 cycles (run R07). Three
 engines serve zones up to about 1.48 GS/s without loss. At four engines 2,268
 cycles would be left for stalls (sample read arbitration, bank conflicts in the
 store and waits for estimates).
