@@ -67,7 +67,8 @@ the RTL, described in the Tautog-ITD verification plan.
        83,000 µm². The sizing rule stands. With three engines the throughput
        goal is listed as pending with its figure.
      - run R01 (about 17,500 cells per engine, NUM_ENGINES = 3), workload
-       (``FIGURE sector_cycles`` 26,032, goal pending)
+       (``FIGURE sector_cycles`` 31,600 sustained in run R07,
+       goal pending)
    * - DR-5
      - serious
      - RVT clock buffers give about 370 ps of insertion against the 350 ps
