@@ -70,10 +70,17 @@ name = ["wb_out*"]
 modes = ["func"]
 output_ns = [0.020, 0.700]
 
-# sustained throughput, det_clk cycles per sector
+# sustained throughput: det_clk cycles per detected sector, with the next
+# sector always buffered whole before the engines come free
 [[goal]]
 figure = "bench_sector_cycles"
 max = 21000
+
+# the top zone's 1.75 GS/s covered: no sector dropped with sectors back to
+# back at the ADC port at line rate and the decoder always ready
+[[goal]]
+figure = "bench_dropped_sectors"
+max = 0
 
 # outline fixed at RTL freeze: 53% starting utilization, near square
 [[goal]]
