@@ -97,6 +97,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=detector_period",
       "+test=backpressure",
       "+test=config_midstream",
       "+test=iteration_switch",
@@ -106,7 +107,6 @@
       "+test=reset_fab",
       "+test=resync_limits",
       "+test=token_queue",
-      "+test=strong_target",
       "+test=reset_overlap"
     ]
   },

@@ -5,8 +5,9 @@ set -u
 
 usage() {
   cat >&2 <<EOF
-usage: $0 [-s SIMULATOR] [-b BUILD] [RUN...]
-SIMULATOR is verilator (the default) or NAME for a hook script
+usage: $0 [-s SIMULATOR] [-b BUILD] [-n ENGINES] [RUN...]
+ENGINES builds the design with that NUM_ENGINES in place of its default, for
+trials only. SIMULATOR is verilator (the default) or NAME for a hook script
 \${BENCH_HOOKS:-tools}/bench_NAME.sh, called once per run as
   bench_NAME.sh FILE_LIST TOP BUILD LOG PLUSARGS...
 EOF
@@ -16,10 +17,12 @@ EOF
 root=$(cd "$(dirname "$0")/.." && pwd)
 simulator=verilator
 build="$root/build/bench"
-while getopts "s:b:" option; do
+engines=
+while getopts "s:b:n:" option; do
   case $option in
     s) simulator=$OPTARG ;;
     b) build=$OPTARG ;;
+    n) engines=$OPTARG ;;
     *) usage ;;
   esac
 done
@@ -43,10 +46,24 @@ fi
 # list the sources, package first
 mkdir -p "$build/logs"
 file_list="$build/files.f"
+top_file=rtl/itd.sv
+if [ -n "$engines" ]; then
+  top_file="$build/itd.sv"
+  sed "s/parameter int NUM_ENGINES = [0-9]*/parameter int NUM_ENGINES = $engines/" rtl/itd.sv > "$top_file"
+  if ! grep -q "parameter int NUM_ENGINES = $engines\b" "$top_file"; then
+    echo "could not set NUM_ENGINES to $engines in a copy of rtl/itd.sv" >&2
+    exit 1
+  fi
+  echo "building with NUM_ENGINES = $engines"
+fi
 {
   echo rtl/itd_pkg.sv
   for file in rtl/*.sv; do
-    [ "$file" = rtl/itd_pkg.sv ] || echo "$file"
+    case "$file" in
+      rtl/itd_pkg.sv) ;;
+      rtl/itd.sv) echo "$top_file" ;;
+      *) echo "$file" ;;
+    esac
   done
   echo tests/models/fakeram7_2048x39.v
   echo tests/models/fakeram7_256x256.v

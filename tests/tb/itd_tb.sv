@@ -11,11 +11,13 @@ module itd_tb;
   localparam logic [7:0] ADC_IDLE_NS = 8'h03;
   localparam logic [7:0] ADC_HOLD = 8'h04;
   localparam logic [7:0] ADC_WAIT_RELEASE = 8'h05;
+  localparam logic [7:0] ADC_IDLE_CYCLES = 8'h06;
 
   localparam logic [7:0] CONTROL_END = 8'h00;
   localparam logic [7:0] CONTROL_WAIT_NS = 8'h10;
   localparam logic [7:0] CONTROL_WAIT_ADC = 8'h11;
   localparam logic [7:0] CONTROL_WAIT_BEATS = 8'h12;
+  localparam logic [7:0] CONTROL_WAIT_STREAM = 8'h13;
   localparam logic [7:0] CONTROL_COMMAND = 8'h20;
   localparam logic [7:0] CONTROL_RESYNC = 8'h21;
   localparam logic [7:0] CONTROL_RESET = 8'h30;
@@ -26,12 +28,20 @@ module itd_tb;
   localparam logic [7:0] EXPECT_SECTOR = 8'h01;
   localparam logic [7:0] EXPECT_DROP = 8'h02;
   localparam logic [7:0] EXPECT_MARKER = 8'h03;
+  localparam logic [7:0] EXPECT_FIGURES = 8'h0D;
+  localparam logic [7:0] EXPECT_ADC_PERIOD = 8'h0E;
   localparam logic [7:0] EXPECT_WATCHDOG = 8'h0F;
 
   localparam int MAY_DROP = 1;
   localparam int CUT = 2;
   localparam int FIGURE = 4;
   localparam int MARKER_CLOSE = 8;
+  localparam int PROBE = 16;
+
+  // figures that a run prints
+  localparam int FIGURES_LINE_RATE = 1;
+  localparam int FIGURES_DETECTOR = 2;
+  localparam int FIGURES_RECOVERY = 4;
 
   localparam int HOLD_TIGHT_BEFORE = 1;
   localparam int HOLD_TIGHT_AFTER = 2;
@@ -52,6 +62,7 @@ module itd_tb;
   localparam int EXPECTED_FILES = 32;
   localparam int PLAN_STEPS = 256;
   localparam int FIGURE_SECTORS = 16;
+  localparam int PROBES = 64;
   localparam logic [41:0] DROP_BEAT = {2'b11, 40'h0};
   localparam logic [41:0] MARKER_BEAT = {2'b11, 40'h1};
 
@@ -59,6 +70,15 @@ module itd_tb;
   localparam real QUIET_BEFORE_NS = 20.0;
   localparam real QUIET_AFTER_NS = 10.0;
   localparam real TIGHT_NS = 0.3;
+
+  // A sector is whole in its sample group once its last word has been written.
+  // The framer takes a word by 7.84 ns after the adc_clk edge that samples it,
+  // and the buffer write follows within three det_clk cycles.
+  localparam real WHOLE_NS = 20.0;
+
+  // the first ADC word after det reset that the interface specification
+  // guarantees is taken
+  localparam real DET_WORD_LIMIT_NS = 35.0;
 
   // Port reaction to a reset, in fab_clk edges after the raw reset changes.
   // These allow for the two synchronizer flops and one register stage, and
@@ -139,6 +159,8 @@ module itd_tb;
   real         adc_start_ns;
   real         drive_ns;
   real         watchdog_us;
+  int          figure_mode;
+  logic        plans_loaded = 1'b0;
   real         quiet_before_ns;
   real         quiet_after_ns;
   logic        started = 1'b0;
@@ -172,6 +194,9 @@ module itd_tb;
   logic [31:0] adc_random;
   real         figure_word_ns [FIGURE_SECTORS];
   int          adc_figures;
+  int          words_sent;
+  real         probe_ns [PROBES];
+  int          probes_sent;
 
   // control side
   int          control_step;
@@ -183,6 +208,8 @@ module itd_tb;
   real         resync_accept_ns;
   real         release_ns [3];
   real         det_fall_ns;
+  real         det_rise_ns;
+  real         command_recovery_ns;
   int          release_count [3];
   int          ready_mode;
   int          ready_percent;
@@ -205,6 +232,9 @@ module itd_tb;
   int          figure_index;
   real         figure_sum;
   int          figure_count;
+  int          figure_drops;
+  logic        probe_taken [PROBES];
+  int          probes_judged;
 
   // port monitor
   logic        armed;
@@ -215,6 +245,7 @@ module itd_tb;
   int          det_low_edges;
   int          det_high_edges;
   logic        previous_offered;
+  logic        det_command_watch;
   logic        previous_cmd_ready;
   logic [41:0] previous_beat;
   logic [263:0] wb_stage1;
@@ -263,21 +294,10 @@ module itd_tb;
   endtask
 
   task automatic finish_run(input string reason);
-    int cycles;
-    $display("[%10.3f us] %s: %0d beats taken, %0d sectors matched, %0d dropped, %0d cut, %0d drop beats, %0d markers, %0d commands, %0d wb_out checks",
-             now_us(), reason, beats_taken, sectors_matched, sectors_dropped, sectors_cut,
+    $display("[%10.3f us] %s: %0d ADC words sent, %0d beats taken, %0d sectors matched, %0d dropped, %0d cut, %0d drop beats, %0d markers, %0d commands, %0d wb_out checks",
+             now_us(), reason, words_sent, beats_taken, sectors_matched, sectors_dropped, sectors_cut,
              drops_matched, markers_matched, commands_accepted, wb_checks);
-    // The latency is taken at the ports, from a sector's last ADC word to its
-    // llr_last beat, and includes the time the sector waits for the detector.
-    if (figure_index > 0 && figure_count < 3)
-      report_error($sformatf("only %0d sectors measured for the figure", figure_count));
-    if (figure_count > 0) begin
-      cycles = int'(figure_sum / figure_count);
-      $display("sector latency, last ADC word to llr_last, mean over %0d sectors: %0d", figure_count, cycles);
-      if (figure_count >= 3 && errors == 0)
-        $display("FIGURE latency_cycles %0d", cycles);
-    end
-    report_throughput();
+    report_figures();
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -293,10 +313,11 @@ module itd_tb;
     return text;
   endfunction
 
-  // sustained throughput
-  // The period counts from the llr_last of the first detected sector, so that
-  // sector's latency, which fills the pipeline, is left out. A sector dropped
-  // at the ADC port stays inside the interval that spans it.
+  // periods between detected sectors
+  // Every interval runs from the llr_last of one detected sector to that of the
+  // next, so the first sector's latency is left out and a dropped sector stays
+  // inside the interval that spans it. An interval is the detector's own when
+  // the later sector was whole in its sample group before the one ahead left.
   int  sustained_sectors = 0;
   real sustained_first_ns = 0.0;
   real sustained_previous_ns = 0.0;
@@ -305,35 +326,106 @@ module itd_tb;
 
   task automatic note_detected_sector(input real last_ns, input real word_ns);
     real interval;
+    real ahead;
     if (sustained_sectors > 0) begin
       interval = (last_ns - sustained_previous_ns) / period_ns;
-      $display("[%10.3f us] %.0f det_clk cycles since the llr_last before", now_us(), interval);
-
-      // count a busy interval when the sector was buffered whole before the one ahead left
-      if (word_ns < sustained_previous_ns) begin
+      ahead = (sustained_previous_ns - word_ns - WHOLE_NS) / period_ns;
+      if (ahead > 0.0) begin
         busy_sum = busy_sum + interval;
         busy_count = busy_count + 1;
-      end
+        $display("[%10.3f us] %.0f det_clk cycles since the llr_last before, sector whole %.0f cycles before that",
+                 now_us(), interval, ahead);
+      end else
+        $display("[%10.3f us] %.0f det_clk cycles since the llr_last before, sector not yet whole then",
+                 now_us(), interval);
     end else
       sustained_first_ns = last_ns;
     sustained_previous_ns = last_ns;
     sustained_sectors = sustained_sectors + 1;
   endtask
 
-  task automatic report_throughput();
+  task automatic report_figures();
     int cycles;
-    if (sustained_sectors >= 3) begin
-      cycles = int'((sustained_previous_ns - sustained_first_ns) / period_ns / (sustained_sectors - 1));
-      $display("sustained sector period, llr_last to llr_last, mean over the %0d detected sectors after the first: %0d",
-               sustained_sectors - 1, cycles);
-      if (errors == 0)
-        $display("FIGURE sector_cycles %0d", cycles);
+    int latency;
+    int sustained;
+
+    // drops, period and latency at line rate
+    if ((figure_mode & FIGURES_LINE_RATE) != 0) begin
+      $display("%0d of the %0d sectors offered back to back ended in a drop beat", figure_drops, figure_index);
+      if (figure_count < 3 || sustained_sectors < 3)
+        report_error($sformatf("only %0d sectors detected at line rate, 3 needed", figure_count));
+      else begin
+        latency = int'(figure_sum / figure_count);
+        sustained = int'((sustained_previous_ns - sustained_first_ns) / period_ns / (sustained_sectors - 1));
+        $display("sector latency, last ADC word to llr_last, mean over %0d sectors: %0d", figure_count, latency);
+        $display("period at line rate, llr_last to llr_last, mean over the %0d detected sectors after the first: %0d",
+                 sustained_sectors - 1, sustained);
+        if (errors == 0) begin
+          $display("FIGURE dropped_sectors %0d", figure_drops);
+          $display("FIGURE line_rate_sector_cycles %0d", sustained);
+          $display("FIGURE latency_cycles %0d", latency);
+        end
+      end
     end
-    if (busy_count > 0) begin
-      cycles = int'(busy_sum / busy_count);
-      $display("detector period, over %0d intervals with the next sector already buffered: %0d", busy_count, cycles);
-      if (errors == 0)
-        $display("FIGURE busy_sector_cycles %0d", cycles);
+
+    // the detector's own period
+    if ((figure_mode & FIGURES_DETECTOR) != 0) begin
+      $display("%0d of the %0d sectors offered ended in a drop beat", figure_drops, figure_index);
+      if (busy_count < 3)
+        report_error($sformatf("only %0d intervals with the next sector already whole, 3 needed", busy_count));
+      else begin
+        cycles = int'(busy_sum / busy_count);
+        $display("detector period, mean over %0d intervals with the next sector already whole: %0d", busy_count, cycles);
+        if (errors == 0)
+          $display("FIGURE sector_cycles %0d", cycles);
+      end
+    end
+
+    if ((figure_mode & FIGURES_RECOVERY) != 0)
+      report_recovery();
+  endtask
+
+  // recovery after det reset
+  // Each probe is one ADC word after its own det reset. A probe that is taken
+  // opens a sector, which the next resync cuts with a drop beat. The flush ends
+  // at a varying phase of adc_clk, so the figure is the earliest taken probe
+  // that is later than every discarded one.
+  task automatic report_recovery();
+    real latest_discarded;
+    real first_taken;
+    int  taken;
+    latest_discarded = -1.0;
+    first_taken = -1.0;
+    taken = 0;
+    if (probes_sent == 0 || probes_judged != probes_sent)
+      report_error($sformatf("%0d probe words sent, %0d judged", probes_sent, probes_judged));
+    for (int i = 0; i < probes_judged; i++) begin
+      $display("probe %0d, sampled %.3f ns after det_rst_n rose: %s", i, probe_ns[i],
+               probe_taken[i] ? "taken" : "discarded");
+      if (probe_taken[i])
+        taken = taken + 1;
+      else if (probe_ns[i] > latest_discarded)
+        latest_discarded = probe_ns[i];
+      if (!probe_taken[i] && probe_ns[i] >= DET_WORD_LIMIT_NS)
+        report_error($sformatf("a word sampled %.3f ns after det_rst_n rose was discarded", probe_ns[i]));
+    end
+    for (int i = 0; i < probes_judged; i++)
+      if (probe_taken[i] && probe_ns[i] > latest_discarded && (first_taken < 0.0 || probe_ns[i] < first_taken))
+        first_taken = probe_ns[i];
+    if (latest_discarded < 0.0)
+      report_error("no probe word was discarded, so the recovery is not bounded");
+    else if (first_taken < 0.0)
+      report_error("no probe word later than the latest discarded one was taken");
+    else
+      $display("ADC words after det reset: %0d of %0d probes taken, the latest discarded sampled %.3f ns after det_rst_n rose, the next taken %.3f ns after it",
+               taken, probes_judged, latest_discarded, first_taken);
+    if (command_recovery_ns <= 0.0)
+      report_error("no command was on offer from the release of det reset until it was taken");
+    else
+      $display("first command after det reset taken at the fab_clk edge %.3f ns after det_rst_n rose", command_recovery_ns);
+    if (errors == 0) begin
+      $display("FIGURE det_recovery_word_ps %0d", int'(first_taken * 1000.0));
+      $display("FIGURE det_recovery_command_ps %0d", int'(command_recovery_ns * 1000.0));
     end
   endtask
 
@@ -351,12 +443,17 @@ module itd_tb;
     $readmemh({case_folder, "/control.hex"}, control_plan);
     $readmemh({case_folder, "/expect.hex"}, raw);
 
-    // take the watchdog out of the expected stream
+    // take the run's settings out of the expected stream
     watchdog_us = 0.0;
+    figure_mode = 0;
     count = 0;
     for (int i = 0; i < PLAN_STEPS; i++) begin
       if (raw[i][63:56] == EXPECT_WATCHDOG)
         watchdog_us = raw[i][31:0];
+      else if (raw[i][63:56] == EXPECT_FIGURES)
+        figure_mode = raw[i][31:0];
+      else if (raw[i][63:56] == EXPECT_ADC_PERIOD)
+        adc_period_ns = real'(raw[i][31:0]) / 1000.0 * period_ns;
       else begin
         expect_plan[count] = raw[i];
         count = count + 1;
@@ -412,18 +509,13 @@ module itd_tb;
     end
   endtask
 
-  // clocks
+  // clocks, started once the run has set their periods
   initial begin
     det_clk = 1'b0;
     fab_clk = 1'b0;
     adc_clk = 1'b0;
     scan_clk = 1'b0;
-    period_ns = 1.0;
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 1.0;
-    adc_period_ns = 2.2857 * period_ns;
-    adc_start_ns = 0.37 * period_ns;
-    drive_ns = 0.1 * period_ns;
+    wait (plans_loaded);
     fork
       // raise fab_clk on every second rising edge of det_clk
       forever begin
@@ -482,6 +574,16 @@ module itd_tb;
     quiet_start_ns = 0.0;
     adc_random = 32'h1234_5678;
     adc_figures = 0;
+    words_sent = 0;
+    probes_sent = 0;
+    probes_judged = 0;
+    figure_drops = 0;
+    det_rise_ns = 0.0;
+    command_recovery_ns = 0.0;
+    for (int i = 0; i < PROBES; i++) begin
+      probe_ns[i] = 0.0;
+      probe_taken[i] = 1'b0;
+    end
     for (int i = 0; i < FIGURE_SECTORS; i++)
       figure_word_ns[i] = 0.0;
     control_step = 0;
@@ -523,6 +625,7 @@ module itd_tb;
     det_low_edges = 0;
     det_high_edges = 0;
     previous_offered = 1'b0;
+    det_command_watch = 1'b0;
     previous_cmd_ready = 1'b0;
     previous_beat = '0;
     wb_stage1 = '0;
@@ -530,7 +633,13 @@ module itd_tb;
     wb_clear_edges = 0;
     wb_checks = 0;
 
-    // select the run
+    // select the run and set the clock periods
+    period_ns = 1.0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    adc_period_ns = 2.2857 * period_ns;
+    adc_start_ns = 0.37 * period_ns;
+    drive_ns = 0.1 * period_ns;
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("no +test=NAME given");
       errors = 1;
@@ -541,10 +650,11 @@ module itd_tb;
     quiet_after_ns = QUIET_AFTER_NS;
     void'($value$plusargs("quiet_before_ns=%f", quiet_before_ns));
     void'($value$plusargs("quiet_after_ns=%f", quiet_after_ns));
+    load_plans();
     $display("[%10.3f us] run %s, det_clk %.3f ns, fab_clk %.3f ns, adc_clk %.4f ns, resync quiet %.1f ns before and %.1f ns after",
              now_us(), test_name, period_ns, 2.0 * period_ns, adc_period_ns, quiet_before_ns, quiet_after_ns);
-    load_plans();
     load_data();
+    plans_loaded = 1'b1;
     stream_done = expect_plan[0][63:56] == EXPECT_END;
 
     // hold every reset, then release them together after a fab_clk edge
@@ -578,6 +688,7 @@ module itd_tb;
     adc_valid = 1'b1;
     adc_data = value;
     idle_since_ns = -1.0;
+    words_sent = words_sent + 1;
   endtask
 
   task automatic adc_drive_idle();
@@ -644,6 +755,15 @@ module itd_tb;
         ADC_JUNK: begin
           adc_drive_word(adc_junk_word());
           adc_last_was_sector = 1'b0;
+
+          // time a probe word from the release of det reset
+          if (step[55]) begin
+            if (probes_sent < PROBES)
+              probe_ns[probes_sent] = edge_ns + adc_period_ns - det_rise_ns;
+            $display("[%10.3f us] probe word %0d, sampled %.3f ns after det_rst_n rose", now_us(), probes_sent,
+                     edge_ns + adc_period_ns - det_rise_ns);
+            probes_sent = probes_sent + 1;
+          end
           adc_count = adc_count + 1;
           if (adc_count == step[31:0])
             adc_advance();
@@ -690,6 +810,16 @@ module itd_tb;
             adc_holding = 1'b0;
             adc_advance();
           end else begin
+            adc_drive_idle();
+            busy = 1'b0;
+          end
+        end
+
+        ADC_IDLE_CYCLES: begin
+          if (adc_count == step[31:0])
+            adc_advance();
+          else begin
+            adc_count = adc_count + 1;
             adc_drive_idle();
             busy = 1'b0;
           end
@@ -829,6 +959,8 @@ module itd_tb;
     endcase
     if (domain == DET_DOMAIN && !level)
       det_fall_ns = $realtime;
+    if (domain == DET_DOMAIN && level)
+      det_rise_ns = $realtime;
     $display("[%10.3f us] %s reset %s", now_us(), domain_name(domain), level ? "released" : "asserted");
   endtask
 
@@ -991,6 +1123,10 @@ module itd_tb;
               @(posedge fab_clk);
           end
         end
+        CONTROL_WAIT_STREAM: begin
+          while (expect_step < int'(step[31:0]))
+            @(posedge fab_clk);
+        end
         CONTROL_COMMAND: begin
           offer_command(step[31:0]);
           $display("[%10.3f us] command %08h taken", now_us(), step[31:0]);
@@ -1045,8 +1181,10 @@ module itd_tb;
         if (beat == DROP_BEAT && (flags & MAY_DROP) != 0 && beat_index == 0) begin
           $display("[%10.3f us] stream step %0d: drop beat in place of llr_%0d.hex, allowed here", now_us(), expect_step, number);
           sectors_dropped = sectors_dropped + 1;
-          if ((flags & FIGURE) != 0)
+          if ((flags & FIGURE) != 0) begin
             figure_index = figure_index + 1;
+            figure_drops = figure_drops + 1;
+          end
           expect_advance();
         end else if (beat == DROP_BEAT && (flags & CUT) != 0) begin
           $display("[%10.3f us] stream step %0d: llr_%0d.hex closed by a drop beat after %0d beats", now_us(), expect_step, number, beat_index);
@@ -1095,14 +1233,27 @@ module itd_tb;
       end
 
       EXPECT_DROP: begin
-        if (beat !== DROP_BEAT)
-          report_error($sformatf("stream step %0d (edge at %.1f ns): expected a drop beat, got drop %0d last %0d data %010h",
-                                 expect_step, edge_ns, beat[41], beat[40], beat[39:0]));
-        else begin
-          drops_matched = drops_matched + 1;
-          $display("[%10.3f us] stream step %0d: drop beat", now_us(), expect_step);
+        // a probe word that was taken gives a drop beat, one that was discarded nothing
+        if ((flags & PROBE) != 0) begin
+          if (probes_judged < PROBES)
+            probe_taken[probes_judged] = beat === DROP_BEAT;
+          probes_judged = probes_judged + 1;
         end
-        expect_advance();
+        if ((flags & PROBE) != 0 && beat === MARKER_BEAT && expect_plan[expect_step + 1][63:56] == EXPECT_MARKER) begin
+          $display("[%10.3f us] stream step %0d: no drop beat, probe word %0d was discarded", now_us(), expect_step,
+                   probes_judged - 1);
+          expect_advance();
+          check_beat(beat, edge_ns);
+        end else begin
+          if (beat !== DROP_BEAT)
+            report_error($sformatf("stream step %0d (edge at %.1f ns): expected a drop beat, got drop %0d last %0d data %010h",
+                                   expect_step, edge_ns, beat[41], beat[40], beat[39:0]));
+          else begin
+            drops_matched = drops_matched + 1;
+            $display("[%10.3f us] stream step %0d: drop beat", now_us(), expect_step);
+          end
+          expect_advance();
+        end
       end
 
       EXPECT_MARKER: begin
@@ -1168,11 +1319,24 @@ module itd_tb;
         $display("[%10.3f us] cmd_ready high, %0d fab_clk edges after the last reset release", now_us(),
                  fab_high_edges < det_high_edges ? fab_high_edges : det_high_edges);
 
+      // time a command on offer from the release of det reset alone
+      if (det_rst_n && det_high_edges == 0)
+        det_command_watch = cmd_valid && fab_rst_n && fab_high_edges >= OPEN_EDGES;
+      else if (!cmd_valid)
+        det_command_watch = 1'b0;
+
       // note a command taken at this edge
       if (cmd_valid && cmd_ready === 1'b1) begin
         if (!det_rst_n)
           $display("[%10.3f us] command %08h taken at fab_clk edge %0d after det_rst_n fell, %.1f ns after it",
                    now_us(), cmd_data, det_low_edges + 1, edge_ns - det_fall_ns);
+        if (det_command_watch) begin
+          $display("[%10.3f us] command %08h on offer since det_rst_n rose taken at fab_clk edge %0d after it, %.3f ns after it",
+                   now_us(), cmd_data, det_high_edges + 1, edge_ns - det_rise_ns);
+          if (edge_ns - det_rise_ns > command_recovery_ns)
+            command_recovery_ns = edge_ns - det_rise_ns;
+          det_command_watch = 1'b0;
+        end
         command_pending = 1'b0;
         command_accept_ns = edge_ns;
         commands_accepted = commands_accepted + 1;
