@@ -92,3 +92,14 @@ without fill and taps.
      - 0
      - 0
      - 11,794
+   * - R09
+     - d268924 (RTL of b8353bd, bench of release 1.1), clean clone, ``make
+       signoff``; four engines synthesized in a trial
+     - the layout of R07, views, whole sign-off (open: the two throughput
+       goals)
+     - +73.6 (sign-off +80.7)
+     - 0
+     - +11.5 (sign-off, FF)
+     - 0
+     - 0
+     - 11,794 (12,459 synthesized at four engines)

@@ -1,7 +1,10 @@
 name,figure,value
-itd,bench_busy_sector_cycles,24704
+itd,bench_det_recovery_command_ps,5700
+itd,bench_det_recovery_word_ps,16892
+itd,bench_dropped_sectors,1
 itd,bench_latency_cycles,26032
-itd,bench_sector_cycles,31600
+itd,bench_line_rate_sector_cycles,31600
+itd,bench_sector_cycles,24704
 itd,cell_area_um2,11794.3
 itd,core_area_um2,81293.4
 itd,die_area_um2,82529.8
