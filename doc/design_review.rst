@@ -7,7 +7,8 @@ alone, by working concrete cases through it and recomputing its budgets. Each
 fault below was shown with its failing case. The rows DR-1 to DR-9 come from the
 first review and SR-1 to SR-6 from the second. The rows CR-1 to CR-8 come from
 the closure review of the whole sign-off R05, which read the sign-off reports,
-the documents and the layout against the requirements. The fixes are part of the
+the documents and the layout against the requirements. TR-1 comes from a review
+of the throughput figure of release 1.0 against the requirements. The fixes are part of the
 Tautog-ITD detector specification and the Tautog-ITD interface specification.
 The runs and assertions named in the last column are those of the testbench and
 the RTL, described in the Tautog-ITD verification plan.
@@ -66,9 +67,10 @@ the RTL, described in the Tautog-ITD verification plan.
      - Engine re-estimated at 11,500 cells and the outline at about
        83,000 µm². The sizing rule stands. With three engines the throughput
        goal is listed as pending with its figure.
-     - run R01 (about 17,500 cells per engine, NUM_ENGINES = 3), workload
-       (``FIGURE sector_cycles`` 31,600 sustained in run R07,
-       goal pending)
+     - run R01 (about 17,500 cells per engine, NUM_ENGINES = 3),
+       detector_period (``FIGURE sector_cycles`` 24,704 in run R09) and
+       workload (``FIGURE dropped_sectors`` 1 in run R09), both goals
+       pending
    * - DR-5
      - serious
      - RVT clock buffers give about 370 ps of insertion against the 350 ps
@@ -247,7 +249,7 @@ the RTL, described in the Tautog-ITD verification plan.
        detected sectors with the pipeline full, sectors back to back and
        llr_ready high. The busy period and the latency are printed apart.
      - workload: 31,600 sustained, 24,704 busy, 26,032 latency, in run R07's
-       bench check
+       bench check; the figures were split again in release 1.1 (TR-1)
    * - CR-7
      - minor
      - The det_clk and fab_clk trees were judged at SS only, though the
@@ -265,6 +267,24 @@ the RTL, described in the Tautog-ITD verification plan.
        integration notes and design review give the state of run R07, naming
        the run behind each figure.
      - none needed
+   * - TR-1
+     - serious
+     - ``FIGURE sector_cycles`` of release 1.0 was the mean llr_last period of
+       the workload run, which offers sectors back to back at line rate. A
+       sector then takes 9,216 x 2.2857 = 21,065 det_clk cycles to arrive, so
+       the figure could never go below 21,065, above the goal of 21,000. A
+       detector that kept up with the requirement would have failed, and a
+       faster one could not be told from one that only just kept up.
+     - Each part of the requirement gets its own figure. The detector period
+       run offers sectors at 1.1 det_clk cycles per word and takes
+       sector_cycles only over intervals in which the next sector was already
+       whole, so each interval is the detector's own. The workload run stays
+       at line rate and counts the sectors it drops as dropped_sectors, the
+       figure of the new goal bench_dropped_sectors.
+     - detector_period: 24,704 at three engines, 18,608 at four and 15,207 at
+       five in trial builds; workload: 1 of 4 dropped at three engines and
+       none at four or five; both seen to respond to llr_ready held low and
+       to too few intervals (verification plan, section Results)
 
 Two points of the first review did not change the plan. Fixing NUM_ENGINES at
 four from the cycle budget was not taken, because the requirements make the

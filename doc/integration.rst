@@ -141,6 +141,32 @@ After power-on you bring the block up as follows:
    reset of the interface specification, section Resets. The first LLR beat is
    the marker of that resync.
 
+After det reset alone the block takes a command again at the third fab_clk edge
+after det_rst_n rises, and ADC words from 35 ns after it, as the interface
+specification gives. The design needs 30.5 ns in the worst case, with every
+synchronizer of the flush handshake resolving late at its worst phase. The
+testbench's reset_det run measured the recovery with det reset pulses of the
+shortest length allowed, 39 probes in run R09 and 39 each in trial builds at four
+and five engines, each probe at another phase of adc_clk. The table gives what
+it saw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - After det_rst_n rises
+     - Measured
+     - To keep
+   * - Command on offer from the first fab_clk cycle taken
+     - 5.7 ns, third edge
+     - any edge with cmd_ready high
+   * - Latest ADC word discarded
+     - 16.65 ns
+     -
+   * - ADC words taken from
+     - 16.9 ns
+     - 35 ns
+
 After an adc or det reset alone, steps 3 and 4 are needed again. A fab reset
 alone needs no resync, but the configuration returns to its reset values. After
 a soft reset of the whole block, with det and fab reset overlapping in either

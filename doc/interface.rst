@@ -474,7 +474,8 @@ times, on top of the resync quiet window.
      - taken at any edge with cmd_ready high after det_rst_n falls, as in
        Commands at det reset
      - sampled at least 35 ns after det_rst_n rises (the design needs
-       30.5 ns at worst)
+       30.5 ns at worst, and the testbench saw every word from 16.9 ns on
+       taken)
 
 A resync taken while adc_rst_n is low is kept through the flush, and the first
 valid word after the flush begins the sector. A resync taken less than 15 ns

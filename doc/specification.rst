@@ -375,6 +375,11 @@ takes ceil(1,152 / N) rounds of 32 cycles.
      -
      - 9,298
      -
+   * - Measured by the top-level detector period run (run R09; four and
+       five engines in a trial build)
+     - 24,704
+     - 18,608
+     - 15,207
 
 The fill and drain of an iteration comes from its first window, which cannot
 start its backward pass before its forward warm-up and forward pass are done (48
@@ -396,15 +401,16 @@ smoother's clock is gated between passes, while it waits for a statistic and
 while its ring is full.
 
 The goal is at most 21,000 cycles. Three engines take about 24,900 cycles per
-sector by this budget, and the workload run measured 24,704 (run R07), so the
-goal stays open, listed as pending with its figure (see Throughput figure). At
-the top zone's line rate a sector arrives every 21,065 cycles. A sector that
-begins while both sample groups are busy is dropped with a drop beat, and the
-next one then finds a group free, so the detector keeps two sectors in three
-and sustains one detected sector per 31,600 cycles (run R07). Three
-engines serve zones up to about 1.48 GS/s without loss. At four engines 2,268
-cycles would be left for stalls (sample read arbitration, bank conflicts in the
-store and waits for estimates).
+sector by this budget, and the detector period run measured 24,704 (run R09),
+so the goal stays open, listed as pending with its figure (see Throughput
+figure). At the top zone's line rate a sector arrives every 21,065 cycles. A
+sector that begins while both sample groups are busy is dropped with a drop
+beat, and the next one then finds a group free, so three engines keep two
+sectors in three and detect one sector per 31,600 cycles at line rate (run
+R09). Three engines serve zones up to about 1.48 GS/s without loss. Four
+engines measured 18,608 cycles, 2,457 below the line rate's 21,065, which is
+left for stalls (sample read arbitration, bank conflicts in the store and waits
+for estimates), and five measured 15,207.
 
 Decoder acceptance
 ------------------
@@ -422,28 +428,47 @@ used.
 Throughput figure
 -----------------
 
-The testbench's workload run offers sectors back to back at line rate with
-llr_ready high and prints ``FIGURE sector_cycles N``, which sign-off takes as the
-figure bench_sector_cycles against the goal of 21,000. N is the sustained
-period: the mean number of det_clk cycles between the llr_last beats of
-successive detected sectors, counted from the llr_last of the first sector, so
-that the first sector's latency, which fills the pipeline, is left out. A sector
-dropped at the ADC port stays inside the interval that spans it, because it was
-not detected.
+The throughput requirement has two parts: the detector sustains one sector per
+21,000 det_clk cycles, and at the top zone's 1.75 GS/s no sector is lost. Sign-off
+takes one figure from the testbench for each, against the goals
+bench_sector_cycles (at most 21,000) and bench_dropped_sectors (0).
 
-At three engines the detector needs about 24,700 cycles per sector, more than
-the 21,065 cycles of a sector at line rate. A sector that begins while both
-sample groups are busy is dropped, and the next one then finds a free group but
-must wait for its own last word. Two sectors of every three are detected, so the
-sustained period is 1.5 x 21,065 = 31,597 cycles. The four sectors of the
-workload run cover exactly one such group of three after the first sector.
+``FIGURE sector_cycles N`` comes from the detector period run. It offers ten
+sectors back to back at one ADC word per 1.1 det_clk cycles, 2.08 times line
+rate, with llr_ready high. The ingest takes one word per det_clk cycle, so no
+word is lost, and a last sector after a gap must be detected whole, which it is
+not if a word went missing anywhere before it. N is the mean number of det_clk
+cycles between the llr_last beats of successive detected sectors, taken only
+over the intervals in which the later sector was already whole in its sample
+group when the one ahead left the port. The sector counts as whole 20 ns after
+the adc_clk edge that samples its last word (the framer has the word by 7.84 ns
+and writes it within three det_clk cycles). Each counted interval is therefore
+the detector's own period, and the run fails if fewer than three intervals
+count.
 
-The run prints two more figures. ``busy_sector_cycles`` takes only the
-intervals in which the later sector was already buffered whole when the sector
-ahead of it left the port, and so gives the detector's own period, against the
-floor of 2 x 36,864 / 3 = 24,576 cycles at one sample per engine per cycle.
-``latency_cycles`` is the mean from a sector's last ADC word to its llr_last
-beat, waits for the sector ahead included.
+The word rate follows from the drops. A sector that begins while both groups
+are busy is dropped whole, and the next one begins at the following sector
+boundary and must then fill. With a fill time F and a detector period D, the
+next sector is whole before the one ahead leaves whenever 2F is below D, and
+for some phases whenever F is. At 1.1 det_clk cycles per word F is 10,138
+cycles, below every engine count's D, and the ten sectors give four counted
+intervals at three engines, five at four and six at five (run R09 and trial
+builds). The least lead of a counted sector over the llr_last before it was
+7,686, 1,916 and 1,496 cycles.
+
+``FIGURE dropped_sectors N`` comes from the workload run, which offers four
+sectors back to back at line rate with llr_ready high and also gives the
+activity for power. N counts those sectors that end in a drop beat. Three
+engines drop one of the four, because a sector arrives every 21,065 cycles and
+they need 24,704. The run also prints ``line_rate_sector_cycles``, the mean
+llr_last to llr_last period at line rate (31,600 at three engines, one sector in
+three dropped, and the line rate itself at four or five), and
+``latency_cycles``, the mean from a sector's last ADC word to its llr_last beat,
+waits for the sector ahead included.
+
+Both goals stay open at three engines. At one sample per engine per cycle three
+engines need at least 2 x 36,864 / 3 = 24,576 cycles per sector, which is above
+both 21,000 and 21,065.
 
 Memories
 ========
