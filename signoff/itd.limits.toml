@@ -82,7 +82,8 @@ max = 21000
 figure = "bench_dropped_sectors"
 max = 0
 
-# outline fixed at RTL freeze: 53% starting utilization, near square
+# outline of the four-engine grade: 53% starting utilization of its
+# synthesized netlist, near square, a die of 295.92 um on a side
 [[goal]]
 figure = "die_area_um2"
-max = 82530
+max = 87569
