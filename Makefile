@@ -166,6 +166,6 @@ OWN_CHECKS = own-checks views-check
 SIGNOFF_FLAGS = --record
 signoff: $(RESULTS_DIR)/6_final.gds $(PICTURE) views
 	@echo "make: sign-off"
-	@signoff run signoff/itd.toml $(SIGNOFF_FLAGS) --out build/signoff/full; echo $$? > $(RESULTS_DIR)/signoff.status
+	@signoff run signoff/itd.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) --out build/signoff/full$(GRADE); echo $$? > $(RESULTS_DIR)/signoff.status
 	$(if $(strip $(OWN_CHECKS)),@$(MAKE) -k $(OWN_CHECKS))
 	@exit $$(cat $(RESULTS_DIR)/signoff.status)

@@ -4,10 +4,22 @@
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 export THREADS = 6
 export DESIGN_NAME = itd
-export RESULTS_DIR = build/flow
 export SDC_FILE = constraints/func.sdc
-# empty keeps the top's own default
-export NUM_ENGINES ?=
+
+# engine grade
+# Four engines are the default. NUM_ENGINES=3 builds the grade of release 1.x on its own
+# outline, in folders of its own, and signs it off as the variant itd-e3.
+export NUM_ENGINES ?= 4
+ifeq ($(NUM_ENGINES),4)
+GRADE =
+SIGNOFF_VARS =
+else ifeq ($(NUM_ENGINES),3)
+GRADE = _e3
+SIGNOFF_VARS = -D grade=e3 -D tag=-e3
+else
+$(error NUM_ENGINES is $(NUM_ENGINES); the grades are 4 and 3)
+endif
+export RESULTS_DIR = build/flow$(GRADE)
 
 # libraries at the slow corner: flops RVT, logic RVT and LVT
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -22,12 +34,17 @@ export DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQNx1_ASAP7
   DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* ICG*_ASAP7_75t_* HB*_ASAP7_75t_* *xp33_ASAP7_75t_*
 
 # floorplan
-# The core is fixed at RTL freeze: 53% starting utilization on the frozen netlist, a
-# die of 287.28 x 287.28 um with the margin. CORE_UTILIZATION is the target that the
-# floorplan check measures against.
+# Each grade's core is fixed at its RTL freeze: 53% starting utilization on the frozen
+# netlist, a die of 295.92 um square at four engines and 287.28 um at three, with the
+# margin. CORE_UTILIZATION is the target that the floorplan check measures against.
 export CORE_UTILIZATION = 53
+ifeq ($(NUM_ENGINES),3)
 export CORE_WIDTH = 285.12
 export CORE_HEIGHT = 285.12
+else
+export CORE_WIDTH = 293.76
+export CORE_HEIGHT = 293.76
+endif
 export CORE_MARGIN = 1.08
 export MACRO_CHANNEL = 10
 export MACRO_GAP = 2
@@ -102,7 +119,12 @@ export FILL_CELLS = $(foreach vt,R L,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_
 export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 export BLACK_BOXES = fakeram7_.*
+# The three-engine grade's picture stays in its build folder.
+ifeq ($(NUM_ENGINES),3)
+export PICTURE = $(RESULTS_DIR)/layout.png
+else
 export PICTURE = doc/layout.png
+endif
 export PICTURE_WIDTH = 640
 PYTHON_EXE ?= python3
 

@@ -1,13 +1,14 @@
 # Sign-off configuration of the itd block
 
-include = "signoff/itd.limits.toml"
-design = "design.json"
-patience = 2
+# Each engine grade has a file of its own with its design, build and views:
+# itd_e4.toml for the default four engines, itd_e3.toml for -D grade=e3 -D tag=-e3.
+include = ["signoff/itd.limits.toml", "signoff/itd_$grade.toml"]
+name = "itd$tag"
+patience = 3
 
-[files]
-synth = "build/flow/synth/itd.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+[vars]
+grade = "e4"
+tag = ""
 
 [[macro]]
 name = "fakeram7_2048x39"
@@ -84,56 +85,3 @@ reason = "scan flops are swapped in and the chains stitched after placement"
 what = "unread_input"
 names = ["cmd_data[20]", "cmd_data[21]", "cmd_data[22]", "cmd_data[23]", "cmd_data[24]", "cmd_data[25]", "cmd_data[26]", "cmd_data[27]"]
 reason = "bits 27:20 of a command word carry no field in any opcode of the interface specification, so they are read by nothing"
-
-# hand-off views, as make views writes them from the final routed database
-[[rebuilt]]
-committed = "views/itd.lef"
-built = "build/flow/views/itd.lef"
-
-[[rebuilt]]
-committed = "views/itd_func_ss.lib"
-built = "build/flow/views/itd_func_ss.lib"
-
-[[rebuilt]]
-committed = "views/itd_func_tt.lib"
-built = "build/flow/views/itd_func_tt.lib"
-
-[[rebuilt]]
-committed = "views/itd_func_ff.lib"
-built = "build/flow/views/itd_func_ff.lib"
-
-[[rebuilt]]
-committed = "views/itd_func_ss.sdc"
-built = "build/flow/views/itd_func_ss.sdc"
-
-[[rebuilt]]
-committed = "views/itd_func_tt.sdc"
-built = "build/flow/views/itd_func_tt.sdc"
-
-[[rebuilt]]
-committed = "views/itd_func_ff.sdc"
-built = "build/flow/views/itd_func_ff.sdc"
-
-[[rebuilt]]
-committed = "views/itd_shift_ss.sdc"
-built = "build/flow/views/itd_shift_ss.sdc"
-
-[[rebuilt]]
-committed = "views/itd_shift_tt.sdc"
-built = "build/flow/views/itd_shift_tt.sdc"
-
-[[rebuilt]]
-committed = "views/itd_shift_ff.sdc"
-built = "build/flow/views/itd_shift_ff.sdc"
-
-[[rebuilt]]
-committed = "views/itd_shift_ss.lib"
-built = "build/flow/views/itd_shift_ss.lib"
-
-[[rebuilt]]
-committed = "views/itd_shift_tt.lib"
-built = "build/flow/views/itd_shift_tt.lib"
-
-[[rebuilt]]
-committed = "views/itd_shift_ff.lib"
-built = "build/flow/views/itd_shift_ff.lib"
