@@ -3,7 +3,7 @@
 # keep the Makefile's own first target as the default goal
 equivalence_default_goal := $(.DEFAULT_GOAL)
 
-EQUIVALENCE_DIR = build/equivalence
+EQUIVALENCE_DIR = build/equivalence$(GRADE)
 EQUIVALENCE_NETLIST ?= $(RESULTS_DIR)/3_1_place_gp.v
 EQUIVALENCE_SYNTHESIZED ?= $(RESULTS_DIR)/synth/itd.v
 EQUIVALENCE_STAGES = $(RESULTS_DIR)/synth/stages

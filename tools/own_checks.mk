@@ -3,7 +3,7 @@
 # Rules in this file come ahead of the Makefile's, so the default goal is named here.
 .DEFAULT_GOAL := all
 
-OWN_DIR ?= build/own
+OWN_DIR ?= build/own$(GRADE)
 OWN_THREADS = 4
 OWN_FLOORPLAN_DB ?= $(RESULTS_DIR)/2_1_floorplan.odb
 OWN_ROUTED_DB ?= $(RESULTS_DIR)/6_final.odb
