@@ -14,6 +14,19 @@ proc read_design_inputs {} {
   read_libraries
 }
 
+# find the scan flop that replaces a plain flop
+# The twin keeps the flop's drive and threshold. Cells that stay as they are, including
+# the two synchronizer stages of each sync_cell, give an empty string.
+proc scan_twin {inst} {
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive vt]} {
+    return ""
+  }
+  if {[regexp {\.stage[12]\$} [string map {\\ ""} [$inst getName]]]} { return "" }
+  set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  if {$master eq "NULL"} { error "no scan twin SDFHx${drive}_ASAP7_75t_$vt in the libraries" }
+  return $master
+}
+
 # open the database that an earlier stage wrote
 proc read_stage {name} {
   read_db $::env(RESULTS_DIR)/$name.odb

@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] common.tcl]
 read_stage 2_1_floorplan
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set scan_enable [$block findNet scan_en]
 if {$scan_enable eq "NULL"} { error "scan: no scan_en net" }
 
@@ -16,15 +15,11 @@ if {$scan_enable eq "NULL"} { error "scan: no scan_en net" }
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master -> drive vt]} continue
-  set name [string map {\\ ""} [$inst getName]]
-  if {[regexp {\.stage[12]\$} $name]} {
-    incr kept
+  set scan_master [scan_twin $inst]
+  if {$scan_master eq ""} {
+    if {[string match DFFHQN* [[$inst getMaster] getName]]} { incr kept }
     continue
   }
-  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
-  if {$scan_master eq "NULL"} { error "scan: no SDFHx${drive}_ASAP7_75t_$vt in the libraries" }
   set old_name [$inst getName]
   set scan_inst [odb::dbInst_create $block $scan_master "${old_name}_scan"]
   foreach pin {D CLK QN} {
