@@ -146,9 +146,14 @@ set band_bottom [um [[$a0 getBBox] yMin]]
 if {$x > $core_x1} {
   error [format "floorplan: the macro band ends at %.3f, past the core at %.3f" $x $core_x1]
 }
+
+# block the openings, below the pocket where they meet it
+# The openings and the pocket's edges are sums of widths and are compared within a
+# nanometre. Compared exactly, the gap east of the forward-message macro missed the
+# pocket at the 293.76 um core, and its blockage covered the end caps of the pocket rows.
 foreach opening $openings {
   lassign $opening x0 x1
-  set top [expr {$x1 >= $pocket_x0 && $x0 <= $pocket_x1 ? $pocket_y0 : $core_y1}]
+  set top [expr {$x1 >= $pocket_x0 - 0.001 && $x0 <= $pocket_x1 + 0.001 ? $pocket_y0 : $core_y1}]
   odb::dbBlockage_create $block [dbu $x0] [dbu $band_bottom] [dbu $x1] [dbu $top]
 }
 
