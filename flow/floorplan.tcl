@@ -202,36 +202,17 @@ proc add_region {name prefix x0 y0 x1 y1} {
   puts [format "floorplan: region %-10s %6d cells in %.1f %.1f %.1f %.1f" $name $members $x0 $y0 $x1 $y1]
 }
 
-# sum the area of the cells under a prefix
+# sum the area of the cells under a prefix as they will be after scan replacement
 proc unit_area {prefix} {
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string first $prefix [plain_name $inst]] == 0} {
-      set master [$inst getMaster]
+      set master [scan_twin $inst]
+      if {$master eq ""} { set master [$inst getMaster] }
       set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
   }
   return $area
-}
-
-# give each engine its own slice of the logic band below the sample groups
-# The slices start east of the ingest strip and stop short of the macro band, which
-# leaves the strip under the channels to the sample fetch and the macro interfaces.
-set engines 0
-foreach inst [$block getInsts] {
-  if {[regexp {^g_engine\[(\d+)\]\.} [plain_name $inst] -> engine]} {
-    set engines [expr {max($engines, $engine + 1)}]
-  }
-}
-set engine_top [expr {$band_bottom - $::env(FETCH_STRIP)}]
-set engine_height [expr {$engine_top - $core_y0}]
-set x [expr {$core_x0 + $::env(INGEST_STRIP)}]
-for {set engine 0} {$engine < $engines} {incr engine} {
-  set prefix "g_engine\[$engine\].u_trellis_engine."
-  set width [expr {[unit_area $prefix] / $::env(ENGINE_DENSITY) / $engine_height}]
-  set width [expr {max($width, ($pocket_x0 - $::env(INGEST_STRIP) - $core_x0) / $engines)}]
-  add_region engine$engine $prefix $x $core_y0 [expr {$x + $width}] $engine_top
-  set x [expr {$x + $width}]
 }
 
 # hold the write-back stages at the pocket and below it
@@ -240,5 +221,67 @@ add_region wb_stage1 u_wb_pipe.u_stage1. $pocket_x0 $pocket_y0 $pocket_x1 $core_
 set stage_height [expr {[unit_area u_wb_pipe.u_stage2.] / $::env(WB_STAGE_DENSITY) / $stage_width}]
 set stage_height [expr {$row_height * ceil(max($stage_height, 5.4) / $row_height)}]
 add_region wb_stage2 u_wb_pipe.u_stage2. $pocket_x0 $core_y0 $pocket_x1 [expr {$core_y0 + $stage_height}]
+
+# size each engine's slice on its area after scan replacement
+# The slices stand in order east of the ingest strip and must end west of the
+# write-back corridor. The sample grant into each engine's window fetch is
+# combinational from the macro arbiters, and east of the corridor it would carry
+# about 100 um more wire within the det_clk cycle.
+set engines 0
+foreach inst [$block getInsts] {
+  if {[regexp {^g_engine\[(\d+)\]\.} [plain_name $inst] -> engine]} {
+    set engines [expr {max($engines, $engine + 1)}]
+  }
+}
+set engine_top [expr {$band_bottom - $::env(FETCH_STRIP)}]
+set engine_height [expr {$engine_top - $core_y0}]
+set engine_x0 [expr {$core_x0 + $::env(INGEST_STRIP)}]
+set slices {}
+set x $engine_x0
+for {set engine 0} {$engine < $engines} {incr engine} {
+  set prefix "g_engine\[$engine\].u_trellis_engine."
+  set area [unit_area $prefix]
+  set width [expr {$site_width * ceil($area / $::env(ENGINE_DENSITY) / $engine_height / $site_width)}]
+  lappend slices [list $engine $prefix $x $width $area]
+  set x [expr {$x + $width}]
+}
+set engine_x1 $x
+if {$engine_x1 > $pocket_x0 + 1e-6} {
+  error [format "floorplan: %d engine slices from %.2f um end at %.2f um, %.2f um past the\
+    corridor at %.2f um. Raise ENGINE_DENSITY or narrow INGEST_STRIP." \
+    $engines $engine_x0 $engine_x1 [expr {$engine_x1 - $pocket_x0}] $pocket_x0]
+}
+foreach slice $slices {
+  lassign $slice engine prefix x width area
+  add_region engine$engine $prefix $x $core_y0 [expr {$x + $width}] $engine_top
+  puts [format "floorplan: engine%d slice %.2f um wide, %.1f um2 after scan, %.1f%% dense" \
+    $engine $width $area [expr {100.0 * $area / ($width * $engine_height)}]]
+}
+puts [format "floorplan: engine slices end at %.2f um, %.2f um west of the corridor" \
+  $engine_x1 [expr {$pocket_x0 - $engine_x1}]]
+
+# refuse regions that overlap each other or a macro
+set boxes {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] { lappend boxes [list "region [$region getName]" $box] }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend boxes [list "macro [$inst getName]" [$inst getBBox]] }
+}
+set overlaps 0
+for {set i 0} {$i < [llength $boxes]} {incr i} {
+  lassign [lindex $boxes $i] name box
+  if {![string match region* $name]} continue
+  for {set j 0} {$j < [llength $boxes]} {incr j} {
+    lassign [lindex $boxes $j] other other_box
+    if {$j == $i || ($j < $i && [string match region* $other])} continue
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      puts "floorplan: $name overlaps $other"
+      incr overlaps
+    }
+  }
+}
+if {$overlaps > 0} { error "floorplan: $overlaps overlaps of placement regions with each other or a macro" }
 
 write_stage 2_1_floorplan

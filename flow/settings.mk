@@ -37,7 +37,9 @@ export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25
 export FETCH_STRIP = 15
 export INGEST_STRIP = 10
-export ENGINE_DENSITY = 0.6
+# Engine slices and the second write-back stage are sized at these densities on their
+# cells as they will be after scan replacement.
+export ENGINE_DENSITY = 0.65
 export WB_STAGE_DENSITY = 0.4
 
 # pins and routing layers
