@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+from own_common import result
+
 PLAN_ORDER = [
     ("u_sample_buffer.u_group_a0", "R180"), ("u_sample_buffer.u_group_a1", "MX"),
     ("u_sample_buffer.u_group_a2", "R180"), ("u_sample_buffer.u_group_b0", "MX"),
@@ -22,6 +24,8 @@ PIN_SIDES = [
     (r"(wb_out\[\d+\]|det_clk|fab_clk|det_rst_n|scan_(clk|en|mode|in\[\d+\]|out\[\d+\]))$", "south"),
 ]
 CHAIN_DOMAINS = {0: "det", 1: "det", 2: "det", 3: "det", 4: "det", 5: "det", 6: "fab", 7: "adc"}
+GROUPS = ["utilization", "band", "layers", "chains", "regions"]
+WB_STAGES = ("wb_stage1", "wb_stage2")
 
 
 def read_settings(path):
@@ -34,7 +38,7 @@ def read_settings(path):
 
 
 def read_lefs(paths):
-    """Return the size and the pin directions of every LEF macro, and the site height."""
+    """Return the class, size and pin directions of every LEF macro, and the site height."""
     macros = {}
     site_height = None
     for path in paths:
@@ -43,7 +47,9 @@ def read_lefs(paths):
             body = match.group(2)
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
             pins = dict(re.findall(r"PIN (\S+)\s+DIRECTION (\w+)", body))
-            macros[match.group(1)] = {"size": (float(size.group(1)), float(size.group(2))), "pins": pins}
+            kind = re.search(r"^\s*CLASS (\w+)", body, re.M)
+            macros[match.group(1)] = {"size": (float(size.group(1)), float(size.group(2))), "pins": pins,
+                                      "class": kind.group(1) if kind else None}
         site = re.search(r"^SITE asap7sc7p5t.*?SIZE [\d.]+ BY ([\d.]+)", text, re.M | re.S)
         if site:
             site_height = float(site.group(1))
@@ -93,6 +99,11 @@ def read_def(path):
     for match in re.finditer(r"^\s*- (\S+)(.*?);", section(text, "NETS"), re.M | re.S):
         design["nets"][plain(match.group(1))] = [
             (plain(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", match.group(2))]
+    design["regions"] = {}
+    for match in re.finditer(r"^\s*- (\S+)(.*?);", section(text, "REGIONS"), re.M | re.S):
+        design["regions"][match.group(1)] = [
+            tuple(int(v) / scale for v in rect)
+            for rect in re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", match.group(2))]
     special = section(text, "SPECIALNETS")
     design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW) (\w+) \d+", special))
     return design
@@ -101,10 +112,11 @@ def read_def(path):
 class Checker:
     def __init__(self):
         self.failures = []
+        self.group = None
 
     def expect(self, condition, message):
         if not condition:
-            self.failures.append(message)
+            self.failures.append((self.group, message))
             print("check_floorplan: FAIL %s" % message)
         return condition
 
@@ -239,6 +251,49 @@ def check_layers(check, design, settings):
     check.expect("M7" in design["special_layers"], "the grid has no M7 straps")
 
 
+def overlap(box, other):
+    """Tell whether two boxes share area. Boxes that only touch do not."""
+    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+
+
+def check_regions(check, design, macros):
+    print("check_floorplan: placement regions")
+    regions = design["regions"]
+    if not check.expect(regions, "the DEF has no placement regions"):
+        return
+    engines = sorted((name for name in regions if re.match(r"engine\d+$", name)), key=lambda n: int(n[6:]))
+    if check.expect(engines, "the DEF has no engine regions"):
+        check.expect(engines == ["engine%d" % index for index in range(len(engines))],
+                     "the engine regions are not engine0 to engine%d" % (len(engines) - 1))
+    for stage in WB_STAGES:
+        check.expect(stage in regions, "the DEF has no region %s" % stage)
+
+    # look for regions that share area with another region or a memory
+    boxes = [("region " + name, box) for name, rects in sorted(regions.items()) for box in rects]
+    memories = [("macro " + name, macro_box(component, macros))
+                for name, component in sorted(design["components"].items())
+                if macros.get(component["master"], {}).get("class") == "BLOCK" and component["place"]]
+    for index, (name, box) in enumerate(boxes):
+        for other, other_box in boxes[index + 1:] + memories:
+            if other != name and overlap(box, other_box):
+                check.expect(False, "%s at (%.2f %.2f %.2f %.2f) overlaps %s" % ((name,) + box + (other,)))
+
+    # keep the engines in order west of the corridor
+    stages = [box for stage in WB_STAGES for box in regions.get(stage, [])]
+    if not stages:
+        return
+    corridor = min(box[0] for box in stages)
+    east = None
+    for name in engines:
+        west = min(box[0] for box in regions[name])
+        check.expect(max(box[2] for box in regions[name]) <= corridor + 1e-3,
+                     "region %s reaches east of the corridor at %.2f um" % (name, corridor))
+        check.expect(east is None or west >= east - 1e-3, "region %s does not lie east of the engine before it" % name)
+        east = max(box[2] for box in regions[name])
+    print("check_floorplan: %d regions looked at, %d of them engines, corridor at %.2f um"
+          % (len(regions), len(engines), corridor))
+
+
 def trace_domain(net, drivers, design, cache):
     """Follow a clock net back to its root mux and name the domain."""
     seen = []
@@ -322,6 +377,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed design")
     parser.add_argument("--floorplan", required=True, help="DEF written at the floorplan")
     parser.add_argument("--settings", required=True, help="the flow's settings")
+    parser.add_argument("--only", nargs="+", choices=GROUPS, default=GROUPS, help="groups of checks to run, all by default")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -334,14 +390,27 @@ def main():
     design = read_def(arguments.def_file)
 
     check = Checker()
-    check_utilization(check, floorplan, macros, settings)
-    boxes = check_macros(check, design, macros, settings)
-    if boxes:
-        check_keepouts(check, design, macros, settings, boxes, site_height)
-        check_pins(check, design, settings, boxes)
-    check_layers(check, design, settings)
-    check_chains(check, design, macros)
+    groups = [group for group in GROUPS if group in arguments.only]
+    for group in groups:
+        check.group = group
+        if group == "utilization":
+            check_utilization(check, floorplan, macros, settings)
+        elif group == "band":
+            boxes = check_macros(check, design, macros, settings)
+            if boxes:
+                check_keepouts(check, design, macros, settings, boxes, site_height)
+                check_pins(check, design, settings, boxes)
+        elif group == "layers":
+            check_layers(check, design, settings)
+        elif group == "chains":
+            check_chains(check, design, macros)
+        elif group == "regions":
+            check_regions(check, design, macros)
 
+    # print one result line per group
+    for group in groups:
+        faults = sum(1 for failed, _ in check.failures if failed == group)
+        result("floorplan_" + group, faults, 0, faults == 0)
     if check.failures:
         print("check_floorplan: %d faults" % len(check.failures))
         return 1
