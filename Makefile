@@ -107,7 +107,7 @@ ci-early: ci-flow
 	@echo "make: early sign-off of the placed design"
 	signoff run signoff/itd.toml --early $(RESULTS_DIR)/3_1_place_gp.def --out build/signoff/early
 
-.PHONY: cts route eco final gds picture signoff
+.PHONY: cts route eco final gds picture floorplan-picture signoff
 
 # clock trees and timing repair
 $(RESULTS_DIR)/4_cts.inputs: $(RESULTS_DIR)/3_2_place.odb flow/cts.tcl $(CONSTRAINTS) $(SHIFT_SDC_FILE) $(FLOW_COMMON)
@@ -157,6 +157,16 @@ $(PICTURE): $(RESULTS_DIR)/6_final_picture.inputs
 	  > $(RESULTS_DIR)/6_final_picture.log 2>&1 || { tail -20 $(RESULTS_DIR)/6_final_picture.log; exit 1; }
 	@grep '^picture: ' $(RESULTS_DIR)/6_final_picture.log
 picture: $(PICTURE)
+
+# picture of the placed design with its regions
+$(RESULTS_DIR)/3_2_picture.inputs: $(RESULTS_DIR)/3_2_place.odb flow/picture.py flow/settings.mk
+$(FLOORPLAN_PICTURE): $(RESULTS_DIR)/3_2_picture.inputs
+	@echo "make: floorplan picture"
+	@$(PYTHON_EXE) flow/picture.py --def $(RESULTS_DIR)/3_2_place.def \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --width $(PICTURE_WIDTH) --out $@ \
+	  > $(RESULTS_DIR)/3_2_picture.log 2>&1 || { tail -20 $(RESULTS_DIR)/3_2_picture.log; exit 1; }
+	@grep '^picture: ' $(RESULTS_DIR)/3_2_picture.log
+floorplan-picture: $(FLOORPLAN_PICTURE)
 
 # sign-off of the whole block
 # OWN_CHECKS names the make targets of the project's own checks. They run after the

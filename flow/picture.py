@@ -51,6 +51,22 @@ def read_macros(lef_files):
     return macros
 
 
+def read_regions(path):
+    """Return the placement regions of a DEF as {name: [DBox]}."""
+    text = open(path).read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    section = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.M | re.S)
+    if not units or not section:
+        return {}
+    scale = float(units.group(1))
+    regions = {}
+    for match in re.finditer(r"^\s*- (\S+)(.*?);", section.group(1), re.M | re.S):
+        regions[match.group(1)] = [
+            db.DBox(*(int(value) / scale for value in rect))
+            for rect in re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", match.group(2))]
+    return regions
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -152,6 +168,14 @@ def main():
             sys.exit(f"picture: no cells for {label}")
     print(f"picture: {'other':18s} {other.size():6d} cells")
 
+    # outline the placement regions
+    regions = read_regions(args.def_file)
+    region_frames = add_layer(None, INK, width=2)
+    for name, boxes in sorted(regions.items()):
+        for box in boxes:
+            region_frames.insert(box)
+            print(f"picture: region {name} at {box.left:.1f} {box.bottom:.1f} {box.right:.1f} {box.top:.1f}")
+
     # outline and name the memories in the colour of their unit
     # Each name runs up the memory, on one line or a word a line, whichever gives
     # the larger letters inside the outline.
@@ -218,6 +242,8 @@ def main():
     # write the legend below the die
     entries = [(label, colour) for label, _, colour in units]
     entries += [("other cells", OTHER_COLOUR), ("signal pins", INK)]
+    if regions:
+        entries.append(("placement regions", None))
     columns = 2
     row_height = 17.0
     column_width = die.width() / columns
@@ -225,7 +251,10 @@ def main():
     for index, (label, colour) in enumerate(entries):
         x = die.left + (index // rows) * column_width
         y = die.bottom - 10.0 - (index % rows + 1) * row_height
-        add_layer(colour, colour).insert(db.DBox(x, y, x + 9.0, y + 9.0))
+        if colour:
+            add_layer(colour, colour).insert(db.DBox(x, y, x + 9.0, y + 9.0))
+        else:
+            region_frames.insert(db.DBox(x, y, x + 9.0, y + 9.0))
         glyphs = text.text(label, dbu, 11.0)
         labels.insert(glyphs.transformed(db.DCplxTrans(1.0, 0, False, x + 13.0, y + 0.5).to_itrans(dbu)))
     legend_bottom = die.bottom - 10.0 - rows * row_height - 6.0

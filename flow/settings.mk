@@ -105,6 +105,7 @@ export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 export BLACK_BOXES = fakeram7_.*
 export PICTURE = doc/layout.png
+export FLOORPLAN_PICTURE = doc/floorplan.png
 export PICTURE_WIDTH = 640
 PYTHON_EXE ?= python3
 
