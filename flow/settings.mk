@@ -54,7 +54,9 @@ export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25
 export FETCH_STRIP = 15
 export INGEST_STRIP = 10
-export ENGINE_DENSITY = 0.6
+# Engine slices and the second write-back stage are sized at these densities on their
+# cells as they will be after scan replacement.
+export ENGINE_DENSITY = 0.65
 export WB_STAGE_DENSITY = 0.4
 
 # pins and routing layers
@@ -119,11 +121,13 @@ export FILL_CELLS = $(foreach vt,R L,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_
 export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 export BLACK_BOXES = fakeram7_.*
-# The three-engine grade's picture stays in its build folder.
+# The three-engine grade's pictures stay in its build folder.
 ifeq ($(NUM_ENGINES),3)
 export PICTURE = $(RESULTS_DIR)/layout.png
+export FLOORPLAN_PICTURE = $(RESULTS_DIR)/floorplan.png
 else
 export PICTURE = doc/layout.png
+export FLOORPLAN_PICTURE = doc/floorplan.png
 endif
 export PICTURE_WIDTH = 640
 PYTHON_EXE ?= python3
