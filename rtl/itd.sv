@@ -3,7 +3,13 @@
 module itd
   import itd_pkg::*;
 #(
-  parameter int NUM_ENGINES = 3
+  // Set the engine count of a grade by ITD_ENGINES, because its testbench may not
+  // override parameters.
+`ifdef ITD_ENGINES
+  parameter int NUM_ENGINES = `ITD_ENGINES
+`else
+  parameter int NUM_ENGINES = 4
+`endif
 ) (
   input  logic         adc_clk,
   input  logic         adc_rst_n,

@@ -6,9 +6,10 @@ set -u
 usage() {
   cat >&2 <<EOF
 usage: $0 [-s SIMULATOR] [-b BUILD] [-n ENGINES] [RUN...]
-ENGINES builds the design with that NUM_ENGINES in place of its default, for
-trials only. SIMULATOR is verilator (the default) or NAME for a hook script
-\${BENCH_HOOKS:-tools}/bench_NAME.sh, called once per run as
+ENGINES builds the design with that many trellis engines, by the define
+ITD_ENGINES, in place of its default of four. SIMULATOR is verilator (the
+default) or NAME for a hook script \${BENCH_HOOKS:-tools}/bench_NAME.sh, called
+once per run as
   bench_NAME.sh FILE_LIST TOP BUILD LOG PLUSARGS...
 EOF
   exit 2
@@ -43,33 +44,25 @@ if [ ${#runs[@]} -eq 0 ]; then
   exit 1
 fi
 
-# list the sources, package first
+# list the engine count's define and the sources, package first
 mkdir -p "$build/logs"
 file_list="$build/files.f"
-top_file=rtl/itd.sv
-if [ -n "$engines" ]; then
-  top_file="$build/itd.sv"
-  sed "s/parameter int NUM_ENGINES = [0-9]*/parameter int NUM_ENGINES = $engines/" rtl/itd.sv > "$top_file"
-  if ! grep -q "parameter int NUM_ENGINES = $engines\b" "$top_file"; then
-    echo "could not set NUM_ENGINES to $engines in a copy of rtl/itd.sv" >&2
-    exit 1
-  fi
-  echo "building with NUM_ENGINES = $engines"
-fi
 {
+  if [ -n "$engines" ]; then
+    echo "+define+ITD_ENGINES=$engines"
+  fi
   echo rtl/itd_pkg.sv
   for file in rtl/*.sv; do
-    case "$file" in
-      rtl/itd_pkg.sv) ;;
-      rtl/itd.sv) echo "$top_file" ;;
-      *) echo "$file" ;;
-    esac
+    [ "$file" = rtl/itd_pkg.sv ] || echo "$file"
   done
   echo tests/models/fakeram7_2048x39.v
   echo tests/models/fakeram7_256x256.v
   echo tests/models/ICGx1_ASAP7_75t_R.v
   echo tests/tb/itd_tb.sv
 } > "$file_list"
+if [ -n "$engines" ]; then
+  echo "building with ITD_ENGINES = $engines"
+fi
 
 # build once with Verilator
 if [ "$simulator" = verilator ]; then
