@@ -10,6 +10,8 @@ EQUIVALENCE_STAGES = $(RESULTS_DIR)/synth/stages
 EQUIVALENCE_CLOCKS = adc_clk det_clk fab_clk
 EQUIVALENCE_HELD_LOW = scan_en scan_mode
 EQUIVALENCE_WALL = 600
+# the engine count that synthesis was given, else the top's own default
+EQUIVALENCE_PARAMETERS = $(if $(NUM_ENGINES),-G NUM_ENGINES=$(NUM_ENGINES))
 
 # netlist of the global placement
 $(RESULTS_DIR)/3_1_netlist.inputs: $(RESULTS_DIR)/3_1_place_gp.odb flow/write_netlist.tcl flow/common.tcl \
@@ -29,7 +31,7 @@ ci-equivalence: $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_SYNTHESIZED)
 	@echo "make: equivalence of the placed netlist with the RTL"
 	@mkdir -p $(EQUIVALENCE_DIR)/inputs
 	@echo "equivalence: reference from the RTL"
-	@gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIB_FILES)) --remove-port scan_out \
+	@gatesyn ref --top $(DESIGN_NAME) $(EQUIVALENCE_PARAMETERS) $(addprefix --lib ,$(SLOW_LIB_FILES)) --remove-port scan_out \
 	  --findings $(EQUIVALENCE_DIR)/inputs/findings.txt -o $(EQUIVALENCE_DIR)/inputs/reference.v $(RTL_FILES) \
 	  > $(EQUIVALENCE_DIR)/reference.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
 	@python3 tools/equivalence_job.py --folder "$$(realpath $(EQUIVALENCE_DIR))" \
