@@ -38,9 +38,9 @@ module trellis_engine
   logic                 intake_group;
   logic                 intake_first;
   logic                 intake_last;
+  logic [10:0][1:0]     suffix;
+  logic [1:0]           above;
   logic [10:0]          third;
-  logic [1:0]           remainder;
-  logic [2:0]           partial;
   logic                 split_valid;
   logic [10:0]          split_window;
   logic [8:0]           split_third;
@@ -162,15 +162,44 @@ module trellis_engine
   end
 
   // Find the window's first buffer word 32w / 6 = 5w + w / 3 and the phase
-  // w mod 3 by long division, one window bit per stage from the top. A
-  // product by the reciprocal of 3 is shorter, but the equivalence proof of
-  // the final netlist could not close the restructured multiplier.
+  // w mod 3. Quotient bit k is set where twice the remainder of the bits
+  // above k, plus bit k, reaches 3. Since 2 = -1 mod 3, that remainder is an
+  // alternating sum of those bits, so the remainders of all bit ranges come
+  // from a prefix tree of residues four levels deep, where long division
+  // would chain eleven stages. A product by the reciprocal of 3 is shorter
+  // still, but the equivalence proof of the final netlist could not close the
+  // restructured multiplier.
+  function automatic logic [1:0] add_mod3(input logic [1:0] a, input logic [1:0] b);
+    logic [2:0] sum;
+    sum = 3'(a) + 3'(b);
+    return (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
+  endfunction
+
   always_comb begin
-    remainder = 2'd0;
-    for (int index = 10; index >= 0; index--) begin
-      partial = {remainder, intake_window[index]};
-      third[index] = partial >= 3'd3;
-      remainder = third[index] ? 2'(partial - 3'd3) : partial[1:0];
+    // weigh each bit by 2^k mod 3
+    for (int k = 0; k < 11; k++) begin
+      suffix[k] = !intake_window[k] ? 2'd0 : (k % 2 == 0) ? 2'd1 : 2'd2;
+    end
+
+    // sum the weights of bits k to 10, in place and in ascending order, so
+    // each level reads the level below
+    for (int distance = 1; distance < 11; distance *= 2) begin
+      for (int k = 0; k + distance < 11; k++) begin
+        suffix[k] = add_mod3(suffix[k], suffix[k + distance]);
+      end
+    end
+
+    // divide the sum above each bit by 2^(k + 1) mod 3, which gives the
+    // remainder of those bits
+    for (int k = 0; k < 11; k++) begin
+      if (k == 10) begin
+        above = 2'd0;
+      end else if (k % 2 == 0) begin
+        above = add_mod3(suffix[k + 1], suffix[k + 1]);
+      end else begin
+        above = suffix[k + 1];
+      end
+      third[k] = above == 2'd2 || (above == 2'd1 && intake_window[k]);
     end
   end
 
@@ -178,7 +207,7 @@ module trellis_engine
   always_ff @(posedge clk) begin
     split_window <= intake_window;
     split_third <= third[8:0];
-    split_phase <= remainder;
+    split_phase <= suffix[0];
     split_group <= intake_group;
     split_first <= intake_first;
     split_last <= intake_last;
