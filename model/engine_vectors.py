@@ -94,6 +94,12 @@ def make_commands(sectors):
     sector = sectors[1]
     for w in im.processing_order(1, 1)[:80]:
         commands.append(command(1, w, sector["taps"], (sector["carried"],) * 3, 1, 0, 2))
+
+    # every window of group 1 with its estimates, so that the window split
+    # meets each window number and phase
+    estimates = sector["result"].estimates
+    for w in range(im.WINDOWS):
+        commands.append(command(1, w, sector["taps"], im.window_offsets(estimates, w), 1, 1, 3))
     return commands
 
 

@@ -262,6 +262,45 @@ module trellis_engine_tb;
     end
   end
 
+  // check the window split of every command that reaches the fetch
+  // Each command must arrive with its first buffer word 5w + w / 3 and the
+  // phase w mod 3, in the order in which the engine accepted the commands.
+  int unsigned split_windows [$];
+  int unsigned split_checked = 0;
+  int unsigned split_errors = 0;
+  int unsigned phase_count [3] = '{0, 0, 0};
+  bit          window_seen [1152];
+
+  always @(posedge clk) begin
+    int unsigned window;
+    if (rst) begin
+      split_windows.delete();
+    end else begin
+      if (dut.u_window_fetch.command_push) begin
+        if (split_windows.size() == 0) begin
+          $display("BENCH FAIL: cycle %0d, a command reached the fetch that the engine never accepted", cycle);
+          split_errors++;
+        end else begin
+          window = split_windows.pop_front();
+          if (dut.u_window_fetch.command_base !== 13'(5 * window + window / 3)
+              || dut.u_window_fetch.command_phase !== 2'(window % 3)) begin
+            if (split_errors < 5)
+              $display("BENCH FAIL: window %0d split into word %0d phase %0d, expected word %0d phase %0d",
+                       window, dut.u_window_fetch.command_base, dut.u_window_fetch.command_phase,
+                       5 * window + window / 3, window % 3);
+            split_errors++;
+          end
+          split_checked++;
+          phase_count[window % 3]++;
+          if (window < 1152) window_seen[window] = 1'b1;
+        end
+      end
+      if (win_valid && win_ready) begin
+        split_windows.push_back(int'(win_cmd.window));
+      end
+    end
+  end
+
   // run, report and measure
   initial begin
     int unsigned first_steady;
@@ -291,12 +330,19 @@ module trellis_engine_tb;
       end
     end
     repeat (20) @(posedge clk);
-    errors = mismatches + turn_errors;
+    errors = mismatches + turn_errors + split_errors;
 
     if (cycle >= WATCHDOG_CYCLES) begin
       $display("BENCH FAIL: watchdog after %0d cycles (%0d words, %0d sums checked)",
                cycle, words_checked, sums_checked);
       $fatal(1);
+    end
+    $display("trellis_engine_tb: window split checked on %0d commands, %0d of the 1152 windows, phases 0/1/2 %0d/%0d/%0d, %0d errors",
+             split_checked, window_seen.sum() with (int'(item)), phase_count[0], phase_count[1],
+             phase_count[2], split_errors);
+    if (window_seen.sum() with (int'(item)) != 1152) begin
+      $display("BENCH FAIL: the window split did not see every window of the sector");
+      errors++;
     end
     if (done_count != command_count) begin
       $display("BENCH FAIL: %0d windows done for %0d commands", done_count, command_count);
