@@ -7,10 +7,10 @@ build=${1:-build/unit/detect_release}
 rtl=${RTL_DIR:-rtl}
 mkdir -p "$build"
 
-# build and run at three and five engines
+# build and run at three, four and five engines
 failed=0
 total=0
-for engines in 3 5; do
+for engines in 3 4 5; do
   echo "detect_release: building at $engines engines"
   verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module detect_release_tb -GENGINES=$engines --Mdir "$build/obj$engines" -o sim \
