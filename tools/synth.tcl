@@ -45,6 +45,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Aim at 95% of each period. The estimate lands within a few picoseconds of the period
+# it aims at, so aiming at the whole period left det_clk 16 ps short at four engines.
+set_layout_estimate -figures {aim 0.95}
+
 # Units, clock muxes and clock gates stay whole, so the floorplan finds the cells of a
 # unit by name. Synchronizers are flattened into their unit, which gives their flops the
 # same dotted names in synthesis as in the layout.
