@@ -73,30 +73,29 @@ foreach port [$block getBTerms] {
 set_dont_touch [get_cells $port_buffers]
 puts "cts: [llength $port_buffers] input port buffers kept"
 
-# set the root muxes beside their clock pins, in LVT
+# set the root muxes at the middle of the south edge, in LVT
 # Each mux takes its select inverter along. Placement pulls all three muxes towards the
-# scan pins. det_clk and fab_clk must start
-# side by side at the south edge centre, and adc_clk enters at the west edge next to the
-# ingest.
+# scan pins. det_clk and fab_clk must start side by side at the south edge centre. The
+# adc_clk mux stands west of the det_clk mux, beside the scan_clk pin: placed at the
+# adc_clk pin on the west edge, it put some 130 um of scan_clk wire ahead of the adc_clk
+# tree alone, and its registers then came last in shift, 60 ps after the rest.
 set step [expr {round(0.5 * $dbu)}]
-foreach {clock side} {det_clk west fab_clk east adc_clk north} {
+foreach clock {det_clk fab_clk adc_clk} {
   set mux ""
   set buffer [[lindex [[[$block findBTerm $clock] getNet] getITerms] 0] getInst]
   foreach term [[[$buffer findITerm Y] getNet] getITerms] {
     if {[$term isInputSignal]} { set mux [$term getInst] }
   }
   $mux swapMaster [[ord::get_db] findMaster [regsub {_R$} [[$mux getMaster] getName] _L]]
-  set pin [[$block findBTerm $clock] getBBox]
-  set x [$pin xMin]
-  set y [$pin yMin]
-  set y [expr {max($y, [$core yMin])}]
-  switch $side {
-    west { set x [expr {$x - [[$mux getMaster] getWidth] - $step}] }
-    east { set x [expr {$x + $step}] }
-    north { set x [$core xMin] }
+  set width [[$mux getMaster] getWidth]
+  set y [$core yMin]
+  switch $clock {
+    det_clk { set x [expr {[[[$block findBTerm det_clk] getBBox] xMin] - $width - $step}] }
+    fab_clk { set x [expr {[[[$block findBTerm fab_clk] getBBox] xMin] + $step}] }
+    adc_clk { set x [expr {[lindex [$root_mux(det_clk) getLocation] 0] - $width - $step}] }
   }
   $mux setLocation $x $y
-  $buffer setLocation $x $y
+  if {$clock ne "adc_clk"} { $buffer setLocation $x $y }
   set wrapper [regsub {\.[^.]*$} [$mux getName] ""]
   foreach inst [$block getInsts] {
     if {[string first $wrapper. [$inst getName]] == 0} { $inst setLocation $x $y }
@@ -194,25 +193,60 @@ foreach inst [$block getInsts] {
   }
 }
 
+# mean late clock arrival at a list of sinks in one scene
+proc mean_arrival {sinks scene} {
+  set total 0.0
+  foreach pin $sinks {
+    with_output_to_variable text { report_arrival -scene $scene $pin }
+    if {![regexp {\^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
+      error "cts: no clock arrival at [get_full_name $pin] in $scene"
+    }
+    set total [expr {$total + $late}]
+  }
+  expr {$total / [llength $sinks]}
+}
+
+# add buffers until the sinks of a clock lag those of det_clk by less than the aim
+# Each buffer goes at the clock's root net, or ahead of the given load pins.
+proc match_to_det {clock scene where name} {
+  for {set added 0} {$added < 8} {incr added} {
+    set lag [expr {[mean_arrival $::sinks(det_clk) $scene] - [mean_arrival $::sinks($clock) $scene]}]
+    puts [format "cts: det_clk mean lies %.1f ps after %s in %s" $lag $clock $scene]
+    if {$lag < $::env(CTS_MATCH)} return
+    insert_buffer {*}$where -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name ${name}_match \
+      -net_name ${name}_match
+    estimate_parasitics -placement
+  }
+  error "cts: $clock still lags det_clk after $added buffers"
+}
+
 # delay the fab_clk and adc_clk trees to the mean of det_clk
 # fab_clk has a thirtieth of the registers of det_clk and comes out shallower, and the
 # two are timed as one synchronous pair. adc_clk is asynchronous in func, but in shift
-# scan_clk reaches all three trees through their muxes, so a shallow adc_clk tree is
-# skew there. Buffers are added at each root until the means at the slow corner lie
-# within the aim.
+# its registers share scan_clk with the others. Its mux input from scan_clk is a few
+# microns long and the one from adc_clk some 140 um, so the adc_clk root is matched in
+# func and then the mux's scan_clk inputs are matched in shift.
 set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
 estimate_parasitics -placement
+foreach clock {det_clk fab_clk adc_clk} {
+  set sinks($clock) [all_registers -clock $clock -edge_triggered -clock_pins]
+}
 foreach clock {fab_clk adc_clk} {
   set root [[$root_mux($clock) findITerm Y] getNet]
-  for {set added 0} {$added < 6} {incr added} {
-    set lag [expr {[mean_clock_arrival det_clk slow] - [mean_clock_arrival $clock slow]}]
-    puts [format "cts: det_clk mean lies %.1f ps after %s" $lag $clock]
-    if {$lag < $::env(CTS_MATCH)} break
-    insert_buffer -net [$root getName] -buffer_cell $::env(CTS_ROOT_BUFFER) \
-      -buffer_name ${clock}_match -net_name ${clock}_match
-    estimate_parasitics -placement
+  match_to_det $clock slow [list -net [$root getName]] $clock
+}
+set scan_buffer [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
+set scan_net [[$scan_buffer findITerm Y] getNet]
+set scan_inputs {}
+foreach term [$root_mux(adc_clk) getITerms] {
+  if {[$term getNet] eq $scan_net} {
+    lappend scan_inputs "[$root_mux(adc_clk) getName]/[[$term getMTerm] getName]"
   }
 }
+if {[llength $scan_inputs] == 0} { error "cts: scan_clk does not reach the adc_clk mux" }
+match_to_det adc_clk shift_slow [list -load_pins [get_pins $scan_inputs]] adc_scan
 detailed_placement
 
 # read the constraints again, now with port budgets from the tree

@@ -166,18 +166,21 @@ tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) \
   -halo_width_y $::env(MACRO_HALO) -row_min_width $::env(ROW_MIN_WIDTH)
 
 # place the pins
-# The write-back bus enters above the pocket and leaves straight below it; the clocks
-# start side by side at the middle of the south edge.
+# The write-back bus enters above the pocket and leaves straight below it. det_clk,
+# fab_clk and scan_clk start side by side at the middle of the south edge, where the
+# three root muxes stand, so that scan_clk reaches each of them over a few microns.
 set band_top [expr {$band_bottom - $::env(MACRO_HALO)}]
 set middle [expr {($core_x0 + $core_x1) / 2.0}]
 place_pin -pin_name det_clk -layer $::env(CLOCK_PIN_LAYER) -location [list [expr {$middle - 0.512}] 0] \
   -force_to_die_boundary
 place_pin -pin_name fab_clk -layer $::env(CLOCK_PIN_LAYER) -location [list [expr {$middle + 0.512}] 0] \
   -force_to_die_boundary
+place_pin -pin_name scan_clk -layer $::env(CLOCK_PIN_LAYER) -location [list [expr {$middle - 1.536}] 0] \
+  -force_to_die_boundary
 
 set adc_pins [get_ports {adc_clk adc_rst_n adc_data[*] adc_valid}]
 set east_pins [get_ports {fab_rst_n cmd_data[*] cmd_valid cmd_ready llr_data[*] llr_last llr_drop llr_valid llr_ready}]
-set south_pins [get_ports {det_rst_n scan_clk scan_en scan_mode scan_in[*] scan_out[*]}]
+set south_pins [get_ports {det_rst_n scan_en scan_mode scan_in[*] scan_out[*]}]
 set_io_pin_constraint -pin_names $adc_pins -region [format "left:%.2f-%.2f" $core_y0 $band_top]
 set_io_pin_constraint -pin_names $east_pins -region [format "right:%.2f-%.2f" $core_y0 $band_top]
 set_io_pin_constraint -pin_names [get_ports {wb_in[*]}] -region [format "top:%.2f-%.2f" $pocket_x0 $pocket_x1]

@@ -53,7 +53,9 @@ export ROW_MIN_WIDTH = 14
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25
 export FETCH_STRIP = 15
-export INGEST_STRIP = 10
+# The ingest strip gave 2 um to the four engine slices, which came out 0.44 um past the
+# write-back corridor at 10 um.
+export INGEST_STRIP = 8
 # Engine slices and the second write-back stage are sized at these densities on their
 # cells as they will be after scan replacement.
 export ENGINE_DENSITY = 0.65
