@@ -740,6 +740,31 @@ module output_stage_tb;
       wait_drained("fab reset early in a slow sector");
     end
 
+    // Repeat the cut after drop runs of one to six beats. Each entry of the beat
+    // FIFO then in turn holds a drop beat that has already left, and a beat that
+    // has left must never keep the reader from being abandoned.
+    $display("fab reset early in a slowly read sector after drop runs of 1 to 6 beats");
+    for (int run = 1; run <= 6; run++) begin
+      int abandons_before;
+      store_ready_percent = 3;
+      ready_percent = 100;
+      token_plan.delete();
+      repeat (run) token_plan.push_back(DROP);
+      token_plan.push_back(SECTOR);
+      token_plan.push_back(MARKER);
+      wait_beat(1);
+      abandons_before = abandons;
+      fab_reset(4);
+      store_ready_percent = 85;
+      repeat (100) @(posedge fab_clk);
+      if (abandons != abandons_before + 1) begin
+        fail($sformatf("sector cut at beat 1 after a drop run of %0d gave %0d store reader abandons, expected 1",
+                       run, abandons - abandons_before));
+      end
+      ready_percent = 70;
+      wait_drained($sformatf("fab reset early in a slow sector, drop run of %0d", run));
+    end
+
     $display("det reset with a beat of a sector offered");
     token_plan = '{SECTOR, SECTOR};
     wait_beat(800);
