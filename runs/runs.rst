@@ -103,3 +103,23 @@ without fill and taps.
      - 0
      - 0
      - 11,794 (12,459 synthesized at four engines)
+   * - R10
+     - ede1bef (RTL of f6198cf), four engines, main checkout; trials of the
+       split, the aim, the slices and the clock roots before it
+     - routed, GDS, views, whole sign-off (pass; views check: two SS models
+       5.7 ps off)
+     - +42.8 (sign-off +55.8)
+     - 0
+     - +10.6 (sign-off, FF)
+     - 0
+     - 0
+     - 15,137
+   * - R11
+     - 5f44c31 (RTL of f6198cf), four engines, clean clone, ``make signoff``
+     - the layout of R10, views, whole sign-off (pass), release bars
+     - +42.8 (sign-off +55.8)
+     - 0
+     - +10.6 (sign-off, FF)
+     - 0
+     - 0
+     - 15,137
