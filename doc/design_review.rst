@@ -8,7 +8,10 @@ fault below was shown with its failing case. The rows DR-1 to DR-9 come from the
 first review and SR-1 to SR-6 from the second. The rows CR-1 to CR-8 come from
 the closure review of the whole sign-off R05, which read the sign-off reports,
 the documents and the layout against the requirements. TR-1 comes from a review
-of the throughput figure of release 1.0 against the requirements. The fixes are part of the
+of the throughput figure of release 1.0 against the requirements. FE-1 to FE-4
+come from the review of the four-engine grade of release 2.0, which read the
+requirements, the plan of that change and the built design. FE-4 is the one
+point that review could not judge without a four-engine clock tree. The fixes are part of the
 Tautog-ITD detector specification and the Tautog-ITD interface specification.
 The runs and assertions named in the last column are those of the testbench and
 the RTL, described in the Tautog-ITD verification plan.
@@ -285,6 +288,54 @@ the RTL, described in the Tautog-ITD verification plan.
        five in trial builds; workload: 1 of 4 dropped at three engines and
        none at four or five; both seen to respond to llr_ready held low and
        to too few intervals (verification plan, section Results)
+   * - FE-1
+     - serious
+     - The plan put the fourth engine east of the pass-through corridor. The
+       sample grant is combinational from the six per-memory arbiters through
+       rd_ready into the engine's window_fetch, which loads its word register
+       in the same cycle. East of the corridor that engine sits about 197 um
+       from group A's first channel, against about 98 um for engine 2, some
+       100 to 150 ps more wire, while the worst setup path at three engines
+       (+80.7 ps at SS) already ends in an engine. A registered grant would
+       make the request-to-grant loop three cycles, at most 0.333 words per
+       cycle against the 0.396 that an engine needs (about 22,064 cycles per
+       sector).
+     - All four engines stand west of the corridor, in order below the sample
+       groups.
+     - Run R10: worst fetch-grant path at SS on the routed layout +127.3,
+       +125.0, +150.4 and +156.0 ps for engines 0 to 3; detector_period at
+       four engines 18,608 cycles (R11)
+   * - FE-2
+     - serious
+     - The floorplan script sized each engine slice as the larger of an
+       area-derived width and the band's width over the engine count. At four
+       engines that would have run the slices past the write-back stages with
+       no check, and the three-engine slice (49 um, already stretched)
+       overstated what four need.
+     - Slices sized on each engine's area after scan replacement at 0.65
+       density. The floorplan stops if the slices pass the corridor or any
+       region overlaps another region or a memory, and the CI floorplan check
+       fails on the same faults in the placed DEF.
+     - The CI floorplan check, seen failing on
+       tests/cases/own_checks/regions_overlap.def; density 66.8 to 67.9% in
+       the slices and no global-route overflow in them (run R10)
+   * - FE-3
+     - minor
+     - Cell counts were quoted with and without the ten memories, so 71,440 at
+       three engines was compared with 91,132 at four.
+     - Standard cells are quoted without the memories throughout: 71,440 and
+       91,122 in release 1.1's synthesis, 71,766 and 92,072 in release 2.0's.
+     - none needed
+   * - FE-4
+     - not judged
+     - scan_clk insertion at SS (334.3 ps at three engines against 350 ps)
+       could not be judged without a four-engine clock tree.
+     - Measured on the first four-engine tree: 374.4 ps, because scan_clk
+       reached the adc_clk root mux over 126 um of wire. scan_clk now enters
+       beside det_clk, the adc_clk mux stands beside the det_clk mux, and its
+       scan_clk input is matched to det_clk in shift.
+     - Own clock check of runs R10 and R11: scan_clk 324.4 ps at SS, skew
+       37.4 ps
 
 Two points of the first review did not change the plan. Fixing NUM_ENGINES at
 four from the cycle budget was not taken, because the requirements make the

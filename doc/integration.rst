@@ -8,9 +8,11 @@ ADC side abuts the AFE on the west, the decoder and the sequencer sit on the
 east, and the write-back bus runs through the block from its northern neighbour
 to its southern one. The behaviour at the ports is given in the Tautog-ITD
 interface specification, and this document covers what the chip must provide and
-what it receives. Figures of the layout come from run R07, the clean build and
-whole sign-off of the frozen design, and from run R08, the release build, which
-gave the same layout; the hand-off views in the repository were built by R08.
+what it receives. Release 2.0 has four trellis engines by default. Figures of
+the layout come from run R11, the release build of 2.0 from a clean clone,
+whose final layout is that of run R10 byte for byte. The hand-off views in the
+repository were built by run R10. The three-engine grade is built on its own
+outline and signed off on its own (run R12).
 
 Clocks
 ======
@@ -25,7 +27,7 @@ Clocks
      - What the chip provides
    * - det_clk
      - 1.0 GHz
-     - south edge, centre
+     - south edge, middle
      - the main clock from the SoC clock unit
    * - fab_clk
      - 500 MHz
@@ -38,7 +40,7 @@ Clocks
      - the AFE word clock, asynchronous to the other two
    * - scan_clk
      - 100 MHz
-     - south edge
+     - south edge, beside det_clk
      - the tester's shift clock, used only in shift
 
 Paths between det_clk and fab_clk are timed inside the block as single-cycle
@@ -53,14 +55,17 @@ Insertion delay
 
 The block's trees start at buffers right behind the clock pins. The chip's tree
 balances against the mean arrival of each clock at the block's registers, which
-the hand-off constraints of runs R07 and R08 give in their comments, early (0.95 derate)
-and late (1.05 derate), and which the timing models contain in their arcs.
+the hand-off constraints give in their comments, early (0.95 derate) and late
+(1.05 derate), and which the timing models contain in their arcs. The table
+below gives these means for the three-engine layout of release 1.x (runs R07
+and R08). For the four-engine layout of release 2.0, take them from its
+hand-off constraints.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 28 28 28
 
-   * - Clock
+   * - Release 1.x, clock
      - SS, early / late (ps)
      - TT (ps)
      - FF (ps)
@@ -81,33 +86,41 @@ and late (1.05 derate), and which the timing models contain in their arcs.
      - 212.7 / 260.7
      - 171.0 / 208.5
 
-The own clock check of run R07 measured the trees against the specification's
+The own clock check of run R11 measured the trees against the specification's
 limits (insertion at most 350 ps, skew under 80 ps, det_clk and fab_clk means
-within 40 ps):
+within 40 ps), with extracted wires:
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Run R07, ps
+   * - Run R11, ps
      - det_clk
      - fab_clk
      - adc_clk
      - scan_clk
    * - Insertion at SS / FF
-     - 299.6 / 184.1
-     - 301.7 / 193.0
-     - 287.4 / 181.4
-     - 334.3 / 208.4
+     - 319.2 / 190.7
+     - 293.0 / 183.6
+     - 276.9 / 173.3
+     - 324.4 / 193.3
    * - Skew at SS / FF
-     - 17.8 / 12.7
-     - 6.0 / 5.1
-     - 2.6 / 2.6
-     - 20.1 / 24.2
+     - 36.5 / 22.0
+     - 11.4 / 8.5
+     - 4.2 / 2.7
+     - 37.4 / 22.0
 
-The det_clk and fab_clk means lie 12.9 ps apart at SS and 14.4 ps at FF. A phase
+The det_clk and fab_clk means lie 0.0 ps apart at SS and 6.4 ps at FF. A phase
 difference that the chip brings between the two clocks at the pins adds to this
-and must stay inside the crossings' hold margin.
+and must stay inside the crossings' hold margin. det_clk's insertion is set by
+the latest memory clock pin, and its registers see the clock at 282.6 to
+297.4 ps at SS (mean 288.3).
+
+The root clock muxes of all three domains stand at the middle of the south
+edge, beside the det_clk, fab_clk and scan_clk pins. adc_clk therefore runs
+about 140 µm inside the block from its port buffer at the west pin to its mux,
+and the block balances its tree in func with that wire included. In shift,
+scan_clk reaches all three muxes over a few microns.
 
 Resets
 ======
@@ -146,9 +159,9 @@ after det_rst_n rises, and ADC words from 35 ns after it, as the interface
 specification gives. The design needs 30.5 ns in the worst case, with every
 synchronizer of the flush handshake resolving late at its worst phase. The
 testbench's reset_det run measured the recovery with det reset pulses of the
-shortest length allowed, 39 probes in run R09 and 39 each in trial builds at four
-and five engines, each probe at another phase of adc_clk. The table gives what
-it saw.
+shortest length allowed, each probe at another phase of adc_clk, at four
+engines in run R10 and with 39 probes at three engines in run R09. The table
+gives what it saw.
 
 .. list-table::
    :header-rows: 1
@@ -158,13 +171,13 @@ it saw.
      - Measured
      - To keep
    * - Command on offer from the first fab_clk cycle taken
-     - 5.7 ns, third edge
+     - 5.7 ns, third edge (run R10)
      - any edge with cmd_ready high
    * - Latest ADC word discarded
-     - 16.65 ns
+     - 16.65 ns (run R09)
      -
    * - ADC words taken from
-     - 16.9 ns
+     - 16.9 ns (run R10)
      - 35 ns
 
 After an adc or det reset alone, steps 3 and 4 are needed again. A fab reset
@@ -254,7 +267,7 @@ the next edge, with no minimum.
 The east outputs are repaired to hold 20 ps above their 30 ps budget, so that
 the hand-off constraints, which cannot credit the clock path that a launching
 register shares with the mean, still hold; at FF the output hold slack is
-+35.7 ps in run R07.
++35.8 ps on llr_data[17] in run R11.
 
 scan_en and scan_mode are static within each mode and are held by case analysis.
 They carry no timed path. The ready signals take the budgets of their
@@ -265,6 +278,10 @@ path from an input.
 
 Pins and layers
 ===============
+
+The block is 295.92 x 295.92 µm (87,569 µm²), with a core of 293.76 µm square
+1.08 µm inside the die edge. The three-engine grade keeps the outline of
+release 1.x, 287.28 x 287.28 µm (82,530 µm²).
 
 .. list-table::
    :header-rows: 1
@@ -285,8 +302,14 @@ Pins and layers
      - wb_in, above the pocket over the forward-message macro
    * - South
      - M5, M7
-     - wb_out directly below wb_in, det_clk and fab_clk side by side at the
-       centre, det_rst_n, scan_clk, scan_en, scan_mode, scan_in and scan_out
+     - wb_out directly below wb_in, scan_clk, det_clk and fab_clk side by side
+       at the middle, det_rst_n, scan_en, scan_mode, scan_in and scan_out
+
+The three clock pins are on M7 at 146.45 µm (scan_clk), 147.47 µm (det_clk)
+and 148.50 µm (fab_clk) from the die's west edge. wb_out lies over the corridor
+from 162.70 to 207.83 µm, and the other south pins lie between 1.08 and
+160.70 µm. Before release 2.0 scan_clk lay among the other south pins, at about
+135 µm.
 
 The block uses the layers up to M7 for signals and supplies, and the chip may
 route over it on M8 and above. The abstract (LEF) gives 656 signal pins as
@@ -308,19 +331,20 @@ block never reads the bus, and the chip may use any encoding on it.
 Power
 =====
 
-The supply pins are 26 straps on M7, 13 for VDD and 13 for VSS, 0.544 µm wide,
+The supply pins are 27 straps on M7, 13 for VDD and 14 for VSS, 0.544 µm wide,
 running north to south over the whole block at a pitch of 21.6 µm per pair. The
 chip connects to them along their length from M8.
 
-The sign-off of run R07 read 94.98 mW at TT on the workload run, 59.6 mW of it
-the memories' stated power (3 mW for each fakeram7_2048x39 and 6 mW for the
-fakeram7_256x256, as the requirements fix them). With the M7 straps held at the
-supply, the static drop inside the block is 0.71% on VDD (4.96 mV) and 0.60% on
-VSS (4.20 mV). The block thus uses 0.71 of the 2% per rail, and the chip's grid
-and bumps must keep their drop to the M7 straps within the remaining 1.29%
-(9.0 mV at 0.7 V). Both figures are estimates, because the memories' power is
-their stated figure and the activity comes from a simulation without cell
-delays.
+The sign-off of run R11 read 107.55 mW at TT on the workload run at four
+engines (94.98 mW at three engines in release 1.x, run R07). The memories' share
+is their stated power, 3 mW for each fakeram7_2048x39 and 6 mW for the
+fakeram7_256x256, as the requirements fix them. With the M7 straps held at the
+supply, the static drop inside the block is 1.09% on VDD (7.61 mV) and 0.95% on
+VSS (6.63 mV). The block thus uses 1.09% of the 2% on VDD and 0.95% on VSS, and
+the chip's grid and bumps must keep their drop to the M7 straps within the
+remaining 0.91% on VDD (6.4 mV at 0.7 V) and 1.05% on VSS (7.4 mV). Both
+figures are estimates, because the memories' power is their stated figure and
+the activity comes from a simulation without cell delays.
 
 Scan
 ====
@@ -330,12 +354,12 @@ scan_mode and scan_en both held at 1. Chain n runs from scan_in[n] to
 scan_out[n], all on the south edge. Chains 0 to 5 hold det_clk flops, chain 6
 fab_clk flops and chain 7 adc_clk flops; in shift all of them run on scan_clk
 through the root clock muxes. No chain crosses between clock trees, so none has
-a lockup latch. The chains are stitched after placement. In run R07 chains 0 to
-5 hold 2,756 flops each, chain 6 holds 603 and chain 7 holds 422, 17,561 scan
-flops in all, and the own scan shift simulation passed a pattern through each
-of them in the final netlist; no chain inverts its data. The 20 synchronizer
-flops and the macros are not on the chains, and the macros' contents are lost in shift. Capture is
-not a mode of this block.
+a lockup latch. The chains are stitched after placement. In run R11 chains 0 to
+4 hold 3,530 flops each, chain 5 holds 3,527, chain 6 holds 603 and chain 7
+holds 422, 22,202 scan flops in all, and none of the chains was found broken.
+The longest chain takes about 35 µs to load at 100 MHz. The 20 synchronizer
+flops and the macros are not on the chains, and the macros' contents are lost
+in shift. Capture is not a mode of this block.
 
 Hold margin
 ===========
@@ -344,13 +368,16 @@ The block is signed off alone, and the chip times it flat with its own tree
 ahead of the clock pins. Flat timing of ASAP7 chips has read hold inside a block
 4 to 6 ps worse than the block alone, so the block keeps 6 ps of hold slack at
 every register, and 11 ps at every memory input, whose 50 ps hold time comes
-from a typical-only view (10% of it on top). Run R07 kept at least 14.1 ps at
-registers and 14.4 ps at memory inputs at FF in both modes (own hold check),
-and the sign-off slack check read +11.5 ps at FF on a sample memory's
-write-data input. Output ports keep the decoder's 30 ps in their budgets.
+from a typical-only view (10% of it on top). Run R11 kept at least 14.2 ps at
+registers and 11.8 ps at memory inputs at FF in both modes (own hold check),
+and at TT at least 19.6 ps in func and 24.4 ps in shift. The sign-off slack
+check read +10.6 ps at FF in both modes, in func on the write-data input of the
+sample memory ``u_group_a0``. Output ports keep the decoder's 30 ps in their
+budgets.
 
-The routed block has 730 hold buffers and delay cells, 55.6 µm² or 0.5% of its
-11,794 µm² of standard cells, counted on the final routed database of run R07.
+The routed block has 1,084 hold buffers and delay cells, 82.0 µm² or 0.54% of
+its 15,136.6 µm² of standard cells, counted on the final routed database of run
+R11. It has no SLVT cell.
 
 Memories
 ========
@@ -405,13 +432,18 @@ netlists and SPEF are built in build/flow/views/ and are not committed.
 
 ``make views-check`` compares the abstract with the final layout, and each
 hand-off constraint file and each timing model with the routed netlist and its
-parasitics at the same corner, port by port. In run R08, the release build,
-the constraints agreed within 0.05 ps, the func models within 0.69 ps and the
-shift models within 0.67 ps. The shift models are written with scan_en left
-free, because the model writer misjudged, while scan_en was held high, the
-inputs of one gate that switch together on the path from cmd_data[31] (6.66 ps
-at SS in run R07); the hold moves no port path of the routed netlist. They
-therefore carry arcs on scan_en as well, which the hand-off constraints switch
-off by holding it high. ``make views-update`` copies newly built text views into
-views/, and the sign-off's rebuilt check holds the committed views equal to
-the ones built from the layout.
+parasitics at the same corner, port by port. In run R11, the release build,
+11 of its 13 comparisons passed. The func and shift models at SS differ from
+the routed netlist by 5.70 and 5.68 ps on the input hold of cmd_data[30],
+against the check's 5 ps, and both are the more pessimistic, so a chip timed
+with them sees about 5.7 ps less hold slack on that input than the routed
+netlist has. The cause lies in the model writer's timing of gate inputs that
+switch together on that path. The two misses stand with their figures in the
+sign-off's pending list. The shift models are written with scan_en left free,
+because the model writer misjudged, while scan_en was held high, the inputs of
+one gate that switch together on the path from cmd_data[31] (6.66 ps at SS in
+run R07), and holding scan_en high moves no port path of the routed netlist.
+They therefore carry arcs on scan_en as well, which the hand-off
+constraints switch off by holding it high. ``make views-update`` copies newly
+built text views into views/, and the sign-off's rebuilt check holds the
+committed views equal to the ones built from the layout.

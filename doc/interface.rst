@@ -315,14 +315,17 @@ Handshake
 * While llr_valid is 0 the other three outputs carry no meaning.
 
 With llr_ready held high, a sector's beats come one per fab_clk cycle, except
-where the output stage waits for windows that are not yet written. Three
-engines write a window per 10.7 det_clk cycles in a sector's last iteration, and
-its beats then come at that pace, about three beats in four fab_clk cycles. To
-keep the top zone's line rate at four or five engines, the decoder must take
-beats in at least 4,608 of every 10,532 fab_clk cycles on average (44%). Below
-that, sectors are dropped. At three engines some sectors are dropped at line
-rate whatever the decoder does (see the Tautog-ITD detector specification,
-section Cycle budget).
+where the output stage waits for windows that are not yet written. The four
+engines of the default grade write a window per 8 det_clk cycles in a sector's
+last iteration, which is the port's pace of four beats in four fab_clk cycles,
+so the beats come at close to one per cycle. To keep the top zone's line rate,
+the decoder must take beats in at least 4,608 of every 10,532 fab_clk cycles on
+average (44%). Below that, sectors are dropped.
+
+In the three-engine grade the engines write a window per 10.7 det_clk cycles,
+and the beats then come at that pace, about three beats in four fab_clk cycles.
+That grade drops some sectors at line rate whatever the decoder does (see the
+Tautog-ITD detector specification, section Cycle budget).
 
 Stream order
 ------------

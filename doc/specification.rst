@@ -35,7 +35,8 @@ Sizes
    * - Warm-up
      - 16 samples ahead of the window (forward) and 16 after it (backward)
    * - NUM_ENGINES (N)
-     - top parameter, 3 to 5, set to 3 by the first synthesis (run R01)
+     - top parameter, 3 to 5, four by default from release 2.0 and three in
+       the three-engine grade
    * - LLR
      - 5-bit two's complement, -16 to 15, positive when bit 1 is more likely
    * - LLR beat
@@ -52,7 +53,7 @@ Units and data flow
      - Clock
      - Function
      - Planned cells
-     - Cells in R01
+     - Cells in R10, four engines
    * - ``ingest``
      - adc_clk, det_clk
      - ADC input registers, an asynchronous FIFO of 16 words with Gray
@@ -60,46 +61,46 @@ Units and data flow
        framing, resynchronisation, configuration capture, drop decisions and
        stream-order tokens
      - 1,500
-     - 1,788
+     - 1,773
    * - ``sample_buffer``
      - det_clk
      - Six sample macros in groups A and B, the engines' read ports and the
        detect sequencer (group states, iteration order, window dispatch,
        smoother control, carried offset)
      - 800
-     - 5,092
+     - 5,988
    * - ``trellis_engine`` x N
      - det_clk
-     - One window per 32 cycles: three 8-state ACS arrays (forward, backward,
-       and one shared by the two warm-ups), a 32-entry store of forward
-       metrics in flops, a sample fetch, LLRs, the segment statistic
-       and LLR word packing
+     - One window per 32 cycles: the window split, three 8-state ACS arrays
+       (forward, backward, and one shared by the two warm-ups), a 32-entry
+       store of forward metrics in flops, a sample fetch, LLRs, the segment
+       statistic and LLR word packing
      - 11,500 each
-     - about 17,500 each
+     - 17,884 each
    * - ``offset_smoother``
      - det_clk, gated
      - Eight offset states per segment, first pass into the forward-message
        macro, second pass into a ring of 16 estimates
      - 3,500
-     - 4,519
+     - 4,567
    * - ``llr_store``
      - det_clk
      - Three single-port banks, a queue per requester, the bank arbiter and
        the per-window order rules
      - 3,000
-     - 3,367
+     - 4,158
    * - ``output_stage``
      - det_clk, fab_clk
      - Token queue, store reader, packing into beats, the 2:1 crossing into
        fab_clk, the LLR port, the command parser and configuration registers
      - 2,500
-     - 2,422
+     - 2,435
    * - ``wb_pipe``
      - fab_clk
      - Two register stages of the write-back bus (``u_stage1``,
        ``u_stage2``)
      - 1,100
-     - 1,588
+     - 1,586
    * - ``clock_mux``, ``clock_gate``, ``sync_cell``, ``reset_sync``,
        ``det_reset_align``
      -
@@ -107,7 +108,12 @@ Units and data flow
        synchronizer and the reset synchronizer, and the fab_clk register that
        applies det reset
      - 100
-     - 28 with the top (``det_reset_align`` came after R01)
+     - 12, and 17 in the top
+   * - **Total**
+     -
+     -
+     - **58,500**
+     - **92,072**
 
 ADC words enter ``ingest`` on the west edge at adc_clk and cross into det_clk
 through the FIFO. The ingest turns each three ADC words into two buffer words
@@ -120,15 +126,27 @@ beat and sends the beats on the east edge at fab_clk. Tokens from the ingest
 tell the output stage the order of detected, dropped and cut sectors and of
 resynchronisation markers.
 
-Each unit-to-unit interface is registered at both ends. NUM_ENGINES is the
-sizing parameter, set to the count whose synthesized cells come nearest 48,000
-instances. Run R01 synthesized the RTL at commit 5dcc99a at each allowed count
-and gave 71,189 cells at three engines, 90,309 at four and 109,771 at five, so
-NUM_ENGINES is 3. The engine is about half again its planned size, because each
-enabled register of its 32-entry metric store costs a flop, an inverter and a
-hold multiplexer, and the store alone takes about 7,100 cells. Three engines
-miss the 21,000-cycle goal (see Cycle budget). The goal stays pending with its
-figure, and the design is neither padded nor cut to move the count.
+Each unit-to-unit interface is registered at both ends. The cell counts in the
+table are standard cells from the synthesis of run R10, with the ten memories
+left out of the units that hold them.
+
+NUM_ENGINES is the sizing parameter. The requirements plan four engines,
+estimate the block at about 48,000 instances and accept three to five engines.
+In release 1.x the count was three, which run R01 chose because its synthesized
+cells came nearest the planned 48,000. Three engines cannot meet the throughput
+goals (see Throughput figure), and release 2.0 therefore builds the planned
+four. Synthesis gives 92,072 standard cells at four engines and 71,766 at three
+(run R10), the memories not counted, against the planned 48,000 instances. The
+engine is about half again its planned size, because each enabled register of
+its 32-entry metric store costs a flop, an inverter and a hold multiplexer, and
+the store alone takes about 7,100 cells (run R01). The design is neither padded
+nor cut to move the count.
+
+The three-engine grade stays buildable. ``make`` with ``NUM_ENGINES=3`` builds
+it on the outline of release 1.x and signs it off as the variant itd-e3. The
+define ``ITD_ENGINES`` sets the RTL's engine count for the simulation and
+sign-off of that grade, because the testbench may not override parameters. The
+RTL and ``make`` both default to four.
 
 Detection algorithm
 ===================
@@ -305,6 +323,18 @@ iteration 2 to engine w mod N. An engine holds at most eight windows
 outstanding, processes its commands in order and finishes its windows in
 processing order.
 
+An engine passes each command to its sample fetch two cycles after taking it.
+In between it splits the window number w into the window's first buffer word,
+32w / 6 = 5w + w / 3, and the phase w mod 3, since the window starts at sample
+2 (w mod 3) of that word. Because 2 = -1 mod 3, the remainder of any run of the
+bits of w is an alternating sum of those bits. A prefix tree of mod-3 residues,
+four levels deep over the 11 bits, gives the remainders of all the runs from
+each bit to the top at once. Quotient bit k is set where twice the remainder of
+the bits above k, plus bit k, reaches 3. Release 1.x divided by 3 in a long
+division of eleven chained stages, which at four engines left det_clk 111 ps
+short in synthesis (run R10). The prefix tree keeps the two-cycle latency, so
+the cycle counts and the LLRs are unchanged.
+
 A window w of iteration 2 is dispatched only once est_0 to est_(w+1) (up to
 est_1151) have been read from the smoother's ring, each after the smoother's
 estimate count has passed its index. The sequencer therefore waits on the
@@ -375,8 +405,8 @@ takes ceil(1,152 / N) rounds of 32 cycles.
      -
      - 9,298
      -
-   * - Measured by the top-level detector period run (run R09; four and
-       five engines in a trial build)
+   * - Measured by the top-level detector period run (three engines run R09,
+       four engines run R10, five engines a trial build of release 1.1)
      - 24,704
      - 18,608
      - 15,207
@@ -396,21 +426,25 @@ turnaround follows from these figures. The last N windows of iteration 1 end
 together, which leaves the first pass up to N - 1 statistics (4 (N - 1)
 cycles). The last engine of the first round of iteration 2 then needs est_0 to
 est_N, which come 4 (N - 1) cycles after est_1. The sum of 28 + 8 (N - 1)
-cycles is 44 at three engines and stays within the 60 budgeted up to five. The
-smoother's clock is gated between passes, while it waits for a statistic and
-while its ring is full.
+cycles is 52 at four engines (44 at three) and stays within the 60 budgeted up
+to five. The smoother's clock is gated between passes, while it waits for a
+statistic and while its ring is full.
 
-The goal is at most 21,000 cycles. Three engines take about 24,900 cycles per
-sector by this budget, and the detector period run measured 24,704 (run R09),
-so the goal stays open, listed as pending with its figure (see Throughput
-figure). At the top zone's line rate a sector arrives every 21,065 cycles. A
-sector that begins while both sample groups are busy is dropped with a drop
-beat, and the next one then finds a group free, so three engines keep two
-sectors in three and detect one sector per 31,600 cycles at line rate (run
-R09). Three engines serve zones up to about 1.48 GS/s without loss. Four
-engines measured 18,608 cycles, 2,457 below the line rate's 21,065, which is
-left for stalls (sample read arbitration, bank conflicts in the store and waits
-for estimates), and five measured 15,207.
+The goal is at most 21,000 cycles. Four engines take about 18,700 cycles per
+sector by this budget, and the detector period run measured 18,608 (run R10),
+2,392 below the goal and 2,457 below the line rate's 21,065. That room is left
+for stalls (sample read arbitration, bank conflicts in the store and waits for
+estimates). At the top zone's line rate a sector arrives every 21,065 cycles,
+and four engines detect every sector.
+
+Three engines take about 24,900 cycles per sector by this budget, and the
+detector period run measured 24,704 (run R09). A sector that begins while both
+sample groups are busy is dropped with a drop beat, and the next one then finds
+a group free, so three engines keep two sectors in three and detect one sector
+per 31,600 cycles at line rate (run R09). The three-engine grade therefore
+serves zones up to about 1.48 GS/s without loss, and its throughput goals stay
+open (see Throughput figure). Five engines measured 15,207 cycles in a trial
+build.
 
 Decoder acceptance
 ------------------
@@ -452,23 +486,27 @@ boundary and must then fill. With a fill time F and a detector period D, the
 next sector is whole before the one ahead leaves whenever 2F is below D, and
 for some phases whenever F is. At 1.1 det_clk cycles per word F is 10,138
 cycles, below every engine count's D, and the ten sectors give four counted
-intervals at three engines, five at four and six at five (run R09 and trial
-builds). The least lead of a counted sector over the llr_last before it was
-7,686, 1,916 and 1,496 cycles.
+intervals at three engines, five at four and six at five (run R09 at three
+engines, trial builds of release 1.1 at four and five). The least lead of a
+counted sector over the llr_last before it was 7,686, 1,916 and 1,496 cycles.
 
 ``FIGURE dropped_sectors N`` comes from the workload run, which offers four
 sectors back to back at line rate with llr_ready high and also gives the
-activity for power. N counts those sectors that end in a drop beat. Three
-engines drop one of the four, because a sector arrives every 21,065 cycles and
-they need 24,704. The run also prints ``line_rate_sector_cycles``, the mean
-llr_last to llr_last period at line rate (31,600 at three engines, one sector in
-three dropped, and the line rate itself at four or five), and
-``latency_cycles``, the mean from a sector's last ADC word to its llr_last beat,
-waits for the sector ahead included.
+activity for power. N counts those sectors that end in a drop beat. Four
+engines drop none of the four (run R10). Three engines drop one, because a
+sector arrives every 21,065 cycles and they need 24,704. The run also prints
+``line_rate_sector_cycles``, the mean llr_last to llr_last period at line rate,
+and ``latency_cycles``, the mean from a sector's last ADC word to its llr_last
+beat, waits for the sector ahead included. At four engines these are 21,066
+cycles, which is the line rate, and 18,935 cycles (run R10). At three engines
+the period is 31,600 cycles, one sector in three dropped (run R09).
 
-Both goals stay open at three engines. At one sample per engine per cycle three
-engines need at least 2 x 36,864 / 3 = 24,576 cycles per sector, which is above
-both 21,000 and 21,065.
+Four engines meet both goals, with 18,608 cycles against at most 21,000 and no
+sector dropped (run R10). Both goals stay open in the three-engine grade, whose
+sign-off lists them as pending with their figures of 24,704 cycles and one
+sector of four dropped. At one sample per engine per cycle three engines need
+at least 2 x 36,864 / 3 = 24,576 cycles per sector, which is above both 21,000
+and 21,065, and the requirements accept three engines at a lower sample rate.
 
 Memories
 ========
@@ -594,9 +632,11 @@ after the word-0 write of its window. The reader moves to the next pass after wo
 window 1151, or to window 0 of the next pass when the output stage abandons the
 rest of a sector after fab reset.
 
-The first rule is needed because three engines write a window per 10.7 cycles
-while the reader can take one per 8 cycles. The second is needed because
-back-pressure on llr_ready can hold the reader back for a whole sector.
+The readability rule is needed because the reader can take a window per 8
+cycles, while four engines write one per 8 cycles in iteration 2 and the
+three-engine grade one per 10.7 cycles, so the reader reaches windows that are
+not yet complete. The rule that holds writes is needed because back-pressure on
+llr_ready can hold the reader back for a whole sector.
 
 The output stage's read is granted when rd_valid and rd_ready are both high,
 and the data follows exactly four cycles later. rd_ready is a register that is
@@ -810,39 +850,50 @@ north edge, and the core must be at least as wide as that row.
    * - **Macro row**
      - **282.2**
 
-The core area was set by the starting utilization of 53%, which counts cells
-and macros over the core at the floorplan, and the core is square because that
-is wider than the macro row. At three engines the first placement had 9,839 µm²
-of cells (tap cells included) and 33,276 µm² of macros, which needs 81,324 µm²,
-a square of 285.2 µm. The outline was fixed at RTL freeze as a core of
-285.12 x 285.12 µm, a whole number of rows and sites, in a die of
-287.28 x 287.28 µm (82,530 µm²), and the floorplan takes it from the flow's
-settings, so that a netlist change keeps it. The flow widens each channel by
-about 0.5 µm to fill the width. The logic band below
-the 166.6 µm macro row is about 118 µm tall, and the cells fill about 29% of it.
-The low density leaves room for hold cells, the clock trees and the engines'
-placement regions.
+The core area is set by the starting utilization of 53%, which counts cells and
+macros over the core at the floorplan, and the core is square because that is
+wider than the macro row. At four engines the synthesized netlist has
+12,511.1 µm² of standard cells and 33,275.8 µm² of memories, which need
+86,390 µm² at 53%, a square of 293.9 µm. The outline of release 2.0 is a core
+of 293.76 x 293.76 µm (1,088 rows of 5,440 sites) in a die of
+295.92 x 295.92 µm, with a margin of 1.08 µm. The die of 87,569 µm² is the
+largest that the sign-off limits allow, and the floorplan takes the outline from
+the flow's settings, so that a netlist change keeps it. The flow widens each
+channel to 11.88 µm to fill the width. The logic band below the 166.6 µm macro
+row is about 127 µm tall, about 8.6 µm taller than at three engines, and the
+cells fill about a third of it. The low density leaves room for hold cells, the
+clock trees and the engines' placement regions.
+
+The three-engine grade keeps the outline of release 1.x, which was fixed at that
+release's RTL freeze from the 9,839 µm² of cells of its first placement. Its
+core is 285.12 x 285.12 µm in a die of 287.28 x 287.28 µm (82,530 µm²), and
+its channels are 10.48 µm wide.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 32 28
 
    * - Figure
-     - Value
-   * - NUM_ENGINES
-     - 3 (run R01)
-   * - Synthesized cells
-     - 71,189, of which 17,572 registers (run R01)
-   * - Synthesized area with memories, µm²
-     - 42,741, of which about 9,460 standard cells (run R01)
+     - Four engines
+     - Three-engine grade
+   * - Synthesized standard cells (run R10)
+     - 92,072, of which 22,222 registers
+     - 71,766, of which 17,581 registers
    * - Core width x height, µm
-     - 285.12 x 285.12 (fixed at RTL freeze)
+     - 293.76 x 293.76
+     - 285.12 x 285.12
    * - Die width x height, µm
-     - 287.28 x 287.28, 82,530 µm² (fixed at RTL freeze)
-   * - Cells at the floorplan, µm²
-     - 9,828.4 of 71,440 synthesized cells (run R07)
+     - 295.92 x 295.92, 87,569 µm²
+     - 287.28 x 287.28, 82,530 µm²
+   * - Cells and memories at the floorplan, µm²
+     - 12,511.1 and 33,275.8 (run R11)
+     -
    * - Utilization at the floorplan
-     - 53.02% (run R07)
+     - 53.06% (run R11)
+     - 53.08% (run R12)
+
+The project's own floorplan check holds the utilization within 53.0 ± 0.5% and
+read 53.1% at four engines (run R11).
 
 Macro placement
 ---------------
@@ -850,13 +901,13 @@ Macro placement
 West to east the row holds sample groups A and B, the forward-message macro and
 the LLR store, following the data from the ADC on the west to the decoder on the
 east. The macros stand in face-to-face pairs, R180 on the left and MX on the
-right, with both pin edges facing one shared channel of about 10 µm. In these
+right, with both pin edges facing one shared channel of about 12 µm. In these
 orientations the clock, address and enable pins sit at the macro's south end
 next to the logic band, the write data lies above them, and the read data leaves
 from the north end, up to 166 µm away. The forward-message macro and the third
 LLR bank stand alone in MX, each with a channel of its own on its west side. The
 forward-message macro sits at the south of its slot, and the pocket above it and
-its channel, about 44 by 80 µm, holds ``wb_pipe/u_stage1`` right behind the
+its channel, about 45 by 81 µm, holds ``wb_pipe/u_stage1`` right behind the
 wb_in pins. ``wb_pipe/u_stage2`` sits at the south edge directly below, beside
 the wb_out pins.
 
@@ -865,6 +916,56 @@ sample fetch below the channels of the sample macros, the engines in order below
 groups A and B, the smoother below the forward-message macro, the LLR arbiter
 below the LLR store, and the output stage and command parser at the east pins.
 Each engine gets a placement region of its own to keep its ACS loops compact.
+
+The engine slices stand in engine order, engine 0 in the west, east of an
+ingest strip of 8 µm, and all of them must end west of the write-back corridor
+at 162.70 µm. The sample grant into each engine's window fetch is combinational
+from the macro arbiters, and an engine east of the corridor would carry about
+100 µm more wire on that path within the det_clk cycle. Each slice is as tall
+as the band below the sample fetch strip and as wide as its engine's cell area
+after scan replacement needs at a density of 0.65. At four engines an engine
+holds about 2,756 µm² after scan (2,444 µm² before), which gives four slices of
+38.0 x 112.1 µm from 9.1 to 161.1 µm (run R11). With the ingest strip at 10 µm
+the slices came out 0.44 µm past the corridor, and the strip is therefore 8 µm.
+In the floorplan trial of run R10 the local density in the slices was 66.8 to
+67.9% after placement and the clock tree, and the densest 10 µm bin held 75.6%.
+On the routed layout the worst fetch-grant path at SS has +127.3, +125.0,
++150.4 and +156.0 ps of slack in engines 0 to 3 (run R11).
+
+The write-back stages get regions of their own in the corridor. Stage 1 fills
+the pocket, and stage 2 is as tall as its cell area after scan replacement needs
+at a density of 0.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Region
+     - x, µm
+     - y, µm
+     - Cells
+   * - engine0 to engine3
+     - 9.1 to 161.1, 38.0 each
+     - 1.1 to 113.2
+     - ``g_engine[n].u_trellis_engine``
+   * - wb_stage1
+     - 162.7 to 207.8
+     - 213.4 to 294.8
+     - ``wb_pipe/u_stage1``
+   * - wb_stage2
+     - 162.7 to 207.8
+     - 1.1 to 8.4
+     - ``wb_pipe/u_stage2``
+
+The floorplan stops with an error if the engine slices pass the corridor or a
+region overlaps another region or a memory. The CI floorplan check reads the
+regions of the placed design and fails on overlapping regions, an engine region
+past the corridor or out of order, or a design without regions. It was seen
+failing on tests/cases/own_checks/regions_overlap.def.
+
+In the three-engine grade the slices are 41.6, 41.2 and 41.2 µm wide (engine
+regions from 9.1 to 50.7, 50.7 to 91.9 and 91.9 to 133.1 µm, and from 1.1 to
+104.6 µm in y), and they end at 133.1 µm (run R12).
 
 Long interfaces
 ---------------
@@ -907,9 +1008,16 @@ Pins and layers
      - above the pocket, where 40 µm of edge hold 833 M5 and 625 M7 tracks
    * - South
      - M5, M7
-     - wb_out (264) below the pocket, det_clk and fab_clk side by side at the
-       centre, det_rst_n, scan ports (19)
-     - 305 µm
+     - wb_out (264) below the pocket, scan_clk, det_clk and fab_clk side by
+       side at the centre, det_rst_n, the other scan ports (19)
+     - wb_out over the corridor (162.70 to 207.83 µm), the clocks at 146.45,
+       147.47 and 148.50 µm on M7, the rest from 1.08 to 160.70 µm
+
+The three clock pins start side by side at the middle of the south edge, in
+the order scan_clk, det_clk, fab_clk from the west, because the three root clock
+muxes stand there (see Clock trees). Before release 2.0 the pin placer put
+scan_clk among the other south pins, at about 135 µm. adc_clk stays on the west
+edge with the ADC data.
 
 Signals and supplies stay at or below M7. Cell rails run on M1 and M2, with
 straps on M5 and M6 and M7 straps over the whole block as its supply pins. Over
@@ -1011,13 +1119,13 @@ pitch of 5.4 µm, over the macros too. The vias between M6 and M7 are placed at 
 cut pitch of 0.08 µm. The pitches are multiples of the 0.27 µm row and the
 0.054 µm site.
 
-The sign-off power and IR checks of run R07 read the routed block with the
-activity of the workload run at TT: 94.98 mW, of which 59.6 mW is the memories'
-stated power, 7.7 mW the clock network and 1.3 mW leakage, and a static drop of
-0.71% (4.96 mV) on VDD and 0.60% (4.20 mV) on VSS, with the supplies ideal at
-the 13 M7 pin shapes of each rail. The memories' figures are those that the
-requirements state, so both are estimates. The cell power is about 35 mW
-against the plan's 42 mW.
+The sign-off power and IR checks of run R11 read the routed block with the
+activity of the workload run at TT. The block draws 107.55 mW at four engines,
+against 94.98 mW at three engines in release 1.x (run R07). The static drop is
+1.09% (7.61 mV) on VDD and 0.95% (6.63 mV) on VSS, within the limit of 2%, with
+the supplies ideal at the M7 pin shapes (13 of VDD and 14 of VSS). The grid
+keeps the pitches above on the larger outline. The memories' power is the
+figure that the requirements state, so both results are estimates.
 
 Timing and hold plan
 ====================
@@ -1089,6 +1197,38 @@ The port budgets count from the mean clock arrival at the registers. The setup
 uncertainties are 30 ps on det_clk, 50 ps on fab_clk and 70 ps on adc_clk, and
 the hold uncertainty is 8 ps.
 
+The sign-off of run R11 timed the routed block with extracted wires and 5% OCV.
+TNS is 0 in both modes, and the port skew checks pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Worst slack, run R11
+     - SS
+     - TT
+     - FF
+   * - Setup, func
+     - +55.8 ps
+     - +324.1 ps
+     - +410.3 ps
+   * - Hold, func
+     - +20.8 ps
+     - +21.3 ps
+     - +10.6 ps
+   * - Setup, shift
+     - +6.43 ns
+     - +6.60 ns
+     - +6.69 ns
+   * - Hold, shift
+     - +41.4 ps
+     - +24.6 ps
+     - +10.6 ps
+
+The worst setup path runs inside engine 3, from its ``step[4]`` to
+``u_warm_branch.metrics[43]``. The worst output hold at FF is +35.8 ps on
+llr_data[17].
+
 Clock trees
 -----------
 
@@ -1115,42 +1255,65 @@ it. Flops are RVT.
      - under 25 ps
      - 40 ps
 
-The own clock check of run R07 measured the final layout at SS and at FF.
-Every input port, the clock ports included, has a buffer at its pin, which adds
-a stage ahead of each tree; fab_clk's insertion at SS lies 1.7 ps over its
-target and within its limit.
+The three root clock muxes stand at the middle of the south edge. The det_clk
+and fab_clk muxes stand beside their pins, and the adc_clk mux stands west of
+the det_clk mux, beside the scan_clk pin. adc_clk reaches its mux from its port
+buffer at the west pin over about 140 µm of wire, which lies on its path in
+func only. The trees are matched in two steps. In func the fab_clk and adc_clk
+roots are buffered until their mean arrival at SS lies within 10 ps of
+det_clk's. In shift, buffers on the scan_clk input of the adc_clk mux then match
+the adc_clk registers to det_clk. Each mean is taken over the arrivals at the
+sinks of the tree.
+
+The root placement follows from the first four-engine clock tree (floorplan
+trial of run R10, SS, estimated wires). The adc_clk mux then stood at the
+adc_clk pin on the west edge, and scan_clk's port buffer drove 126 µm of wire to
+it, so scan_clk insertion was 374.4 ps against the limit of 350 ps. With the mux
+at the middle and the trees matched in func only, the adc_clk registers came
+60 ps early in shift and scan_clk skew was 97.0 ps. With the second step in
+shift the clock tree stage gave 342.1 ps of insertion and 32.5 ps of skew.
+
+The own clock check of run R11 measured the final layout with extracted wires
+at SS and at FF. Every input port, the clock ports included, has a buffer at
+its pin, which adds a stage ahead of each tree.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Run R07, ps
+   * - Run R11, ps
      - det_clk
      - fab_clk
      - adc_clk
      - scan_clk
    * - Insertion at SS
-     - 299.6
-     - 301.7
-     - 287.4
-     - 334.3
+     - 319.2
+     - 293.0
+     - 276.9
+     - 324.4
    * - Skew at SS
-     - 17.8
-     - 6.0
-     - 2.6
-     - 20.1
+     - 36.5
+     - 11.4
+     - 4.2
+     - 37.4
    * - Insertion at FF
-     - 184.1
-     - 193.0
-     - 181.4
-     - 208.4
+     - 190.7
+     - 183.6
+     - 173.3
+     - 193.3
    * - Skew at FF
-     - 12.7
-     - 5.1
-     - 2.6
-     - 24.2
+     - 22.0
+     - 8.5
+     - 2.7
+     - 22.0
 
-The det_clk and fab_clk means lie 12.9 ps apart at SS and 14.4 ps at FF.
+The det_clk and fab_clk means lie 0.0 ps apart at SS and 6.4 ps at FF. The
+det_clk registers see the clock at 282.6 to 297.4 ps at SS (mean 288.3) and the
+ten memories at 294.6 to 319.2 ps (mean 310.7). The latest memory clock pin,
+``u_sample_buffer.u_group_b1/clk``, sets det_clk's insertion, which lies
+19.2 ps over its target and within its limit. scan_clk lies 24.4 ps over its
+target and within its limit. The three-engine grade is built with the same
+clock roots on its own outline and is measured by its own sign-off (run R12).
 
 Hold area
 ---------
@@ -1191,9 +1354,9 @@ At about 0.058 µm² per delay cell that is about 430 µm², 4% of the standard-
 area against the limit of 10%. SLVT cells are used only where RVT and LVT miss
 setup, mainly in the ACS arrays, and stay under the limit of 32% of cells.
 
-The routed block of run R07 has 730 hold buffers and delay cells of 55.6 µm²,
-0.5% of its 11,794 µm² of standard cells, far below the estimate above. It has
-no SLVT cell.
+The routed block of run R11 has 1,084 hold buffers and delay cells of 82.0 µm²,
+0.54% of its 15,136.6 µm² of standard cells, far below the estimate above. It
+has no SLVT cell.
 
 Hold margin
 -----------
@@ -1227,9 +1390,33 @@ their extracted wires, so a margin left there shrinks after detailed routing.
 A second repair on the extracted routes therefore pads every endpoint to 14 ps,
 3 ps above the memory margin for the nets that it adds, which are timed on
 estimated wires until they are routed. The own hold check measures both margins
-at each corner and mode. In run R07 the worst hold slack at FF was 14.1 ps at a
-register and 14.4 ps at a memory input in both modes, and the sign-off slack
-check read +11.5 ps at FF on a sample memory's write-data input.
+at each corner and mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Own hold check, run R11
+     - Worst slack
+   * - Registers at FF, func and shift
+     - 14.2 ps
+   * - Memory inputs at FF, func and shift
+     - 11.8 ps
+   * - TT, func and shift
+     - 19.6 ps and 24.4 ps
+   * - Registers at SS, func
+     - 21.1 ps
+   * - Memory inputs at SS
+     - 74.8 ps
+
+The second repair raised the worst hold slack at FF from 7.3 to 11.8 ps with
+26 cells. That is above the memory margin of 11 ps but short of the 14 ps that
+the repair aims at. The worst sign-off hold path, +10.6 ps at FF in func, runs
+from ``u_sample_buffer.macro_data[33]`` to the write-data input of
+``u_group_a0``. The sign-off's timer, with its own extraction, reads that
+memory input 1.2 ps lower than the own hold check and 0.4 ps below the memory
+margin. The own check is the one held to the margin, and the difference stands
+as a weakness of release 2.0.
 
 Scan
 ====
@@ -1247,21 +1434,22 @@ flops stay off the chains. The smoother's gated flops shift because its clock ga
 
    * - Chains
      - Domain
-     - Flops at three engines
+     - Flops at four engines (run R11)
    * - 0 to 5
      - det_clk
-     - about 2,754 each
+     - 3,530 each in chains 0 to 4, 3,527 in chain 5
    * - 6
      - fab_clk
-     - 600 (``wb_pipe``, the fab side of the output stage, the
+     - 603 (``wb_pipe``, the fab side of the output stage, the
        configuration registers)
    * - 7
      - adc_clk
      - 422 (FIFO storage, input registers, write pointer)
    * - All
      -
-     - 17,546
+     - 22,202
 
-A load of the longest chain takes about 28 µs at 100 MHz. The macros keep their
-clock in shift and their contents are not kept across it. ``scan_en`` fans out
-to all scan flops and gets a separate buffer tree.
+None of the eight chains was found broken in run R11. A load of the longest
+chain takes about 35 µs at 100 MHz. The macros keep their clock in shift and
+their contents are not kept across it. ``scan_en`` fans out to all scan flops
+and gets a separate buffer tree.
