@@ -123,3 +123,14 @@ without fill and taps.
      - 0
      - 0
      - 15,137
+   * - R12
+     - 5f44c31 (RTL of f6198cf), three-engine grade, clean clone, ``make
+       signoff NUM_ENGINES=3``
+     - routed, GDS, views, whole sign-off of itd-e3 (open: the two throughput
+       goals)
+     - +39.6 (sign-off +49.1)
+     - 0
+     - +10.8 (sign-off, FF)
+     - 0
+     - 0
+     - 11,805

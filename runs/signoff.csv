@@ -18,3 +18,22 @@ itd,setup_slack_ns,0.05577
 itd,synth_cells,92072
 itd,timed_endpoints,90912
 itd,wire_length_um,939296
+itd-e3,bench_det_recovery_command_ps,5700
+itd-e3,bench_det_recovery_word_ps,16892
+itd-e3,bench_dropped_sectors,1
+itd-e3,bench_latency_cycles,26032
+itd-e3,bench_line_rate_sector_cycles,31600
+itd-e3,bench_sector_cycles,24704
+itd-e3,cell_area_um2,11805.1
+itd-e3,core_area_um2,81293.4
+itd-e3,die_area_um2,82529.8
+itd-e3,excepted_endpoints,68
+itd-e3,exceptions,14
+itd-e3,hold_slack_ns,0.010831
+itd-e3,max_delays_ns,1
+itd-e3,period_ns,1
+itd-e3,power_mw,94.8984
+itd-e3,setup_slack_ns,0.049135
+itd-e3,synth_cells,71766
+itd-e3,timed_endpoints,72344
+itd-e3,wire_length_um,709968
