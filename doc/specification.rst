@@ -1313,7 +1313,9 @@ ten memories at 294.6 to 319.2 ps (mean 310.7). The latest memory clock pin,
 ``u_sample_buffer.u_group_b1/clk``, sets det_clk's insertion, which lies
 19.2 ps over its target and within its limit. scan_clk lies 24.4 ps over its
 target and within its limit. The three-engine grade is built with the same
-clock roots on its own outline and is measured by its own sign-off (run R12).
+clock roots on its own outline and is measured by its own sign-off (run R12):
+insertion at SS of 284.8 ps on det_clk, 286.3 on fab_clk, 294.9 on adc_clk and
+292.2 on scan_clk, where release 1.x had 334.3 ps on scan_clk.
 
 Hold area
 ---------
