@@ -11,10 +11,16 @@ although the register holds it one edge later. The copy of the command from the
 edge before (resync_before) is gone: with the port register it would hold a
 command taken before det_rst_n fell.
 
+A det reset can last a single fab_clk cycle, in which case the edge after the
+onset is also the release, and the resync in the port register is then given at
+the release directly.
+
 Apply with patch -p1 to a copy of the sources.
 
 --- a/rtl/command_parser.sv	2026-12-23 07:32:57.508324284 +0000
 +++ b/rtl/command_parser.sv	2026-12-23 07:32:57.510087033 +0000
+--- a/rtl/command_parser.sv	2026-12-23 07:32:57.508324284 +0000
++++ b/rtl/command_parser.sv	2026-12-23 07:46:25.234697243 +0000
 @@ -47,12 +47,32 @@
      end
    end
@@ -71,7 +77,7 @@ Apply with patch -p1 to a copy of the sources.
          cfg_two_iter <= 1'b1;
        end
      end
-@@ -82,25 +102,30 @@
+@@ -82,33 +102,40 @@
    assign det_onset = det_rst_sync && !det_rst;
    assign det_release = det_rst && !det_rst_sync;
  
@@ -109,3 +115,15 @@ Apply with patch -p1 to a copy of the sources.
      end
    end
  
+   // The resync toggle follows det reset, not fab reset, so that a fab reset can
+-  // never look like a resync to the ingest.
++  // never look like a resync to the ingest. A det reset can last a single fab_clk
++  // cycle, and the edge after the onset is then also the release, so the
++  // register's resync is given at the release before it has joined the kept one.
+   always_ff @(posedge clk) begin
+     if (det_rst) begin
+-      resync_toggle <= det_release && resync_kept;
++      resync_toggle <= det_release && (resync_kept || (det_onset_late && resync_accept));
+     end else if (resync_accept) begin
+       resync_toggle <= !resync_toggle;
+     end
