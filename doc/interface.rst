@@ -7,15 +7,16 @@ words and sends LLR beats on its east edge, and passes the decoder's write-back
 bus from its north edge to its south edge. The LLR values follow from the
 samples, the sector's configuration and the carried offset by the rules in the
 Tautog-ITD detector specification, section Detection algorithm. This document
-gives the rest of what you see at the ports and the configuration registers,
-including the outcome wherever two requests can meet.
+gives the rest of what you see at the ports and the configuration registers of
+release 2.1, including the outcome wherever two requests can meet.
 
 Ports
 =====
 
 All ports are sampled and driven at rising edges of the clock given. Each output
 is driven from registers of its clock domain, and no input reaches an output
-without passing a register.
+without passing a register. Each used command input enters exactly one flop,
+the port register given in Commands and configuration, section Port register.
 
 .. list-table::
    :header-rows: 1
@@ -252,6 +253,56 @@ Commands at det reset.
 The registers are in the fab_clk domain and only fab reset returns them to their
 reset values. They cannot be read back.
 
+Port register
+-------------
+
+The command port is registered. At every rising fab_clk edge each used bit of
+cmd_data is loaded into a flop of its own, and the accepted flag is loaded with
+cmd_valid and cmd_ready, whether a command is taken at that edge or not.
+cmd_data[27:20] are not used and have no flop. The decode and the
+configuration registers work from the port register, so a command taken at
+fab_clk edge F changes its configuration register at the next edge, 2 ns
+later. cmd_ready is the same as without the register, and the block takes
+commands at the same edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 10 38
+
+   * - Register
+     - Loaded from
+     - Flops
+     - Reset
+   * - Opcode
+     - cmd_data[31:28]
+     - 4
+     - none
+   * - Field
+     - cmd_data[19:0]
+     - 20
+     - none
+   * - Accepted flag
+     - cmd_valid and cmd_ready
+     - 1
+     - none, 0 after the first edge of fab or det reset because cmd_ready is
+       then 0
+
+Every outcome that this document states for a command taken at the port is the
+same as in release 2.0, which had no port register. Only the figures that time
+a command against the ADC words move by the 2 ns of the register, which are the
+configuration window in Configuration capture and the lead of a resync in
+Resynchronisation.
+
+A command taken at the last edge before fab reset takes effect reaches the
+configuration registers while they are in reset. Its configuration is
+overwritten by the reset values, as in release 2.0, and a resync is still acted
+on.
+
+The three-engine grade (variant itd-e3) keeps the RTL of release 2.0 and has no
+port register. There a command changes its configuration register at the edge
+that takes it, and the release 2.0 figures of Configuration capture and
+Resynchronisation apply.
+
 Configuration capture
 ---------------------
 
@@ -260,10 +311,11 @@ det_clk. The captured values stay with the sector's sample group and are used
 when the sector is detected. A command taken later therefore affects only
 sectors that begin later. Measured at the ports, a command taken at a fab_clk
 edge applies to every sector whose first valid word is sampled at the ADC port
-later than 4 ns before that edge, and to none whose first word was sampled 7 ns
-or more before it. The ADC word takes longer to reach the capture than the
-command does, and the Tautog-ITD detector specification, section Ingest, derives
-these figures. For a first word in between, the configuration is captured either
+later than 2 ns before that edge, and to none whose first word was sampled 5 ns
+or more before it. In release 2.0 and in the three-engine grade these figures
+are 4 and 7 ns. The ADC word takes longer to reach the capture than the command
+does, and the Tautog-ITD detector specification, section Ingest, derives these
+figures. For a first word in between, the configuration is captured either
 before or after the command as a whole, and two commands sent close together can
 thus give a sector the new taps and the old spacing. To be sure of the outcome,
 keep each configuration command at least 100 ns away from any sector's first
@@ -392,9 +444,10 @@ before the fab_clk edge that takes the resync until at least 10 ns after it.
 The last valid word before the window then belongs to the old state, either the
 cut sector or the discarded words, and the first valid word after the window
 begins the new sector. A valid word inside the window can land on either side,
-which shifts the framing by one word. The design needs only about 7 ns before
-the edge and 0 ns after it (derived in the Tautog-ITD detector specification,
-section Ingest), so these limits hold with margin.
+which shifts the framing by one word. The design needs only about 5 ns before
+the edge and 0 ns after it, and release 2.0 and the three-engine grade about
+7 ns before it (derived in the Tautog-ITD detector specification, section
+Ingest), so these limits hold with margin.
 
 Write-back pass-through
 =======================
@@ -478,7 +531,7 @@ times, on top of the resync quiet window.
        Commands at det reset
      - sampled at least 35 ns after det_rst_n rises (the design needs
        30.5 ns at worst, and the testbench saw every word from 16.9 ns on
-       taken)
+       taken, in release 2.0 and in release 2.1)
 
 A resync taken while adc_rst_n is low is kept through the flush, and the first
 valid word after the flush begins the sector. A resync taken less than 15 ns
@@ -523,6 +576,10 @@ fall late. Such a command acts as follows.
   reset, and the first valid word after the FIFO flush begins the sector, as
   for a resync taken after the reset. Two resyncs taken at these edges give one
   marker.
+
+These are the edges of release 2.0. The port register holds such a command one
+edge later, and the command parser keeps it as the Tautog-ITD detector
+specification, section Command port, describes.
 
 If det_rst_n falls less than 1 ns before a fab_clk edge and the synchronizer
 resolves the fall one det_clk edge late, a resync taken at that edge acts before
@@ -623,6 +680,9 @@ Where requests meet
    * - A resync at the first or second fab_clk edge after det_rst_n falls
      - The resync acts when det reset ends and gives the next marker, as in
        Resets, section Commands at det reset.
+   * - A command at the last fab_clk edge before fab reset takes effect
+     - The configuration takes the reset values, and a resync acts, as in
+       Commands and configuration, section Port register.
    * - A new item and a full token queue
      - The item is lost, as in Stream order.
    * - fab reset and a beat on offer
