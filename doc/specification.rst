@@ -18,6 +18,10 @@ take one sector per 21,000 det_clk cycles, which covers the top zone's 1.75 GS/s
 registers is given in the Tautog-ITD interface specification, and the chip-level
 view in the Tautog-ITD integration notes.
 
+This document describes release 2.1. It is release 2.0 (run R11) with a
+register at the command port (see Output stage, section Command port), built as
+a functional ECO on the routed database of release 2.0.
+
 Sizes
 =====
 
@@ -92,7 +96,8 @@ Units and data flow
    * - ``output_stage``
      - det_clk, fab_clk
      - Token queue, store reader, packing into beats, the 2:1 crossing into
-       fab_clk, the LLR port, the command parser and configuration registers
+       fab_clk, the LLR port, the command port register, the command parser
+       and configuration registers
      - 2,500
      - 2,435
    * - ``wb_pipe``
@@ -146,7 +151,8 @@ The three-engine grade stays buildable. ``make`` with ``NUM_ENGINES=3`` builds
 it on the outline of release 1.x and signs it off as the variant itd-e3. The
 define ``ITD_ENGINES`` sets the RTL's engine count for the simulation and
 sign-off of that grade, because the testbench may not override parameters. The
-RTL and ``make`` both default to four.
+RTL and ``make`` both default to four. The three-engine grade keeps the RTL of
+release 2.0, without the command port register of release 2.1.
 
 Detection algorithm
 ===================
@@ -664,8 +670,8 @@ Clocks, resets and modes
      - 2.000 ns
      - det_clk divided by two outside, rising edges on det_clk's even rising
        edges
-     - command parser and configuration registers, the fab side of the beat
-       handover and the LLR port, ``wb_pipe``
+     - command port register, command parser and configuration registers, the
+       fab side of the beat handover and the LLR port, ``wb_pipe``
    * - adc_clk
      - 2.2857 ns
      - AFE word clock, west edge, asynchronous to both
@@ -760,30 +766,66 @@ delay varies by up to 1 ns with the det_clk edge grid, by 1 ns more if a flop
 resolves late, and by -0.30 to +0.55 ns of clock skew and clock-to-output. The
 framer therefore takes the word between A + 4.99 and A + 7.84 ns.
 
-A command taken at fab_clk edge F changes its fab register (resync_toggle or a
-configuration register) just after F. The framer registers these fab registers
-directly at every det_clk edge, so its copy shows the new value from F + 1, and
-it acts on that copy at F + 2. Words that the framer takes up to F + 1 see the
-old state and words from F + 2 on see the new one. The resync quiet window
-follows from this.
+A command taken at the port at fab_clk edge F enters the port register at F.
+The decode works from the register, so the command changes its fab register
+(resync_toggle or a configuration register) just after the next fab_clk edge,
+F + 2 ns. The framer registers these fab registers directly at every det_clk
+edge, so its copy shows the new value from F + 3, and it acts on that copy at
+F + 4, four det_clk edges after the port took the command. Words that the
+framer takes up to F + 3 see the old state and words from F + 4 on see the new
+one. The resync quiet window follows from this.
 
-* The last word of the old state must reach the framer by F + 1, which holds
-  when A + 7.84 ns <= F + 1 ns, that is A <= F - 6.84 ns. With the 0.06 ns
-  minimum input delay, adc_valid must be low from F - 6.78 ns.
-* The first word of the new state must reach the framer at F + 2 or later,
-  which holds when A > F - 3.99 ns. A word whose adc_valid rises at or after F
-  is sampled no earlier than F + 1.26 ns (one adc_clk period less the 1.03 ns
-  maximum input delay), so no quiet time is needed after F.
+* The last word of the old state must reach the framer by F + 3, which holds
+  when A + 7.84 ns <= F + 3 ns, that is A <= F - 4.84 ns. With the 0.06 ns
+  minimum input delay, adc_valid must be low from F - 4.78 ns.
+* The first word of the new state must reach the framer at F + 4 or later,
+  which holds when A + 4.99 ns > F + 3 ns, that is A > F - 1.99 ns. A word
+  whose adc_valid rises at or after F is sampled no earlier than F + 1.26 ns
+  (one adc_clk period less the 1.03 ns maximum input delay), so no quiet time
+  is needed after F.
 
-The design thus needs about 7 ns before the accepting edge and 0 ns after it,
+The design thus needs about 5 ns before the accepting edge and 0 ns after it,
 and the limits of 20 ns and 10 ns in the interface specification hold with
 margin.
 
 A sector's first word captures the framer's copy of the configuration, which
 gives the same timing. A command taken at F applies to every sector whose first
-word is sampled after F - 3.99 ns and to none whose first word is sampled at or
-before F - 6.84 ns. Only a first word in the 2.85 ns between can go either way,
+word is sampled after F - 1.99 ns and to none whose first word is sampled at or
+before F - 4.84 ns. Only a first word in the 2.85 ns between can go either way,
 against the 100 ns that the interface specification asks the sequencer to keep.
+
+Release 2.0 and the three-engine grade have no port register. There the fab
+register changes just after F, the framer's copy shows it from F + 1 and the
+framer acts at F + 2, two det_clk edges after the port. The same steps give
+A <= F - 6.84 ns for the last word of the old state (adc_valid low from
+F - 6.78 ns) and A > F - 3.99 ns for the first word of the new state, so about
+7 ns are needed before the edge, and the configuration window lies between
+6.84 and 3.99 ns before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Derived figure
+     - Release 2.1
+     - Release 2.0 and three-engine grade
+   * - adc_valid low for a resync from, ns before F
+     - 4.78
+     - 6.78
+   * - Command applies to every sector whose first word is sampled after,
+       ns before F
+     - 1.99
+     - 3.99
+   * - Command applies to no sector whose first word is sampled at or before,
+       ns before F
+     - 4.84
+     - 6.84
+   * - The framer acts on the command, det_clk edges after F
+     - 4
+     - 2
+
+These figures are derived from the latencies above. The run record of release
+2.1 gives the edges of the window as measured in simulation.
 
 Output stage
 ============
@@ -816,10 +858,113 @@ The close and replacement beats that follow both resets, and cmd_ready, are
 given in the interface specification, section Resets. resync_toggle is cleared
 by det reset and never by fab reset, so a fab reset cannot look like a resync,
 and the framer follows the toggle while it is in reset. The framer acts on a
-resync two det_clk edges after the fab_clk edge that takes it, so a resync taken
-at the edge at which det reset starts, or at the edge before, would be undone by
-the reset. The command parser keeps such a resync and sets resync_toggle again at
-the fab_clk edge at which det reset ends, unless fab reset came in between.
+resync four det_clk edges after the fab_clk edge at which the port takes it
+(two in release 2.0), so a resync taken at the edge at which det reset starts,
+or at the edge before, would be undone by the reset. The command parser keeps
+such a resync and sets resync_toggle again at the fab_clk edge at which det
+reset ends, unless fab reset came in between.
+
+Command port
+------------
+
+In release 2.0 every used command input ran from its input buffer through the
+parser's opcode decode into the enables and data of 27 registers (20 tap bits,
+3 spacing bits, the iteration count, resync_before, resync_kept and
+resync_toggle). One input thus reached a register on several reconverging
+paths, and the timing models of run R11 gave cmd_data[30] an input hold 5.70 ps
+below the routed netlist's at SS. Release 2.1 adds a port register, so that
+each used command input enters exactly one flop behind its input buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 34 38
+
+   * - Register
+     - Flops
+     - Input
+     - Reset
+   * - ``port_opcode``
+     - 4
+     - cmd_data[31:28]
+     - none
+   * - ``port_field``
+     - 20
+     - cmd_data[19:0]
+     - none
+   * - ``port_accept``
+     - 1
+     - cmd_valid and cmd_ready (the accepted flag)
+     - none, 0 after the first edge of fab or det reset because cmd_ready is
+       then 0
+   * - ``det_onset_late``
+     - 1
+     - the onset of det reset, one edge later
+     - none
+
+The port flops load at every fab_clk edge and have no enable, so nothing but
+the input buffer and at most one hold buffer stands between a port and its
+flop. The data flops need no reset, because only the accepted flag starts a
+command. The decode, the configuration registers and the resync logic work
+from the port register, one fab_clk cycle later than in release 2.0. cmd_ready
+is unchanged (``det_ready`` and not fab reset, through its output buffer), and
+the parser never holds the port back outside reset, so the register needs no
+skid buffer. Release 2.1 adds these 26 flops and removes ``resync_before``,
+which makes 25 more fab_clk flops.
+
+The port takes commands at the same edges as in release 2.0, so the edges at
+which a resync is kept across the start of det reset do not move. A resync is
+kept when the port takes it at the onset (the fab_clk edge at which det_rst
+rises) or at the edge before. These are the first two fab_clk edges after
+det_rst_n falls, or the second and third if the synchronizer resolves the fall
+late (the interface specification, section Commands at det reset, gives the
+first edge in that case). The keep logic follows the port register, which holds
+a command one edge after the port takes it, so these two resyncs reach the
+parser at the onset and at the edge after it. The onset is therefore
+registered once more in ``det_onset_late``. The registered resync sets
+``resync_kept`` at the onset and joins it at the edge after. The copy of the
+command from the edge before (``resync_before``), which release 2.0 added to
+``resync_kept`` at the onset, is no longer used, because with the port
+register it would hold a command taken before det_rst_n fell. A resync taken
+at the port before the fall reaches the parser before the onset, acts before
+the reset and is undone by it, as in release 2.0.
+
+A command taken at the last edge before fab reset takes effect reaches the
+decode at the first edge in reset. The configuration registers then take their
+reset values and ignore it, while in release 2.0 they took the command and
+lost it to the reset one edge later, so the outcome is the same. A resync at
+that edge is still acted on, because ``resync_toggle`` follows det reset only.
+
+The recovery after det reset does not move. cmd_ready is unchanged, and a kept
+resync is given again at the fab_clk edge at which det reset ends, as in
+release 2.0. The ADC words wait for the FIFO flush, whose handshake has no
+command input, so the derived worst case of 30.5 ns and the 35 ns of the
+interface specification stay. The testbench's reset_det run measured the same
+figures on the patched RTL as in release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - reset_det, after det_rst_n rises
+     - Release 2.1, patched RTL
+     - Release 2.0 (run R11)
+     - Three-engine grade (run R12)
+   * - ``det_recovery_word_ps``, first ADC word taken
+     - 16,932
+     - 16,932
+     - 16,892
+   * - ``det_recovery_command_ps``, command on offer taken
+     - 5,700
+     - 5,700
+     - 5,700
+
+The word figure is the sampling time of a probe word, and it differs between
+the grades because their runs reach the probes at other phases of adc_clk. The
+command is taken at the third fab_clk edge after the release in all three.
+
+The frozen RTL and scripts of release 2.0 stay as they are, and ``make``
+applies eco/command_port.patch to a copy of the RTL. The three-engine grade is
+not patched.
 
 Floorplan
 =========
@@ -1432,26 +1577,34 @@ flops stay off the chains. The smoother's gated flops shift because its clock ga
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 25 55
+   :widths: 12 14 44 30
 
    * - Chains
      - Domain
-     - Flops at four engines (run R11)
+     - Flops at four engines, release 2.0 (run R11)
+     - Release 2.1
    * - 0 to 5
      - det_clk
      - 3,530 each in chains 0 to 4, 3,527 in chain 5
+     - unchanged
    * - 6
      - fab_clk
      - 603 (``wb_pipe``, the fab side of the output stage, the
        configuration registers)
+     - 628, with the 25 more flops of the command port
    * - 7
      - adc_clk
      - 422 (FIFO storage, input registers, write pointer)
+     - unchanged
    * - All
      -
      - 22,202
+     - 22,227
 
-None of the eight chains was found broken in run R11. A load of the longest
+In release 2.1 the new flops are scan flops, stitched into chain 6 beside the
+parser's flops, and the chain keeps its ends at scan_in[6] and scan_out[6]. At
+628 flops it stays shorter than chains 0 to 5. None of the eight chains was
+found broken in run R11. A load of the longest
 chain takes about 35 µs at 100 MHz. The macros keep their clock in shift and
 their contents are not kept across it. ``scan_en`` fans out to all scan flops
 and gets a separate buffer tree.
