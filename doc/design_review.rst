@@ -11,8 +11,10 @@ the documents and the layout against the requirements. TR-1 comes from a review
 of the throughput figure of release 1.0 against the requirements. FE-1 to FE-4
 come from the review of the four-engine grade of release 2.0, which read the
 requirements, the plan of that change and the built design. FE-4 is the one
-point that review could not judge without a four-engine clock tree. The fixes are part of the
-Tautog-ITD detector specification and the Tautog-ITD interface specification.
+point that review could not judge without a four-engine clock tree. EC-1 to
+EC-9, in section Registered command port, come from the review of the plan of
+release 2.1. The fixes are part of the Tautog-ITD detector specification and
+the Tautog-ITD interface specification.
 The runs and assertions named in the last column are those of the testbench and
 the RTL, described in the Tautog-ITD verification plan.
 
@@ -342,3 +344,121 @@ four from the cycle budget was not taken, because the requirements make the
 engine count the sizing parameter, set from the first cell count, and accept
 three. The minimum of 20 ps on wb_out is taken as written, as an output delay
 with a minimum of 20 ps.
+
+Registered command port
+=======================
+
+The plan of release 2.1, which adds a port register to the command inputs as a
+functional ECO on the routed database of release 2.0 (run R11), was reviewed
+before the change. The ECO is signed off as the variant itd_eco
+(signoff/itd_eco.toml).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - EC-1
+     - serious
+     - det_rst_n falls after fab_clk edge F0, the port takes a resync at F2,
+       and det_rst rises at F2. In release 2.0 ``resync_kept`` takes it at F2,
+       the onset. With the port register the resync reaches the decode at F3,
+       when det_rst is already 1, so ``resync_toggle`` does not take it and
+       ``resync_kept`` stays 0. No marker follows the reset, and the ingest
+       discards until another resync. ``resync_before`` would also hold the
+       command taken at F0, before the fall, and give it again after the
+       reset.
+     - The port takes commands at the same edges, so the kept edges do not
+       move. The onset is registered once more (``det_onset_late``), the
+       port register's resync sets ``resync_kept`` at the onset and joins it
+       at the edge after, and ``resync_before`` is no longer used.
+     - the locked top-level testbench unchanged on the patched RTL (12 of 12
+       runs passed), new top-level runs with a resync at each fab_clk edge
+       from two before to two after det_rst_n falls and rises, and the
+       ``command_parser`` unit bench with both synchronizer outcomes
+   * - EC-2
+     - serious
+     - Release 2.0's sign-off reads +10.6 ps of hold at FF on the write data
+       of ``u_group_a0``, 0.4 ps under the 11 ps margin of memory inputs and
+       about 250 µm from the parser. A hold repair kept to the patch's
+       endpoints leaves it short of the ECO's target, and the flow's repair
+       over the whole block adds cells outside the ECO's goals.
+     - Every memory input under 11 ps in the sign-off timing of run R11 is
+       listed before the first ECO run, repaired on the sign-off's own
+       parasitics and counted in the goals.
+     - the ECO's sign-off hold report at FF, with every memory input at or
+       above 11 ps, and the own hold check on the ECO's layout
+   * - EC-3
+     - serious
+     - Goals on cells_added and nets_rerouted taken from the synthesized patch
+       alone leave out the clock, scan and scan-enable nets that the new
+       flops join, their hold buffers, the flow's hold repair over the whole
+       block (HOLD_ECO_MARGIN of 14 ps) and the neighbouring nets that the
+       router moves or must route again. The goals then fail at the first
+       sign-off run, and they may not be raised after it.
+     - Bounds from a written count of all of these, with an allowance for the
+       moved neighbours measured by a trial route on a scratch copy, set
+       before the first sign-off run. Hold is repaired only at the patch's
+       endpoints and the memory inputs of EC-2. The changed nets are routed
+       with every other net held wherever that works.
+     - the frozen check's figures against the ECO's own goals in
+       signoff/itd_eco.toml, set from the written count in the run record
+   * - EC-4
+     - serious
+     - In run R11 each used command input reaches the logic through a
+       dont-touch input buffer, and cmd_ready leaves through an output
+       buffer. A cone copied by register name puts flop pins on the port
+       nets, the sweep then removes the dead input buffers, and the
+       sign-off's check that every load of a port net is a buffer fails on 25
+       inputs.
+     - The input buffers and the cmd_ready output buffer are kept and never
+       swept. The cone's port inputs map to the nets behind the input
+       buffers, and its other inputs (fab reset, det_rst, det_rst_sync) to
+       the nets that fed the old decode.
+     - the ECO's whole sign-off (slack and electrical items), and the
+       equivalence proof against the resynthesized netlist
+   * - EC-5
+     - serious
+     - Thirteen [[rebuilt]] entries in the four-engine configuration
+       (signoff/itd_e4.toml) compare views/ with release 2.0's build. Once the
+       ECO's views are committed, itd's rebuilt check fails on the cmd_data
+       hold arcs (at least 5.7 ps against 0.5 ps), and release 2.0 no longer
+       passes.
+     - The entries move to signoff/itd_eco.toml, and the views of release 2.0
+       are built and not committed.
+     - both sign-offs in one ``make signoff``, itd and itd_eco
+   * - EC-6
+     - serious
+     - The 25 new flops on the clock leaf of the nearest configuration
+       register add about 13 fF of clock pins and their wire to one leaf. On
+       the smallest clock buffer that takes the leaf's slew at TT from about
+       40 to about 70 ps, and every sink already on it sees the clock about
+       11 ps later, which cuts the hold of the det_clk paths they capture.
+     - One added buffer of the leaf driver's cell, on that driver's input
+       net, at the centre of the new flops, listed under except in the
+       [frozen] table.
+     - the own clock check and the sign-off's slew and clock items on the
+       ECO's layout
+   * - EC-7
+     - minor
+     - The plan counted 28 registers fed by command inputs, and the parser
+       has 27.
+     - Corrected.
+     - none needed
+   * - EC-8
+     - minor
+     - Every free site of the final database holds fill, and the flow's hold
+       repair runs detailed placement with nothing locked, so cells of
+       release 2.0 would move.
+     - The fill is removed and put back, and the cells of release 2.0 are
+       locked through every placement step.
+     - none needed
+   * - EC-9
+     - minor
+     - The [frozen] table takes one reason, not one for each except entry.
+     - One reason that covers each group.
+     - none needed
