@@ -29,7 +29,7 @@ twelve runs of release 2.0 give the same results.
 Apply with patch -p1 to a copy of the sources.
 
 --- a/tests/tb/itd_tb.sv	2026-12-23 07:54:58.195805517 +0000
-+++ b/tests/tb/itd_tb.sv	2026-12-23 07:54:58.197184848 +0000
++++ b/tests/tb/itd_tb.sv	2026-12-23 08:00:14.438622118 +0000
 @@ -28,6 +28,7 @@
    localparam logic [7:0] EXPECT_SECTOR = 8'h01;
    localparam logic [7:0] EXPECT_DROP = 8'h02;
@@ -116,23 +116,44 @@ Apply with patch -p1 to a copy of the sources.
        else begin
          expect_plan[count] = raw[i];
          count = count + 1;
-@@ -490,10 +527,11 @@
+@@ -490,20 +527,23 @@
        end
      end
  
 -    // load the expected beats of every sector in the stream
--    for (int i = 0; i < PLAN_STEPS; i++) begin
--      if (expect_plan[i][63:56] == EXPECT_SECTOR) begin
--        number = expect_plan[i][39:32];
 +    // load the expected beats of every sector in the stream, and for a window
 +    // case also those under the new configuration
-+    for (int i = 0; i < 2 * PLAN_STEPS; i++) begin
-+      if (expect_plan[i / 2][63:56] == EXPECT_SECTOR && (i % 2 == 0 || (expect_plan[i / 2][31:0] & WINDOW) != 0)) begin
-+        number = i % 2 == 0 ? expect_plan[i / 2][39:32] : expect_plan[i / 2][47:40];
-         if (number >= EXPECTED_FILES)
-           report_error($sformatf("expected file number %0d out of range", number));
-         else if (!expected_loaded[number]) begin
-@@ -580,6 +618,20 @@
+     for (int i = 0; i < PLAN_STEPS; i++) begin
+-      if (expect_plan[i][63:56] == EXPECT_SECTOR) begin
+-        number = expect_plan[i][39:32];
+-        if (number >= EXPECTED_FILES)
+-          report_error($sformatf("expected file number %0d out of range", number));
+-        else if (!expected_loaded[number]) begin
+-          base = number * (BEATS + 1);
+-          expected_beats[base + BEATS] = '0;
+-          path = $sformatf("tests/cases/expected/llr_%0d.hex", number);
+-          $readmemh(path, expected_beats, base, base + BEATS);
+-          if (expected_beats[base + BEATS] != 40'(BEATS))
+-            report_error($sformatf("%s is incomplete", path));
+-          expected_loaded[number] = 1'b1;
++      for (int file = 0; file < 2; file++) begin
++        if (expect_plan[i][63:56] == EXPECT_SECTOR && (file == 0 || (expect_plan[i][31:0] & WINDOW) != 0)) begin
++          number = file == 0 ? expect_plan[i][39:32] : expect_plan[i][47:40];
++          if (number >= EXPECTED_FILES)
++            report_error($sformatf("expected file number %0d out of range", number));
++          else if (!expected_loaded[number]) begin
++            base = number * (BEATS + 1);
++            expected_beats[base + BEATS] = '0;
++            path = $sformatf("tests/cases/expected/llr_%0d.hex", number);
++            $readmemh(path, expected_beats, base, base + BEATS);
++            if (expected_beats[base + BEATS] != 40'(BEATS))
++              report_error($sformatf("%s is incomplete", path));
++            expected_loaded[number] = 1'b1;
++          end
+         end
+       end
+     end
+@@ -580,6 +620,20 @@
      figure_drops = 0;
      det_rise_ns = 0.0;
      command_recovery_ns = 0.0;
@@ -153,7 +174,7 @@ Apply with patch -p1 to a copy of the sources.
      for (int i = 0; i < PROBES; i++) begin
        probe_ns[i] = 0.0;
        probe_taken[i] = 1'b0;
-@@ -741,6 +793,15 @@
+@@ -741,6 +795,15 @@
            adc_next_word = first + adc_count + 1;
            if (adc_count == 0)
              $display("[%10.3f us] ADC sends sector_%0d.hex words %0d to %0d", now_us(), number, first, first + count - 1);
@@ -169,7 +190,7 @@ Apply with patch -p1 to a copy of the sources.
            adc_count = adc_count + 1;
            if (adc_count == count) begin
              if (step[55] && adc_figures < FIGURE_SECTORS) begin
-@@ -902,6 +963,7 @@
+@@ -902,6 +965,7 @@
      int edges;
      command_word = value;
      command_pending = 1'b1;
@@ -177,7 +198,7 @@ Apply with patch -p1 to a copy of the sources.
      edges = 0;
      while (command_pending) begin
        @(posedge fab_clk);
-@@ -1130,6 +1192,15 @@
+@@ -1130,6 +1194,15 @@
          CONTROL_COMMAND: begin
            offer_command(step[31:0]);
            $display("[%10.3f us] command %08h taken", now_us(), step[31:0]);
@@ -193,7 +214,7 @@ Apply with patch -p1 to a copy of the sources.
          end
          CONTROL_RESYNC: resync_at_limit(real'(step[31:0]) / 1000.0);
          CONTROL_RESET: pulse_reset(int'(step[39:32]), int'(step[31:0]), int'(step[47:40]), step[48]);
-@@ -1159,11 +1230,69 @@
+@@ -1159,11 +1232,69 @@
      end
    end
  
@@ -263,7 +284,7 @@ Apply with patch -p1 to a copy of the sources.
      if (expect_plan[expect_step][63:56] == EXPECT_END)
        stream_done = 1'b1;
    endtask
-@@ -1178,7 +1307,9 @@
+@@ -1178,7 +1309,9 @@
      flags = step[31:0];
      case (step[63:56])
        EXPECT_SECTOR: begin
@@ -274,7 +295,7 @@ Apply with patch -p1 to a copy of the sources.
            $display("[%10.3f us] stream step %0d: drop beat in place of llr_%0d.hex, allowed here", now_us(), expect_step, number);
            sectors_dropped = sectors_dropped + 1;
            if ((flags & FIGURE) != 0) begin
-@@ -1330,6 +1461,10 @@
+@@ -1330,6 +1463,10 @@
          if (!det_rst_n)
            $display("[%10.3f us] command %08h taken at fab_clk edge %0d after det_rst_n fell, %.1f ns after it",
                     now_us(), cmd_data, det_low_edges + 1, edge_ns - det_fall_ns);
