@@ -66,7 +66,11 @@ make_copy "$folder/copy" "$root/eco/command_port.patch"
 echo "running ${#runs[@]} runs"
 (cd "$folder/copy" && bash tests/run_bench.sh -b "$folder/bench" "${runs[@]}")
 status=$?
-grep -h '^configuration window' "$folder"/bench/logs/command_window.verilator.log 2>/dev/null
+for run in "${runs[@]}"; do
+  if [ "$run" = command_window ]; then
+    grep -h '^configuration window' "$folder/bench/logs/command_window.verilator.log"
+  fi
+done
 [ $bad_inputs -eq 1 ] || exit $status
 
 # each bad input must fail its run
