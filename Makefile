@@ -179,3 +179,6 @@ signoff: $(RESULTS_DIR)/6_final.gds $(PICTURE) views
 	@signoff run signoff/itd.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) --out build/signoff/full$(GRADE); echo $$? > $(RESULTS_DIR)/signoff.status
 	$(if $(strip $(OWN_CHECKS)),@$(MAKE) -k $(OWN_CHECKS))
 	@exit $$(cat $(RESULTS_DIR)/signoff.status)
+
+# release 2.1, the functional ECO on release 2.0's routed database
+include eco/eco.mk
