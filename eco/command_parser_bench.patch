@@ -10,17 +10,16 @@ each edge from two before to two after the onset of det reset for both
 synchronizer outcomes, resyncs at both kept edges, a resync after the release
 and a fab reset inside det reset. A random run mixes commands with both resets.
 
-The scenario short_det_reset is a listed miss of release 2.1. det_rst_n low for
-the minimum four det_clk cycles, with its fall resolved one det_clk edge late,
-holds det_rst_sync high at one fab_clk edge only. The release then comes at the
-edge after the onset, before the registered onset adds the resync that the
-port took at the onset edge, so that resync is lost and the resync toggle does
-not change at the release.
+It also runs a det reset that det_rst_sync holds at one fab_clk edge only
+(det_rst_n low for the minimum four det_clk cycles, its fall resolved late),
+where the release comes at the edge after the onset and the resync taken at
+the onset edge must still be given.
 
 Apply with patch -p1 to a copy of the sources.
 
+diff -ruN a/tests/unit/command_parser/command_parser_tb.sv b/tests/unit/command_parser/command_parser_tb.sv
 --- a/tests/unit/command_parser/command_parser_tb.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/unit/command_parser/command_parser_tb.sv	2026-12-23 07:51:33.221481934 +0000
++++ b/tests/unit/command_parser/command_parser_tb.sv	2026-12-23 07:59:34.337403475 +0000
 @@ -0,0 +1,636 @@
 +// Command parser unit testbench
 +
@@ -658,15 +657,17 @@ Apply with patch -p1 to a copy of the sources.
 +  end
 +
 +endmodule
+diff -ruN a/tests/unit/command_parser/files.f b/tests/unit/command_parser/files.f
 --- a/tests/unit/command_parser/files.f	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/unit/command_parser/files.f	2026-12-23 07:46:03.072226779 +0000
++++ b/tests/unit/command_parser/files.f	2026-12-23 07:59:34.337483848 +0000
 @@ -0,0 +1,3 @@
 +../../../rtl/det_reset_align.sv
 +../../../rtl/command_parser.sv
 +command_parser_tb.sv
+diff -ruN a/tests/unit/command_parser/run.sh b/tests/unit/command_parser/run.sh
 --- a/tests/unit/command_parser/run.sh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/unit/command_parser/run.sh	2026-12-23 07:51:55.726254320 +0000
-@@ -0,0 +1,68 @@
++++ b/tests/unit/command_parser/run.sh	2026-12-23 07:59:39.676399572 +0000
+@@ -0,0 +1,59 @@
 +#!/usr/bin/env bash
 +# Command parser unit testbench
 +
@@ -706,32 +707,23 @@ Apply with patch -p1 to a copy of the sources.
 +  fi
 +done
 +
-+# A det reset that det_rst_sync holds at one fab_clk edge only (det_rst_n low
-+# for the minimum four det_clk cycles and its fall resolved late) loses a
-+# resync taken at the onset edge. It stays a listed miss until the parser is
-+# fixed, and a pass here means that the list must be updated.
-+misses=0
-+while read -r scenario; do
-+  log="$build/miss_$scenario.log"
-+  echo "running the listed miss $scenario"
-+  if "$build/obj/command_parser_tb" +scenario="$scenario" +seed=1 > "$log" 2>&1 && passed "$log"; then
-+    echo "FAIL: listed miss $scenario passes, take it off the list"
-+    failures=$((failures + 1))
-+  elif grep -q "%Error" "$log" || ! grep -qE "^BENCH (PASS|FAIL)" "$log"; then
-+    tail -n 5 "$log"
-+    echo "FAIL: listed miss $scenario did not run to its end"
-+    failures=$((failures + 1))
-+  else
-+    grep "ERROR" "$log" | grep -v ", model " | head -n 3
-+    echo "miss: $scenario (listed)"
-+    misses=$((misses + 1))
-+  fi
-+done <<'MISSES'
-+short_det_reset
-+MISSES
++# run a det reset that det_rst_sync holds at one fab_clk edge only
++# det_rst_n low for the minimum four det_clk cycles, with its fall resolved late, puts
++# the release at the edge after the onset, where the resync taken at the onset edge
++# must still be given.
++log="$build/short_det_reset.log"
++echo "running the short det reset"
++if "$build/obj/command_parser_tb" +scenario=short_det_reset +seed=1 > "$log" 2>&1 && passed "$log"; then
++  echo "pass: short_det_reset"
++else
++  grep -m 5 -E "ERROR|%Error" "$log"
++  tail -n 2 "$log"
++  echo "FAIL: short_det_reset"
++  failures=$((failures + 1))
++fi
 +
 +if [ "$failures" -ne 0 ]; then
-+  echo "command_parser: $failures failed, $misses listed misses"
++  echo "command_parser: $failures failed"
 +  exit 1
 +fi
-+echo "command_parser: all passed, $misses listed misses"
++echo "command_parser: all passed"

@@ -76,8 +76,14 @@ MUTANTS = [
                                 "assign resync_accept = opcode == OP_RESYNC;")], None),
     ("resync_on_any_command", [("assign resync_accept = accept && opcode == OP_RESYNC;",
                                 "assign resync_accept = accept;")], None),
-    ("toggle_without_release", [("resync_toggle <= det_release && resync_kept;",
-                                 "resync_toggle <= resync_kept;")], None),
+    ("toggle_without_release", [("resync_toggle <= det_release && (resync_kept || (det_onset_late && resync_accept));",
+                                 "resync_toggle <= (resync_kept || (det_onset_late && resync_accept));")], None),
+    ("toggle_without_late_resync", [("(resync_kept || (det_onset_late && resync_accept))", "(resync_kept)")], None),
+    ("toggle_late_resync_any_edge", [("(det_onset_late && resync_accept)", "(resync_accept)")],
+     "At a release the port register holds a taken command only if the edge before was the onset, since "
+     "cmd_ready is 0 at every later edge in det reset, and det_onset_late is then 1."),
+    ("toggle_late_resync_inverted", [("(det_onset_late && resync_accept)", "(!det_onset_late && resync_accept)")],
+     None),
     ("toggle_stuck_set", [("resync_toggle <= !resync_toggle;", "resync_toggle <= 1'b1;")], None),
     ("toggle_on_fab_reset", [("if (det_rst) begin\n      resync_toggle", "if (rst) begin\n      resync_toggle")],
      None),
