@@ -57,64 +57,68 @@ The block's trees start at buffers right behind the clock pins. The chip's tree
 balances against the mean arrival of each clock at the block's registers, which
 the hand-off constraints give in their comments, early (0.95 derate) and late
 (1.05 derate), and which the timing models contain in their arcs. The table
-below gives these means for the three-engine layout of release 1.x (runs R07
-and R08). For the four-engine layout of release 2.0, take them from its
-hand-off constraints.
+below gives these means for the layout of release 2.1, from the hand-off
+constraints that run R13 built from the ECO's final database. For the layout of
+release 2.0, take them from the hand-off constraints built from it.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 28 28 28
 
-   * - Release 1.x, clock
+   * - Run R13, clock
      - SS, early / late (ps)
      - TT (ps)
      - FF (ps)
    * - det_clk
-     - 262.0 / 313.5
-     - 197.5 / 235.1
-     - 160.2 / 191.8
+     - 262.1 / 314.5
+     - 196.6 / 234.4
+     - 159.7 / 189.6
    * - fab_clk
-     - 275.4 / 325.9
-     - 211.7 / 249.4
-     - 175.2 / 205.7
+     - 265.2 / 312.4
+     - 202.9 / 238.0
+     - 166.8 / 195.7
    * - adc_clk
-     - 263.0 / 309.7
-     - 201.3 / 236.1
-     - 166.0 / 194.0
+     - 247.7 / 302.4
+     - 188.4 / 229.6
+     - 155.1 / 189.2
    * - scan_clk (shift)
-     - 287.4 / 354.5
-     - 212.7 / 260.7
-     - 171.0 / 208.5
+     - 265.4 / 322.2
+     - 198.9 / 239.7
+     - 161.4 / 194.1
 
-The own clock check of run R11 measured the trees against the specification's
-limits (insertion at most 350 ps, skew under 80 ps, det_clk and fab_clk means
-within 40 ps), with extracted wires:
+The own clock check of run R13 measured the trees of the ECO's layout against
+the specification's limits (insertion at most 350 ps, skew under 80 ps, det_clk
+and fab_clk means within 40 ps), with extracted wires:
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Run R11, ps
+   * - Run R13, ps
      - det_clk
      - fab_clk
      - adc_clk
      - scan_clk
    * - Insertion at SS / FF
      - 319.2 / 190.7
-     - 293.0 / 183.6
+     - 295.0 / 184.9
      - 276.9 / 173.3
      - 324.4 / 193.3
    * - Skew at SS / FF
-     - 36.5 / 22.0
-     - 11.4 / 8.5
+     - 36.6 / 22.0
+     - 10.3 / 8.6
      - 4.2 / 2.7
-     - 37.4 / 22.0
+     - 36.6 / 22.0
 
-The det_clk and fab_clk means lie 0.0 ps apart at SS and 6.4 ps at FF. A phase
-difference that the chip brings between the two clocks at the pins adds to this
-and must stay inside the crossings' hold margin. det_clk's insertion is set by
-the latest memory clock pin, and its registers see the clock at 282.6 to
-297.4 ps at SS (mean 288.3).
+The det_clk and fab_clk means at the registers lie 0.5 ps apart at SS (288.3
+and 288.8 ps) and 6.6 ps at FF (174.6 and 181.2 ps), against 0.0 and 6.4 ps in
+release 2.0 (run R11). A phase difference that the chip brings between the two
+clocks at the pins adds to this and must stay inside the crossings' hold
+margin. det_clk's insertion is set by the latest memory clock pin, and its
+registers see the clock at 282.6 to 297.4 ps at SS. The new flops of the
+command port are clocked through one buffer that the ECO adds beside the
+command parser, so the leaf of the nearest configuration registers keeps its
+load.
 
 The root clock muxes of all three domains stand at the middle of the south
 edge, beside the det_clk, fab_clk and scan_clk pins. adc_clk therefore runs
