@@ -8,11 +8,17 @@ ADC side abuts the AFE on the west, the decoder and the sequencer sit on the
 east, and the write-back bus runs through the block from its northern neighbour
 to its southern one. The behaviour at the ports is given in the Tautog-ITD
 interface specification, and this document covers what the chip must provide and
-what it receives. Release 2.0 has four trellis engines by default. Figures of
-the layout come from run R11, the release build of 2.0 from a clean clone,
-whose final layout is that of run R10 byte for byte. The hand-off views in the
-repository were built by run R10. The three-engine grade is built on its own
-outline and signed off on its own (run R12).
+what it receives. Release 2.1 is release 2.0, with four trellis engines by
+default, and a register at the command port, built as a functional ECO on the
+routed database of release 2.0. The ECO keeps the outline and the pins of
+release 2.0. In run R13, its first run, it added 94 cells beside the command
+parser, one of them a clock buffer, removed 57 and moved none. The clock figures
+and the hand-off views of release 2.1 come from run R13, and the other figures
+of the layout from run R11, the release build of 2.0 from a clean clone, whose
+final layout is that of run R10 byte for byte. The hand-off views in the
+repository were built by run R10. The three-engine grade keeps the RTL of
+release 2.0, without the port register, and is built on its own outline and
+signed off on its own (run R12).
 
 Clocks
 ======
@@ -165,7 +171,10 @@ synchronizer of the flush handshake resolving late at its worst phase. The
 testbench's reset_det run measured the recovery with det reset pulses of the
 shortest length allowed, each probe at another phase of adc_clk, at four
 engines in run R10 and with 39 probes at three engines in run R09. The table
-gives what it saw.
+gives what it saw. On the patched RTL of release 2.1, run by
+eco/run_port_cases.sh, reset_det gave the same two figures as in run R10
+(16,932 and 5,700 ps), because the port register leaves cmd_ready and the FIFO
+flush as they were.
 
 .. list-table::
    :header-rows: 1
@@ -273,6 +282,16 @@ the hand-off constraints, which cannot credit the clock path that a launching
 register shares with the mean, still hold; at FF the output hold slack is
 +35.8 ps on llr_data[17] in run R11.
 
+In release 2.1 each used command input (cmd_data[31:28] and cmd_data[19:0])
+enters one flop of the port register behind its input buffer, cmd_valid enters
+the accepted flag with cmd_ready, and cmd_data[27:20] have no flop. A command
+then changes the configuration at the fab_clk edge after the one that takes it,
+and the ingest acts on a resync four det_clk edges after the port takes it,
+against two in release 2.0. The sequencer's limits do not change. The resync
+quiet window and the 100 ns that a configuration command keeps from a sector's
+first word, both given in the interface specification, cover the moved figures
+with margin.
+
 scan_en and scan_mode are static within each mode and are held by case analysis.
 They carry no timed path. The ready signals take the budgets of their
 interface's direction, since they face the same fab_clk neighbours. Inputs are
@@ -358,9 +377,12 @@ scan_mode and scan_en both held at 1. Chain n runs from scan_in[n] to
 scan_out[n], all on the south edge. Chains 0 to 5 hold det_clk flops, chain 6
 fab_clk flops and chain 7 adc_clk flops; in shift all of them run on scan_clk
 through the root clock muxes. No chain crosses between clock trees, so none has
-a lockup latch. The chains are stitched after placement. In run R11 chains 0 to
-4 hold 3,530 flops each, chain 5 holds 3,527, chain 6 holds 603 and chain 7
-holds 422, 22,202 scan flops in all, and none of the chains was found broken.
+a lockup latch. The chains are stitched after placement. In run R13 chains 0 to
+4 hold 3,530 flops each, chain 5 holds 3,527, chain 6 holds 628 and chain 7
+holds 422, 22,227 scan flops in all, and the scan shift simulation found none
+of the chains broken. The ECO stitched the flops of the command port into
+chain 6 beside the parser's flops, with its ends unchanged, so chain 6 grew
+from the 603 flops of release 2.0 (run R11).
 The longest chain takes about 35 µs to load at 100 MHz. The 20 synchronizer
 flops and the macros are not on the chains, and the macros' contents are lost
 in shift. Capture is not a mode of this block.
@@ -451,3 +473,16 @@ They therefore carry arcs on scan_en as well, which the hand-off
 constraints switch off by holding it high. ``make views-update`` copies newly
 built text views into views/, and the sign-off's rebuilt check holds the
 committed views equal to the ones built from the layout.
+
+Release 2.1 builds the same views from the ECO's final database with ``make
+eco-views``, into build/eco/views/, and ``make eco-views-update`` copies its
+text views into views/. The rebuilt check of release 2.1's sign-off compares
+views/ with these views, so the committed views must be those of the ECO when it
+runs, and release 2.0's views are then built and not committed. In run R13 all
+13 comparisons of ``make eco-views-check`` passed. The largest difference of a
+timing model from the routed netlist was 0.88 ps, on the late clock-to-output
+arc of scan_out[5] in the shift model at SS. On the command inputs the func
+model at SS gives cmd_data[0] 21.72 ps of input hold slack, against 21.85 ps on
+the routed netlist under the hand-off constraints. The misses of release 2.0 on
+cmd_data[30] are gone, because each command input now reaches one flop and no
+longer meets itself on reconverging paths through the decode.
