@@ -47,7 +47,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fa
 # budgets from the mean clock arrival at the registers
 set_propagated_clock [all_clocks]
 # The mean det_clk arrival at the registers is 159.7 ps early and 189.6 ps late at FF.
-# The mean fab_clk arrival at the registers is 166.5 ps early and 195.6 ps late at FF.
+# The mean fab_clk arrival at the registers is 166.8 ps early and 195.7 ps late at FF.
 # The mean adc_clk arrival at the registers is 155.1 ps early and 189.2 ps late at FF.
 
 # ADC interface, west
@@ -58,16 +58,16 @@ set_input_delay -clock adc_clk -min 215.1 $adc_inputs
 # command and LLR interfaces, east
 set east_inputs [get_ports {cmd_data[*] cmd_valid llr_ready}]
 set east_outputs [get_ports {cmd_ready llr_data[*] llr_last llr_drop llr_valid}]
-set_input_delay -clock fab_clk -max 995.6 $east_inputs
-set_input_delay -clock fab_clk -min 206.5 $east_inputs
-set_output_delay -clock fab_clk -max 833.5 $east_outputs
-set_output_delay -clock fab_clk -min -225.6 $east_outputs
+set_input_delay -clock fab_clk -max 995.7 $east_inputs
+set_input_delay -clock fab_clk -min 206.8 $east_inputs
+set_output_delay -clock fab_clk -max 833.2 $east_outputs
+set_output_delay -clock fab_clk -min -225.7 $east_outputs
 
 # write-back pass-through, north to south
-set_input_delay -clock fab_clk -max 895.6 [get_ports {wb_in[*]}]
-set_input_delay -clock fab_clk -min 186.5 [get_ports {wb_in[*]}]
-set_output_delay -clock fab_clk -max 533.5 [get_ports {wb_out[*]}]
-set_output_delay -clock fab_clk -min -175.6 [get_ports {wb_out[*]}]
+set_input_delay -clock fab_clk -max 895.7 [get_ports {wb_in[*]}]
+set_input_delay -clock fab_clk -min 186.8 [get_ports {wb_in[*]}]
+set_output_delay -clock fab_clk -max 533.2 [get_ports {wb_out[*]}]
+set_output_delay -clock fab_clk -min -175.7 [get_ports {wb_out[*]}]
 
 # scan ports
 # The chains are idle in this mode, but each scan_in and scan_out still reaches the first
@@ -79,10 +79,10 @@ set_input_delay -clock det_clk -max 489.6 $det_chains_in
 set_input_delay -clock det_clk -min 209.7 $det_chains_in
 set_output_delay -clock det_clk -max 140.3 $det_chains_out
 set_output_delay -clock det_clk -min -189.6 $det_chains_out
-set_input_delay -clock fab_clk -max 495.6 [get_ports {scan_in[6]}]
-set_input_delay -clock fab_clk -min 216.5 [get_ports {scan_in[6]}]
-set_output_delay -clock fab_clk -max 133.5 [get_ports {scan_out[6]}]
-set_output_delay -clock fab_clk -min -195.6 [get_ports {scan_out[6]}]
+set_input_delay -clock fab_clk -max 495.7 [get_ports {scan_in[6]}]
+set_input_delay -clock fab_clk -min 216.8 [get_ports {scan_in[6]}]
+set_output_delay -clock fab_clk -max 133.2 [get_ports {scan_out[6]}]
+set_output_delay -clock fab_clk -min -195.7 [get_ports {scan_out[6]}]
 set_input_delay -clock adc_clk -max 489.2 [get_ports {scan_in[7]}]
 set_input_delay -clock adc_clk -min 205.1 [get_ports {scan_in[7]}]
 set_output_delay -clock adc_clk -max 144.9 [get_ports {scan_out[7]}]

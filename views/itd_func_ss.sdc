@@ -47,7 +47,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fa
 # budgets from the mean clock arrival at the registers
 set_propagated_clock [all_clocks]
 # The mean det_clk arrival at the registers is 262.1 ps early and 314.5 ps late at SS.
-# The mean fab_clk arrival at the registers is 266.2 ps early and 311.2 ps late at SS.
+# The mean fab_clk arrival at the registers is 265.2 ps early and 312.4 ps late at SS.
 # The mean adc_clk arrival at the registers is 247.7 ps early and 302.4 ps late at SS.
 
 # ADC interface, west
@@ -58,16 +58,16 @@ set_input_delay -clock adc_clk -min 307.7 $adc_inputs
 # command and LLR interfaces, east
 set east_inputs [get_ports {cmd_data[*] cmd_valid llr_ready}]
 set east_outputs [get_ports {cmd_ready llr_data[*] llr_last llr_drop llr_valid}]
-set_input_delay -clock fab_clk -max 1111.2 $east_inputs
-set_input_delay -clock fab_clk -min 306.2 $east_inputs
-set_output_delay -clock fab_clk -max 733.8 $east_outputs
-set_output_delay -clock fab_clk -min -341.2 $east_outputs
+set_input_delay -clock fab_clk -max 1112.4 $east_inputs
+set_input_delay -clock fab_clk -min 305.2 $east_inputs
+set_output_delay -clock fab_clk -max 734.8 $east_outputs
+set_output_delay -clock fab_clk -min -342.4 $east_outputs
 
 # write-back pass-through, north to south
-set_input_delay -clock fab_clk -max 1011.2 [get_ports {wb_in[*]}]
-set_input_delay -clock fab_clk -min 286.2 [get_ports {wb_in[*]}]
-set_output_delay -clock fab_clk -max 433.8 [get_ports {wb_out[*]}]
-set_output_delay -clock fab_clk -min -291.2 [get_ports {wb_out[*]}]
+set_input_delay -clock fab_clk -max 1012.4 [get_ports {wb_in[*]}]
+set_input_delay -clock fab_clk -min 285.2 [get_ports {wb_in[*]}]
+set_output_delay -clock fab_clk -max 434.8 [get_ports {wb_out[*]}]
+set_output_delay -clock fab_clk -min -292.4 [get_ports {wb_out[*]}]
 
 # scan ports
 # The chains are idle in this mode, but each scan_in and scan_out still reaches the first
@@ -79,10 +79,10 @@ set_input_delay -clock det_clk -max 614.5 $det_chains_in
 set_input_delay -clock det_clk -min 312.1 $det_chains_in
 set_output_delay -clock det_clk -max 37.9 $det_chains_out
 set_output_delay -clock det_clk -min -314.5 $det_chains_out
-set_input_delay -clock fab_clk -max 611.2 [get_ports {scan_in[6]}]
-set_input_delay -clock fab_clk -min 316.2 [get_ports {scan_in[6]}]
-set_output_delay -clock fab_clk -max 33.8 [get_ports {scan_out[6]}]
-set_output_delay -clock fab_clk -min -311.2 [get_ports {scan_out[6]}]
+set_input_delay -clock fab_clk -max 612.4 [get_ports {scan_in[6]}]
+set_input_delay -clock fab_clk -min 315.2 [get_ports {scan_in[6]}]
+set_output_delay -clock fab_clk -max 34.8 [get_ports {scan_out[6]}]
+set_output_delay -clock fab_clk -min -312.4 [get_ports {scan_out[6]}]
 set_input_delay -clock adc_clk -max 602.4 [get_ports {scan_in[7]}]
 set_input_delay -clock adc_clk -min 297.7 [get_ports {scan_in[7]}]
 set_output_delay -clock adc_clk -max 52.3 [get_ports {scan_out[7]}]
