@@ -350,7 +350,8 @@ Registered command port
 
 The plan of release 2.1, which adds a port register to the command inputs as a
 functional ECO on the routed database of release 2.0 (run R11), was reviewed
-before the change. The ECO is signed off as the variant itd_eco
+before the change. Rows EC-1 to EC-9 come from that review, and EC-10 was
+found later. The ECO is signed off as the variant itd_eco
 (signoff/itd_eco.toml).
 
 .. list-table::
@@ -462,3 +463,17 @@ before the change. The ECO is signed off as the variant itd_eco
      - The [frozen] table takes one reason, not one for each except entry.
      - One reason that covers each group.
      - none needed
+   * - EC-10
+     - serious
+     - Found after the review, while the specification was written and by the
+       parser's unit bench. det_rst_n is low for the minimum four det_clk
+       cycles and the synchronizer resolves its fall late, so det_rst is high
+       at one fab_clk edge only. The edge after the onset is then also the
+       release, and ``resync_toggle`` takes ``resync_kept`` before the
+       resync that the port took at the onset has joined it. No marker
+       follows, where release 2.0 gave one.
+     - At the release the toggle also takes the port register's resync when
+       the onset was the edge before (``det_onset_late``).
+     - parser unit bench, scenario short_det_reset (failed on the first
+       version of the patch); mutants of that term in the parser's mutant
+       list
