@@ -5,6 +5,7 @@ import argparse
 import concurrent.futures
 import os
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -148,6 +149,10 @@ def run_benches(base, work, name, source, benches):
                                     stderr=subprocess.STDOUT,
                                     env=dict(os.environ, BUILD_DIR=str(folder / f"build_{bench}")))
         if result.returncode != 0:
+            # A bench that does not build or does not run to its end is no catch.
+            text = log.read_text()
+            if "FAIL: build" in text or not re.search(r"^(pass|FAIL): ", text, re.M):
+                sys.exit(f"parser_mutants: {name}: {bench} did not build or run, see {log}")
             failed_in.append(bench)
             break
     return failed_in, time.monotonic() - start
