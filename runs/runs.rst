@@ -134,3 +134,14 @@ without fill and taps.
      - 0
      - 0
      - 11,805
+   * - R13
+     - ef9b560 to 3e101cf, release 2.1's ECO on R11's database, main
+       checkout; trials on a scratch copy before it
+     - ECO, GDS, views, whole sign-off of itd_eco (fail: rebuilt and record,
+       before the ECO's views were committed)
+     - +42.8 (sign-off +55.8)
+     - 0
+     - +11.4 (sign-off, FF)
+     - 0
+     - 0
+     - 15,146
