@@ -145,3 +145,15 @@ without fill and taps.
      - 0
      - 0
      - 15,146
+   * - R14
+     - 1b85e18, clean clone, ``make signoff``: release 2.0 rebuilt, then the
+       ECO of release 2.1
+     - the layouts of R11 and R13, views, whole sign-offs of itd and itd_eco
+       (both pass), own checks and views check on the ECO, release bars of
+       itd_eco
+     - +42.8 (sign-off +55.8)
+     - 0
+     - +11.4 (sign-off, FF)
+     - 0
+     - 0
+     - 15,146
