@@ -117,3 +117,44 @@ while the first part of R14 ran on the same machine. Of that, the ECO's part
 the patched command_parser and output_stage unit benches and the parser's
 mutants (39 caught, 0 survived, 5 argued equivalent of 44, both naive port
 registers failing).
+
+DRC draws and release bars
+--------------------------
+
+The DRC deck reads 180 of the die's 900 windows in a draw. On the build of
+R14, ``signoff run signoff/itd_eco.toml --only drc --seed 11`` and ``--seed
+12`` drew two more sets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - Judged violations
+     - Markers in rules that stock blocks break too
+   * - default (whole run)
+     - 180
+     - 0
+     - 85,007
+   * - seed 11
+     - 180
+     - 0
+     - 85,107
+   * - seed 12
+     - 180
+     - 0
+     - 86,411
+
+How many of the 540 windows are distinct was not counted for this run. The
+windows that no draw read were not checked by the deck.
+
+``signoff run signoff/itd_eco.toml --release --out build/signoff/release_eco``
+was started on the same build while the draws ran. At the time of this record
+it had passed every check it had reached (size, structure, coverage,
+placement, rtl, frozen, macros, drc and ir among them) and had not ended, so
+its verdict is not given here.
+
+The clean-clone CI run of e2635a9 (empty HOME) passed, in 46 min 35 s, while
+the release bars and both DRC draws ran beside it on the same 15 cores. The
+20-minute aim was not shown to hold: the only CI runs of this release ran
+beside other runs.
