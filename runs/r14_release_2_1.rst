@@ -149,10 +149,12 @@ How many of the 540 windows are distinct was not counted for this run. The
 windows that no draw read were not checked by the deck.
 
 ``signoff run signoff/itd_eco.toml --release --out build/signoff/release_eco``
-was started on the same build while the draws ran. At the time of this record
-it had passed every check it had reached (size, structure, coverage,
-placement, rtl, frozen, macros, drc and ir among them) and had not ended, so
-its verdict is not given here.
+ran every check again on the same build with the release bars, in 67.7
+minutes, beside the draws::
+
+    PASS  goals        7 of 7 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS itd_eco: 30 passed; not applicable: lock, antenna, levels, faults
 
 The clean-clone CI run of e2635a9 (empty HOME) passed, in 46 min 35 s, while
 the release bars and both DRC draws ran beside it on the same 15 cores. The
