@@ -101,6 +101,8 @@ ci-model:
 ci-units:
 	@echo "make: unit benches"
 	@set -e; for script in tests/unit/*/run.sh; do echo "make: $$script"; bash $$script; done
+	@echo "make: mutants of the command parser"
+	python3 tests/unit/command_parser/mutants.py --work build/parser_mutants --jobs 4
 
 # constraints and taps of the placed design
 ci-early: ci-flow
@@ -180,5 +182,3 @@ signoff: $(RESULTS_DIR)/6_final.gds $(PICTURE) views
 	$(if $(strip $(OWN_CHECKS)),@$(MAKE) -k $(OWN_CHECKS))
 	@exit $$(cat $(RESULTS_DIR)/signoff.status)
 
-# release 2.1, the functional ECO on release 2.0's routed database
-include eco/eco.mk

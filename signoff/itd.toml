@@ -2,7 +2,7 @@
 
 # Each engine grade has a file of its own with its design and build: itd_e4.toml for the
 # default four engines, itd_e3.toml for -D grade=e3 -D tag=-e3. itd_common.toml holds
-# what they share with the ECO of release 2.1 (itd_eco.toml).
+# what they share.
 include = ["signoff/itd.limits.toml", "signoff/itd_common.toml", "signoff/itd_$grade.toml"]
 name = "itd$tag"
 patience = 3

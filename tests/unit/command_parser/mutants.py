@@ -11,11 +11,10 @@ import subprocess
 import sys
 import time
 
-ROOT = pathlib.Path(__file__).resolve().parent.parent
-PATCHES = ["command_port.patch", "output_stage_bench.patch", "command_parser_bench.patch"]
+ROOT = pathlib.Path(__file__).resolve().parents[3]
 PARSER = "rtl/command_parser.sv"
 
-# Each mutant is one change to the patched parser: a list of (old, new) text
+# Each mutant is one change to the parser: a list of (old, new) text
 # pairs, each of which must occur exactly once. A mutant with a reason is
 # argued to be equivalent and is expected to survive.
 MUTANTS = [
@@ -114,12 +113,6 @@ def make_base(work):
     for name in ["rtl", "tests", "model"]:
         shutil.copytree(ROOT / name, base / name)
     shutil.copy(ROOT / "design.json", base / "design.json")
-    for patch in PATCHES:
-        with open(ROOT / "eco" / patch) as stream:
-            result = subprocess.run(["patch", "-p1", "-s", "-d", str(base)], stdin=stream,
-                                    capture_output=True, text=True)
-        if result.returncode != 0:
-            sys.exit(f"parser_mutants: {patch} does not apply: {result.stdout}{result.stderr}")
     return base
 
 
@@ -160,7 +153,7 @@ def run_benches(base, work, name, source, benches):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--work", default=str(ROOT / "build" / "eco" / "parser_mutants"))
+    parser.add_argument("--work", default=str(ROOT / "build" / "parser_mutants"))
     parser.add_argument("--benches", default="command_parser",
                         help="comma-separated unit benches, run in this order")
     parser.add_argument("--jobs", type=int, default=4)
@@ -177,11 +170,11 @@ def main():
     sources = {name: mutate(original, changes, name) for name, changes, _ in mutants}
     naive = {name: mutate(original, changes, name) for name, changes in NAIVE}
 
-    # the patched parser must pass first
-    print(f"parser_mutants: running {', '.join(benches)} on the patched parser", flush=True)
+    # the parser must pass first
+    print(f"parser_mutants: running {', '.join(benches)} on the parser", flush=True)
     failed_in, seconds = run_benches(base, work, "original", original, benches)
     if failed_in:
-        print(f"parser_mutants: FAIL: the patched parser fails {failed_in[0]}, see {work / 'original'}")
+        print(f"parser_mutants: FAIL: the parser fails {failed_in[0]}, see {work / 'original'}")
         return 1
     print(f"parser_mutants: patched parser passes ({seconds:.1f} s)", flush=True)
 

@@ -1,0 +1,3 @@
+../../../rtl/det_reset_align.sv
+../../../rtl/command_parser.sv
+command_parser_tb.sv
