@@ -21,9 +21,10 @@ $(error NUM_ENGINES is $(NUM_ENGINES); the grades are 4 and 3)
 endif
 export RESULTS_DIR = build/flow$(GRADE)
 
-# libraries at the slow corner: flops RVT, logic RVT and LVT
+# libraries at the slow corner: flops RVT, logic RVT and LVT, clock gates LVT
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 export SLOW_LIB_FILES = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
   $(foreach vt,RVT LVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 \
     AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz)) \
   $(LIB_DIR)/fakeram7_2048x39.lib $(LIB_DIR)/fakeram7_256x256.lib
@@ -31,7 +32,21 @@ export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 export DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* \
-  DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* ICG*_ASAP7_75t_* HB*_ASAP7_75t_* *xp33_ASAP7_75t_*
+  DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* HB*_ASAP7_75t_* *xp33_ASAP7_75t_* \
+  DFF*_ASAP7_75t_L SDF*_ASAP7_75t_L ICG*_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L \
+  ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+
+# clock gates
+# Synthesis puts one gate of the LVT DC family on each enable of the banks named here, at
+# most CLOCK_GATE_MAX_BITS flops a gate, and layout sizes it within that family by its
+# load. The flops stay RVT. Port registers, synchronizers and reset synchronizers and the
+# registers behind the smoother's own gate are never gated.
+export CLOCK_GATE_CELL = ICGx5p33DC_ASAP7_75t_L
+export CLOCK_GATE_MAX_BITS = 32
+export CLOCK_GATED_BANKS = g_engine*u_trellis_engine/u_metric_store.entries* \
+  g_engine*u_trellis_engine/u_sample_store.entries*
+export CLOCK_GATE_EXCLUDED = u_ingest/u_adc_fifo.port_* u_output_stage/u_command_parser.port_* \
+  u_output_stage/u_port.* u_wb_pipe/* u_ingest/u_adc_fifo.*_sync.* u_*_reset_sync.* u_offset_smoother/*
 
 # floorplan
 # Each grade's core is fixed at its RTL freeze: 53% starting utilization on the frozen
@@ -92,6 +107,7 @@ export SETUP_SLACK_MARGIN = 0
 # Repair sees the slow and the fast corner, the memories' typical view in both, and the
 # shift mode beside the functional one.
 export FAST_LIB_FILES = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib \
   $(foreach vt,RVT LVT,$(foreach group,INVBUF_$(vt)_FF_nldm_220122 SIMPLE_$(vt)_FF_nldm_211120 \
     AO_$(vt)_FF_nldm_211120 OA_$(vt)_FF_nldm_211120,$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz)) \
   $(LIB_DIR)/fakeram7_2048x39.lib $(LIB_DIR)/fakeram7_256x256.lib
