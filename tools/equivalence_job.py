@@ -36,6 +36,8 @@ def common_keys(arguments):
         f"clock: {quoted(arguments.clock)}",
         "control_rule: off",
         "constants: {" + ", ".join(f"{name}: 0" for name in arguments.hold_low) + "}",
+        # Inferred clock gates are proved as the enables that they stand for.
+        "clock_gates: as_enables",
         f"threads: {arguments.threads}",
         f"budget_wall_s: {arguments.wall}",
     ]

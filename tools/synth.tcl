@@ -14,8 +14,9 @@ set parameters {}
 if {$num_engines ne "-"} { set parameters [list -parameter NUM_ENGINES=$num_engines] }
 set_thread_count $threads
 
-# slow corner libraries: flops RVT, logic RVT and LVT, memories last
+# slow corner libraries: flops RVT, clock gates LVT, logic RVT and LVT, memories last
 read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 foreach vt {RVT LVT} {
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
@@ -35,10 +36,17 @@ flow_source $platform/setRC.tcl
 
 # Flops must have a scan twin with the same clock edge and no asynchronous pin, so
 # DFFHQx4, falling-edge, set/reset and latch cells are barred; scan flops come later.
-set_dont_use {
+# Of the LVT sequential cells only the clock gate of the flow's settings may be used.
+set_dont_use [concat {
   DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* SDF*_ASAP7_75t_*
-  DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* HB*_ASAP7_75t_* *xp33_ASAP7_75t_*
-}
+  DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* HB*_ASAP7_75t_* *xp33_ASAP7_75t_* DFF*_ASAP7_75t_L
+} [lsearch -all -inline -not [lmap cell [get_lib_cells ICG*] {get_name $cell}] $env(CLOCK_GATE_CELL)]]
+
+# clock gates on the selected banks
+# Each gate is the flow's one LVT gate, for at most CLOCK_GATE_MAX_BITS flops, with its
+# test enable tied low here and taken to scan_en when the scan flops go in.
+set_clock_gating -cells $env(CLOCK_GATE_CELL) -max_bits $env(CLOCK_GATE_MAX_BITS) -not_behind_gates \
+  -except $env(CLOCK_GATE_EXCLUDED) {*}$env(CLOCK_GATED_BANKS)
 
 # registers as written, stored uninverted
 set_register_policy keep
@@ -62,6 +70,7 @@ read_sdc -read_dir /opt/signoff $sdc
 
 puts "synth: building"
 synthesize -stages $out_dir/stages
+write_hints $out_dir/hints
 
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cell_usage.txt
