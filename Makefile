@@ -103,6 +103,8 @@ ci-units:
 	@set -e; for script in tests/unit/*/run.sh; do echo "make: $$script"; bash $$script; done
 	@echo "make: mutants of the command parser"
 	python3 tests/unit/command_parser/mutants.py --work build/parser_mutants --jobs 4
+	@echo "make: bad inputs of the command port runs"
+	bash tests/run_bad_inputs.sh build/bad_inputs
 
 # constraints and taps of the placed design
 ci-early: ci-flow
