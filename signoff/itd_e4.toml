@@ -60,3 +60,12 @@ built = "build/flow/views/itd_shift_tt.sdc"
 [[rebuilt]]
 committed = "views/itd_shift_ff.sdc"
 built = "build/flow/views/itd_shift_ff.sdc"
+
+# power of release 3.0 at TT on the workload run, set before the first gated layout
+# Release 2.1 drew 107.59 mW. The banks that synthesis gates save an estimated 13.7 mW
+# (clock energy below each gate on the workload run, less the gates' own), which gives
+# 93.9 mW. The bound keeps 3.1 mW of that saving for the tree above the gates, the enable
+# logic and hold repair, and is not to be raised.
+[[goal]]
+figure = "power_mw"
+max = 97.0
