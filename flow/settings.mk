@@ -33,18 +33,36 @@ export SC_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_D
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 export DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* \
   DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* HB*_ASAP7_75t_* *xp33_ASAP7_75t_* \
-  DFF*_ASAP7_75t_L SDF*_ASAP7_75t_L ICG*_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L \
-  ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+  DFF*_ASAP7_75t_L SDF*_ASAP7_75t_L ICG*_ASAP7_75t_R ICG*DC_ASAP7_75t_L
 
 # clock gates
-# Synthesis puts one gate of the LVT DC family on each enable of the banks named here, at
-# most CLOCK_GATE_MAX_BITS flops a gate, and layout sizes it within that family by its
-# load. The flops stay RVT. Port registers, synchronizers and reset synchronizers and the
-# registers behind the smoother's own gate are never gated.
-export CLOCK_GATE_CELL = ICGx5p33DC_ASAP7_75t_L
+# Synthesis puts one gate of the LVT ICGx1 to ICGx5 family on each enable of the banks
+# named here, at most CLOCK_GATE_MAX_BITS flops a gate, and placement sizes it within that
+# family by its load. The flops stay RVT. A bank is named when it loads in a few percent
+# of its clock's cycles on the workload run and its enable has the slack of the gating
+# check, as the bank table of the specification's power section gives. Port registers,
+# synchronizers and reset synchronizers and the registers behind the smoother's own gate
+# are never gated.
+export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_L
 export CLOCK_GATE_MAX_BITS = 32
 export CLOCK_GATED_BANKS = g_engine*u_trellis_engine/u_metric_store.entries* \
-  g_engine*u_trellis_engine/u_sample_store.entries*
+  g_engine*u_trellis_engine/u_sample_store.entries* \
+  g_engine*u_trellis_engine/u_window_fetch.u_*_stream.buffer_data* \
+  g_engine*u_trellis_engine/u_window_fetch.u_*_stream.buffer_layout* \
+  g_engine*u_trellis_engine/u_window_fetch.u_*_stream.commands* \
+  g_engine*u_trellis_engine/queue* \
+  g_engine*u_trellis_engine/forward_command* g_engine*u_trellis_engine/forward_levels* \
+  g_engine*u_trellis_engine/backward_command* g_engine*u_trellis_engine/backward_levels* \
+  g_engine*u_trellis_engine/backward_start* \
+  g_engine*u_trellis_engine/llr_wr_* g_engine*u_trellis_engine/tail_* \
+  g_engine*u_trellis_engine/st_window* g_engine*u_trellis_engine/st_sum* \
+  u_ingest/u_adc_fifo.storage* u_sample_buffer/u_detect_sequencer.win_cmd* \
+  u_llr_store/g_writer*u_writer_queue.a_* u_llr_store/g_writer*u_writer_queue.b_* \
+  u_llr_store/g_writer*u_writer_queue.c_* u_output_stage/u_beat_fifo.storage*
+# Sizes by flop count, from the kit's SS tables at 0.45 fF of clock pin and 0.12 fF of
+# leaf wire a flop: ICGx5 takes 48.5 ps at 32 flops, 12 ps more than the BUFx16f leaf
+# buffer at its mean load in release 2.1, and the smaller sizes stay within 5 ps of that.
+export CLOCK_GATE_SIZES = 8 ICGx2_ASAP7_75t_L 16 ICGx4_ASAP7_75t_L 32 ICGx5_ASAP7_75t_L
 export CLOCK_GATE_EXCLUDED = u_ingest/u_adc_fifo.port_* u_output_stage/u_command_parser.port_* \
   u_output_stage/u_port.* u_wb_pipe/* u_ingest/u_adc_fifo.*_sync.* u_*_reset_sync.* u_offset_smoother/*
 
