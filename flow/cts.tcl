@@ -119,18 +119,33 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $memory_clocks] / 2}] memory clock pins set aside"
 
+# list the nets of the inferred clock gates
+# Each such gate drives its flops directly, as their leaf driver, so the tree builder
+# takes its clock pin for a sink and builds nothing below it. The smoother's own gate
+# keeps a tree below it.
+proc inferred_gate {inst} {
+  string match ICG*_ASAP7_75t_L [[$inst getMaster] getName]
+}
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[inferred_gate $inst]} { lappend gated_nets [[$inst findITerm GCLK] getNet] }
+}
+puts "cts: [llength $gated_nets] gated nets left to their gates"
+
 # build from the mux outputs
 # The clock ports reach only their muxes a few microns away, and the scan clock serves
 # shift alone, so those nets get no tree.
-set_cts_config -skip_nets [get_nets {det_clk fab_clk adc_clk scan_clk det_clk_port* fab_clk_port*
-  adc_clk_port* scan_clk_port*}]
+set_cts_config -skip_nets [concat [get_nets {det_clk fab_clk adc_clk scan_clk det_clk_port* fab_clk_port*
+  adc_clk_port* scan_clk_port*}] [get_nets [lmap net $gated_nets {$net getName}]]]
 puts "cts: building the clock trees"
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_skew $::env(CTS_MAX_SKEW)
 report_cts -out_file $::env(RESULTS_DIR)/4_cts_tree.txt
 
 # list the nets below a clock net that drive registers
-proc leaf_nets {net} {
+# The search passes through buffers, inverters and inferred gates. A net that a gate
+# drives is a leaf of its own, which only gated_leaves lists.
+proc clock_leaves {net} {
   set leaves {}
   set pending [list $net]
   while {[llength $pending] > 0} {
@@ -138,9 +153,12 @@ proc leaf_nets {net} {
     set registers 0
     foreach term [$net getITerms] {
       if {[$term isOutputSignal]} continue
-      set master [[$term getInst] getMaster]
+      set inst [$term getInst]
+      set master [$inst getMaster]
       if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
-        lappend pending [[[$term getInst] findITerm Y] getNet]
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[inferred_gate $inst] && [[$term getMTerm] getName] eq "CLK"} {
+        lappend pending [[$inst findITerm GCLK] getNet]
       } elseif {[$master isSequential] && ![$master isBlock]} {
         incr registers
       }
@@ -148,6 +166,14 @@ proc leaf_nets {net} {
     if {$registers > 0} { lappend leaves $net }
   }
   return $leaves
+}
+proc gated_leaves {net} {
+  lmap leaf [clock_leaves $net] {expr {[lsearch -exact $::gated_nets $leaf] >= 0 ? $leaf : [continue]}}
+}
+
+# list the ungated leaves below a clock net
+proc leaf_nets {net} {
+  lmap leaf [clock_leaves $net] {expr {[lsearch -exact $::gated_nets $leaf] < 0 ? $leaf : [continue]}}
 }
 
 # hang each memory beside the nearest leaf of its own tree
@@ -180,10 +206,11 @@ foreach {term net} $memory_clocks {
 
 # buffer any register clock that got no tree
 # The tree builder can leave a clock of a few registers on its root net, which then
-# has no clock cell at all.
+# has no clock cell at all. A net of an inferred gate has its gate for leaf driver.
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [inferred_gate $inst]} continue
   set net [[$inst findITerm CLK] getNet]
+  if {[lsearch -exact $gated_nets $net] >= 0} continue
   foreach term [$net getITerms] {
     if {[$term isOutputSignal] && ![regexp {^(BUF|INV|CKINV)} [[[$term getInst] getMaster] getName]]} {
       puts "cts: buffering [$net getName], which has no tree"

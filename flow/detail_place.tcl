@@ -7,6 +7,33 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
+# set each inferred clock gate at the centre of its flops, sized by their count
+# A gate drives its flops directly as their leaf driver, so it stands among them. The
+# smoother's own gate keeps its cell and place.
+set block [ord::get_db_block]
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG*_ASAP7_75t_L [[$inst getMaster] getName]]} continue
+  set x 0
+  set y 0
+  set flops 0
+  foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$term isOutputSignal]} continue
+    lassign [[$term getInst] getLocation] flop_x flop_y
+    incr x $flop_x
+    incr y $flop_y
+    incr flops
+  }
+  if {$flops == 0} { error "place: clock gate [$inst getName] drives no flop" }
+  $inst setLocation [expr {$x / $flops}] [expr {$y / $flops}]
+  foreach {most master} $::env(CLOCK_GATE_SIZES) {
+    if {$flops <= $most} break
+  }
+  if {[[$inst getMaster] getName] ne $master} { $inst swapMaster [[ord::get_db] findMaster $master] }
+  incr gates
+}
+puts "place: $gates clock gates set among their flops and sized"
+
 # legalize what global placement left over the memories
 detailed_placement
 estimate_parasitics -placement

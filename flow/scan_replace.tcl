@@ -35,6 +35,38 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops replaced, $kept synchronizer flops kept plain"
 
+# put the test enable of every clock gate on scan_en
+# Synthesis ties the test enable of the gates that it infers low. In shift each gate must
+# pass the clock to its flops, so the enable joins scan_en, and a tie cell left with no
+# load goes.
+set gates 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} continue
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr gates
+  if {$net ne "NULL" && [lsearch -exact $ties $net] < 0} { lappend ties $net }
+}
+set removed 0
+foreach net $ties {
+  set loads 0
+  set drivers {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { lappend drivers [$term getInst] } else { incr loads }
+  }
+  if {$loads > 0 || [llength [$net getBTerms]] > 0} continue
+  foreach driver $drivers {
+    odb::dbInst_destroy $driver
+    incr removed
+  }
+  odb::dbNet_destroy $net
+}
+puts "scan: $gates clock gates put on scan_en, $removed tie cells removed"
+
 # report any flop left without a scan twin
 set plain 0
 foreach inst [$block getInsts] {

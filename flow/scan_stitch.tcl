@@ -13,22 +13,50 @@ foreach inst [$block getInsts] {
   dict lappend flops [lindex $clocks 0] $inst
 }
 
+# place each gated flop at the centre of its gate's flops
+# The flops of one clock gate then follow one another in their chain. Their clocks arrive
+# together, where two flops of different gates can differ by some tens of picoseconds at
+# the fast corner, which the short shift path from one to the next cannot cover.
+set centres [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ICG*_ASAP7_75t_L [[$inst getMaster] getName]]} continue
+  set members {}
+  set x 0
+  set y 0
+  foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$term isOutputSignal]} continue
+    lappend members [$term getInst]
+    lassign [[$term getInst] getLocation] flop_x flop_y
+    incr x $flop_x
+    incr y $flop_y
+  }
+  if {[llength $members] == 0} continue
+  set centre [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  foreach member $members { dict set centres $member $centre }
+}
+proc stitch_place {inst} {
+  if {[dict exists $::centres $inst]} { return [dict get $::centres $inst] }
+  return [$inst getLocation]
+}
+
 # give each domain its chains: 0 to 5 det_clk, 6 fab_clk, 7 adc_clk
 set plan [list det_clk {0 1 2 3 4 5} fab_clk {6} adc_clk {7}]
 
 # order flops as a U: up the west half of their strip, down the east half
 # Both ends of a chain then lie near the south edge, where the scan pins are.
 proc chain_order {insts} {
-  set xs [lsort -integer [lmap inst $insts { lindex [$inst getLocation] 0 }]]
+  set xs [lsort -integer [lmap inst $insts { lindex [stitch_place $inst] 0 }]]
   set middle [lindex $xs [expr {[llength $xs] / 2}]]
   set west {}
   set east {}
   foreach inst $insts {
-    lassign [$inst getLocation] x y
-    if {$x < $middle} { lappend west [list $y $x $inst] } else { lappend east [list $y $x $inst] }
+    lassign [stitch_place $inst] x y
+    lassign [$inst getLocation] own_x own_y
+    set key [format "%09d %09d %09d %09d" $y $x $own_y $own_x]
+    if {$x < $middle} { lappend west [list $key $inst] } else { lappend east [list $key $inst] }
   }
-  set up [lmap entry [lsort -integer -index 0 $west] { lindex $entry 2 }]
-  set down [lmap entry [lsort -integer -decreasing -index 0 $east] { lindex $entry 2 }]
+  set up [lmap entry [lsort -index 0 $west] { lindex $entry 1 }]
+  set down [lmap entry [lsort -decreasing -index 0 $east] { lindex $entry 1 }]
   return [concat $up $down]
 }
 
@@ -73,7 +101,7 @@ proc remove_dead_drivers {net} {
 
 foreach {domain chains} $plan {
   set insts [dict get $flops $domain]
-  set xs [lsort -integer -index 1 [lmap inst $insts { list $inst [lindex [$inst getLocation] 0] }]]
+  set xs [lsort -integer -index 1 [lmap inst $insts { list $inst [lindex [stitch_place $inst] 0] }]]
   set count [llength $chains]
   set size [expr {([llength $xs] + $count - 1) / $count}]
   for {set index 0} {$index < $count} {incr index} {
