@@ -1527,6 +1527,9 @@ decoder's 30 ps in the port constraints.
    * - Register data, scan and enable pins
      - 6 ps
      - SS, TT and FF, both modes, extracted wires
+   * - Clock gate enables (``ENA``)
+     - 6 ps
+     - SS, TT and FF, both modes, extracted wires
    * - Memory inputs
      - 11 ps
      - SS, TT and FF, both modes, extracted wires
@@ -1536,8 +1539,12 @@ wires, which make long nets into the memory pins about 8 ps slower at FF than
 their extracted wires, so a margin left there shrinks after detailed routing.
 A second repair on the extracted routes therefore pads every endpoint to 14 ps,
 3 ps above the memory margin for the nets that it adds, which are timed on
-estimated wires until they are routed. The own hold check measures both margins
+estimated wires until they are routed. The own hold check measures each margin
 at each corner and mode.
+
+A clock gate's enable setup check against its clock pin is the gating check. The
+own hold check reports its worst slack at SS in both modes, and fails when no
+gate enable is timed, because an untimed enable would pass unseen.
 
 .. list-table::
    :header-rows: 1

@@ -8,10 +8,12 @@ from own_common import CheckError, progress, read_table, result, run
 
 CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
-KINDS = ("register", "memory", "port")
+KINDS = ("register", "gate", "memory", "port")
+GATING_CORNER = "SS"
 
 # margins that the block keeps for the chip's flat timing, as the specification derives
-MARGIN_PS = {"register": 6.0, "memory": 11.0}
+# Clock gate enables keep the registers' margin.
+MARGIN_PS = {"register": 6.0, "gate": 6.0, "memory": 11.0}
 
 
 def expected_names(modes, corners):
@@ -22,11 +24,14 @@ def expected_names(modes, corners):
                 names.append(("hold_tt_" + mode, "0"))
             for kind in MARGIN_PS:
                 names.append(("hold_margin_%s_%s_%s" % (kind, mode, corner), "%.0f" % MARGIN_PS[kind]))
+            if corner == GATING_CORNER:
+                names.append(("gating_setup_%s_%s" % (mode, corner), "0"))
     return names
 
 
 def check(path):
-    keys = ("corner", "mode", "wires", "unit") + tuple("worst_" + kind for kind in KINDS)
+    keys = ("corner", "mode", "wires", "unit", "gates", "gating_setup_ends", "worst_gating_setup") \
+        + tuple("worst_" + kind for kind in KINDS)
     header, rows = read_table(path, keys, {"end": 5})
     if header["unit"] != "ps":
         raise CheckError("%s is in %s, not ps" % (path, header["unit"]))
@@ -49,6 +54,18 @@ def check(path):
     for kind, margin in MARGIN_PS.items():
         passed &= result("hold_margin_%s_%s_%s" % (kind, mode, corner), worst[kind], "%.0f" % margin,
                          worst[kind] >= margin)
+
+    # judge the gating setup checks, which count only where they are timed
+    if corner == GATING_CORNER:
+        gates = int(header["gates"])
+        timed = int(header["gating_setup_ends"])
+        progress("hold_figures", "%d of %d clock gate enables timed for setup" % (timed, gates))
+        if timed == 0:
+            progress("hold_figures", "FAIL: no gating setup check is timed")
+            passed &= result("gating_setup_%s_%s" % (mode, corner), None, "0", False)
+        else:
+            slack = float(header["worst_gating_setup"])
+            passed &= result("gating_setup_%s_%s" % (mode, corner), slack, "0", slack >= 0)
     return header, passed
 
 

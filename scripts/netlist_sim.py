@@ -8,6 +8,9 @@ from own_common import CheckError
 KIT_GROUPS = ("SEQ_RVT_TT_220101", "INVBUF_RVT_TT_201020", "SIMPLE_RVT_TT_201020", "AO_RVT_TT_201020",
               "OA_RVT_TT_201020")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_(R|L|SL)$")
+MODEL_DIR = "tests/models"
+MEMORY_MODELS = ["tests/models/fakeram7_2048x39.v", "tests/models/fakeram7_256x256.v"]
 
 # Every flop output is delayed by 10 ps. The clock tree runs at zero delay, so without it a
 # flop behind more tree cells samples its neighbour's new value in the same time step.
@@ -17,8 +20,9 @@ FLOP_OUTPUT_DELAY = "#(0.01)"
 def prepare_cells(platform, path):
     """Write the kit's RVT cell models as one file for the simulator.
 
-    The kit's clock gate model is left out, because the project's own model replaces it.
-    Other thresholds share these models, since the netlist copy is renamed to RVT.
+    The kit's clock gate models are left out, because the project's own models replace
+    them. Other thresholds share these models, since the netlist copy is renamed to RVT,
+    all but its clock gates.
     """
     parts = []
     for group in KIT_GROUPS:
@@ -26,7 +30,7 @@ def prepare_cells(platform, path):
         if not os.path.isfile(source):
             raise CheckError("no cell models %s" % source)
         text = open(source).read()
-        text = re.sub(r"^module ICGx1_ASAP7_75t_R\b.*?^endmodule\s*$", "", text, flags=re.M | re.S)
+        text = re.sub(r"^module ICG\w*_ASAP7_75t_R\b.*?^endmodule\s*$", "", text, flags=re.M | re.S)
         if group.startswith("SEQ"):
             text = re.sub(r"^(\s*)(buf|not) \((Q|QN), ", r"\1\2 %s (\3, " % FLOP_OUTPUT_DELAY, text, flags=re.M)
         parts.append("// from %s\n%s\n" % (source, text))
@@ -36,7 +40,10 @@ def prepare_cells(platform, path):
 
 
 def prepare_netlist(netlist, path):
-    """Write a copy of a netlist on RVT names, without physical cells."""
+    """Write a copy of a netlist on RVT names, without physical cells.
+
+    Clock gates keep their own names, because each has a model of its own in tests/models.
+    """
     if not os.path.isfile(netlist):
         raise CheckError("no netlist %s" % netlist)
     removed = 0
@@ -46,8 +53,30 @@ def prepare_netlist(netlist, path):
             if PHYSICAL.match(line.lstrip()) and line.rstrip().endswith("();"):
                 removed += 1
                 continue
-            target.write(re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", line))
+            if not line.lstrip().startswith("ICG"):
+                line = re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", line)
+            target.write(line)
     return removed
+
+
+def cell_model_files(netlist):
+    """Return the project's models that a netlist copy needs: its clock gates and the memories.
+
+    A clock gate without a model of its own would fall back to nothing, so it stops the run.
+    """
+    gates = set()
+    with open(netlist) as handle:
+        for line in handle:
+            master = line.split(None, 1)[0] if line.strip() else ""
+            if CLOCK_GATE.match(master):
+                gates.add(master)
+    files = []
+    for master in sorted(gates):
+        model = os.path.join(MODEL_DIR, master + ".v")
+        if not os.path.isfile(model):
+            raise CheckError("no model of the clock gate %s in %s" % (master, MODEL_DIR))
+        files.append(model)
+    return files + MEMORY_MODELS
 
 
 def net_name(text):

@@ -8,7 +8,7 @@ import shutil
 import subprocess
 import sys
 
-from netlist_sim import read_netlist
+from netlist_sim import CLOCK_GATE, read_netlist
 from own_common import CheckError, progress
 from scan_shift import trace_chains
 
@@ -40,8 +40,15 @@ def edit_instance(text, name, pin, net):
     return text[:match.start(1)] + body + text[match.end(1):]
 
 
+def add_statements(text, statements):
+    """Add statements at the end of the netlist's module."""
+    end = text.rindex("endmodule")
+    return text[:end] + "".join(" %s\n" % statement for statement in statements) + text[end:]
+
+
 def bad_netlists(netlist, folder):
-    """Write netlist copies with a flop out of shift, a cut chain and a register cut off from reset."""
+    """Write netlist copies with a flop out of shift, a cut chain, registers cut off from reset
+    and clock gates that are shut in shift or enabled from an unreset flop."""
     progress("test_own_checks", "building bad netlists from %s" % netlist)
     _, instances, assigns = read_netlist(netlist)
     chains = trace_chains(instances, assigns)
@@ -64,7 +71,35 @@ def bad_netlists(netlist, folder):
         raise SystemExit("test_own_checks: found %d drop registers of the beat port" % len(drop))
     unreset = os.path.join(folder, "drop_without_reset.v")
     open(unreset, "w").write(edit_instance(text, drop[0], "D", pins[drop[0]]["QN"]))
-    return shift_off, cut, unreset
+
+    # shut one inferred clock gate: enable and test enable tied low
+    gates = sorted(name for master, name, _ in instances if CLOCK_GATE.match(master) and "clockgate" in name)
+    if not gates:
+        raise SystemExit("test_own_checks: %s has no inferred clock gate" % netlist)
+    gate = gates[len(gates) // 2]
+    shut = os.path.join(folder, "gate_shut.v")
+    open(shut, "w").write(edit_instance(edit_instance(text, gate, "ENA", "1'b0"), gate, "SE", "1'b0"))
+
+    # enable another gate from a toggling flop that no reset reaches
+    gate = gates[0]
+    toggled = edit_instance(text, gate, "ENA", "gate_enable_unreset")
+    toggled = add_statements(toggled, [
+        "wire gate_enable_unreset;",
+        "DFFHQNx1_ASAP7_75t_R gate_enable_toggle (.CLK(%s), .D(gate_enable_unreset), .QN(gate_enable_unreset));"
+        % (pins[gate]["CLK"] + " " if pins[gate]["CLK"].startswith("\\") else pins[gate]["CLK"])])
+    gate_unreset = os.path.join(folder, "gate_enable_unreset.v")
+    open(gate_unreset, "w").write(toggled)
+
+    # give one gate a cell of the family that has no model of the project's
+    master = next(master for master, name, _ in instances if name == gates[-1])
+    escaped = re.escape(gates[-1]) + (" " if gates[-1].startswith("\\") else r"\b")
+    unmodelled, count = re.subn(r"^( *)%s %s" % (master, escaped),
+                                lambda match: match.group(0).replace(master, "ICGx8DC_ASAP7_75t_L", 1), text, flags=re.M)
+    if count != 1:
+        raise SystemExit("test_own_checks: gate %s not found" % gates[-1])
+    no_model = os.path.join(folder, "gate_without_model.v")
+    open(no_model, "w").write(unmodelled)
+    return shift_off, cut, unreset, shut, gate_unreset, no_model
 
 
 def bad_rtl(folder):
@@ -90,7 +125,7 @@ def main():
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     try:
-        shift_off, cut, unreset = bad_netlists(arguments.netlist, arguments.out)
+        shift_off, cut, unreset, shut, gate_unreset, no_model = bad_netlists(arguments.netlist, arguments.out)
     except CheckError as error:
         progress("test_own_checks", "FAIL: cannot build the bad netlists: %s" % error)
         return 2
@@ -106,6 +141,23 @@ def main():
         ("clock_skewed_ff", "a clock table at FF with 100 ps of skew", "clock_skew_det_clk_FF",
          lambda: script("scripts/clock_figures.py", "--modes", "func", "--corners", "FF",
                         CASES + "/clock_skewed_ff.tsv")),
+        ("clock_gated_missing", "a clock table that misses registers below the inferred gates",
+         "clock_gated_sinks_func_SS",
+         lambda: script("scripts/clock_figures.py", "--modes", "func", "--corners", "SS",
+                        CASES + "/clock_gated_missing.tsv")),
+        ("clock_gated_late", "a clock table with a gated register 362 ps late", "clock_insertion_gated_det_clk_SS",
+         lambda: script("scripts/clock_figures.py", "--modes", "func", "--corners", "SS",
+                        CASES + "/clock_gated_late.tsv")),
+        ("clock_smoother_late", "a clock table with a smoother register 368 ps late",
+         "clock_insertion_smoother_det_clk_SS",
+         lambda: script("scripts/clock_figures.py", "--modes", "func", "--corners", "SS",
+                        CASES + "/clock_smoother_late.tsv")),
+        ("clock_gated_deep", "a clock table with a buffer below a gate", "clock_depth_gated_SS",
+         lambda: script("scripts/clock_figures.py", "--modes", "func", "--corners", "SS",
+                        CASES + "/clock_gated_deep.tsv")),
+        ("clock_scan_late", "a clock table in shift with scan_clk 356 ps late", "clock_insertion_scan_clk_SS",
+         lambda: script("scripts/clock_figures.py", "--modes", "shift", "--corners", "SS",
+                        CASES + "/clock_scan_late.tsv")),
         ("clock_no_tree", "a database placed without a clock tree", "clock_skew_det_clk_SS",
          lambda: make("own-clock", OWN_ROUTED_DB=arguments.placed, OWN_DIR=run("clock"))),
         ("hold_table", "a hold table with a miss", "hold_tt_shift",
@@ -114,6 +166,15 @@ def main():
         ("hold_memory_thin", "a memory pin 3.3 ps from hold at FF", "hold_margin_memory_func_FF",
          lambda: script("scripts/hold_figures.py", "--modes", "func", "--corners", "FF",
                         CASES + "/hold_memory_thin.tsv")),
+        ("hold_gate_thin", "a clock gate enable 4.1 ps from hold at FF", "hold_margin_gate_func_FF",
+         lambda: script("scripts/hold_figures.py", "--modes", "func", "--corners", "FF",
+                        CASES + "/hold_gate_thin.tsv")),
+        ("gating_untimed", "a hold table at SS with no gating setup check timed", "gating_setup_func_SS",
+         lambda: script("scripts/hold_figures.py", "--modes", "func", "--corners", "SS",
+                        CASES + "/gating_untimed.tsv")),
+        ("gating_setup_miss", "a gating setup check 12.5 ps short in shift", "gating_setup_shift_SS",
+         lambda: script("scripts/hold_figures.py", "--modes", "shift", "--corners", "SS",
+                        CASES + "/gating_setup_miss.tsv")),
         ("hold_no_tree", "a database placed without a clock tree", "hold_tt_func",
          lambda: make("own-hold", OWN_ROUTED_DB=arguments.placed, OWN_DIR=run("hold"))),
         ("hold_area", "cells with 29% hold buffers", "hold_cell_area_share",
@@ -137,10 +198,16 @@ def main():
          lambda: make("own-scan", OWN_NETLIST=shift_off, OWN_DIR=run("scan_enable_low"))),
         ("scan_cut", "chain 5 cut in the middle", "scan_shift_broken_chains",
          lambda: make("own-scan", OWN_NETLIST=cut, OWN_DIR=run("scan_cut"))),
+        ("scan_gate_shut", "an inferred clock gate with both enables tied low", "scan_shift_closed_gates",
+         lambda: make("own-scan", OWN_NETLIST=shut, OWN_DIR=run("scan_gate_shut"))),
+        ("scan_gate_model", "a clock gate of a cell without a model", "scan_shift_broken_chains",
+         lambda: make("own-scan", OWN_NETLIST=no_model, OWN_DIR=run("scan_gate_model"))),
         ("reset_rtl", "RTL whose drop register has no reset", "reset_unknown_rtl",
          lambda: make("own-reset", OWN_RTL_DIR=rtl, OWN_DIR=run("reset_rtl"))),
         ("reset_netlist", "a netlist whose drop register holds its own output", "reset_unknown_netlist",
          lambda: make("own-reset-netlist", OWN_NETLIST=unreset, OWN_DIR=run("reset_netlist"))),
+        ("reset_gate", "an inferred clock gate enabled from a toggling flop without reset", "reset_gate_unknown_netlist",
+         lambda: make("own-reset-netlist", OWN_NETLIST=gate_unreset, OWN_DIR=run("reset_gate"))),
     ]
 
     # run every case and expect a failed result line and a failed exit
