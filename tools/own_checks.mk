@@ -28,7 +28,8 @@ own_simulate = poppy sim -f $(1)/files.f --top $(2) $(3) --threads $(OWN_THREADS
 # judge and add the result lines to the check's record: NAME, COMMAND
 own_judge = mkdir -p $(OWN_RESULTS); $(2) | tee -a $(OWN_RESULTS)/$(1).txt
 
-# clock skew, insertion delay and the det_clk and fab_clk match at SS and FF
+# clock skew, insertion delay and the det_clk and fab_clk match at SS and FF, with the
+# registers behind the inferred gates and the smoother's gate measured apart
 own-clock:
 	@rm -f $(OWN_RESULTS)/clock.txt
 	@echo "own: clock tree of $(OWN_ROUTED_DB)"
@@ -39,7 +40,8 @@ own-clock:
 	@$(call own_judge,clock,python3 scripts/clock_figures.py --modes "func shift" --corners "SS FF" \
 	  $(OWN_DIR)/clock_func_SS.tsv $(OWN_DIR)/clock_shift_SS.tsv $(OWN_DIR)/clock_func_FF.tsv $(OWN_DIR)/clock_shift_FF.tsv)
 
-# hold at SS, TT and FF in both modes, against the margins at registers and memory pins
+# hold at SS, TT and FF in both modes, against the margins at registers, gate enables and
+# memory pins, and the gating setup at SS
 own-hold:
 	@rm -f $(OWN_RESULTS)/hold.txt
 	@echo "own: hold of $(OWN_ROUTED_DB)"
