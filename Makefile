@@ -35,7 +35,7 @@ $(NETLIST): $(RESULTS_DIR)/synth.inputs
 synth: $(NETLIST)
 
 # floorplan, macros, pins, regions and taps
-$(RESULTS_DIR)/2_1_floorplan.inputs: $(NETLIST) flow/floorplan.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+$(RESULTS_DIR)/2_1_floorplan.inputs: $(NETLIST) flow/floorplan.tcl $(PIN_PLACES) $(CONSTRAINTS) $(FLOW_COMMON)
 $(RESULTS_DIR)/2_1_floorplan.odb: $(RESULTS_DIR)/2_1_floorplan.inputs
 	@echo "make: floorplan"
 	@$(call layout,flow/floorplan.tcl,$(RESULTS_DIR)/2_1_floorplan.log)

@@ -166,27 +166,53 @@ tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) \
   -halo_width_y $::env(MACRO_HALO) -row_min_width $::env(ROW_MIN_WIDTH)
 
 # place the pins
-# The write-back bus enters above the pocket and leaves straight below it. det_clk,
+# A grade with a file of pin places keeps them. Otherwise the write-back bus enters above
+# the pocket and leaves straight below it, and det_clk,
 # fab_clk and scan_clk start side by side at the middle of the south edge, where the
 # three root muxes stand, so that scan_clk reaches each of them over a few microns.
 set band_top [expr {$band_bottom - $::env(MACRO_HALO)}]
 set middle [expr {($core_x0 + $core_x1) / 2.0}]
-place_pin -pin_name det_clk -layer $::env(CLOCK_PIN_LAYER) -location [list [expr {$middle - 0.512}] 0] \
-  -force_to_die_boundary
-place_pin -pin_name fab_clk -layer $::env(CLOCK_PIN_LAYER) -location [list [expr {$middle + 0.512}] 0] \
-  -force_to_die_boundary
-place_pin -pin_name scan_clk -layer $::env(CLOCK_PIN_LAYER) -location [list [expr {$middle - 1.536}] 0] \
-  -force_to_die_boundary
+if {$::env(PIN_PLACES) ne ""} {
+  # keep the pin shapes of the file, each on its layer and corners
+  # The shapes are drawn as they stand. place_pin centres a pin on its location, which
+  # moved a shape of odd width by one database unit.
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set places [open $::env(PIN_PLACES)]
+  set placed 0
+  while {[gets $places line] >= 0} {
+    if {[string match #* $line]} continue
+    lassign [split $line \t] name layer x0 y0 x1 y1
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} { error "floorplan: no port $name" }
+    foreach pin [$port getBPins] { odb::dbBPin_destroy $pin }
+    set pin [odb::dbBPin_create $port]
+    odb::dbBox_create $pin [$tech findLayer $layer] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    $pin setPlacementStatus PLACED
+    incr placed
+  }
+  close $places
+  set ports [llength [[ord::get_db_block] getBTerms]]
+  if {$placed != $ports} { error "floorplan: $placed pins in $::env(PIN_PLACES), $ports ports" }
+  puts "floorplan: $placed pins kept from $::env(PIN_PLACES)"
+} else {
+  place_pin -pin_name det_clk -layer $::env(CLOCK_PIN_LAYER) -location [list [expr {$middle - 0.512}] 0] \
+    -force_to_die_boundary
+  place_pin -pin_name fab_clk -layer $::env(CLOCK_PIN_LAYER) -location [list [expr {$middle + 0.512}] 0] \
+    -force_to_die_boundary
+  place_pin -pin_name scan_clk -layer $::env(CLOCK_PIN_LAYER) -location [list [expr {$middle - 1.536}] 0] \
+    -force_to_die_boundary
 
-set adc_pins [get_ports {adc_clk adc_rst_n adc_data[*] adc_valid}]
-set east_pins [get_ports {fab_rst_n cmd_data[*] cmd_valid cmd_ready llr_data[*] llr_last llr_drop llr_valid llr_ready}]
-set south_pins [get_ports {det_rst_n scan_en scan_mode scan_in[*] scan_out[*]}]
-set_io_pin_constraint -pin_names $adc_pins -region [format "left:%.2f-%.2f" $core_y0 $band_top]
-set_io_pin_constraint -pin_names $east_pins -region [format "right:%.2f-%.2f" $core_y0 $band_top]
-set_io_pin_constraint -pin_names [get_ports {wb_in[*]}] -region [format "top:%.2f-%.2f" $pocket_x0 $pocket_x1]
-set_io_pin_constraint -pin_names [get_ports {wb_out[*]}] -region [format "bottom:%.2f-%.2f" $pocket_x0 $pocket_x1]
-set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.2f-%.2f" $core_x0 [expr {$pocket_x0 - 2}]]
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 2
+  set adc_pins [get_ports {adc_clk adc_rst_n adc_data[*] adc_valid}]
+  set east_pins [get_ports {fab_rst_n cmd_data[*] cmd_valid cmd_ready llr_data[*] llr_last llr_drop llr_valid llr_ready}]
+  set south_pins [get_ports {det_rst_n scan_en scan_mode scan_in[*] scan_out[*]}]
+  set_io_pin_constraint -pin_names $adc_pins -region [format "left:%.2f-%.2f" $core_y0 $band_top]
+  set_io_pin_constraint -pin_names $east_pins -region [format "right:%.2f-%.2f" $core_y0 $band_top]
+  set_io_pin_constraint -pin_names [get_ports {wb_in[*]}] -region [format "top:%.2f-%.2f" $pocket_x0 $pocket_x1]
+  set_io_pin_constraint -pin_names [get_ports {wb_out[*]}] -region [format "bottom:%.2f-%.2f" $pocket_x0 $pocket_x1]
+  set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.2f-%.2f" $core_x0 [expr {$pocket_x0 - 2}]]
+  place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 2
+}
 
 # make a placement region
 proc add_region {name prefix x0 y0 x1 y1} {

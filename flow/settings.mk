@@ -10,12 +10,16 @@ export SDC_FILE = constraints/func.sdc
 # Four engines are the default. NUM_ENGINES=3 builds the grade of release 1.x on its own
 # outline, in folders of its own, and signs it off as the variant itd-e3.
 export NUM_ENGINES ?= 4
+# The four-engine grade keeps the pin places of release 2.1's abstract, so the chip sees
+# the same abstract, and the three-engine grade places its pins anew.
 ifeq ($(NUM_ENGINES),4)
 GRADE =
 SIGNOFF_VARS =
+export PIN_PLACES = flow/pin_places.tsv
 else ifeq ($(NUM_ENGINES),3)
 GRADE = _e3
 SIGNOFF_VARS = -D grade=e3 -D tag=-e3
+export PIN_PLACES =
 else
 $(error NUM_ENGINES is $(NUM_ENGINES); the grades are 4 and 3)
 endif
@@ -71,6 +75,10 @@ export CLOCK_GATE_EXCLUDED = u_ingest/u_adc_fifo.port_* u_output_stage/u_command
 # netlist, a die of 295.92 um square at four engines and 287.28 um at three, with the
 # margin. CORE_UTILIZATION is the target that the floorplan check measures against.
 export CORE_UTILIZATION = 53
+# The cores were sized at 53% on the netlists of the RTL freeze (53.06% at four engines,
+# run R11). Later netlists keep the core and may only lie at or below that target: the
+# clock-gated netlist fills 52.4% of the same core, as its load-enable muxes are gone.
+export CORE_FROZEN = 1
 ifeq ($(NUM_ENGINES),3)
 export CORE_WIDTH = 285.12
 export CORE_HEIGHT = 285.12

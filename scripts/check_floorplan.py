@@ -139,7 +139,16 @@ def check_utilization(check, floorplan, macros, settings):
         area += width * height
     utilization = 100.0 * area / ((core[2] - core[0]) * (core[3] - core[1]))
     print("check_floorplan: %.2f%% of the core" % utilization)
-    check.expect(abs(utilization - target) <= 0.5, "utilization %.2f%% is not within 0.5 of %.0f%%" % (utilization, target))
+    # Once the outline is frozen, a later netlist must fit it at no more than the target.
+    # The target itself was met by the netlist that sized the outline.
+    if settings.get("CORE_FROZEN") == "1":
+        check.expect(utilization <= target + 0.5,
+                     "utilization %.2f%% is above %.1f%% in the frozen outline" % (utilization, target + 0.5))
+        if utilization < target - 0.5:
+            print("check_floorplan: note: %.2f%% lies below the target in the frozen outline" % utilization)
+    else:
+        check.expect(abs(utilization - target) <= 0.5,
+                     "utilization %.2f%% is not within 0.5 of %.0f%%" % (utilization, target))
 
 
 def macro_box(component, macros):

@@ -11,7 +11,7 @@ TOLERANCE_PCT = 0.5
 KEYS = ("cells", "cell_area", "macros", "macro_area", "core_width", "core_height", "die_width", "die_height")
 
 
-def check(path):
+def check(path, frozen):
     header, _ = read_table(path, KEYS, {})
     figures = {key: float(header[key]) for key in KEYS}
     if figures["cells"] == 0 or figures["macros"] == 0:
@@ -26,6 +26,10 @@ def check(path):
              % (figures["cell_area"], figures["macro_area"], core))
     utilization = 100.0 * (figures["cell_area"] + figures["macro_area"]) / core
     progress("utilization", "%.2f%% of the core" % utilization)
+    # In a frozen outline a later netlist may only lie at or below the target.
+    if frozen:
+        return result("start_utilization", utilization, "<=%.1f" % (TARGET_PCT + TOLERANCE_PCT),
+                      utilization <= TARGET_PCT + TOLERANCE_PCT)
     return result("start_utilization", utilization, "%.1f+-%.1f" % (TARGET_PCT, TOLERANCE_PCT),
                   abs(utilization - TARGET_PCT) <= TOLERANCE_PCT)
 
@@ -33,8 +37,11 @@ def check(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("table", help="table of floorplan_area.tcl, written on the floorplan's database")
+    parser.add_argument("--frozen-outline", action="store_true",
+                        help="the core was fixed by an earlier netlist at the target")
     arguments = parser.parse_args()
-    return run(lambda: check(arguments.table), [("start_utilization", "%.1f+-%.1f" % (TARGET_PCT, TOLERANCE_PCT))])
+    return run(lambda: check(arguments.table, arguments.frozen_outline),
+               [("start_utilization", "%.1f+-%.1f" % (TARGET_PCT, TOLERANCE_PCT))])
 
 
 if __name__ == "__main__":
