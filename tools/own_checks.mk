@@ -67,7 +67,7 @@ own-utilization:
 	@echo "own: utilization of $(OWN_FLOORPLAN_DB)"
 	@mkdir -p $(OWN_DIR)
 	@$(call own_measure,$(OWN_FLOORPLAN_DB),-,-,$(OWN_DIR)/floorplan.tsv,scripts/floorplan_area.tcl)
-	@$(call own_judge,utilization,python3 scripts/utilization_figures.py $(OWN_DIR)/floorplan.tsv)
+	@$(call own_judge,utilization,python3 scripts/utilization_figures.py $(if $(filter 1,$(CORE_FROZEN)),--frozen-outline) $(OWN_DIR)/floorplan.tsv)
 
 # scan shift through every chain of the netlist
 own-scan:
