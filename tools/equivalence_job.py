@@ -51,6 +51,7 @@ def write_job(path, lines):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True, help="working folder of the checker, a real path")
+    parser.add_argument("--ungated", required=True, help="netlist of the same synthesis without clock gates")
     parser.add_argument("--synthesized", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--stages", required=True)
@@ -63,17 +64,20 @@ def main():
 
     folder = Path(arguments.folder)
     inputs = folder / "inputs"
+    copy_without_scan_outputs(arguments.ungated, inputs / "ungated.v")
     copy_without_scan_outputs(arguments.synthesized, inputs / "synthesized.v")
     copy_without_scan_outputs(arguments.placed, inputs / "placed.v")
 
-    # compare the RTL with the synthesized netlist
+    # compare the RTL with the ungated netlist
     # The RTL reads past the end of a packed word in word_stream, which the reference
     # holds as x and the netlist as any value, so an x of the RTL may be any value here.
     # That needs free registers, hence mode replace with the inner stages of synthesis.
-    write_job(folder / "rtl_synthesized.yaml", [
+    # Against the gated netlist this job found no partner for any inferred gate and
+    # ended without an answer, so the gates are proved in the next job instead.
+    write_job(folder / "rtl_ungated.yaml", [
         "input_paths:",
         "  - ['inputs/reference.v', 'inputs/reference.v.boxes']",
-        "  - ['inputs/synthesized.v', 'inputs/reference.v.boxes']",
+        "  - ['inputs/ungated.v', 'inputs/reference.v.boxes']",
         "verilog_design1_top: 'itd'",
         "verilog_design2_top: 'itd'",
         f"liberty_files: {quoted(arguments.liberty)}",
@@ -82,8 +86,22 @@ def main():
         "coarse_cells: true",
         f"hints: {quoted([arguments.stages])}",
         *common_keys(arguments),
-        "report_json: rtl_synthesized.json",
-        "log_file: rtl_synthesized.log",
+        "report_json: rtl_ungated.json",
+        "log_file: rtl_ungated.log",
+    ])
+
+    # compare the ungated and gated netlists register by register
+    # Both come from one script with the register names kept, so each flop pairs with its
+    # namesake and every inferred gate is proved as the enable that it replaced.
+    write_job(folder / "ungated_synthesized.yaml", [
+        "input_paths: ['inputs/ungated.v', 'inputs/synthesized.v']",
+        "verilog_design1_top: 'itd'",
+        "verilog_design2_top: 'itd'",
+        f"liberty_files: {quoted(arguments.liberty)}",
+        "registers: paired",
+        *common_keys(arguments),
+        "report_json: ungated_synthesized.json",
+        "log_file: ungated_synthesized.log",
     ])
 
     # compare the synthesized and placed netlists register by register

@@ -45,8 +45,14 @@ set_dont_use [concat {
 # clock gates on the selected banks
 # Each gate is the flow's one LVT gate, for at most CLOCK_GATE_MAX_BITS flops, with its
 # test enable tied low here and taken to scan_en when the scan flops go in.
-set_clock_gating -cells $env(CLOCK_GATE_CELL) -max_bits $env(CLOCK_GATE_MAX_BITS) -not_behind_gates \
-  -except $env(CLOCK_GATE_EXCLUDED) {*}$env(CLOCK_GATED_BANKS)
+# A CLOCK_GATING of off builds the same netlist with the enables kept as multiplexers,
+# for the first step of the equivalence proof.
+if {[info exists env(CLOCK_GATING)] && $env(CLOCK_GATING) eq "off"} {
+  puts "synth: clock gating off"
+} else {
+  set_clock_gating -cells $env(CLOCK_GATE_CELL) -max_bits $env(CLOCK_GATE_MAX_BITS) -not_behind_gates \
+    -except $env(CLOCK_GATE_EXCLUDED) {*}$env(CLOCK_GATED_BANKS)
+}
 
 # registers as written, stored uninverted
 set_register_policy keep
