@@ -157,3 +157,15 @@ without fill and taps.
      - 0
      - 0
      - 15,146
+   * - R15
+     - d2ebdf5 (merge of 3bde16d and 45b0daa), main checkout; R14's build
+       read for the analysis
+     - function checks of the merged tree (no layout); power by group and
+       unit, enabled banks, gate delay and saving before the first gated
+       layout
+     - n/a (R14's +55.8 read for the enable slacks)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
