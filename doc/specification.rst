@@ -18,9 +18,13 @@ take one sector per 21,000 det_clk cycles, which covers the top zone's 1.75 GS/s
 registers is given in the Tautog-ITD interface specification, and the chip-level
 view in the Tautog-ITD integration notes.
 
-This document describes release 2.1. It is release 2.0 (run R11) with a
-register at the command port (see Output stage, section Command port), built as
-a functional ECO on the routed database of release 2.0.
+This document describes release 3.0. It has the function of release 2.1, which
+is release 2.0 (run R11) with a register at the command port (see Output stage,
+section Command port), and that register is now part of rtl/. Release 3.0
+saves power with integrated clock gates, which synthesis infers on the enabled
+register banks that load in few cycles (see Power and power grid, section
+Clock gating). The block is laid out again in release 2.1's outline, with the
+same pins and macro places, so that the chip sees the same abstract.
 
 Sizes
 =====
@@ -151,8 +155,9 @@ The three-engine grade stays buildable. ``make`` with ``NUM_ENGINES=3`` builds
 it on the outline of release 1.x and signs it off as the variant itd-e3. The
 define ``ITD_ENGINES`` sets the RTL's engine count for the simulation and
 sign-off of that grade, because the testbench may not override parameters. The
-RTL and ``make`` both default to four. The three-engine grade keeps the RTL of
-release 2.0, without the command port register of release 2.1.
+RTL and ``make`` both default to four. Up to release 2.1 the three-engine
+grade kept the RTL of release 2.0. From release 3.0 on it is built from the
+same RTL, with the command port register, and with the same clock gating.
 
 Detection algorithm
 ===================
@@ -794,7 +799,8 @@ word is sampled after F - 1.99 ns and to none whose first word is sampled at or
 before F - 4.84 ns. Only a first word in the 2.85 ns between can go either way,
 against the 100 ns that the interface specification asks the sequencer to keep.
 
-Release 2.0 and the three-engine grade have no port register. There the fab
+Release 2.0, and the three-engine grade up to release 2.1, have no port
+register. There the fab
 register changes just after F, the framer's copy shows it from F + 1 and the
 framer acts at F + 2, two det_clk edges after the port. The same steps give
 A <= F - 6.84 ns for the last word of the old state (adc_valid low from
@@ -807,8 +813,8 @@ F - 6.78 ns) and A > F - 3.99 ns for the first word of the new state, so about
    :widths: 52 24 24
 
    * - Derived figure
-     - Release 2.1
-     - Release 2.0 and three-engine grade
+     - Release 2.1 and 3.0
+     - Release 2.0 (three-engine grade up to 2.1)
    * - adc_valid low for a resync from, ns before F
      - 4.78
      - 6.78
@@ -962,9 +968,9 @@ The word figure is the sampling time of a probe word, and it differs between
 the grades because their runs reach the probes at other phases of adc_clk. The
 command is taken at the third fab_clk edge after the release in all three.
 
-The frozen RTL and scripts of release 2.0 stay as they are, and ``make``
-applies eco/command_port.patch to a copy of the RTL. The three-engine grade is
-not patched.
+In release 2.1 the port register was a patch that ``make`` applied to a copy of
+release 2.0's frozen RTL. Release 3.0 carries it in rtl/command_parser.sv, and
+the merged sources equal release 2.1's patched copy file by file (run R15).
 
 Floorplan
 =========
@@ -1272,6 +1278,172 @@ the supplies ideal at the M7 pin shapes (13 of VDD and 14 of VSS). The grid
 keeps the pitches above on the larger outline. The memories' power is the
 figure that the requirements state, so both results are estimates.
 
+Clock gating
+------------
+
+In release 2.1 (run R14) the block draws 107.59 mW at TT on the workload run.
+The memories take 60.15 mW of it (their Liberty power and the stated 3 and
+6 mW), the clock network 10.33 mW, the flops 27.50 mW and the other cells
+9.61 mW (run R15). Most of the flops' share is the internal energy of their
+clock pins, which every register pays at every edge of its domain whether it
+loads or not, because an enabled register is a flop behind a load-enable mux.
+
+Release 3.0 gates the enabled register banks that load in few cycles. An
+integrated clock gate drives the bank's flops directly as their leaf driver,
+and in a cycle in which the bank does not load it stops the flop's clock pin
+energy and its share of the leaf wire, 1.394 fJ a flop and cycle at TT. The
+tree above the gate and the gate itself still toggle. A bank is gated when it
+loads in at most about 6% of its clock's cycles on the workload run, a gate
+covers at least 6 flops, and its enable has the slack of the gating check at
+SS. Banks enabled by ``advance`` alone load in 99% of cycles and save nothing.
+The flow's settings name the banks (CLOCK_GATED_BANKS) and the registers that
+are never gated (CLOCK_GATE_EXCLUDED).
+
+.. list-table:: Gated banks, per engine
+   :header-rows: 1
+   :widths: 34 16 28 11 11
+
+   * - Bank
+     - Flops
+     - Gates
+     - Load fraction
+     - Enable slack, R14 (ps)
+   * - ``u_metric_store.entries``
+     - 2,016 (63 bits x 32 entries)
+     - two an entry
+     - 0.0310
+     - 192.3
+   * - ``u_sample_store.entries``
+     - 192 (6 bits x 32 entries)
+     - one an entry
+     - 0.0310
+     - 269.0
+   * - ``u_window_fetch.u_*_stream.commands``
+     - 68
+     - one an entry
+     - 0.0109
+     - 174.6
+   * - ``forward_command``, ``forward_levels``, ``backward_command``,
+       ``backward_levels``
+     - 218 of 240
+     - up to 32 flops a gate
+     - 0.0309
+     - 219.2
+   * - ``backward_start``
+     - 80
+     - up to 32 flops a gate
+     - 0.0309
+     - 214.0
+   * - ``llr_wr_*``
+     - 51
+     - up to 32 flops a gate
+     - 0.0547
+     - 299.5
+   * - ``tail_*``
+     - 35
+     - up to 32 flops a gate
+     - 0.0219
+     - 301.7
+   * - ``st_sum``
+     - 11
+     - one
+     - 0.0109
+     - 179.6
+
+Over the four engines synthesis puts 460 gates over 11,541 flops, the 8,064
+metric-store flops among them. The load fraction is the share of det_clk cycles
+in which one entry or bank loads (``scripts/bank_loads.sh``), and the enable
+slack is the worst setup slack at SS in run R14 into the bank's load-enable
+mux select (``scripts/enable_slack.tcl``). Run R15 gives the whole bank table.
+
+Some banks were selected by the same rule but are left without gates, because
+synthesis judged their enables late or untimed or took no enable there. They
+stay flops with load-enable muxes:
+
+* the window fetch buffers (``u_window_fetch.u_*_stream.buffer_data`` and
+  ``buffer_layout``) and the command queue (``queue``), 454 bits per engine
+  with enables that synthesis reports as late or untimed,
+* the ADC FIFO storage, the detect sequencer's ``win_cmd``, the LLR writer
+  queues and the beat FIFO storage, where synthesis took no enable.
+
+.. list-table:: Registers that are never gated
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Registers
+     - Reason
+   * - ADC port register (``u_ingest/u_adc_fifo.port_*``)
+     - The port budgets count from the mean clock arrival at the registers.
+       A gate would clock the port register about 12 ps late against that
+       mean, and the register loads at every adc_clk edge of a transfer.
+   * - Command port register (``u_output_stage/u_command_parser.port_*``)
+     - as the ADC port register, on the 1,150 ps command input budget
+   * - LLR beat port registers (``u_output_stage/u_port.*``)
+     - as the ADC port register, on the 950 ps output budget and the 38 ps of
+       output hold at FF
+   * - Both write-back stages (``u_wb_pipe/*``)
+     - They load at every fab_clk edge and have 20 ps of minimum port delay.
+   * - Synchronizer and reset-synchronizer flops
+     - They must sample at every edge of their clock, and an enable ahead of
+       them would not be covered by the crossing checks.
+   * - The smoother's registers (``u_offset_smoother/*``)
+     - They already sit behind the smoother's own instantiated gate. A gate
+       inferred behind it would put them two gates deep, at least 368 ps of
+       insertion at SS against 350 ps.
+
+Synthesis infers every gate as ``ICGx5_ASAP7_75t_L``, with at most 32 flops a
+gate (CLOCK_GATE_MAX_BITS). Placement sets each gate at the centre of its flops
+and sizes it by their count within the same LVT family (CLOCK_GATE_SIZES).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Flops on the gate
+     - Cell
+   * - up to 8
+     - ``ICGx2_ASAP7_75t_L``
+   * - 9 to 16
+     - ``ICGx4_ASAP7_75t_L``
+   * - 17 to 32
+     - ``ICGx5_ASAP7_75t_L``
+
+The flops stay RVT. Every other LVT sequential cell, the DC gates and the RVT
+gates are on the dont-use list. The smoother's gate stays an
+``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper.
+
+The gate's clock leads its flops by the gate's own delay, and its enable setup
+is longer than a flop's D setup, so an enable loses against the load-enable mux
+it replaces. The gating need is the gate's delay plus its enable setup less the
+flop's setup, at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - ``ICGx5_ASAP7_75t_L`` at 32 flops, SS
+     - ps
+   * - Clock to gated clock at 18.3 fF (0.572 fF a flop)
+     - 48.5
+   * - Enable setup
+     - 54.5
+   * - Less the D setup of ``SDFHx1_ASAP7_75t_R``
+     - -32.9
+   * - **Gating need**
+     - **70.2**
+
+Every gated bank had at least 174.6 ps of enable slack in run R14, so no enable
+is registered earlier in the RTL. The DC gates match the leaf buffer better
+but need 91 to 112 ps. The slack check at SS includes the gating checks on the
+gated netlist, because synthesis restructures the enable logic.
+
+The estimate of run R15 puts the saving of the gated banks at 13.7 mW, the
+energy below each gate in its idle cycles less the gates' own clock energy, of
+which the metric stores give 10.5 mW. With 3.1 mW kept for the tree above the
+gates, the enable logic and hold repair, the goal on the block's power is at
+most 97.0 mW at TT on the workload run. It was set before the first gated
+layout and is not raised.
+
 Timing and hold plan
 ====================
 
@@ -1462,6 +1634,55 @@ clock roots on its own outline and is measured by its own sign-off (run R12):
 insertion at SS of 284.8 ps on det_clk, 286.3 on fab_clk, 294.9 on adc_clk and
 292.2 on scan_clk, where release 1.x had 334.3 ps on scan_clk.
 
+Clock gates in the tree
+-----------------------
+
+In release 3.0 each inferred gate is a leaf driver of the det_clk tree. The
+tree builder leaves the gated net to its gate, which drives its flops directly
+with no buffer below it, and it takes the gate's clock pin as a sink at leaf
+level. Its leaf search passes through gates, so that the flops behind a gate
+are balanced with the rest of the domain. The memories hang on ungated leaves
+only. Every gated bank is in det_clk, and in shift scan_clk reaches the same
+flops through the same gates.
+
+The gate therefore stands where a leaf buffer would. On the first trial tree a
+gated metric-store flop was clocked through the root mux, three BUFx24, a
+BUFx16f, two BUFx12f and its gate, and an ungated flop of the same engine
+through the same chain and a BUFx8 leaf.
+
+The insertion budget carries the difference between the gate and the leaf
+buffer that it replaces, taken from the kit's SS tables (run R15).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Leaf driver at SS, 42 ps input slew
+     - Load (fF)
+     - Delay (ps)
+   * - ``BUFx16f_ASAP7_75t_L``, mean load in run R14
+     - 27.5
+     - 36.8
+   * - ``ICGx5_ASAP7_75t_L`` at 32 flops
+     - 18.3
+     - 48.5
+   * - ``ICGx5_ASAP7_75t_L`` at 16 flops
+     - 9.2
+     - 38.4
+
+About 12 ps is budgeted in the insertion of every domain. det_clk's insertion
+is set by the latest memory clock pin (319.2 ps at SS in run R11), which hangs
+on an ungated leaf, and its registers saw the clock at 282.6 to 297.4 ps, so
+the gated flops stay below the memories. scan_clk reached 324.4 ps in release
+2.1, 25.6 ps below the limit of 350 ps, and the gates take about half of that.
+Where the gated leaves need more, the tree above the gates gives it back. The
+own clock check measures insertion, skew and the det_clk to fab_clk match
+after the tree and on the final layout.
+
+Each gate's enable must be known after its domain's reset, so that no gated
+clock is unknown in the four-state reset check. The gate enable pins are hold
+endpoints with the register margin of 6 ps (section Hold margin).
+
 Hold area
 ---------
 
@@ -1524,7 +1745,7 @@ decoder's 30 ps in the port constraints.
    * - Endpoint
      - Hold margin
      - Where it holds
-   * - Register data, scan and enable pins
+   * - Register data, scan and enable pins, clock gate enable pins
      - 6 ps
      - SS, TT and FF, both modes, extracted wires
    * - Memory inputs
@@ -1572,8 +1793,8 @@ There are eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. No chain
 crosses between clock trees, and no lockup latch is needed. Flops are swapped
 for the kit's scan flops after the floorplan and stitched in placement order
 after the first global placement. The 20 synchronizer and reset-synchronizer
-flops stay off the chains. The smoother's gated flops shift because its clock gate takes
-``scan_en`` as test enable.
+flops stay off the chains. Gated flops shift because every clock gate, the
+smoother's and the inferred ones, takes ``scan_en`` as its test enable.
 
 .. list-table::
    :header-rows: 1
@@ -1608,3 +1829,9 @@ found broken in run R11. A load of the longest
 chain takes about 35 µs at 100 MHz. The macros keep their clock in shift and
 their contents are not kept across it. ``scan_en`` fans out to all scan flops
 and gets a separate buffer tree.
+
+In release 3.0 the chains keep their domains and their ends. Each inferred
+gate's test enable is on ``scan_en`` through its buffer tree. The flops of one
+gate are stitched one after another in their chain, so that most shift paths
+run between flops of one leaf. On the first trial tree that cut the hold cells
+at the tree stage from 4,160 to 854.
