@@ -20,6 +20,11 @@ repository were built by run R10. The three-engine grade keeps the RTL of
 release 2.0, without the port register, and is built on its own outline and
 signed off on its own (run R12).
 
+Release 3.0 keeps the function, the outline, the pins and the abstract of
+release 2.1, and adds clock gates for power. Its clock means, power and views
+are given in section Release 3.0. The command port register is part of the RTL
+from release 3.0 on, in both grades.
+
 Clocks
 ======
 
@@ -415,6 +420,140 @@ the setup and hold slack at their pins, the clock-to-output of the sample and
 LLR reads, the timing models' arcs that reach them, and their share of power
 and IR drop, which is the figure that the requirements state. The memories'
 contents are not kept across shift, and the test program does not test them.
+
+Release 3.0
+===========
+
+Release 3.0 has the function of release 2.1 and the same outline, pins, macro
+places and supply straps, so the abstract that you place is release 2.1's. It
+saves power with integrated clock gates that synthesis infers on the enabled
+register banks that load in few cycles, 460 gates over 11,541 flops of the
+trellis engines, all in det_clk. The block is laid out again from synthesis in
+run FIGURE(run), and every figure of this section comes from that run.
+
+Clock means
+-----------
+
+Each gate drives its flops directly as their leaf driver, and it stands in the
+tree where a leaf buffer would. The tree balances the gated flops with the rest
+of their domain, and the memories hang on ungated leaves. What the chip sees at
+the clock pins is therefore the same kind of tree as before, with new means.
+Balance your tree against the means below, which the hand-off constraints give
+in their comments and the timing models contain in their arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Release 3.0, clock
+     - SS, early / late (ps)
+     - TT (ps)
+     - FF (ps)
+   * - det_clk
+     - FIGURE(det_clk_mean_ss_early) / FIGURE(det_clk_mean_ss_late)
+     - FIGURE(det_clk_mean_tt)
+     - FIGURE(det_clk_mean_ff)
+   * - fab_clk
+     - FIGURE(fab_clk_mean_ss_early) / FIGURE(fab_clk_mean_ss_late)
+     - FIGURE(fab_clk_mean_tt)
+     - FIGURE(fab_clk_mean_ff)
+   * - adc_clk
+     - FIGURE(adc_clk_mean_ss_early) / FIGURE(adc_clk_mean_ss_late)
+     - FIGURE(adc_clk_mean_tt)
+     - FIGURE(adc_clk_mean_ff)
+   * - scan_clk (shift)
+     - FIGURE(scan_clk_mean_ss_early) / FIGURE(scan_clk_mean_ss_late)
+     - FIGURE(scan_clk_mean_tt)
+     - FIGURE(scan_clk_mean_ff)
+
+The own clock check measured the trees of the final layout with extracted
+wires against the specification's limits (insertion at most 350 ps, skew under
+80 ps, det_clk and fab_clk means within 40 ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Release 3.0, ps
+     - det_clk
+     - fab_clk
+     - adc_clk
+     - scan_clk
+   * - Insertion at SS / FF
+     - FIGURE(det_clk_insertion_ss) / FIGURE(det_clk_insertion_ff)
+     - FIGURE(fab_clk_insertion_ss) / FIGURE(fab_clk_insertion_ff)
+     - FIGURE(adc_clk_insertion_ss) / FIGURE(adc_clk_insertion_ff)
+     - FIGURE(scan_clk_insertion_ss) / FIGURE(scan_clk_insertion_ff)
+   * - Skew at SS / FF
+     - FIGURE(det_clk_skew_ss) / FIGURE(det_clk_skew_ff)
+     - FIGURE(fab_clk_skew_ss) / FIGURE(fab_clk_skew_ff)
+     - FIGURE(adc_clk_skew_ss) / FIGURE(adc_clk_skew_ff)
+     - FIGURE(scan_clk_skew_ss) / FIGURE(scan_clk_skew_ff)
+
+The det_clk and fab_clk means at the registers lie FIGURE(det_fab_gap_ss) ps
+apart at SS and FIGURE(det_fab_gap_ff) ps at FF, against 0.5 and 6.6 ps in
+release 2.1 (run R14). A phase difference that the chip brings between the two
+clocks at the pins adds to this and must stay inside the crossings' hold
+margin. The gates' clock-to-output at SS is within about 12 ps of the leaf
+buffer they replace, and that difference was budgeted in the insertion of
+every domain. scan_clk had the least headroom, 25.6 ps at 324.4 ps in release
+2.1.
+
+Power
+-----
+
+The sign-off's power check ran the workload run on the final netlist at TT,
+with the clock pins and the gates included, against the goal of at most
+97.0 mW that was set before the first gated layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Power at TT, workload run (mW)
+     - Release 2.1 (run R14)
+     - Release 3.0
+   * - Clock network
+     - 10.330
+     - FIGURE(power_clock_mw)
+   * - Sequential
+     - 27.497
+     - FIGURE(power_sequential_mw)
+   * - Combinational
+     - 9.611
+     - FIGURE(power_combinational_mw)
+   * - Macros, stated figures included
+     - 60.150
+     - FIGURE(power_macro_mw)
+   * - **Total**
+     - **107.59**
+     - **FIGURE(power_mw)**
+
+The memories' share is their Liberty power plus the stated 3 mW for each
+fakeram7_2048x39 and 6 mW for the fakeram7_256x256, as in release 2.1, so the
+totals are estimates. With the M7 straps held at the supply, the static drop
+inside the block is FIGURE(ir_drop_vdd_pct)% on VDD and
+FIGURE(ir_drop_vss_pct)% on VSS, against 1.09% and 0.95% in release 2.1. The
+chip's grid and bumps must keep their drop to the M7 straps within the rest of
+the 2%.
+
+The hold buffers and delay cells of the final layout take
+FIGURE(hold_cell_area_pct)% of its FIGURE(cell_area_um2) µm² of standard cells.
+The own hold check kept FIGURE(own_hold_registers_ps) ps at registers and gate
+enables and FIGURE(own_hold_memory_ps) ps at memory inputs at FF, against the
+margins of 6 and 11 ps, and the sign-off read FIGURE(hold_ff_ps) ps at FF.
+
+Views
+-----
+
+The hand-off views are built by ``make views`` from the flow's own final
+database, as in release 2.0, and the targets that built release 2.1's views
+from the ECO's database are gone. The text views under views/ are those of
+release 3.0, and the sign-off's rebuilt check holds them equal to the views
+built from the layout. ``make views-check`` passed FIGURE(views_check) of its
+13 comparisons, with a largest difference of a timing model from the routed
+netlist of FIGURE(views_largest_difference_ps) ps. The abstract has the outline,
+the pin shapes and the pin order of release 2.1's (FIGURE(lef_compare)).
 
 Hand-off views
 ==============
