@@ -477,3 +477,112 @@ found later. The ECO is signed off as the variant itd_eco
      - parser unit bench, scenario short_det_reset (failed on the first
        version of the patch); mutants of that term in the parser's mutant
        list
+
+Clock gating
+============
+
+The plan of release 3.0, which infers clock gates on the enabled register banks
+of release 2.1 and lays the block out again in the same outline, was reviewed
+before the first gated layout. The review's delays and energies were
+interpolated from the kit's SS and TT tables, not timed on paths. It confirmed
+that each engine writes one metric entry and one sample entry per cycle and
+that the outline, pins and macro places can stay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CG-1
+     - serious
+     - The flow loaded only the RVT sequential library and had every gate on
+       the dont-use list, so neither the tree builder nor repair could size
+       a gate. On one 63-flop metric entry at SS, ICGx1 RVT takes about
+       314 ps, ICGx4 about 104 ps and ICGx8DC RVT about 54 to 60 ps, against
+       37 to 40 ps for the LVT leaf buffer it replaces. With ICGx8DC,
+       scan_clk's insertion goes from 324.4 to about 344 ps, and with any
+       smaller gate past 350 ps.
+     - One LVT gate family (ICGx2, ICGx4, ICGx5) is freed for the gates
+       alone, at most 32 flops a gate. ICGx5 takes 48.5 ps at 32 flops
+       against 36.8 ps for BUFx16f at its mean load, and about 12 ps is
+       budgeted in every domain's insertion, within scan_clk's 25.6 ps.
+     - gate delay table of run R15; own clock check on the first gated tree
+       and on the final layout of run FIGURE(run), insertion at most 350 ps
+       at SS in every domain
+   * - CG-2
+     - serious
+     - The tree script added a BUFx24 below every register clock net whose
+       driver is not a buffer or inverter, which is every gate, and its leaf
+       search stopped at any other cell. The gated flops would sit one level
+       below the gate, about 77 to 86 ps for the leaf and scan_clk at about
+       361 to 373 ps. Tapping the gates a level higher instead makes the
+       gate's clock lead its flops by about 86 ps, 49 ps beyond the gating
+       budget.
+     - The tree script leaves a gated net to its gate with no buffer below
+       it, takes the gate's clock pin as a leaf sink and follows gates in its
+       leaf search. The memories hang on ungated leaves only.
+     - clock depth of a gated flop on the first trial tree (root mux, three
+       BUFx24, BUFx16f, two BUFx12f, the gate, where an ungated flop of the
+       same engine has a BUFx8 leaf); own clock check on run FIGURE(run)
+   * - CG-3
+     - serious
+     - A gate's clock leads its flops by its delay, and its enable setup
+       (about 60 to 117 ps at SS) exceeds a flop's (about 36 ps), so an
+       enable loses about 100 to 140 ps against the load-enable mux it
+       replaces, where the worst setup slack was +55.8 ps. The plan both
+       required the window stores gated and excluded any bank whose enable
+       lacked the slack.
+     - A table of each candidate enable's setup slack at SS in run R14
+       before the first gated layout. A bank is gated only with that slack,
+       and a large bank without it would have its enable registered one
+       cycle earlier. Every gated bank has at least 174.6 ps against a need
+       of 70.2 ps for ICGx5, so no RTL change was needed.
+     - bank table and gating need of run R15; sign-off slack check at SS
+       with the gating checks on run FIGURE(run)
+   * - CG-4
+     - serious
+     - Merging release 2.1's testbench patch into tests/tb/itd_tb.sv makes it
+       differ from the locked copy, which was release 2.0's bench, so the lock
+       check fails on every landing and make signoff cannot pass.
+     - The top-level testbench and the three command port case folders are
+       locked again as release 2.1 ran them, before the merge.
+     - lock check on the merged tree (run R15, LOCK PASS) and the lock item
+       of every CI sign-off run
+   * - CG-5
+     - serious
+     - The plan took the cells at about 75 mW and 2 fJ a flop as the saving.
+       The memories draw about 60 mW, so the cells draw about 48 mW, and a
+       leaf gate stops only about 1.1 to 1.4 fJ a flop. The window stores
+       give about 9 to 12 mW less about 1 mW for their gates, against the
+       10.8 mW that a fixed 10% goal needs.
+     - The fixed 10% is dropped. The goal on power_mw is set from a written
+       estimate of the energy below each gate less the gates' own, with the
+       memories as the sign-off reports them, before the first gated layout,
+       and is never raised: 107.59 mW less 13.7 mW, with 3.1 mW kept,
+       97.0 mW.
+     - estimate and breakdown of run R15; sign-off power check against the
+       goal on run FIGURE(run), with power by group and unit before and after
+   * - CG-6
+     - serious
+     - The smoother's registers on its instantiated gate have enables of
+       their own (launch, transfer, stage_valid and per-slot loads). Gates
+       inferred behind that gate put them two gates deep, at least 368 ps at
+       SS against 350 ps.
+     - The smoother's registers are excluded by name, and no gate is
+       inferred behind its gate.
+     - synthesis's list of inferred gates (none in ``u_offset_smoother``);
+       own clock check of the smoother's registers on run FIGURE(run)
+   * - CG-7
+     - minor
+     - The metric store and the sample store load different entries, so the
+       plan's floor of 8,832 flops forced a minimum width of 6 bits, which
+       also gated every engine bank enabled by ``advance`` alone, loading in
+       99% of cycles and saving nothing.
+     - The floor is the 8,064 metric-store flops, and banks are chosen by
+       load fraction as well as width.
+     - bank table of run R15, with each bank's load fraction on the workload
+       run
