@@ -48,7 +48,7 @@ export DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQNx1_ASAP7
 # synchronizers and reset synchronizers and the registers behind the smoother's own gate
 # are never gated.
 export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_L
-export CLOCK_GATE_MAX_BITS = 32
+export CLOCK_GATE_MAX_BITS = 24
 export CLOCK_GATED_BANKS = g_engine*u_trellis_engine/u_metric_store.entries* \
   g_engine*u_trellis_engine/u_sample_store.entries* \
   g_engine*u_trellis_engine/u_window_fetch.u_*_stream.buffer_data* \
@@ -64,9 +64,11 @@ export CLOCK_GATED_BANKS = g_engine*u_trellis_engine/u_metric_store.entries* \
   u_llr_store/g_writer*u_writer_queue.a_* u_llr_store/g_writer*u_writer_queue.b_* \
   u_llr_store/g_writer*u_writer_queue.c_* u_output_stage/u_beat_fifo.storage*
 # Sizes by flop count, from the kit's SS tables at 0.45 fF of clock pin and 0.12 fF of
-# leaf wire a flop: ICGx5 takes 48.5 ps at 32 flops, 12 ps more than the BUFx16f leaf
+# leaf wire a flop: ICGx5 takes 43.6 ps at 24 flops, 7 ps more than the BUFx16f leaf
 # buffer at its mean load in release 2.1, and the smaller sizes stay within 5 ps of that.
-export CLOCK_GATE_SIZES = 8 ICGx2_ASAP7_75t_L 16 ICGx4_ASAP7_75t_L 32 ICGx5_ASAP7_75t_L
+# At 32 flops a gate the first gated layout broke the 60 ps clock slew limit at TT on 53
+# metric-store flops, so a 63-bit entry takes three gates of 21.
+export CLOCK_GATE_SIZES = 8 ICGx2_ASAP7_75t_L 16 ICGx4_ASAP7_75t_L 24 ICGx5_ASAP7_75t_L
 export CLOCK_GATE_EXCLUDED = u_ingest/u_adc_fifo.port_* u_output_stage/u_command_parser.port_* \
   u_output_stage/u_port.* u_wb_pipe/* u_ingest/u_adc_fifo.*_sync.* u_*_reset_sync.* u_offset_smoother/*
 
