@@ -77,3 +77,21 @@ proc report_timing_by_clock_and_unit {report} {
   }
   close $out
 }
+
+# repair slew and load with scan_en free
+# Case analysis holds scan_en in both modes, which hides the slew of its tree from the
+# repair, while the sign-off times that slew all the same. The tree also reaches every
+# clock gate's test enable. The case analysis comes back after the repair.
+proc repair_design_with_scan_enable {args} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+  }
+  set_mode func
+  repair_design {*}$args
+  set_mode func
+  set_case_analysis 0 [get_ports scan_en]
+  set_mode shift
+  set_case_analysis 1 [get_ports scan_en]
+  set_mode func
+}

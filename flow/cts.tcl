@@ -288,7 +288,7 @@ foreach corner {slow fast} {
 
 # repair limits, setup and hold at both corners
 puts "cts: repairing slew, load and fanout"
-repair_design -case_ports
+repair_design_with_scan_enable -case_ports
 puts "cts: repairing setup"
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 set before [llength [$block getInsts]]

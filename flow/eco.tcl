@@ -56,11 +56,10 @@ foreach inst [$block getInsts] {
 }
 
 # pad the ends below the margin, keeping the routes of everything else
-# Slew is mended first on the extracted wires. The scan enable's tree, which now also
-# reaches every clock gate, came out up to 45 ps over the 320 ps limit on them while its
-# estimate had passed.
+# Slew is mended first on the extracted wires, where the scan enable's tree came out up to
+# 100 ps over the 320 ps limit.
 global_route -start_incremental
-repair_design -case_ports -slew_margin 10
+repair_design_with_scan_enable -case_ports -slew_margin 10
 repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) -hold_missed_only
 detailed_placement
 global_connect

@@ -31,7 +31,7 @@ estimate_parasitics -global_routing
 
 # repair what the routes stretched
 puts "route: repairing on global routes"
-repair_design -case_ports -slew_margin 10
+repair_design_with_scan_enable -case_ports -slew_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 set before [llength [$block getInsts]]
 # Pad only the ends that miss the margin, as after the clock tree.
