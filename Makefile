@@ -156,8 +156,10 @@ gds: $(RESULTS_DIR)/6_final.gds
 $(RESULTS_DIR)/6_final_picture.inputs: $(RESULTS_DIR)/6_final.def flow/picture.py flow/settings.mk
 $(PICTURE): $(RESULTS_DIR)/6_final_picture.inputs
 	@echo "make: layout picture"
+	@awk '$$1 == "-" && $$3 ~ /^ICG/ { print $$2 }' $(RESULTS_DIR)/6_final.def > $(RESULTS_DIR)/clock_gates.txt
 	@$(PYTHON_EXE) flow/picture.py --def $(RESULTS_DIR)/6_final.def \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --width $(PICTURE_WIDTH) --out $@ \
+	  --mark $(RESULTS_DIR)/clock_gates.txt --mark-label "clock gates" \
 	  > $(RESULTS_DIR)/6_final_picture.log 2>&1 || { tail -20 $(RESULTS_DIR)/6_final_picture.log; exit 1; }
 	@grep '^picture: ' $(RESULTS_DIR)/6_final_picture.log
 picture: $(PICTURE)
