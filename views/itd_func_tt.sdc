@@ -46,28 +46,28 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fa
 
 # budgets from the mean clock arrival at the registers
 set_propagated_clock [all_clocks]
-# The mean det_clk arrival at the registers is 196.6 ps early and 234.4 ps late at TT.
-# The mean fab_clk arrival at the registers is 202.9 ps early and 238.0 ps late at TT.
-# The mean adc_clk arrival at the registers is 188.4 ps early and 229.6 ps late at TT.
+# The mean det_clk arrival at the registers is 195.4 ps early and 234.2 ps late at TT.
+# The mean fab_clk arrival at the registers is 195.4 ps early and 228.9 ps late at TT.
+# The mean adc_clk arrival at the registers is 184.3 ps early and 224.5 ps late at TT.
 
 # ADC interface, west
 set adc_inputs [get_ports {adc_data[*] adc_valid}]
-set_input_delay -clock adc_clk -max 1259.6 $adc_inputs
-set_input_delay -clock adc_clk -min 248.4 $adc_inputs
+set_input_delay -clock adc_clk -max 1254.5 $adc_inputs
+set_input_delay -clock adc_clk -min 244.3 $adc_inputs
 
 # command and LLR interfaces, east
 set east_inputs [get_ports {cmd_data[*] cmd_valid llr_ready}]
 set east_outputs [get_ports {cmd_ready llr_data[*] llr_last llr_drop llr_valid}]
-set_input_delay -clock fab_clk -max 1038.0 $east_inputs
-set_input_delay -clock fab_clk -min 242.9 $east_inputs
-set_output_delay -clock fab_clk -max 797.1 $east_outputs
-set_output_delay -clock fab_clk -min -268.0 $east_outputs
+set_input_delay -clock fab_clk -max 1028.9 $east_inputs
+set_input_delay -clock fab_clk -min 235.4 $east_inputs
+set_output_delay -clock fab_clk -max 804.6 $east_outputs
+set_output_delay -clock fab_clk -min -258.9 $east_outputs
 
 # write-back pass-through, north to south
-set_input_delay -clock fab_clk -max 938.0 [get_ports {wb_in[*]}]
-set_input_delay -clock fab_clk -min 222.9 [get_ports {wb_in[*]}]
-set_output_delay -clock fab_clk -max 497.1 [get_ports {wb_out[*]}]
-set_output_delay -clock fab_clk -min -218.0 [get_ports {wb_out[*]}]
+set_input_delay -clock fab_clk -max 928.9 [get_ports {wb_in[*]}]
+set_input_delay -clock fab_clk -min 215.4 [get_ports {wb_in[*]}]
+set_output_delay -clock fab_clk -max 504.6 [get_ports {wb_out[*]}]
+set_output_delay -clock fab_clk -min -208.9 [get_ports {wb_out[*]}]
 
 # scan ports
 # The chains are idle in this mode, but each scan_in and scan_out still reaches the first
@@ -75,18 +75,18 @@ set_output_delay -clock fab_clk -min -218.0 [get_ports {wb_out[*]}]
 # chains 0 to 5 on det_clk, 6 on fab_clk and 7 on adc_clk.
 set det_chains_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set det_chains_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_input_delay -clock det_clk -max 534.4 $det_chains_in
-set_input_delay -clock det_clk -min 246.6 $det_chains_in
-set_output_delay -clock det_clk -max 103.4 $det_chains_out
-set_output_delay -clock det_clk -min -234.4 $det_chains_out
-set_input_delay -clock fab_clk -max 538.0 [get_ports {scan_in[6]}]
-set_input_delay -clock fab_clk -min 252.9 [get_ports {scan_in[6]}]
-set_output_delay -clock fab_clk -max 97.1 [get_ports {scan_out[6]}]
-set_output_delay -clock fab_clk -min -238.0 [get_ports {scan_out[6]}]
-set_input_delay -clock adc_clk -max 529.6 [get_ports {scan_in[7]}]
-set_input_delay -clock adc_clk -min 238.4 [get_ports {scan_in[7]}]
-set_output_delay -clock adc_clk -max 111.6 [get_ports {scan_out[7]}]
-set_output_delay -clock adc_clk -min -229.6 [get_ports {scan_out[7]}]
+set_input_delay -clock det_clk -max 534.2 $det_chains_in
+set_input_delay -clock det_clk -min 245.4 $det_chains_in
+set_output_delay -clock det_clk -max 104.6 $det_chains_out
+set_output_delay -clock det_clk -min -234.2 $det_chains_out
+set_input_delay -clock fab_clk -max 528.9 [get_ports {scan_in[6]}]
+set_input_delay -clock fab_clk -min 245.4 [get_ports {scan_in[6]}]
+set_output_delay -clock fab_clk -max 104.6 [get_ports {scan_out[6]}]
+set_output_delay -clock fab_clk -min -228.9 [get_ports {scan_out[6]}]
+set_input_delay -clock adc_clk -max 524.5 [get_ports {scan_in[7]}]
+set_input_delay -clock adc_clk -min 234.3 [get_ports {scan_in[7]}]
+set_output_delay -clock adc_clk -max 115.7 [get_ports {scan_out[7]}]
+set_output_delay -clock adc_clk -min -224.5 [get_ports {scan_out[7]}]
 
 # asynchronous resets
 # Each raw reset goes only to the two flops of its reset_sync, which settle it, so the
