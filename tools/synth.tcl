@@ -71,6 +71,13 @@ set_keep_hierarchy {
   clock_mux clock_gate
 }
 
+# At three engines the engines are built within the top's own build, where synthesis
+# takes no enable for a gate. Built once, as they are at four engines, they get their
+# gates.
+if {$num_engines eq "3"} {
+  set_keep_hierarchy -ports trellis_engine
+}
+
 read_rtl -top itd {*}$parameters $sources
 read_sdc -read_dir /opt/signoff $sdc
 
