@@ -17,6 +17,7 @@ define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 set_mode func
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # print the worst hold slack of each fast scene
 proc report_fast_hold {when} {
@@ -61,6 +62,38 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design_with_scan_enable -case_ports -slew_margin 10
 repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) -hold_missed_only
+
+# pad each memory input under the memory aim with a buffer beside its pin
+# The sign-off's extraction read a sample memory's write-data input 5 ps under this
+# session's on the first release 3.0 build (7.6 ps against the specification's 11 ps), so
+# the memory inputs are padded up to an aim above the margin, one buffer each.
+set memory_inputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal] || [$term getNet] eq "NULL" || [[$term getMTerm] getName] eq "clk"} continue
+    lappend memory_inputs "[$inst getName]/[[$term getMTerm] getName]"
+  }
+}
+set padded 0
+foreach scene {fast shift_fast} {
+  set ends [find_timing_paths -path_delay min -scenes $scene -to [get_pins $memory_inputs] \
+    -group_path_count [llength $memory_inputs] -endpoint_path_count 1 -slack_max $::env(MEMORY_HOLD_AIM)]
+  foreach end $ends {
+    set pin [$end pin]
+    set name [get_full_name $pin]
+    set term [$block findITerm $name]
+    set box [$term getBBox]
+    set buffer_name [regsub -all {[][/.$]} $name _]_hold
+    if {[$block findInst $buffer_name] ne "NULL"} continue
+    insert_buffer -load_pins [get_pins $name] -buffer_cell $::env(MEMORY_HOLD_BUFFER) \
+      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    puts [format "eco: %s padded at %.1f ps in %s" $name [sta::time_sta_ui [$end slack]] $scene]
+    incr padded
+  }
+}
+puts "eco: $padded memory inputs padded"
 detailed_placement
 global_connect
 

@@ -151,6 +151,11 @@ export HOLD_SLACK_MARGIN = 15
 # The repair on the routed wires aims 3 ps above the specification's 11 ps at the
 # memory pins, for the estimated wires of the nets that it adds.
 export HOLD_ECO_MARGIN = 14
+# Memory inputs are padded beside their pins up to this aim on the routed wires, 7 ps
+# above the specification's 11 ps, because the sign-off's extraction read one of them 5 ps
+# lower than the flow's.
+export MEMORY_HOLD_AIM = 18
+export MEMORY_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 # The east outputs keep 20 ps more for the budgets of the hand-off constraints.
 export OUTPUT_HOLD_PAD = 20
 export CTS_MATCH = 10

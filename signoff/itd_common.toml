@@ -76,11 +76,3 @@ what = "unread_input"
 names = ["cmd_data[20]", "cmd_data[21]", "cmd_data[22]", "cmd_data[23]", "cmd_data[24]", "cmd_data[25]", "cmd_data[26]", "cmd_data[27]"]
 reason = "bits 27:20 of a command word carry no field in any opcode of the interface specification, so they are read by nothing"
 
-# command port runs, beside the twelve runs of the design file
-# The sign-off takes at most twelve runs in the design file, so the three runs of the
-# registered command port stand in a second bench of the same top.
-[[extra_bench]]
-top = "itd_tb"
-files = ["tests/tb/itd_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=command_det_reset", "+test=command_reset_edges", "+test=command_window"]

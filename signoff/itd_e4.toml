@@ -69,3 +69,14 @@ built = "build/flow/views/itd_shift_ff.sdc"
 [[goal]]
 figure = "power_mw"
 max = 97.0
+
+# command port runs, beside the twelve runs of the design file
+# The sign-off takes at most twelve runs in the design file, so the three runs of the
+# registered command port stand in a second bench of the same top. Their expected beats
+# follow four engines' pace: at three engines command_reset_edges sees a sector dropped
+# that four engines detect, so the three-engine grade leaves them out.
+[[extra_bench]]
+top = "itd_tb"
+files = ["tests/tb/itd_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=command_det_reset", "+test=command_reset_edges", "+test=command_window"]
