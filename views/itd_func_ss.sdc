@@ -46,7 +46,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fa
 
 # budgets from the mean clock arrival at the registers
 set_propagated_clock [all_clocks]
-# The mean det_clk arrival at the registers is 258.6 ps early and 314.0 ps late at SS.
+# The mean det_clk arrival at the registers is 260.1 ps early and 312.5 ps late at SS.
 # The mean fab_clk arrival at the registers is 253.5 ps early and 298.7 ps late at SS.
 # The mean adc_clk arrival at the registers is 243.5 ps early and 297.1 ps late at SS.
 
@@ -75,10 +75,10 @@ set_output_delay -clock fab_clk -min -278.7 [get_ports {wb_out[*]}]
 # chains 0 to 5 on det_clk, 6 on fab_clk and 7 on adc_clk.
 set det_chains_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set det_chains_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_input_delay -clock det_clk -max 614.0 $det_chains_in
-set_input_delay -clock det_clk -min 308.6 $det_chains_in
-set_output_delay -clock det_clk -max 41.4 $det_chains_out
-set_output_delay -clock det_clk -min -314.0 $det_chains_out
+set_input_delay -clock det_clk -max 612.5 $det_chains_in
+set_input_delay -clock det_clk -min 310.1 $det_chains_in
+set_output_delay -clock det_clk -max 39.9 $det_chains_out
+set_output_delay -clock det_clk -min -312.5 $det_chains_out
 set_input_delay -clock fab_clk -max 598.7 [get_ports {scan_in[6]}]
 set_input_delay -clock fab_clk -min 303.5 [get_ports {scan_in[6]}]
 set_output_delay -clock fab_clk -max 46.5 [get_ports {scan_out[6]}]
