@@ -169,3 +169,23 @@ without fill and taps.
      - n/a
      - n/a
      - n/a
+   * - R16
+     - cc21b8c to b65c175, main checkout
+     - first gated layouts: a whole sign-off (clocks and electrical failed)
+       and two trials judged on clocks, electrical and slack
+     - +33.1 (sign-off)
+     - 0
+     - +11.2 (sign-off, FF)
+     - 0
+     - 0
+     - 14,143
+   * - R17
+     - 10aa08e, clean clone, ``make signoff``
+     - whole sign-off passed (28); own hold check failed on one memory input
+       at FF (7.7 ps against 11 ps)
+     - +45.9 (sign-off)
+     - 0
+     - +7.6 (sign-off, FF)
+     - 0
+     - 0
+     - 14,141
