@@ -1326,22 +1326,22 @@ are never gated (CLOCK_GATE_EXCLUDED).
    * - ``forward_command``, ``forward_levels``, ``backward_command``,
        ``backward_levels``
      - 218 of 240
-     - up to 32 flops a gate
+     - up to 24 flops a gate
      - 0.0309
      - 219.2
    * - ``backward_start``
      - 80
-     - up to 32 flops a gate
+     - up to 24 flops a gate
      - 0.0309
      - 214.0
    * - ``llr_wr_*``
      - 51
-     - up to 32 flops a gate
+     - up to 24 flops a gate
      - 0.0547
      - 299.5
    * - ``tail_*``
      - 35
-     - up to 32 flops a gate
+     - up to 24 flops a gate
      - 0.0219
      - 301.7
    * - ``st_sum``
@@ -1350,8 +1350,9 @@ are never gated (CLOCK_GATE_EXCLUDED).
      - 0.0109
      - 179.6
 
-Over the four engines synthesis puts 460 gates over 11,541 flops, the 8,064
-metric-store flops among them. The load fraction is the share of det_clk cycles
+Over the four engines synthesis puts 608 gates over 11,541 flops, the 8,064
+metric-store flops among them, three gates of 21 flops on each 63-bit metric
+entry. The load fraction is the share of det_clk cycles
 in which one entry or bank loads (``scripts/bank_loads.sh``), and the enable
 slack is the worst setup slack at SS in run R14 into the bank's load-enable
 mux select (``scripts/enable_slack.tcl``). Run R15 gives the whole bank table.
@@ -1391,8 +1392,9 @@ stay flops with load-enable muxes:
        inferred behind it would put them two gates deep, at least 368 ps of
        insertion at SS against 350 ps.
 
-Synthesis infers every gate as ``ICGx5_ASAP7_75t_L``, with at most 32 flops a
-gate (CLOCK_GATE_MAX_BITS). Placement sets each gate at the centre of its flops
+Synthesis infers every gate as ``ICGx5_ASAP7_75t_L``, with at most 24 flops a
+gate (CLOCK_GATE_MAX_BITS). At 32 flops a gate the first gated layout broke the
+60 ps clock slew limit at TT on 53 metric-store flops (run R16). Placement sets each gate at the centre of its flops
 and sizes it by their count within the same LVT family (CLOCK_GATE_SIZES).
 
 .. list-table::
@@ -1405,12 +1407,14 @@ and sizes it by their count within the same LVT family (CLOCK_GATE_SIZES).
      - ``ICGx2_ASAP7_75t_L``
    * - 9 to 16
      - ``ICGx4_ASAP7_75t_L``
-   * - 17 to 32
+   * - 17 to 24
      - ``ICGx5_ASAP7_75t_L``
 
 The flops stay RVT. Every other LVT sequential cell, the DC gates and the RVT
-gates are on the dont-use list. The smoother's gate stays an
-``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper.
+gates are on the dont-use list of synthesis. The smoother's gate stays behind
+the ``clock_gate`` wrapper. Synthesis maps it to ``ICGx1_ASAP7_75t_R``, and the
+layout's repair may resize it, and any inferred gate, within the LVT ICGx1 to
+ICGx5 family.
 
 The gate's clock leads its flops by the gate's own delay, and its enable setup
 is longer than a flop's D setup, so an enable loses against the load-enable mux
@@ -1666,11 +1670,16 @@ buffer that it replaces, taken from the kit's SS tables (run R15).
    * - ``ICGx5_ASAP7_75t_L`` at 32 flops
      - 18.3
      - 48.5
+   * - ``ICGx5_ASAP7_75t_L`` at 24 flops
+     - 13.7
+     - 43.6
    * - ``ICGx5_ASAP7_75t_L`` at 16 flops
      - 9.2
      - 38.4
 
-About 12 ps is budgeted in the insertion of every domain. det_clk's insertion
+About 12 ps is budgeted in the insertion of every domain, the gate at its
+largest load of 32 flops. With at most 24 flops a gate the difference is about
+7 ps. det_clk's insertion
 is set by the latest memory clock pin (319.2 ps at SS in run R11), which hangs
 on an ungated leaf, and its registers saw the clock at 282.6 to 297.4 ps, so
 the gated flops stay below the memories. scan_clk reached 324.4 ps in release
