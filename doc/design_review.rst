@@ -512,7 +512,7 @@ that the outline, pins and macro places can stay.
        against 36.8 ps for BUFx16f at its mean load, and about 12 ps is
        budgeted in every domain's insertion, within scan_clk's 25.6 ps.
      - gate delay table of run R15; own clock check on the first gated tree
-       and on the final layout of run FIGURE(run), insertion at most 350 ps
+       and on the final layout of run R18, insertion at most 350 ps
        at SS in every domain
    * - CG-2
      - serious
@@ -528,7 +528,7 @@ that the outline, pins and macro places can stay.
        leaf search. The memories hang on ungated leaves only.
      - clock depth of a gated flop on the first trial tree (root mux, three
        BUFx24, BUFx16f, two BUFx12f, the gate, where an ungated flop of the
-       same engine has a BUFx8 leaf); own clock check on run FIGURE(run)
+       same engine has a BUFx8 leaf); own clock check on run R18
    * - CG-3
      - serious
      - A gate's clock leads its flops by its delay, and its enable setup
@@ -543,7 +543,7 @@ that the outline, pins and macro places can stay.
        cycle earlier. Every gated bank has at least 174.6 ps against a need
        of 70.2 ps for ICGx5, so no RTL change was needed.
      - bank table and gating need of run R15; sign-off slack check at SS
-       with the gating checks on run FIGURE(run)
+       with the gating checks on run R18
    * - CG-4
      - serious
      - Merging release 2.1's testbench patch into tests/tb/itd_tb.sv makes it
@@ -566,7 +566,7 @@ that the outline, pins and macro places can stay.
        and is never raised: 107.59 mW less 13.7 mW, with 3.1 mW kept,
        97.0 mW.
      - estimate and breakdown of run R15; sign-off power check against the
-       goal on run FIGURE(run), with power by group and unit before and after
+       goal on run R18, with power by group and unit before and after
    * - CG-6
      - serious
      - The smoother's registers on its instantiated gate have enables of
@@ -576,7 +576,7 @@ that the outline, pins and macro places can stay.
      - The smoother's registers are excluded by name, and no gate is
        inferred behind its gate.
      - synthesis's list of inferred gates (none in ``u_offset_smoother``);
-       own clock check of the smoother's registers on run FIGURE(run)
+       own clock check of the smoother's registers on run R18
    * - CG-7
      - minor
      - The metric store and the sample store load different entries, so the

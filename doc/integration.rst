@@ -427,9 +427,9 @@ Release 3.0
 Release 3.0 has the function of release 2.1 and the same outline, pins, macro
 places and supply straps, so the abstract that you place is release 2.1's. It
 saves power with integrated clock gates that synthesis infers on the enabled
-register banks that load in few cycles, 460 gates over 11,541 flops of the
+register banks that load in few cycles, 608 gates over 11,541 flops of the
 trellis engines, all in det_clk. The block is laid out again from synthesis in
-run FIGURE(run), and every figure of this section comes from that run.
+run R18, and every figure of this section comes from that run.
 
 Clock means
 -----------
@@ -450,21 +450,21 @@ in their comments and the timing models contain in their arcs.
      - TT (ps)
      - FF (ps)
    * - det_clk
-     - FIGURE(det_clk_mean_ss_early) / FIGURE(det_clk_mean_ss_late)
-     - FIGURE(det_clk_mean_tt)
-     - FIGURE(det_clk_mean_ff)
+     - 260.1 / 312.5
+     - 195.0 / 234.6
+     - 159.2 / 190.0
    * - fab_clk
-     - FIGURE(fab_clk_mean_ss_early) / FIGURE(fab_clk_mean_ss_late)
-     - FIGURE(fab_clk_mean_tt)
-     - FIGURE(fab_clk_mean_ff)
+     - 253.5 / 298.7
+     - 195.4 / 228.9
+     - 161.9 / 189.4
    * - adc_clk
-     - FIGURE(adc_clk_mean_ss_early) / FIGURE(adc_clk_mean_ss_late)
-     - FIGURE(adc_clk_mean_tt)
-     - FIGURE(adc_clk_mean_ff)
+     - 243.5 / 297.1
+     - 184.3 / 224.6
+     - 151.3 / 184.5
    * - scan_clk (shift)
-     - FIGURE(scan_clk_mean_ss_early) / FIGURE(scan_clk_mean_ss_late)
-     - FIGURE(scan_clk_mean_tt)
-     - FIGURE(scan_clk_mean_ff)
+     - 263.6 / 321.0
+     - 197.4 / 240.4
+     - 161.9 / 194.0
 
 The own clock check measured the trees of the final layout with extracted
 wires against the specification's limits (insertion at most 350 ps, skew under
@@ -480,18 +480,18 @@ wires against the specification's limits (insertion at most 350 ps, skew under
      - adc_clk
      - scan_clk
    * - Insertion at SS / FF
-     - FIGURE(det_clk_insertion_ss) / FIGURE(det_clk_insertion_ff)
-     - FIGURE(fab_clk_insertion_ss) / FIGURE(fab_clk_insertion_ff)
-     - FIGURE(adc_clk_insertion_ss) / FIGURE(adc_clk_insertion_ff)
-     - FIGURE(scan_clk_insertion_ss) / FIGURE(scan_clk_insertion_ff)
+     - 306.3 / 189.4
+     - 284.0 / 180.5
+     - 271.6 / 168.8
+     - 312.4 / 192.5
    * - Skew at SS / FF
-     - FIGURE(det_clk_skew_ss) / FIGURE(det_clk_skew_ff)
-     - FIGURE(fab_clk_skew_ss) / FIGURE(fab_clk_skew_ff)
-     - FIGURE(adc_clk_skew_ss) / FIGURE(adc_clk_skew_ff)
-     - FIGURE(scan_clk_skew_ss) / FIGURE(scan_clk_skew_ff)
+     - 31.1 / 22.2
+     - 16.3 / 10.0
+     - 3.9 / 2.3
+     - 38.6 / 22.2
 
-The det_clk and fab_clk means at the registers lie FIGURE(det_fab_gap_ss) ps
-apart at SS and FIGURE(det_fab_gap_ff) ps at FF, against 0.5 and 6.6 ps in
+The det_clk and fab_clk means at the registers lie 8.2 ps
+apart at SS and 1.6 ps at FF, against 0.5 and 6.6 ps in
 release 2.1 (run R14). A phase difference that the chip brings between the two
 clocks at the pins adds to this and must stay inside the crossings' hold
 margin. The gates' clock-to-output at SS is within about 12 ps of the leaf
@@ -515,33 +515,33 @@ with the clock pins and the gates included, against the goal of at most
      - Release 3.0
    * - Clock network
      - 10.330
-     - FIGURE(power_clock_mw)
+     - 7.967
    * - Sequential
      - 27.497
-     - FIGURE(power_sequential_mw)
+     - 16.720
    * - Combinational
      - 9.611
-     - FIGURE(power_combinational_mw)
+     - 7.994
    * - Macros, stated figures included
      - 60.150
-     - FIGURE(power_macro_mw)
+     - 60.120
    * - **Total**
      - **107.59**
-     - **FIGURE(power_mw)**
+     - **92.80**
 
 The memories' share is their Liberty power plus the stated 3 mW for each
 fakeram7_2048x39 and 6 mW for the fakeram7_256x256, as in release 2.1, so the
 totals are estimates. With the M7 straps held at the supply, the static drop
-inside the block is FIGURE(ir_drop_vdd_pct)% on VDD and
-FIGURE(ir_drop_vss_pct)% on VSS, against 1.09% and 0.95% in release 2.1. The
+inside the block is 0.64% on VDD and
+0.65% on VSS, against 1.09% and 0.95% in release 2.1. The
 chip's grid and bumps must keep their drop to the M7 straps within the rest of
 the 2%.
 
 The hold buffers and delay cells of the final layout take
-FIGURE(hold_cell_area_pct)% of its FIGURE(cell_area_um2) µm² of standard cells.
-The own hold check kept FIGURE(own_hold_registers_ps) ps at registers and gate
-enables and FIGURE(own_hold_memory_ps) ps at memory inputs at FF, against the
-margins of 6 and 11 ps, and the sign-off read FIGURE(hold_ff_ps) ps at FF.
+0.6% of its 14,145 µm² of standard cells.
+The own hold check kept 14.0 ps at registers and gate
+enables and 14.8 ps at memory inputs at FF, against the
+margins of 6 and 11 ps, and the sign-off read 12.6 ps at FF.
 
 Views
 -----
@@ -550,10 +550,10 @@ The hand-off views are built by ``make views`` from the flow's own final
 database, as in release 2.0, and the targets that built release 2.1's views
 from the ECO's database are gone. The text views under views/ are those of
 release 3.0, and the sign-off's rebuilt check holds them equal to the views
-built from the layout. ``make views-check`` passed FIGURE(views_check) of its
+built from the layout. ``make views-check`` passed 13 of its
 13 comparisons, with a largest difference of a timing model from the routed
-netlist of FIGURE(views_largest_difference_ps) ps. The abstract has the outline,
-the pin shapes and the pin order of release 2.1's (FIGURE(lef_compare)).
+netlist of 0.59 ps. The abstract has the outline,
+the pin shapes and the pin order of release 2.1's (make views writes a LEF byte for byte equal to release 2.1's committed one).
 
 Hand-off views
 ==============

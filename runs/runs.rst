@@ -189,3 +189,23 @@ without fill and taps.
      - 0
      - 0
      - 14,141
+   * - R18
+     - f6b3514, clean clone, ``make signoff``
+     - release build of 3.0: whole sign-off passed (28), own checks 0 of 8
+       failed, views check 0 of 13 failed
+     - +45.9 (sign-off)
+     - 0
+     - +12.6 (sign-off, FF)
+     - 0
+     - 0
+     - 14,145
+   * - R19
+     - f6b3514, clean clone, ``make signoff NUM_ENGINES=3``
+     - three-engine grade: SIGNOFF OPEN itd-e3 (26 passed, only the two
+       throughput goals open), own checks 0 of 8 failed, views check 0 failed
+     - +69.8 (sign-off)
+     - 0
+     - +13.3 (sign-off, FF)
+     - 0
+     - 0
+     - 11,205
