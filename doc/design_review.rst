@@ -506,8 +506,8 @@ that the outline, pins and macro places can stay.
        37 to 40 ps for the LVT leaf buffer it replaces. With ICGx8DC,
        scan_clk's insertion goes from 324.4 to about 344 ps, and with any
        smaller gate past 350 ps.
-     - One LVT gate family (ICGx2, ICGx4, ICGx5) is freed for the gates
-       alone, at most 24 flops a gate (32 broke the clock slew limit at TT
+     - One LVT gate family (ICGx1 to ICGx5, sized ICGx2, ICGx4 and ICGx5 at
+       placement) is freed for the gates alone, at most 24 flops a gate (32 broke the clock slew limit at TT
        in run R16). ICGx5 takes 48.5 ps at 32 flops
        against 36.8 ps for BUFx16f at its mean load, and about 12 ps is
        budgeted in every domain's insertion, within scan_clk's 25.6 ps.
