@@ -90,8 +90,15 @@ Not run
 
 The release bars (``signoff run ... --release``) were not run on this build:
 two whole sign-offs do not fit in memory beside each other, and the time left
-went to the three-engine grade. The DRC draws beyond the default one are in
-the README with their run.
+went to the three-engine grade. DRC draws
+---------
+
+Besides the default draw of the sign-off, ``signoff run signoff/itd.toml
+--only drc --seed 11`` and ``--seed 12`` ran on R18's build (27 min each,
+beside the CI run of commit 4fcb104). Each read 180 of the die's 900 windows
+and found 0 judged violations. Of the 540 windows, 293 are distinct, counted
+by comparing the window layouts that the deck read with their date stamps left
+out; the other 607 windows were not read.
 
 Three-engine grade (R19)
 ------------------------
