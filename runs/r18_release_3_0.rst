@@ -115,3 +115,14 @@ beside R18, with the same gating settings (486 gates):
 Open are only its two throughput goals, 24,704 cycles per sector and 1 of 4
 sectors dropped, as listed in signoff/pending. Setup +69.8 ps at SS, hold
 +13.3 ps at FF, 84.50 mW at TT, 63,927 synthesized cells.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit 79541cf with an empty HOME, on an
+otherwise idle machine, passed in 11 min 36 s, within the 20-minute aim. Two
+earlier runs beside other work took 16 min 16 s (ceb45e3, beside R18's
+layout) and 24 min 1 s (4fcb104, beside two DRC draws). A first idle attempt
+stopped on a full disk: one parser mutant's bench could not be built, and the
+mutant script counted that as its own error, not as a catch. Old build folders
+were removed and the run repeated.
