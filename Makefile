@@ -59,25 +59,31 @@ $(RESULTS_DIR)/3_1_place_gp.odb: $(RESULTS_DIR)/3_1_place_gp.inputs
 	@echo "make: global placement"
 	@$(call layout,flow/place.tcl,$(RESULTS_DIR)/3_1_place_gp.log)
 
+# spare-cell groups, set among the globally placed cells
+$(RESULTS_DIR)/3_1_spares.inputs: $(RESULTS_DIR)/3_1_place_gp.odb flow/spares.tcl $(FLOW_COMMON)
+$(RESULTS_DIR)/3_1_spares.odb: $(RESULTS_DIR)/3_1_spares.inputs
+	@echo "make: spare cells"
+	@$(call layout,flow/spares.tcl,$(RESULTS_DIR)/3_1_spares.log)
+
 # repair and detailed placement
-$(RESULTS_DIR)/3_2_place.inputs: $(RESULTS_DIR)/3_1_place_gp.odb flow/detail_place.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+$(RESULTS_DIR)/3_2_place.inputs: $(RESULTS_DIR)/3_1_spares.odb flow/detail_place.tcl $(CONSTRAINTS) $(FLOW_COMMON)
 $(RESULTS_DIR)/3_2_place.odb: $(RESULTS_DIR)/3_2_place.inputs
 	@echo "make: detailed placement"
 	@$(call layout,flow/detail_place.tcl,$(RESULTS_DIR)/3_2_place.log)
 
 place: $(RESULTS_DIR)/3_2_place.odb
 
-# checks of the globally placed design
-$(RESULTS_DIR)/3_1_check.inputs: $(RESULTS_DIR)/3_1_place_gp.odb flow/check.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+# checks of the globally placed design with its spare cells
+$(RESULTS_DIR)/3_1_check.inputs: $(RESULTS_DIR)/3_1_spares.odb flow/check.tcl $(CONSTRAINTS) $(FLOW_COMMON)
 $(RESULTS_DIR)/3_1_check.log: $(RESULTS_DIR)/3_1_check.inputs
 	@echo "make: checks of the global placement"
-	@CHECK_STAGE=3_1_place_gp CHECK_GRID_AS_FLOORPLAN=1 $(call layout,flow/check.tcl,$@.new) && mv $@.new $@
+	@CHECK_STAGE=3_1_spares CHECK_GRID_AS_FLOORPLAN=1 $(call layout,flow/check.tcl,$@.new) && mv $@.new $@
 
-$(RESULTS_DIR)/3_1_floorplan_check.inputs: $(RESULTS_DIR)/3_1_place_gp.odb $(RESULTS_DIR)/2_1_floorplan.odb \
+$(RESULTS_DIR)/3_1_floorplan_check.inputs: $(RESULTS_DIR)/3_1_spares.odb $(RESULTS_DIR)/2_1_floorplan.odb \
   scripts/check_floorplan.py flow/settings.mk
 $(RESULTS_DIR)/3_1_floorplan_check.log: $(RESULTS_DIR)/3_1_floorplan_check.inputs
 	@echo "make: floorplan and scan targets"
-	@python3 scripts/check_floorplan.py --def $(RESULTS_DIR)/3_1_place_gp.def \
+	@python3 scripts/check_floorplan.py --def $(RESULTS_DIR)/3_1_spares.def \
 	  --floorplan $(RESULTS_DIR)/2_1_floorplan.def --settings flow/settings.mk > $@.new || { cat $@.new; exit 1; }
 	@cat $@.new; mv $@.new $@
 
@@ -109,7 +115,7 @@ ci-units:
 # constraints and taps of the placed design
 ci-early: ci-flow
 	@echo "make: early sign-off of the placed design"
-	signoff run signoff/itd.toml --early $(RESULTS_DIR)/3_1_place_gp.def --out build/signoff/early
+	signoff run signoff/itd.toml --early $(RESULTS_DIR)/3_1_spares.def --out build/signoff/early
 
 .PHONY: cts route eco final gds picture floorplan-picture signoff
 
@@ -156,9 +162,11 @@ gds: $(RESULTS_DIR)/6_final.gds
 $(RESULTS_DIR)/6_final_picture.inputs: $(RESULTS_DIR)/6_final.def flow/picture.py flow/settings.mk
 $(PICTURE): $(RESULTS_DIR)/6_final_picture.inputs
 	@echo "make: layout picture"
+	@awk '$$1 == "-" && $$2 ~ /^$(SPARE_PREFIX)/ { print $$2 }' $(RESULTS_DIR)/6_final.def > $(RESULTS_DIR)/spare_cells.txt
 	@awk '$$1 == "-" && $$3 ~ /^ICG/ { print $$2 }' $(RESULTS_DIR)/6_final.def > $(RESULTS_DIR)/clock_gates.txt
 	@$(PYTHON_EXE) flow/picture.py --def $(RESULTS_DIR)/6_final.def \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --width $(PICTURE_WIDTH) --out $@ \
+	  --mark $(RESULTS_DIR)/spare_cells.txt --mark-label "spare groups" \
 	  --mark $(RESULTS_DIR)/clock_gates.txt --mark-label "clock gates" \
 	  > $(RESULTS_DIR)/6_final_picture.log 2>&1 || { tail -20 $(RESULTS_DIR)/6_final_picture.log; exit 1; }
 	@grep '^picture: ' $(RESULTS_DIR)/6_final_picture.log

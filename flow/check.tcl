@@ -15,9 +15,31 @@ set warnings [regexp -all -inline -line {^\[WARNING [^\n]*} $messages]
 puts "check: constraints raised [llength $warnings] warnings"
 if {[llength $warnings] > 0} { lappend failures "constraints: [lindex $warnings 0]" }
 
-# look for unclocked registers, loops and clocks that meet on one pin
+# look for unclocked registers
+# Spare flops are left out: their clock pins stand on a tie until a fix takes them.
 utl::teeStringBegin
-check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks
+check_setup -verbose -no_clock
+set messages [utl::teeStringEnd]
+set unclocked 0
+set spare_flops 0
+foreach line [split $messages "\n"] {
+  if {[regexp {^Warning: } $line] || [string trim $line] eq ""} continue
+  if {![regexp {^  (\S+)$} $line -> pin]} {
+    lappend failures "timing setup: unread line '$line'"
+    continue
+  }
+  if {[string first $::env(SPARE_PREFIX) $pin] == 0} {
+    incr spare_flops
+  } else {
+    incr unclocked
+    lappend failures "unclocked register pin $pin"
+  }
+}
+puts "check: $unclocked unclocked register pins, $spare_flops spare flop clock pins on their ties"
+
+# look for loops and clocks that meet on one pin
+utl::teeStringBegin
+check_setup -verbose -multiple_clock -loops -generated_clocks
 set messages [utl::teeStringEnd]
 set findings [regexp -all -inline -line {^Warning: [^\n]*} $messages]
 puts "check: timing setup raised [llength $findings] findings"

@@ -207,8 +207,11 @@ foreach {term net} $memory_clocks {
 # buffer any register clock that got no tree
 # The tree builder can leave a clock of a few registers on its root net, which then
 # has no clock cell at all. A net of an inferred gate has its gate for leaf driver.
+# Spare flops are skipped: their clock pins stand on their group's tie, which a buffer
+# would take from the tie.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [inferred_gate $inst]} continue
+  if {[string first $::env(SPARE_PREFIX) [$inst getName]] == 0} continue
   set net [[$inst findITerm CLK] getNet]
   if {[lsearch -exact $gated_nets $net] >= 0} continue
   foreach term [$net getITerms] {

@@ -1,7 +1,7 @@
 # Repair and detailed placement
 
 source [file join [file dirname [info script]] common.tcl]
-read_stage 3_1_place_gp
+read_stage 3_1_spares
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -26,7 +26,7 @@ UNITS_AFTER_ENGINES = [
     ("write-back stages", "u_wb_pipe.", "#bcbd22"),
 ]
 OTHER_COLOUR = "#b0b0b0"
-MARK_COLOUR = "#ff00ff"
+MARK_COLOURS = ["#000000", "#ff00ff"]
 MACRO_FILL = "#f2f2f2"
 INK = "#202020"
 
@@ -73,8 +73,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
     parser.add_argument("--width", type=int, default=640, help="picture width in pixels")
-    parser.add_argument("--mark", help="file of instance names, one a line, to draw over the rest")
-    parser.add_argument("--mark-label", default="marked cells")
+    parser.add_argument("--mark", action="append", default=[],
+                        help="file of instance names, one a line, to draw over the rest; may be repeated")
+    parser.add_argument("--mark-label", action="append", default=[], help="legend entry of each --mark")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -244,18 +245,20 @@ def main():
 
     # draw the marked cells large enough to see, over every unit
     entries = [(label, colour) for label, _, colour in units]
-    if args.mark:
-        wanted = {line.split()[0].replace("\\", "") for line in open(args.mark) if line.strip()}
-        marks = add_layer(MARK_COLOUR, INK)
+    if len(args.mark_label) != len(args.mark):
+        sys.exit("picture: each --mark needs its --mark-label")
+    for mark, label, colour in zip(args.mark, args.mark_label, MARK_COLOURS):
+        wanted = {line.split()[0].replace("\\", "") for line in open(mark) if line.strip()}
+        marks = add_layer(colour, INK)
         found = 0
         for name, box in cells:
             if name in wanted:
                 marks.insert(box.enlarged(1.5, 1.5))
                 found += 1
-        print(f"picture: {found} of {len(wanted)} marked cells found")
-        if found != len(wanted):
-            sys.exit("picture: a marked cell is not in the DEF")
-        entries.append((args.mark_label, MARK_COLOUR))
+        print(f"picture: {found} of {len(wanted)} cells of {mark} marked as {label}")
+        if found != len(wanted) or found == 0:
+            sys.exit(f"picture: a cell of {mark} is not in the DEF")
+        entries.append((label, colour))
 
     # write the legend below the die
     entries += [("other cells", OTHER_COLOUR), ("signal pins", INK)]

@@ -131,6 +131,38 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export SETUP_SLACK_MARGIN = 0
 
+# spare cells
+# Groups of spare cells for metal-only ECOs, set after global placement (flow/spares.tcl).
+# A group holds what a fix in this design needs: a quarter in the design's scan flop, the
+# tree's leaf buffer (so that a spare flop joins a clock leaf as release 2.1's ECO did),
+# the hold repair's buffer, inverters, the common two-input gates and an AO22 for a
+# multiplexer. Every spare's name begins with SPARE_PREFIX; the steps that walk registers
+# skip that prefix.
+export SPARE_PREFIX = FIRM
+export SPARE_GROUP = SDFHx1_ASAP7_75t_R 4 BUFx16f_ASAP7_75t_L 1 BUFx2_ASAP7_75t_R 1 INVx1_ASAP7_75t_R 2 \
+  NAND2xp5_ASAP7_75t_R 1 NOR2xp67_ASAP7_75t_R 1 AOI21xp5_ASAP7_75t_R 1 OAI21xp5_ASAP7_75t_R 1 \
+  AOI22xp5_ASAP7_75t_R 1 XOR2xp5_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1
+# Every spare input is tied low, at most this many inputs on a tie. The kit's TIELO has
+# no load limit of its own, so the count is the limit.
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+export SPARE_TIE_INPUTS = 8
+# A diagonal lattice of this step (neighbours 1.41 times as far) is the floor. Groups are
+# then added until every logic cell after global placement lies within SPARE_AIM
+# (Manhattan, centre to centre) of a group, and the check allows SPARE_REACH on the final
+# layout, where legalization and the tree have moved cells.
+export SPARE_PITCH = 20
+export SPARE_AIM = 20
+export SPARE_REACH = 21
+# The engine slices get a group for every so many of their cells.
+export SPARE_CELLS_PER_GROUP = 1400
+# Units without a region of their own, each of which gets at least one group.
+export SPARE_UNITS = u_ingest u_sample_buffer u_offset_smoother u_llr_store u_output_stage
+# Groups stand this far from the core's edge (pins and port buffers), from the memories
+# (their hold buffers beside the pins) and, in sites, from the tap cells.
+export SPARE_EDGE_CLEARANCE = 1
+export SPARE_MACRO_CLEARANCE = 4
+export SPARE_TAP_CLEARANCE = 2
+
 # clock tree and timing repair
 # Repair sees the slow and the fast corner, the memories' typical view in both, and the
 # shift mode beside the functional one.

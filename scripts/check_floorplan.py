@@ -126,8 +126,8 @@ def core_of(design, margin):
     return (x0 + margin, y0 + margin, x1 - margin, y1 - margin)
 
 
-def check_utilization(check, floorplan, macros, settings):
-    print("check_floorplan: utilization at the floorplan")
+def check_utilization(check, floorplan, design, macros, settings):
+    print("check_floorplan: utilization at the floorplan, with the spare cells of the placed design")
     target = float(settings["CORE_UTILIZATION"])
     check.expect(target == 53, "CORE_UTILIZATION is %s, the plan asks for 53" % target)
     core = core_of(floorplan, float(settings["CORE_MARGIN"]))
@@ -137,6 +137,19 @@ def check_utilization(check, floorplan, macros, settings):
             continue
         width, height = macros[component["master"]]["size"]
         area += width * height
+    # The spare cells come after the floorplan, which does not hold them.
+    prefix = settings["SPARE_PREFIX"]
+    spare_area = 0.0
+    spares = 0
+    for name, component in design["components"].items():
+        if name.startswith(prefix):
+            width, height = macros[component["master"]]["size"]
+            spare_area += width * height
+            spares += 1
+    check.expect(not [name for name in floorplan["components"] if name.startswith(prefix)],
+                 "the floorplan already holds cells under %s" % prefix)
+    print("check_floorplan: %d spare cells of %.1f um2 added" % (spares, spare_area))
+    area += spare_area
     utilization = 100.0 * area / ((core[2] - core[0]) * (core[3] - core[1]))
     print("check_floorplan: %.2f%% of the core" % utilization)
     # Once the outline is frozen, a later netlist must fit it at no more than the target.
@@ -327,7 +340,7 @@ def trace_domain(net, drivers, design, cache):
     return cache[net]
 
 
-def check_chains(check, design, macros):
+def check_chains(check, design, macros, settings):
     print("check_floorplan: scan chains")
     drivers = {}
     loads = {}
@@ -346,7 +359,13 @@ def check_chains(check, design, macros):
                 inst_inputs.setdefault(inst, []).append((net, pin))
     design["inst_inputs"] = inst_inputs
     port_nets = {pin: net for net, terms in design["nets"].items() for inst, pin in terms if inst == "PIN"}
-    scan_flops = {name for name, c in design["components"].items() if c["master"].startswith("SDFH")}
+    # Spare flops stand on their group's tie until a fix takes them, so no chain holds them.
+    prefix = settings["SPARE_PREFIX"]
+    scan_flops = {name for name, c in design["components"].items()
+                  if c["master"].startswith("SDFH") and not name.startswith(prefix)}
+    print("check_floorplan: %d spare flops under %s left out of the chains"
+          % (sum(1 for name, c in design["components"].items() if c["master"].startswith("SDFH")) - len(scan_flops),
+             prefix))
     cache = {}
     on_chains = set()
     for chain, domain in CHAIN_DOMAINS.items():
@@ -403,7 +422,7 @@ def main():
     for group in groups:
         check.group = group
         if group == "utilization":
-            check_utilization(check, floorplan, macros, settings)
+            check_utilization(check, floorplan, design, macros, settings)
         elif group == "band":
             boxes = check_macros(check, design, macros, settings)
             if boxes:
@@ -412,7 +431,7 @@ def main():
         elif group == "layers":
             check_layers(check, design, settings)
         elif group == "chains":
-            check_chains(check, design, macros)
+            check_chains(check, design, macros, settings)
         elif group == "regions":
             check_regions(check, design, macros)
 

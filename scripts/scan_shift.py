@@ -67,20 +67,27 @@ endmodule
 """
 
 
-def trace_chains(instances, assigns):
+def trace_chains(instances, assigns, spare_prefix):
     """Follow each chain from scan_in through scan flops, buffers and inverters.
 
-    Returns [(flops, inversions)] per chain, and the names of all scan flops.
+    Returns [(flops, inversions)] per chain, and the names of all scan flops. Spare flops,
+    named under spare_prefix, stand on their group's tie until a fix takes them, so they
+    are on no chain and are left out.
     """
     loads = {}
     for index, (master, name, pins) in enumerate(instances):
+        if SCAN_FLOP.match(master) and name.lstrip("\\").startswith(spare_prefix):
+            continue
         if SCAN_FLOP.match(master):
             loads.setdefault(pins.get("SI"), []).append(("flop", index))
         elif BUFFER.match(master) or INVERTER.match(master):
             loads.setdefault(pins.get("A"), []).append(("inverter" if INVERTER.match(master) else "buffer", index))
     for target, source in assigns:
         loads.setdefault(source, []).append(("assign", target))
-    scan_flops = {name for master, name, _ in instances if SCAN_FLOP.match(master)}
+    scan_flops = {name for master, name, _ in instances
+                  if SCAN_FLOP.match(master) and not name.lstrip("\\").startswith(spare_prefix)}
+    spares = sum(1 for master, name, _ in instances if SCAN_FLOP.match(master)) - len(scan_flops)
+    progress("scan_shift", "%d spare flops under %s left out of the chains" % (spares, spare_prefix))
 
     chains = []
     on_chains = set()
@@ -164,7 +171,7 @@ def write_bench(arguments):
             os.remove(os.path.join(arguments.out, stale))
     progress("scan_shift", "reading %s" % arguments.netlist)
     _, instances, assigns = read_netlist(arguments.netlist)
-    chains = trace_chains(instances, assigns)
+    chains = trace_chains(instances, assigns, arguments.spare_prefix)
     gates, gate_names = clock_gates_of(instances)
     with open(os.path.join(arguments.out, "chains.tsv"), "w") as handle:
         handle.write("# scan chains of %s\n" % arguments.netlist)
@@ -297,6 +304,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("step", choices=("bench", "judge"))
     parser.add_argument("--netlist", help="netlist with stitched chains, for the bench")
+    parser.add_argument("--spare-prefix", default="FIRM", help="name prefix of the spare cells")
     parser.add_argument("--platform", default=os.path.expandvars("$FLOW_HOME/platforms/asap7"))
     parser.add_argument("--out", required=True, help="folder of the run")
     parser.add_argument("--sim-exit", type=int, default=0, help="exit status of the simulator, for the judge")

@@ -1,0 +1,523 @@
+# Spare-cell groups for metal-only ECOs
+#
+# Groups of spare cells are set into the base after global placement and before detailed
+# placement, so that legalization, the clock tree and routing see them. Every spare
+# carries the name prefix SPARE_PREFIX, by which later steps and the checks know them.
+# The groups are placed by query of the placement regions and the rows, never at fixed
+# coordinates:
+#   1. a diagonal lattice: points on a square grid of SPARE_PITCH where the column and
+#      row indices have an even sum, so that neighbours stand SPARE_PITCH * sqrt(2)
+#      apart and each serves a diamond of 2 * SPARE_PITCH^2;
+#   2. a group wherever a placed logic cell is still more than SPARE_AIM from a group;
+#   3. groups in each engine slice up to one per SPARE_CELLS_PER_GROUP of its cells;
+#   4. at least one group in each region and in each unit of SPARE_UNITS.
+# Each group fills two adjacent rows, its inputs on TIELO cells of its own with at most
+# SPARE_TIE_INPUTS inputs a tie, and its outputs unloaded. The cells are placed legally
+# and FIRM, so that no later placement moves them.
+
+source [file join [file dirname [info script]] common.tcl]
+read_stage 3_1_place_gp
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::dbu} }
+proc dbu {value} { expr {round($value * $::dbu)} }
+set prefix $::env(SPARE_PREFIX)
+
+# refuse a database that already holds spares
+foreach inst [$block getInsts] {
+  if {[string first $prefix [$inst getName]] == 0} { error "spares: [$inst getName] is already in the design" }
+}
+
+# the group's cells, largest first, and their widths in sites
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set group_cells {}
+foreach {name count} $::env(SPARE_GROUP) {
+  set master [$db findMaster $name]
+  if {$master eq "NULL"} { error "spares: no cell $name in the libraries" }
+  for {set i 0} {$i < $count} {incr i} { lappend group_cells $master }
+}
+set tie_master [$db findMaster $::env(SPARE_TIE)]
+if {$tie_master eq "NULL"} { error "spares: no tie cell $::env(SPARE_TIE)" }
+set inputs 0
+foreach master $group_cells {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} { incr inputs }
+  }
+}
+set ties [expr {($inputs + $::env(SPARE_TIE_INPUTS) - 1) / $::env(SPARE_TIE_INPUTS)}]
+for {set i 0} {$i < $ties} {incr i} { lappend group_cells $tie_master }
+set group_cells [lsort -decreasing -command {apply {{a b} { expr {[$a getWidth] - [$b getWidth]} }}} $group_cells]
+
+# share the cells between two rows, each next cell to the emptier row
+set row_cells {{} {}}
+set row_widths {0 0}
+foreach master $group_cells {
+  set row [expr {[lindex $row_widths 0] <= [lindex $row_widths 1] ? 0 : 1}]
+  lset row_cells $row [concat [lindex $row_cells $row] [list $master]]
+  lset row_widths $row [expr {[lindex $row_widths $row] + [$master getWidth]}]
+}
+set span [expr {max([lindex $row_widths 0], [lindex $row_widths 1])}]
+puts [format "spares: a group holds %d cells and %d ties for %d inputs, two rows of %.3f um" \
+  [expr {[llength $group_cells] - $ties}] $ties $inputs [um $span]]
+
+# free stretches of each row
+# Taps keep SPARE_TAP_CLEARANCE on each side, and the rows keep SPARE_EDGE_CLEARANCE from
+# the core's edges, where the pins and their buffers stand, and SPARE_MACRO_CLEARANCE from
+# the memories, whose inputs take hold buffers beside their pins.
+set core [$block getCoreArea]
+set edge [dbu $::env(SPARE_EDGE_CLEARANCE)]
+set macro_clearance [dbu $::env(SPARE_MACRO_CLEARANCE)]
+set tap_clearance [expr {$::env(SPARE_TAP_CLEARANCE) * $site_width}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+}
+set rows_at [dict create]
+set row_extent [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [$box yMin]
+  dict lappend row_extent $y [list [$box xMin] [$box xMax]]
+  if {$y < [$core yMin] + $edge || [$box yMax] > [$core yMax] - $edge} continue
+  set x0 [expr {max([$box xMin], [$core xMin] + $edge)}]
+  set x1 [expr {min([$box xMax], [$core xMax] - $edge)}]
+  set blocked {}
+  foreach macro $macros {
+    if {[$macro yMin] - $macro_clearance < [$box yMax] && [$box yMin] < [$macro yMax] + $macro_clearance} {
+      lappend blocked [list [expr {[$macro xMin] - $macro_clearance}] [expr {[$macro xMax] + $macro_clearance}]]
+    }
+  }
+  dict lappend rows_at $y [list $x0 $x1 [$row getOrient] $blocked]
+}
+foreach inst [$block getInsts] {
+  if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+    if {![dict exists $rows_at $y]} continue
+    set pieces {}
+    foreach piece [dict get $rows_at $y] {
+      lassign $piece x0 x1 orient blocked
+      lappend blocked [list [expr {[$box xMin] - $tap_clearance}] [expr {[$box xMax] + $tap_clearance}]]
+      lappend pieces [list $x0 $x1 $orient $blocked]
+    }
+    dict set rows_at $y $pieces
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  dict for {y pieces} $rows_at {
+    if {$y + $row_height <= [$box yMin] || $y >= [$box yMax]} continue
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece x0 x1 orient blocked
+      lappend blocked [list [$box xMin] [$box xMax]]
+      lappend kept [list $x0 $x1 $orient $blocked]
+    }
+    dict set rows_at $y $kept
+  }
+}
+
+# free intervals of a row at y, as {x0 x1} pairs on the site grid
+proc free_intervals {y} {
+  global free_cache
+  if {![dict exists $free_cache $y]} { dict set free_cache $y [compute_free_intervals $y] }
+  return [dict get $free_cache $y]
+}
+set free_cache [dict create]
+proc compute_free_intervals {y} {
+  global rows_at site_width
+  set free {}
+  if {![dict exists $rows_at $y]} { return $free }
+  foreach piece [dict get $rows_at $y] {
+    lassign $piece x0 x1 orient blocked
+    set blocked [lsort -integer -index 0 $blocked]
+    set start $x0
+    foreach stretch $blocked {
+      lassign $stretch b0 b1
+      if {$b0 > $start} { lappend free [list $start [expr {min($b0, $x1)}]] }
+      set start [expr {max($start, $b1)}]
+      if {$start >= $x1} break
+    }
+    if {$start < $x1} { lappend free [list $start $x1] }
+  }
+  # keep each interval on the site grid
+  set snapped {}
+  foreach interval $free {
+    lassign $interval a b
+    set a [on_sites $a up]
+    set b [on_sites $b down]
+    if {$b > $a} { lappend snapped [list $a $b] }
+  }
+  return $snapped
+}
+
+# round a coordinate onto the site grid, which starts at the core's edge
+proc on_sites {x direction} {
+  set origin [$::core xMin]
+  set offset [expr {($x - $origin) % $::site_width}]
+  if {$offset == 0} { return $x }
+  expr {$direction eq "up" ? $x + $::site_width - $offset : $x - $offset}
+}
+
+# intersect two lists of intervals
+proc intersect {first second} {
+  set common {}
+  foreach one $first {
+    foreach two $second {
+      set a [expr {max([lindex $one 0], [lindex $two 0])}]
+      set b [expr {min([lindex $one 1], [lindex $two 1])}]
+      if {$b > $a} { lappend common [list $a $b] }
+    }
+  }
+  return $common
+}
+
+# the nearest free place of a group to a point, inside a box if one is given
+# Returns {x y distance}, x and y the lower-left corner of the lower row's span, or an
+# empty list.
+proc find_place {px py {box {}}} {
+  global rows_at row_height span
+  set best {}
+  set order [lsort -real -index 1 [lmap y [dict keys $rows_at] {list $y [expr {abs($y + $row_height - $py)}]}]]
+  foreach entry $order {
+    lassign $entry y dy
+    if {$best ne "" && $dy >= [lindex $best 2]} break
+    set top [expr {$y + $row_height}]
+    if {![dict exists $rows_at $top]} continue
+    if {$box ne "" && ($y < [lindex $box 1] || $top + $row_height > [lindex $box 3])} continue
+    foreach interval [intersect [free_intervals $y] [free_intervals $top]] {
+      lassign $interval a b
+      if {$box ne ""} {
+        set a [on_sites [expr {max($a, [lindex $box 0])}] up]
+        set b [on_sites [expr {min($b, [lindex $box 2])}] down]
+      }
+      if {$b - $a < $span} continue
+      set x [on_sites [expr {min(max($px - $span / 2, $a), $b - $span)}] down]
+      if {$x < $a} { set x $a }
+      set distance [expr {abs($x + $span / 2 - $px) + $dy}]
+      if {$best eq "" || $distance < [lindex $best 2]} { set best [list $x $y $distance] }
+    }
+  }
+  return $best
+}
+
+# the logic cells and their units, by their places after global placement
+# A cell that global placement left over a memory or a blockage, off every row, is left
+# out: legalization moves it to the rows nearby.
+set cell_x {}
+set cell_y {}
+set cell_unit {}
+set off_rows 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed] || [$master getType] ne "CORE"} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set row_y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+  set on_row 0
+  if {[dict exists $row_extent $row_y]} {
+    foreach extent [dict get $row_extent $row_y] {
+      if {$x >= [lindex $extent 0] && $x < [lindex $extent 1]} { set on_row 1 }
+    }
+  }
+  if {!$on_row} {
+    incr off_rows
+    continue
+  }
+  lappend cell_x $x
+  lappend cell_y $y
+  # a cell's unit is the first part of its name; cells of the top itself are "top"
+  set name [string map {\\ ""} [$inst getName]]
+  set unit [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "top"}]
+  lappend cell_unit $unit
+}
+set cell_count [llength $cell_x]
+set nearest [lrepeat $cell_count 1e12]
+puts "spares: $cell_count logic cells after global placement, $off_rows more off the rows"
+
+# the groups so far: centre x, y and the reason each was set
+set groups {}
+proc add_group {px py reason {box {}}} {
+  global groups nearest cell_x cell_y span row_height
+  set place [find_place $px $py $box]
+  if {$place eq ""} { return 0 }
+  lassign $place x y
+  set cx [expr {$x + $span / 2}]
+  set cy [expr {$y + $row_height}]
+  foreach group $groups {
+    if {[lindex $group 0] == $cx && [lindex $group 1] == $cy} { return 0 }
+  }
+  lappend groups [list $cx $cy $reason $x $y]
+  claim $x $y
+  set i 0
+  foreach x_i $cell_x y_i $cell_y d $nearest {
+    set distance [expr {abs($x_i - $cx) + abs($y_i - $cy)}]
+    if {$distance < $d} { lset nearest $i $distance }
+    incr i
+  }
+  return 1
+}
+
+# take a group's span out of the free rows
+proc claim {x y} {
+  global rows_at row_height span
+  foreach row_y [list $y [expr {$y + $row_height}]] {
+    set pieces {}
+    foreach piece [dict get $rows_at $row_y] {
+      lassign $piece x0 x1 orient blocked
+      lappend blocked [list [expr {$x - $::tap_clearance}] [expr {$x + $span + $::tap_clearance}]]
+      lappend pieces [list $x0 $x1 $orient $blocked]
+    }
+    dict set rows_at $row_y $pieces
+    dict unset ::free_cache $row_y
+  }
+}
+
+# 1. the diagonal lattice
+# Its lines run along the logic band's lower and upper edges, and its columns along the
+# core's sides, so that the diamonds of the edge points cover the band's edges from
+# inside. The band is the stretch of rows that span the core. The lines go on upward at
+# the same step into the pocket between the memories. A point whose nearest free place
+# lies more than half a step away stands over a memory, and is left to the second step.
+set band_bottom ""
+set band_top ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box dx] < 0.9 * [$core dx]} continue
+  if {$band_bottom eq "" || [$box yMin] < $band_bottom} { set band_bottom [$box yMin] }
+  if {$band_top eq "" || [$box yMax] > $band_top} { set band_top [$box yMax] }
+}
+if {$band_bottom eq ""} { error "spares: no row spans the core" }
+set pitch [dbu $::env(SPARE_PITCH)]
+set lines [expr {max(1, int(ceil(double($band_top - $band_bottom) / $pitch)))}]
+set y_step [expr {double($band_top - $band_bottom) / $lines}]
+set columns [expr {max(1, int(ceil(double([$core dx]) / $pitch)))}]
+set x_step [expr {double([$core dx]) / $columns}]
+puts [format "spares: logic band %.2f to %.2f um, lattice steps %.2f um across and %.2f um up" \
+  [um $band_bottom] [um $band_top] [um $x_step] [um $y_step]]
+# tell whether a group placed at x, y would be the nearest to any logic cell
+# A point with no logic cell within the aim stands in rows that placement left empty.
+proc serves_logic {x y} {
+  global cell_x cell_y span row_height
+  set cx [expr {$x + $span / 2}]
+  set cy [expr {$y + $row_height}]
+  set aim [dbu $::env(SPARE_AIM)]
+  foreach x_i $cell_x y_i $cell_y {
+    if {abs($x_i - $cx) + abs($y_i - $cy) <= $aim} { return 1 }
+  }
+  return 0
+}
+set empty 0
+for {set j 0} {$band_bottom + $j * $y_step <= [$core yMax]} {incr j} {
+  for {set i [expr {$j % 2}]} {$i <= $columns} {incr i 2} {
+    set px [expr {round([$core xMin] + $i * $x_step)}]
+    set py [expr {round($band_bottom + $j * $y_step)}]
+    set place [find_place $px $py]
+    if {$place eq "" || [lindex $place 2] > $pitch / 2} continue
+    if {![serves_logic [lindex $place 0] [lindex $place 1]]} {
+      incr empty
+      continue
+    }
+    add_group $px $py lattice
+  }
+}
+puts "spares: [llength $groups] groups on the lattice, $empty lattice points left out with no logic cell within $::env(SPARE_AIM) um"
+
+# 2. a group near each logic cell still beyond the aim
+set aim [dbu $::env(SPARE_AIM)]
+while 1 {
+  set worst -1
+  set worst_distance $aim
+  set i 0
+  foreach d $nearest {
+    if {$d > $worst_distance} {
+      set worst $i
+      set worst_distance $d
+    }
+    incr i
+  }
+  if {$worst < 0} break
+  if {![add_group [lindex $cell_x $worst] [lindex $cell_y $worst] reach]} {
+    error [format "spares: no free place near a cell at %.2f %.2f (%s)" [um [lindex $cell_x $worst]] \
+      [um [lindex $cell_y $worst]] [find_place [lindex $cell_x $worst] [lindex $cell_y $worst]]]
+  }
+}
+puts "spares: [llength $groups] groups with every logic cell within $::env(SPARE_AIM) um"
+
+# 3. groups in the engine slices by their cell count
+# Each slice gets one group for every SPARE_CELLS_PER_GROUP of its cells, the next one
+# where its cells lie farthest from a group.
+proc inside {box x y} {
+  expr {$x >= [lindex $box 0] && $x < [lindex $box 2] && $y >= [lindex $box 1] && $y < [lindex $box 3]}
+}
+proc groups_in {box} {
+  set count 0
+  foreach group $::groups {
+    if {[inside $box [lindex $group 0] [lindex $group 1]]} { incr count }
+  }
+  return $count
+}
+set region_boxes [dict create]
+foreach region [$block getRegions] {
+  set boundary [lindex [$region getBoundaries] 0]
+  dict set region_boxes [$region getName] [list [$boundary xMin] [$boundary yMin] [$boundary xMax] [$boundary yMax]]
+}
+foreach name [lsort [dict keys $region_boxes]] {
+  if {![string match engine* $name]} continue
+  set box [dict get $region_boxes $name]
+  set members {}
+  set i 0
+  foreach x $cell_x y $cell_y {
+    if {[inside $box $x $y]} { lappend members $i }
+    incr i
+  }
+  set want [expr {int(ceil(double([llength $members]) / $::env(SPARE_CELLS_PER_GROUP)))}]
+  while {[groups_in $box] < $want} {
+    set worst -1
+    foreach i $members {
+      if {$worst < 0 || [lindex $nearest $i] > [lindex $nearest $worst]} { set worst $i }
+    }
+    if {![add_group [lindex $cell_x $worst] [lindex $cell_y $worst] engine $box]} {
+      error "spares: no free place in region $name"
+    }
+  }
+  puts "spares: region $name holds [groups_in $box] groups for [llength $members] cells"
+}
+
+# 4. at least one group in each region and in each unit without a region
+# A group belongs to the unit that has the most of the cells to which it is the nearest
+# group, as the spare check counts it.
+foreach name [lsort [dict keys $region_boxes]] {
+  set box [dict get $region_boxes $name]
+  if {[groups_in $box] > 0} continue
+  set px [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
+  set py [expr {([lindex $box 1] + [lindex $box 3]) / 2}]
+  if {![add_group $px $py region $box]} { error "spares: no free place in region $name" }
+  puts "spares: region $name gets a group of its own"
+}
+proc unit_groups {} {
+  global groups cell_x cell_y cell_unit
+  set votes [dict create]
+  foreach x $cell_x y $cell_y unit $cell_unit {
+    set best -1
+    set best_distance 0
+    set g 0
+    foreach group $groups {
+      set distance [expr {abs($x - [lindex $group 0]) + abs($y - [lindex $group 1])}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $g
+        set best_distance $distance
+      }
+      incr g
+    }
+    dict incr votes "$best $unit"
+  }
+  set owner [dict create]
+  dict for {key count} $votes {
+    lassign $key g unit
+    if {![dict exists $owner $g] || $count > [lindex [dict get $owner $g] 1]} { dict set owner $g [list $unit $count] }
+  }
+  set units [dict create]
+  dict for {g entry} $owner { dict incr units [lindex $entry 0] }
+  return $units
+}
+set units [unit_groups]
+foreach unit $::env(SPARE_UNITS) {
+  if {[dict exists $units $unit]} continue
+  # the densest 10 um square of the unit's cells
+  set bins [dict create]
+  foreach x $cell_x y $cell_y owner $cell_unit {
+    if {$owner eq $unit} { dict incr bins "[expr {$x / [dbu 10]}] [expr {$y / [dbu 10]}]" }
+  }
+  if {[dict size $bins] == 0} { error "spares: unit $unit has no cells" }
+  set best ""
+  dict for {bin count} $bins {
+    if {$best eq "" || $count > [dict get $bins $best]} { set best $bin }
+  }
+  lassign $best bx by
+  add_group [expr {$bx * [dbu 10] + [dbu 5]}] [expr {$by * [dbu 10] + [dbu 5]}] unit
+  set units [unit_groups]
+  if {![dict exists $units $unit]} { error "spares: unit $unit still has no group of its own" }
+  puts "spares: unit $unit gets a group of its own"
+}
+
+# create the cells of each group
+# Ties and combinational spares are dont_touch, so no repair resizes, moves or removes
+# them. The spare flops are not: a dont_touch flop stops the tree builder. Every later
+# step that walks registers skips the prefix instead.
+set number 0
+set created 0
+set tie_count 0
+foreach group [lsort -integer -index 4 [lsort -integer -index 3 $groups]] {
+  lassign $group cx cy reason x y
+  set tag [format "%s_g%02d" $prefix $number]
+  set spare_inputs {}
+  set tie_insts {}
+  set untouchable {}
+  set counts [dict create]
+  foreach row {0 1} {
+    set row_y [expr {$y + $row * $row_height}]
+    set orient [lindex [lindex [dict get $rows_at $row_y] 0] 2]
+    set at $x
+    foreach master [lindex $row_cells $row] {
+      set kind [regsub {_ASAP7_75t_[A-Z]+$} [$master getName] ""]
+      set k [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+      dict incr counts $kind
+      set inst [odb::dbInst_create $block $master ${tag}_${kind}_$k]
+      $inst setOrient $orient
+      $inst setLocation $at $row_y
+      $inst setPlacementStatus FIRM
+      set at [expr {$at + [$master getWidth]}]
+      incr created
+      if {$master eq $tie_master} {
+        lappend tie_insts $inst
+        lappend untouchable $inst
+        continue
+      }
+      if {![$master isSequential]} { lappend untouchable $inst }
+      foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getSigType] in {SIGNAL CLOCK} && [$term isInputSignal]} { lappend spare_inputs $term }
+      }
+    }
+  }
+  # tie the inputs, at most SPARE_TIE_INPUTS to a tie, in the order of the rows
+  set t 0
+  foreach tie $tie_insts {
+    set net [odb::dbNet_create $block ${tag}_tie$t]
+    [$tie findITerm L] connect $net
+    foreach term [lrange $spare_inputs [expr {$t * $::env(SPARE_TIE_INPUTS)}] \
+        [expr {($t + 1) * $::env(SPARE_TIE_INPUTS) - 1}]] {
+      $term connect $net
+    }
+    incr t
+    incr tie_count
+  }
+  if {[llength $spare_inputs] > $t * $::env(SPARE_TIE_INPUTS)} { error "spares: $tag has inputs left untied" }
+  foreach inst $untouchable { $inst setDoNotTouch 1 }
+  puts [format "spares: %s at %.2f %.2f (%s)" $tag [um $cx] [um $cy] $reason]
+  incr number
+}
+global_connect
+
+# figures of the spares
+set area 0.0
+foreach inst [$block getInsts] {
+  if {[string first $prefix [$inst getName]] == 0} {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set worst 0
+foreach d $nearest { set worst [expr {max($worst, $d)}] }
+set reasons [dict create]
+foreach group $groups { dict incr reasons [lindex $group 2] }
+puts [format "spares: %d groups (%s), %d cells with %d ties, %.1f um2, every logic cell within %.2f um" \
+  $number [join [lmap {k v} $reasons {string cat "$v $k"}] ", "] $created $tie_count $area [um $worst]]
+dict for {unit count} [unit_groups] { puts "spares: unit $unit holds $count groups" }
+
+write_stage 3_1_spares
