@@ -4,7 +4,7 @@
 equivalence_default_goal := $(.DEFAULT_GOAL)
 
 EQUIVALENCE_DIR = build/equivalence$(GRADE)
-EQUIVALENCE_NETLIST ?= $(RESULTS_DIR)/3_1_place_gp.v
+EQUIVALENCE_NETLIST ?= $(RESULTS_DIR)/3_1_spares.v
 EQUIVALENCE_SYNTHESIZED ?= $(RESULTS_DIR)/synth/itd.v
 EQUIVALENCE_CLOCKS = adc_clk det_clk fab_clk
 EQUIVALENCE_HELD_LOW = scan_en scan_mode
@@ -26,10 +26,10 @@ $(EQUIVALENCE_UNGATED): $(RESULTS_DIR)/synth_ungated.inputs
 	@CLOCK_GATING=off $(call synthesize,$(EQUIVALENCE_UNGATED_DIR),$(SDC_FILE),$(RTL_FILES))
 EQUIVALENCE_STAGES = $(EQUIVALENCE_UNGATED_DIR)/hints
 
-# netlist of the global placement
-$(RESULTS_DIR)/3_1_netlist.inputs: $(RESULTS_DIR)/3_1_place_gp.odb flow/write_netlist.tcl flow/common.tcl \
+# netlist of the global placement with its spare cells
+$(RESULTS_DIR)/3_1_netlist.inputs: $(RESULTS_DIR)/3_1_spares.odb flow/write_netlist.tcl flow/common.tcl \
   flow/settings.mk tools/tools.mk tools/equivalence.mk
-$(RESULTS_DIR)/3_1_place_gp.v: $(RESULTS_DIR)/3_1_netlist.inputs
+$(RESULTS_DIR)/3_1_spares.v: $(RESULTS_DIR)/3_1_netlist.inputs
 	@echo "make: netlist of the global placement"
 	@$(call layout,flow/write_netlist.tcl,$(RESULTS_DIR)/3_1_netlist.log)
 
@@ -48,7 +48,7 @@ ci-equivalence: $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_SYNTHESIZED) $(EQUIVALENCE_
 	  --findings $(EQUIVALENCE_DIR)/inputs/findings.txt -o $(EQUIVALENCE_DIR)/inputs/reference.v $(RTL_FILES) \
 	  > $(EQUIVALENCE_DIR)/reference.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
 	@python3 tools/equivalence_job.py --folder "$$(realpath $(EQUIVALENCE_DIR))" \
-	  --ungated $(EQUIVALENCE_UNGATED) --synthesized $(EQUIVALENCE_SYNTHESIZED) --placed $(EQUIVALENCE_NETLIST) \
+	  --ungated $(EQUIVALENCE_UNGATED) --synthesized $(EQUIVALENCE_SYNTHESIZED) --placed $(EQUIVALENCE_NETLIST) --spare-prefix $(SPARE_PREFIX) \
 	  --stages "$$(realpath $(EQUIVALENCE_STAGES))" --liberty $(SLOW_LIB_FILES) \
 	  --clock $(EQUIVALENCE_CLOCKS) --hold-low $(EQUIVALENCE_HELD_LOW) --threads $(THREADS) --wall $(EQUIVALENCE_WALL)
 	@echo "equivalence: RTL against the netlist without clock gates"

@@ -31,6 +31,18 @@ def copy_without_scan_outputs(source, target):
     print(f"equivalence: {target} written without scan_out")
 
 
+# drop the spare cells from a copy of the placed netlist
+# Their outputs load nothing, as the spare check shows, so the function is the same
+# without them. Left in, the spare flops would stand as registers with no partner in the
+# synthesized netlist.
+def remove_spares(path, prefix):
+    text = Path(path).read_text()
+    pattern = re.compile(r"^\s*\S+\s+\\?" + re.escape(prefix) + r"\S*\s*\(.*?\);\s*$\n?", re.M | re.S)
+    text, count = pattern.subn("", text)
+    Path(path).write_text(text)
+    print(f"equivalence: {count} spare cells under {prefix} left out of {path}")
+
+
 def common_keys(arguments):
     return [
         f"clock: {quoted(arguments.clock)}",
@@ -54,6 +66,7 @@ def main():
     parser.add_argument("--ungated", required=True, help="netlist of the same synthesis without clock gates")
     parser.add_argument("--synthesized", required=True)
     parser.add_argument("--placed", required=True)
+    parser.add_argument("--spare-prefix", required=True)
     parser.add_argument("--stages", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--clock", nargs="+", required=True)
@@ -67,6 +80,7 @@ def main():
     copy_without_scan_outputs(arguments.ungated, inputs / "ungated.v")
     copy_without_scan_outputs(arguments.synthesized, inputs / "synthesized.v")
     copy_without_scan_outputs(arguments.placed, inputs / "placed.v")
+    remove_spares(inputs / "placed.v", arguments.spare_prefix)
 
     # compare the RTL with the ungated netlist
     # The RTL reads past the end of a packed word in word_stream, which the reference

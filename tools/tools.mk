@@ -14,4 +14,4 @@ layout = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1) | { $(PROGRE
   || { tail -20 $(2); exit 1; }
 
 # progress lines of the clock tree, routing and final stages too
-PROGRESS = grep --line-buffered -E '^(synth|floorplan|scan|pdn|place|timing|check|flow|cts|route|eco|final): ' || true
+PROGRESS = grep --line-buffered -E '^(synth|floorplan|scan|pdn|place|spares|timing|check|flow|cts|route|eco|final): ' || true
