@@ -8,9 +8,11 @@ import shutil
 import subprocess
 import sys
 
+from check_floorplan import read_settings
 from netlist_sim import CLOCK_GATE, read_netlist
 from own_common import CheckError, progress
 from scan_shift import trace_chains
+from spare_check import Spares, read_def, read_lef
 
 CASES = "tests/cases/own_checks"
 
@@ -46,12 +48,12 @@ def add_statements(text, statements):
     return text[:end] + "".join(" %s\n" % statement for statement in statements) + text[end:]
 
 
-def bad_netlists(netlist, folder):
+def bad_netlists(netlist, folder, spare_prefix):
     """Write netlist copies with a flop out of shift, a cut chain, registers cut off from reset
     and clock gates that are shut in shift or enabled from an unreset flop."""
     progress("test_own_checks", "building bad netlists from %s" % netlist)
     _, instances, assigns = read_netlist(netlist)
-    chains = trace_chains(instances, assigns)
+    chains = trace_chains(instances, assigns, spare_prefix)
     text = open(netlist).read()
     pins = {name: pins for _, name, pins in instances}
 
@@ -102,6 +104,127 @@ def bad_netlists(netlist, folder):
     return shift_off, cut, unreset, shut, gate_unreset, no_model
 
 
+def net_of(text, term):
+    """Return the match of the DEF net statement that holds a connection."""
+    match = re.search(r"^ *- (\S+) [^;]*?%s" % re.escape(term), text, re.M)
+    if not match:
+        raise SystemExit("test_own_checks: no net holds %s" % term)
+    end = text.index(";", match.end())
+    return match.group(1), match.start(), end + 1
+
+
+def detach(text, inst, pin):
+    """Take one connection out of its net and return the text and the net's name."""
+    term = "( %s %s )" % (inst, pin)
+    net, start, end = net_of(text, term)
+    statement = text[start:end].replace(" " + term, "", 1)
+    return text[:start] + statement + text[end:], net
+
+
+def attach(text, net, inst, pin):
+    """Add one connection to a named net."""
+    match = re.search(r"^ *- %s " % re.escape(net), text, re.M)
+    if not match:
+        raise SystemExit("test_own_checks: no net %s" % net)
+    return text[:match.end()] + "( %s %s ) " % (inst, pin) + text[match.end():]
+
+
+def recount(text, section, change):
+    """Change the count in a DEF section's header."""
+    header = re.search(r"^%s (\d+) ;" % section, text, re.M)
+    return text[:header.start(1)] + str(int(header.group(1)) + change) + text[header.end(1):]
+
+
+def add_lines(text, section, lines):
+    """Add statements at the end of a DEF section and count them in its header."""
+    end = text.index("\nEND %s" % section) + 1
+    return recount(text[:end] + "".join("    %s\n" % line for line in lines) + text[end:], section, len(lines))
+
+
+def bad_defs(routed_def, floorplan_def, folder, spare_prefix):
+    """Write copies of the final DEF with a spare input floating, spare inputs behind a
+    buffer, a spare moved, a tie with too many inputs and a region without a group."""
+    progress("test_own_checks", "building bad DEFs from %s" % routed_def)
+    if not os.path.isfile(routed_def):
+        raise CheckError("no DEF %s" % routed_def)
+    text = open(routed_def).read()
+    groups = sorted(set(re.findall(r"^ *- (%s_g\d+)_\w+_\d+ " % re.escape(spare_prefix), text, re.M)))
+    if not groups:
+        raise CheckError("%s holds no spare group" % routed_def)
+    group = groups[len(groups) // 2]
+    written = []
+
+    def write(name, content):
+        path = os.path.join(folder, name)
+        open(path, "w").write(content)
+        written.append(path)
+
+    # leave the scan enable of a spare flop on no net
+    floating, _ = detach(text, group + "_SDFHx1_1", "SE")
+    write("spare_floating.def", floating)
+
+    # put a buffer between a tie and two of its inputs
+    buffered, net = detach(text, group + "_SDFHx1_0", "CLK")
+    buffered, _ = detach(buffered, group + "_SDFHx1_0", "D")
+    buffered = attach(buffered, net, "spare_tie_buffer", "A")
+    place = re.search(r"^ *- %s_SDFHx1_0 \S+ \+ FIXED \( (\d+) (\d+) \) (\w+)" % group, text, re.M)
+    if not place:
+        raise SystemExit("test_own_checks: %s_SDFHx1_0 is not FIXED in %s" % (group, routed_def))
+    buffered = add_lines(buffered, "COMPONENTS", [
+        "- spare_tie_buffer BUFx2_ASAP7_75t_R + PLACED ( %s %d ) %s ;"
+        % (place.group(1), int(place.group(2)) + 540, place.group(3))])
+    buffered = add_lines(buffered, "NETS", [
+        "- spare_tie_buffered ( spare_tie_buffer Y ) ( %s_SDFHx1_0 CLK ) ( %s_SDFHx1_0 D ) + USE SIGNAL ;"
+        % (group, group)])
+    write("spare_buffered.def", buffered)
+
+    # move a spare flop two sites east
+    moved = re.sub(r"^( *- %s_SDFHx1_2 \S+ \+ FIXED \( )(\d+)" % group,
+                   lambda match: match.group(1) + str(int(match.group(2)) + 108), text, count=1, flags=re.M)
+    if moved == text:
+        raise SystemExit("test_own_checks: %s_SDFHx1_2 is not FIXED in %s" % (group, routed_def))
+    write("spare_moved.def", moved)
+
+    # put a ninth input on a tie
+    overloaded, net = detach(text, group + "_AOI21xp5_0", "A1")
+    first_tie, _, _ = net_of(overloaded, "( %s_TIELOx1_0 L )" % group)
+    if net == first_tie:
+        raise SystemExit("test_own_checks: %s_AOI21xp5_0 is already on %s" % (group, first_tie))
+    overloaded = attach(overloaded, first_tie, group + "_AOI21xp5_0", "A1")
+    write("spare_tie_overloaded.def", overloaded)
+
+    # remove the groups of the region that holds the fewest, with their tie nets
+    masters = read_lef(os.path.expandvars("$FLOW_HOME/platforms/asap7"))
+    spares = Spares(read_def(routed_def, ("COMPONENTS", "NETS")), masters, read_settings("flow/settings.mk"))
+    regions = read_def(floorplan_def, ("REGIONS",))["regions"]
+    held = {region: [g for g, (x, y) in spares.centres.items()
+                     if any(x0 <= x < x1 and y0 <= y < y1 for x0, y0, x1, y1 in boxes)]
+            for region, boxes in regions.items()}
+    region = min(sorted(held), key=lambda name: len(held[name]))
+    removed = set(held[region])
+    progress("test_own_checks", "region %s loses %s" % (region, ", ".join(sorted(removed))))
+    lines = text.split("\n")
+    kept = []
+    dropping = False
+    components = 0
+    nets = 0
+    for line in lines:
+        named = re.match(r"^ *- (%s_g\d+)_" % re.escape(spare_prefix), line)
+        if named and named.group(1) in removed:
+            dropping = True
+            if re.match(r"^ *- \S+_tie\d+ ", line):
+                nets += 1
+            else:
+                components += 1
+        if not dropping:
+            kept.append(line)
+        elif line.rstrip().endswith(";"):
+            dropping = False
+    emptied = recount(recount("\n".join(kept), "COMPONENTS", -components), "NETS", -nets)
+    write("spare_region_empty.def", emptied)
+    return written
+
+
 def bad_rtl(folder):
     """Copy the RTL with the reset of the beat port's drop register removed."""
     target = os.path.join(folder, "rtl")
@@ -122,12 +245,18 @@ def main():
     parser.add_argument("--out", required=True, help="folder of the runs")
     parser.add_argument("--placed", required=True, help="database placed without a clock tree")
     parser.add_argument("--netlist", required=True, help="netlist with stitched chains")
+    parser.add_argument("--routed-def", required=True, help="final DEF with the spare cells")
+    parser.add_argument("--floorplan-def", required=True, help="floorplan DEF with the placement regions")
+    parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     try:
-        shift_off, cut, unreset, shut, gate_unreset, no_model = bad_netlists(arguments.netlist, arguments.out)
+        shift_off, cut, unreset, shut, gate_unreset, no_model = bad_netlists(arguments.netlist, arguments.out,
+                                                                             arguments.spare_prefix)
+        floating, buffered, moved, overloaded, emptied = bad_defs(arguments.routed_def, arguments.floorplan_def,
+                                                                  arguments.out, arguments.spare_prefix)
     except CheckError as error:
-        progress("test_own_checks", "FAIL: cannot build the bad netlists: %s" % error)
+        progress("test_own_checks", "FAIL: cannot build the bad inputs: %s" % error)
         return 2
     rtl = bad_rtl(arguments.out)
     run = lambda name: os.path.join(arguments.out, name)
@@ -175,9 +304,9 @@ def main():
         ("gating_setup_miss", "a gating setup check 12.5 ps short in shift", "gating_setup_shift_SS",
          lambda: script("scripts/hold_figures.py", "--modes", "shift", "--corners", "SS",
                         CASES + "/gating_setup_miss.tsv")),
-        ("utilization_frozen_over", "a frozen core filled to 54.8%", "start_utilization",
-         lambda: script("scripts/utilization_figures.py", "--frozen-outline",
-                        CASES + "/utilization_frozen_over.tsv")),
+        ("utilization_frozen_over", "a frozen core filled to 54.8% before the spare cells", "start_utilization",
+         lambda: script("scripts/utilization_figures.py", "--frozen-outline", "--spares", arguments.routed_def,
+                        "--spare-prefix", arguments.spare_prefix, CASES + "/utilization_frozen_over.tsv")),
         ("hold_no_tree", "a database placed without a clock tree", "hold_tt_func",
          lambda: make("own-hold", OWN_ROUTED_DB=arguments.placed, OWN_DIR=run("hold"))),
         ("hold_area", "cells with 29% hold buffers", "hold_cell_area_share",
@@ -190,6 +319,8 @@ def main():
          lambda: make("own-utilization", OWN_FLOORPLAN_DB=arguments.placed, OWN_DIR=run("utilization"))),
         ("utilization_missing", "no floorplan database", "start_utilization",
          lambda: make("own-utilization", OWN_FLOORPLAN_DB=run("missing.odb"), OWN_DIR=run("utilization"))),
+        ("utilization_spares_missing", "no final DEF to take the spare cells from", "start_utilization",
+         lambda: make("own-utilization", OWN_ROUTED_DEF=run("missing.def"), OWN_DIR=run("utilization"))),
         ("regions_overlap", "engine slices over a write-back stage, each other and the sample macros",
          "floorplan_regions",
          lambda: script("scripts/check_floorplan.py", "--def", CASES + "/regions_overlap.def", "--floorplan",
@@ -211,6 +342,20 @@ def main():
          lambda: make("own-reset-netlist", OWN_NETLIST=unreset, OWN_DIR=run("reset_netlist"))),
         ("reset_gate", "an inferred clock gate enabled from a toggling flop without reset", "reset_gate_unknown_netlist",
          lambda: make("own-reset-netlist", OWN_NETLIST=gate_unreset, OWN_DIR=run("reset_gate"))),
+        ("spare_floating", "a spare flop's scan enable on no net", "spare_ties",
+         lambda: make("own-spares", OWN_ROUTED_DEF=floating, OWN_DIR=run("spare_floating"))),
+        ("spare_buffered", "two spare inputs behind a buffer on their tie", "spare_ties",
+         lambda: make("own-spares", OWN_ROUTED_DEF=buffered, OWN_DIR=run("spare_buffered"))),
+        ("spare_moved", "a spare flop two sites east of where it was created", "spare_places",
+         lambda: make("own-spares", OWN_ROUTED_DEF=moved, OWN_DIR=run("spare_moved"))),
+        ("spare_tie_overloaded", "a tie with nine inputs", "spare_ties",
+         lambda: make("own-spares", OWN_ROUTED_DEF=overloaded, OWN_DIR=run("spare_tie_overloaded"))),
+        ("spare_region_empty", "the groups of one region removed", "spare_groups",
+         lambda: make("own-spares", OWN_ROUTED_DEF=emptied, OWN_DIR=run("spare_region_empty"))),
+        ("spare_used_untouched", "a spare named as taken by a fix while still on its tie", "spare_used",
+         lambda: make("own-spares", OWN_USED_SPARES=CASES + "/spares_used_untouched.txt", OWN_DIR=run("spare_used"))),
+        ("spare_def_missing", "no final DEF", "spare_places",
+         lambda: make("own-spares", OWN_ROUTED_DEF=run("missing.def"), OWN_DIR=run("spare_def_missing"))),
     ]
 
     # run every case and expect a failed result line and a failed exit

@@ -2,20 +2,46 @@
 """Starting utilization of the floorplan"""
 
 import argparse
+import os
 import sys
 
+from cell_shares import read_def_components, read_lef_masters
 from own_common import CheckError, progress, read_table, result, run
 
 TARGET_PCT = 53.0
 TOLERANCE_PCT = 0.5
-KEYS = ("cells", "cell_area", "macros", "macro_area", "core_width", "core_height", "die_width", "die_height")
+KEYS = ("cells", "cell_area", "spares", "macros", "macro_area", "core_width", "core_height", "die_width",
+        "die_height")
 
 
-def check(path, frozen):
+def spare_area(path, prefix, platform):
+    """Return the count and area of the spare cells of the final layout."""
+    progress("utilization", "reading the spare cells of %s" % path)
+    masters = read_lef_masters(platform)
+    spares = [(name, master) for name, master in read_def_components(path, False) if name.startswith(prefix)]
+    if not spares:
+        raise CheckError("%s holds no cell under %s" % (path, prefix))
+    for name, master in spares:
+        if master not in masters:
+            raise CheckError("master %s of %s is in no LEF" % (master, name))
+    return len(spares), sum(masters[master][1] for _, master in spares)
+
+
+def check(path, frozen, spares_def, prefix, platform):
     header, _ = read_table(path, KEYS, {})
     figures = {key: float(header[key]) for key in KEYS}
     if figures["cells"] == 0 or figures["macros"] == 0:
         raise CheckError("%s has %d cells and %d memories" % (path, figures["cells"], figures["macros"]))
+
+    # Take the spares from the final layout, because they are set after the floorplan.
+    # Refuse a database that already holds them, which would count them twice.
+    if figures["spares"]:
+        raise CheckError("%s was measured on a database that already holds %d cells under %s"
+                         % (path, figures["spares"], prefix))
+    count, area = spare_area(spares_def, prefix, platform)
+    progress("utilization", "%d spare cells of %.1f um2 added to %d cells of %.1f um2"
+             % (count, area, figures["cells"], figures["cell_area"]))
+    figures["cell_area"] += area
     core = figures["core_width"] * figures["core_height"]
     if core <= 0:
         raise CheckError("%s has an empty core" % path)
@@ -39,9 +65,16 @@ def main():
     parser.add_argument("table", help="table of floorplan_area.tcl, written on the floorplan's database")
     parser.add_argument("--frozen-outline", action="store_true",
                         help="the core was fixed by an earlier netlist at the target")
+    parser.add_argument("--spares", required=True, help="final DEF, whose spare cells are added")
+    parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells")
+    parser.add_argument("--platform", default=os.path.expandvars("$FLOW_HOME/platforms/asap7"))
     arguments = parser.parse_args()
-    return run(lambda: check(arguments.table, arguments.frozen_outline),
-               [("start_utilization", "%.1f+-%.1f" % (TARGET_PCT, TOLERANCE_PCT))])
+    if arguments.frozen_outline:
+        limit = "<=%.1f" % (TARGET_PCT + TOLERANCE_PCT)
+    else:
+        limit = "%.1f+-%.1f" % (TARGET_PCT, TOLERANCE_PCT)
+    return run(lambda: check(arguments.table, arguments.frozen_outline, arguments.spares, arguments.spare_prefix,
+                             arguments.platform), [("start_utilization", limit)])
 
 
 if __name__ == "__main__":
