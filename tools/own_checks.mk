@@ -9,8 +9,14 @@ OWN_FLOORPLAN_DB ?= $(RESULTS_DIR)/2_1_floorplan.odb
 OWN_ROUTED_DB ?= $(RESULTS_DIR)/6_final.odb
 OWN_ROUTED_DEF ?= $(RESULTS_DIR)/6_final.def
 OWN_NETLIST ?= $(RESULTS_DIR)/6_final.v
+OWN_FLOORPLAN_DEF ?= $(RESULTS_DIR)/2_1_floorplan.def
+OWN_SPARES_DEF ?= $(RESULTS_DIR)/3_1_spares.def
+OWN_SYNTH_NETLIST ?= $(NETLIST)
+# spares that a metal-only fix takes, one name a line; none in this release
+OWN_USED_SPARES ?=
 OWN_RTL_DIR ?= rtl
-OWN_TARGETS = own-clock own-hold own-hold-area own-slvt own-utilization own-scan own-reset own-reset-netlist
+OWN_TARGETS = own-clock own-hold own-hold-area own-slvt own-utilization own-scan own-reset own-reset-netlist \
+  own-spares
 OWN_RESULTS = $(OWN_DIR)/results
 
 .PHONY: own-checks own-checks-test $(OWN_TARGETS)
@@ -61,18 +67,19 @@ own-slvt:
 	@rm -f $(OWN_RESULTS)/slvt.txt
 	@$(call own_judge,slvt,python3 scripts/cell_shares.py --check slvt $(OWN_ROUTED_DEF))
 
-# starting utilization at the floorplan
+# starting utilization at the floorplan, with the spare cells of the final layout
 own-utilization:
 	@rm -f $(OWN_RESULTS)/utilization.txt
 	@echo "own: utilization of $(OWN_FLOORPLAN_DB)"
 	@mkdir -p $(OWN_DIR)
 	@$(call own_measure,$(OWN_FLOORPLAN_DB),-,-,$(OWN_DIR)/floorplan.tsv,scripts/floorplan_area.tcl)
-	@$(call own_judge,utilization,python3 scripts/utilization_figures.py $(if $(filter 1,$(CORE_FROZEN)),--frozen-outline) $(OWN_DIR)/floorplan.tsv)
+	@$(call own_judge,utilization,python3 scripts/utilization_figures.py $(if $(filter 1,$(CORE_FROZEN)),--frozen-outline) \
+	  --spares $(OWN_ROUTED_DEF) --spare-prefix $(SPARE_PREFIX) $(OWN_DIR)/floorplan.tsv)
 
 # scan shift through every chain of the netlist
 own-scan:
 	@rm -f $(OWN_RESULTS)/scan.txt
-	@$(call own_judge,scan,python3 scripts/scan_shift.py bench --netlist $(OWN_NETLIST) --out $(OWN_DIR)/scan)
+	@$(call own_judge,scan,python3 scripts/scan_shift.py bench --netlist $(OWN_NETLIST) --spare-prefix $(SPARE_PREFIX) --out $(OWN_DIR)/scan)
 	@$(call own_simulate,$(OWN_DIR)/scan,scan_shift_tb,-nospecify,scan_shift); \
 	$(call own_judge,scan,python3 scripts/scan_shift.py judge --out $(OWN_DIR)/scan --sim-exit $$status)
 
@@ -91,6 +98,14 @@ own-reset-netlist:
 	$(call own_judge,reset_netlist,python3 scripts/reset_check.py judge --netlist $(OWN_NETLIST) \
 	  --out $(OWN_DIR)/reset_netlist --sim-exit $$status)
 
+# spare cells of the final layout, against the regions of the floorplan and the places
+# where the spares stage set them
+own-spares:
+	@rm -f $(OWN_RESULTS)/spares.txt
+	@$(call own_judge,spares,python3 scripts/spare_check.py --def $(OWN_ROUTED_DEF) --netlist $(OWN_NETLIST) \
+	  --floorplan $(OWN_FLOORPLAN_DEF) --created $(OWN_SPARES_DEF) --synthesized $(OWN_SYNTH_NETLIST) \
+	  $(if $(OWN_USED_SPARES),--used $(OWN_USED_SPARES)) --settings flow/settings.mk)
+
 # every own check, each run even where an earlier one fails
 own-checks:
 	@rm -rf $(OWN_RESULTS)
@@ -102,4 +117,5 @@ own-checks:
 # each own check seen to fail on a bad input
 own-checks-test:
 	@python3 scripts/test_own_checks.py --out $(OWN_DIR)/test --placed $(RESULTS_DIR)/3_2_place.odb \
-	  --netlist $(OWN_NETLIST)
+	  --netlist $(OWN_NETLIST) --routed-def $(OWN_ROUTED_DEF) --floorplan-def $(OWN_FLOORPLAN_DEF) \
+	  --spare-prefix $(SPARE_PREFIX)
