@@ -85,12 +85,63 @@ which left out the removed load-enable muxes; the combinational group fell by
 no gate closed, and the four-state reset check found no control output and no
 gate enable unknown after each domain's reset.
 
+Banks left without gates
+------------------------
+
+Synthesis left some of the banks that the bank table of run R15 had selected
+without a gate, and they stay flops with load-enable muxes. R18's own synthesis
+log is not kept. The causes below were read from the synthesis log of run R20,
+which rebuilt release 3.0's netlist on 2026-12-23 from the same RTL, synthesis
+script and settings, with the same 81,608 standard cells. The log gives one
+cause for each module, not for each bank. The banks were matched to it through
+the list of registers that synthesis writes beside the netlist, in which each
+bit below has no gate. The log lines and one register line of each bank stand
+in tools/logs/r18_ungated_banks.txt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Bank
+     - Flops
+     - Cause in the synthesis log
+   * - Window fetch buffers (``u_window_fetch.u_*_stream.buffer_data`` and
+       ``buffer_layout``)
+     - 344 an engine
+     - enable judged too late for the gate's setup in synthesis's estimate,
+       or not timed. The log counts both causes in one figure, 454 bits an
+       engine with the command queue.
+   * - Command queue (``queue``)
+     - 110 an engine
+     - as the window fetch buffers
+   * - ADC FIFO storage (``u_ingest/u_adc_fifo.storage``)
+     - 384
+     - no enable taken for a gate anywhere in the top's own build, which
+       holds every unit but the engines. The log gives no further reason.
+   * - Detect sequencer's ``win_cmd``
+     - 224
+     - as the ADC FIFO storage
+   * - LLR writer queues (``u_writer_queue.a_*``, ``b_*`` and ``c_*``)
+     - 724
+     - as the ADC FIFO storage
+   * - Beat FIFO storage (``u_output_stage/u_beat_fifo.storage``)
+     - 252
+     - as the ADC FIFO storage
+
+The constraints make no timing exception on the enable paths of these banks.
+Their exceptions cover the reset inputs, the synchronizers' first stages and
+the paths from the ADC FIFO storage into det_clk, which start at the storage
+and do not reach its write enable. Which of the two engine causes holds for
+which bank was not found, and nothing in synthesis was changed to find it.
+
 Not run
 -------
 
 The release bars (``signoff run ... --release``) were not run on this build:
 two whole sign-offs do not fit in memory beside each other, and the time left
-went to the three-engine grade. DRC draws
+went to the three-engine grade.
+
+DRC draws
 ---------
 
 Besides the default draw of the sign-off, ``signoff run signoff/itd.toml
