@@ -162,7 +162,8 @@ gds: $(RESULTS_DIR)/6_final.gds
 $(RESULTS_DIR)/6_final_picture.inputs: $(RESULTS_DIR)/6_final.def flow/picture.py flow/settings.mk
 $(PICTURE): $(RESULTS_DIR)/6_final_picture.inputs
 	@echo "make: layout picture"
-	@awk '$$1 == "-" && $$2 ~ /^$(SPARE_PREFIX)/ { print $$2 }' $(RESULTS_DIR)/6_final.def > $(RESULTS_DIR)/spare_cells.txt
+	@awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && $$1 == "-" && $$2 ~ /^$(SPARE_PREFIX)/ { print $$2 }' $(RESULTS_DIR)/6_final.def > $(RESULTS_DIR)/spare_cells.txt
 	@awk '$$1 == "-" && $$3 ~ /^ICG/ { print $$2 }' $(RESULTS_DIR)/6_final.def > $(RESULTS_DIR)/clock_gates.txt
 	@$(PYTHON_EXE) flow/picture.py --def $(RESULTS_DIR)/6_final.def \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --width $(PICTURE_WIDTH) --out $@ \
