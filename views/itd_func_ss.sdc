@@ -46,28 +46,28 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fa
 
 # budgets from the mean clock arrival at the registers
 set_propagated_clock [all_clocks]
-# The mean det_clk arrival at the registers is 260.1 ps early and 312.5 ps late at SS.
-# The mean fab_clk arrival at the registers is 253.5 ps early and 298.7 ps late at SS.
-# The mean adc_clk arrival at the registers is 243.5 ps early and 297.1 ps late at SS.
+# The mean det_clk arrival at the registers is 260.2 ps early and 314.8 ps late at SS.
+# The mean fab_clk arrival at the registers is 252.6 ps early and 299.6 ps late at SS.
+# The mean adc_clk arrival at the registers is 238.8 ps early and 291.6 ps late at SS.
 
 # ADC interface, west
 set adc_inputs [get_ports {adc_data[*] adc_valid}]
-set_input_delay -clock adc_clk -max 1327.1 $adc_inputs
-set_input_delay -clock adc_clk -min 303.5 $adc_inputs
+set_input_delay -clock adc_clk -max 1321.6 $adc_inputs
+set_input_delay -clock adc_clk -min 298.8 $adc_inputs
 
 # command and LLR interfaces, east
 set east_inputs [get_ports {cmd_data[*] cmd_valid llr_ready}]
 set east_outputs [get_ports {cmd_ready llr_data[*] llr_last llr_drop llr_valid}]
-set_input_delay -clock fab_clk -max 1098.7 $east_inputs
-set_input_delay -clock fab_clk -min 293.5 $east_inputs
-set_output_delay -clock fab_clk -max 746.5 $east_outputs
-set_output_delay -clock fab_clk -min -328.7 $east_outputs
+set_input_delay -clock fab_clk -max 1099.6 $east_inputs
+set_input_delay -clock fab_clk -min 292.6 $east_inputs
+set_output_delay -clock fab_clk -max 747.4 $east_outputs
+set_output_delay -clock fab_clk -min -329.6 $east_outputs
 
 # write-back pass-through, north to south
-set_input_delay -clock fab_clk -max 998.7 [get_ports {wb_in[*]}]
-set_input_delay -clock fab_clk -min 273.5 [get_ports {wb_in[*]}]
-set_output_delay -clock fab_clk -max 446.5 [get_ports {wb_out[*]}]
-set_output_delay -clock fab_clk -min -278.7 [get_ports {wb_out[*]}]
+set_input_delay -clock fab_clk -max 999.6 [get_ports {wb_in[*]}]
+set_input_delay -clock fab_clk -min 272.6 [get_ports {wb_in[*]}]
+set_output_delay -clock fab_clk -max 447.4 [get_ports {wb_out[*]}]
+set_output_delay -clock fab_clk -min -279.6 [get_ports {wb_out[*]}]
 
 # scan ports
 # The chains are idle in this mode, but each scan_in and scan_out still reaches the first
@@ -75,18 +75,18 @@ set_output_delay -clock fab_clk -min -278.7 [get_ports {wb_out[*]}]
 # chains 0 to 5 on det_clk, 6 on fab_clk and 7 on adc_clk.
 set det_chains_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set det_chains_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_input_delay -clock det_clk -max 612.5 $det_chains_in
-set_input_delay -clock det_clk -min 310.1 $det_chains_in
-set_output_delay -clock det_clk -max 39.9 $det_chains_out
-set_output_delay -clock det_clk -min -312.5 $det_chains_out
-set_input_delay -clock fab_clk -max 598.7 [get_ports {scan_in[6]}]
-set_input_delay -clock fab_clk -min 303.5 [get_ports {scan_in[6]}]
-set_output_delay -clock fab_clk -max 46.5 [get_ports {scan_out[6]}]
-set_output_delay -clock fab_clk -min -298.7 [get_ports {scan_out[6]}]
-set_input_delay -clock adc_clk -max 597.1 [get_ports {scan_in[7]}]
-set_input_delay -clock adc_clk -min 293.5 [get_ports {scan_in[7]}]
-set_output_delay -clock adc_clk -max 56.5 [get_ports {scan_out[7]}]
-set_output_delay -clock adc_clk -min -297.1 [get_ports {scan_out[7]}]
+set_input_delay -clock det_clk -max 614.8 $det_chains_in
+set_input_delay -clock det_clk -min 310.2 $det_chains_in
+set_output_delay -clock det_clk -max 39.8 $det_chains_out
+set_output_delay -clock det_clk -min -314.8 $det_chains_out
+set_input_delay -clock fab_clk -max 599.6 [get_ports {scan_in[6]}]
+set_input_delay -clock fab_clk -min 302.6 [get_ports {scan_in[6]}]
+set_output_delay -clock fab_clk -max 47.4 [get_ports {scan_out[6]}]
+set_output_delay -clock fab_clk -min -299.6 [get_ports {scan_out[6]}]
+set_input_delay -clock adc_clk -max 591.6 [get_ports {scan_in[7]}]
+set_input_delay -clock adc_clk -min 288.8 [get_ports {scan_in[7]}]
+set_output_delay -clock adc_clk -max 61.2 [get_ports {scan_out[7]}]
+set_output_delay -clock adc_clk -min -291.6 [get_ports {scan_out[7]}]
 
 # asynchronous resets
 # Each raw reset goes only to the two flops of its reset_sync, which settle it, so the
