@@ -300,33 +300,16 @@ set columns [expr {max(1, int(ceil(double([$core dx]) / $pitch)))}]
 set x_step [expr {double([$core dx]) / $columns}]
 puts [format "spares: logic band %.2f to %.2f um, lattice steps %.2f um across and %.2f um up" \
   [um $band_bottom] [um $band_top] [um $x_step] [um $y_step]]
-# tell whether a group placed at x, y would be the nearest to any logic cell
-# A point with no logic cell within the aim stands in rows that placement left empty.
-proc serves_logic {x y} {
-  global cell_x cell_y span row_height
-  set cx [expr {$x + $span / 2}]
-  set cy [expr {$y + $row_height}]
-  set aim [dbu $::env(SPARE_AIM)]
-  foreach x_i $cell_x y_i $cell_y {
-    if {abs($x_i - $cx) + abs($y_i - $cy) <= $aim} { return 1 }
-  }
-  return 0
-}
-set empty 0
 for {set j 0} {$band_bottom + $j * $y_step <= [$core yMax]} {incr j} {
   for {set i [expr {$j % 2}]} {$i <= $columns} {incr i 2} {
     set px [expr {round([$core xMin] + $i * $x_step)}]
     set py [expr {round($band_bottom + $j * $y_step)}]
     set place [find_place $px $py]
     if {$place eq "" || [lindex $place 2] > $pitch / 2} continue
-    if {![serves_logic [lindex $place 0] [lindex $place 1]]} {
-      incr empty
-      continue
-    }
     add_group $px $py lattice
   }
 }
-puts "spares: [llength $groups] groups on the lattice, $empty lattice points left out with no logic cell within $::env(SPARE_AIM) um"
+puts "spares: [llength $groups] groups on the lattice"
 
 # 2. a group near each logic cell still beyond the aim
 set aim [dbu $::env(SPARE_AIM)]
