@@ -46,28 +46,28 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fa
 
 # budgets from the mean clock arrival at the registers
 set_propagated_clock [all_clocks]
-# The mean det_clk arrival at the registers is 260.2 ps early and 314.8 ps late at SS.
-# The mean fab_clk arrival at the registers is 252.6 ps early and 299.6 ps late at SS.
-# The mean adc_clk arrival at the registers is 238.8 ps early and 291.6 ps late at SS.
+# The mean det_clk arrival at the registers is 256.0 ps early and 309.2 ps late at SS.
+# The mean fab_clk arrival at the registers is 259.5 ps early and 306.2 ps late at SS.
+# The mean adc_clk arrival at the registers is 240.5 ps early and 293.8 ps late at SS.
 
 # ADC interface, west
 set adc_inputs [get_ports {adc_data[*] adc_valid}]
-set_input_delay -clock adc_clk -max 1321.6 $adc_inputs
-set_input_delay -clock adc_clk -min 298.8 $adc_inputs
+set_input_delay -clock adc_clk -max 1323.8 $adc_inputs
+set_input_delay -clock adc_clk -min 300.5 $adc_inputs
 
 # command and LLR interfaces, east
 set east_inputs [get_ports {cmd_data[*] cmd_valid llr_ready}]
 set east_outputs [get_ports {cmd_ready llr_data[*] llr_last llr_drop llr_valid}]
-set_input_delay -clock fab_clk -max 1099.6 $east_inputs
-set_input_delay -clock fab_clk -min 292.6 $east_inputs
-set_output_delay -clock fab_clk -max 747.4 $east_outputs
-set_output_delay -clock fab_clk -min -329.6 $east_outputs
+set_input_delay -clock fab_clk -max 1106.2 $east_inputs
+set_input_delay -clock fab_clk -min 299.5 $east_inputs
+set_output_delay -clock fab_clk -max 740.5 $east_outputs
+set_output_delay -clock fab_clk -min -336.2 $east_outputs
 
 # write-back pass-through, north to south
-set_input_delay -clock fab_clk -max 999.6 [get_ports {wb_in[*]}]
-set_input_delay -clock fab_clk -min 272.6 [get_ports {wb_in[*]}]
-set_output_delay -clock fab_clk -max 447.4 [get_ports {wb_out[*]}]
-set_output_delay -clock fab_clk -min -279.6 [get_ports {wb_out[*]}]
+set_input_delay -clock fab_clk -max 1006.2 [get_ports {wb_in[*]}]
+set_input_delay -clock fab_clk -min 279.5 [get_ports {wb_in[*]}]
+set_output_delay -clock fab_clk -max 440.5 [get_ports {wb_out[*]}]
+set_output_delay -clock fab_clk -min -286.2 [get_ports {wb_out[*]}]
 
 # scan ports
 # The chains are idle in this mode, but each scan_in and scan_out still reaches the first
@@ -75,18 +75,18 @@ set_output_delay -clock fab_clk -min -279.6 [get_ports {wb_out[*]}]
 # chains 0 to 5 on det_clk, 6 on fab_clk and 7 on adc_clk.
 set det_chains_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set det_chains_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_input_delay -clock det_clk -max 614.8 $det_chains_in
-set_input_delay -clock det_clk -min 310.2 $det_chains_in
-set_output_delay -clock det_clk -max 39.8 $det_chains_out
-set_output_delay -clock det_clk -min -314.8 $det_chains_out
-set_input_delay -clock fab_clk -max 599.6 [get_ports {scan_in[6]}]
-set_input_delay -clock fab_clk -min 302.6 [get_ports {scan_in[6]}]
-set_output_delay -clock fab_clk -max 47.4 [get_ports {scan_out[6]}]
-set_output_delay -clock fab_clk -min -299.6 [get_ports {scan_out[6]}]
-set_input_delay -clock adc_clk -max 591.6 [get_ports {scan_in[7]}]
-set_input_delay -clock adc_clk -min 288.8 [get_ports {scan_in[7]}]
-set_output_delay -clock adc_clk -max 61.2 [get_ports {scan_out[7]}]
-set_output_delay -clock adc_clk -min -291.6 [get_ports {scan_out[7]}]
+set_input_delay -clock det_clk -max 609.2 $det_chains_in
+set_input_delay -clock det_clk -min 306.0 $det_chains_in
+set_output_delay -clock det_clk -max 44.0 $det_chains_out
+set_output_delay -clock det_clk -min -309.2 $det_chains_out
+set_input_delay -clock fab_clk -max 606.2 [get_ports {scan_in[6]}]
+set_input_delay -clock fab_clk -min 309.5 [get_ports {scan_in[6]}]
+set_output_delay -clock fab_clk -max 40.5 [get_ports {scan_out[6]}]
+set_output_delay -clock fab_clk -min -306.2 [get_ports {scan_out[6]}]
+set_input_delay -clock adc_clk -max 593.8 [get_ports {scan_in[7]}]
+set_input_delay -clock adc_clk -min 290.5 [get_ports {scan_in[7]}]
+set_output_delay -clock adc_clk -max 59.5 [get_ports {scan_out[7]}]
+set_output_delay -clock adc_clk -min -293.8 [get_ports {scan_out[7]}]
 
 # asynchronous resets
 # Each raw reset goes only to the two flops of its reset_sync, which settle it, so the
