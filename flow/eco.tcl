@@ -50,11 +50,44 @@ set_mode func
 set east_outputs [get_ports {cmd_ready llr_data[*] llr_last llr_drop llr_valid}]
 set_output_delay {*}[at_mean_arrival fab_clk] -min [expr {-30 - $::env(OUTPUT_HOLD_PAD)}] $east_outputs
 
-# remember where every cell stands
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+# list the place of every cell
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  return $places
 }
+
+# route again each net whose pins were added or moved since the places were taken
+proc route_changed {before} {
+  set touched [dict create]
+  set added 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      if {[dict get $before $name] eq [$inst getLocation]} continue
+    } else {
+      incr added
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "eco: $added cells added, [dict size $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/5_3_eco_congestion.rpt
+
+  puts "eco: detailed routing of the changed nets"
+  detailed_route -output_drc $::env(RESULTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# remember where every cell stands
+set before [cell_places]
 
 # pad the ends below the margin, keeping the routes of everything else
 # Slew is mended first on the extracted wires, where the scan enable's tree came out up to
@@ -75,52 +108,48 @@ foreach inst [$block getInsts] {
     lappend memory_inputs "[$inst getName]/[[$term getMTerm] getName]"
   }
 }
-set padded 0
-foreach scene {fast shift_fast} {
-  set ends [find_timing_paths -path_delay min -scenes $scene -to [get_pins $memory_inputs] \
-    -group_path_count [llength $memory_inputs] -endpoint_path_count 1 -slack_max $::env(MEMORY_HOLD_AIM)]
-  foreach end $ends {
-    set pin [$end pin]
-    set name [get_full_name $pin]
-    set term [$block findITerm $name]
-    set box [$term getBBox]
-    set buffer_name [regsub -all {[][/.$]} $name _]_hold
-    if {[$block findInst $buffer_name] ne "NULL"} continue
-    insert_buffer -load_pins [get_pins $name] -buffer_cell $::env(MEMORY_HOLD_BUFFER) \
-      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
-      -buffer_name $buffer_name -net_name ${buffer_name}_net
-    puts [format "eco: %s padded at %.1f ps in %s" $name [sta::time_sta_ui [$end slack]] $scene]
-    incr padded
+proc pad_memory_inputs {round} {
+  global block dbu memory_inputs
+  set padded 0
+  foreach scene {fast shift_fast} {
+    set ends [find_timing_paths -path_delay min -scenes $scene -to [get_pins $memory_inputs] \
+      -group_path_count [llength $memory_inputs] -endpoint_path_count 1 -slack_max $::env(MEMORY_HOLD_AIM)]
+    foreach end $ends {
+      set pin [$end pin]
+      set name [get_full_name $pin]
+      set term [$block findITerm $name]
+      set box [$term getBBox]
+      set buffer_name [regsub -all {[][/.$]} $name _]_hold$round
+      if {[$block findInst $buffer_name] ne "NULL"} continue
+      insert_buffer -load_pins [get_pins $name] -buffer_cell $::env(MEMORY_HOLD_BUFFER) \
+        -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+      puts [format "eco: %s padded at %.1f ps in %s" $name [sta::time_sta_ui [$end slack]] $scene]
+      incr padded
+    }
   }
+  puts "eco: $padded memory inputs padded in round $round"
+  return $padded
 }
-puts "eco: $padded memory inputs padded"
+
+pad_memory_inputs 1
 detailed_placement
 global_connect
+route_changed $before
 
-# unroute each net whose pins were added or moved
-set touched [dict create]
-set added 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    if {[dict get $before $name] eq [$inst getLocation]} continue
-  } else {
-    incr added
-  }
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
-  }
+# pad the memory inputs that the new routes left under the aim
+# Rerouting the first round's nets moved some memory inputs' wires, which left a sample
+# memory's write-data input at 10.3 ps on the first layout with spares (run R20).
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set before [cell_places]
+global_route -start_incremental
+if {[pad_memory_inputs 2] > 0} {
+  detailed_placement
+  global_connect
+  route_changed $before
+} else {
+  global_route -end_incremental
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "eco: $added cells added, [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/5_3_eco_congestion.rpt
-
-puts "eco: detailed routing of the changed nets"
-detailed_route -output_drc $::env(RESULTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $::env(RESULTS_DIR)/5_3_eco_antennas.rpt
 
 # save before extraction, which drops the router's patches
