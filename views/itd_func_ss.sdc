@@ -46,7 +46,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fa
 
 # budgets from the mean clock arrival at the registers
 set_propagated_clock [all_clocks]
-# The mean det_clk arrival at the registers is 256.0 ps early and 309.2 ps late at SS.
+# The mean det_clk arrival at the registers is 256.1 ps early and 309.2 ps late at SS.
 # The mean fab_clk arrival at the registers is 259.5 ps early and 306.2 ps late at SS.
 # The mean adc_clk arrival at the registers is 240.5 ps early and 293.8 ps late at SS.
 
@@ -76,8 +76,8 @@ set_output_delay -clock fab_clk -min -286.2 [get_ports {wb_out[*]}]
 set det_chains_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set det_chains_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set_input_delay -clock det_clk -max 609.2 $det_chains_in
-set_input_delay -clock det_clk -min 306.0 $det_chains_in
-set_output_delay -clock det_clk -max 44.0 $det_chains_out
+set_input_delay -clock det_clk -min 306.1 $det_chains_in
+set_output_delay -clock det_clk -max 43.9 $det_chains_out
 set_output_delay -clock det_clk -min -309.2 $det_chains_out
 set_input_delay -clock fab_clk -max 606.2 [get_ports {scan_in[6]}]
 set_input_delay -clock fab_clk -min 309.5 [get_ports {scan_in[6]}]

@@ -46,7 +46,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fa
 
 # budgets from the mean clock arrival at the registers
 set_propagated_clock [all_clocks]
-# The mean det_clk arrival at the registers is 192.0 ps early and 230.5 ps late at TT.
+# The mean det_clk arrival at the registers is 191.7 ps early and 230.8 ps late at TT.
 # The mean fab_clk arrival at the registers is 199.2 ps early and 235.9 ps late at TT.
 # The mean adc_clk arrival at the registers is 181.5 ps early and 221.3 ps late at TT.
 
@@ -75,10 +75,10 @@ set_output_delay -clock fab_clk -min -215.9 [get_ports {wb_out[*]}]
 # chains 0 to 5 on det_clk, 6 on fab_clk and 7 on adc_clk.
 set det_chains_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set det_chains_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_input_delay -clock det_clk -max 530.5 $det_chains_in
-set_input_delay -clock det_clk -min 242.0 $det_chains_in
-set_output_delay -clock det_clk -max 108.0 $det_chains_out
-set_output_delay -clock det_clk -min -230.5 $det_chains_out
+set_input_delay -clock det_clk -max 530.8 $det_chains_in
+set_input_delay -clock det_clk -min 241.7 $det_chains_in
+set_output_delay -clock det_clk -max 108.3 $det_chains_out
+set_output_delay -clock det_clk -min -230.8 $det_chains_out
 set_input_delay -clock fab_clk -max 535.9 [get_ports {scan_in[6]}]
 set_input_delay -clock fab_clk -min 249.2 [get_ports {scan_in[6]}]
 set_output_delay -clock fab_clk -max 100.8 [get_ports {scan_out[6]}]
