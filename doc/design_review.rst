@@ -587,3 +587,105 @@ that the outline, pins and macro places can stay.
        load fraction as well as width.
      - bank table of run R15, with each bank's load fraction on the workload
        run
+
+Spare cells
+===========
+
+The plan of release 3.1, which sets groups of spare cells into release 3.0's
+layout for later metal-only fixes, was reviewed before the first layout with
+spares. The review's counts and areas were computed from release 3.0's
+floorplan, run R18's cell counts and the kit's LEF and Liberty, not taken from a
+run. It confirmed that the utilization bound, the power goal, the sign-off's
+limit on cells (synthesis is unchanged) and the abstract hold with 1,000 to
+1,900 spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SP-1
+     - serious
+     - The plan made every spare dont_touch, the flops included, and a
+       dont_touch flop stops the tree builder. Without dont_touch, the tree
+       script's loop that buffers each register clock net not driven by a
+       buffer or inverter puts a BUFx24 LVT on the tie net of each group, so
+       the spare inputs hang on a buffer and the plan's tie rule fails.
+     - The spare flops are not dont_touch, and the ties and combinational
+       spares are. Each spare's name begins with one prefix, and the tree
+       script's register loop skips it.
+     - the first clock tree stage completing with the spares in the database
+       (run R20); the own spare check's spare_ties and spare_nets_isolated
+       on the final DEF (run R23)
+   * - SP-2
+     - serious
+     - Placed before global placement, the spare flops reach the scan stitch
+       inside global placement, which stops on a flop with no clock, so CI's
+       flow never writes its global placement. If the stitch skipped them,
+       the CI floorplan check would find 112 to 240 flops on no chain, the
+       unclocked-endpoint check and the CI equivalence pairing would fail on
+       them, and so would the scan shift simulation on the final netlist.
+       Before global placement the units without a region have no places, so
+       the groups cannot be given out by cell count.
+     - The groups are created after global placement and before detailed
+       placement (stage 3_1_spares), FIRM, and CI's flow checks, early
+       sign-off and equivalence run on that stage. The stitch runs before the
+       spares exist. The tree script's buffer loop, the chain count, the scan
+       shift simulation, the CI equivalence job and the unclocked-endpoint
+       check skip the prefix, each with its reason beside it. The utilization
+       adds the spares, which the floorplan's DEF does not hold.
+     - CI passing with stage 3_1_spares in its flow; the scan shift
+       simulation and the equivalence proofs on the final netlist (run R23);
+       the CI floorplan check with the spares counted, 52.45% against at
+       most 53.5% (run R20)
+   * - SP-3
+     - serious
+     - The plan asked for 900 to 1,000 spares and each logic cell within
+       20 µm of a group. The rows cover about 40,700 µm² (the band 293.76 by
+       126.1 µm and the pocket 45.1 by 81.5 µm), so a square grid of 20 µm
+       needs about 120 groups (1,440 to 1,920 cells), while 56 to 83 groups
+       cover only 22,400 to 33,200 µm². By cell share the units outside the
+       engines would get 14 to 21 groups where their 23,700 µm² need 59. The
+       plan's check fails on the count or on the distance.
+     - A diagonal lattice, on which a group serves a diamond of 800 µm²,
+       gives the floor of about 60 groups. Groups are added where a cell is
+       still more than 20 µm from one and in the engine slices by cell count,
+       80 to 95 in all, 1.3 to 1.6% of the cells.
+     - the own spare check's spare_reach_um and spare_groups on the final
+       layout (run R23); after global placement in run R20, 85 groups and
+       each logic cell within 19.96 µm of one
+   * - SP-4
+     - minor
+     - The kit's TIELO has no load limit and the constraints set none, so a
+       rule of each tie within its load limit checks nothing.
+     - At most 8 inputs on a tie, counted by the spare check. A group's 40
+       inputs take 5 ties.
+     - the own spare check's spare_ties, and its bad input of a tie with too
+       many inputs
+   * - SP-5
+     - minor
+     - Flops were 12 to 17% of a group, against 27% of the design's cells and
+       26 of release 2.1's 94 new cells. Buffers of the tree's family
+       contradicted all RVT, because every tree buffer is LVT and release 2.1
+       built its leaf from the leaf driver's cell (BUFx16f LVT), where the
+       RVT one is 10 to 15 ps slower at SS.
+     - Four SDFHx1 RVT among the 15 usable cells of each group, and one
+       BUFx16f LVT leaf buffer.
+     - the own spare check's spare_cells_by_type (run R23)
+   * - SP-6
+     - minor
+     - The spare check counted groups per region on the final DEF, which
+       holds no regions because the tree script removes them. A later fix's
+       goal on the spares used had no sign-off figure, since the frozen check
+       reports cells added, removed, resized and moved and nets rerouted.
+     - Regions are read from the floorplan's DEF. The metal-only procedure
+       sets goals of no cell added, removed, resized or moved, a bound on
+       nets rerouted, and the spares used from the own spare check.
+     - the own spare check's spare_groups with the regions of the
+       floorplan's DEF, and its bad input of a region without a group (run
+       R23); the procedure in the specification, section Metal-only ECO, and
+       in the integration notes, section Release 3.1

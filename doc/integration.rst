@@ -23,7 +23,8 @@ signed off on its own (run R12).
 Release 3.0 keeps the function, the outline, the pins and the abstract of
 release 2.1, and adds clock gates for power. Its clock means, power and views
 are given in section Release 3.0. The command port register is part of the RTL
-from release 3.0 on, in both grades.
+from release 3.0 on, in both grades. Release 3.1 adds spare cells to the base
+layout for later metal-only fixes (section Release 3.1).
 
 Clocks
 ======
@@ -554,6 +555,31 @@ built from the layout. ``make views-check`` passed 13 of its
 13 comparisons, with a largest difference of a timing model from the routed
 netlist of 0.59 ps. The abstract has the outline,
 the pin shapes and the pin order of release 2.1's (make views writes a LEF byte for byte equal to release 2.1's committed one).
+
+Release 3.1
+===========
+
+Release 3.1 has the function and the netlist of release 3.0, and the same
+outline, pins, macro places and supply straps. The abstract that you place is
+therefore the same as before, and the spares do not show in it, because its
+obstructions cover M1 to M7 and the device layers across the whole block.
+
+The base layout holds 85 groups of spare cells, 1,275 usable cells and 425
+ties (run R20, after global placement), with a group within about 20 µm of
+each logic cell. A group holds four scan flops, one leaf buffer of the clock
+trees, a buffer, two inverters and seven logic gates, and all their inputs are
+tied low. Their outputs drive nothing, so they add only their leakage to the
+block's power.
+
+A later fix of the function can be made on this base by changing signal wires
+and vias from M1 to M7 alone. It keeps all cells and their places, the pins
+and the outline, so the chip keeps the abstract. Its timing models and hand-off
+constraints are built again from its final layout and come with its own
+sign-off. The Tautog-ITD detector specification, section Metal-only ECO, gives
+the procedure. No fix is made in release 3.1.
+
+The clock means, power and views of release 3.1 come from its release build,
+run R23. The figures in section Release 3.0 are those of run R18.
 
 Hand-off views
 ==============

@@ -18,13 +18,16 @@ take one sector per 21,000 det_clk cycles, which covers the top zone's 1.75 GS/s
 registers is given in the Tautog-ITD interface specification, and the chip-level
 view in the Tautog-ITD integration notes.
 
-This document describes release 3.0. It has the function of release 2.1, which
+This document describes release 3.1. It has the function of release 2.1, which
 is release 2.0 (run R11) with a register at the command port (see Output stage,
 section Command port), and that register is now part of rtl/. Release 3.0
 saves power with integrated clock gates, which synthesis infers on the enabled
 register banks that load in few cycles (see Power and power grid, section
 Clock gating). The block is laid out again in release 2.1's outline, with the
-same pins and macro places, so that the chip sees the same abstract.
+same pins and macro places, so that the chip sees the same abstract. Release
+3.1 keeps release 3.0's function, netlist and outline, and adds groups of spare
+cells to the base layout, so that a later fix can be made in the metal layers
+alone (see Floorplan, sections Spare cells and Metal-only ECO).
 
 Sizes
 =====
@@ -1174,6 +1177,335 @@ Signals and supplies stay at or below M7. Cell rails run on M1 and M2, with
 straps on M5 and M6 and M7 straps over the whole block as its supply pins. Over
 the macros the M5 straps land on the macros' M4 supply stripes, since the macros
 block M1 to M4 and leave M5 and above free.
+
+Spare cells
+-----------
+
+Release 3.1 sets groups of spare cells into the base layout, so that a later
+fix of the function can be made by changing metal and via layers alone (section
+Metal-only ECO). The RTL and the netlist from synthesis are those of release 3.0
+(81,608 standard cells in run R18), and so are the outline, the pins and the
+macro places.
+
+The spares are created by the flow stage 3_1_spares, after global placement and
+before detailed placement, so that legalization, the clock trees and routing
+see them. The name of each spare begins with the prefix FIRM (SPARE_PREFIX in
+the flow's settings), and each spare is placed FIRM, so that no later placement
+step moves it. The ties and the combinational spares are dont_touch, so that no
+repair step resizes or removes them. The spare flops are not dont_touch,
+because a dont_touch flop stops the tree builder. Instead, the steps that walk
+registers skip the prefix:
+
+* the tree script, where it buffers a register clock that has no tree,
+* the CI floorplan check, where it counts the flops on the chains,
+* the scan shift simulation,
+* the CI equivalence job, which drops the spares from its copy of the placed
+  netlist because their outputs load nothing,
+* the check for unclocked endpoints.
+
+The scan chains are stitched inside global placement, before the spares exist,
+and the stitch therefore needs no exception.
+
+.. list-table:: Cells of one spare group
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 4
+     - new registers, in the design's scan flop cell
+   * - ``BUFx16f_ASAP7_75t_L``
+     - 1
+     - a clock leaf for spare flops, in the leaf buffer cell of the trees
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - drive or hold delay, in the hold repair's buffer cell
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - inversion
+   * - ``NAND2xp5``, ``NOR2xp67``, ``AOI21xp5``, ``OAI21xp5``, ``AOI22xp5``
+       and ``XOR2xp5``, all ``_ASAP7_75t_R``
+     - 1 each
+     - logic
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - a two-input multiplexer
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 5
+     - ties for the 40 inputs of the other cells
+   * - **Group**
+     - **15 and 5 ties**
+     - two adjacent rows of 5.184 µm
+
+Four of the 15 usable cells are flops, because registers were about a quarter
+of release 2.1's fix (26 flops of 94 cells, run R13). The leaf buffer is the LVT
+cell that drives the leaves of the trees, so that a spare flop can join a clock
+leaf as release 2.1's new flops did. The other cells are RVT, and a group holds
+no clock gate and no SLVT cell. A group stands in two adjacent rows, so that a
+fix reaches all of its cells on short wires.
+
+Each input of a spare is tied low to a TIELO cell of its own group, the clock,
+scan enable, scan input and data inputs of the flops included. A tie takes at
+most 8 inputs. The kit's TIELO has no load limit of its own and the constraints
+set none, so the number of inputs is the limit that a check can count. The 40
+inputs of a group take 5 ties. The outputs of the spares are unloaded.
+
+Count and placement
+-------------------
+
+A fix is made where its logic is, so the groups are placed to have each logic
+cell within 20 µm of one after global placement (Manhattan, centre to centre).
+The rows of the logic band (293.76 by 126.1 µm) and of the write-back pocket
+(45.1 by 81.5 µm) cover about 40,700 µm². On a square grid of 20 µm pitch a group serves 400 µm², which takes
+about 120 groups with the edges. On a diagonal lattice, the points of that grid
+whose column and row indices have an even sum, a group serves a diamond of
+2 x 20² = 800 µm², so about 51 groups cover the rows and about 60 with the
+edges. That lattice is the floor. The engines hold three quarters of the cells
+from synthesis (4 x 15,283 of 81,608, run R20), and their slices get more
+groups by cell count.
+
+The spare stage finds the rows, the placement regions and the memories by query
+and places the groups in four steps:
+
+1. The diagonal lattice. Its lines run along the lower and upper edges of the
+   logic band and go on upward at the same step into the pocket, and its
+   columns run along the sides of the core. A point with no free place within
+   half a step stands over a memory and is left to the next step.
+2. A group beside each logic cell that is still more than 20 µm from a group
+   after global placement.
+3. One group for each 1,750 cells of an engine slice, each placed where the
+   slice's cells lie farthest from a group.
+4. At least one group in each placement region and in each unit without a
+   region of its own (the ingest, the sample buffer, the smoother, the LLR
+   store and the output stage).
+
+Groups keep 1 µm from the core's edge, where the pins and their buffers stand,
+4 µm from the memories, whose inputs take hold buffers beside their pins, and 2
+sites from the tap cells.
+
+.. list-table:: Spare groups of run R20, on its global placement
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - Step
+     - Rule and result
+     - Groups
+   * - Lattice
+     - lines 17.97 µm apart from 1.08 to 126.90 µm and on into the pocket,
+       columns 19.58 µm apart
+     - 69
+   * - Reach
+     - each logic cell within 20 µm, all four in the write-back pocket
+       between the memories
+     - 4
+   * - Engine slices
+     - 9 groups in each slice of about 15,700 cells
+     - 12
+   * - Regions and units
+     - each already held a group
+     - 0
+   * - **Total**
+     -
+     - **85**
+
+The band and the core are divided into whole steps, so the steps come out below
+the 20 µm pitch, and diagonal neighbours on the lattice stand about 26.6 µm
+apart instead of 28.3 µm.
+
+The stage counts a group for the unit that has the most of the cells to which
+that group is the nearest one.
+
+.. list-table:: Groups by unit, run R20
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Unit
+     - Groups
+   * - ``g_engine[0]`` to ``g_engine[3]``
+     - 14, 9, 9 and 11
+   * - ``u_sample_buffer``
+     - 6
+   * - ``u_output_stage``
+     - 6
+   * - ``u_offset_smoother``
+     - 5
+   * - ``u_wb_pipe``
+     - 5
+   * - ``u_llr_store``
+     - 3
+   * - ``u_ingest``
+     - 1
+   * - cells of the top module
+     - 5
+   * - the nearest group of no logic cell
+     - 11
+   * - **Total**
+     - **85**
+
+The 11 groups without a unit are lattice points in the east of the band, from
+about 196 to 291 µm, that no logic cell has as its nearest group after global
+placement.
+
+.. list-table:: Spare figures, run R20
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Run R20
+     - Plan
+   * - Groups
+     - 85
+     - about 80 to 95
+   * - Usable spares, share of the cells from synthesis
+     - 1,275, 1.56% of 81,608
+     -
+   * - Ties
+     - 425
+     -
+   * - Spare cells with their ties, area
+     - 1,700, 237.9 µm²
+     -
+   * - Largest distance from a logic cell to a group, after global placement
+     - 19.96 µm
+     - 20 µm
+   * - Starting utilization in the frozen outline, spares counted
+     - 52.45%
+     - about 52.4 to 52.5%
+
+The floorplan's DEF does not hold the spares, so the CI floorplan check adds
+the spares of the placed design to the cells and memories at the floorplan. It
+holds the starting utilization in the frozen outline to at most 53.5%, and
+release 3.0 had 52.2% without spares (run R18).
+
+The own spare check (``make own-spares``) judges the spares on the final DEF
+and netlist. It reads the placement regions from the floorplan's DEF, because
+the tree script removes them before the trees are built.
+
+.. list-table:: Items of the own spare check
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - Item
+     - Judges
+     - Limit
+   * - spare_cells_by_type
+     - the cells of each group by type
+     - as in the group table
+   * - spare_groups
+     - the groups in each region and in each unit without a region
+     - at least one
+   * - spare_reach_um
+     - the largest distance from a logic cell to its nearest group
+       (Manhattan, centre to centre)
+     - 21 µm (SPARE_REACH)
+   * - spare_ties
+     - each spare input on a tie of its group, with no cell between
+     - the tie rule above
+   * - spare_outputs_unloaded
+     - the loads of the spare outputs
+     - none
+   * - spare_nets_isolated
+     - the nets on spare pins
+     - none shared with another cell or a port, so no spare is on a clock,
+       scan or reset net
+   * - spare_places
+     - the place of each spare
+     - where the spare stage created it
+   * - spare_netlist
+     - the cell and the pin nets of each spare in the final netlist
+     - as in the final DEF
+   * - spare_share_pct
+     - the usable spares as a share of the cells from synthesis
+     - 1.3 to 1.6%
+   * - spare_used
+     - the spares that a fix names as taken, each off its tie
+     - none in this release
+
+The distance limit is 1 µm above the stage's aim, because legalization and the
+trees move cells after the spares are placed. The check must fail on each of
+these bad inputs: a spare input left floating, a spare input behind a buffer, a
+spare moved, a region without a group, a tie with too many inputs and a spare
+named as taken while still on its tie. Its
+figures on the release build come from run R23.
+
+Metal-only ECO
+--------------
+
+No fix is made in release 3.1, and none is staged to try the procedure. This
+section describes how a later fix of the function uses the spares of the base.
+
+A metal-only fix starts from the final DEF of the release build of 3.1 (run
+R23) and changes wiring only.
+
+.. list-table:: Layers in a metal-only fix
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Layers and objects
+     - In a fix
+   * - Signal wires and vias from M1 to M7, outside the cells' own shapes
+     - may change
+   * - All layers of the cells, their own shapes on M1 included
+     - unchanged
+   * - The place of each cell, fill included
+     - unchanged
+   * - Pins, outline and supply grid
+     - unchanged
+
+You build the fix from the spares of the groups nearest to the logic that it
+changes:
+
+1. Map the fix's logic onto spare gates. The AO22 serves as a two-input
+   multiplexer, and the BUFx2 and the inverters serve for drive and hold.
+2. Free each spare input that the fix uses from its tie by cutting the tie
+   net's connection to that pin. The tie stays, and the inputs that the fix
+   does not use stay on it.
+3. Clock a spare flop through the BUFx16f of its group. The buffer's input
+   joins the input net of the nearest ungated leaf buffer of the flop's clock,
+   and its output drives the flop's CLK pin. The buffer is then a leaf of its
+   own at the depth of its neighbours, and the existing leaf keeps its load, as
+   with the buffer that release 2.1's fix added. A gated leaf is not used,
+   because its gate's enable belongs to its bank.
+4. Connect the flop's SE pin to scan_en, and splice its SI and QN pins into the
+   nearest chain of the same clock, between two neighbouring flops, as release
+   2.1 stitched its new flops into chain 6. Its D pin takes the fix's logic.
+5. Route the changed nets, with the other nets held where that works.
+
+The fixed design is signed off with its own sign-off configuration and the
+specification's limits, as release 2.1's fix was. The RTL change stands as a
+patch that make applies to a copy, and the equivalence check compares the fixed
+netlist with the synthesis of the patched RTL. The configuration holds the
+following [frozen] table and goals.
+
+.. list-table:: Frozen table and goals of a metal-only fix
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Setting
+     - Value
+   * - start
+     - the final DEF of release 3.1
+   * - keep
+     - ports, pins, pin_order, outline, placement and base_layers
+   * - cells_added, cells_removed, cells_resized, cells_moved
+     - at most 0 each
+   * - nets_rerouted
+     - at most the fix's written net count
+   * - spares used
+     - counted by the own spare check
+
+The clock tree is not kept, because a spare flop adds a leaf and a sink to it.
+The net count is written before the fix's first sign-off run and is not raised
+after it. It lists the nets that the fix changes, the tie nets that it cuts,
+the clock, scan and scan-enable nets that its flops join, and an allowance for
+neighbouring nets that the router moves. The fix lists the spares that it
+takes, one name a line, and gives the list to the own spare check as
+OWN_USED_SPARES. The check counts them as used, fails on a listed spare that is
+still on its tie, and judges its tie, load and isolation items on the spares
+that the fix leaves unused. The places of all spares stay judged. The fix's run record names the spares
+used and their groups.
 
 Power and power grid
 ====================
