@@ -209,3 +209,53 @@ without fill and taps.
      - 0
      - 0
      - 11,205
+   * - R20
+     - working tree of f129432, main checkout, ``make signoff``
+     - first layout with spares (85 groups): sign-off failed only on the
+       committed views; own memory hold at FF 10.3 ps against 11 ps
+     - +39.0 (sign-off)
+     - 0
+     - +9.3 (sign-off, FF)
+     - 0
+     - 0
+     - 14,366
+   * - R21
+     - working tree of 46e59d3, build/flow2, ``make views``
+     - lattice without the empty rows (86 groups): spare reach 39.2 um
+       against 21 um; abandoned
+     - +33.4 (flow)
+     - 0
+     - +14.2 (flow, FF)
+     - 0
+     - 0
+     - n/a
+   * - R22
+     - 7a72c76, main checkout, from the hold stage
+     - second memory padding round: own memory hold at FF 18.2 ps
+     - +28.1 (flow)
+     - 0
+     - +14.2 (flow, FF)
+     - 0
+     - 0
+     - n/a
+   * - R23
+     - f4dc462, clean clone, ``make signoff``
+     - release build of 3.1: whole sign-off passed (28), own checks 0 of 9
+       failed, views check 0 of 13 failed
+     - +39.0 (sign-off)
+     - 0
+     - +12.4 (sign-off, FF)
+     - 0
+     - 0
+     - 14,366
+   * - R24
+     - f4dc462, clean clone, ``make signoff NUM_ENGINES=3``
+     - three-engine grade with spares: SIGNOFF OPEN itd-e3 (26 passed, only
+       the two throughput goals open), own spare check failed on reach
+       (23.52 um) and share (1.95%), views check 0 failed
+     - +44.9 (sign-off)
+     - 0
+     - +12.9 (sign-off, FF)
+     - 0
+     - 0
+     - 11,363

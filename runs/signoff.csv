@@ -5,38 +5,19 @@ itd,bench_dropped_sectors,0
 itd,bench_latency_cycles,18935
 itd,bench_line_rate_sector_cycles,21066
 itd,bench_sector_cycles,18608
-itd,cell_area_um2,14144.7
+itd,cell_area_um2,14366.3
 itd,core_area_um2,86294.9
 itd,die_area_um2,87568.6
 itd,excepted_endpoints,68
 itd,exceptions,14
-itd,hold_slack_ns,0.012644
+itd,hold_slack_ns,0.012442
 itd,max_delays_ns,1
 itd,period_ns,1
-itd,power_mw,92.8012
-itd,setup_slack_ns,0.045948
+itd,power_mw,93.0161
+itd,setup_slack_ns,0.039035
 itd,synth_cells,81608
 itd,timed_endpoints,92228
-itd,wire_length_um,812038
-itd_eco,bench_det_recovery_command_ps,5700
-itd_eco,bench_det_recovery_word_ps,16932
-itd_eco,bench_dropped_sectors,0
-itd_eco,bench_latency_cycles,18935
-itd_eco,bench_line_rate_sector_cycles,21066
-itd_eco,bench_sector_cycles,18608
-itd_eco,cell_area_um2,15146.3
-itd_eco,core_area_um2,86294.9
-itd_eco,die_area_um2,87568.6
-itd_eco,excepted_endpoints,68
-itd_eco,exceptions,14
-itd_eco,hold_slack_ns,0.011366
-itd_eco,max_delays_ns,1
-itd_eco,period_ns,1
-itd_eco,power_mw,107.588
-itd_eco,setup_slack_ns,0.055769
-itd_eco,synth_cells,91984
-itd_eco,timed_endpoints,91012
-itd_eco,wire_length_um,940254
+itd,wire_length_um,816835
 itd-e3,bench_det_recovery_command_ps,5700
 itd-e3,bench_det_recovery_word_ps,16892
 itd-e3,bench_dropped_sectors,1
@@ -56,3 +37,22 @@ itd-e3,setup_slack_ns,0.069774
 itd-e3,synth_cells,63927
 itd-e3,timed_endpoints,73708
 itd-e3,wire_length_um,680469
+itd_eco,bench_det_recovery_command_ps,5700
+itd_eco,bench_det_recovery_word_ps,16932
+itd_eco,bench_dropped_sectors,0
+itd_eco,bench_latency_cycles,18935
+itd_eco,bench_line_rate_sector_cycles,21066
+itd_eco,bench_sector_cycles,18608
+itd_eco,cell_area_um2,15146.3
+itd_eco,core_area_um2,86294.9
+itd_eco,die_area_um2,87568.6
+itd_eco,excepted_endpoints,68
+itd_eco,exceptions,14
+itd_eco,hold_slack_ns,0.011366
+itd_eco,max_delays_ns,1
+itd_eco,period_ns,1
+itd_eco,power_mw,107.588
+itd_eco,setup_slack_ns,0.055769
+itd_eco,synth_cells,91984
+itd_eco,timed_endpoints,91012
+itd_eco,wire_length_um,940254
