@@ -30,6 +30,30 @@ The lock item is N/A in a clone, because no locked limits lie beside it;
 netlist has release 3.0's 81,608 cells, and the LEF of make views is byte for
 byte release 3.0's views/itd.lef.
 
+Release bars
+------------
+
+``signoff run signoff/itd.toml --release --out build/signoff/release`` ran on
+R23's build after R23's own checks, with only the DRC draws below beside it,
+84 min 49 s:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS itd: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+Its figures equal R23's (setup +39.0 ps, hold +12.4 ps, 93.016 mW).
+
+DRC draws
+---------
+
+Besides the default draw of the sign-off, ``signoff run signoff/itd.toml
+--only drc --seed 11`` and ``--seed 12`` ran on R23's build (40 and 23 min,
+beside the release bars). Each read 180 of the die's 900 windows and found 0
+judged violations. Of the 540 windows, 292 are distinct, counted by comparing
+the window layouts that the deck read with the date records of each GDS left
+out; the other 608 windows were not read.
+
 Spares
 ------
 
