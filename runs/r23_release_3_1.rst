@@ -54,6 +54,16 @@ judged violations. Of the 540 windows, 292 are distinct, counted by comparing
 the window layouts that the deck read with the date records of each GDS left
 out; the other 608 windows were not read.
 
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit ab564af with an empty HOME, with no other
+run on the machine, passed (exit 0) in 30 min 37 s, against the 20-minute aim
+and release 3.0's 11 min 36 s on the same kind of machine (commit 79541cf).
+Its steps were not timed one by one, so where the extra time went was not
+found. The early sign-off of the spare stage's DEF took about six minutes in
+the main checkout beside other work.
+
 Spares
 ------
 
