@@ -90,8 +90,21 @@ $(RESULTS_DIR)/3_1_floorplan_check.log: $(RESULTS_DIR)/3_1_floorplan_check.input
 ci-flow: $(RESULTS_DIR)/3_1_check.log $(RESULTS_DIR)/3_1_floorplan_check.log
 
 # continuous integration
+# Each step runs in a make of its own under the step timer, so the log gives its start and
+# elapsed time, and the run ends with the table of its steps.
 .PHONY: ci ci-function ci-model ci-units ci-early
-ci: ci-function ci-model ci-units ci-flow ci-equivalence ci-early
+CI_STEP_TABLE = build/ci_steps.tsv
+CI_STEPS = function=ci-function model=ci-model units=ci-units synthesis=$(NETLIST) \
+  floorplan=$(RESULTS_DIR)/2_1_floorplan.odb scan=$(RESULTS_DIR)/2_2_scan.odb power-grid=$(RESULTS_DIR)/2_3_pdn.odb \
+  global-placement=$(RESULTS_DIR)/3_1_place_gp.odb spares=$(RESULTS_DIR)/3_1_spares.odb \
+  placement-checks=$(RESULTS_DIR)/3_1_check.log floorplan-checks=$(RESULTS_DIR)/3_1_floorplan_check.log \
+  placed-netlist=$(EQUIVALENCE_NETLIST) ungated-synthesis=$(EQUIVALENCE_UNGATED) equivalence=ci-equivalence \
+  early=ci-early
+ci:
+	@mkdir -p build; rm -f $(CI_STEP_TABLE)
+	@set -e; for step in $(CI_STEPS); do \
+	  STEP_TABLE=$(CI_STEP_TABLE) scripts/step_time.sh "$${step%%=*}" $(MAKE) --no-print-directory "$${step#*=}"; done
+	@scripts/step_time.sh --table $(CI_STEP_TABLE)
 
 # testbench, mutants and the lock
 ci-function:
@@ -106,11 +119,12 @@ ci-model:
 # unit benches
 ci-units:
 	@echo "make: unit benches"
-	@set -e; for script in tests/unit/*/run.sh; do echo "make: $$script"; bash $$script; done
+	@set -e; for script in tests/unit/*/run.sh; do echo "make: $$script"; \
+	  scripts/step_time.sh "units/$$(basename $$(dirname $$script))" bash $$script; done
 	@echo "make: mutants of the command parser"
-	python3 tests/unit/command_parser/mutants.py --work build/parser_mutants --jobs 4
+	@scripts/step_time.sh units/parser-mutants python3 tests/unit/command_parser/mutants.py --work build/parser_mutants --jobs 4
 	@echo "make: bad inputs of the command port runs"
-	bash tests/run_bad_inputs.sh build/bad_inputs
+	@scripts/step_time.sh units/bad-inputs bash tests/run_bad_inputs.sh build/bad_inputs
 
 # constraints and taps of the placed design
 ci-early: ci-flow
