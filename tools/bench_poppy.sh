@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Testbench run in Poppy
 
-# called from the project root by tests/run_bench.sh -s poppy as
-# FILE_LIST TOP BUILD LOG PLUSARGS...
+# take the arguments FILE_LIST TOP BUILD LOG PLUSARGS...
+# tests/run_bench.sh -s poppy calls this hook from the project root.
 file_list=$1
 top=$2
 build=$3

@@ -1,8 +1,6 @@
 # Synthesis of itd
-#
-# gatesyn tools/synth.tcl OUT_DIR NUM_ENGINES THREADS SDC SOURCE...
-# A NUM_ENGINES of "-" keeps the top's own default.
 
+# take the arguments OUT_DIR NUM_ENGINES THREADS SDC SOURCE...
 lassign $argv out_dir num_engines threads sdc
 set sources [lrange $argv 4 end]
 set platform $env(FLOW_HOME)/platforms/asap7
@@ -10,6 +8,9 @@ set lib_dir $platform/lib/NLDM
 file mkdir $out_dir
 
 puts "synth: itd with NUM_ENGINES=$num_engines on $threads threads"
+
+# pass the engine count and the threads
+# A NUM_ENGINES of "-" keeps the top's own default.
 set parameters {}
 if {$num_engines ne "-"} { set parameters [list -parameter NUM_ENGINES=$num_engines] }
 set_thread_count $threads
