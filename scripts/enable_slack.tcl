@@ -1,11 +1,6 @@
 # Setup slack of register enables
-#
-# Source after the design, its parasitics and the functional constraints are
-# loaded. bank_spec names a file of lines "PATTERN ENTRY_WIDTH", where PATTERN
-# globs the register's base name in the flat netlist and ENTRY_WIDTH splits a
-# flattened array into entries (0 keeps the bank whole). slack_table names the
-# output file.
 
+# give an object's full name without escapes
 proc enable_slack_full_name {object} {
   string map {\\ {}} [get_full_name $object]
 }
@@ -44,6 +39,10 @@ proc enable_slack_mux {d_pin} {
 }
 
 # read the bank list
+# This script is sourced into a session that already holds the design, its parasitics and
+# the functional constraints. Each line of the list holds a PATTERN, which globs a
+# register's base name in the flat netlist, and an ENTRY_WIDTH, which splits a flattened
+# array into entries (0 keeps the bank whole).
 set spec_file [open $bank_spec]
 set patterns {}
 while {[gets $spec_file line] >= 0} {

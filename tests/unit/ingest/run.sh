@@ -1,7 +1,10 @@
 #!/bin/sh
-# Build and run the ingest unit testbench; the output folder is the first argument.
+# Ingest unit testbench runs
+
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
+
+# take the output folder from the first argument
 out=${1:-$root/build/ingest/unit}
 mkdir -p "$out"
 cd "$root"

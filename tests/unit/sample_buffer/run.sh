@@ -1,7 +1,10 @@
 #!/bin/sh
-# Build and run the sample buffer unit testbenches; the output folder is the first argument.
+# Sample buffer unit testbench runs
+
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
+
+# take the output folder from the first argument
 out=${1:-$root/build/ingest/unit}
 mkdir -p "$out"
 cd "$root"
@@ -20,6 +23,7 @@ check() {
   fi
 }
 
+# build and run both testbenches at each engine count
 for engines in 3 4 5; do
   echo "building sample_arbiter_tb for $engines engines"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module sample_arbiter_tb -GNUM_ENGINES=$engines \

@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
-# Build and run the trellis engine unit testbench in Verilator
+# Trellis engine unit testbench runs
 
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
+# take the build folder from the first argument
 build_dir=${1:-build/engine/unit}
 bench_dir=tests/unit/trellis_engine
 sources=(
