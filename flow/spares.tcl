@@ -1,19 +1,4 @@
 # Spare-cell groups for metal-only ECOs
-#
-# Groups of spare cells are set into the base after global placement and before detailed
-# placement, so that legalization, the clock tree and routing see them. Every spare
-# carries the name prefix SPARE_PREFIX, by which later steps and the checks know them.
-# The groups are placed by query of the placement regions and the rows, never at fixed
-# coordinates:
-#   1. a diagonal lattice: points on a square grid of SPARE_PITCH where the column and
-#      row indices have an even sum, so that neighbours stand SPARE_PITCH * sqrt(2)
-#      apart and each serves a diamond of 2 * SPARE_PITCH^2;
-#   2. a group wherever a placed logic cell is still more than SPARE_AIM from a group;
-#   3. groups in each engine slice up to one per SPARE_CELLS_PER_GROUP of its cells;
-#   4. at least one group in each region and in each unit of SPARE_UNITS.
-# Each group fills two adjacent rows, its inputs on TIELO cells of its own with at most
-# SPARE_TIE_INPUTS inputs a tie, and its outputs unloaded. The cells are placed legally
-# and FIRM, so that no later placement moves them.
 
 source [file join [file dirname [info script]] common.tcl]
 read_stage 3_1_place_gp
@@ -30,7 +15,7 @@ foreach inst [$block getInsts] {
   if {[string first $prefix [$inst getName]] == 0} { error "spares: [$inst getName] is already in the design" }
 }
 
-# the group's cells, largest first, and their widths in sites
+# list the group's cells, largest first
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
@@ -64,7 +49,7 @@ set span [expr {max([lindex $row_widths 0], [lindex $row_widths 1])}]
 puts [format "spares: a group holds %d cells and %d ties for %d inputs, two rows of %.3f um" \
   [expr {[llength $group_cells] - $ties}] $ties $inputs [um $span]]
 
-# free stretches of each row
+# find the free stretches of each row
 # Taps keep SPARE_TAP_CLEARANCE on each side, and the rows keep SPARE_EDGE_CLEARANCE from
 # the core's edges, where the pins and their buffers stand, and SPARE_MACRO_CLEARANCE from
 # the memories, whose inputs take hold buffers beside their pins.
@@ -121,7 +106,7 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-# free intervals of a row at y, as {x0 x1} pairs on the site grid
+# give the free intervals of a row at y, as {x0 x1} pairs on the site grid
 proc free_intervals {y} {
   global free_cache
   if {![dict exists $free_cache $y]} { dict set free_cache $y [compute_free_intervals $y] }
@@ -176,7 +161,7 @@ proc intersect {first second} {
   return $common
 }
 
-# the nearest free place of a group to a point, inside a box if one is given
+# find the nearest free place of a group to a point, inside a box if one is given
 # Returns {x y distance}, x and y the lower-left corner of the lower row's span, or an
 # empty list.
 proc find_place {px py {box {}}} {
@@ -205,7 +190,7 @@ proc find_place {px py {box {}}} {
   return $best
 }
 
-# the logic cells and their units, by their places after global placement
+# collect the logic cells and their units, by their places after global placement
 # A cell that global placement left over a memory or a blockage, off every row, is left
 # out: legalization moves it to the rows nearby.
 set cell_x {}
@@ -237,13 +222,67 @@ foreach inst [$block getInsts] {
   lappend cell_unit $unit
 }
 set cell_count [llength $cell_x]
-set nearest [lrepeat $cell_count 1e12]
 puts "spares: $cell_count logic cells after global placement, $off_rows more off the rows"
 
-# the groups so far: centre x, y and the reason each was set
+# sample the rows of each placement region
+# The repair steps after this stage add buffers anywhere in a region's rows, also where
+# global placement left them empty, so the rows of a region are covered whole. A point
+# stands every micron along every fourth row.
+set region_boxes [dict create]
+foreach region [$block getRegions] {
+  set boundary [lindex [$region getBoundaries] 0]
+  dict set region_boxes [$region getName] [list [$boundary xMin] [$boundary yMin] [$boundary xMax] [$boundary yMax]]
+}
+set point_x $cell_x
+set point_y $cell_y
+set row_ys [lsort -integer [dict keys $row_extent]]
+dict for {name box} $region_boxes {
+  lassign $box bx0 by0 bx1 by1
+  set before [llength $point_x]
+  set r 0
+  foreach y $row_ys {
+    if {$y < $by0 || $y + $row_height > $by1} continue
+    if {[incr r] % 4 != 1} continue
+    foreach extent [dict get $row_extent $y] {
+      lassign $extent x0 x1
+      for {set x [expr {max($x0, $bx0) + [dbu 0.5]}]} {$x < min($x1, $bx1)} {incr x [dbu 1]} {
+        lappend point_x $x
+        lappend point_y [expr {$y + $row_height / 2}]
+      }
+    }
+  }
+  puts "spares: region $name sampled at [expr {[llength $point_x] - $before}] points of its rows"
+}
+set nearest [lrepeat [llength $point_x] 1e12]
+
+# bin the points by the aim, to find those near a place
+set aim [dbu $::env(SPARE_AIM)]
+set bins [dict create]
+set i 0
+foreach x $point_x y $point_y {
+  dict lappend bins "[expr {$x / $aim}] [expr {$y / $aim}]" $i
+  incr i
+}
+proc has_point_within {cx cy radius} {
+  global bins aim point_x point_y
+  set bx [expr {$cx / $aim}]
+  set by [expr {$cy / $aim}]
+  set reach [expr {int(ceil(double($radius) / $aim))}]
+  for {set u [expr {$bx - $reach}]} {$u <= $bx + $reach} {incr u} {
+    for {set v [expr {$by - $reach}]} {$v <= $by + $reach} {incr v} {
+      if {![dict exists $bins "$u $v"]} continue
+      foreach i [dict get $bins "$u $v"] {
+        if {abs([lindex $point_x $i] - $cx) + abs([lindex $point_y $i] - $cy) <= $radius} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+
+# keep the groups so far: centre x, y and the reason each was set
 set groups {}
 proc add_group {px py reason {box {}}} {
-  global groups nearest cell_x cell_y span row_height
+  global groups nearest point_x point_y span row_height
   set place [find_place $px $py $box]
   if {$place eq ""} { return 0 }
   lassign $place x y
@@ -255,7 +294,7 @@ proc add_group {px py reason {box {}}} {
   lappend groups [list $cx $cy $reason $x $y]
   claim $x $y
   set i 0
-  foreach x_i $cell_x y_i $cell_y d $nearest {
+  foreach x_i $point_x y_i $point_y d $nearest {
     set distance [expr {abs($x_i - $cx) + abs($y_i - $cy)}]
     if {$distance < $d} { lset nearest $i $distance }
     incr i
@@ -278,12 +317,16 @@ proc claim {x y} {
   }
 }
 
-# 1. the diagonal lattice
-# Its lines run along the logic band's lower and upper edges, and its columns along the
-# core's sides, so that the diamonds of the edge points cover the band's edges from
-# inside. The band is the stretch of rows that span the core. The lines go on upward at
-# the same step into the pocket between the memories. A point whose nearest free place
-# lies more than half a step away stands over a memory, and is left to the second step.
+# set groups on the diagonal lattice
+# Its points are those of a square grid of SPARE_PITCH whose column and row indices have
+# an even sum. Its lines run along the logic band's lower and upper edges, and its columns
+# along the core's sides, so that the diamonds of the edge points cover the band's edges
+# from inside. The band is the stretch of rows that span the core. The lines go on upward
+# at the same step into the pocket between the memories. A point whose nearest free place
+# lies more than half a step away stands over a memory, and a point with no logic cell or
+# region row within twice SPARE_AIM of its place stands in empty rows, so both are skipped.
+# The repair steps still place buffers on the long nets that leave the logic, so the
+# lattice keeps a point wherever logic lies within two reaches.
 set band_bottom ""
 set band_top ""
 foreach row [$block getRows] {
@@ -300,39 +343,76 @@ set columns [expr {max(1, int(ceil(double([$core dx]) / $pitch)))}]
 set x_step [expr {double([$core dx]) / $columns}]
 puts [format "spares: logic band %.2f to %.2f um, lattice steps %.2f um across and %.2f um up" \
   [um $band_bottom] [um $band_top] [um $x_step] [um $y_step]]
+set idle 0
 for {set j 0} {$band_bottom + $j * $y_step <= [$core yMax]} {incr j} {
   for {set i [expr {$j % 2}]} {$i <= $columns} {incr i 2} {
     set px [expr {round([$core xMin] + $i * $x_step)}]
     set py [expr {round($band_bottom + $j * $y_step)}]
     set place [find_place $px $py]
     if {$place eq "" || [lindex $place 2] > $pitch / 2} continue
+    if {![has_point_within [expr {[lindex $place 0] + $span / 2}] [expr {[lindex $place 1] + $row_height}] [expr {2 * $aim}]]} {
+      incr idle
+      continue
+    }
     add_group $px $py lattice
   }
 }
-puts "spares: [llength $groups] groups on the lattice"
+puts "spares: [llength $groups] groups on the lattice, $idle points in empty rows left out"
 
-# 2. a group near each logic cell still beyond the aim
-set aim [dbu $::env(SPARE_AIM)]
+# add a group near each point still beyond the aim
+# The group goes where it brings the most of those points within the aim, among the places
+# within half the aim of the farthest one. Should its free place still leave the farthest
+# point beyond the aim, the next group goes beside that point itself.
+set reach [expr {$aim / 2}]
+set candidate_step [dbu 1]
+set last_worst -1
 while 1 {
   set worst -1
   set worst_distance $aim
+  set far {}
   set i 0
   foreach d $nearest {
-    if {$d > $worst_distance} {
-      set worst $i
-      set worst_distance $d
+    if {$d > $aim} {
+      lappend far $i
+      if {$d > $worst_distance} {
+        set worst $i
+        set worst_distance $d
+      }
     }
     incr i
   }
   if {$worst < 0} break
-  if {![add_group [lindex $cell_x $worst] [lindex $cell_y $worst] reach]} {
-    error [format "spares: no free place near a cell at %.2f %.2f (%s)" [um [lindex $cell_x $worst]] \
-      [um [lindex $cell_y $worst]] [find_place [lindex $cell_x $worst] [lindex $cell_y $worst]]]
+  set wx [lindex $point_x $worst]
+  set wy [lindex $point_y $worst]
+  set best_x $wx
+  set best_y $wy
+  if {$worst != $last_worst} {
+    set best_count -1
+    for {set dx [expr {-$reach}]} {$dx <= $reach} {incr dx $candidate_step} {
+      set room [expr {$reach - abs($dx)}]
+      for {set dy [expr {-$room}]} {$dy <= $room} {incr dy $candidate_step} {
+        set cx [expr {$wx + $dx}]
+        set cy [expr {$wy + $dy}]
+        set count 0
+        foreach k $far {
+          if {abs([lindex $point_x $k] - $cx) + abs([lindex $point_y $k] - $cy) <= $aim} { incr count }
+        }
+        if {$count > $best_count} {
+          set best_count $count
+          set best_x $cx
+          set best_y $cy
+        }
+      }
+    }
+  }
+  set last_worst $worst
+  if {![add_group $best_x $best_y reach]} {
+    error [format "spares: no free place near a point at %.2f %.2f (%s)" [um $wx] [um $wy] [find_place $wx $wy]]
   }
 }
-puts "spares: [llength $groups] groups with every logic cell within $::env(SPARE_AIM) um"
+puts "spares: [llength $groups] groups with every logic cell and region row within $::env(SPARE_AIM) um"
 
-# 3. groups in the engine slices by their cell count
+# add groups in the engine slices by their cell count
 # Each slice gets one group for every SPARE_CELLS_PER_GROUP of its cells, the next one
 # where its cells lie farthest from a group.
 proc inside {box x y} {
@@ -344,11 +424,6 @@ proc groups_in {box} {
     if {[inside $box [lindex $group 0] [lindex $group 1]]} { incr count }
   }
   return $count
-}
-set region_boxes [dict create]
-foreach region [$block getRegions] {
-  set boundary [lindex [$region getBoundaries] 0]
-  dict set region_boxes [$region getName] [list [$boundary xMin] [$boundary yMin] [$boundary xMax] [$boundary yMax]]
 }
 foreach name [lsort [dict keys $region_boxes]] {
   if {![string match engine* $name]} continue
@@ -372,7 +447,7 @@ foreach name [lsort [dict keys $region_boxes]] {
   puts "spares: region $name holds [groups_in $box] groups for [llength $members] cells"
 }
 
-# 4. at least one group in each region and in each unit without a region
+# give each region and each unit without a region at least one group
 # A group belongs to the unit that has the most of the cells to which it is the nearest
 # group, as the spare check counts it.
 foreach name [lsort [dict keys $region_boxes]] {
@@ -487,7 +562,7 @@ foreach group [lsort -integer -index 4 [lsort -integer -index 3 $groups]] {
 }
 global_connect
 
-# figures of the spares
+# report the figures of the spares
 set area 0.0
 foreach inst [$block getInsts] {
   if {[string first $prefix [$inst getName]] == 0} {
@@ -495,12 +570,23 @@ foreach inst [$block getInsts] {
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }
-set worst 0
-foreach d $nearest { set worst [expr {max($worst, $d)}] }
+set worst_cell 0
+set worst_row 0
+set i 0
+foreach d $nearest {
+  if {$i < $cell_count} {
+    set worst_cell [expr {max($worst_cell, $d)}]
+  } else {
+    set worst_row [expr {max($worst_row, $d)}]
+  }
+  incr i
+}
 set reasons [dict create]
 foreach group $groups { dict incr reasons [lindex $group 2] }
-puts [format "spares: %d groups (%s), %d cells with %d ties, %.1f um2, every logic cell within %.2f um" \
-  $number [join [lmap {k v} $reasons {string cat "$v $k"}] ", "] $created $tie_count $area [um $worst]]
+puts [format "spares: %d groups (%s), %d cells with %d ties, %.1f um2" \
+  $number [join [lmap {k v} $reasons {string cat "$v $k"}] ", "] $created $tie_count $area]
+puts [format "spares: every logic cell within %.2f um and every region row within %.2f um of a group" \
+  [um $worst_cell] [um $worst_row]]
 dict for {unit count} [unit_groups] { puts "spares: unit $unit holds $count groups" }
 
 write_stage 3_1_spares
