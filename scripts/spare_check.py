@@ -541,6 +541,11 @@ def check_used(spares, design, masters):
 
 def check(arguments):
     settings = read_settings(arguments.settings)
+
+    # take the grade's spare settings as make exports them
+    # The settings file sets some of them per engine grade, and a plain read of it gives the
+    # last branch.
+    settings.update({key: value for key, value in os.environ.items() if key.startswith("SPARE_") and key in settings})
     prefix = settings["SPARE_PREFIX"]
     reach = float(settings["SPARE_REACH"])
     masters = read_lef(arguments.platform)
