@@ -137,18 +137,22 @@ detailed_placement
 global_connect
 route_changed $before
 
-# pad the memory inputs that the new routes left under the aim
-# Rerouting the first round's nets moved some memory inputs' wires, which left a sample
-# memory's write-data input at 10.3 ps on the first layout with spares (run R20).
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set before [cell_places]
-global_route -start_incremental
-if {[pad_memory_inputs 2] > 0} {
+# pad again the memory inputs that the new routes left under the aim
+# Rerouting a round's nets moves the wires of other memory inputs. That left a sample
+# memory's write-data input at 10.3 ps after one round on the first layout with spares
+# (run R20), and another at 6.7 ps after two rounds on a later one (run R25), so the
+# rounds go on until one pads nothing.
+for {set round 2} {$round <= $::env(MEMORY_PAD_ROUNDS)} {incr round} {
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set before [cell_places]
+  global_route -start_incremental
+  if {[pad_memory_inputs $round] == 0} {
+    global_route -end_incremental
+    break
+  }
   detailed_placement
   global_connect
   route_changed $before
-} else {
-  global_route -end_incremental
 }
 check_antennas -report_file $::env(RESULTS_DIR)/5_3_eco_antennas.rpt
 

@@ -139,9 +139,18 @@ export SETUP_SLACK_MARGIN = 0
 # multiplexer. Every spare's name begins with SPARE_PREFIX; the steps that walk registers
 # skip that prefix.
 export SPARE_PREFIX = FIRM
+# The three-engine grade needs nearly as many groups for the same reach over its outline
+# but has fewer cells, so its group leaves out one flop and the AOI22 (13 cells in place of
+# 15), which keeps its spares near the same share of its cells.
+ifeq ($(NUM_ENGINES),3)
+export SPARE_GROUP = SDFHx1_ASAP7_75t_R 3 BUFx16f_ASAP7_75t_L 1 BUFx2_ASAP7_75t_R 1 INVx1_ASAP7_75t_R 2 \
+  NAND2xp5_ASAP7_75t_R 1 NOR2xp67_ASAP7_75t_R 1 AOI21xp5_ASAP7_75t_R 1 OAI21xp5_ASAP7_75t_R 1 \
+  XOR2xp5_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1
+else
 export SPARE_GROUP = SDFHx1_ASAP7_75t_R 4 BUFx16f_ASAP7_75t_L 1 BUFx2_ASAP7_75t_R 1 INVx1_ASAP7_75t_R 2 \
   NAND2xp5_ASAP7_75t_R 1 NOR2xp67_ASAP7_75t_R 1 AOI21xp5_ASAP7_75t_R 1 OAI21xp5_ASAP7_75t_R 1 \
   AOI22xp5_ASAP7_75t_R 1 XOR2xp5_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1
+endif
 # Every spare input is tied low, at most this many inputs on a tie. The kit's TIELO has
 # no load limit of its own, so the count is the limit.
 export SPARE_TIE = TIELOx1_ASAP7_75t_R
@@ -188,6 +197,8 @@ export HOLD_ECO_MARGIN = 14
 # lower than the flow's.
 export MEMORY_HOLD_AIM = 18
 export MEMORY_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+# The padding rounds stop at the first that pads nothing, or after this many.
+export MEMORY_PAD_ROUNDS = 4
 # The east outputs keep 20 ps more for the budgets of the hand-off constraints.
 export OUTPUT_HOLD_PAD = 20
 export CTS_MATCH = 10
