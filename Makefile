@@ -12,7 +12,8 @@ SHELL := /bin/bash
 .PHONY: all synth floorplan place ci-flow FORCE
 
 RTL_FILES = rtl/itd_pkg.sv $(filter-out rtl/itd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-CONSTRAINTS = $(SDC_FILE) constraints/common.sdc
+# The constraints source the installed sign-off command's helpers, so those join the stamps.
+CONSTRAINTS = $(SDC_FILE) constraints/common.sdc /opt/signoff/sdc.tcl
 FLOW_COMMON = flow/common.tcl flow/settings.mk tools/tools.mk Makefile
 export NETLIST = $(RESULTS_DIR)/synth/itd.v
 
@@ -80,7 +81,7 @@ $(RESULTS_DIR)/3_1_check.log: $(RESULTS_DIR)/3_1_check.inputs
 	@CHECK_STAGE=3_1_spares CHECK_GRID_AS_FLOORPLAN=1 $(call layout,flow/check.tcl,$@.new) && mv $@.new $@
 
 $(RESULTS_DIR)/3_1_floorplan_check.inputs: $(RESULTS_DIR)/3_1_spares.odb $(RESULTS_DIR)/2_1_floorplan.odb \
-  scripts/check_floorplan.py flow/settings.mk
+  scripts/check_floorplan.py scripts/own_common.py flow/settings.mk Makefile
 $(RESULTS_DIR)/3_1_floorplan_check.log: $(RESULTS_DIR)/3_1_floorplan_check.inputs
 	@echo "make: floorplan and scan targets"
 	@python3 scripts/check_floorplan.py --def $(RESULTS_DIR)/3_1_spares.def \
@@ -90,21 +91,55 @@ $(RESULTS_DIR)/3_1_floorplan_check.log: $(RESULTS_DIR)/3_1_floorplan_check.input
 ci-flow: $(RESULTS_DIR)/3_1_check.log $(RESULTS_DIR)/3_1_floorplan_check.log
 
 # continuous integration
-# Each step runs in a make of its own under the step timer, so the log gives its start and
-# elapsed time, and the run ends with the table of its steps.
-.PHONY: ci ci-function ci-model ci-units ci-early
+# The steps depend on nothing but the flow's own order, so they run side by side in
+# CI_JOBS slots, the longest first, each under the step timer. Each step's log is printed
+# whole when it ends, and the run ends with the table of its steps.
+.PHONY: ci ci-steps ci-function ci-model ci-units ci-early ci-lane-flow ci-lane-function ci-lane-model \
+  ci-lane-parser-mutants ci-lane-bad-inputs
+CI_JOBS = 6
 CI_STEP_TABLE = build/ci_steps.tsv
-CI_STEPS = function=ci-function model=ci-model units=ci-units synthesis=$(NETLIST) \
+CI_FLOW_STEPS = synthesis=$(NETLIST) \
   floorplan=$(RESULTS_DIR)/2_1_floorplan.odb scan=$(RESULTS_DIR)/2_2_scan.odb power-grid=$(RESULTS_DIR)/2_3_pdn.odb \
   global-placement=$(RESULTS_DIR)/3_1_place_gp.odb spares=$(RESULTS_DIR)/3_1_spares.odb \
   placement-checks=$(RESULTS_DIR)/3_1_check.log floorplan-checks=$(RESULTS_DIR)/3_1_floorplan_check.log \
   placed-netlist=$(EQUIVALENCE_NETLIST) ungated-synthesis=$(EQUIVALENCE_UNGATED) equivalence=ci-equivalence \
   early=ci-early
+# unit benches by their time on an idle machine, longest first
+UNIT_BENCH_ORDER = sample_buffer ingest offset_smoother detect_release command_parser llr_store output_stage \
+  trellis_engine wb_pipe
+UNIT_BENCHES = $(notdir $(patsubst %/run.sh,%,$(wildcard tests/unit/*/run.sh)))
+CI_LANES = ci-lane-flow ci-lane-function ci-lane-parser-mutants \
+  $(addprefix ci-lane-unit-,$(filter $(UNIT_BENCHES),$(UNIT_BENCH_ORDER)) $(filter-out $(UNIT_BENCH_ORDER),$(UNIT_BENCHES))) \
+  ci-lane-bad-inputs ci-lane-model
 ci:
 	@mkdir -p build; rm -f $(CI_STEP_TABLE)
-	@set -e; for step in $(CI_STEPS); do \
-	  STEP_TABLE=$(CI_STEP_TABLE) scripts/step_time.sh "$${step%%=*}" $(MAKE) --no-print-directory "$${step#*=}"; done
-	@scripts/step_time.sh --table $(CI_STEP_TABLE)
+	@STEP_TABLE=$(abspath $(CI_STEP_TABLE)) scripts/step_time.sh ci \
+	  $(MAKE) -j$(CI_JOBS) --output-sync=target --no-print-directory ci-steps; status=$$?; \
+	  scripts/step_time.sh --table $(CI_STEP_TABLE); exit $$status
+ci-steps: $(CI_LANES)
+
+# the flow, its checks, equivalence and the early sign-off, in order
+ci-lane-flow:
+	@set -e; for step in $(CI_FLOW_STEPS); do \
+	  scripts/step_time.sh "$${step%%=*}" $(MAKE) --no-print-directory "$${step#*=}"; done
+
+ci-lane-function:
+	@scripts/step_time.sh function $(MAKE) --no-print-directory ci-function
+
+ci-lane-model:
+	@scripts/step_time.sh model $(MAKE) --no-print-directory ci-model
+
+ci-lane-unit-%:
+	@echo "make: tests/unit/$*/run.sh"
+	@scripts/step_time.sh units/$* bash tests/unit/$*/run.sh
+
+ci-lane-parser-mutants:
+	@echo "make: mutants of the command parser"
+	@scripts/step_time.sh parser-mutants python3 tests/unit/command_parser/mutants.py --work build/parser_mutants --jobs 4
+
+ci-lane-bad-inputs:
+	@echo "make: bad inputs of the command port runs"
+	@scripts/step_time.sh bad-inputs bash tests/run_bad_inputs.sh build/bad_inputs
 
 # testbench, mutants and the lock
 ci-function:
@@ -119,12 +154,11 @@ ci-model:
 # unit benches
 ci-units:
 	@echo "make: unit benches"
-	@set -e; for script in tests/unit/*/run.sh; do echo "make: $$script"; \
-	  scripts/step_time.sh "units/$$(basename $$(dirname $$script))" bash $$script; done
+	@set -e; for script in tests/unit/*/run.sh; do echo "make: $$script"; bash $$script; done
 	@echo "make: mutants of the command parser"
-	@scripts/step_time.sh units/parser-mutants python3 tests/unit/command_parser/mutants.py --work build/parser_mutants --jobs 4
+	python3 tests/unit/command_parser/mutants.py --work build/parser_mutants --jobs 4
 	@echo "make: bad inputs of the command port runs"
-	@scripts/step_time.sh units/bad-inputs bash tests/run_bad_inputs.sh build/bad_inputs
+	bash tests/run_bad_inputs.sh build/bad_inputs
 
 # constraints and taps of the placed design
 ci-early: ci-flow
@@ -162,7 +196,7 @@ $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v &
 final: $(RESULTS_DIR)/6_final.def
 
 # GDS from the final DEF and the kit's cell layouts
-$(RESULTS_DIR)/6_final_gds.inputs: $(RESULTS_DIR)/6_final.def scripts/merge_gds.py flow/settings.mk
+$(RESULTS_DIR)/6_final_gds.inputs: $(RESULTS_DIR)/6_final.def scripts/merge_gds.py flow/settings.mk Makefile
 $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final_gds.inputs
 	@echo "make: GDS merge"
 	@$(PYTHON_EXE) scripts/merge_gds.py --def $(RESULTS_DIR)/6_final.def --top $(DESIGN_NAME) \
@@ -173,7 +207,7 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final_gds.inputs
 gds: $(RESULTS_DIR)/6_final.gds
 
 # layout picture for the README
-$(RESULTS_DIR)/6_final_picture.inputs: $(RESULTS_DIR)/6_final.def flow/picture.py flow/settings.mk
+$(RESULTS_DIR)/6_final_picture.inputs: $(RESULTS_DIR)/6_final.def flow/picture.py flow/settings.mk Makefile
 $(PICTURE): $(RESULTS_DIR)/6_final_picture.inputs
 	@echo "make: layout picture"
 	@awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
@@ -188,7 +222,7 @@ $(PICTURE): $(RESULTS_DIR)/6_final_picture.inputs
 picture: $(PICTURE)
 
 # picture of the placed design with its regions
-$(RESULTS_DIR)/3_2_picture.inputs: $(RESULTS_DIR)/3_2_place.odb flow/picture.py flow/settings.mk
+$(RESULTS_DIR)/3_2_picture.inputs: $(RESULTS_DIR)/3_2_place.odb flow/picture.py flow/settings.mk Makefile
 $(FLOORPLAN_PICTURE): $(RESULTS_DIR)/3_2_picture.inputs
 	@echo "make: floorplan picture"
 	@$(PYTHON_EXE) flow/picture.py --def $(RESULTS_DIR)/3_2_place.def \
