@@ -46,28 +46,28 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fa
 
 # budgets from the mean clock arrival at the registers
 set_propagated_clock [all_clocks]
-# The mean det_clk arrival at the registers is 156.2 ps early and 186.7 ps late at FF.
-# The mean fab_clk arrival at the registers is 165.4 ps early and 195.1 ps late at FF.
-# The mean adc_clk arrival at the registers is 148.5 ps early and 181.2 ps late at FF.
+# The mean det_clk arrival at the registers is 154.9 ps early and 185.5 ps late at FF.
+# The mean fab_clk arrival at the registers is 154.9 ps early and 181.7 ps late at FF.
+# The mean adc_clk arrival at the registers is 153.6 ps early and 187.1 ps late at FF.
 
 # ADC interface, west
 set adc_inputs [get_ports {adc_data[*] adc_valid}]
-set_input_delay -clock adc_clk -max 1211.2 $adc_inputs
-set_input_delay -clock adc_clk -min 208.5 $adc_inputs
+set_input_delay -clock adc_clk -max 1217.1 $adc_inputs
+set_input_delay -clock adc_clk -min 213.6 $adc_inputs
 
 # command and LLR interfaces, east
 set east_inputs [get_ports {cmd_data[*] cmd_valid llr_ready}]
 set east_outputs [get_ports {cmd_ready llr_data[*] llr_last llr_drop llr_valid}]
-set_input_delay -clock fab_clk -max 995.1 $east_inputs
-set_input_delay -clock fab_clk -min 205.4 $east_inputs
-set_output_delay -clock fab_clk -max 834.6 $east_outputs
-set_output_delay -clock fab_clk -min -225.1 $east_outputs
+set_input_delay -clock fab_clk -max 981.7 $east_inputs
+set_input_delay -clock fab_clk -min 194.9 $east_inputs
+set_output_delay -clock fab_clk -max 845.1 $east_outputs
+set_output_delay -clock fab_clk -min -211.7 $east_outputs
 
 # write-back pass-through, north to south
-set_input_delay -clock fab_clk -max 895.1 [get_ports {wb_in[*]}]
-set_input_delay -clock fab_clk -min 185.4 [get_ports {wb_in[*]}]
-set_output_delay -clock fab_clk -max 534.6 [get_ports {wb_out[*]}]
-set_output_delay -clock fab_clk -min -175.1 [get_ports {wb_out[*]}]
+set_input_delay -clock fab_clk -max 881.7 [get_ports {wb_in[*]}]
+set_input_delay -clock fab_clk -min 174.9 [get_ports {wb_in[*]}]
+set_output_delay -clock fab_clk -max 545.1 [get_ports {wb_out[*]}]
+set_output_delay -clock fab_clk -min -161.7 [get_ports {wb_out[*]}]
 
 # scan ports
 # The chains are idle in this mode, but each scan_in and scan_out still reaches the first
@@ -75,18 +75,18 @@ set_output_delay -clock fab_clk -min -175.1 [get_ports {wb_out[*]}]
 # chains 0 to 5 on det_clk, 6 on fab_clk and 7 on adc_clk.
 set det_chains_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set det_chains_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_input_delay -clock det_clk -max 486.7 $det_chains_in
-set_input_delay -clock det_clk -min 206.2 $det_chains_in
-set_output_delay -clock det_clk -max 143.8 $det_chains_out
-set_output_delay -clock det_clk -min -186.7 $det_chains_out
-set_input_delay -clock fab_clk -max 495.1 [get_ports {scan_in[6]}]
-set_input_delay -clock fab_clk -min 215.4 [get_ports {scan_in[6]}]
-set_output_delay -clock fab_clk -max 134.6 [get_ports {scan_out[6]}]
-set_output_delay -clock fab_clk -min -195.1 [get_ports {scan_out[6]}]
-set_input_delay -clock adc_clk -max 481.2 [get_ports {scan_in[7]}]
-set_input_delay -clock adc_clk -min 198.5 [get_ports {scan_in[7]}]
-set_output_delay -clock adc_clk -max 151.5 [get_ports {scan_out[7]}]
-set_output_delay -clock adc_clk -min -181.2 [get_ports {scan_out[7]}]
+set_input_delay -clock det_clk -max 485.5 $det_chains_in
+set_input_delay -clock det_clk -min 204.9 $det_chains_in
+set_output_delay -clock det_clk -max 145.1 $det_chains_out
+set_output_delay -clock det_clk -min -185.5 $det_chains_out
+set_input_delay -clock fab_clk -max 481.7 [get_ports {scan_in[6]}]
+set_input_delay -clock fab_clk -min 204.9 [get_ports {scan_in[6]}]
+set_output_delay -clock fab_clk -max 145.1 [get_ports {scan_out[6]}]
+set_output_delay -clock fab_clk -min -181.7 [get_ports {scan_out[6]}]
+set_input_delay -clock adc_clk -max 487.1 [get_ports {scan_in[7]}]
+set_input_delay -clock adc_clk -min 203.6 [get_ports {scan_in[7]}]
+set_output_delay -clock adc_clk -max 146.4 [get_ports {scan_out[7]}]
+set_output_delay -clock adc_clk -min -187.1 [get_ports {scan_out[7]}]
 
 # asynchronous resets
 # Each raw reset goes only to the two flops of its reset_sync, which settle it, so the
