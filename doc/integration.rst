@@ -7,24 +7,24 @@ controller, one per actuator and two per chip. It has no channel around it. The
 ADC side abuts the AFE on the west, the decoder and the sequencer sit on the
 east, and the write-back bus runs through the block from its northern neighbour
 to its southern one. The behaviour at the ports is given in the Tautog-ITD
-interface specification, and this document covers what the chip must provide and
-what it receives. Release 2.1 is release 2.0, with four trellis engines by
-default, and a register at the command port, built as a functional ECO on the
-routed database of release 2.0. The ECO keeps the outline and the pins of
-release 2.0. In run R13, its first run, it added 94 cells beside the command
-parser, one of them a clock buffer, removed 57 and moved none. The clock figures
-and the hand-off views of release 2.1 come from run R13, and the other figures
-of the layout from run R11, the release build of 2.0 from a clean clone, whose
-final layout is that of run R10 byte for byte. The hand-off views in the
-repository were built by run R10. The three-engine grade keeps the RTL of
-release 2.0, without the port register, and is built on its own outline and
-signed off on its own (run R12).
+interface specification.
+
+Release 2.1 is release 2.0, with four trellis engines by default, and a
+register at the command port, built as a functional ECO on the routed database
+of release 2.0. The ECO keeps the outline and the pins of release 2.0, and the
+Tautog-ITD release notes, section Release 2.1, give the cells it added and
+removed. The clock figures of release 2.1 come from run R13, its first run, and
+the other figures of the layout from run R11, the release build of 2.0 from a
+clean clone, whose final layout is that of run R10 byte for byte. The
+three-engine grade keeps the RTL of release 2.0, without the port register, and
+is built on its own outline and signed off on its own (run R12).
 
 Release 3.0 keeps the function, the outline, the pins and the abstract of
 release 2.1, and adds clock gates for power. Its clock means, power and views
 are given in section Release 3.0. The command port register is part of the RTL
 from release 3.0 on, in both grades. Release 3.1 adds spare cells to the base
-layout for later metal-only fixes (section Release 3.1).
+layout for later metal-only fixes (section Release 3.1), and release 3.2
+places them by a changed rule (section Release 3.2).
 
 Clocks
 ======
@@ -100,27 +100,8 @@ release 2.0, take them from the hand-off constraints built from it.
 
 The own clock check of run R13 measured the trees of the ECO's layout against
 the specification's limits (insertion at most 350 ps, skew under 80 ps, det_clk
-and fab_clk means within 40 ps), with extracted wires:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 18 18 18
-
-   * - Run R13, ps
-     - det_clk
-     - fab_clk
-     - adc_clk
-     - scan_clk
-   * - Insertion at SS / FF
-     - 319.2 / 190.7
-     - 295.0 / 184.9
-     - 276.9 / 173.3
-     - 324.4 / 193.3
-   * - Skew at SS / FF
-     - 36.6 / 22.0
-     - 10.3 / 8.6
-     - 4.2 / 2.7
-     - 36.6 / 22.0
+and fab_clk means within 40 ps), with extracted wires. Its insertion and skew
+per domain are given in the Tautog-ITD release notes, section Release 2.1.
 
 The det_clk and fab_clk means at the registers lie 0.5 ps apart at SS (288.3
 and 288.8 ps) and 6.6 ps at FF (174.6 and 181.2 ps), against 0.0 and 6.4 ps in
@@ -400,16 +381,9 @@ The block is signed off alone, and the chip times it flat with its own tree
 ahead of the clock pins. Flat timing of ASAP7 chips has read hold inside a block
 4 to 6 ps worse than the block alone, so the block keeps 6 ps of hold slack at
 every register, and 11 ps at every memory input, whose 50 ps hold time comes
-from a typical-only view (10% of it on top). Run R11 kept at least 14.2 ps at
-registers and 11.8 ps at memory inputs at FF in both modes (own hold check),
-and at TT at least 19.6 ps in func and 24.4 ps in shift. The sign-off slack
-check read +10.6 ps at FF in both modes, in func on the write-data input of the
-sample memory ``u_group_a0``. Output ports keep the decoder's 30 ps in their
-budgets.
-
-The routed block has 1,084 hold buffers and delay cells, 82.0 µm² or 0.54% of
-its 15,136.6 µm² of standard cells, counted on the final routed database of run
-R11. It has no SLVT cell.
+from a typical-only view (10% of it on top). Output ports keep the decoder's
+30 ps in their budgets. The margins that each release kept, and its share of
+hold buffers and delay cells, are given in the Tautog-ITD release notes.
 
 Memories
 ========
@@ -468,28 +442,9 @@ in their comments and the timing models contain in their arcs.
      - 161.9 / 194.0
 
 The own clock check measured the trees of the final layout with extracted
-wires against the specification's limits (insertion at most 350 ps, skew under
-80 ps, det_clk and fab_clk means within 40 ps):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 18 18 18
-
-   * - Release 3.0, ps
-     - det_clk
-     - fab_clk
-     - adc_clk
-     - scan_clk
-   * - Insertion at SS / FF
-     - 306.3 / 189.4
-     - 284.0 / 180.5
-     - 271.6 / 168.8
-     - 312.4 / 192.5
-   * - Skew at SS / FF
-     - 31.1 / 22.2
-     - 16.3 / 10.0
-     - 3.9 / 2.3
-     - 38.6 / 22.2
+wires within the specification's limits (insertion at most 350 ps, skew under
+80 ps, det_clk and fab_clk means within 40 ps). Its insertion and skew per
+domain are given in the Tautog-ITD release notes, section Release 3.0.
 
 The det_clk and fab_clk means at the registers lie 8.2 ps
 apart at SS and 1.6 ps at FF, against 0.5 and 6.6 ps in
@@ -505,44 +460,13 @@ Power
 
 The sign-off's power check ran the workload run on the final netlist at TT,
 with the clock pins and the gates included, against the goal of at most
-97.0 mW that was set before the first gated layout.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Power at TT, workload run (mW)
-     - Release 2.1 (run R14)
-     - Release 3.0
-   * - Clock network
-     - 10.330
-     - 7.967
-   * - Sequential
-     - 27.497
-     - 16.720
-   * - Combinational
-     - 9.611
-     - 7.994
-   * - Macros, stated figures included
-     - 60.150
-     - 60.120
-   * - **Total**
-     - **107.59**
-     - **92.80**
-
-The memories' share is their Liberty power plus the stated 3 mW for each
-fakeram7_2048x39 and 6 mW for the fakeram7_256x256, as in release 2.1, so the
-totals are estimates. With the M7 straps held at the supply, the static drop
-inside the block is 0.64% on VDD and
-0.65% on VSS, against 1.09% and 0.95% in release 2.1. The
-chip's grid and bumps must keep their drop to the M7 straps within the rest of
-the 2%.
-
-The hold buffers and delay cells of the final layout take
-0.6% of its 14,145 µm² of standard cells.
-The own hold check kept 14.0 ps at registers and gate
-enables and 14.8 ps at memory inputs at FF, against the
-margins of 6 and 11 ps, and the sign-off read 12.6 ps at FF.
+97.0 mW that was set before the first gated layout. Its figures against
+release 2.1, group by group, are given in the Tautog-ITD release notes, section
+Release 3.0. The memories' share is their stated power, so the totals are
+estimates. With the M7 straps held at the supply, the static drop inside the
+block is 0.64% on VDD and 0.65% on VSS, against 1.09% and 0.95% in release 2.1.
+The chip's grid and bumps must keep their drop to the M7 straps within the rest
+of the 2%.
 
 Views
 -----
@@ -551,10 +475,9 @@ The hand-off views are built by ``make views`` from the flow's own final
 database, as in release 2.0, and the targets that built release 2.1's views
 from the ECO's database are gone. The text views under views/ are those of
 release 3.0, and the sign-off's rebuilt check holds them equal to the views
-built from the layout. ``make views-check`` passed 13 of its
-13 comparisons, with a largest difference of a timing model from the routed
-netlist of 0.59 ps. The abstract has the outline,
-the pin shapes and the pin order of release 2.1's (make views writes a LEF byte for byte equal to release 2.1's committed one).
+built from the layout. The abstract has the outline, the pin shapes and the pin
+order of release 2.1's (make views writes a LEF byte for byte equal to release
+2.1's committed one).
 
 Release 3.1
 ===========
@@ -564,9 +487,9 @@ outline, pins, macro places and supply straps. The abstract that you place is
 therefore the same as before, and the spares do not show in it, because its
 obstructions cover M1 to M7 and the device layers across the whole block.
 
-The base layout holds 85 groups of spare cells, 1,275 usable cells and 425
-ties (run R20, after global placement), with a group within about 20 µm of
-each logic cell. A group holds four scan flops, one leaf buffer of the clock
+The base layout holds groups of spare cells, with a group within about 20 µm
+of each logic cell. Their figures are given in the Tautog-ITD release notes,
+section Release 3.1. A group holds four scan flops, one leaf buffer of the clock
 trees, a buffer, two inverters and seven logic gates, and all their inputs are
 tied low. Their outputs drive nothing, so they add only their leakage to the
 block's power.
@@ -578,8 +501,29 @@ constraints are built again from its final layout and come with its own
 sign-off. The Tautog-ITD detector specification, section Metal-only ECO, gives
 the procedure. No fix is made in release 3.1.
 
-The clock means, power and views of release 3.1 come from its release build,
-run R23. The figures in section Release 3.0 are those of run R18.
+The hand-off views of release 3.1, and the clock means in the comments of its
+hand-off constraints, come from its release build, run R23. The clock means in
+section Release 3.0 are those of run R18.
+
+Release 3.2
+===========
+
+Release 3.2 has the function and the netlist of release 3.1 (byte for byte, the
+same 81,608 cells from synthesis) and the same outline, pins, macro places and
+supply straps, so the abstract that you place does not change. Its base layout
+holds 85 spare groups, placed by a changed rule: the lattice leaves out points
+in empty rows, and the rows of each placement region are held within 20 µm of
+a group, because the repair steps add buffers anywhere in them. A group holds
+the same cells as in release 3.1, and the procedure for a metal-only fix is
+unchanged. The Tautog-ITD detector specification, section Count and placement,
+gives the rule, and the release notes, section Release 3.2, its figures.
+
+The three-engine grade's groups hold 13 usable cells, three scan flops and no
+AOI22, because that grade needs nearly as many groups for the same reach over
+fewer cells.
+
+The hand-off views of release 3.2, and the clock means in the comments of its
+hand-off constraints, come from its release build, run R27.
 
 Hand-off views
 ==============
@@ -623,14 +567,9 @@ netlists and SPEF are built in build/flow/views/ and are not committed.
 
 ``make views-check`` compares the abstract with the final layout, and each
 hand-off constraint file and each timing model with the routed netlist and its
-parasitics at the same corner, port by port. In run R11, the release build,
-11 of its 13 comparisons passed. The func and shift models at SS differ from
-the routed netlist by 5.70 and 5.68 ps on the input hold of cmd_data[30],
-against the check's 5 ps, and both are the more pessimistic, so a chip timed
-with them sees about 5.7 ps less hold slack on that input than the routed
-netlist has. The cause lies in the model writer's timing of gate inputs that
-switch together on that path. The two misses stand with their figures in the
-sign-off's pending list. The shift models are written with scan_en left free,
+parasitics at the same corner, port by port, within 5 ps. What it found in each
+release is given in the Tautog-ITD release notes. The shift models are written
+with scan_en left free,
 because the model writer misjudged, while scan_en was held high, the inputs of
 one gate that switch together on the path from cmd_data[31] (6.66 ps at SS in
 run R07), and holding scan_en high moves no port path of the routed netlist.
@@ -643,11 +582,4 @@ Release 2.1 builds the same views from the ECO's final database with ``make
 eco-views``, into build/eco/views/, and ``make eco-views-update`` copies its
 text views into views/. The rebuilt check of release 2.1's sign-off compares
 views/ with these views, so the committed views must be those of the ECO when it
-runs, and release 2.0's views are then built and not committed. In run R13 all
-13 comparisons of ``make eco-views-check`` passed. The largest difference of a
-timing model from the routed netlist was 0.88 ps, on the late clock-to-output
-arc of scan_out[5] in the shift model at SS. On the command inputs the func
-model at SS gives cmd_data[0] 21.72 ps of input hold slack, against 21.85 ps on
-the routed netlist under the hand-off constraints. The misses of release 2.0 on
-cmd_data[30] are gone, because each command input now reaches one flop and no
-longer meets itself on reconverging paths through the decode.
+runs, and release 2.0's views are then built and not committed.

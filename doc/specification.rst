@@ -1244,7 +1244,9 @@ of release 2.1's fix (26 flops of 94 cells, run R13). The leaf buffer is the LVT
 cell that drives the leaves of the trees, so that a spare flop can join a clock
 leaf as release 2.1's new flops did. The other cells are RVT, and a group holds
 no clock gate and no SLVT cell. A group stands in two adjacent rows, so that a
-fix reaches all of its cells on short wires.
+fix reaches all of its cells on short wires. The three-engine grade's group
+holds three flops and no AOI22, 13 usable cells and 4 ties (section Count and
+placement gives the reason).
 
 Each input of a spare is tied low to a TIELO cell of its own group, the clock,
 scan enable, scan input and data inputs of the flops included. A tie takes at
@@ -1258,13 +1260,40 @@ Count and placement
 A fix is made where its logic is, so the groups are placed to have each logic
 cell within 20 µm of one after global placement (Manhattan, centre to centre).
 The rows of the logic band (293.76 by 126.1 µm) and of the write-back pocket
-(45.1 by 81.5 µm) cover about 40,700 µm². On a square grid of 20 µm pitch a group serves 400 µm², which takes
-about 120 groups with the edges. On a diagonal lattice, the points of that grid
-whose column and row indices have an even sum, a group serves a diamond of
-2 x 20² = 800 µm², so about 51 groups cover the rows and about 60 with the
-edges. That lattice is the floor. The engines hold three quarters of the cells
-from synthesis (4 x 15,283 of 81,608, run R20), and their slices get more
-groups by cell count.
+(45.1 by 81.5 µm) cover about 40,700 µm². On a square grid of 20 µm pitch a
+group serves 400 µm², which takes about 120 groups with the edges. On a
+diagonal lattice, the points of that grid whose column and row indices have an
+even sum, a group serves a diamond of 2 x 20² = 800 µm², so about 51 groups
+cover the rows and about 60 with the edges. That lattice is the floor. The
+engines hold three quarters of the cells from synthesis (4 x 15,283 of 81,608,
+run R20), and their slices get more groups by cell count.
+
+The logic does not fill the band. Its east end holds few cells at either
+grade, and a lattice laid over the rows' whole area sets groups where no cell
+will ever be. The lattice therefore follows the cells: a point with no logic
+cell or region row within 40 µm of its place (twice the aim) stands in empty
+rows and is left out. Points at the edge of the logic are kept, because the
+repair steps place buffers on the long nets that leave it. In a trial that kept
+only the points with a cell still farther than 20 µm from every group, such
+buffers came to lie 30.86 µm (four engines) and 26.92 µm (three engines) from
+a group on the final layout (run R25).
+
+The repair steps after the spare stage add buffers, and in a placement region
+they place them anywhere in its rows, also where global placement left the rows
+empty. In run R24 eight such buffers at the top of the write-back pocket lay
+23.52 µm from a group. The stage therefore holds every row of a placement region
+to the same 20 µm as the logic cells, by points every micron along every fourth
+row (1.08 µm apart).
+
+The number of groups follows the area that the logic covers, because the reach
+must hold over all of it, while the capacity for fixes follows the number of
+cells. The three-engine grade covers nearly the same area as the four-engine
+grade (a band of 285.12 by 117.2 µm against 293.76 by 125.8 µm, and the same
+pocket) with 78% of its cells (63,927 against 81,608). Its 77 groups with 15
+usable cells each would hold 1.81% of its cells, above the plan's 1.3 to 1.6%.
+Its group therefore holds 13 usable cells, one flop and the AOI22 fewer, and 4
+ties for its 32 inputs. That gives 1.57% of its cells, as the four-engine
+grade's 1.56%, and three of its 13 cells are still flops.
 
 The spare stage finds the rows, the placement regions and the memories by query
 and places the groups in four steps:
@@ -1272,9 +1301,11 @@ and places the groups in four steps:
 1. The diagonal lattice. Its lines run along the lower and upper edges of the
    logic band and go on upward at the same step into the pocket, and its
    columns run along the sides of the core. A point with no free place within
-   half a step stands over a memory and is left to the next step.
-2. A group beside each logic cell that is still more than 20 µm from a group
-   after global placement.
+   half a step stands over a memory and is left to the next step, and a point
+   with no logic cell or region row within 40 µm is left out.
+2. A group for each logic cell or region row that is still more than 20 µm
+   from a group. The group goes where it brings the most of those points within
+   20 µm, among the places within 10 µm of the farthest one.
 3. One group for each 1,750 cells of an engine slice, each placed where the
    slice's cells lie farthest from a group.
 4. At least one group in each placement region and in each unit without a
@@ -1285,30 +1316,39 @@ Groups keep 1 µm from the core's edge, where the pins and their buffers stand,
 4 µm from the memories, whose inputs take hold buffers beside their pins, and 2
 sites from the tap cells.
 
-.. list-table:: Spare groups of run R20, on its global placement
+.. list-table:: Spare groups on the global placement of each grade (run R25)
    :header-rows: 1
-   :widths: 20 56 24
+   :widths: 20 40 20 20
 
    * - Step
-     - Rule and result
-     - Groups
+     - Rule
+     - Four engines
+     - Three engines
    * - Lattice
-     - lines 17.97 µm apart from 1.08 to 126.90 µm and on into the pocket,
-       columns 19.58 µm apart
-     - 69
+     - lines 17.97 µm (four engines) and 19.53 µm (three) apart, columns
+       19.58 and 19.01 µm apart, points in empty rows left out
+     - 65 (4 left out)
+     - 56 (4 left out)
    * - Reach
-     - each logic cell within 20 µm, all four in the write-back pocket
-       between the memories
-     - 4
+     - each logic cell and region row within 20 µm
+     - 8
+     - 13
    * - Engine slices
      - 9 groups in each slice of about 15,700 cells
      - 12
+     - 8
    * - Regions and units
      - each already held a group
+     - 0
      - 0
    * - **Total**
      -
      - **85**
+     - **77**
+   * - Usable spares
+     - share of the cells from synthesis
+     - 1,275, 1.56%
+     - 1,001, 1.57%
 
 The band and the core are divided into whole steps, so the steps come out below
 the 20 µm pitch, and diagonal neighbours on the lattice stand about 26.6 µm
@@ -1317,7 +1357,7 @@ apart instead of 28.3 µm.
 The stage counts a group for the unit that has the most of the cells to which
 that group is the nearest one.
 
-.. list-table:: Groups by unit, run R20
+.. list-table:: Groups by unit on the four-engine global placement (run R25)
    :header-rows: 1
    :widths: 60 40
 
@@ -1326,7 +1366,7 @@ that group is the nearest one.
    * - ``g_engine[0]`` to ``g_engine[3]``
      - 14, 9, 9 and 11
    * - ``u_sample_buffer``
-     - 6
+     - 7
    * - ``u_output_stage``
      - 6
    * - ``u_offset_smoother``
@@ -1340,27 +1380,27 @@ that group is the nearest one.
    * - cells of the top module
      - 5
    * - the nearest group of no logic cell
-     - 11
+     - 10
    * - **Total**
      - **85**
 
-The 11 groups without a unit are lattice points in the east of the band, from
-about 196 to 291 µm, that no logic cell has as its nearest group after global
-placement.
+The 10 groups without a unit are the nearest group of no logic cell after
+global placement. Each is a lattice point with logic within 40 µm whose cells
+all lie nearer to another group, or a group set for region rows.
 
-.. list-table:: Spare figures, run R20
+.. list-table:: Spare figures on the four-engine global placement (run R25)
    :header-rows: 1
    :widths: 44 28 28
 
    * - Figure
-     - Run R20
+     - Run R25
      - Plan
    * - Groups
      - 85
      - about 80 to 95
    * - Usable spares, share of the cells from synthesis
      - 1,275, 1.56% of 81,608
-     -
+     - 1.3 to 1.6%
    * - Ties
      - 425
      -
@@ -1370,9 +1410,9 @@ placement.
    * - Largest distance from a logic cell to a group, after global placement
      - 19.96 µm
      - 20 µm
-   * - Starting utilization in the frozen outline, spares counted
-     - 52.45%
-     - about 52.4 to 52.5%
+   * - Largest distance from a region row to a group, after global placement
+     - 19.68 µm
+     - 20 µm
 
 The floorplan's DEF does not hold the spares, so the CI floorplan check adds
 the spares of the placed design to the cells and memories at the floorplan. It
@@ -1427,8 +1467,8 @@ The distance limit is 1 µm above the stage's aim, because legalization and the
 trees move cells after the spares are placed. The check must fail on each of
 these bad inputs: a spare input left floating, a spare input behind a buffer, a
 spare moved, a region without a group, a tie with too many inputs and a spare
-named as taken while still on its tie. Its
-figures on the release build come from run R23.
+named as taken while still on its tie. Its figures on the release build of
+3.1 (run R23) are given in the Tautog-ITD release notes, section Release 3.1.
 
 Metal-only ECO
 --------------
@@ -1602,13 +1642,13 @@ pitch of 5.4 µm, over the macros too. The vias between M6 and M7 are placed at 
 cut pitch of 0.08 µm. The pitches are multiples of the 0.27 µm row and the
 0.054 µm site.
 
-The sign-off power and IR checks of run R11 read the routed block with the
-activity of the workload run at TT. The block draws 107.55 mW at four engines,
-against 94.98 mW at three engines in release 1.x (run R07). The static drop is
-1.09% (7.61 mV) on VDD and 0.95% (6.63 mV) on VSS, within the limit of 2%, with
-the supplies ideal at the M7 pin shapes (13 of VDD and 14 of VSS). The grid
-keeps the pitches above on the larger outline. The memories' power is the
-figure that the requirements state, so both results are estimates.
+The sign-off power and IR checks read the routed block with the activity of
+the workload run at TT, with the supplies ideal at the M7 pin shapes (13 of VDD
+and 14 of VSS). The grid keeps the pitches above on the larger outline of
+release 2.0, and the static drop of every release since stays within the limit
+of 2% (the Tautog-ITD release notes give each release's power and drop). The
+memories' power is the figure that the requirements state, so both results are
+estimates.
 
 Clock gating
 ------------
@@ -1851,33 +1891,8 @@ uncertainties are 30 ps on det_clk, 50 ps on fab_clk and 70 ps on adc_clk, and
 the hold uncertainty is 8 ps.
 
 The sign-off of run R11 timed the routed block with extracted wires and 5% OCV.
-TNS is 0 in both modes, and the port skew checks pass.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 24 24 24
-
-   * - Worst slack, run R11
-     - SS
-     - TT
-     - FF
-   * - Setup, func
-     - +55.8 ps
-     - +324.1 ps
-     - +410.3 ps
-   * - Hold, func
-     - +20.8 ps
-     - +21.3 ps
-     - +10.6 ps
-   * - Setup, shift
-     - +6.43 ns
-     - +6.60 ns
-     - +6.69 ns
-   * - Hold, shift
-     - +41.4 ps
-     - +24.6 ps
-     - +10.6 ps
-
+TNS is 0 in both modes, and the port skew checks pass. Its worst slacks per
+mode and corner are given in the Tautog-ITD release notes, section Release 2.0.
 The worst setup path runs inside engine 3, from its ``step[4]`` to
 ``u_warm_branch.metrics[43]``. The worst output hold at FF is +35.8 ps on
 llr_data[17].
@@ -1927,38 +1942,9 @@ at the middle and the trees matched in func only, the adc_clk registers came
 shift the clock tree stage gave 342.1 ps of insertion and 32.5 ps of skew.
 
 The own clock check of run R11 measured the final layout with extracted wires
-at SS and at FF. Every input port, the clock ports included, has a buffer at
-its pin, which adds a stage ahead of each tree.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 18 18 18
-
-   * - Run R11, ps
-     - det_clk
-     - fab_clk
-     - adc_clk
-     - scan_clk
-   * - Insertion at SS
-     - 319.2
-     - 293.0
-     - 276.9
-     - 324.4
-   * - Skew at SS
-     - 36.5
-     - 11.4
-     - 4.2
-     - 37.4
-   * - Insertion at FF
-     - 190.7
-     - 183.6
-     - 173.3
-     - 193.3
-   * - Skew at FF
-     - 22.0
-     - 8.5
-     - 2.7
-     - 22.0
+at SS and at FF, and its insertion and skew per domain are given in the
+Tautog-ITD release notes, section Release 2.0. Every input port, the clock
+ports included, has a buffer at its pin, which adds a stage ahead of each tree.
 
 The det_clk and fab_clk means lie 0.0 ps apart at SS and 6.4 ps at FF. The
 det_clk registers see the clock at 282.6 to 297.4 ps at SS (mean 288.3) and the
