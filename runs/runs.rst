@@ -259,3 +259,46 @@ without fill and taps.
      - 0
      - 0
      - 11,363
+   * - R25
+     - f4dc462 global placements of R23 and R24, spare and hold scripts of
+       b3c7123
+     - spare stage to final layout at both grades, three trials: reach 30.86
+       and 26.92 um (trial 1), memory input 6.65 ps at FF (trial 2), spare
+       check passed at both grades (trial 3)
+     - +64.2 (flow, trial 3, four engines)
+     - 0
+     - +14.2 (flow, FF)
+     - 0
+     - 0
+     - n/a
+   * - R26
+     - 80a808b, 2f5dc4b and b3c7123, clean clones, ``.ci/run``
+     - CI step times: 31 min 13 s and 30 min 19 s one step after the other,
+       11 min 24 s side by side
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R27
+     - b3c7123, clean clone, ``make signoff``
+     - release build of 3.2: whole sign-off passed (28), own checks 0 of 9
+       failed, views check 0 of 13 failed
+     - +70.1 (sign-off)
+     - 0
+     - +12.7 (sign-off, FF)
+     - 0
+     - 0
+     - 14,417
+   * - R28
+     - b3c7123, clean clone, ``make signoff NUM_ENGINES=3``
+     - three-engine grade: SIGNOFF OPEN itd-e3 (26 passed, only the two
+       throughput goals open), own clock check failed on the gated register's
+       depth (7 against 6), spare check passed, views check 0 failed
+     - +55.5 (sign-off)
+     - 0
+     - +13.7 (sign-off, FF)
+     - 0
+     - 0
+     - 11,368

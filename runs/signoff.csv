@@ -5,38 +5,38 @@ itd,bench_dropped_sectors,0
 itd,bench_latency_cycles,18935
 itd,bench_line_rate_sector_cycles,21066
 itd,bench_sector_cycles,18608
-itd,cell_area_um2,14366.3
+itd,cell_area_um2,14417.2
 itd,core_area_um2,86294.9
 itd,die_area_um2,87568.6
 itd,excepted_endpoints,68
 itd,exceptions,14
-itd,hold_slack_ns,0.012442
+itd,hold_slack_ns,0.012683
 itd,max_delays_ns,1
 itd,period_ns,1
-itd,power_mw,93.0161
-itd,setup_slack_ns,0.039035
+itd,power_mw,93.4676
+itd,setup_slack_ns,0.070077
 itd,synth_cells,81608
 itd,timed_endpoints,92228
-itd,wire_length_um,816835
+itd,wire_length_um,826652
 itd-e3,bench_det_recovery_command_ps,5700
 itd-e3,bench_det_recovery_word_ps,16892
 itd-e3,bench_dropped_sectors,1
 itd-e3,bench_latency_cycles,26032
 itd-e3,bench_line_rate_sector_cycles,31600
 itd-e3,bench_sector_cycles,24704
-itd-e3,cell_area_um2,11204.7
+itd-e3,cell_area_um2,11368
 itd-e3,core_area_um2,81293.4
 itd-e3,die_area_um2,82529.8
 itd-e3,excepted_endpoints,68
 itd-e3,exceptions,14
-itd-e3,hold_slack_ns,0.013278
+itd-e3,hold_slack_ns,0.013736
 itd-e3,max_delays_ns,1
 itd-e3,period_ns,1
-itd-e3,power_mw,84.4965
-itd-e3,setup_slack_ns,0.069774
+itd-e3,power_mw,84.1961
+itd-e3,setup_slack_ns,0.055519
 itd-e3,synth_cells,63927
 itd-e3,timed_endpoints,73708
-itd-e3,wire_length_um,680469
+itd-e3,wire_length_um,681267
 itd_eco,bench_det_recovery_command_ps,5700
 itd_eco,bench_det_recovery_word_ps,16932
 itd_eco,bench_dropped_sectors,0
