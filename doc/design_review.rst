@@ -2,21 +2,22 @@
 Tautog-ITD design review
 ========================
 
-The plan of the detector was reviewed twice from the requirements and the plan
-alone, by working concrete cases through it and recomputing its budgets. Each
-fault below was shown with its failing case. The rows DR-1 to DR-9 come from the
-first review and SR-1 to SR-6 from the second. The rows CR-1 to CR-8 come from
-the closure review of the whole sign-off R05, which read the sign-off reports,
-the documents and the layout against the requirements. TR-1 comes from a review
-of the throughput figure of release 1.0 against the requirements. FE-1 to FE-4
-come from the review of the four-engine grade of release 2.0, which read the
-requirements, the plan of that change and the built design. FE-4 is the one
-point that review could not judge without a four-engine clock tree. EC-1 to
-EC-9, in section Registered command port, come from the review of the plan of
-release 2.1. The fixes are part of the Tautog-ITD detector specification and
-the Tautog-ITD interface specification.
-The runs and assertions named in the last column are those of the testbench and
-the RTL, described in the Tautog-ITD verification plan.
+The detector ``itd`` is planned in the Tautog-ITD detector specification and
+the Tautog-ITD interface specification. That plan was reviewed twice from the
+requirements and the plan alone, by working concrete cases through it and
+recomputing its budgets. Each fault below was shown with its failing case, and
+its fix is part of those two specifications. The runs and assertions named in
+the last column are those of the testbench and the RTL, described in the
+Tautog-ITD verification plan.
+
+The rows DR-1 to DR-9 come from the first review and SR-1 to SR-6 from the
+second. The rows CR-1 to CR-8 come from the closure review of the whole
+sign-off R05, which read the sign-off reports, the documents and the layout
+against the requirements. TR-1 comes from a review of the throughput figure of
+release 1.0 against the requirements. FE-1 to FE-4 come from the review of the
+four-engine grade of release 2.0, which read the requirements, the plan of that
+change and the built design. FE-4 is the one point that review could not judge
+without a four-engine clock tree.
 
 .. list-table::
    :header-rows: 1
