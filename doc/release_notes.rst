@@ -1,0 +1,1164 @@
+========================
+Tautog-ITD release notes
+========================
+
+The detector ``itd`` is built flat in ASAP7 at 1.0 GHz, with four trellis
+engines by default and a three-engine grade from the same checkout. Each
+release is one commit of this repository. You rebuild it with ``make signoff``
+on a clean clone of that commit, with build linked to an empty folder, which
+takes the block from synthesis to GDS, views and picture and signs it off. That
+build is the release run, and its record under runs/ holds the reports behind
+the figures given here.
+
+Release 3.2
+===========
+
+Release 3.2 is built from commit b3c7123, run R27. One ``make signoff`` from a
+clean clone ends ``SIGNOFF PASS itd: 28 passed; not applicable: lock, frozen,
+antenna, levels, faults, record``, with the power goal of at most 97.0 mW met
+(93.47 mW). The project's own checks (0 of 9 failed, the spare check among
+them) and the check of the hand-off views (0 of 13 failed) run after it in the
+same make call, and ``signoff lock`` in the main checkout passes.
+``.ci/run`` passed on a clean clone of b3c7123 with an empty HOME, with
+nothing else running, in 11 min 24 s, within the 20-minute aim (run R26).
+
+What changed, and why
+---------------------
+
+Release 3.2 keeps release 3.1's RTL and synthesized netlist byte for byte
+(81,608 cells) and its outline, pins, macro places and LEF. It changes the
+continuous integration, the spare rule and the documents.
+
+Continuous integration. Release 3.1's ``.ci/run`` took 30 min 37 s on an idle
+machine, and where the time went was not known. Every step of ``make ci`` now
+runs under a step timer, and the log ends with a table of the steps. Release
+3.0's last commit (80a808b) took 31 min 13 s on this machine, against 11 min
+36 s in release 3.0's own run, and the head before any change (2f5dc4b) took
+30 min 19 s with the same step times to within a few seconds (run R26). The
+extra time is in the machine, spread over every step, and the serial steps kept
+one core busy for most of the run. The steps now run side by side in six slots,
+the longest first. Every check stays, with its limits.
+
+Spares. Run R24 left the three-engine grade's own spare check failing on two
+items. Repair buffers at the top of the write-back pocket lay 23.52 um from a
+group, because the spare stage held only the cells of the global placement
+within reach, while the repair places buffers anywhere in a region's rows. The
+stage now holds every row of each placement region within 20 um as well. The
+share was 1.95% of the grade's cells, because its logic covers nearly the
+four-engine area with 78% of the cells, and the reach sets the number of
+groups. Six variants of the spare stage all left that grade above 1.6% with
+groups of 15 usable cells (run R25), so its group now holds 13 (three flops and
+no AOI22). The lattice leaves out points with no logic cell or region row
+within 40 um, 4 at each grade. A trial that left out every point with no cell
+still beyond reach put repair buffers at the edge of the logic 30.86 um from a
+group, so the points at the edge stay. The Tautog-ITD detector specification,
+section Count and placement, derives the rule.
+
+Hold repair. On the second trial layout of run R25, the second round of memory
+input padding rerouted 33 nets and left a sample memory's write-data input at
+6.65 ps of hold at FF, under the specification's 11 ps. The padding now goes on
+in rounds until one pads nothing, at most four. Both grades stop after three.
+
+Documents and scripts. The README is short and opens on the current release,
+and the history of releases 1.0 to 3.1 moved into these release notes. The
+spare stage and the enable slack script, like four more scripts, open with a
+title alone and label each step with a verb. The stamps of the picture, the
+floorplan picture, the GDS merge and the floorplan check now hold the Makefile
+whose recipes they run (the picture's mark lists are written in its recipe),
+and the stamps of the stages that read the constraints hold the sign-off
+command's sdc.tcl, which the constraints source.
+
+.. list-table:: Release 3.2 against release 3.1
+   :header-rows: 1
+
+   * - Figure
+     - 3.1, run R23
+     - 3.2, run R27
+   * - Setup at SS / TT / FF, func
+     - +39.0 / +316.8 / +393.3 ps
+     - +70.1 / +331.1 / +411.4 ps
+   * - Hold at FF, func and shift
+     - +12.4 ps
+     - +12.7 ps
+   * - Own hold at FF: registers, gate enables, memory inputs
+     - 14.2, 70.4, 18.2 ps
+     - 14.2, 70.9, 18.1 ps
+   * - Power at TT, workload run
+     - 93.02 mW
+     - 93.47 mW
+   * - Spare groups (lattice, reach, engine)
+     - 85 (69, 4, 12)
+     - 85 (65, 8, 12)
+   * - Spare reach on the final layout, share of the cells
+     - 20.71 um, 1.56%
+     - 20.71 um, 1.56%
+   * - Groups in the write-back pocket (wb_stage1)
+     - 9
+     - 13
+   * - Cell area, starting utilization
+     - 14,366 um2, 52.45%
+     - 14,417 um2, 52.45%
+   * - CI on an idle machine
+     - 30 min 37 s
+     - 11 min 24 s
+   * - Three-engine grade: spare share, reach
+     - 1.95%, 23.52 um (run R24)
+     - 1.57%, 20.41 um (run R28)
+
+Departures and weaknesses
+-------------------------
+
+* The three-engine grade's own clock check fails one item (run R28): a gated
+  register of engine 0 hangs 7 clock cells below the root mux, the ungated one
+  6, since the tree builder gave that branch two more levels after the spare
+  groups moved. Its insertion and skew pass. It stands in signoff/pending as
+  itd_e3_clock_depth_gated and was not worked on.
+* The three-engine group holds 13 usable cells, not the 15 of the four-engine
+  group, so a fix at three engines has one flop and the AOI22 fewer at hand in
+  each group.
+* The spare reach at four engines passes by 0.29 um (20.71 against 21 um), as
+  in release 3.1.
+* The parser's mutants, four at a time, hold CI's length (677 s). Side by side
+  every step runs slower than alone.
+* The CI time of release 3.0 was measured on a faster machine; the comparison
+  of R26 rests on one run of each commit.
+* The spare flops are never simulated, and the metal-only procedure is
+  written and untried, as in release 3.1.
+* Kept from release 3.0: estimates of the memories, ideal supplies, one SPEF,
+  no bench toggles scan_clk, equivalent parser mutants by argument.
+
+Release 3.1
+===========
+
+Release 3.1 is built from commit f4dc462, run R23. One ``make signoff`` from a
+clean clone ends ``SIGNOFF PASS itd: 28 passed; not applicable: lock, frozen,
+antenna, levels, faults, record``, with the power goal of at most 97.0 mW met.
+The project's own checks, the spare check among them (0 of 9 failed), and the
+check of the hand-off views (0 of 13 failed) run after it in the same make
+call. The release bars (``signoff run signoff/itd.toml --release``) on R23's
+build end ``SIGNOFF PASS itd: 29 passed``, record 21 of 21. Three DRC draws on
+R23's build (the default and seeds 11 and 12, 180 windows each, 292 distinct
+of 540) found no judged violation. ``.ci/run`` passed on a clean clone of
+ab564af with an empty HOME, with nothing else running, in 30 min 37 s, over the
+20-minute aim. Where the extra time went was not found then; release 3.2
+traced it to the machine (run R26).
+
+What changed, and why
+---------------------
+
+Release 3.0 (run R18) held no spare cell, so a fix of the function after the
+masks were made would have needed every layer again, as release 2.1's fix did
+with its 94 placed cells. Release 3.1 keeps release 3.0's RTL and synthesized
+netlist byte for byte (81,608 cells) and sets spare groups into its layout. A
+stage after global placement (flow/spares.tcl) places them by query of the
+rows, the placement regions and the memories, under the name prefix FIRM:
+
+* a diagonal lattice with its lines along the logic band's edges and into the
+  pocket between the memories, 19.58 by 17.97 um steps (69 groups);
+* a group beside any logic cell still more than 20 um from one (4, all in the
+  pocket);
+* one group per 1,750 cells of an engine slice (12, so 9 in each slice);
+* at least one group in each region and in each unit without a region (each
+  already held one).
+
+A group holds 15 usable cells in two adjacent rows: four SDFHx1 scan flops, the
+trees' BUFx16f leaf buffer, a BUFx2, two inverters, NAND2, NOR2, AOI21, OAI21,
+AOI22, XOR2 and AO22 (for a multiplexer), RVT but the leaf buffer. Their 40
+inputs are tied low on 5 TIELO cells of the group, at most 8 a tie, and their
+outputs are unloaded. The spares are placed FIRM, the ties and combinational
+spares are dont_touch, and the steps that walk registers skip the prefix (the
+tree script's buffer for an untreed clock, the unclocked-register check, the
+CI chain count and equivalence copy, and the scan shift simulation). The
+Tautog-ITD detector specification, section Spare cells, gives the plan and its
+derivation, section Metal-only ECO the procedure for a later fix (no fix is
+made in this release), and the design review's section Spare cells findings
+SP-1 to SP-6 with their tests.
+
+After run R20 left one memory input at 10.3 ps of hold at FF, a second round of
+memory padding on the hold stage's own routes took the worst memory input to
+18.2 ps (run R22).
+
+.. list-table:: Spare figures, run R23
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Limit or plan
+   * - Groups; usable spares and ties
+     - 85; 1,275 and 425 (1,700 cells, 237.9 um2)
+     - about 80 to 95 groups
+   * - Usable spares as a share of the cells from synthesis
+     - 1.56% of 81,608
+     - 1.3 to 1.6%
+   * - Largest distance from a logic cell to its nearest group, final layout
+     - 20.71 um
+     - at most 21 um (20 um after global placement: 19.96 um)
+   * - Groups per region: engine slices, wb_stage1, wb_stage2
+     - 9 each, 9, 1
+     - at least one
+   * - Inputs on ties, at most 8 a tie; outputs loaded; nets shared
+     - 3,400 of 3,400; 0; 0
+     - all; none; none
+   * - Spares moved since the spare stage
+     - 0
+     - none
+   * - Starting utilization in the frozen outline, spares counted
+     - 52.45%
+     - at most 53.5%
+
+The spares moved these figures against release 3.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0 (R18)
+     - Release 3.1 (R23)
+   * - Spare cells
+     - none
+     - 85 groups, 1,275 usable and 425 ties
+   * - Starting utilization in the frozen outline
+     - 52.2%
+     - 52.45%, spares counted
+   * - Power at TT, workload run
+     - 92.80 mW
+     - 93.02 mW
+   * - Clock network / sequential / combinational / memories
+     - 7.97 / 16.72 / 7.99 / 60.12 mW
+     - 8.13 / 16.70 / 8.05 / 60.13 mW
+   * - Setup at SS, func, gating checks included
+     - +45.9 ps
+     - +39.0 ps
+   * - Hold at FF, sign-off
+     - +12.6 ps
+     - +12.4 ps
+   * - Own hold at FF, memory inputs
+     - 14.8 ps
+     - 18.2 ps
+   * - Standard-cell area
+     - 14,145 um2
+     - 14,366 um2
+   * - Static IR drop
+     - VDD 0.64%, VSS 0.65%
+     - VDD 0.73%, VSS 0.62%
+
+The power rises by 0.22 mW, most of it in the clock network, whose leaves reach
+further round the groups. The spares themselves draw leakage only.
+
+Closed in release 3.1
+---------------------
+
+Runs R20 to R23 closed:
+
+* spare groups in the base of release 3.0, with the RTL, the synthesized
+  netlist (81,608 cells), the outline, pins, macro places, grid and LEF of
+  release 3.0, and the power goal of 97.0 mW met;
+* the own spare check on the final layout, seen failing on its bad inputs (a
+  floating spare input, inputs behind a buffer, a spare moved, a tie with nine
+  inputs, a region without a group, a spare named as taken but still tied);
+* review findings SP-1 to SP-6 (Tautog-ITD design review, section Spare
+  cells), each with its test or run;
+* the metal-only ECO procedure in the specification, section Metal-only ECO,
+  and the integration notes, section Release 3.1 (no fix made or staged);
+* the second round of memory padding (run R22);
+* run R18's record: its DRC draws heading, and each selected bank that
+  synthesis left ungated with its cause from the synthesis log.
+
+Departures from the release plan
+--------------------------------
+
+The spare check allows 21 um on the final layout, 1 um above the stage's 20 um
+aim after global placement, because legalization, the trees and repair move
+cells after the spares are placed. The share counts usable spares and leaves
+the ties apart (1,275 of 81,608 cells, 2.08% with the 425 ties). The lattice
+runs along the logic band's edges with its steps rounded down to fit (19.58 by
+17.97 um, diagonal neighbours 26.6 um apart rather than 28.3 um), which left 4
+groups for the reach step where lines from the core's middle left 41. Lattice
+points in rows that global placement leaves empty are kept, because repair puts
+buffers there later (run R21).
+
+The synthesis log gives the cause of the ungated banks per module, not per
+bank: the engines' 454 bits a module "with a late or untimed enable", and the
+top "no enable can be taken". The constraints leave none of those enable paths
+untimed.
+
+Weaknesses
+----------
+
+These pass their limits. The spare reach passes by 0.29 um. The spare flops are
+never simulated, and the metal-only procedure has not been tried on a fix. A
+group counts for the unit with most of the cells to which it is nearest, a rule
+of this project. The spares add leakage that the sign-off's power figure
+includes but does not show apart. The weaknesses of release 3.0 still stand
+(section Release 3.0).
+
+Release 3.0
+===========
+
+Release 3.0 is built from commit f6b3514, run R18. ``make signoff`` on a clean
+clone of that commit, with build linked to an empty folder, ends ``SIGNOFF PASS
+itd: 28 passed; not applicable: lock, frozen, antenna, levels, faults,
+record``, with the power goal met (92.80 mW against at most 97.0 mW). Its own
+checks (0 of 8 failed) and the views check (0 of 13 failed) passed in the same
+make call. Three DRC draws on R18's build (the default and seeds 11 and 12, 180
+windows each, 293 distinct of 540) found no judged violation. The release bars
+were not run for 3.0. ``.ci/run`` passed on a clean clone of 79541cf on an
+otherwise idle machine in 11 min 36 s. The three-engine grade was signed off in
+run R19 from the same commit (section Three-engine grade).
+
+What changed, and why
+---------------------
+
+Release 2.1 drew 107.59 mW at TT on the workload run (run R14), about 60 mW of
+it in the memories. Every register with an enable was a flop behind a
+load-enable mux, clocked at every edge of its domain, and the two window
+stores of each engine alone hold 8,832 flops of which one entry loads in a
+cycle. Release 3.0 merges release 2.1's patches into rtl/ and tests/ (the tree
+equals release 2.1's patched copy file by file, run R15), and synthesis puts
+an LVT integrated clock gate on each enable of the banks that load in a few
+percent of their clock's cycles and whose enables have the slack of the
+gating check (bank table of run R15). 608 gates of the ICGx2 to ICGx5 LVT
+family, at most 24 flops each, hold 11,541 of the 22,247 flops still on their
+enables: per engine the metric store, the sample store, the window fetch
+commands, the slot commands and levels, backward_start and the LLR and
+statistic write registers. The smoother's own instantiated gate stays, and no
+gate stands behind it. No RTL changed for the gating, because the enables'
+setup slack at SS in release 2.1 exceeds the gating check's need of 70.2 ps on
+every selected bank.
+
+Each gate is placed at the centre of its flops and drives them directly as
+their leaf driver. The tree builder takes the gate's clock pin as a sink and
+builds nothing below it, the memories hang on ungated leaves, every gate's test
+enable is on scan_en, and the flops of one gate follow one another in their
+scan chain. The power goal of at most 97.0 mW was set in the sign-off
+configuration from the estimate of run R15 before the first gated layout
+(commit 552e2cf). The Tautog-ITD detector specification, sections Power and
+Clock trees, gives the gated banks, the exclusions and the budgets, and the
+design review's section Clock gating gives findings CG-1 to CG-7 with the test
+or run that covers each. Runs R16 and R17 record the faults that the first
+gated layouts showed and their fixes.
+
+The pins of the four-engine grade are drawn from flow/pin_places.tsv, written
+by scripts/pin_places.py from release 2.1's abstract, and the LEF that make
+views writes is byte for byte release 2.1's committed views/itd.lef. The
+outline and the macro places are the same, so the gated netlist fills 52.2% of
+the core that release 2.0's frozen netlist sized at 53%. The floorplan and
+utilization checks take a frozen core at no more than 53.5%.
+
+The sign-off's power check ran the workload run on the final netlist at TT,
+with the clock pins and the gates included:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Power at TT, workload run (mW)
+     - Release 2.1 (run R14)
+     - Release 3.0 (run R18)
+   * - Clock network
+     - 10.330
+     - 7.967
+   * - Sequential
+     - 27.497
+     - 16.720
+   * - Combinational
+     - 9.611
+     - 7.994
+   * - Macros, stated figures included
+     - 60.150
+     - 60.120
+   * - **Total**
+     - **107.59**
+     - **92.80**
+
+The memories' share is their Liberty power plus the stated 3 mW for each
+fakeram7_2048x39 and 6 mW for the fakeram7_256x256, so the totals are
+estimates. Run R18's record gives its other figures against release 2.1's.
+
+Figures of release 3.0
+----------------------
+
+Figures are from run R18, the release build of 3.0 (``make signoff`` on a clean
+clone of commit f6b3514).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 3.0 (R18)
+     - Check
+   * - Setup, func, SS / TT / FF, gating checks included
+     - slack >= 0 at 1.0 GHz
+     - +45.9 / +339.5 / +436.4 ps
+     - sign-off slack
+   * - Hold, func, SS / TT / FF
+     - slack >= 0
+     - +23.9 / +23.8 / +12.6 ps
+     - sign-off slack
+   * - Setup and hold, shift, SS / TT / FF
+     - slack >= 0
+     - setup +6.34 / +6.54 / +6.65 ns; hold +43.3 / +26.1 / +12.6 ps
+     - sign-off slack
+   * - Hold margin for flat chip timing at FF, both modes
+     - 6 ps at registers and gate enables, 11 ps at memory inputs
+     - 14.0 ps at registers, 71.5 ps at gate enables, 14.8 ps at memory
+       inputs (sign-off 12.6 ps)
+     - own hold check, sign-off slack
+   * - Gating setup at SS, func / shift
+     - slack >= 0
+     - 126.9 / 9,086.9 ps
+     - own hold check
+   * - Clock skew per domain, SS
+     - < 80 ps
+     - det 30.7, fab 16.3, adc 3.9, scan_clk 38.6 ps
+     - own clock check
+   * - Insertion delay, SS / FF
+     - <= 350 ps
+     - det 305.9 / 189.4, fab 284.0 / 180.5, adc 271.6 / 168.8,
+       scan_clk 312.4 / 192.5 ps; gated registers 301.0, the smoother's
+       302.1 ps at SS
+     - own clock check
+   * - det_clk and fab_clk mean insertion, SS / FF
+     - within 40 ps
+     - 8.2 / 1.6 ps
+     - own clock check
+   * - Hold buffers and delay cells
+     - < 10% of cell area
+     - 0.6%
+     - own hold-area check
+   * - SLVT cells
+     - <= 32%
+     - 0%
+     - own SLVT check
+   * - Die area and abstract
+     - <= 87,569 um2; release 2.1's LEF
+     - 87,569 um2; LEF byte for byte release 2.1's
+     - sign-off goals, make views
+   * - Starting utilization in the frozen outline
+     - at most 53.5% (53% at the freeze)
+     - 52.2%
+     - own utilization check, CI floorplan check
+   * - Routing layers
+     - M7 and below
+     - M2 to M7; 0 router violations
+     - sign-off routing
+   * - DRC and LVS
+     - no class beyond a stock block's
+     - 0 judged DRC violations; LVS passed
+     - sign-off drc and lvs
+   * - Static IR drop
+     - < 2% per rail
+     - VDD 0.64%, VSS 0.65%
+     - sign-off ir
+   * - Equivalence of RTL and netlists
+     - a proof
+     - sign-off rtl and equiv pass
+     - sign-off rtl and equiv, make ci-equivalence
+   * - Gate-level simulation
+     - every bench run on both netlists
+     - 24 of 24
+     - sign-off gatesim
+   * - Scan chains, gates open in shift
+     - 8 chains flush
+     - 0 broken chains, 0 closed gates
+     - own scan shift check
+   * - Control outputs and gate enables after each reset
+     - none unknown
+     - 0 outputs, 0 gates unknown
+     - own reset check
+   * - Detector period, sectors buffered ahead
+     - <= 21,000 cycles per sector
+     - 18,608
+     - sign-off goals
+   * - Sectors dropped at line rate
+     - 0
+     - 0 of 4
+     - sign-off goals
+   * - Mutants caught
+     - 85% over all, 70% in control
+     - 93.3%, 95.0%
+     - sign-off mutants
+   * - Line and branch coverage
+     - 90% each
+     - 99.6%, 99.3%
+     - sign-off coverage
+   * - Power at TT, workload run
+     - at most 97.0 mW
+     - 92.80 mW
+     - sign-off power and goals
+   * - Standard-cell area
+     - recorded
+     - 14,145 um2
+     - sign-off
+   * - Hand-off views against the routed netlist
+     - within 5 ps per port check
+     - 0 of 13 failed; models within 0.59 ps
+     - own views check
+
+Closed in release 3.0
+---------------------
+
+Runs R15 to R18 closed:
+
+* the power re-spin: 92.80 mW against the goal of 97.0 mW set before the
+  first gated layout, with the outline, pins, pin order, macro places and the
+  abstract of release 2.1;
+* review findings CG-1 to CG-7 of the clock gating (Tautog-ITD design review,
+  section Clock gating), each with its test or run;
+* the merge of release 2.1 into rtl/ and tests/, with the lock passing on the
+  merged tree (``signoff lock`` in the main checkout), the fifteen top-level
+  runs, the unit benches, the parser's mutants and the command port's bad
+  inputs (run R15);
+* release 2.1's padded memory inputs about 42 um from their pins: the hold
+  repair now pads memory inputs beside their pins.
+
+Departures from the plan of release 3.0
+---------------------------------------
+
+The design file lists twelve runs, not fifteen, because the sign-off takes at
+most twelve there (a design file of fifteen fails its design check with "15
+runs (at most 12)"). The three command port runs stand in a second bench of the
+same top, which the sign-off uses for coverage and mutants but does not judge
+as runs, and tests/run_bench.sh with no run names runs and judges all fifteen.
+The equivalence proof of CI goes through a synthesis with gating off, because a
+direct job from the RTL to the gated netlist with the gating hints ended
+without an answer (tools notes, section Equivalence). Synthesis left some
+selected banks without gates (the window fetch buffers and the command queue,
+judged late or untimed, and at four engines the ADC FIFO storage, the detect
+sequencer's win_cmd, the LLR writer queues and the beat FIFO storage). The
+smoother's instantiated gate is resized by the layout's repair within the LVT
+family. eco/make_port_cases.py stays, because the locked command port cases
+name it as their generator.
+
+Weaknesses of release 3.0
+-------------------------
+
+These pass their limits and stand in release 3.1 too. The saving estimate rests
+on table energies and the memories' stated power. The DRC deck samples windows
+of the die. IR drop assumes ideal supplies at the M7 pins, and the memories'
+power and timing are estimates from their stated and typical-only views. The
+sign-off's extraction reads memory inputs some 5 ps lower than the flow's,
+which the memory pads' aim of 18 ps covers. The sign-off mutant check counts
+survivors that only unit benches catch. No bench run toggles scan_clk. The
+late-resolving det reset synchronizer and the det reset of one fab_clk cycle
+are tested in the parser's unit bench only. The five equivalent mutants of the
+parser rest on written arguments. The recovery after det reset was measured
+with plain synchronizers at the bench's clock phases, so its 30.5 ns worst case
+is derived. The shift timing models leave scan_en free to avoid a defect of the
+model writer. One SPEF serves all three corners, because the kit has one set of
+RC rules.
+
+Release 2.1
+===========
+
+Release 2.1 is built from commit 1b85e18, run R14. ``make signoff`` on a clean
+clone of that commit rebuilds release 2.0, applies the ECO and signs off both.
+In run R14 it ended ``SIGNOFF PASS itd: 27 passed`` and ``SIGNOFF PASS itd_eco:
+29 passed``, with the own checks (0 of 8 failed) and the views check (0 of 13
+failed) passing on the ECO's layout. The release bars of itd_eco end
+``SIGNOFF PASS itd_eco: 30 passed``, and three DRC draws (the default and seeds
+11 and 12, 180 windows each) found no judged violation. The only CI runs of this
+release ran beside other runs, so the 20-minute aim was not shown to hold. The
+ECO's stages and its sign-off configuration itd_eco left the main line with
+release 3.0's merge.
+
+What changed, and why
+---------------------
+
+Release 2.0 passed the whole sign-off, but its timing models at SS gave the
+command input cmd_data[30] an input hold 5.70 ps more pessimistic than the
+routed netlist, against the views check's 5 ps. Every used command input ran
+through the parser's opcode decode into 27 registers on reconverging paths,
+and the model writer times a gate whose inputs carry one signal differently
+from the timer. Release 2.1 gives the command port a port register, so that
+each of the 24 used command bits, and the accepted flag from cmd_valid and
+cmd_ready, enters exactly one flop behind its port buffer. cmd_ready is
+unchanged, and a configuration command takes effect one fab_clk edge later.
+Every outcome that the interface specification states for a command taken at
+the port is kept. The Tautog-ITD interface specification, section Port
+register, and the detector specification, section Command port, give the
+details and the figures that moved (a configuration window of about 2 and
+5 ns, a resync lead of about 5 ns).
+
+This is the one reason for which release 2.1 changes the RTL after release
+2.0's freeze (section Release 2.0). The change is made as a functional ECO, so
+rtl/ itself stays at f6198cf and the outline does not change. The RTL,
+testbench and scripts of release 2.0 are not edited, so make rebuilds its
+database (run R11's) from them. The RTL change is eco/command_port.patch, and
+the test changes are patches in eco/ too. make applies them to a copy in
+build/eco/src, synthesizes the copy with the frozen synthesis script, and runs
+the ECO's stages on release 2.0's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (database in build/eco/)
+     - What it does
+   * - 7_1_memory
+     - pads the memory inputs that eco/memory_hold_pins.txt lists, those
+       under the specification's 11 ps of hold in release 2.0's sign-off, on
+       the sign-off's own parasitics
+   * - 7_2_netlist
+     - copies the fan-in cones of the changed registers from the new netlist
+       by register name, mapping port inputs to the nets behind the kept port
+       buffers, and sweeps the old decode
+   * - 7_3_place, 7_4_clock_scan
+     - places the new cells in free rows beside the parser with every cell of
+       release 2.0 locked, clocks the new flops through one added buffer of
+       the leaf driver's cell, and stitches them into chain 6
+   * - 7_5_route, 7_6_hold
+     - routes the changed nets incrementally, and repairs hold only at the
+       patch's own endpoints
+   * - 6_final
+     - puts the fill back and checks routes, wiring, antennas and the grid
+
+In a checkout of 1b85e18, ``make eco`` builds the ECO's final database, ``make
+eco-gds`` its GDS, ``make eco-views`` the hand-off views of release 2.1, and
+``make eco-signoff`` signs it off as itd_eco (signoff/itd_eco.toml) and runs
+the own checks and the views check on it. itd_eco has the same limits as itd, a
+[frozen] table whose start is release 2.0's final DEF (ports, pins, pin order,
+outline, placement and clock tree kept), and goals of its own on the cells
+added, removed and moved and the nets rerouted, set from a written count
+before its first sign-off run (run record "R13 First ECO run").
+
+The port register moved these figures against release 2.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (R11)
+     - Release 2.1 (R14)
+   * - Views check
+     - 2 of 13 failed, largest model difference 5.70 ps
+     - 0 of 13 failed, models within 0.88 ps
+   * - cmd_data's input hold at SS, func model against the routed netlist
+     - 5.70 ps more pessimistic (cmd_data[30])
+     - within 0.13 ps
+   * - Command inputs' hold at SS
+     - 52.8 ps through the old decode
+     - 18.6 ps
+   * - Worst memory input hold at FF, sign-off
+     - 10.6 ps
+     - 11.4 ps
+
+Figures of release 2.1
+----------------------
+
+Figures are from run R14, the release build of 2.1 (``make signoff`` on a
+clean clone of commit 1b85e18), for itd_eco, the ECO's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Check
+   * - Setup, func, SS / TT / FF (det_clk binds at SS)
+     - slack >= 0 at 1.0 GHz
+     - +55.8 / +324.1 / +410.3 ps; TNS 0
+     - sign-off slack
+   * - Hold, func, SS / TT / FF
+     - slack >= 0
+     - +20.2 / +21.7 / +11.4 ps
+     - sign-off slack
+   * - Setup and hold, shift, SS / TT / FF
+     - slack >= 0
+     - setup +6.43 / +6.60 / +6.69 ns; hold +41.4 / +24.6 / +11.4 ps
+     - sign-off slack
+   * - Hold margin for flat chip timing, both modes, SS / TT / FF
+     - 6 ps at registers, 11 ps at memory inputs
+     - worst at FF: 14.2 ps at registers, 12.5 ps at memory inputs (sign-off
+       11.4 ps at memory inputs)
+     - own hold check, sign-off slack
+   * - Clock skew per domain, SS / FF
+     - < 80 ps
+     - det 36.6 / 22.0, fab 10.3 / 8.6, adc 4.2 / 2.7, scan_clk 36.6 / 22.0 ps
+     - own clock check
+   * - Insertion delay, SS / FF
+     - <= 350 ps
+     - det 319.2 / 190.7, fab 295.0 / 184.9, adc 276.9 / 173.3,
+       scan_clk 324.4 / 193.3 ps
+     - own clock check
+   * - det_clk and fab_clk mean insertion, SS / FF
+     - within 40 ps
+     - 0.5 / 6.6 ps
+     - own clock check
+   * - Hold buffers and delay cells
+     - < 10% of cell area
+     - 0.5% (1,087 cells, 82.2 um2), the ECO's final routed database
+     - own hold-area check
+   * - SLVT cells
+     - <= 32%
+     - 0%
+     - own SLVT check
+   * - Die area
+     - <= 87,569 um2
+     - 87,569 um2 (295.92 x 295.92 um)
+     - sign-off goals
+   * - Starting utilization
+     - 53%
+     - 53.1% (release 2.0's floorplan, which the ECO keeps)
+     - own utilization check
+   * - The ECO against release 2.0's layout
+     - goals of its own: at most 122 cells added, 57 removed, 0 moved, 294
+       nets rerouted; ports, pins, outline, placement and clock tree kept
+     - 94 added, 57 removed, 0 moved, 0 resized, 242 nets rerouted; no
+       change to what is kept
+     - sign-off frozen and goals
+   * - Routing layers
+     - M7 and below
+     - M2 to M7; 0 router violations, opens or shorts
+     - sign-off routing
+   * - DRC and LVS
+     - no class beyond a stock block's
+     - 0 judged DRC violations (180 of 900 windows); LVS passed (no antenna
+       rules in the kit)
+     - sign-off drc and lvs
+   * - Static IR drop
+     - < 2% per rail
+     - VDD 1.09%, VSS 0.95% (supplies ideal at the M7 pins)
+     - sign-off ir
+   * - Equivalence of RTL and routed netlist
+     - a proof
+     - full proof against the patched RTL: 22,248 of 22,248 register next
+       states, 308 outputs, 744 memory inputs; the routed netlist equal to
+       the resynthesized netlist
+     - sign-off rtl and equiv
+   * - Gate-level simulation
+     - every bench run on both netlists
+     - 24 of 24 (12 runs, resynthesized and final netlists, 4 start states)
+     - sign-off gatesim
+   * - Scan chains
+     - 8 chains flush
+     - 0 broken chains in the ECO's final netlist (chain 6 with the 26 new
+       flops)
+     - own scan shift check
+   * - Control outputs after reset
+     - none unknown
+     - 0 unknown, patched RTL and final netlist
+     - own reset check
+   * - Detector period, sectors buffered ahead
+     - <= 21,000 cycles per sector
+     - 18,608
+     - sign-off goals, detector_period run
+   * - Sectors dropped at line rate
+     - 0
+     - 0 of 4; 21,066 cycles per detected sector, latency 18,935
+     - sign-off goals, workload run
+   * - Recovery after det reset
+     - ADC words taken from 35 ns, commands when cmd_ready is high
+     - ADC words from 16.9 ns, commands at 5.7 ns (third fab_clk edge)
+     - reset_det run
+   * - Command port runs of release 2.1
+     - the interface specification's outcomes
+     - 3 of 3 runs pass; configuration window measured at 2.207 and 2.423 ns
+     - sign-off bench (extra bench), eco/run_port_cases.sh
+   * - Mutants caught
+     - 85% over all, 70% in control
+     - 28 of 30 (27 by the locked runs alone), 19 of 20
+     - sign-off mutants
+   * - Line and branch coverage
+     - 90% each
+     - 99.6%, 99.3%
+     - sign-off coverage
+   * - Power at TT, workload run
+     - none set
+     - 107.59 mW
+     - sign-off power
+   * - Hand-off views against the routed netlist
+     - within 5 ps per port check
+     - 13 of 13 checks pass; models within 0.88 ps, cmd_data's input hold
+       within 0.13 ps at SS
+     - own views check
+
+Closed in release 2.1
+---------------------
+
+Runs R13 and R14 closed:
+
+* views_func_model_ss and views_shift_model_ss: with the port register every
+  timing model lies within 0.88 ps of the routed netlist, and cmd_data's input
+  hold within 0.13 ps at SS (tools notes, section Hand-off views);
+* the sign-off's hold at release 2.0's memory inputs: the two inputs under
+  11 ps at FF (u_group_a0 wd_in[33] at 10.6 ps, u_group_b1 wd_in[32] at
+  10.9 ps) are padded, and the worst memory input now reads 11.4 ps;
+* review findings EC-1 to EC-10 of the registered command port (Tautog-ITD
+  design review, section Registered command port), each with its test or run.
+
+Weaknesses of release 2.1
+-------------------------
+
+These pass their limits. The DRC deck samples windows of the die. IR drop
+assumes ideal supplies at the M7 pins, and the memories' power and timing are
+estimates from their stated and typical-only views. The sign-off's worst memory
+input at FF has 11.4 ps against the 11 ps margin. The two padded memory inputs
+got buffers about 42 um from their pins, because the rows beside the memories
+are full, and now have 47 ps of hold at FF. The command inputs' hold at SS is
+18.6 ps, down from 52.8 ps through the old decode. The sign-off mutant check
+counts survivors that only unit benches catch. No bench run toggles scan_clk.
+The late-resolving det reset synchronizer and the det reset of one fab_clk
+cycle are tested in the parser's unit bench only, because the top-level bench
+cannot force them. The five equivalent mutants of the parser rest on written
+arguments, not proofs. The recovery after det reset was measured with plain
+synchronizers at the bench's clock phases, so its 30.5 ns worst case is
+derived. The shift timing models leave scan_en free to avoid a defect of the
+model writer and carry arcs on scan_en that the hand-off constraints switch
+off. One SPEF serves all three corners, because the kit has one set of RC
+rules.
+
+Release 2.0
+===========
+
+Release 2.0 is built from commit 5f44c31, run R11. The commits after it up to
+c07638b change only documents, run records and unit benches. Its verdict is
+**not signed off in full**. ``make signoff`` from a clean clone ends
+``SIGNOFF PASS`` with 28 checks passed and the own checks passing, and the
+views check fails two of its 13 checks: the func and shift timing models at SS
+are 5.70 and 5.68 ps more pessimistic than the routed netlist on
+cmd_data[30]'s input hold, against the check's 5 ps. Release 2.1 closes them.
+make still rebuilds release 2.0 from the same sources and signs it off as itd,
+and its views are built in build/flow/views but no longer committed.
+
+The release bars, ``signoff run signoff/itd.toml --release`` on the build of
+R11, end ``SIGNOFF PASS itd: 29 passed``, the record check among them (21 of 21
+figures within 2% of runs/signoff.csv). The DRC deck samples 180 of the die's
+900 windows. On the release layout it ran three draws, the default and seeds
+11 and 12: 540 windows, 292 of them distinct by their layout, and no judged
+violation in any.
+
+RTL freeze
+----------
+
+The RTL of release 2.0 is frozen at commit f6198cf, the last change to rtl/.
+It changed after the freeze of release 1.x (b8353bd) for two reasons:
+
+* three engines cannot meet the specification's throughput (run R09: 24,704
+  cycles per sector and one sector in four dropped at line rate), so the top's
+  default is now four engines, with the define ITD_ENGINES for another count
+  (04ea8f8);
+* synthesis at four engines estimated det_clk missed by 111 ps on the engines'
+  window split, the long division of the window number by 3: it is now a
+  prefix tree of mod-3 residues with the same two-cycle latency (f6198cf), and
+  with synthesis aiming at 95% of the period the estimate meets det_clk with
+  37 ps to spare at four engines and 68 ps at three (run R10).
+
+The outline of the four-engine grade is fixed from that netlist at 53%
+starting utilization: a die of 295.92 x 295.92 um (87,569 um2) around a core
+of 293.76 x 293.76 um (86,295 um2), 53.06% on 92,072 standard cells and the ten
+memories. The three-engine grade keeps the outline of release 1.x. A later RTL
+change needs a reason from a report, a review or a failing test.
+
+The fourth engine moved these figures against release 1.1 (run R10's record,
+whose layout run R11 repeats):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (R09), three engines
+     - Release 2.0 (R11), four engines
+   * - bench_sector_cycles (goal at most 21,000)
+     - 24,704
+     - 18,608
+   * - bench_dropped_sectors (goal 0)
+     - 1
+     - 0
+   * - Setup / hold slack, sign-off
+     - +80.7 ps SS / +11.5 ps FF
+     - +55.8 ps SS / +10.6 ps FF
+   * - Standard cells, synthesized / routed area
+     - 71,440 / 11,794 um2
+     - 92,072 / 15,137 um2
+   * - Die
+     - 82,530 um2
+     - 87,569 um2
+   * - Power at TT, workload run
+     - 94.98 mW
+     - 107.55 mW
+
+Figures of release 2.0
+----------------------
+
+Figures are from run R11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Check
+   * - Setup, func, SS / TT / FF (det_clk binds at SS)
+     - slack >= 0 at 1.0 GHz
+     - +55.8 / +324.1 / +410.3 ps; TNS 0
+     - sign-off slack
+   * - Hold, func, SS / TT / FF
+     - slack >= 0
+     - +20.8 / +21.3 / +10.6 ps
+     - sign-off slack
+   * - Setup and hold, shift, SS / TT / FF
+     - slack >= 0
+     - setup +6.43 / +6.60 / +6.69 ns; hold +41.4 / +24.6 / +10.6 ps
+     - sign-off slack
+   * - Hold margin for flat chip timing, both modes, SS / TT / FF
+     - 6 ps at registers, 11 ps at memory inputs
+     - worst at FF: 14.2 ps at registers, 11.8 ps at memory inputs
+     - own hold check
+   * - Clock skew per domain, SS / FF
+     - < 80 ps
+     - det 36.5 / 22.0, fab 11.4 / 8.5, adc 4.2 / 2.7, scan_clk 37.4 / 22.0 ps
+     - own clock check
+   * - Insertion delay, SS / FF
+     - <= 350 ps
+     - det 319.2 / 190.7, fab 293.0 / 183.6, adc 276.9 / 173.3,
+       scan_clk 324.4 / 193.3 ps
+     - own clock check
+   * - det_clk and fab_clk mean insertion, SS / FF
+     - within 40 ps
+     - 0.0 / 6.4 ps
+     - own clock check
+   * - Hold buffers and delay cells
+     - < 10% of cell area
+     - 0.5% (1,084 cells, 82.0 um2), final routed database
+     - own hold-area check
+   * - SLVT cells
+     - <= 32%
+     - 0%
+     - own SLVT check
+   * - Die area
+     - <= 87,569 um2
+     - 87,569 um2 (295.92 x 295.92 um)
+     - sign-off goals
+   * - Starting utilization
+     - 53%
+     - 53.1%
+     - own utilization check
+   * - Routing layers
+     - M7 and below
+     - M2 to M7; 0 router violations, opens or shorts
+     - sign-off routing
+   * - DRC and LVS
+     - no class beyond a stock block's
+     - 0 judged DRC violations (180 of 900 windows); LVS passed (no antenna
+       rules in the kit)
+     - sign-off drc and lvs
+   * - Static IR drop
+     - < 2% per rail
+     - VDD 1.09%, VSS 0.95% (supplies ideal at the M7 pins)
+     - sign-off ir
+   * - Equivalence of RTL and routed netlist
+     - a proof
+     - full proof: 22,223 of 22,223 registers, 308 outputs, 744 memory
+       inputs
+     - sign-off rtl and equiv
+   * - Gate-level simulation
+     - every bench run on both netlists
+     - 24 of 24 (12 runs, synthesized and final netlists, 4 start states)
+     - sign-off gatesim
+   * - Scan chains
+     - 8 chains flush
+     - 0 broken chains in the final netlist
+     - own scan shift check
+   * - Control outputs after reset
+     - none unknown
+     - 0 unknown, RTL and final netlist
+     - own reset check
+   * - Detector period, sectors buffered ahead
+     - <= 21,000 cycles per sector
+     - 18,608
+     - sign-off goals, detector_period run
+   * - Sectors dropped at line rate
+     - 0
+     - 0 of 4; 21,066 cycles per detected sector, latency 18,935
+     - sign-off goals, workload run
+   * - Recovery after det reset
+     - ADC words taken from 35 ns, commands when cmd_ready is high
+     - ADC words from 16.9 ns, commands at 5.7 ns (third fab_clk edge)
+     - reset_det run
+   * - Mutants caught
+     - 85% over all, 70% in control
+     - 27 of 30 (one proved equivalent), 19 of 20 (one proved equivalent)
+     - sign-off mutants
+   * - Line and branch coverage
+     - 90% each
+     - 99.6%, 99.3%
+     - sign-off coverage
+   * - Power at TT, workload run
+     - none set
+     - 107.55 mW
+     - sign-off power
+   * - Hand-off views against the routed netlist
+     - within 5 ps per port check
+     - constraints 0.05 ps; models at TT and FF within 4.04 ps; models at
+       SS 5.70 (func) and 5.68 ps (shift), open
+     - own views check
+
+Closed in release 2.0
+---------------------
+
+Runs R10 and R11 closed both throughput goals, met by four engines, and the
+engines' window split, which no longer limits det_clk in synthesis. The engine
+slices are sized on their area after scan, west of the write-back corridor,
+with the floorplan and the CI floorplan check failing on overlapping regions
+(review findings FE-1 and FE-2). scan_clk insertion at SS is 324.4 ps, down
+from 374.4 ps on the first four-engine clock tree (FE-4).
+
+Release 1.1
+===========
+
+Release 1.1 is built from commit d268924, run R09. The commits after it change
+only documents and run records. Its verdict is **not signed off**. ``make
+signoff`` from a clean clone ends ``SIGNOFF OPEN`` with 27 checks passed, the
+own checks and the views check passing, and only the two throughput goals open.
+The release bars were not run for 1.1, because they fail on any open item and
+both goals are open.
+
+The throughput figure of release 1.0 came from sectors offered at line rate,
+so it could never go below the 21,065 cycles of a sector at line rate, above
+the goal of 21,000. The testbench now measures the detector's own period in a
+run of its own, with sectors offered faster than line rate, and counts the
+sectors dropped at line rate in the workload run, against a new goal of none
+(detector specification, section Throughput figure). The bench no longer
+assumes three engines, and it measures the recovery after det reset. The RTL
+and the layout did not change, and the final DEF is R08's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (R08)
+     - Release 1.1 (R09)
+   * - bench_sector_cycles (goal at most 21,000)
+     - 31,600, period at line rate
+     - 24,704, detector period run
+   * - bench_dropped_sectors (goal 0)
+     - not measured
+     - 1 of 4
+   * - bench_det_recovery_word_ps
+     - not measured (30,500 derived)
+     - 16,892
+   * - bench_det_recovery_command_ps
+     - not measured
+     - 5,700
+
+Runs R07 to R09 closed, in releases 1.0 and 1.1, the hold margins that the
+specification derives for flat chip timing, a full equivalence proof, commands
+at det reset and overlapping det and fab resets, the throughput figures, the
+clock trees at FF, and the recovery after det reset, measured.
+
+Release 1.0
+===========
+
+Release 1.0 is built from commit 1ca3b59, run R08. The commits after it change
+only documents and run records. Its verdict is **not signed off**. ``make
+signoff`` from a clean clone ends ``SIGNOFF OPEN`` with 28 checks passed, and
+the release bars, ``signoff run signoff/itd.toml --release``, end ``SIGNOFF
+FAIL`` with 29 checks passed and one failed, goals. That check fails only
+because the throughput goal listed in signoff/pending is open: 31,600 det_clk
+cycles per detected sector against 21,000. Its cause is the engine count.
+Three engines detect a buffered sector in 24,704 cycles, above the 21,065
+cycles in which a sector arrives at line rate, so one sector in three is
+dropped. A fourth engine would take the block to about 90,000 synthesized
+cells against the planned 48,000 instances, and the requirements accept three
+engines at a lower sample rate. No other release bar fails.
+
+Its figures are in the run records "R07 Clean closure run" and "R08 Release
+1.0", and its hand-off views are those of commit 1ca3b59. The main ones, from
+run R08:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (R08)
+   * - Setup at SS, hold at FF, sign-off
+     - +80.7 ps, +11.5 ps
+   * - Synthesized cells, standard-cell area, die
+     - 71,440, 11,794 um2, 82,530 um2
+   * - Power at TT, workload run
+     - 94.98 mW
+   * - Static IR drop
+     - VDD 0.71%, VSS 0.60%
+   * - Cycles per detected sector at line rate
+     - 31,600 (goal at most 21,000)
+
+The DRC deck samples 169 of the die's 841 windows. On the release layout it
+ran three draws, the default and seeds 11 and 12: 507 windows, 265 of them
+distinct, and no judged violation in any.
+
+Open items, with their reasons: the throughput goal, above, and the weaknesses
+that R08's record lists, none of which failed a limit.
+
+Three-engine grade
+==================
+
+``make NUM_ENGINES=3`` builds three engines on the outline of release 1.x (die
+287.28 x 287.28 um, 82,530 um2) in build/flow_e3 with the same gating
+settings, and ``make signoff NUM_ENGINES=3`` signs it off as the variant itd-e3
+(``signoff run signoff/itd.toml -D grade=e3 -D tag=-e3``), with the RTL built
+through the define ITD_ENGINES=3 (design_e3.json). Its views are built but not
+committed, its pins are placed anew, and it has no power goal. At three engines
+synthesis also takes the enables of the beat FIFO storage and the LLR writer
+queues, 486 gates in all. The command port runs are judged at four engines
+only, because their expected beats follow four engines' pace.
+
+Three engines cannot meet the throughput goals. At one sample per engine per
+cycle they need at least 2 x 36,864 / 3 = 24,576 cycles per sector, and they
+take 24,704, with one sector in four dropped at line rate. Both goals stand in
+signoff/pending narrowed to itd-e3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release, run, commit
+     - Verdict
+     - Setup at SS, hold at FF
+     - Power at TT
+     - Cells from synthesis
+   * - 3.2, R28, b3c7123
+     - ``SIGNOFF OPEN itd-e3``, 26 passed, open only on the two throughput
+       goals; own checks 1 of 9 failed (clock depth of a gated register);
+       views check passed
+     - +55.5 ps, +13.7 ps
+     - 84.20 mW
+     - 63,927
+   * - 3.1, R24, f4dc462
+     - ``SIGNOFF OPEN itd-e3``, 26 passed, open only on the two throughput
+       goals; own checks 1 of 9 failed (spare check); views check passed
+     - +44.9 ps, +12.9 ps
+     - 84.17 mW
+     - 63,927
+   * - 3.0, R19, f6b3514
+     - ``SIGNOFF OPEN itd-e3``, 26 passed, open only on the two throughput
+       goals; own checks 0 of 8 failed; views check passed
+     - +69.8 ps, +13.3 ps
+     - 84.50 mW
+     - 63,927
+   * - 2.0, R12, 5f44c31
+     - ``SIGNOFF OPEN itd-e3``, 26 passed, open only on the two throughput
+       goals; own checks 0 of 8 failed; views check passed
+     - +49.1 ps, +10.8 ps
+     - 94.90 mW
+     - 71,766
+
+In release 3.1 the spare stage gave the grade 83 groups from the same scripts
+and settings. Its own spare check fails on two items, listed in
+signoff/pending: eight repair buffers at the top of the write-back pocket lie
+up to 23.52 um from a group (limit 21 um), and the 1,245 usable spares are
+1.95% of the grade's cells, above the plan's 1.3 to 1.6%, because the lattice
+follows the rows' area, which is close to the four-engine outline's, while the
+cells are fewer. Its other own checks pass.
+
+In release 3.2 the grade's groups hold 13 usable cells, and the spare stage
+holds the rows of each placement region within reach as well as the cells. Its
+77 groups are 1.57% of its cells, every logic cell of the final layout lies
+within 20.41 um of one, and both spare rows left signoff/pending (run R28). Its
+own clock check now fails on the depth of one gated register (7 clock cells
+against 6), listed in signoff/pending as itd_e3_clock_depth_gated.
+
+Up to release 2.1 the three-engine grade had no port register. Release 2.1
+signed off the four-engine grade alone, and from release 3.0 on both grades are
+built from one tree.
