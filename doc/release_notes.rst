@@ -18,7 +18,10 @@ clean clone ends ``SIGNOFF PASS itd: 28 passed; not applicable: lock, frozen,
 antenna, levels, faults, record``, with the power goal of at most 97.0 mW met
 (93.47 mW). The project's own checks (0 of 9 failed, the spare check among
 them) and the check of the hand-off views (0 of 13 failed) run after it in the
-same make call, and ``signoff lock`` in the main checkout passes.
+same make call, and ``signoff lock`` in the main checkout passes. The release bars (``signoff run signoff/itd.toml --release``) on R27's build
+end ``SIGNOFF PASS itd: 29 passed``, record 21 of 21, and three DRC draws on it
+(the default and seeds 11 and 12, 180 windows each, 293 distinct of 540) found
+no judged violation.
 ``.ci/run`` passed on a clean clone of b3c7123 with an empty HOME, with
 nothing else running, in 11 min 24 s, within the 20-minute aim (run R26).
 

@@ -111,4 +111,27 @@ Before and after
      - 52.45%
      - 52.45%
 
-The release bars and the DRC draws on this build are recorded below.
+Release bars
+------------
+
+``signoff run signoff/itd.toml --release --out build/signoff/release`` ran on
+R27's build after R27 and R28 had ended and after the CI run of R26, with only
+the two DRC draws below beside it, 100 min 1 s:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS itd: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+DRC draws
+---------
+
+Besides the default draw of the sign-off, ``signoff run signoff/itd.toml
+--only drc --seed 11`` and ``--seed 12`` ran on R27's build (58 min each,
+beside the release bars). Each read 180 of the die's 900 windows and found 0
+judged violations. Of the 540 windows, 293 are distinct, counted by comparing
+the window layouts that the deck read with the date records of each GDS left
+out. The unjudged markers of the rules that stock blocks break too lie in 14
+rules in all three draws (88,280, 88,640 and 89,471 markers), where R23's
+seeded draws had 13; the sign-off does not judge them, and which rule is new
+was not looked into.
