@@ -95,7 +95,7 @@ ci-flow: $(RESULTS_DIR)/3_1_check.log $(RESULTS_DIR)/3_1_floorplan_check.log
 # CI_JOBS slots, the longest first, each under the step timer. Each step's log is printed
 # whole when it ends, and the run ends with the table of its steps.
 .PHONY: ci ci-steps ci-function ci-model ci-units ci-early ci-lane-flow ci-lane-function ci-lane-model \
-  ci-lane-parser-mutants ci-lane-bad-inputs
+  ci-lane-parser-mutants ci-lane-bad-inputs ci-lane-metal-eco
 CI_JOBS = 6
 CI_STEP_TABLE = build/ci_steps.tsv
 CI_FLOW_STEPS = synthesis=$(NETLIST) \
@@ -110,7 +110,7 @@ UNIT_BENCH_ORDER = sample_buffer ingest offset_smoother detect_release command_p
 UNIT_BENCHES = $(notdir $(patsubst %/run.sh,%,$(wildcard tests/unit/*/run.sh)))
 CI_LANES = ci-lane-flow ci-lane-function ci-lane-parser-mutants \
   $(addprefix ci-lane-unit-,$(filter $(UNIT_BENCHES),$(UNIT_BENCH_ORDER)) $(filter-out $(UNIT_BENCH_ORDER),$(UNIT_BENCHES))) \
-  ci-lane-bad-inputs ci-lane-model
+  ci-lane-bad-inputs ci-lane-model ci-lane-metal-eco
 ci:
 	@mkdir -p build; rm -f $(CI_STEP_TABLE)
 	@STEP_TABLE=$(abspath $(CI_STEP_TABLE)) scripts/step_time.sh ci \
@@ -136,6 +136,9 @@ ci-lane-unit-%:
 ci-lane-parser-mutants:
 	@echo "make: mutants of the command parser"
 	@scripts/step_time.sh parser-mutants python3 tests/unit/command_parser/mutants.py --work build/parser_mutants --jobs 4
+
+ci-lane-metal-eco:
+	@scripts/step_time.sh metal-eco $(MAKE) --no-print-directory ci-metal-eco
 
 ci-lane-bad-inputs:
 	@echo "make: bad inputs of the command port runs"
@@ -165,7 +168,7 @@ ci-early: ci-flow
 	@echo "make: early sign-off of the placed design"
 	signoff run signoff/itd.toml --early $(RESULTS_DIR)/3_1_spares.def --out build/signoff/early
 
-.PHONY: cts route eco final gds picture floorplan-picture signoff
+.PHONY: cts route eco final gds picture floorplan-picture signoff signoff-base
 
 # clock trees and timing repair
 $(RESULTS_DIR)/4_cts.inputs: $(RESULTS_DIR)/3_2_place.odb flow/cts.tcl $(CONSTRAINTS) $(SHIFT_SDC_FILE) $(FLOW_COMMON)
@@ -237,9 +240,20 @@ floorplan-picture: $(FLOORPLAN_PICTURE)
 OWN_CHECKS = own-checks views-check
 # The whole run writes its figures to runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS = --record
-signoff: $(RESULTS_DIR)/6_final.gds $(PICTURE) views
+# SIGNOFF_TARGETS are the sign-offs that make signoff runs side by side, and
+# SIGNOFF_PICTURE the layout picture that it draws.
+SIGNOFF_TARGETS = signoff-base
+SIGNOFF_PICTURE = $(PICTURE)
+
+# release 3.3, the metal-only fix on release 3.2's routed database
+include eco/function.mk
+include eco/metal_eco.mk
+
+signoff:
+	@$(MAKE) --no-print-directory -j$(words $(SIGNOFF_TARGETS)) $(SIGNOFF_TARGETS)
+
+signoff-base: $(RESULTS_DIR)/6_final.gds $(SIGNOFF_PICTURE) views
 	@echo "make: sign-off"
 	@signoff run signoff/itd.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) --out build/signoff/full$(GRADE); echo $$? > $(RESULTS_DIR)/signoff.status
 	$(if $(strip $(OWN_CHECKS)),@$(MAKE) -k $(OWN_CHECKS))
 	@exit $$(cat $(RESULTS_DIR)/signoff.status)
-

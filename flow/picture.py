@@ -26,7 +26,7 @@ UNITS_AFTER_ENGINES = [
     ("write-back stages", "u_wb_pipe.", "#bcbd22"),
 ]
 OTHER_COLOUR = "#b0b0b0"
-MARK_COLOURS = ["#000000", "#ff00ff"]
+MARK_COLOURS = ["#000000", "#ff00ff", "#00d000"]
 MACRO_FILL = "#f2f2f2"
 INK = "#202020"
 
@@ -247,6 +247,8 @@ def main():
     entries = [(label, colour) for label, _, colour in units]
     if len(args.mark_label) != len(args.mark):
         sys.exit("picture: each --mark needs its --mark-label")
+    if len(args.mark) > len(MARK_COLOURS):
+        sys.exit(f"picture: {len(args.mark)} marks, but only {len(MARK_COLOURS)} colours")
     for mark, label, colour in zip(args.mark, args.mark_label, MARK_COLOURS):
         wanted = {line.split()[0].replace("\\", "") for line in open(mark) if line.strip()}
         marks = add_layer(colour, INK)
