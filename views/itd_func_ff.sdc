@@ -46,7 +46,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fa
 
 # budgets from the mean clock arrival at the registers
 set_propagated_clock [all_clocks]
-# The mean det_clk arrival at the registers is 154.9 ps early and 185.5 ps late at FF.
+# The mean det_clk arrival at the registers is 155.4 ps early and 185.0 ps late at FF.
 # The mean fab_clk arrival at the registers is 154.9 ps early and 181.7 ps late at FF.
 # The mean adc_clk arrival at the registers is 153.6 ps early and 187.1 ps late at FF.
 
@@ -75,10 +75,10 @@ set_output_delay -clock fab_clk -min -161.7 [get_ports {wb_out[*]}]
 # chains 0 to 5 on det_clk, 6 on fab_clk and 7 on adc_clk.
 set det_chains_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set det_chains_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_input_delay -clock det_clk -max 485.5 $det_chains_in
-set_input_delay -clock det_clk -min 204.9 $det_chains_in
-set_output_delay -clock det_clk -max 145.1 $det_chains_out
-set_output_delay -clock det_clk -min -185.5 $det_chains_out
+set_input_delay -clock det_clk -max 485.0 $det_chains_in
+set_input_delay -clock det_clk -min 205.4 $det_chains_in
+set_output_delay -clock det_clk -max 144.6 $det_chains_out
+set_output_delay -clock det_clk -min -185.0 $det_chains_out
 set_input_delay -clock fab_clk -max 481.7 [get_ports {scan_in[6]}]
 set_input_delay -clock fab_clk -min 204.9 [get_ports {scan_in[6]}]
 set_output_delay -clock fab_clk -max 145.1 [get_ports {scan_out[6]}]

@@ -46,8 +46,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fa
 
 # budgets from the mean clock arrival at the registers
 set_propagated_clock [all_clocks]
-# The mean det_clk arrival at the registers is 256.2 ps early and 306.7 ps late at SS.
-# The mean fab_clk arrival at the registers is 245.6 ps early and 289.8 ps late at SS.
+# The mean det_clk arrival at the registers is 254.3 ps early and 308.6 ps late at SS.
+# The mean fab_clk arrival at the registers is 246.0 ps early and 289.6 ps late at SS.
 # The mean adc_clk arrival at the registers is 246.5 ps early and 299.2 ps late at SS.
 
 # ADC interface, west
@@ -58,16 +58,16 @@ set_input_delay -clock adc_clk -min 306.5 $adc_inputs
 # command and LLR interfaces, east
 set east_inputs [get_ports {cmd_data[*] cmd_valid llr_ready}]
 set east_outputs [get_ports {cmd_ready llr_data[*] llr_last llr_drop llr_valid}]
-set_input_delay -clock fab_clk -max 1089.8 $east_inputs
-set_input_delay -clock fab_clk -min 285.6 $east_inputs
-set_output_delay -clock fab_clk -max 754.4 $east_outputs
-set_output_delay -clock fab_clk -min -319.8 $east_outputs
+set_input_delay -clock fab_clk -max 1089.6 $east_inputs
+set_input_delay -clock fab_clk -min 286.0 $east_inputs
+set_output_delay -clock fab_clk -max 754.0 $east_outputs
+set_output_delay -clock fab_clk -min -319.6 $east_outputs
 
 # write-back pass-through, north to south
-set_input_delay -clock fab_clk -max 989.8 [get_ports {wb_in[*]}]
-set_input_delay -clock fab_clk -min 265.6 [get_ports {wb_in[*]}]
-set_output_delay -clock fab_clk -max 454.4 [get_ports {wb_out[*]}]
-set_output_delay -clock fab_clk -min -269.8 [get_ports {wb_out[*]}]
+set_input_delay -clock fab_clk -max 989.6 [get_ports {wb_in[*]}]
+set_input_delay -clock fab_clk -min 266.0 [get_ports {wb_in[*]}]
+set_output_delay -clock fab_clk -max 454.0 [get_ports {wb_out[*]}]
+set_output_delay -clock fab_clk -min -269.6 [get_ports {wb_out[*]}]
 
 # scan ports
 # The chains are idle in this mode, but each scan_in and scan_out still reaches the first
@@ -75,14 +75,14 @@ set_output_delay -clock fab_clk -min -269.8 [get_ports {wb_out[*]}]
 # chains 0 to 5 on det_clk, 6 on fab_clk and 7 on adc_clk.
 set det_chains_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set det_chains_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_input_delay -clock det_clk -max 606.7 $det_chains_in
-set_input_delay -clock det_clk -min 306.2 $det_chains_in
-set_output_delay -clock det_clk -max 43.8 $det_chains_out
-set_output_delay -clock det_clk -min -306.7 $det_chains_out
-set_input_delay -clock fab_clk -max 589.8 [get_ports {scan_in[6]}]
-set_input_delay -clock fab_clk -min 295.6 [get_ports {scan_in[6]}]
-set_output_delay -clock fab_clk -max 54.4 [get_ports {scan_out[6]}]
-set_output_delay -clock fab_clk -min -289.8 [get_ports {scan_out[6]}]
+set_input_delay -clock det_clk -max 608.6 $det_chains_in
+set_input_delay -clock det_clk -min 304.3 $det_chains_in
+set_output_delay -clock det_clk -max 45.7 $det_chains_out
+set_output_delay -clock det_clk -min -308.6 $det_chains_out
+set_input_delay -clock fab_clk -max 589.6 [get_ports {scan_in[6]}]
+set_input_delay -clock fab_clk -min 296.0 [get_ports {scan_in[6]}]
+set_output_delay -clock fab_clk -max 54.0 [get_ports {scan_out[6]}]
+set_output_delay -clock fab_clk -min -289.6 [get_ports {scan_out[6]}]
 set_input_delay -clock adc_clk -max 599.2 [get_ports {scan_in[7]}]
 set_input_delay -clock adc_clk -min 296.5 [get_ports {scan_in[7]}]
 set_output_delay -clock adc_clk -max 53.5 [get_ports {scan_out[7]}]
