@@ -102,14 +102,17 @@ metal-eco-own-checks: $(METAL_DIR)/6_final.def
 	  OWN_ROUTED_DEF=$(METAL_DIR)/6_final.def OWN_NETLIST=$(METAL_DIR)/6_final.v \
 	  OWN_USED_SPARES=$(METAL_DIR)/used_spares.txt OWN_RTL_DIR=$(METAL_DIR)/src/rtl
 
-# sign-off of release 3.3, then its own checks and the views check
+# sign-off of release 3.3, then its own checks, the views check and the patched copy's
+# unit bench, data comparison, copied bench and locked-bench run
 metal-eco-signoff: $(METAL_DIR)/6_final.gds $(METAL_DIR)/synth/itd.v metal-eco-views metal-eco-picture metal-eco-sources
 	@echo "make: sign-off of the metal-only fix"
 	@signoff run signoff/itd_metal_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/metal_eco; \
 	  echo $$? > $(METAL_DIR)/signoff.status
 	@failed=0; $(MAKE) --no-print-directory metal-eco-own-checks || failed=$$((failed + 1)); \
 	  $(METAL_VIEWS) views-check || failed=$$((failed + 1)); \
-	  echo "make: $$failed of the fix's own checks and views check failed"; [ $$failed -eq 0 ]
+	  for check in metal-eco-units metal-eco-data-check metal-eco-copy-bench metal-eco-locked-bench; do \
+	    $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); done; \
+	  echo "make: $$failed of the fix's own checks, views check and function checks failed"; [ $$failed -eq 0 ]
 	@exit $$(cat $(METAL_DIR)/signoff.status)
 
 # make signoff signs off release 3.2 and the fix side by side, and draws the fix's picture
