@@ -690,3 +690,88 @@ limit on cells (synthesis is unchanged) and the abstract hold with 1,000 to
        floorplan's DEF, and its bad input of a region without a group (run
        R23); the procedure in the specification, section Metal-only ECO, and
        in the integration notes, section Release 3.1
+
+Metal-only fix
+==============
+
+The plan of release 3.3, which holds the port's LLRs to -15 to 15 by a
+metal-only fix on release 3.2's spares, was reviewed once from the requirements,
+the plan and the built design, without a netlist, DEF or timing report, so its
+group distances were read from the layout picture and the pin table. The review
+confirmed that the rule gives the stated LLR on every beat kind: data beats,
+drop and close beats (data 0), markers (data 1) and the replacement beats that
+the handover offers ahead of its slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - MO-1
+     - serious
+     - The top-level testbench opens its cases and expected LLRs by a path from
+       the project's root, where the base's expected files stay. The fix's
+       sign-off would run the patched RTL against them, and the 1,385 fields
+       of -16 in sector E of config_midstream (716 beats) would all mismatch,
+       so its bench, gate-level and mutant checks would fail.
+     - The patch moves the copied bench's case root into the copy, whose data
+       the patched model writes again, and the fix's configuration names the
+       copied bench and design file. The base's files never change.
+     - the fix's bench and gatesim checks on the regenerated data (run R30);
+       make metal-eco-locked-bench, the unchanged bench on the patched RTL
+       with the base's data, failing on config_midstream alone (run R29)
+   * - MO-2
+     - serious
+     - Both candidate registers, the handover's slot_beat and the port's
+       beat_data, have load enables and no reset. With the rule in the RTL on
+       one register and the gates on the other, or after the hold
+       multiplexer, a held value of 10000 gives 10000 in one design and 10001
+       in the other, and the equivalence check fails on that register.
+     - The register is chosen by slack first (beat_data, +410.4 ps against
+       +334.0 ps at SS in run R27), and the patch writes the rule on its loaded
+       value in the load branch, the one input of the next-state gate that the
+       fix moves.
+     - the sign-off's equiv check of the fixed netlist against the synthesis
+       of the patched RTL, and its rtl check against the patched RTL (runs R29
+       and R30)
+   * - MO-3
+     - minor
+     - The example mapping (NOR2, NAND2, an inverter, OAI21) takes one group a
+       field, because a group holds one NOR2, NAND2 and OAI21, and eight
+       groups reach about 79 µm from the LLR pins.
+     - A second mapping (an inverter, AOI21 with two inputs joined, AOI22 with
+       inputs joined in pairs, AO22) serves a second field from the same
+       group. Field 0 needs a fifth gate to hold its term off during a
+       replacement beat, so 33 gates come from five groups, 32 of them within
+       42 µm.
+     - the fix's run record with the spares by group, role and distance; the
+       fix's setup and hold on the changed paths in its sign-off (run R30)
+   * - MO-4
+     - minor
+     - The plan counted 1,407 LLRs of -16, taking in the count lines, whose
+       0x1200 holds a field of 10000. The bench details only four wrong beats
+       a sector, so it cannot show that exactly the -16 fields changed, and
+       the patched unit bench ran neither in CI nor in make signoff.
+     - The count is 1,385. eco/compare_llr_data.py compares the regenerated
+       data with the base's field by field and passes only on exactly 1,385
+       changes of 10000 to 10001 with the count lines unchanged. The patch
+       adds the top-level case llr_range, and CI and make signoff run the
+       patched unit bench.
+     - make metal-eco-data-check with its three bad inputs caught (run R29,
+       and in CI's metal-eco lane); the patched output_stage bench in CI and in
+       make signoff (run R30)
+   * - MO-5
+     - minor
+     - The frozen start is whatever DEF make has just rebuilt. If a tool update
+       changed the base, placement and base_layers would still pass against
+       that rebuild while the fix's metal no longer fitted release 3.2's
+       masks.
+     - eco/base_def.sha256 holds the checksum of run R27's final DEF, and make
+       compares the rebuilt DEF with it before the fix and stops on a
+       difference.
+     - make metal-eco-base failing on a copy of R27's DEF with one spare moved
+       by a row (run R29), and passing in make signoff (run R30)

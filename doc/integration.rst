@@ -525,6 +525,32 @@ fewer cells.
 The hand-off views of release 3.2, and the clock means in the comments of its
 hand-off constraints, come from its release build, run R27.
 
+Release 3.3
+===========
+
+In release 3.3 every LLR that the block sends lies within -15 to 15. An LLR of
+-16 is sent as -15 and every other value is sent as it is, so a decoder that
+works in sign and magnitude (a min-sum LDPC decoder) can take each LLR's 4-bit
+magnitude directly and never sees the field 10000. Drop beats, close beats and
+markers are unchanged. Inside the block nothing changes: the LLR store, the
+offset smoother's statistic and the second iteration keep -16 to 15, so the
+detected bits and the smoother's estimates are those of release 3.2, and the
+sector's beats, their order and the handshake are the same. The three-engine
+grade keeps release 3.2's function and still sends -16.
+
+The change is a metal-only fix on release 3.2's layout. Every cell, fill
+included, keeps its master and its place, and the outline, pins, grid and LEF
+are those of release 3.2, so the abstract that you place is unchanged (it is
+byte for byte release 3.1's). The fix takes 33 spare gates beside the port
+register on the east edge and adds no cell, so the clock trees, the scan
+chains stay as they were. Its timing models and hand-off
+constraints are built again from the fix's final layout, and the clock means
+in their comments change by up to 1.9 ps, because the reference register that
+lies nearest the mean arrival is chosen again.
+
+The Tautog-ITD detector specification, sections LLRs and Metal-only ECO, gives
+the rule and the fix, and the release notes, section Release 3.3, its figures.
+
 Hand-off views
 ==============
 

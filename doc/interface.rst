@@ -354,6 +354,24 @@ Beats
 A detected sector is 4,608 data beats in sample order. Each LLR is 5-bit two's
 complement, and a positive value means bit 1 is more likely.
 
+.. list-table:: LLR range at the port
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Build
+     - Range
+     - Field 10000
+   * - Release 3.3, four engines
+     - -15 to 15
+     - never sent
+   * - Three-engine grade
+     - -16 to 15
+     - sent for -16
+
+In release 3.3 an LLR of -16 from the detector is sent as -15, so every LLR has
+a 4-bit magnitude, and every other value is sent as it is. The three-engine
+grade keeps the function of release 3.2 and still sends -16.
+
 Handshake
 ---------
 

@@ -254,6 +254,20 @@ For each sample k of the window::
 The block has no a priori input, and L_k is therefore both the a posteriori and
 the extrinsic LLR of the detector.
 
+From release 3.3 the port sends every LLR within -15 to 15, so that a decoder
+that works in sign and magnitude (a min-sum LDPC decoder) has a magnitude for
+each one::
+
+    P_k = max(L_k, -15)
+
+An L_k of -16 is sent as -15, and every other value is sent as it is. The LLR
+store, the segment statistic and the second iteration keep L_k with its full
+range. In the 5-bit field of an LLR this sets bit 0 when bit 4 is set and bits
+3 to 1 are clear, the only pattern (10000) that changes. Drop beats (llr_data 0)
+and marker beats (llr_data 1) hold no such field, so the rule is applied to
+every beat that the port loads. The three-engine grade keeps the range -16 to
+15 of release 3.2.
+
 Segment statistic
 -----------------
 
@@ -1473,11 +1487,12 @@ named as taken while still on its tie. Its figures on the release build of
 Metal-only ECO
 --------------
 
-No fix is made in release 3.1, and none is staged to try the procedure. This
-section describes how a later fix of the function uses the spares of the base.
-
-A metal-only fix starts from the final DEF of the release build of 3.1 (run
-R23) and changes wiring only.
+A metal-only fix starts from the final DEF of a release build and changes
+wiring only. Release 3.3 makes the first such fix, the port's LLR range of
+section LLRs, on the final DEF of release 3.2 (run R27, built from b3c7123).
+make rebuilds that DEF from the sources of release 3.2 and compares it with the
+checksum of R27's DEF in eco/base_def.sha256 before the fix is applied, and it
+stops on a difference, because the fix's wiring fits only R27's base layers.
 
 .. list-table:: Layers in a metal-only fix
    :header-rows: 1
@@ -1494,14 +1509,14 @@ R23) and changes wiring only.
    * - Pins, outline and supply grid
      - unchanged
 
-You build the fix from the spares of the groups nearest to the logic that it
+You build a fix from the spares of the groups nearest to the logic that it
 changes:
 
 1. Map the fix's logic onto spare gates. The AO22 serves as a two-input
    multiplexer, and the BUFx2 and the inverters serve for drive and hold.
 2. Free each spare input that the fix uses from its tie by cutting the tie
-   net's connection to that pin. The tie stays, and the inputs that the fix
-   does not use stay on it.
+   net's connection to that pin. The tie stays, and the inputs of the spares
+   that the fix does not use stay on it.
 3. Clock a spare flop through the BUFx16f of its group. The buffer's input
    joins the input net of the nearest ungated leaf buffer of the flop's clock,
    and its output drives the flop's CLK pin. The buffer is then a leaf of its
@@ -1514,38 +1529,89 @@ changes:
 5. Route the changed nets, with the other nets held where that works.
 
 The fixed design is signed off with its own sign-off configuration and the
-specification's limits, as release 2.1's fix was. The RTL change stands as a
-patch that make applies to a copy, and the equivalence check compares the fixed
-netlist with the synthesis of the patched RTL. The configuration holds the
-following [frozen] table and goals.
+specification's limits. The RTL change stands as a patch that make applies to a
+copy, and the equivalence check compares the fixed netlist with the synthesis
+of the patched RTL.
 
-.. list-table:: Frozen table and goals of a metal-only fix
+Fix of release 3.3
+~~~~~~~~~~~~~~~~~~
+
+The rule of section LLRs could go on the det_clk slot register of the handover
+(slot_beat, loaded from the beat FIFO) or on the fab_clk beat register of the
+port (beat_data, loaded from the offered beat). Both have load enables and no
+reset. In run R27's sign-off the worst setup slack at SS into bit 5i of the
+eight fields is +334.0 ps at slot_beat and +410.4 ps at beat_data, so the fix
+goes on beat_data. The patched RTL applies the rule to the offered beat in the
+branch that loads it, ahead of the hold term, which is exactly where the gates
+go. Placed anywhere else, the two designs would differ for a held value of
+10000.
+
+In the netlist the next-state gate of each bit k of beat_data takes the offered
+bit s_k (k from 1 to 39) as the output of an inverter on slot_beat's QN, and it
+takes bit 0 from the multiplexer of replacement beats. The fix moves that one
+input of the gate of bit 5i to the field's new value. Each field is built from
+four or five spare gates by one of three recipes:
+
+.. list-table:: Recipes of the fix (field bits s4 to s0, ~ for a QN net)
+   :header-rows: 1
+   :widths: 10 14 50 26
+
+   * - Recipe
+     - Fields
+     - Gates
+     - New bit 0 of the field
+   * - A
+     - 1, 3, 5, 7
+     - u = NOR(s3, s2), y = NAND2(u, ~s1), z = INV(s0), OAI21(~s4, y, z)
+     - s0 + s4 ~s3 ~s2 ~s1
+   * - B
+     - 2, 4, 6
+     - u = NOR(s3, s2), w = INV(u), n = NOR(w, s1), AO22(s4, n, s0, s0)
+     - s0 + s4 ~s3 ~s2 ~s1
+   * - C
+     - 0
+     - t = NOR(~s4, front_pending), u, w and n as in B, AO22(t, n, b0, b0)
+     - b0 + t ~s3 ~s2 ~s1
+
+A NOR is a NOR2, an AOI21 with A1 and A2 joined, or an AOI22 with its inputs
+joined in pairs. Field 0 takes a fifth gate because during a replacement beat
+(front_pending set) its loaded bit b0 is the marker and the slot's bits are not
+loaded, so the term must be held off. A group holds one OAI21 and one AO22, so
+it serves two fields. The eight fields need 13 NORs where four groups hold 12,
+so the fix takes 33 gates from five groups: 32 from the four groups nearest to
+the register, within 42 µm of the gate they drive, and one NOR from a fifth
+group 61 µm away. The inverter of recipe A keeps the old inverter of s0 loaded.
+The fix takes no flop, so the clock trees and the scan chains do not change.
+
+The fix's configuration, signoff/itd_metal_eco.toml, holds the following
+[frozen] table and goals, beside every goal of release 3.2.
+
+.. list-table:: Frozen table and goals of the fix
    :header-rows: 1
    :widths: 36 64
 
    * - Setting
      - Value
    * - start
-     - the final DEF of release 3.1
+     - the final DEF of release 3.2, as make rebuilds it
    * - keep
-     - ports, pins, pin_order, outline, placement and base_layers
+     - ports, pins, pin_order, outline, placement, base_layers and clock_tree
    * - cells_added, cells_removed, cells_resized, cells_moved
      - at most 0 each
    * - nets_rerouted
-     - at most the fix's written net count
+     - at most 100
    * - spares used
      - counted by the own spare check
 
-The clock tree is not kept, because a spare flop adds a leaf and a sink to it.
-The net count is written before the fix's first sign-off run and is not raised
-after it. It lists the nets that the fix changes, the tie nets that it cuts,
-the clock, scan and scan-enable nets that its flops join, and an allowance for
-neighbouring nets that the router moves. The fix lists the spares that it
-takes, one name a line, and gives the list to the own spare check as
-OWN_USED_SPARES. The check counts them as used, fails on a listed spare that is
-still on its tie, and judges its tie, load and isolation items on the spares
-that the fix leaves unused. The places of all spares stay judged. The fix's run record names the spares
-used and their groups.
+The net bound was written before the fix's first sign-off run and is not raised
+after it. It holds the 91 nets whose pins the fix changes (33 new nets of the
+spare gates, 41 nets that gain or lose a pin and 17 tie nets that the taken
+spares leave) and 9 for neighbours that the router moves, a tenth of those. The
+trial route on a scratch copy of R27's database moved 4. The fix lists the
+spares that it takes, one name a line, and gives the list to the own spare
+check as OWN_USED_SPARES. The check counts them as used, fails on a listed
+spare that is still on its tie, and judges its tie, load and isolation items on
+the spares that the fix leaves unused. The places of all spares stay judged.
 
 Power and power grid
 ====================
