@@ -10,6 +10,117 @@ takes the block from synthesis to GDS, views and picture and signs it off. That
 build is the release run, and its record under runs/ holds the reports behind
 the figures given here.
 
+Release 3.3
+===========
+
+Release 3.3 is built from commit c8aa26e, run R30. One ``make signoff`` from a
+clean clone rebuilds release 3.2, whose final DEF equals run R27's checksum, and
+ends ``SIGNOFF PASS itd: 27 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults, record`` for it. It then applies the metal-only fix
+and ends ``SIGNOFF PASS itd_metal_eco: 29 passed; not applicable: lock,
+antenna, levels, faults, record``, with no cell added, removed, resized or
+moved, 95 nets rerouted against the bound of 100, and the power goal of at
+most 97.0 mW met (93.47 mW). The project's own
+checks on the fix (0 of 9 failed), the check of its hand-off views (0 of 13
+failed) and the patched copy's unit bench, data comparison, copied bench and
+locked-bench run pass in the same make call, and ``signoff lock`` in the main
+checkout passes. ``.ci/run`` passed on a clean clone of b533ce5 with an
+empty HOME, with nothing else running, in 11 min 20 s (run R31).
+
+Release 3.2 is built from commit b3c7123 (run R27), and release 3.3 rebuilds
+its final database byte for byte from the same sources.
+
+What changed, and why
+---------------------
+
+The port's LLRs lie within -15 to 15. An LLR of -16 is sent as -15 and every
+other value as before, so that a decoder that works in sign and magnitude, as a
+min-sum LDPC decoder does, has a 4-bit magnitude for each. The LLR store, the
+smoother's statistic and the second iteration keep -16 to 15. The three-engine
+grade keeps release 3.2's function.
+
+The change is the first metal-only fix on release 3.2's spares. The fab_clk
+beat register of the port (beat_data) takes the rule on the beat that it loads,
+ahead of its hold term, because its bit-5i paths had +410.4 ps of setup slack
+at SS in R27 against +334.0 ps at the handover's slot register. The fix takes
+33 spare gates from five groups, 32 of them within 42 um of the gates that they
+drive, because field 0 needs a fifth gate to hold its term off during a
+replacement beat and the eight fields need 13 NOR-type gates where four groups
+hold 12. It cuts them from their ties, wires them into the one input of each
+bit-5i next-state gate that carries the offered bit, and routes the 91 nets
+whose pins changed with the incremental global and detailed route, which moved
+4 more. Every cell, fill included, keeps its master and its place, so the LEF is
+release 3.2's and the abstract is unchanged. The fix takes no flop, so the
+clock trees and the scan chains do not change.
+
+The RTL, model and test changes are patches in eco/ that make applies to a copy
+under build/metal_eco/src. The copied testbench reads the data that the patched
+model writes again in the copy, which differs from the base's in exactly the
+1,385 fields of -16 of config_midstream's sector E. A new top-level case,
+llr_range, gives -16 in every field many times, and the output stage's unit
+bench gains range cases. The locked testbench on the patched RTL with the
+base's data fails on config_midstream alone (716 beats), as it must.
+
+make compares the rebuilt base DEF with run R27's checksum before the fix and
+stops on a difference (seen failing on a copy with one spare moved by a row,
+run R29), so the fix's wiring always fits release 3.2's base layers. The
+committed views move to the fix: the Liberty models and hand-off constraints
+are written from its layout, and the clock means in the constraints' comments
+moved by up to 1.9 ps because the register nearest the mean arrival was chosen
+again.
+
+.. list-table:: Release 3.3 against release 3.2
+   :header-rows: 1
+
+   * - Figure
+     - 3.2, run R27
+     - 3.3, run R30
+   * - LLR range at the port
+     - -16 to 15
+     - -15 to 15
+   * - Setup at SS / TT / FF, func
+     - +70.1 / +331.1 / +411.4 ps
+     - +70.1 / +331.1 / +411.4 ps
+   * - Hold at FF, sign-off and own (registers, gate enables, memory inputs)
+     - +12.7 ps; 14.2 / 70.9 / 18.1 ps
+     - +12.7 ps; 14.2 / 70.9 / 18.1 ps
+   * - Setup at SS into beat_data[5i], worst of eight
+     - +410.4 ps
+     - +314.4 ps
+   * - Power at TT, workload run
+     - 93.47 mW
+     - 93.47 mW
+   * - Cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0
+   * - Nets rerouted or new
+     -
+     - 95 (bound 100)
+   * - Spares used
+     - 0 of 1,275
+     - 33 of 1,275, from five groups
+   * - LEF
+     - release 3.1's
+     - byte for byte the same
+   * - CI on an idle machine
+     - 11 min 24 s (R26)
+     - 11 min 20 s (R31)
+
+Weaknesses
+----------
+
+* One of the 33 gates lies 60.6 um from the gate it drives, beyond the aim of
+  about 40 um, because four groups hold one NOR-type gate fewer than the fix
+  needs.
+* The new case llr_range runs on the RTL only, since the sign-off's gate-level
+  check takes the design file's twelve runs. On the netlists the fix's gates
+  see the -16 fields of config_midstream's sector E.
+* The nets_rerouted bound rests on one trial route, which moved 4 neighbours.
+* The three-engine grade keeps release 3.2's range and its three pending items.
+* The spares that remain are 1,242, and the fix's groups near the port have
+  none of the NOR-type gates left.
+
+
 Release 3.2
 ===========
 

@@ -302,3 +302,35 @@ without fill and taps.
      - 0
      - 0
      - 11,368
+   * - R29
+     - 684b404, in R27's clone, fix stages only
+     - first metal-only fix on a scratch copy of R27's database: 33 spares,
+       95 nets rerouted or new, equiv, frozen, rtl, structure, coverage and
+       mutants passed, own checks 0 of 9 and views 0 of 13 failed
+     - +64.2 (flow)
+     - 0
+     - +14.2 (flow, FF)
+     - 0
+     - 0
+     - 14,417
+   * - R30
+     - c8aa26e, clean clone, ``make signoff``
+     - release build of 3.3: itd passed (27), itd_metal_eco passed (29) with
+       no cell added, removed, resized or moved and 95 nets rerouted, own
+       checks 0 of 9, views 0 of 13 and function checks 0 failed on the fix
+     - +70.1 (sign-off)
+     - 0
+     - +12.7 (sign-off, FF)
+     - 0
+     - 0
+     - 14,417
+   * - R31
+     - b533ce5, clean clone, ``.ci/run``
+     - CI with the fix's design, bench, data and unit bench checks: passed in
+       11 min 20 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

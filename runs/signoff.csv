@@ -56,3 +56,22 @@ itd_eco,setup_slack_ns,0.055769
 itd_eco,synth_cells,91984
 itd_eco,timed_endpoints,91012
 itd_eco,wire_length_um,940254
+itd_metal_eco,bench_det_recovery_command_ps,5700
+itd_metal_eco,bench_det_recovery_word_ps,16932
+itd_metal_eco,bench_dropped_sectors,0
+itd_metal_eco,bench_latency_cycles,18935
+itd_metal_eco,bench_line_rate_sector_cycles,21066
+itd_metal_eco,bench_sector_cycles,18608
+itd_metal_eco,cell_area_um2,14417.2
+itd_metal_eco,core_area_um2,86294.9
+itd_metal_eco,die_area_um2,87568.6
+itd_metal_eco,excepted_endpoints,68
+itd_metal_eco,exceptions,14
+itd_metal_eco,hold_slack_ns,0.012683
+itd_metal_eco,max_delays_ns,1
+itd_metal_eco,period_ns,1
+itd_metal_eco,power_mw,93.4739
+itd_metal_eco,setup_slack_ns,0.070077
+itd_metal_eco,synth_cells,81627
+itd_metal_eco,timed_endpoints,92228
+itd_metal_eco,wire_length_um,828161
