@@ -548,8 +548,11 @@ constraints are built again from the fix's final layout, and the clock means
 in their comments change by up to 1.9 ps, because the reference register that
 lies nearest the mean arrival is chosen again.
 
-The Tautog-ITD detector specification, sections LLRs and Metal-only ECO, gives
-the rule and the fix, and the release notes, section Release 3.3, its figures.
+The hand-off views of release 3.3, and the clock means in the comments of its
+hand-off constraints, are those that its release build, run R30, wrote from the
+fix's layout. The Tautog-ITD detector specification, sections LLRs and
+Metal-only ECO, gives the rule and the fix, and the release notes, section
+Release 3.3, its figures.
 
 Hand-off views
 ==============
