@@ -24,7 +24,9 @@ most 97.0 mW met (93.47 mW). The project's own
 checks on the fix (0 of 9 failed), the check of its hand-off views (0 of 13
 failed) and the patched copy's unit bench, data comparison, copied bench and
 locked-bench run pass in the same make call, and ``signoff lock`` in the main
-checkout passes. ``.ci/run`` passed on a clean clone of b533ce5 with an
+checkout passes. Three DRC draws on the fix's GDS (the default and seeds 11 and
+12, 180 windows each, 293 distinct of 540) found no judged violation, and the
+fix adds no rule to the 14 unjudged stock-rule classes of run R27's draws. ``.ci/run`` passed on a clean clone of b533ce5 with an
 empty HOME, with nothing else running, in 11 min 20 s (run R31).
 
 Release 3.2 is built from commit b3c7123 (run R27), and release 3.3 rebuilds

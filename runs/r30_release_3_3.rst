@@ -224,6 +224,32 @@ the figure that R29's partial run printed, and coverage 99.6% of lines and
 
 
 
+DRC draws
+---------
+
+Besides the default draw of the fix's sign-off, ``signoff run
+signoff/itd_metal_eco.toml --only drc --seed 11`` and ``--seed 12`` ran on
+R30's build (55 and 63 min, beside the release bars). Each read 180 of the
+die's 900 windows and found 0 judged violations. Of the 540 windows, 293 are
+distinct (window layouts compared with the date records of each GDS left out).
+
+The unjudged markers lie in the same 14 rules in all three draws as in R27's
+three draws: GATE.S.1, LIG.LISD.S.7, LIG.S.4-5, M1.S.2, M4.S.3, M4.S.4, M4.S.5,
+M5.S.5, V0.S.1, V1.S.4, V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2 and V6.M7.AUX.2.
+The fix adds no rule. Against R27's draws of the same seeds it adds markers
+only in three of them, where its new wires lie: M4.S.5 (+10, +2, +4), M5.S.5
+(+4, +2, +2) and V5.M6.AUX.2 (+74, +43, +56), to 88,368, 88,687 and 89,533
+markers.
+
+R27's record said that its draws had 14 rules where R23's had 13. The sign-off
+logs of R23's release build show 14 rules in its default draw and in its
+seed-12 draw, and 13 in its seed-11 draw alone, so R27 has no rule that R23's
+draws lacked as a whole. Which rule R23's seed-11 draw lacked was not
+determined. R23's per-rule reports had been removed from the machine before the
+comparison was made, and a rebuild of R23 from f4dc462 with a new seed-11 draw
+was stopped unfinished to leave the machine to the release bars. The rarest
+rule of R27's draws, V1.S.4 (2 to 4 markers in a draw), is the likely one.
+
 Not checked
 -----------
 
