@@ -26,7 +26,9 @@ failed) and the patched copy's unit bench, data comparison, copied bench and
 locked-bench run pass in the same make call, and ``signoff lock`` in the main
 checkout passes. Three DRC draws on the fix's GDS (the default and seeds 11 and
 12, 180 windows each, 293 distinct of 540) found no judged violation, and the
-fix adds no rule to the 14 unjudged stock-rule classes of run R27's draws. ``.ci/run`` passed on a clean clone of b533ce5 with an
+fix adds no rule to the 14 unjudged stock-rule classes of run R27's draws. The
+release bars (``signoff run signoff/itd_metal_eco.toml --release``) on R30's
+build end ``SIGNOFF PASS itd_metal_eco: 30 passed``, record 21 of 21. ``.ci/run`` passed on a clean clone of b533ce5 with an
 empty HOME, with nothing else running, in 11 min 20 s (run R31).
 
 Release 3.2 is built from commit b3c7123 (run R27), and release 3.3 rebuilds

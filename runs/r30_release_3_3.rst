@@ -224,6 +224,19 @@ the figure that R29's partial run printed, and coverage 99.6% of lines and
 
 
 
+Release bars
+------------
+
+``signoff run signoff/itd_metal_eco.toml --release`` on R30's build, started
+once the fix's files were written and run beside the end of make signoff and
+the two DRC draws below, 2 h 12 min:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 7805 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS itd_metal_eco: 30 passed; not applicable: lock, antenna, levels, faults
+
 DRC draws
 ---------
 
