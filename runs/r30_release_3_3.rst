@@ -229,7 +229,7 @@ Release bars
 
 ``signoff run signoff/itd_metal_eco.toml --release`` on R30's build, started
 once the fix's files were written and run beside the end of make signoff and
-the two DRC draws below, 2 h 12 min:
+the two DRC draws below, 130 min 41 s:
 
 .. code-block:: text
 
