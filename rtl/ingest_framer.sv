@@ -66,23 +66,18 @@ module ingest_framer
   end
 
   // pick one event per cycle
-  // A resync that cuts a filling sector gives two tokens, so its marker is
-  // sent in the next cycle and words wait behind it.
   mode_t mode;
-  logic  marker_pending;
   logic  flush_seen;
   logic  flush_start;
   logic  resync_event;
-  logic  do_marker;
   logic  do_flush;
   logic  do_resync;
 
   assign flush_start = flushing & ~flush_seen;
   assign resync_event = resync_sample ^ resync_seen;
-  assign do_marker = marker_pending;
-  assign do_flush = flush_start & ~do_marker;
-  assign do_resync = resync_event & ~do_marker & ~do_flush;
-  assign word_take = word_valid & ~flushing & ~do_marker & ~do_flush & ~do_resync;
+  assign do_flush = flush_start;
+  assign do_resync = resync_event & ~do_flush;
+  assign word_take = word_valid & ~flushing & ~do_flush & ~do_resync;
 
   // count words of the sector
   logic [1:0]  phase;
@@ -133,7 +128,6 @@ module ingest_framer
   always_ff @(posedge clk) begin
     if (rst) begin
       mode <= MODE_DISCARD;
-      marker_pending <= 1'b0;
       flush_seen <= 1'b1;
       resync_seen <= resync_sample;
     end else begin
@@ -141,11 +135,6 @@ module ingest_framer
         flush_seen <= 1'b1;
       else if (~flushing)
         flush_seen <= 1'b0;
-
-      if (do_marker)
-        marker_pending <= 1'b0;
-      else if (do_resync)
-        marker_pending <= (mode == MODE_FILL);
 
       if (do_resync)
         resync_seen <= resync_sample;
@@ -241,6 +230,8 @@ module ingest_framer
   end
 
   // send stream tokens
+  // A resync that cuts a filling sector sends one cut token, which stands for
+  // the sector's drop beat and the resync's marker.
   always_ff @(posedge clk) begin
     if (rst) begin
       token_valid <= 1'b0;
@@ -248,9 +239,9 @@ module ingest_framer
     end else begin
       token_valid <= 1'b0;
       token_kind <= TOKEN_SECTOR;
-      if (do_marker | (do_resync & (mode != MODE_FILL))) begin
+      if (do_resync) begin
         token_valid <= 1'b1;
-        token_kind <= TOKEN_MARKER;
+        token_kind <= (mode == MODE_FILL) ? TOKEN_CUT : TOKEN_MARKER;
       end else if (cut) begin
         token_valid <= 1'b1;
         token_kind <= TOKEN_DROP;

@@ -28,5 +28,6 @@ package itd_pkg;
   localparam logic [1:0] TOKEN_SECTOR = 2'd0;
   localparam logic [1:0] TOKEN_DROP = 2'd1;
   localparam logic [1:0] TOKEN_MARKER = 2'd2;
+  localparam logic [1:0] TOKEN_CUT = 2'd3;
 
 endpackage
