@@ -42,8 +42,8 @@ Apply with patch -p1 to a copy of the sources.
              self.samples[name] = source.sector().samples
          self.results = {}
          self.expected = []
-@@ -889,9 +895,56 @@
- taps, spacing 2 (the reset value) and offset 0.
+@@ -994,9 +1000,57 @@
+ sector's LLRs.
  """
  
 +
@@ -95,8 +95,9 @@ Apply with patch -p1 to a copy of the sources.
 +
  SCENARIOS = (workload, detector_period, one_iteration, iteration_switch, config_midstream,
               backpressure, reset_adc, reset_det, reset_fab, resync_limits, token_queue,
--             reset_overlap)
-+             reset_overlap, llr_range)
+-             reset_overlap, resyncs_in_detection, sectors_after_full_queue)
++             reset_overlap, resyncs_in_detection, sectors_after_full_queue,
++             llr_range)
  
  
  def write_words(path, values, digits, count):

@@ -889,9 +889,114 @@ full sector gives nothing, and the next sector follows the marker with the new
 taps, spacing 2 (the reset value) and offset 0.
 """
 
+
+def resyncs_in_detection(library):
+    run = Scenario(library, "resyncs_in_detection", "Resyncs while the first sector is detected",
+                   250)
+    run.ready(READY_HIGH)
+    run.start()
+    run.send("A")
+
+    # short sectors in the free group, each cut by a resync, and one more resync after the fifth
+    cut_words = (1, 20, 7, 13, 4, 17, 9, 12, 3)
+    pair_after = 4
+    for count, words in enumerate(cut_words):
+        run.send("E", 0, words)
+        run.hold(resyncs=2 if count == pair_after else 1)
+    run.send("B")
+    for _ in range(len(cut_words) + 1):
+        run.resync()
+
+    run.sector("A")
+    for count, words in enumerate(cut_words):
+        unit = "word" if words == 1 else "words"
+        run.drop(f"short sector {count + 1} of {words} {unit} cut by a resync")
+        run.marker()
+        if count == pair_after:
+            run.marker()
+    run.sector("B")
+    return run, """
+llr_ready is high from power-on. A is detected with two iterations. The output
+stage takes A's item once A is whole and then waits for its windows through
+the whole of A's detection, so every later item waits in the token queue until
+A's last beat. Right after A's last word, nine short sectors of 1 to 20 words
+each claim the free group and are cut by a resync, and the fifth cut is
+followed by a second resync with no word between them. All ten resyncs are
+taken within about 1 us, while A is detected. Each cut gives a drop beat and
+its marker, and the nine drop beats and ten markers must follow A in order. B
+is sent whole after the last cut and uses the offset that A carries.
+"""
+
+
+def sectors_after_full_queue(library):
+    run = Scenario(library, "sectors_after_full_queue",
+                   "Sectors detected after the token queue filled", 400)
+    run.ready(READY_HIGH)
+    run.command(im.iterations_command(1))
+    run.start()
+    first = run.send("A")
+    run.send("B")
+
+    # short sectors cut by resyncs after B, then C in the group that the last cut freed
+    cut_words = (5, 18, 2, 11, 20, 8, 14)
+    for words in cut_words:
+        run.send("E", 0, words)
+        run.hold()
+    run.send("C")
+
+    # short sectors dropped while B and C hold both groups, each ended by a resync
+    drop_words = (6, 15)
+    for count, words in enumerate(drop_words):
+        run.send("E", 0, words)
+        run.hold(resyncs=2 if count == len(drop_words) - 1 else 1)
+
+    # hold every beat from the middle of A until the last resync
+    run.wait_adc(first, im.ADC_WORDS // 2)
+    run.ready(READY_LOW)
+    for _ in range(len(cut_words) + len(drop_words) + 1):
+        run.resync()
+    run.wait_ns(1000)
+    run.ready(READY_HIGH)
+
+    run.sector("A", iterations=1)
+    run.sector("B", iterations=1)
+    for count, words in enumerate(cut_words):
+        run.drop(f"short sector {count + 1} of {words} words cut by a resync")
+        run.marker()
+    run.sector("C", iterations=1)
+    for count, words in enumerate(drop_words):
+        run.drop(f"short sector of {words} words dropped with no group free")
+        run.marker()
+    run.marker()
+
+    # Wait a fixed time for the drain, not for the stream, so that a stream that
+    # lost items still reaches the last two sectors.
+    run.wait_ns(60000)
+    run.hold()
+    run.resync()
+    run.send("A")
+    run.idle_cycles(3000)
+    run.send("B")
+    run.marker()
+    run.sector("A", iterations=1)
+    run.sector("B", iterations=1)
+    return run, """
+Every sector is detected with one iteration, so the carried offset stays 0.
+llr_ready goes low at A's word 4,608 and stays low, so A's beats wait at the
+port, and B, once whole, cannot write its LLRs and keeps its group. Right after
+B, seven short sectors claim the other group and are each cut by a resync. C
+then claims that group and is detected whole. Two short sectors after C find
+neither group free and are dropped, each ended by a resync, and a last resync
+follows with no word before it. All these items wait in the token queue behind
+A. llr_ready then goes high and the stream drains within the 60 us that follow.
+After a resync, A and B are then sent again with 3,000 idle adc_clk cycles
+between them. Every beat of C and of these two sectors must carry its own
+sector's LLRs.
+"""
+
 SCENARIOS = (workload, detector_period, one_iteration, iteration_switch, config_midstream,
              backpressure, reset_adc, reset_det, reset_fab, resync_limits, token_queue,
-             reset_overlap)
+             reset_overlap, resyncs_in_detection, sectors_after_full_queue)
 
 
 def write_words(path, values, digits, count):

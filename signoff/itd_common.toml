@@ -76,3 +76,10 @@ what = "unread_input"
 names = ["cmd_data[20]", "cmd_data[21]", "cmd_data[22]", "cmd_data[23]", "cmd_data[24]", "cmd_data[25]", "cmd_data[26]", "cmd_data[27]"]
 reason = "bits 27:20 of a command word carry no field in any opcode of the interface specification, so they are read by nothing"
 
+# token queue runs of both grades
+# Their expected streams hold at three and at four engines, so they stand here and not in itd_e4.toml.
+[[extra_bench]]
+top = "itd_tb"
+files = ["tests/tb/itd_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=resyncs_in_detection", "+test=sectors_after_full_queue"]
