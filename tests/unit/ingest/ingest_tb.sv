@@ -10,6 +10,7 @@ module ingest_tb;
   localparam int EXPECT_DROP = 2;
   localparam int EXPECT_MARKER = 3;
   localparam int EXPECT_RESET = 4;
+  localparam int EXPECT_FLUSH_CUT = 5;
 
   // read the run options
   real quiet_before = 10.0;
@@ -203,7 +204,7 @@ module ingest_tb;
       expect_kind.push_back(kind);
       expect_label.push_back(label);
     end
-    if (kind == EXPECT_SECTOR || kind == EXPECT_CUT || kind == EXPECT_RESET) begin
+    if (kind == EXPECT_SECTOR || kind == EXPECT_CUT || kind == EXPECT_FLUSH_CUT || kind == EXPECT_RESET) begin
       fill_kind.push_back(kind);
       fill_label.push_back(label);
       fill_config.push_back({cfg_two_iter, cfg_spacing, cfg_taps});
@@ -237,11 +238,14 @@ module ingest_tb;
             if (token_kind != TOKEN_SECTOR)
               fail($sformatf("token kind %0d, expected a sector", token_kind));
           EXPECT_MARKER:
-            if (token_kind != TOKEN_MARKER)
-              fail($sformatf("token kind %0d, expected a marker", token_kind));
+            if (token_kind != TOKEN_MARKER || fill_cut)
+              fail($sformatf("token kind %0d with fill_cut %b, expected a marker", token_kind, fill_cut));
           EXPECT_CUT:
+            if (token_kind != TOKEN_CUT || !fill_cut)
+              fail($sformatf("token kind %0d with fill_cut %b, expected a cut by resync", token_kind, fill_cut));
+          EXPECT_FLUSH_CUT:
             if (token_kind != TOKEN_DROP || !fill_cut)
-              fail($sformatf("token kind %0d with fill_cut %b, expected a cut", token_kind, fill_cut));
+              fail($sformatf("token kind %0d with fill_cut %b, expected a cut by flush", token_kind, fill_cut));
           default:
             if (token_kind != TOKEN_DROP || fill_cut)
               fail($sformatf("token kind %0d with fill_cut %b, expected a drop", token_kind, fill_cut));
@@ -303,7 +307,7 @@ module ingest_tb;
         current_kind = -1;
       end
       if (fill_cut) begin
-        if (current_kind != EXPECT_CUT)
+        if (current_kind != EXPECT_CUT && current_kind != EXPECT_FLUSH_CUT)
           fail("fill_cut for a fill that was expected to finish");
         current_kind = -1;
       end
@@ -475,9 +479,9 @@ module ingest_tb;
     detect_cycles = 2000;
 
     // cut a sector by resync at the quiet window limits
+    // One cut token stands for the cut sector's drop beat and the resync's marker.
     $display("%0.1f ns: resync cuts a sector", $realtime);
     expect_event(EXPECT_CUT, 7);
-    expect_event(EXPECT_MARKER, 0);
     expect_event(EXPECT_SECTOR, 8);
     send_words(7, 0, 2990, 0);
     resync_between(7, 2990, 1'b1, 8, ADC_WORDS);
@@ -487,7 +491,6 @@ module ingest_tb;
     expect_event(EXPECT_CUT, 100);
     send_words(100, 0, 30, 0);
     for (int round = 0; round < 16; round++) begin
-      expect_event(EXPECT_MARKER, 0);
       if (round < 15) begin
         expect_event(EXPECT_CUT, 101 + round);
         resync_between(100 + round, 30, 1'b1, 101 + round, 30);
@@ -508,7 +511,7 @@ module ingest_tb;
 
     // cut a sector by adc reset, with words through and right after the reset
     $display("%0.1f ns: adc reset in mid-sector", $realtime);
-    expect_event(EXPECT_CUT, 10);
+    expect_event(EXPECT_FLUSH_CUT, 10);
     send_words(10, 0, 2000, 0);
     fork
       send_words(10, 2000, 100, 0);

@@ -12,6 +12,11 @@ module output_stage_tb;
   localparam int DROP = 1;
   localparam int MARKER = 2;
 
+  // A cut token gives two items, the cut sector's drop beat and then the
+  // resync's marker.
+  localparam int CUT = 3;
+  localparam int RUN_FULL = 4095;
+
   // det_clk 1 ns, fab_clk 2 ns, rising together on det_clk's even edges
   logic det_clk;
   logic fab_clk;
@@ -91,6 +96,7 @@ module output_stage_tb;
 
   int errors;
   string fault;
+  string scenario;
 
   task automatic fail(input string message);
     $display("ERROR at %0t: %s", $time, message);
@@ -201,6 +207,9 @@ module output_stage_tb;
         if (kind == SECTOR) begin
           items.push_back(make_item(SECTOR, sector_tokens));
           sector_tokens = sector_tokens + 1;
+        end else if (kind == CUT) begin
+          items.push_back(make_item(DROP, 0));
+          items.push_back(make_item(MARKER, 0));
         end else begin
           items.push_back(make_item(kind, 0));
         end
@@ -581,13 +590,107 @@ module output_stage_tb;
     repeat (3) @(posedge fab_clk);
   endtask
 
+  // count the token merges that meet the head run while it is taken
+  int head_merges;
+  int head_merges_at_one;
+  int cut_merges_on_drop;
+  int cut_merges_on_marker;
+  int cut_merges_at_one;
+
+  initial begin
+    head_merges = 0;
+    head_merges_at_one = 0;
+    cut_merges_on_drop = 0;
+    cut_merges_on_marker = 0;
+    cut_merges_at_one = 0;
+    forever begin
+      @(negedge det_clk);
+      if (!det_rst && dut.consume && dut.u_token_queue.merge
+          && dut.u_token_queue.newest == dut.u_token_queue.read_pointer) begin
+        if (dut.u_token_queue.entry_kind[dut.u_token_queue.read_pointer] != 2'(CUT)) begin
+          if (dut.u_token_queue.merge_into_head) begin
+            head_merges = head_merges + 1;
+            if (dut.u_token_queue.entry_count[dut.u_token_queue.read_pointer] == 1) begin
+              head_merges_at_one = head_merges_at_one + 1;
+            end
+          end
+        end else if (dut.head_kind == 2'(DROP)) begin
+          cut_merges_on_drop = cut_merges_on_drop + 1;
+        end else if (dut.head_kind == 2'(MARKER)) begin
+          cut_merges_on_marker = cut_merges_on_marker + 1;
+          if (dut.u_token_queue.entry_count[dut.u_token_queue.read_pointer] == 1) begin
+            cut_merges_at_one = cut_merges_at_one + 1;
+          end
+        end
+      end
+    end
+  end
+
+  // entries that a plan takes in the queue while the reader holds a sector
+  // A run token starts an entry unless it follows a token of its own kind in a
+  // run that is not full, so a sector between two runs keeps them apart.
+  function automatic int plan_entries(input int plan [$]);
+    int entries;
+    int previous;
+    int run_length;
+    entries = 0;
+    previous = SECTOR;
+    run_length = 0;
+    foreach (plan[index]) begin
+      if (plan[index] != SECTOR) begin
+        if (plan[index] != previous || run_length == RUN_FULL) begin
+          entries = entries + 1;
+          run_length = 0;
+        end
+        run_length = run_length + 1;
+      end
+      previous = plan[index];
+    end
+    return entries;
+  endfunction
+
+  // send a plan with the port held and count the entries it takes
+  // The plan must begin with a sector, which the reader takes and then holds.
+  task automatic hold_plan(input string phase, input int plan [$], input int spacing);
+    int expected;
+    ready_percent = 0;
+    token_spacing = spacing;
+    token_plan = plan;
+    while (token_plan.size() != 0) begin
+      @(posedge det_clk);
+    end
+    repeat (spacing + 10) @(posedge det_clk);
+    expected = plan_entries(plan);
+    $display("  %s: %0d tokens, queue holds %0d entries, expected %0d", phase, plan.size(),
+             dut.u_token_queue.used, expected);
+    if (int'(dut.u_token_queue.used) != expected) begin
+      fail($sformatf("%s: queue holds %0d entries, expected %0d", phase, dut.u_token_queue.used, expected));
+    end
+    token_spacing = 40;
+  endtask
+
+  function automatic logic selected(input string name);
+    return scenario == "" || scenario == name;
+  endfunction
+
+  task automatic finish_bench();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
   // ---------------------------------------------------------------- scenario
 
   initial begin
     int seed;
     errors = 0;
     fault = "";
+    scenario = "";
     void'($value$plusargs("fault=%s", fault));
+    void'($value$plusargs("scenario=%s", scenario));
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
@@ -609,9 +712,15 @@ module output_stage_tb;
     if (fault == "token_overflow") begin
       ready_percent = 0;
       token_spacing = 2;
-      for (int index = 0; index < 24; index++) begin
+      for (int index = 0; index < 40; index++) begin
         token_plan.push_back((index % 2 == 0) ? DROP : MARKER);
       end
+      repeat (100) @(posedge fab_clk);
+    end
+    if (fault == "sector_overflow") begin
+      ready_percent = 0;
+      token_spacing = 2;
+      token_plan = '{SECTOR, SECTOR, SECTOR, SECTOR, SECTOR, SECTOR};
       repeat (100) @(posedge fab_clk);
     end
     if (fault == "beat_withdrawn") begin
@@ -644,6 +753,131 @@ module output_stage_tb;
       if (fault == "abandon_inactive") force dut.sector_active = 1'b0;
       fab_reset(4);
       repeat (4) @(posedge fab_clk);
+    end
+
+    // token queue scenarios, each of which runs alone with +scenario=NAME
+    if (selected("cut_runs")) begin
+      $display("cut runs: cuts, drops and markers merge while the port is held");
+      hold_plan("cut runs", '{SECTOR, CUT, CUT, CUT, DROP, DROP, MARKER, MARKER, MARKER, CUT, CUT, DROP, MARKER,
+                              CUT, CUT}, 2);
+      ready_percent = 70;
+      wait_drained("cut runs held");
+
+      $display("cut runs: cuts among sectors, drops and markers with random ready");
+      token_plan = '{CUT, DROP, CUT, CUT, MARKER, CUT, SECTOR, CUT, DROP, DROP, CUT, SECTOR};
+      wait_drained("cut runs with random ready");
+
+      $display("cut runs: runs longer than %0d start a new entry", RUN_FULL);
+      begin
+        int plan [$];
+        plan = '{SECTOR};
+        repeat (RUN_FULL + 3) plan.push_back(DROP);
+        repeat (RUN_FULL + 2) plan.push_back(CUT);
+        hold_plan("full runs", plan, 0);
+      end
+      ready_percent = 80;
+      wait_drained("cut runs past a full count");
+    end
+
+    if (selected("sectors_between_runs")) begin
+      $display("sectors between runs: up to three before a run and three after the newest run");
+      hold_plan("sectors between runs", '{SECTOR, DROP, SECTOR, SECTOR, SECTOR, MARKER, SECTOR, MARKER, CUT, CUT,
+                                          SECTOR, DROP, SECTOR, SECTOR, SECTOR}, 2);
+      ready_percent = 70;
+      wait_drained("sectors between runs");
+
+      $display("sectors between runs: runs and sectors one token per cycle");
+      token_spacing = 0;
+      token_plan = '{DROP, SECTOR, DROP, SECTOR, SECTOR, CUT, SECTOR};
+      wait_drained("sectors between runs, one token per cycle");
+      token_spacing = 40;
+    end
+
+    if (selected("head_merge")) begin
+      head_merges = 0;
+      head_merges_at_one = 0;
+      $display("head merge: drops and markers join the run that is being counted down");
+      ready_percent = 100;
+      token_spacing = 0;
+      token_plan.delete();
+      repeat (40) token_plan.push_back(DROP);
+      repeat (40) token_plan.push_back(MARKER);
+      wait_drained("head merge, ready high");
+      ready_percent = 70;
+      token_spacing = 1;
+      repeat (40) token_plan.push_back(MARKER);
+      repeat (40) token_plan.push_back(DROP);
+      wait_drained("head merge, random ready");
+      token_spacing = 40;
+      $display("head merge: %0d merges into the head run, %0d of them at a count of 1",
+               head_merges, head_merges_at_one);
+      if (head_merges == 0 || head_merges_at_one == 0) begin
+        fail("head merge: no merge into the head run at a count of 1");
+      end
+    end
+
+    if (selected("cut_head_merge")) begin
+      cut_merges_on_drop = 0;
+      cut_merges_on_marker = 0;
+      cut_merges_at_one = 0;
+      $display("cut head merge: cuts join the cut run that is being sent");
+      for (int spacing = 0; spacing <= 3; spacing++) begin
+        ready_percent = (spacing % 2 == 0) ? 100 : 70;
+        token_spacing = spacing;
+        token_plan.delete();
+        repeat (30) token_plan.push_back(CUT);
+        token_plan.push_back(SECTOR);
+        wait_drained($sformatf("cut head merge, spacing %0d", spacing));
+      end
+      token_spacing = 40;
+      ready_percent = 70;
+      $display("cut head merge: %0d merges on the drop beat, %0d on the marker, %0d of them at a count of 1",
+               cut_merges_on_drop, cut_merges_on_marker, cut_merges_at_one);
+      if (cut_merges_on_drop == 0 || cut_merges_on_marker == 0 || cut_merges_at_one == 0) begin
+        fail("cut head merge: no merge on the drop beat, on the marker, or on the last marker of a run");
+      end
+    end
+
+    if (selected("full_queue")) begin
+      $display("full queue: 16 runs wait while the port is held, then drain under back-pressure");
+      hold_plan("full queue", '{SECTOR, CUT, CUT, DROP, MARKER, MARKER, SECTOR, MARKER, CUT, DROP, DROP, DROP,
+                                SECTOR, SECTOR, CUT, CUT, MARKER, DROP, SECTOR, CUT, CUT, CUT, MARKER, MARKER, CUT,
+                                SECTOR, SECTOR, SECTOR, DROP, DROP, MARKER, CUT, DROP, DROP, DROP, SECTOR,
+                                SECTOR}, 2);
+      if (dut.u_token_queue.used != 16) begin
+        fail($sformatf("full queue: %0d entries, expected 16", dut.u_token_queue.used));
+      end
+      repeat (2000) @(posedge fab_clk);
+      ready_percent = 30;
+      wait_drained("full queue under back-pressure");
+      ready_percent = 70;
+    end
+
+    if (selected("cut_resets")) begin
+      $display("cut resets: fab reset with the marker of a cut offered");
+      token_plan = '{CUT, CUT, SECTOR};
+      hold_until(1'b1, 1'b1, 40'h1);
+      fab_reset(5);
+      ready_percent = 70;
+      wait_drained("fab reset on the marker of a cut");
+
+      $display("cut resets: fab reset with the drop beat of a cut offered");
+      token_plan = '{CUT, SECTOR};
+      hold_until(1'b1, 1'b1, 40'h0);
+      fab_reset(4);
+      ready_percent = 70;
+      wait_drained("fab reset on the drop beat of a cut");
+
+      $display("cut resets: det reset with the drop beat of a cut offered");
+      token_plan = '{CUT, CUT, SECTOR};
+      hold_until(1'b1, 1'b1, 40'h0);
+      det_reset(6, '{MARKER, CUT, SECTOR}, 1'b1);
+      ready_percent = 70;
+      wait_drained("det reset on the drop beat of a cut");
+    end
+
+    if (scenario != "") begin
+      finish_bench();
     end
 
     $display("basic: sectors, drops and markers with random ready");
@@ -821,12 +1055,7 @@ module output_stage_tb;
              commands_accepted, commands_first_cycle, abandons, cuts_expected);
     $display("fab reset reactions: %0d replacements, %0d cut in the slot, %0d cut from the FIFO, %0d cut at the reader",
              reacted_replace, reacted_slot, reacted_fifo, reacted_reader);
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL: %0d errors", errors);
-    end
-    $finish;
+    finish_bench();
   end
 
   // watchdog

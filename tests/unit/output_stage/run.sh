@@ -21,7 +21,7 @@ failures=0
 # run the stream, reset and command scenarios
 echo "running the stream, reset and command scenarios"
 if "$build/obj/output_stage_tb" +seed=1 > "$build/scenarios.log" 2>&1 && grep -q "^BENCH PASS" "$build/scenarios.log" && ! grep -qE "BENCH FAIL|%Error|^ERROR" "$build/scenarios.log"; then
-  grep -E "done at|rate:|commands:|reactions:" "$build/scenarios.log"
+  grep -E "done at|rate:|commands:|reactions:|entries|merges" "$build/scenarios.log"
   echo "pass: scenarios"
 else
   tail -n 5 "$build/scenarios.log"
@@ -40,6 +40,7 @@ while read -r fault assertion; do
   fi
 done <<'FAULTS'
 token_overflow u_token_queue.a_no_overflow
+sector_overflow u_token_queue.a_sector_kept
 beat_withdrawn a_beat_held
 abandon_idle a_abandon_in_sector
 fifo_overflow u_beat_fifo.a_no_overflow
