@@ -94,8 +94,9 @@ ci-flow: $(RESULTS_DIR)/3_1_check.log $(RESULTS_DIR)/3_1_floorplan_check.log
 # The steps depend on nothing but the flow's own order, so they run side by side in
 # CI_JOBS slots, the longest first, each under the step timer. Each step's log is printed
 # whole when it ends, and the run ends with the table of its steps.
-.PHONY: ci ci-steps ci-function ci-model ci-units ci-early ci-lane-flow ci-lane-function ci-lane-model \
-  ci-lane-parser-mutants ci-lane-bad-inputs ci-lane-metal-eco
+.PHONY: ci ci-steps ci-function ci-function-e3 ci-model ci-units ci-early ci-lane-flow ci-lane-function \
+  ci-lane-function-e3 ci-lane-model ci-lane-parser-mutants ci-lane-bad-inputs ci-lane-metal-eco \
+  ci-lane-extra-runs extra-runs
 CI_JOBS = 6
 CI_STEP_TABLE = build/ci_steps.tsv
 CI_FLOW_STEPS = synthesis=$(NETLIST) \
@@ -108,7 +109,7 @@ CI_FLOW_STEPS = synthesis=$(NETLIST) \
 UNIT_BENCH_ORDER = sample_buffer ingest offset_smoother detect_release command_parser llr_store output_stage \
   trellis_engine wb_pipe
 UNIT_BENCHES = $(notdir $(patsubst %/run.sh,%,$(wildcard tests/unit/*/run.sh)))
-CI_LANES = ci-lane-flow ci-lane-function ci-lane-parser-mutants \
+CI_LANES = ci-lane-flow ci-lane-function ci-lane-function-e3 ci-lane-parser-mutants ci-lane-extra-runs \
   $(addprefix ci-lane-unit-,$(filter $(UNIT_BENCHES),$(UNIT_BENCH_ORDER)) $(filter-out $(UNIT_BENCH_ORDER),$(UNIT_BENCHES))) \
   ci-lane-bad-inputs ci-lane-model ci-lane-metal-eco
 ci:
@@ -126,8 +127,16 @@ ci-lane-flow:
 ci-lane-function:
 	@scripts/step_time.sh function $(MAKE) --no-print-directory ci-function
 
+ci-lane-function-e3:
+	@scripts/step_time.sh function-e3 $(MAKE) --no-print-directory ci-function-e3
+
 ci-lane-model:
 	@scripts/step_time.sh model $(MAKE) --no-print-directory ci-model
+
+# The sign-off judges only the design file's runs as runs, so the runs of each grade's
+# extra bench are judged here, at both grades.
+ci-lane-extra-runs:
+	@scripts/step_time.sh extra-runs $(MAKE) --no-print-directory extra-runs EXTRA_RUN_GRADES="e4 e3"
 
 ci-lane-unit-%:
 	@echo "make: tests/unit/$*/run.sh"
@@ -148,6 +157,21 @@ ci-lane-bad-inputs:
 ci-function:
 	@echo "make: sign-off of the function"
 	signoff run signoff/itd.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
+
+# design and bench of the three-engine grade
+ci-function-e3:
+	@echo "make: sign-off of the three-engine grade's function"
+	signoff run signoff/itd.toml -D grade=e3 -D tag=-e3 --only design,bench --out build/signoff/function_e3
+
+# runs of the extra benches, by grade
+extra_runs = $(shell python3 scripts/extra_runs.py signoff/itd_common.toml signoff/itd_$(1).toml)
+EXTRA_RUN_GRADES = $(if $(GRADE),e3,e4)
+extra-runs:
+	@set -e; for grade in $(EXTRA_RUN_GRADES); do \
+	  if [ $$grade = e3 ]; then engines="-n 3"; runs="$(call extra_runs,e3)"; else engines=""; runs="$(call extra_runs,e4)"; fi; \
+	  [ -n "$$runs" ] || { echo "make: no extra runs found for $$grade"; exit 1; }; \
+	  echo "make: extra runs at $$grade: $$runs"; \
+	  bash tests/run_bench.sh $$engines -b build/extra_runs/$$grade $$runs; done
 
 # reference model
 ci-model:
@@ -237,7 +261,7 @@ floorplan-picture: $(FLOORPLAN_PICTURE)
 # sign-off of the whole block
 # OWN_CHECKS names the make targets of the project's own checks. They run after the
 # command whether it passed or not, and the command's result is given last.
-OWN_CHECKS = own-checks views-check
+OWN_CHECKS = own-checks views-check extra-runs
 # The whole run writes its figures to runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS = --record
 # SIGNOFF_TARGETS are the sign-offs that make signoff runs side by side, and
@@ -245,7 +269,7 @@ SIGNOFF_FLAGS = --record
 SIGNOFF_TARGETS = signoff-base
 SIGNOFF_PICTURE = $(PICTURE)
 
-# release 3.3, the metal-only fix on release 3.2's routed database
+# the metal-only fix of the port's LLR range on the base's routed database
 include eco/function.mk
 include eco/metal_eco.mk
 

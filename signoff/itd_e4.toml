@@ -7,7 +7,7 @@ synth = "build/flow/synth/itd.v"
 def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
-# The committed hand-off views are those of release 3.3, whose metal-only fix
+# The committed hand-off views are those of the metal-only fix, whose sign-off
 # (signoff/itd_metal_eco.toml) rebuilds and compares them.
 
 # power of release 3.0 at TT on the workload run, set before the first gated layout
@@ -22,8 +22,8 @@ max = 97.0
 # command port runs, beside the twelve runs of the design file
 # The sign-off takes at most twelve runs in the design file, so the three runs of the
 # registered command port stand in a second bench of the same top. Their expected beats
-# follow four engines' pace: at three engines command_reset_edges sees a sector dropped
-# that four engines detect, so the three-engine grade leaves them out.
+# follow four engines' pace. The three-engine grade runs command_reset_edges_e3 in place
+# of command_reset_edges (signoff/itd_e3.toml).
 [[extra_bench]]
 top = "itd_tb"
 files = ["tests/tb/itd_tb.sv"]

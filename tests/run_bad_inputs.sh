@@ -85,5 +85,23 @@ else
   broken=$((broken + 1))
 fi
 
+# Expect the second C of command_reset_edges_e3's mid-traffic run whole, as four engines
+# detect it. Three engines drop it, so the run must fail at three engines without MAY_DROP.
+echo "bad input: command_reset_edges_e3 without MAY_DROP, at three engines"
+copy="$folder/reset_edges_e3_whole"
+make_copy "$copy" "$folder/bench_e3"
+case_folder="$copy/tests/cases/command_reset_edges_e3"
+sed -i 's/^0100001000000001$/0100001000000000/' "$case_folder/expect.hex"
+if grep -q '^0100001000000000$' "$case_folder/expect.hex" && ! grep -q '^01.*[13579bdf]$' "$case_folder/expect.hex"; then
+  (cd "$copy" && bash tests/run_bench.sh -n 3 -b "$folder/bench_e3" command_reset_edges_e3) \
+    | tee "$folder/reset_edges_e3_whole.out"
+  status=${PIPESTATUS[0]}
+  built "$folder/reset_edges_e3_whole.out" reset_edges_e3_whole "$folder/bench_e3/logs/build.log" \
+    && judge reset_edges_e3_whole "$status"
+else
+  echo "bad input reset_edges_e3_whole: FAIL, the sector step with MAY_DROP was not found in $case_folder/expect.hex"
+  broken=$((broken + 1))
+fi
+
 echo "$missed bad inputs missed, $broken could not be judged"
 [ $missed -eq 0 ] && [ $broken -eq 0 ]
