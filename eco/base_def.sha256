@@ -1,1 +1,1 @@
-a5838e60afe795aed8cfdd0e8d89d963d12cbe8e3b74d80fd5c4c4a050ebc13f  build/flow/6_final.def
+8d21658be3e3c39eb06b8e61ca0b0b5ee4f7d96cdeda22e5dcce0f08cc8aba58  build/flow/6_final.def

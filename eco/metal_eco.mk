@@ -1,7 +1,7 @@
-# Release 3.3: metal-only fix of the port's LLR range on release 3.2's routed database
+# Metal-only fix of the port's LLR range on the base's routed database
 
 # The fix starts from the four-engine grade's final database, which make rebuilds from the
-# sources of release 3.2. The three-engine grade keeps release 3.2's function.
+# sources. The three-engine grade has no such fix.
 export METAL_DIR = build/metal_eco
 export METAL_START = $(RESULTS_DIR)/6_final.odb
 METAL_START_DEF = $(RESULTS_DIR)/6_final.def
@@ -22,14 +22,14 @@ $(METAL_DIR)/%.inputs: FORCE
 	@{ sha256sum $(filter-out FORCE,$^); echo "$(TOOL_VERSIONS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of metal_eco/$* changed"; fi
 
-# hold the rebuilt base to release 3.2's final DEF
-# The fix's metal fits only the base layers of run R27, so any other base stops here.
+# hold the rebuilt base to the final DEF on which the fix was planned
+# The fix's metal fits only the base layers of that layout, so any other base stops here.
 $(METAL_DIR)/base.inputs: $(METAL_START_DEF) $(METAL_BASE_SUM)
 $(METAL_DIR)/base.log: $(METAL_DIR)/base.inputs
 	@echo "make: rebuilt base against $(METAL_BASE_SUM)"
 	@expected=$$(awk '{ print $$1 }' $(METAL_BASE_SUM)); actual=$$(sha256sum < $(METAL_START_DEF) | awk '{ print $$1 }'); \
-	  echo "eco: $(METAL_START_DEF) sha256 $$actual, release 3.2 $$expected" > $@.new; cat $@.new; \
-	  if [ "$$actual" != "$$expected" ]; then echo "eco: FAIL the rebuilt base differs from release 3.2's final DEF"; \
+	  echo "eco: $(METAL_START_DEF) sha256 $$actual, planned base $$expected" > $@.new; cat $@.new; \
+	  if [ "$$actual" != "$$expected" ]; then echo "eco: FAIL the rebuilt base differs from the planned base's final DEF"; \
 	  rm -f $@.new; exit 1; fi
 	@mv $@.new $@
 metal-eco-base: $(METAL_DIR)/base.log
@@ -69,7 +69,7 @@ $(METAL_DIR)/6_final.gds: $(METAL_DIR)/6_final_gds.inputs
 	@grep '^gds: ' $(METAL_DIR)/6_final_gds.log; mv $@.new $@
 metal-eco-gds: $(METAL_DIR)/6_final.gds
 
-# hand-off views of release 3.3, by the rules of release 3.2's views
+# hand-off views of the fix, by the rules of the base's views
 METAL_VIEWS = $(MAKE) --no-print-directory -f eco/views.mk RESULTS_DIR=$(METAL_DIR)
 metal-eco-views: $(METAL_DIR)/6_final.gds
 	@$(METAL_VIEWS) views
@@ -102,7 +102,7 @@ metal-eco-own-checks: $(METAL_DIR)/6_final.def
 	  OWN_ROUTED_DEF=$(METAL_DIR)/6_final.def OWN_NETLIST=$(METAL_DIR)/6_final.v \
 	  OWN_USED_SPARES=$(METAL_DIR)/used_spares.txt OWN_RTL_DIR=$(METAL_DIR)/src/rtl
 
-# sign-off of release 3.3, then its own checks, the views check and the patched copy's
+# sign-off of the fix, then its own checks, the views check and the patched copy's
 # unit bench, data comparison, copied bench and locked-bench run
 metal-eco-signoff: $(METAL_DIR)/6_final.gds $(METAL_DIR)/synth/itd.v metal-eco-views metal-eco-picture metal-eco-sources
 	@echo "make: sign-off of the metal-only fix"
@@ -115,7 +115,7 @@ metal-eco-signoff: $(METAL_DIR)/6_final.gds $(METAL_DIR)/synth/itd.v metal-eco-v
 	  echo "make: $$failed of the fix's own checks, views check and function checks failed"; [ $$failed -eq 0 ]
 	@exit $$(cat $(METAL_DIR)/signoff.status)
 
-# make signoff signs off release 3.2 and the fix side by side, and draws the fix's picture
+# make signoff signs off the base and the fix side by side, and draws the fix's picture
 ifeq ($(NUM_ENGINES),4)
 SIGNOFF_TARGETS += metal-eco-signoff
 SIGNOFF_PICTURE = $(METAL_DIR)/picture.log

@@ -1,4 +1,4 @@
-# Hand-off views of a fix's final database, by the rules of release 3.2's views
+# Hand-off views of a fix's final database, by the rules of the base's views
 
 include flow/settings.mk
 include tools/tools.mk

@@ -47,10 +47,21 @@ proc centre {inst} {
 
 proc is_inverter {inst} { string match INV* [[$inst getMaster] getName] }
 
+# net ahead of any buffers that repair put on it
+proc unbuffered {net} {
+  set driver [driver_of $net]
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set net [pin_net [$driver getInst] A]
+    set driver [driver_of $net]
+  }
+  return $net
+}
+
 # find the register's bits and the nets of its loaded value
 # For every bit k the offered beat reaches the next-state gate of beat_data[k] from the
 # slot register's QN through an inverter (true value s_k). Bit 0 comes through the
 # replacement-beat multiplexer instead, whose output is the loaded value of bit 0.
+# Repair may have put buffers on any of these nets, so each is followed back over them.
 set register $::env(METAL_REGISTER)
 set source $::env(METAL_SOURCE)
 set bits [dict create]
@@ -58,15 +69,17 @@ for {set k 0} {$k < 40} {incr k} {
   set flop [find_cell "${register}\[$k\]\$_DFFE_PP_"]
   set slot [find_cell "${source}\[$k\]\$_DFFE_PP_"]
   set slot_qn [pin_net $slot QN]
-  set gate [[driver_of [pin_net $flop D]] getInst]
+
+  # step back over hold buffers between the next-state gate and D
+  set gate [[driver_of [unbuffered [pin_net $flop D]]] getInst]
   set loaded ""
   foreach iterm [$gate getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    set driver [driver_of [$iterm getNet]]
+    set driver [driver_of [unbuffered [$iterm getNet]]]
     if {$driver eq "NULL"} continue
     set cell [$driver getInst]
     foreach input [$cell getITerms] {
-      if {[$input isInputSignal] && [$input getNet] eq $slot_qn} {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [unbuffered [$input getNet]] eq $slot_qn} {
         if {$k > 0 && ![is_inverter $cell]} continue
         lappend loaded $iterm
       }
@@ -80,11 +93,26 @@ for {set k 0} {$k < 40} {incr k} {
   puts "fix: bit $k loads [[$iterm getNet] getName] on [$gate getName]/[[$iterm getMTerm] getName]"
 }
 
+# inputs on a net and behind the buffers that it drives
+proc buffered_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend loads {*}[buffered_loads [pin_net $inst Y]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 # take the true replacement-beat flag, an inverter output of front_pending's QN
 set front_qn [pin_net [find_cell $::env(METAL_FRONT)] QN]
 set front ""
 foreach iterm [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} \
-    [$front_qn getITerms]] {
+    [buffered_loads $front_qn]] {
   if {[$iterm isInputSignal] && [is_inverter [$iterm getInst]]} {
     set front [[[$iterm getInst] findITerm Y] getNet]
     break

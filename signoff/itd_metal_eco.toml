@@ -1,4 +1,4 @@
-# Release 3.3: the port's LLRs held to -15..15 by a metal-only fix on release 3.2's spare cells
+# The port's LLRs held to -15..15 by a metal-only fix on the base's spare cells
 
 include = ["signoff/itd.limits.toml", "signoff/itd_common.toml"]
 name = "itd_metal_eco"
@@ -10,7 +10,7 @@ synth = "build/metal_eco/synth/itd.v"
 def = "build/metal_eco/6_final.def"
 gds = "build/metal_eco/6_final.gds"
 
-# what the fix keeps of release 3.2's layout
+# what the fix keeps of the base layout
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
@@ -34,12 +34,13 @@ max = 0
 # Nets: the 91 whose pins the fix changes (33 new nets of the spare gates, 41 nets of the
 # slot register, the loaded values and the replacement flag that gain or lose a pin, and
 # 17 tie nets that the taken spares leave), and 9 for neighbours that the router moves, a
-# tenth of those, where the trial route on a scratch copy of run R27's database moved 4.
+# tenth of those. The trial routes on scratch copies of run R27's database and of release
+# 3.4's base (run R32) each moved 4.
 [[goal]]
 figure = "nets_rerouted"
 max = 100
 
-# power bound of release 3.0, as for release 3.2
+# power bound of release 3.0, as for the base
 [[goal]]
 figure = "power_mw"
 max = 97.0
@@ -51,7 +52,7 @@ files = ["build/metal_eco/src/tests/tb/itd_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=command_det_reset", "+test=command_reset_edges", "+test=command_window", "+test=llr_range"]
 
-# hand-off views of release 3.3, as make metal-eco-views writes them from the fix's final database
+# hand-off views, as make metal-eco-views writes them from the fix's final database
 [[rebuilt]]
 committed = "views/itd.lef"
 built = "build/metal_eco/views/itd.lef"
