@@ -775,3 +775,93 @@ the handover offers ahead of its slot.
        difference.
      - make metal-eco-base failing on a copy of R27's DEF with one spare moved
        by a row (run R29), and passing in make signoff (run R30)
+
+Token queue
+===========
+
+The token queue of release 3.4, which counts detected sectors inside its
+entries, sends a resync's cut as one token and holds 16 entries, was reviewed
+once from the requirements and the two specifications alone, without the RTL
+or the testbench, by working sequences of sectors, drops, resyncs and resets
+through it and recomputing its bounds with a small model of the plan's rules.
+The review confirmed that at most three detected sectors can wait, that a lost
+drop, marker or cut leaves every later beat and LLR unchanged, and that the
+framing order keeps the beats in the order of the events.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - TQ-1
+     - serious
+     - The plan said that each resync adds one run, so that no item is lost
+       while fewer than 12 resyncs start runs. A drop after a marker or a cut
+       starts a run too: eight dropped sectors, each followed by a resync while
+       its words are discarded, fill the queue with two sectors waiting, and
+       the ninth drop is lost after eight resyncs. adc reset cuts, each
+       followed by a resync, do the same with llr_ready high.
+     - The bound is 1 + 3 + 2r runs for r waiting resyncs. The interface
+       specification, section Stream order, now gives the rule at the ports:
+       no item is lost while at most six resyncs wait and fewer than 4,095
+       sectors in a row are dropped.
+     - the output_stage unit bench, scenario full_queue (16 runs held, one
+       merge while full) and fault token_overflow
+   * - TQ-2
+     - serious
+     - The interface said that an item waits until its first beat is offered
+       and is lost exactly when 16 runs wait. Items leave the queue up to
+       eight beats before they are offered, and a sector leaves it when the
+       reader takes it, so neither port can see when 16 runs wait.
+     - Stream order says when an item leaves the queue, gives the rule of
+       TQ-1 in port terms as a sufficient condition, and says that
+       verification accepts a missing drop or marker beat beyond it.
+     - the specifications
+   * - TQ-3
+     - minor
+     - With no resync and llr_ready low for over a second, runs of 4,095 drops
+       fill the queue (the first loss at drop 65,521, 1.38 s at line rate).
+     - Stream order states it.
+     - the specification
+   * - TQ-4
+     - minor
+     - The plan's waits rested on the workload run's mean latencies (18,935
+       and 26,032 det_clk cycles), which are not bounds.
+     - The rule counts resyncs and no longer times the wait.
+     - the specifications
+   * - TQ-5
+     - minor
+     - A det reset while the drop beat of a cut is on offer: the cut was
+       called one item, so its drop beat would not be its last beat.
+     - A cut stands for two items, the sector's drop beat and the resync's
+       marker, and resets treat them as two.
+     - the output_stage unit bench, scenario cut_resets
+   * - TQ-6
+     - minor
+     - The reader takes the tail's only sector in the cycle in which a drop
+       token starts an entry. The plan left open whether the entry counts that
+       sector.
+     - The entry takes over the count after the take (detector specification,
+       section Output stage).
+     - the output_stage unit bench, scenario sectors_between_runs with one
+       token per cycle, which does not count whether the take and the push
+       meet; head_merge for the join at the head
+   * - TQ-7
+     - minor
+     - fab reset while the last beat of sector R is on offer and the store
+       reader has moved on: the plan abandoned the store reader in every case,
+       which would skip the next sector's pass.
+     - The reader is abandoned only if reads of the cut sector remain, as the
+       RTL does.
+     - the top-level run token_queue (fab reset at the last beats) and the
+       output_stage unit bench
+   * - TQ-8
+     - minor
+     - "A detected sector is never lost" conflicts with det reset, which
+       clears the waiting sectors.
+     - "never lost for want of an entry".
+     - the specifications

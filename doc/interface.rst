@@ -8,7 +8,7 @@ bus from its north edge to its south edge. The LLR values follow from the
 samples, the sector's configuration and the carried offset by the rules in the
 Tautog-ITD detector specification, section Detection algorithm. This document
 gives the rest of what you see at the ports and the configuration registers of
-release 2.1, including the outcome wherever two requests can meet.
+release 3.4, including the outcome wherever two requests can meet.
 
 Ports
 =====
@@ -176,7 +176,8 @@ port has no back-pressure. Each sample is a 6-bit two's complement value, and
 sample k of a sector is sample k mod 4 of the sector's valid word k / 4.
 adc_valid may be low in any cycle, inside a sector too, and only valid words
 count. One valid word per adc_clk cycle is the top zone's 1.75 GS/s, and a
-sector then takes 21,065 ns.
+sector then takes 21,065 ns. adc_clk may stop. A word sampled at the last edge
+before it stops reaches the ingest after the clock resumes.
 
 Sector framing
 --------------
@@ -298,11 +299,6 @@ configuration registers while they are in reset. Its configuration is
 overwritten by the reset values, as in release 2.0, and a resync is still acted
 on.
 
-The three-engine grade (variant itd-e3) keeps the RTL of release 2.0 and has no
-port register. There a command changes its configuration register at the edge
-that takes it, and the release 2.0 figures of Configuration capture and
-Resynchronisation apply.
-
 Configuration capture
 ---------------------
 
@@ -312,8 +308,7 @@ when the sector is detected. A command taken later therefore affects only
 sectors that begin later. Measured at the ports, a command taken at a fab_clk
 edge applies to every sector whose first valid word is sampled at the ADC port
 later than 2 ns before that edge, and to none whose first word was sampled 5 ns
-or more before it. In release 2.0 and in the three-engine grade these figures
-are 4 and 7 ns. The ADC word takes longer to reach the capture than the command
+or more before it. The ADC word takes longer to reach the capture than the command
 does, and the Tautog-ITD detector specification, section Ingest, derives these
 figures. For a first word in between, the configuration is captured either
 before or after the command as a whole, and two commands sent close together can
@@ -321,8 +316,10 @@ thus give a sector the new taps and the old spacing. To be sure of the outcome,
 keep each configuration command at least 100 ns away from any sector's first
 valid word, for example by sending it in the middle of a sector.
 
-A sector that began before a fab reset keeps what it captured. Sectors that
-begin after it use the reset values until new commands arrive.
+A sector that began before a fab reset keeps what it captured. For this, fab
+reset acts as a command taken at the second fab_clk edge after fab_rst_n falls
+(the third if the synchronizer resolves late). Sectors that begin after it use
+the reset values until new commands arrive.
 
 LLR output
 ==========
@@ -361,16 +358,16 @@ complement, and a positive value means bit 1 is more likely.
    * - Build
      - Range
      - Field 10000
-   * - Release 3.3, four engines
+   * - Releases 3.3 and 3.4, four engines
      - -15 to 15
      - never sent
    * - Three-engine grade
      - -16 to 15
      - sent for -16
 
-In release 3.3 an LLR of -16 from the detector is sent as -15, so every LLR has
-a 4-bit magnitude, and every other value is sent as it is. The three-engine
-grade keeps the function of release 3.2 and still sends -16.
+From release 3.3 on an LLR of -16 from the detector is sent as -15, so every LLR
+has a 4-bit magnitude, and every other value is sent as it is. The three-engine
+grade has no such fix and still sends -16.
 
 Handshake
 ---------
@@ -387,15 +384,14 @@ Handshake
 With llr_ready held high, a sector's beats come one per fab_clk cycle, except
 where the output stage waits for windows that are not yet written. The four
 engines of the default grade write a window per 8 det_clk cycles in a sector's
-last iteration, which is the port's pace of four beats in four fab_clk cycles,
-so the beats come at close to one per cycle. To keep the top zone's line rate,
-the decoder must take beats in at least 4,608 of every 10,532 fab_clk cycles on
-average (44%). Below that, sectors are dropped.
-
-In the three-engine grade the engines write a window per 10.7 det_clk cycles,
-and the beats then come at that pace, about three beats in four fab_clk cycles.
-That grade drops some sectors at line rate whatever the decoder does (see the
-Tautog-ITD detector specification, section Cycle budget).
+last iteration, which is the port's pace of four beats in four fab_clk cycles.
+The three-engine grade writes a window per 10.7 det_clk cycles. Over a detected
+sector, from its first beat to its last, the block offers at least 0.95 beats
+per fab_clk cycle at four engines and at least 0.74 at three. To keep the top
+zone's line rate, the decoder must take beats in at least 4,608 of every 10,532
+fab_clk cycles on average (44%). Below that, sectors are dropped. The
+three-engine grade drops some sectors at line rate whatever the decoder does
+(see the Tautog-ITD detector specification, section Cycle budget).
 
 Stream order
 ------------
@@ -437,13 +433,41 @@ but the closing drop beat, if one is due, until the marker of the next resync.
 Each gap that det reset leaves is thus followed by a marker. After power-on the
 first beat is the marker of the first resync.
 
-The output stage keeps the items that have not begun to be sent in a queue of
-eight entries. One entry holds a detected sector, a run of up to 4,095 drop
-beats or a run of up to 4,095 markers in a row. An item that finds the queue
-full, and cannot join the newest entry, is lost and its beat is missing from the
-stream. This cannot happen unless more than one resync is taken, or more than
-4,095 sectors in a row are dropped, while the decoder holds the output back
-(see the Tautog-ITD detector specification, section Output stage).
+The output stage keeps the items that its reader has not yet taken in a queue
+of 16 entries. The reader takes a detected sector as soon as it reaches it and
+then waits for the sector's windows, so the items behind a sector wait for its
+detection as they would for a decoder that holds llr_ready low. A drop beat or
+a marker leaves the queue when the reader takes it, at most eight beats before
+it is offered at the port (the beat FIFO, the handover slot and the port
+register).
+
+An entry holds a run of up to 4,095 items of one form, and up to three detected
+sectors that come before the run. The forms are a dropped sector (its drop beat,
+also for a sector cut by adc reset), a marker, and a cut, which is a sector cut
+by a resync. A cut stands for two items, the sector's drop beat and the
+resync's marker, and resets treat them as two. An item joins the newest run if
+it has the same form, no detected sector has come since that run began, and
+the run is not full. A detected sector after the newest run is counted apart
+and takes no entry.
+
+A detected sector is never lost for want of an entry. A drop beat, marker or
+cut is lost when it can neither join the newest run nor start an entry, which
+happens only while 16 runs wait. Its beats are then missing from the stream,
+with no sign at the ports, and every other item is sent as it would have been,
+with the LLRs of its own sector.
+
+A run begins at the first waiting item, after each waiting sector and at each
+change of form, and every run of markers or cuts holds at least one resync. At
+most three sectors wait (see the Tautog-ITD detector specification, section
+Output stage), so while r resyncs wait, at most 4 + 2r runs do. At the ports
+this gives a rule that holds whether the items wait for the decoder or for
+detection: no item is lost while at most six resyncs wait, a resync waiting
+from the fab_clk edge that takes it until its marker beat is offered, and while
+fewer than 4,095 sectors in a row are dropped. Beyond that rule an item can be
+lost, and verification then accepts a missing drop or marker beat. Resyncs that
+all cut sectors form one run, and so do resyncs that find no sector, so many
+more than six can wait without a loss. With no resync, drop beats are lost only
+after about 1.1 s of sectors dropped in a row at line rate.
 
 Resynchronisation
 =================
@@ -463,16 +487,16 @@ The last valid word before the window then belongs to the old state, either the
 cut sector or the discarded words, and the first valid word after the window
 begins the new sector. A valid word inside the window can land on either side,
 which shifts the framing by one word. The design needs only about 5 ns before
-the edge and 0 ns after it, and release 2.0 and the three-engine grade about
-7 ns before it (derived in the Tautog-ITD detector specification, section
+the edge and 0 ns after it, and release 2.0 about 7 ns before it (derived in the Tautog-ITD detector specification, section
 Ingest), so these limits hold with margin.
 
 Write-back pass-through
 =======================
 
 wb_out after fab_clk edge k equals wb_in sampled at edge k-1. A value that the
-north neighbour launches at edge j is therefore captured by the south neighbour
-at edge j+2, two fab_clk cycles later. wb_out is 0 after each edge k at which
+north neighbour launches at edge j is therefore sampled by the block at edge
+j+1 and driven on wb_out from edge j+2, and the south neighbour captures it at
+edge j+3. wb_out is 0 after each edge k at which
 fab reset is in effect at k or at k-1. The block never reads the bus.
 
 Resets
@@ -522,12 +546,25 @@ one domain alone does the following.
        drop beat. Later items are sent normally.
      - no resync is needed and no marker is sent
 
+When adc_rst_n falls, words sampled at adc_clk edges before the fall are
+handled as usual. A word sampled at the first adc_clk edge after the fall (the
+second if the synchronizer resolves late) can be framed or discarded, and later
+words are discarded. A sector that such a word would complete is either sent
+whole or cut with its drop beat.
+
+When fab_rst_n falls, llr_valid is 0 from the third rising fab_clk edge after
+the fall (the fourth if the synchronizer resolves late), so a beat is taken at
+the second edge at the latest.
+
 For det reset the synchronized reset is applied through a fab_clk register. The
 det_clk logic is therefore held in reset from the det_clk edge after the second
 fab_clk edge after det_rst_n falls, up to the det_clk edge on the second fab_clk
 edge after it rises, each at most one fab_clk edge later if the synchronizer
 resolves late. cmd_ready comes from a copy of that register, so the block never
-takes a command at an edge at which the det_clk logic is in reset.
+takes a command at an edge at which the det_clk logic is in reset. The port
+loads beats from inside the block at the first two fab_clk edges after
+det_rst_n falls (three if the synchronizer resolves late), and from the third
+only the closing drop beat.
 
 After adc or det reset the FIFO is flushed, and ADC words are dropped at its
 write side until the flush has ended. The sequencer must keep the following
@@ -547,7 +584,8 @@ times, on top of the resync quiet window.
    * - det
      - taken at any edge with cmd_ready high after det_rst_n falls, as in
        Commands at det reset
-     - sampled at least 35 ns after det_rst_n rises (the design needs
+     - sampled at least 35 ns after the later of det_rst_n rising and adc_clk
+       resuming (the design needs
        30.5 ns at worst, and the testbench saw every word from 16.9 ns on
        taken, in release 2.0 and in release 2.1)
 
@@ -614,7 +652,10 @@ does. While either is in effect, cmd_ready is 0, and while fab reset is in
 effect llr_valid is 0 as for fab reset alone. The following holds whichever
 reset is asserted first and whichever is released first. It also holds when
 the second reset comes after the first has ended, but before the closing or
-replacement beat of the first has reached the port.
+replacement beat of the first has reached the port. A fab reset after det reset
+has ended, before the marker of the next resync reaches the port, withdraws a
+beat on offer, the closing drop beat included, and sends no replacement. The
+open sector ends with that marker.
 
 .. list-table::
    :header-rows: 1
@@ -640,7 +681,8 @@ three cases.
 In every case the items inside the block at det reset give no beats, the
 configuration returns to its reset values, the carried offset is 0, and a resync
 taken at the start of det reset is undone if fab reset takes effect before det
-reset ends. After the later release the block sends nothing until the marker of
+reset ends (a fab reset that takes effect at the edge at which det reset ends
+leaves it kept). After the later release the block sends nothing until the marker of
 the next resync, and the first command can be taken at the third fab_clk edge
 after the later release. With both resets in effect from power-on the block
 starts empty in the same way, and the first beat is the marker of the first
@@ -701,8 +743,10 @@ Where requests meet
    * - A command at the last fab_clk edge before fab reset takes effect
      - The configuration takes the reset values, and a resync acts, as in
        Commands and configuration, section Port register.
-   * - A new item and a full token queue
-     - The item is lost, as in Stream order.
+   * - A drop beat, marker or cut that finds 16 runs waiting and cannot join
+       the newest
+     - The item is lost and later items are sent as they would have been, as
+       in Stream order. A detected sector is never lost for want of an entry.
    * - fab reset and a beat on offer
      - The beat is withdrawn and its item is replaced after the reset, as in
        Resets.

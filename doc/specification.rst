@@ -18,16 +18,15 @@ take one sector per 21,000 det_clk cycles, which covers the top zone's 1.75 GS/s
 registers is given in the Tautog-ITD interface specification, and the chip-level
 view in the Tautog-ITD integration notes.
 
-This document describes release 3.1. It has the function of release 2.1, which
-is release 2.0 (run R11) with a register at the command port (see Output stage,
-section Command port), and that register is now part of rtl/. Release 3.0
-saves power with integrated clock gates, which synthesis infers on the enabled
-register banks that load in few cycles (see Power and power grid, section
-Clock gating). The block is laid out again in release 2.1's outline, with the
-same pins and macro places, so that the chip sees the same abstract. Release
-3.1 keeps release 3.0's function, netlist and outline, and adds groups of spare
-cells to the base layout, so that a later fix can be made in the metal layers
-alone (see Floorplan, sections Spare cells and Metal-only ECO).
+This document describes release 3.4. Its RTL is that of release 2.1, which is
+release 2.0 (run R11) with a register at the command port (see Output stage,
+section Command port), with the clock gates of release 3.0 (see Power and power
+grid, section Clock gating) and the token queue of section Output stage. The
+block is laid out in release 2.1's outline, with the same pins and macro
+places, so that the chip sees the same abstract, and its base layout holds
+groups of spare cells (see Floorplan, section Spare cells). A metal-only fix on
+the routed base sends an LLR of -16 as -15 at the port, as in release 3.3 (see
+Floorplan, section Metal-only ECO).
 
 Sizes
 =====
@@ -770,11 +769,11 @@ claims group A if it is free, else group B, and captures the configuration. If
 neither group is free it sends a drop token at once and discards the sector's
 9,216 words.
 
-The framer handles one event per cycle, in this order of priority: a pending
-marker, the start of a flush, a resync, a word. A flush start cuts a filling
-sector (drop token) and sets the framer discarding. A resync cuts a filling
-sector (drop token, then the marker in the next cycle) and otherwise sends the
-marker alone. During a dropped sector it also sends only the marker, because
+The framer handles one event per cycle, in this order of priority: the start
+of a flush, a resync, a word. A flush start cuts a filling sector (drop token)
+and sets the framer discarding. A resync cuts a filling sector with one cut
+token, which stands for the sector's drop beat and the resync's marker, and
+otherwise sends the marker alone. During a dropped sector it also sends only the marker, because
 that sector's drop token went out at its first word. A word that waits in the
 same cycle as a resync belongs to the new sector. A resync taken while a flush
 runs is kept, and the first word after the flush begins the sector.
@@ -853,17 +852,41 @@ These figures are derived from the latencies above. The run record of release
 Output stage
 ============
 
-The output stage keeps the stream-order tokens of the ingest in a queue of
-eight entries. An entry holds a kind and a run count of 1 to 4,095. Consecutive
-drop tokens share one entry and so do consecutive markers, while a sector token
-always takes a new entry and a full run starts a new one. A token that can
-neither join the newest entry nor find a free one is lost, and an assertion
-reports it in simulation. While the decoder holds the output back, at most two
-sectors wait (one per sample group), at most three drop runs lie before, between
-and after them, and each resync adds a marker entry and the drop run after it.
-That is 5 + 2 r entries for r resyncs, so a token can be lost only when more
-than one resync is taken, or more than 4,095 sectors in a row are dropped,
-during one hold.
+The output stage keeps the stream-order tokens of the ingest in a queue of 16
+entries. An entry holds a run, which is a kind (drop, marker or cut) and a
+count of 1 to 4,095, and the number of detected sectors (0 to 3) that come
+before the run in the stream. Detected sectors after the newest run are
+counted in a tail counter of the same width. A sector token adds one to the
+tail counter. A drop, marker or cut token joins the newest run when the kinds
+are equal, the tail counter is 0 and the count is not full, and otherwise
+starts an entry that takes over the tail counter. A token that can do neither
+is lost, and an assertion reports it in simulation. The head item is a sector
+while the head entry counts sectors before its run, or while the queue is empty
+and the tail counter is not 0. A cut gives the reader a drop item and then a
+marker item, and its run counts down after the marker. When the reader takes a
+sector from the tail counter in the cycle in which a token starts an entry, the
+entry takes over the count after the take, and a token that joins the head run
+in the cycle in which its count goes down leaves the count as it was.
+
+A sector token is never lost, because at most three detected sectors can wait:
+one in each sample group and one whose group is freed while its LLRs are still
+written or wait for the reader. A sector frees its group once the engines have
+read its last samples, and an engine one pass ahead of the reader is held at
+the reader's window (section LLR store order), so no later sector can leave its
+group before the reader has begun that one. The sector being read has already
+left the queue.
+
+A run begins at the first waiting token, after each waiting sector and at each
+change of kind, and each marker or cut run holds at least one resync. While r
+resync tokens wait, at most 1 + 3 + 2r runs wait, unless a run fills its count,
+so no token is lost while at most six resyncs wait. A token waits from its
+arrival until the reader takes it, and the reader takes a sector's token as
+soon as it is the head and then waits for the sector's windows. A wait
+therefore includes the detection of the sectors ahead as well as any hold of
+the decoder. Cuts back to back form one run and markers back to back form
+another, so the queue fills only with sequences that change kind often, such
+as resyncs that alternate between cutting a sector and finding none, or a
+dropped sector or an adc reset cut followed by a resync, again and again.
 
 The reader takes the head entry. For a sector it reads the store in sector
 order, window by window, and packs the five words of each window into four
@@ -874,9 +897,9 @@ with an offer toggle, and the fab side answers with a take toggle. A beat counts
 as handed over once it is in the fab beat register, and the handover moves one
 beat per fab_clk cycle.
 
-After fab reset the det side removes the rest of a cut sector from the slot and
-the beat FIFO, and abandons the store reader once its reads in flight have
-returned. After det reset the fab side takes no more beats from the det side.
+After fab reset the det side removes the rest of the sector that the reset cuts
+from the slot and the beat FIFO, and, if reads of that sector remain, abandons
+the store reader once its reads in flight have returned. After det reset the fab side takes no more beats from the det side.
 The close and replacement beats that follow both resets, and cmd_ready, are
 given in the interface specification, section Resets. resync_toggle is cleared
 by det reset and never by fab reset, so a fab reset cannot look like a resync,
