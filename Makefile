@@ -264,8 +264,9 @@ floorplan-picture: $(FLOORPLAN_PICTURE)
 OWN_CHECKS = own-checks views-check extra-runs
 # The whole run writes its figures to runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS = --record
-# SIGNOFF_TARGETS are the sign-offs that make signoff runs side by side, and
-# SIGNOFF_PICTURE the layout picture that it draws.
+# SIGNOFF_TARGETS are the sign-offs that make signoff runs, and SIGNOFF_PICTURE the
+# layout picture that it draws. They run one after the other and each to its end,
+# because two sign-offs side by side need more than the machine's 48 GB.
 SIGNOFF_TARGETS = signoff-base
 SIGNOFF_PICTURE = $(PICTURE)
 
@@ -274,7 +275,7 @@ include eco/function.mk
 include eco/metal_eco.mk
 
 signoff:
-	@$(MAKE) --no-print-directory -j$(words $(SIGNOFF_TARGETS)) $(SIGNOFF_TARGETS)
+	@$(MAKE) --no-print-directory -k $(SIGNOFF_TARGETS)
 
 signoff-base: $(RESULTS_DIR)/6_final.gds $(SIGNOFF_PICTURE) views
 	@echo "make: sign-off"

@@ -115,7 +115,7 @@ metal-eco-signoff: $(METAL_DIR)/6_final.gds $(METAL_DIR)/synth/itd.v metal-eco-v
 	  echo "make: $$failed of the fix's own checks, views check and function checks failed"; [ $$failed -eq 0 ]
 	@exit $$(cat $(METAL_DIR)/signoff.status)
 
-# make signoff signs off the base and the fix side by side, and draws the fix's picture
+# make signoff signs off the base and then the fix, and draws the fix's picture
 ifeq ($(NUM_ENGINES),4)
 SIGNOFF_TARGETS += metal-eco-signoff
 SIGNOFF_PICTURE = $(METAL_DIR)/picture.log
