@@ -24,7 +24,10 @@ release 2.1, and adds clock gates for power. Its clock means, power and views
 are given in section Release 3.0. The command port register is part of the RTL
 from release 3.0 on, in both grades. Release 3.1 adds spare cells to the base
 layout for later metal-only fixes (section Release 3.1), and release 3.2
-places them by a changed rule (section Release 3.2).
+places them by a changed rule (section Release 3.2). Release 3.3 holds the
+port's LLRs to -15 to 15 by a metal-only fix (section Release 3.3). Release 3.4
+mends the output stage's token queue, is laid out again in the same outline,
+and carries the same fix on its new base (section Release 3.4).
 
 Clocks
 ======
@@ -56,11 +59,37 @@ Clocks
      - the tester's shift clock, used only in shift
 
 Paths between det_clk and fab_clk are timed inside the block as single-cycle
-paths of det_clk, with no synchronizer. The timing models assume that the two
-clocks are in phase at the pins. A phase difference that the chip brings adds to
-the difference of the block's two tree means (at most 40 ps) and must stay
-inside the hold margin of those crossings. Between adc_clk and det_clk only the
-FIFO and the reset indications cross, through synchronizers.
+paths of det_clk, with no synchronizer. The timing models have no arc between
+the two clock pins, and the hand-off constraints no uncertainty between the two
+clocks, so your timer cannot see these paths. The block's sign-off assumes the
+two clocks in phase at the pins, and a phase difference that the chip brings
+moves the slack of every crossing path by the same amount. It must stay within
+the worst slack of those paths in the direction that it erodes, which the table
+gives for the released layout of release 3.4 (run R33's sign-off of the fix,
+read by scripts/crossing_slack.tcl from that sign-off's database, parasitics
+and constraints, with its hold uncertainty of 8 ps and its derates included).
+
+.. list-table:: Phase allowed between fab_clk and det_clk at the pins (ps)
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Corner
+     - fab_clk later (det to fab hold, fab to det setup)
+     - fab_clk earlier (fab to det hold, det to fab setup)
+   * - SS
+     - 94.3 (94.3, 200.4)
+     - 47.2 (47.2, 244.7)
+   * - TT
+     - 51.9 (51.9, 424.8)
+     - 28.0 (28.0, 489.1)
+   * - FF
+     - 26.1 (26.1, 548.0)
+     - 14.8 (14.8, 627.5)
+
+The binding paths at FF are the det reset's crossing into its fab_clk register
+(fab_clk later) and a taps register of the command parser into the framer's
+sample register (fab_clk earlier). Between adc_clk and det_clk only the FIFO and
+the reset indications cross, through synchronizers.
 
 Insertion delay
 ---------------
@@ -105,9 +134,7 @@ per domain are given in the Tautog-ITD release notes, section Release 2.1.
 
 The det_clk and fab_clk means at the registers lie 0.5 ps apart at SS (288.3
 and 288.8 ps) and 6.6 ps at FF (174.6 and 181.2 ps), against 0.0 and 6.4 ps in
-release 2.0 (run R11). A phase difference that the chip brings between the two
-clocks at the pins adds to this and must stay inside the crossings' hold
-margin. det_clk's insertion is set by the latest memory clock pin, and its
+release 2.0 (run R11). det_clk's insertion is set by the latest memory clock pin, and its
 registers see the clock at 282.6 to 297.4 ps at SS. The new flops of the
 command port are clocked through one buffer that the ECO adds beside the
 command parser, so the leaf of the nearest configuration registers keeps its
@@ -448,9 +475,7 @@ domain are given in the Tautog-ITD release notes, section Release 3.0.
 
 The det_clk and fab_clk means at the registers lie 8.2 ps
 apart at SS and 1.6 ps at FF, against 0.5 and 6.6 ps in
-release 2.1 (run R14). A phase difference that the chip brings between the two
-clocks at the pins adds to this and must stay inside the crossings' hold
-margin. The gates' clock-to-output at SS is within about 12 ps of the leaf
+release 2.1 (run R14). The gates' clock-to-output at SS is within about 12 ps of the leaf
 buffer they replace, and that difference was budgeted in the insertion of
 every domain. scan_clk had the least headroom, 25.6 ps at 324.4 ps in release
 2.1.
@@ -553,6 +578,36 @@ hand-off constraints, are those that its release build, run R30, wrote from the
 fix's layout. The Tautog-ITD detector specification, sections LLRs and
 Metal-only ECO, gives the rule and the fix, and the release notes, section
 Release 3.3, its figures.
+
+Release 3.4
+===========
+
+Release 3.4 changes the output stage's token queue, which keeps the stream
+items that wait for the LLR port. A resync that cuts a filling sector now takes
+one entry, and cuts back to back share it, so the resyncs that a sequencer
+takes while a sector is detected no longer fill the queue. Detected sectors no
+longer take entries at all and are never lost for want of one, so every sector
+is sent with its own LLRs. The queue holds 16 entries. The rule at the ports,
+no item lost while at most six resyncs wait and fewer than 4,095 sectors in a
+row are dropped, is given in the Tautog-ITD interface specification, section
+Stream order. Beyond it a drop beat or marker can still be lost, with no sign
+at the ports. Nothing else changes at the ports: the handshake, the beats, the
+LLRs and their order are those of release 3.3.
+
+The block is laid out again from synthesis in release 2.1's outline, with the
+same pins, macro places and supply straps, and the LEF is byte for byte the
+committed one, so the abstract that you place does not change. The base holds
+84 spare groups, placed by the rule of release 3.2, and the metal-only fix of
+release 3.3 is made again on it with 33 of their gates, so the port's LLRs lie
+within -15 to 15 as in release 3.3. The three-engine grade has the same token
+queue and no fix.
+
+The hand-off views of release 3.4, and the clock means in the comments of its
+hand-off constraints, are those that its release build, run R33, wrote from the
+fix's layout on the new base. The trees are new: det_clk reaches its registers
+17.1 ps before fab_clk at SS and 17.3 ps at FF (release 3.3: 12.4 and 1.9 ps),
+within the specification's 40 ps, and the phase allowed at the pins is given in
+section Clocks. The release notes, section Release 3.4, give its figures.
 
 Hand-off views
 ==============

@@ -264,8 +264,8 @@ store, the segment statistic and the second iteration keep L_k with its full
 range. In the 5-bit field of an LLR this sets bit 0 when bit 4 is set and bits
 3 to 1 are clear, the only pattern (10000) that changes. Drop beats (llr_data 0)
 and marker beats (llr_data 1) hold no such field, so the rule is applied to
-every beat that the port loads. The three-engine grade keeps the range -16 to
-15 of release 3.2.
+every beat that the port loads. The three-engine grade has no fix and keeps
+the range -16 to 15.
 
 Segment statistic
 -----------------
@@ -1511,11 +1511,12 @@ Metal-only ECO
 --------------
 
 A metal-only fix starts from the final DEF of a release build and changes
-wiring only. Release 3.3 makes the first such fix, the port's LLR range of
-section LLRs, on the final DEF of release 3.2 (run R27, built from b3c7123).
-make rebuilds that DEF from the sources of release 3.2 and compares it with the
-checksum of R27's DEF in eco/base_def.sha256 before the fix is applied, and it
-stops on a difference, because the fix's wiring fits only R27's base layers.
+wiring only. The port's LLR range of section LLRs is such a fix, made first in
+release 3.3 on release 3.2's base and made again in release 3.4 on its new
+base. make rebuilds the base from the sources and compares its final DEF with
+the checksum in eco/base_def.sha256, that of the base on which the fix was
+tried (run R32), before the fix is applied, and it stops on a difference,
+because the fix's wiring fits only that base's layers.
 
 .. list-table:: Layers in a metal-only fix
    :header-rows: 1
@@ -1556,15 +1557,16 @@ specification's limits. The RTL change stands as a patch that make applies to a
 copy, and the equivalence check compares the fixed netlist with the synthesis
 of the patched RTL.
 
-Fix of release 3.3
-~~~~~~~~~~~~~~~~~~
+Fix of the LLR range
+~~~~~~~~~~~~~~~~~~~~
 
 The rule of section LLRs could go on the det_clk slot register of the handover
 (slot_beat, loaded from the beat FIFO) or on the fab_clk beat register of the
 port (beat_data, loaded from the offered beat). Both have load enables and no
-reset. In run R27's sign-off the worst setup slack at SS into bit 5i of the
-eight fields is +334.0 ps at slot_beat and +410.4 ps at beat_data, so the fix
-goes on beat_data. The patched RTL applies the rule to the offered beat in the
+reset. In the base's sign-off of release 3.4 (run R33) the worst setup slack at
+SS into bit 5i of the eight fields is +334.8 ps at slot_beat and +397.0 ps at
+beat_data (run R27, release 3.2's base: +334.0 and +410.4 ps), so the fix goes
+on beat_data. The patched RTL applies the rule to the offered beat in the
 branch that loads it, ahead of the hold term, which is exactly where the gates
 go. Placed anywhere else, the two designs would differ for a held value of
 10000.
@@ -1602,12 +1604,13 @@ joined in pairs. Field 0 takes a fifth gate because during a replacement beat
 loaded, so the term must be held off. A group holds one OAI21 and one AO22, so
 it serves two fields. The eight fields need 13 NORs where four groups hold 12,
 so the fix takes 33 gates from five groups: 32 from the four groups nearest to
-the register, within 42 µm of the gate they drive, and one NOR from a fifth
-group 61 µm away. The inverter of recipe A keeps the old inverter of s0 loaded.
+the register, within 44 µm of the gate they drive, and one NOR from a fifth
+group 63 µm away (run R33). Repair may put buffers on the nets that the fix
+follows, so the script follows each back over them. The inverter of recipe A keeps the old inverter of s0 loaded.
 The fix takes no flop, so the clock trees and the scan chains do not change.
 
 The fix's configuration, signoff/itd_metal_eco.toml, holds the following
-[frozen] table and goals, beside every goal of release 3.2.
+[frozen] table and goals, beside every goal of the base.
 
 .. list-table:: Frozen table and goals of the fix
    :header-rows: 1
@@ -1616,7 +1619,7 @@ The fix's configuration, signoff/itd_metal_eco.toml, holds the following
    * - Setting
      - Value
    * - start
-     - the final DEF of release 3.2, as make rebuilds it
+     - the base's final DEF, as make rebuilds it
    * - keep
      - ports, pins, pin_order, outline, placement, base_layers and clock_tree
    * - cells_added, cells_removed, cells_resized, cells_moved
@@ -1630,7 +1633,7 @@ The net bound was written before the fix's first sign-off run and is not raised
 after it. It holds the 91 nets whose pins the fix changes (33 new nets of the
 spare gates, 41 nets that gain or lose a pin and 17 tie nets that the taken
 spares leave) and 9 for neighbours that the router moves, a tenth of those. The
-trial route on a scratch copy of R27's database moved 4. The fix lists the
+trial routes on scratch copies of R27's and R32's bases each moved 4. The fix lists the
 spares that it takes, one name a line, and gives the list to the own spare
 check as OWN_USED_SPARES. The check counts them as used, fails on a listed
 spare that is still on its tie, and judges its tie, load and isolation items on
