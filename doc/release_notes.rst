@@ -10,6 +10,152 @@ takes the block from synthesis to GDS, views and picture and signs it off. That
 build is the release run, and its record under runs/ holds the reports behind
 the figures given here.
 
+Release 3.4
+===========
+
+Release 3.4 is built from commit 7a31919, run R33. ``make signoff`` on a clean
+clone rebuilt the base, whose final DEF equals the checksum of run R32's trial,
+applied the metal-only fix of the port's LLR range again on it, and ended
+``SIGNOFF PASS itd_metal_eco: 29 passed; not applicable: lock, antenna, levels,
+faults, record``, with no cell added, removed, resized or moved, 95 nets
+rerouted against the bound of 100, and the power goal of at most 97.0 mW met
+(94.33 mW). The base's sign-off ran beside it and was killed by the kernel for
+lack of memory, and ``make signoff-base`` on the same build then ended
+``SIGNOFF PASS itd: 27 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults, record``. The project's own checks fail on one item, on the base and on the
+fix: a repair inverter lies 31.29 um from the nearest spare group against
+21 um (listed in signoff/pending). The check of the hand-off views (0 of 13
+failed), the extra runs and the patched copy's function checks pass.
+``make signoff NUM_ENGINES=3`` on a clean clone of the same commit ends
+``SIGNOFF OPEN itd-e3 (not signed off): 26 passed; open: goals; not applicable:
+lock, frozen, antenna, rebuilt, levels, faults, record`` (run R34), open only on the
+grade's two throughput goals, with its own checks (0 of 9 failed), views check
+and extra runs passing. ``.ci/run`` passed on a clean clone of 580028e with an
+empty HOME in 6 min 7 s, beside R34's sign-off (run R35).
+
+What changed, and why
+---------------------
+
+Token queue. The output stage kept stream items in a queue of eight entries,
+one per detected sector and one per run of drop beats or markers. Two faults
+gave the decoder wrong data with no sign at the ports. First, the reader takes
+a sector's token at once and then waits about 18,600 det_clk cycles for its
+windows, so the items behind it wait as behind a decoder hold; each resync
+that cut a short sector took two entries (a drop and a marker), and four or
+five such resyncs during one detection filled the queue with llr_ready high.
+Second, a lost sector token left that sector in the LLR store as the next pass,
+so every later sector was sent with the LLRs of the one before it. Both were
+seen at both grades. The queue now has 16 entries, a resync that cuts a sector
+sends one cut token that stands for the drop beat and the marker, and cuts,
+drops and markers each join the newest run of their kind. Detected sectors are
+counted inside the entries and in a tail counter, so they take no entry and are
+never lost, and the store's read pass stays in step with the stream. An item
+can still be lost, but only when more than six resyncs wait, in port terms
+(Tautog-ITD interface specification, section Stream order), and a lost drop
+beat or marker leaves every later item as it was. Two new top-level runs,
+resyncs_in_detection and sectors_after_full_queue, fail on release 3.3's RTL
+at both grades and pass on release 3.4's. The output stage's unit bench gains
+six scenarios and a fault, and the ingest bench expects the cut token.
+
+Three-engine command port runs. The three-engine grade's sign-off ran none of
+the command port runs, because command_reset_edges expects a sector that three
+engines drop. Its extra bench now runs command_det_reset, command_window and a
+new case command_reset_edges_e3 that accepts that sector whole or as one drop
+beat. The sign-off judges only the design file's runs as runs, so ``make
+extra-runs`` runs every extra run with tests/run_bench.sh, at both grades in CI
+and for the built grade in ``make signoff``.
+
+Layout. The RTL change needs a new layout, made from synthesis in the same
+outline, with the same pins, macro places and grid, and the LEF is byte for
+byte the committed one. The fix of release 3.3 is made again on the new base
+with the same recipes and 33 spares. The fix script had to step over repair
+buffers on the nets it follows, which the new base has and release 3.2's did
+not (run R32). The committed Liberty models and hand-off constraints are those
+of the new fix.
+
+Documents. The interface specification names release 3.4, and gives the
+write-back latency at the south neighbour (edge j+3), the edges of llr_valid
+after fab reset, of the port's loads after det reset and of the ADC words
+around adc reset, a stopped adc_clk, the det recovery from adc_clk resuming,
+fab reset after det reset, a pace bound for the handshake (at least 0.95 beats
+per fab_clk cycle at four engines, 0.74 at three), and drops the text that
+still gave the three-engine grade no port register. The integration notes give
+the phase allowed between det_clk and fab_clk at the pins per corner, from the
+released layout's crossing slack.
+
+.. list-table:: Release 3.4 against release 3.3
+   :header-rows: 1
+
+   * - Figure
+     - 3.3, run R30
+     - 3.4, run R33 (the fix)
+   * - Cells from synthesis (base RTL)
+     - 81,608
+     - 82,189
+   * - Setup at SS / TT / FF, func
+     - +70.1 / +331.1 / +411.4 ps
+     - +50.9 / +337.7 / +426.7 ps
+   * - Hold at SS / TT / FF, func
+     - +25.1 / +21.1 / +12.7 ps
+     - +26.4 / +23.3 / +13.2 ps
+   * - Own hold at FF (registers, gate enables, memory inputs)
+     - 14.2 / 70.9 / 18.1 ps
+     - 14.2 / 68.5 / 18.2 ps
+   * - Skew at SS, det_clk
+     - 30.7 ps
+     - 41.9 ps
+   * - Insertion at SS, det_clk
+     - 302.9 ps
+     - 322.0 ps
+   * - det_clk and fab_clk means, SS / FF
+     - 12.4 / 1.9 ps apart
+     - 17.1 / 17.3 ps apart
+   * - Power at TT, workload run
+     - 93.47 mW
+     - 94.33 mW
+   * - Static IR drop, VDD / VSS
+     - 0.76 / 0.62%
+     - 1.02 / 0.83%
+   * - Standard-cell area
+     - 14,417 um2
+     - 14,600 um2
+   * - Spare groups, share, reach
+     - 85, 1.56%, 20.71 um
+     - 84, 1.53%, 31.29 um (over 21 um)
+   * - Farthest of the fix's 33 gates
+     - 60.6 um
+     - 62.9 um
+   * - Nets rerouted or new
+     - 95 (bound 100)
+     - 95 (bound 100)
+   * - Mutants caught, over all / control
+     - 93.3 / 95.0%
+     - 96.7 / 95.0%
+   * - Line and branch coverage
+     - 99.6 / 99.3%
+     - 99.6 / 99.4%
+
+Weaknesses
+----------
+
+* The queue can still lose a drop beat or marker with llr_ready high, when a
+  sequencer takes more than six resyncs whose kinds keep changing (a cut, then
+  a resync with no word, and again) while a sector is detected. The mend does
+  not meet "no item lost for any sequence of resyncs": that needs either room
+  for about one bit per resync taken during a detection (some 600 resyncs at
+  the quiet window's pace) or back-pressure on cmd_ready, which the interface
+  rules out (cmd_ready is 1 outside the resets).
+* The spare reach is missed by one repair inverter (31.29 um). The spare stage
+  runs before detailed placement's repair and left out lattice points where
+  that repair later placed a rebuffered chain.
+* make signoff ran the two sign-offs side by side, which needed more than
+  48 GB, and the base's was killed. A later commit runs them one after the
+  other, which changes no built file.
+* The new runs and command_reset_edges_e3 run on the RTL only, since the
+  sign-off's gate-level check takes the design file's twelve runs.
+* One of the fix's gates lies 62.9 um from the gate it drives.
+* The release bars and the seeded DRC draws were not run on release 3.4.
+
 Release 3.3
 ===========
 
@@ -1220,8 +1366,9 @@ settings, and ``make signoff NUM_ENGINES=3`` signs it off as the variant itd-e3
 through the define ITD_ENGINES=3 (design_e3.json). Its views are built but not
 committed, its pins are placed anew, and it has no power goal. At three engines
 synthesis also takes the enables of the beat FIFO storage and the LLR writer
-queues, 486 gates in all. The command port runs are judged at four engines
-only, because their expected beats follow four engines' pace.
+queues, 486 gates in all. Its extra bench runs the command port runs with
+command_reset_edges_e3 in place of command_reset_edges, whose expected beats
+follow four engines' pace, and the two token queue runs of release 3.4.
 
 Three engines cannot meet the throughput goals. At one sample per engine per
 cycle they need at least 2 x 36,864 / 3 = 24,576 cycles per sector, and they
@@ -1236,6 +1383,12 @@ signoff/pending narrowed to itd-e3.
      - Setup at SS, hold at FF
      - Power at TT
      - Cells from synthesis
+   * - 3.4, R34, 7a31919
+     - ``SIGNOFF OPEN itd-e3``, 26 passed, open only on the two throughput
+       goals; own checks 0 of 9 failed; views check passed; extra runs 5 of 5
+     - +39.1 ps, +13.3 ps
+     - 84.71 mW
+     - 64,877
    * - 3.2, R28, b3c7123
      - ``SIGNOFF OPEN itd-e3``, 26 passed, open only on the two throughput
        goals; own checks 1 of 9 failed (clock depth of a gated register);

@@ -334,3 +334,47 @@ without fill and taps.
      - n/a
      - n/a
      - n/a
+   * - R32
+     - f22d13d, clean clone, ``make final gds``, then the fix's stages
+     - token queue layout and fix trial: 84 spare groups, the fix script
+       stopped on repair buffers until it stepped over them, then 33 spares
+       and 95 nets rerouted or new; both grades' flows
+     - +42.3 (flow)
+     - 0
+     - +14.2 (flow, FF)
+     - 0
+     - 0
+     - 14,600 (R33's sign-off of the same DEF)
+   * - R33
+     - 7a31919, clean clone, ``make signoff``
+     - release build of 3.4: itd_metal_eco passed (29); the base's sign-off
+       was killed for lack of memory and passed (27) with ``make
+       signoff-base``; own checks failed on the spare reach (31.29 um) on base
+       and fix, views 0 of 13 failed, extra runs 5 of 5
+     - +50.9 (sign-off)
+     - 0
+     - +13.2 (sign-off, FF)
+     - 0
+     - 0
+     - 14,600
+   * - R34
+     - 7a31919, clean clone, ``make signoff NUM_ENGINES=3``
+     - three-engine grade of 3.4: SIGNOFF OPEN itd-e3 (26 passed, only the two
+       throughput goals open), own checks 0 of 9 failed (gated depth 6 against
+       6, spare reach 20.55 um), views 0 failed, extra runs 5 of 5
+     - +39.1 (sign-off)
+     - 0
+     - +13.3 (sign-off, FF)
+     - 0
+     - 0
+     - 11,484
+   * - R35
+     - 580028e, clean clone, ``.ci/run``
+     - CI with the three-engine grade's function lane and the extra runs:
+       passed in 6 min 7 s beside R34's sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -5,38 +5,38 @@ itd,bench_dropped_sectors,0
 itd,bench_latency_cycles,18935
 itd,bench_line_rate_sector_cycles,21066
 itd,bench_sector_cycles,18608
-itd,cell_area_um2,14417.2
+itd,cell_area_um2,14600
 itd,core_area_um2,86294.9
 itd,die_area_um2,87568.6
 itd,excepted_endpoints,68
 itd,exceptions,14
-itd,hold_slack_ns,0.012683
+itd,hold_slack_ns,0.013225
 itd,max_delays_ns,1
 itd,period_ns,1
-itd,power_mw,93.4676
-itd,setup_slack_ns,0.070077
-itd,synth_cells,81608
-itd,timed_endpoints,92228
-itd,wire_length_um,826652
+itd,power_mw,94.3251
+itd,setup_slack_ns,0.050938
+itd,synth_cells,82179
+itd,timed_endpoints,92824
+itd,wire_length_um,886788
 itd-e3,bench_det_recovery_command_ps,5700
 itd-e3,bench_det_recovery_word_ps,16892
 itd-e3,bench_dropped_sectors,1
 itd-e3,bench_latency_cycles,26032
 itd-e3,bench_line_rate_sector_cycles,31600
 itd-e3,bench_sector_cycles,24704
-itd-e3,cell_area_um2,11368
+itd-e3,cell_area_um2,11483.7
 itd-e3,core_area_um2,81293.4
 itd-e3,die_area_um2,82529.8
 itd-e3,excepted_endpoints,68
 itd-e3,exceptions,14
-itd-e3,hold_slack_ns,0.013736
+itd-e3,hold_slack_ns,0.013321
 itd-e3,max_delays_ns,1
 itd-e3,period_ns,1
-itd-e3,power_mw,84.1961
-itd-e3,setup_slack_ns,0.055519
-itd-e3,synth_cells,63927
-itd-e3,timed_endpoints,73708
-itd-e3,wire_length_um,681267
+itd-e3,power_mw,84.7121
+itd-e3,setup_slack_ns,0.039066
+itd-e3,synth_cells,64877
+itd-e3,timed_endpoints,74304
+itd-e3,wire_length_um,683087
 itd_eco,bench_det_recovery_command_ps,5700
 itd_eco,bench_det_recovery_word_ps,16932
 itd_eco,bench_dropped_sectors,0
@@ -62,16 +62,16 @@ itd_metal_eco,bench_dropped_sectors,0
 itd_metal_eco,bench_latency_cycles,18935
 itd_metal_eco,bench_line_rate_sector_cycles,21066
 itd_metal_eco,bench_sector_cycles,18608
-itd_metal_eco,cell_area_um2,14417.2
+itd_metal_eco,cell_area_um2,14600
 itd_metal_eco,core_area_um2,86294.9
 itd_metal_eco,die_area_um2,87568.6
 itd_metal_eco,excepted_endpoints,68
 itd_metal_eco,exceptions,14
-itd_metal_eco,hold_slack_ns,0.012683
+itd_metal_eco,hold_slack_ns,0.013225
 itd_metal_eco,max_delays_ns,1
 itd_metal_eco,period_ns,1
-itd_metal_eco,power_mw,93.4739
-itd_metal_eco,setup_slack_ns,0.070077
-itd_metal_eco,synth_cells,81627
-itd_metal_eco,timed_endpoints,92228
-itd_metal_eco,wire_length_um,828161
+itd_metal_eco,power_mw,94.3309
+itd_metal_eco,setup_slack_ns,0.050938
+itd_metal_eco,synth_cells,82254
+itd_metal_eco,timed_endpoints,92824
+itd_metal_eco,wire_length_um,888342
