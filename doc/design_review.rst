@@ -857,8 +857,9 @@ framing order keeps the beats in the order of the events.
        which would skip the next sector's pass.
      - The reader is abandoned only if reads of the cut sector remain, as the
        RTL does.
-     - the top-level run token_queue (fab reset at the last beats) and the
-       output_stage unit bench
+     - the output_stage unit bench, fab reset with a sector's last beat still
+       in the beat FIFO and another sector behind it, whose store model moves
+       its pass on each abandon
    * - TQ-8
      - minor
      - "A detected sector is never lost" conflicts with det reset, which
