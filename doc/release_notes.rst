@@ -154,7 +154,10 @@ Weaknesses
 * The new runs and command_reset_edges_e3 run on the RTL only, since the
   sign-off's gate-level check takes the design file's twelve runs.
 * One of the fix's gates lies 62.9 um from the gate it drives.
-* The release bars and the seeded DRC draws were not run on release 3.4.
+* The release bars ran for the fix alone (``SIGNOFF PASS itd_metal_eco: 30
+  passed``, record 21 of 21), and one seeded DRC draw (seed 11) beside the
+  default: no judged violation, 13 stock classes, all among release 3.3's 14.
+  The base's bars and the seed-12 draw were not run.
 
 Release 3.3
 ===========

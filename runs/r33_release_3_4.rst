@@ -160,9 +160,21 @@ The base's mutant draw caught 28 of 30 (90.0% by the design's own bench alone)
 and 19 of 20, with survivors 26, 29 and 96, the changes that the unit benches
 catch (Tautog-ITD verification plan, section Results).
 
-Not run
--------
+Release bars and a second DRC draw
+----------------------------------
 
-The release bars (``--release``) and the seeded DRC draws were not run on
-R33's build. The sign-off's own DRC draw judged 0 violations and counted
-85,992 stock markers on the fix's GDS.
+On R33's build, after R34 had ended, ``signoff run signoff/itd_metal_eco.toml
+--release`` took 34 min 5 s, and a DRC draw with ``--only drc --seed 11`` ran
+beside it for 16 min 41 s:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS itd_metal_eco: 30 passed; not applicable: lock, antenna, levels, faults
+   note: 86331 markers lie in 13 rules that stock blocks break too, and are not judged
+
+Neither draw judged a violation. The default draw's 85,992 stock markers lie in
+12 rules and the seed-11 draw's 86,331 in the same 12 and V1.S.4 (4 markers).
+All 13 are among the 14 stock classes of run R30's three draws, and GATE.S.1,
+the 14th, came in neither. The seed-12 draw and the release bars of the base
+(signoff/itd.toml) were not run.
