@@ -26,3 +26,7 @@ clone was removed while its sign-off processes still ran. The second attempt,
 in a new clone at the same path, failed its two function lanes in 2 and 3 s,
 because those processes emptied the same sign-off folder. Neither attempt
 counts, and R35, in a clone at another path, is the third.
+
+``.ci/run`` on a clean clone of b32618e, the head after the release records,
+with an empty HOME and nothing else running, passed in 4 min 54 s (its ci
+step 293 s).
