@@ -42,8 +42,8 @@ Apply with patch -p1 to a copy of the sources.
              self.samples[name] = source.sector().samples
          self.results = {}
          self.expected = []
-@@ -994,9 +1000,57 @@
- sector's LLRs.
+@@ -1035,10 +1041,57 @@
+ A carries.
  """
  
 +
@@ -95,9 +95,9 @@ Apply with patch -p1 to a copy of the sources.
 +
  SCENARIOS = (workload, detector_period, one_iteration, iteration_switch, config_midstream,
               backpressure, reset_adc, reset_det, reset_fab, resync_limits, token_queue,
--             reset_overlap, resyncs_in_detection, sectors_after_full_queue)
-+             reset_overlap, resyncs_in_detection, sectors_after_full_queue,
-+             llr_range)
+              reset_overlap, resyncs_in_detection, sectors_after_full_queue,
+-             resync_pairs_in_detection)
++             resync_pairs_in_detection, llr_range)
  
  
  def write_words(path, values, digits, count):

@@ -994,9 +994,51 @@ between them. Every beat of C and of these two sectors must carry its own
 sector's LLRs.
 """
 
+
+def resync_pairs_in_detection(library):
+    run = Scenario(library, "resync_pairs_in_detection",
+                   "Pairs of resyncs while the first sector is detected", 250)
+    run.ready(READY_HIGH)
+    run.start()
+    run.send("A")
+
+    # Stop at 83 pairs, the most that the bench's plans of 256 steps hold, since
+    # each pair takes three steps of the expected stream.
+    pairs = 83
+
+    # pairs of a cut short sector and a lone marker, each resync at the quiet limits
+    cut_words = [1 + (5 * count) % 13 for count in range(pairs)]
+    for words in cut_words:
+        run.send("E", 0, words)
+        run.hold(after_ps=0, resyncs=2)
+    run.send("B")
+    for _ in range(2 * pairs):
+        run.resync(0)
+
+    run.sector("A")
+    for count, words in enumerate(cut_words):
+        unit = "word" if words == 1 else "words"
+        run.drop(f"short sector {count + 1} of {words} {unit} cut by a resync")
+        run.marker()
+        run.marker()
+    run.sector("B")
+    return run, f"""
+llr_ready is high from power-on. A is detected with two iterations, and every
+later item waits in the token queue until A's last beat. Right after A's last
+word come {pairs} pairs of resyncs. In each pair a short sector of 1 to 13 words
+claims the free group and is cut by the first resync, and the second resync
+follows with no word between them. adc_valid is low for the quiet times at
+their limits, 20 ns before and 10 ns after the accepting fab_clk edge, so all
+{2 * pairs} resyncs are taken within about {pairs * 50 / 1000:.0f} us, long before A's last beat at three
+and at four engines. Each pair gives a drop beat and two markers, which must
+follow A in order. B is sent whole after the last pair and uses the offset that
+A carries.
+"""
+
 SCENARIOS = (workload, detector_period, one_iteration, iteration_switch, config_midstream,
              backpressure, reset_adc, reset_det, reset_fab, resync_limits, token_queue,
-             reset_overlap, resyncs_in_detection, sectors_after_full_queue)
+             reset_overlap, resyncs_in_detection, sectors_after_full_queue,
+             resync_pairs_in_detection)
 
 
 def write_words(path, values, digits, count):
