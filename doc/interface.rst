@@ -433,41 +433,40 @@ but the closing drop beat, if one is due, until the marker of the next resync.
 Each gap that det reset leaves is thus followed by a marker. After power-on the
 first beat is the marker of the first resync.
 
-The output stage keeps the items that its reader has not yet taken in a queue
-of 16 entries. The reader takes a detected sector as soon as it reaches it and
-then waits for the sector's windows, so the items behind a sector wait for its
-detection as they would for a decoder that holds llr_ready low. A drop beat or
-a marker leaves the queue when the reader takes it, at most eight beats before
-it is offered at the port (the beat FIFO, the handover slot and the port
-register).
+The output stage keeps the items that its reader has not yet taken in a queue.
+The reader takes a detected sector as soon as it reaches it and then waits for
+the sector's windows, so the items behind a sector wait for its detection as
+they would for a decoder that holds llr_ready low. A drop beat or a marker
+leaves the queue when the reader takes it, at most eight beats before it is
+offered at the port (the beat FIFO, the handover slot and the port register).
 
-An entry holds a run of up to 4,095 items of one form, and up to three detected
-sectors that come before the run. The forms are a dropped sector (its drop beat,
-also for a sector cut by adc reset), a marker, and a cut, which is a sector cut
-by a resync. A cut stands for two items, the sector's drop beat and the
-resync's marker, and resets treat them as two. An item joins the newest run if
-it has the same form, no detected sector has come since that run began, and
-the run is not full. A detected sector after the newest run is counted apart
-and takes no entry.
+The queue keeps the items in runs of one form. The forms are a detected sector,
+a dropped sector (its drop beat, also for a sector cut by adc reset), a marker,
+and a cut, which is a sector cut by a resync. A cut stands for two items, the
+sector's drop beat and the resync's marker, and resets treat them as two. An
+item joins the newest run if it has the same form and the run is not full, and
+otherwise starts a run. The 16 oldest runs hold up to 4,095 items each, and the
+runs behind them, which wait in the token memory (see the Tautog-ITD detector
+specification, section Output stage), up to 16. An item is lost only when it
+would start a run while at least 2,327 runs wait. Its beats are then missing from the stream,
+with no sign at the ports, and every other item is sent as it would have been.
 
-A detected sector is never lost for want of an entry. A drop beat, marker or
-cut is lost when it can neither join the newest run nor start an entry, which
-happens only while 16 runs wait. Its beats are then missing from the stream,
-with no sign at the ports, and every other item is sent as it would have been,
-with the LLRs of its own sector.
+Runs start at most once per 15 ns on average. A cut or a drop needs a valid
+word between two resyncs, which the quiet window keeps more than 30 ns apart,
+and each run of markers between two such runs adds one run. A run of 16
+markers of resyncs that find no sector takes at least 32 ns. With llr_ready held
+high, an item waits at most until the sectors ahead of it have been sent. That
+is one detection after the last of them is whole at four engines (18.8 us), and
+two detections less the fill of a sector at three engines (28.8 us), so at most
+1,922 runs wait and no item is lost, whatever the resyncs and resets.
 
-A run begins at the first waiting item, after each waiting sector and at each
-change of form, and every run of markers or cuts holds at least one resync. At
-most three sectors wait (see the Tautog-ITD detector specification, section
-Output stage), so while r resyncs wait, at most 4 + 2r runs do. At the ports
-this gives a rule that holds whether the items wait for the decoder or for
-detection: no item is lost while at most six resyncs wait, a resync waiting
-from the fab_clk edge that takes it until its marker beat is offered, and while
-fewer than 4,095 sectors in a row are dropped. Beyond that rule an item can be
-lost, and verification then accepts a missing drop or marker beat. Resyncs that
-all cut sectors form one run, and so do resyncs that find no sector, so many
-more than six can wait without a loss. With no resync, drop beats are lost only
-after about 1.1 s of sectors dropped in a row at line rate.
+When the decoder holds llr_ready low, each wait grows by at most the time for
+which it holds a beat back. An item can then be lost only if more than 2,327
+runs wait, which needs the oldest waiting item to have waited for more than
+34.9 us. No item is therefore lost as long as, in every 35 us, llr_ready is low
+while llr_valid is high for less than 6 us in total at three engines, or 16 us
+at four. Beyond that rule an item can be lost, and verification then accepts a
+missing drop or marker beat.
 
 Resynchronisation
 =================

@@ -15,7 +15,7 @@ Apply with patch -p1 to a copy of the sources.
 
 --- a/tests/unit/output_stage/output_stage_tb.sv
 +++ b/tests/unit/output_stage/output_stage_tb.sv
-@@ -103,9 +103,38 @@
+@@ -134,9 +134,38 @@
      errors = errors + 1;
    endtask
  
@@ -54,7 +54,7 @@ Apply with patch -p1 to a copy of the sources.
      mix = (64'(pass + 1) * 64'h9E3779B97F4A7C15) ^ (64'(window) * 64'hC2B2AE3D27D4EB4F)
          ^ (64'(word + 1) * 64'h165667B19E3779F9);
      mix = mix ^ (mix >> 31);
-@@ -140,6 +169,24 @@
+@@ -171,6 +200,24 @@
    int    beat_index;
    int    beats_taken;
  
@@ -79,7 +79,7 @@ Apply with patch -p1 to a copy of the sources.
    function automatic item_t make_item(int kind, int pass);
      item_t item;
      item.kind = kind;
-@@ -312,11 +359,18 @@
+@@ -499,11 +546,18 @@
        want_data = sector_beat(item.pass, item.first + beat_index);
        want_last = (item.first + beat_index == BEATS - 1);
        want_drop = 1'b0;
@@ -98,7 +98,7 @@ Apply with patch -p1 to a copy of the sources.
      if (data !== want_data || last !== want_last || drop !== want_drop) begin
        fail($sformatf("beat %0d of item kind %0d pass %0d: got %h last %0d drop %0d, want %h last %0d drop %0d",
                       item.first + beat_index, item.kind, item.pass, data, last, drop, want_data, want_last, want_drop));
-@@ -540,6 +594,15 @@
+@@ -727,6 +781,15 @@
               on_fab_edge ? "on" : "between", $time);
    endtask
  
@@ -114,7 +114,7 @@ Apply with patch -p1 to a copy of the sources.
    task automatic wait_drained(input string phase);
      int guard;
      guard = 0;
-@@ -689,6 +752,7 @@
+@@ -960,6 +1023,7 @@
      errors = 0;
      fault = "";
      scenario = "";
@@ -122,7 +122,7 @@ Apply with patch -p1 to a copy of the sources.
      void'($value$plusargs("fault=%s", fault));
      void'($value$plusargs("scenario=%s", scenario));
      if ($value$plusargs("seed=%d", seed)) begin
-@@ -1051,6 +1115,63 @@
+@@ -1482,6 +1546,63 @@
      det_reset(8, '{SECTOR}, 1'b1);
      wait_drained("det reset on an edge");
  
@@ -188,12 +188,12 @@ Apply with patch -p1 to a copy of the sources.
      $display("fab reset reactions: %0d replacements, %0d cut in the slot, %0d cut from the FIFO, %0d cut at the reader",
 --- a/tests/unit/output_stage/run.sh
 +++ b/tests/unit/output_stage/run.sh
-@@ -21,7 +21,7 @@
- # run the stream, reset and command scenarios
- echo "running the stream, reset and command scenarios"
- if "$build/obj/output_stage_tb" +seed=1 > "$build/scenarios.log" 2>&1 && grep -q "^BENCH PASS" "$build/scenarios.log" && ! grep -qE "BENCH FAIL|%Error|^ERROR" "$build/scenarios.log"; then
--  grep -E "done at|rate:|commands:|reactions:|entries|merges" "$build/scenarios.log"
-+  grep -E "done at|rate:|commands:|reactions:|entries|merges|port:" "$build/scenarios.log"
-   echo "pass: scenarios"
- else
-   tail -n 5 "$build/scenarios.log"
+@@ -27,7 +27,7 @@
+   fi
+   echo "running the stream, reset and command scenarios, token memory timing $timing"
+   if "$build/obj/output_stage_tb" +seed=1 +memory_timing=$timing > "$log" 2>&1 && grep -q "^BENCH PASS" "$log" && ! grep -qE "BENCH FAIL|%Error|^ERROR" "$log"; then
+-    grep -E "done at|rate:|commands:|reactions:|entries|merges|^token |spill again:" "$log"
++    grep -E "done at|rate:|commands:|reactions:|entries|merges|^token |spill again:|port:" "$log"
+     echo "pass: scenarios, $timing timing"
+   else
+     grep -m 3 -E "%Error|^ERROR" "$log"

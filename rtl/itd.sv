@@ -174,6 +174,19 @@ module itd
   logic [34:0] store_rd_data;
   logic        store_rd_abandon;
 
+  // token memory
+  logic        token_write_valid;
+  logic        token_write_ready;
+  logic [1:0]  token_write_bank;
+  logic [6:0]  token_write_row;
+  logic [35:0] token_write_data;
+  logic        token_read_valid;
+  logic        token_read_ready;
+  logic [1:0]  token_read_bank;
+  logic [6:0]  token_read_row;
+  logic        token_data_valid;
+  logic [35:0] token_data;
+
   ingest u_ingest (
     .adc_clk(adc_clk_root),
     .adc_rst(adc_rst),
@@ -306,7 +319,18 @@ module itd
     .rd_word(store_rd_word),
     .rd_data_valid(store_rd_data_valid),
     .rd_data(store_rd_data),
-    .rd_abandon(store_rd_abandon)
+    .rd_abandon(store_rd_abandon),
+    .token_write_valid(token_write_valid),
+    .token_write_ready(token_write_ready),
+    .token_write_bank(token_write_bank),
+    .token_write_row(token_write_row),
+    .token_write_data(token_write_data),
+    .token_read_valid(token_read_valid),
+    .token_read_ready(token_read_ready),
+    .token_read_bank(token_read_bank),
+    .token_read_row(token_read_row),
+    .token_data_valid(token_data_valid),
+    .token_data(token_data)
   );
 
   output_stage u_output_stage (
@@ -324,6 +348,17 @@ module itd
     .rd_data_valid(store_rd_data_valid),
     .rd_data(store_rd_data),
     .rd_abandon(store_rd_abandon),
+    .token_write_valid(token_write_valid),
+    .token_write_ready(token_write_ready),
+    .token_write_bank(token_write_bank),
+    .token_write_row(token_write_row),
+    .token_write_data(token_write_data),
+    .token_read_valid(token_read_valid),
+    .token_read_ready(token_read_ready),
+    .token_read_bank(token_read_bank),
+    .token_read_row(token_read_row),
+    .token_data_valid(token_data_valid),
+    .token_data(token_data),
     .cmd_data(cmd_data),
     .cmd_valid(cmd_valid),
     .cmd_ready(cmd_ready),

@@ -9,6 +9,9 @@ package itd_pkg;
   localparam int ADC_WORDS = 9216;
   localparam int BEATS = 4608;
 
+  // token memory: the rows of each LLR bank above a sector's 1,920
+  localparam int TOKEN_MEMORY_ROWS = 128;
+
   // one window of work for a trellis engine
   typedef struct packed {
     logic [10:0]       window;

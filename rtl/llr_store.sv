@@ -21,7 +21,19 @@ module llr_store
   input  logic [2:0]  rd_word,
   output logic        rd_data_valid,
   output logic [34:0] rd_data,
-  input  logic        rd_abandon
+  input  logic        rd_abandon,
+
+  input  logic        token_write_valid,
+  output logic        token_write_ready,
+  input  logic [1:0]  token_write_bank,
+  input  logic [6:0]  token_write_row,
+  input  logic [35:0] token_write_data,
+  input  logic        token_read_valid,
+  output logic        token_read_ready,
+  input  logic [1:0]  token_read_bank,
+  input  logic [6:0]  token_read_row,
+  output logic        token_data_valid,
+  output logic [35:0] token_data
 );
 
   localparam int OWNER_BITS = $clog2(NUM_ENGINES);
@@ -209,6 +221,52 @@ module llr_store
     end
   end
 
+  // hold each token memory access until its bank is free
+  logic        token_write_pending;
+  logic [1:0]  token_write_pending_bank;
+  logic [6:0]  token_write_pending_row;
+  logic [35:0] token_write_pending_data;
+  logic        token_read_pending;
+  logic [1:0]  token_read_pending_bank;
+  logic [6:0]  token_read_pending_row;
+  logic        token_write_grant;
+  logic        token_read_grant;
+  logic [2:0]  bank_token_write;
+  logic [2:0]  bank_token_read;
+
+  assign token_write_ready = !token_write_pending;
+  assign token_read_ready = !token_read_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      token_write_pending <= 1'b0;
+      token_read_pending <= 1'b0;
+    end else begin
+      if (token_write_valid && token_write_ready) begin
+        token_write_pending <= 1'b1;
+      end else if (token_write_grant) begin
+        token_write_pending <= 1'b0;
+      end
+      if (token_read_valid && token_read_ready) begin
+        token_read_pending <= 1'b1;
+      end else if (token_read_grant) begin
+        token_read_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (token_write_valid && token_write_ready) begin
+      token_write_pending_bank <= token_write_bank;
+      token_write_pending_row <= token_write_row;
+      token_write_pending_data <= token_write_data;
+    end
+    if (token_read_valid && token_read_ready) begin
+      token_read_pending_bank <= token_read_bank;
+      token_read_pending_row <= token_read_row;
+    end
+  end
+
   // arbitrate the banks
   logic [2:0]                  bank_read;
   logic [2:0][NUM_ENGINES-1:0] bank_write;
@@ -218,6 +276,14 @@ module llr_store
   ) u_bank_arbiter (
     .read_request(read_request),
     .read_bank(read_request_bank),
+    .token_write_request(token_write_pending),
+    .token_write_bank(token_write_pending_bank),
+    .token_read_request(token_read_pending),
+    .token_read_bank(token_read_pending_bank),
+    .token_write_grant(token_write_grant),
+    .token_read_grant(token_read_grant),
+    .bank_token_write(bank_token_write),
+    .bank_token_read(bank_token_read),
     .write_request(write_request),
     .write_bank(write_bank),
     .write_grant(write_grant),
@@ -226,21 +292,32 @@ module llr_store
   );
 
   // select address and data for each bank
+  // Token words lie in the rows above a sector's LLRs, 1,920 to 2,047.
   logic [2:0][10:0] bank_address_next;
-  logic [2:0][34:0] bank_data_next;
+  logic [2:0][35:0] bank_data_next;
   logic [2:0]       bank_writes;
+  logic [2:0]       bank_accesses;
 
   always_comb begin
     for (int bank = 0; bank < 3; bank++) begin
       bank_address_next[bank] = bank_read[bank] ? read_request_address : '0;
       bank_data_next[bank] = '0;
       bank_writes[bank] = |bank_write[bank];
+      if (bank_token_write[bank]) begin
+        bank_address_next[bank] = {4'b1111, token_write_pending_row};
+        bank_data_next[bank] = token_write_pending_data;
+        bank_writes[bank] = 1'b1;
+      end
+      if (bank_token_read[bank]) begin
+        bank_address_next[bank] = {4'b1111, token_read_pending_row};
+      end
       for (int engine = 0; engine < NUM_ENGINES; engine++) begin
         if (bank_write[bank][engine]) begin
           bank_address_next[bank] = bank_address_next[bank] | write_address[engine];
-          bank_data_next[bank] = bank_data_next[bank] | write_data[engine];
+          bank_data_next[bank] = bank_data_next[bank] | 36'(write_data[engine]);
         end
       end
+      bank_accesses[bank] = bank_read[bank] || bank_token_read[bank] || bank_writes[bank];
     end
   end
 
@@ -256,18 +333,18 @@ module llr_store
       bank_enable <= '0;
       bank_write_enable <= '0;
     end else begin
-      bank_enable <= bank_read | bank_writes;
+      bank_enable <= bank_accesses;
       bank_write_enable <= bank_writes;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 3; bank++) begin
-      if (bank_read[bank] || bank_writes[bank]) begin
+      if (bank_accesses[bank]) begin
         bank_address[bank] <= bank_address_next[bank];
       end
       if (bank_writes[bank]) begin
-        bank_write_data[bank] <= {4'b0000, bank_data_next[bank]};
+        bank_write_data[bank] <= {3'b000, bank_data_next[bank]};
       end
     end
   end
@@ -325,6 +402,36 @@ module llr_store
         2'd0: rd_data <= bank_read_data[0][34:0];
         2'd1: rd_data <= bank_read_data[1][34:0];
         default: rd_data <= bank_read_data[2][34:0];
+      endcase
+    end
+  end
+
+  // follow each token read to its data
+  logic       token_issued;
+  logic [1:0] token_issued_bank;
+  logic       token_in_macro;
+  logic [1:0] token_in_macro_bank;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      token_issued <= 1'b0;
+      token_in_macro <= 1'b0;
+      token_data_valid <= 1'b0;
+    end else begin
+      token_issued <= token_read_grant;
+      token_in_macro <= token_issued;
+      token_data_valid <= token_in_macro;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    token_issued_bank <= token_read_pending_bank;
+    token_in_macro_bank <= token_issued_bank;
+    if (token_in_macro) begin
+      case (token_in_macro_bank)
+        2'd0: token_data <= bank_read_data[0][35:0];
+        2'd1: token_data <= bank_read_data[1][35:0];
+        default: token_data <= bank_read_data[2][35:0];
       endcase
     end
   end

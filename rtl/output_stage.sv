@@ -18,6 +18,18 @@ module output_stage (
   input  logic [34:0] rd_data,
   output logic        rd_abandon,
 
+  output logic        token_write_valid,
+  input  logic        token_write_ready,
+  output logic [1:0]  token_write_bank,
+  output logic [6:0]  token_write_row,
+  output logic [35:0] token_write_data,
+  output logic        token_read_valid,
+  input  logic        token_read_ready,
+  output logic [1:0]  token_read_bank,
+  output logic [6:0]  token_read_row,
+  input  logic        token_data_valid,
+  input  logic [35:0] token_data,
+
   input  logic [31:0] cmd_data,
   input  logic        cmd_valid,
   output logic        cmd_ready,
@@ -48,7 +60,18 @@ module output_stage (
     .token_kind(token_kind),
     .head_valid(head_valid),
     .head_kind(head_kind),
-    .consume(consume)
+    .consume(consume),
+    .memory_write_valid(token_write_valid),
+    .memory_write_ready(token_write_ready),
+    .memory_write_bank(token_write_bank),
+    .memory_write_row(token_write_row),
+    .memory_write_data(token_write_data),
+    .memory_read_valid(token_read_valid),
+    .memory_read_ready(token_read_ready),
+    .memory_read_bank(token_read_bank),
+    .memory_read_row(token_read_row),
+    .memory_data_valid(token_data_valid),
+    .memory_data(token_data)
   );
 
   // read the store and make beats

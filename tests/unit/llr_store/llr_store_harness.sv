@@ -27,6 +27,17 @@ module llr_store_harness #(
   logic        rd_data_valid;
   logic [34:0] rd_data;
   logic        rd_abandon;
+  logic        token_write_valid;
+  logic        token_write_ready;
+  logic [1:0]  token_write_bank;
+  logic [6:0]  token_write_row;
+  logic [35:0] token_write_data;
+  logic        token_read_valid;
+  logic        token_read_ready;
+  logic [1:0]  token_read_bank;
+  logic [6:0]  token_read_row;
+  logic        token_data_valid;
+  logic [35:0] token_data;
 
   llr_store #(
     .NUM_ENGINES(NUM_ENGINES)
@@ -45,7 +56,18 @@ module llr_store_harness #(
     .rd_word(rd_word),
     .rd_data_valid(rd_data_valid),
     .rd_data(rd_data),
-    .rd_abandon(rd_abandon)
+    .rd_abandon(rd_abandon),
+    .token_write_valid(token_write_valid),
+    .token_write_ready(token_write_ready),
+    .token_write_bank(token_write_bank),
+    .token_write_row(token_write_row),
+    .token_write_data(token_write_data),
+    .token_read_valid(token_read_valid),
+    .token_read_ready(token_read_ready),
+    .token_read_bank(token_read_bank),
+    .token_read_row(token_read_row),
+    .token_data_valid(token_data_valid),
+    .token_data(token_data)
   );
 
   // deliberate faults, shown once each on the N = 4 harness
@@ -360,12 +382,174 @@ module llr_store_harness #(
     end
   end
 
+  // token words: a ring of 384 words in rows 1,920 to 2,047, word n in bank n mod 3
+  // and row n / 3, written and read back in order while the reader and engines run
+  localparam int TOKEN_WORDS = 384;
+
+  function automatic logic [35:0] token_value(longint number);
+    logic [63:0] mix;
+    mix = (64'(number) + 64'(NUM_ENGINES) * 64'h1000_0000) * 64'hD6E8FEB86659FD93;
+    mix = mix ^ (mix >> 32);
+    mix = mix * 64'h9E3779B97F4A7C15;
+    mix = mix ^ (mix >> 29);
+    return mix[35:0];
+  endfunction
+
+  longint tokens_written;
+  longint tokens_read;
+  logic   token_writer_done;
+
+  // write token words in ring order with random gaps, never over an unread word
+  initial begin
+    token_write_valid = 1'b0;
+    token_write_bank = '0;
+    token_write_row = '0;
+    token_write_data = '0;
+    tokens_written = 0;
+    token_writer_done = 1'b0;
+    wait (rst);
+    wait (!rst);
+    @(negedge clk);
+    while (!reader_done) begin
+      if (tokens_written - tokens_read < TOKEN_WORDS && $urandom_range(3, 0) != 0) begin
+        token_write_valid = 1'b1;
+        token_write_bank = 2'((tokens_written % TOKEN_WORDS) % 3);
+        token_write_row = 7'((tokens_written % TOKEN_WORDS) / 3);
+        token_write_data = token_value(tokens_written);
+        while (!token_write_ready) begin
+          @(negedge clk);
+        end
+        @(negedge clk);
+        token_write_valid = 1'b0;
+        tokens_written = tokens_written + 1;
+      end else begin
+        @(negedge clk);
+      end
+    end
+    token_writer_done = 1'b1;
+  end
+
+  // read them back in order, in bursts that keep the ring between empty and full
+  initial begin
+    token_read_valid = 1'b0;
+    token_read_bank = '0;
+    token_read_row = '0;
+    tokens_read = 0;
+    wait (rst);
+    wait (!rst);
+    @(negedge clk);
+    forever begin
+      if (tokens_read < tokens_written && ($urandom_range(3, 0) != 0 || token_writer_done)
+          && (tokens_written - tokens_read > 8 || $urandom_range(7, 0) == 0 || token_writer_done)) begin
+        token_read_valid = 1'b1;
+        token_read_bank = 2'((tokens_read % TOKEN_WORDS) % 3);
+        token_read_row = 7'((tokens_read % TOKEN_WORDS) / 3);
+        while (!token_read_ready) begin
+          @(negedge clk);
+        end
+        @(negedge clk);
+        token_read_valid = 1'b0;
+        tokens_read = tokens_read + 1;
+      end else begin
+        @(negedge clk);
+      end
+    end
+  end
+
+  // fault: withhold the token read grant, or flip a bit of the returned token word
+  initial begin
+    if (NUM_ENGINES == 4) begin
+      #1;
+      if (fault == "token_withheld") begin
+        wait (!rst);
+        wait (dut.token_read_pending);
+        @(negedge clk);
+        force dut.token_read_grant = 1'b0;
+        repeat (4) @(negedge clk);
+        release dut.token_read_grant;
+      end
+      // Flip a bit of a word that is written and not yet read, in its bank.
+      if (fault == "token_corrupt") begin
+        int index;
+        wait (!rst);
+        wait (tokens_written - tokens_read >= 4);
+        index = int'((tokens_read + 1) % TOKEN_WORDS);
+        case (index % 3)
+          0: dut.u_bank0.mem[1920 + index / 3] = dut.u_bank0.mem[1920 + index / 3] ^ 39'h20000;
+          1: dut.u_bank1.mem[1920 + index / 3] = dut.u_bank1.mem[1920 + index / 3] ^ 39'h20000;
+          default: dut.u_bank2.mem[1920 + index / 3] = dut.u_bank2.mem[1920 + index / 3] ^ 39'h20000;
+        endcase
+      end
+    end
+  end
+
+  // check every token word, its latency, and the time each access waits for its bank
+  longint token_cycle;
+  longint token_due [$];
+  longint token_sequence [$];
+  longint tokens_checked;
+  longint token_read_accepts;
+  int     token_write_waiting;
+  int     token_read_waiting;
+  int     token_wait_most;
+
+  always @(negedge clk) begin
+    if (rst) begin
+      token_cycle = 0;
+      token_due.delete();
+      token_sequence.delete();
+      tokens_checked = 0;
+      token_read_accepts = 0;
+      token_write_waiting = 0;
+      token_read_waiting = 0;
+      token_wait_most = 0;
+    end else begin
+      token_cycle = token_cycle + 1;
+      if (token_read_valid && token_read_ready) begin
+        token_sequence.push_back(token_read_accepts);
+        token_read_accepts = token_read_accepts + 1;
+      end
+      if (dut.token_read_grant) begin
+        token_due.push_back(token_cycle + 3);
+      end
+      if (token_data_valid) begin
+        longint number;
+        longint due;
+        number = token_sequence.size() != 0 ? token_sequence.pop_front() : -1;
+        due = token_due.size() != 0 ? token_due.pop_front() : -1;
+        tokens_checked = tokens_checked + 1;
+        a_token_data: assert (number >= 0 && due == token_cycle && token_data === token_value(number))
+          else $error("N=%0d: token word %0d read %h at cycle %0d, wrote %h, due at cycle %0d", NUM_ENGINES,
+                      number, token_data, token_cycle, token_value(number), due);
+      end else if (token_due.size() != 0 && token_due[0] < token_cycle) begin
+        $display("ERROR N=%0d: no token word for the read due at cycle %0d", NUM_ENGINES, token_due[0]);
+        errors = errors + 1;
+        void'(token_due.pop_front());
+      end
+
+      token_write_waiting = (dut.token_write_pending && !dut.token_write_grant) ? token_write_waiting + 1 : 0;
+      token_read_waiting = (dut.token_read_pending && !dut.token_read_grant) ? token_read_waiting + 1 : 0;
+      if (token_write_waiting > token_wait_most) token_wait_most = token_write_waiting;
+      if (token_read_waiting > token_wait_most) token_wait_most = token_read_waiting;
+      a_token_held: assert (token_write_waiting <= 2 && token_read_waiting <= 2)
+        else $error("N=%0d: token access held %0d cycles after it was latched", NUM_ENGINES,
+                    token_write_waiting > token_read_waiting ? token_write_waiting : token_read_waiting);
+    end
+  end
+
   // report
   initial begin
     done = 1'b0;
     wait (reader_done && engines_done == NUM_ENGINES && expected.size() == 0);
+    wait (token_writer_done && tokens_read == tokens_written && token_sequence.size() == 0);
     $display("N=%0d: %0d sectors, %0d reads checked, %0d cycles, %0d lost bank cycles, %0d cycles engine 0 held by order, %0d cycles reader held",
              NUM_ENGINES, SECTORS, reads, cycle, bank_conflicts, order_waits, reader_waits);
+    $display("N=%0d: %0d token words written, %0d read and checked, most cycles a token access waited %0d",
+             NUM_ENGINES, tokens_written, tokens_checked, token_wait_most);
+    if (tokens_checked != tokens_written || tokens_written < 1000) begin
+      $display("ERROR N=%0d: %0d token words written, %0d checked", NUM_ENGINES, tokens_written, tokens_checked);
+      errors = errors + 1;
+    end
     done = 1'b1;
   end
 

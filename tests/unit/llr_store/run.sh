@@ -46,6 +46,8 @@ writer_order a_writer_order
 abandon_with_read a_abandon_alone
 tag_jump a_sector_step
 queue_overrun a_accept_free
+token_withheld a_token_held
+token_corrupt a_token_data
 FAULTS
 
 if [ "$failures" -ne 0 ]; then

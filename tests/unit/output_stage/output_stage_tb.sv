@@ -17,6 +17,15 @@ module output_stage_tb;
   localparam int CUT = 3;
   localparam int RUN_FULL = 4095;
 
+  // token queue: 16 entries, then runs of up to 16 items (15 sectors) in six-slot
+  // words of a 384-word ring
+  localparam int ENTRIES = 16;
+  localparam int SLOTS = 6;
+  localparam int SLOT_RUN_FULL = 16;
+  localparam int SLOT_SECTORS_FULL = 15;
+  localparam int RING_WORDS = 384;
+  localparam logic [5:0] SLOT_PAD = 6'b001111;
+
   // det_clk 1 ns, fab_clk 2 ns, rising together on det_clk's even edges
   logic det_clk;
   logic fab_clk;
@@ -45,6 +54,17 @@ module output_stage_tb;
   logic        rd_data_valid;
   logic [34:0] rd_data;
   logic        rd_abandon;
+  logic        token_write_valid;
+  logic        token_write_ready;
+  logic [1:0]  token_write_bank;
+  logic [6:0]  token_write_row;
+  logic [35:0] token_write_data;
+  logic        token_read_valid;
+  logic        token_read_ready;
+  logic [1:0]  token_read_bank;
+  logic [6:0]  token_read_row;
+  logic        token_data_valid;
+  logic [35:0] token_data;
   logic [31:0] cmd_data;
   logic        cmd_valid;
   logic        cmd_ready;
@@ -80,6 +100,17 @@ module output_stage_tb;
     .rd_data_valid(rd_data_valid),
     .rd_data(rd_data),
     .rd_abandon(rd_abandon),
+    .token_write_valid(token_write_valid),
+    .token_write_ready(token_write_ready),
+    .token_write_bank(token_write_bank),
+    .token_write_row(token_write_row),
+    .token_write_data(token_write_data),
+    .token_read_valid(token_read_valid),
+    .token_read_ready(token_read_ready),
+    .token_read_bank(token_read_bank),
+    .token_read_row(token_read_row),
+    .token_data_valid(token_data_valid),
+    .token_data(token_data),
     .cmd_data(cmd_data),
     .cmd_valid(cmd_valid),
     .cmd_ready(cmd_ready),
@@ -250,6 +281,164 @@ module output_stage_tb;
           store_window = 0;
           store_word = 0;
           store_pass = store_pass + 1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- token memory
+
+  // Token memory model: 384 words behind the store's token ports. Each ready
+  // falls for the cycle after an accepted access, as the store's does while the
+  // access waits for its bank. With +memory_timing=store it falls only then, for
+  // one or two cycles at random, the store's bound; otherwise the read ready also
+  // falls for one to four cycles at random times. The write ready always keeps
+  // the store's bound, because the queue hands over a full word only when the
+  // write port is free, and the store guarantees that within two cycles.
+  logic [35:0] token_words [RING_WORDS];
+  logic [35:0] token_return [longint];
+  longint      memory_cycle;
+  int          token_memory_latency;
+  int          token_memory_stall_percent;
+  logic        token_memory_off;
+  string       memory_timing;
+  int          token_write_hold;
+  int          token_read_hold;
+  int          token_ring_write;
+  int          token_ring_read;
+  int          token_ring_used;
+  int          token_ring_most;
+  longint      token_words_written;
+  longint      token_part_words;
+  longint      token_words_read;
+
+  function automatic int slot_runs(input logic [35:0] word);
+    int runs;
+    runs = 0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (word[6*slot +: 6] != SLOT_PAD) begin
+        runs = runs + 1;
+      end
+    end
+    return runs;
+  endfunction
+
+  // drive one ready from its hold count and the random source
+  task automatic drive_ready(inout int hold, output logic ready, input bit may_stall);
+    if (token_memory_off) begin
+      ready = 1'b0;
+    end else if (hold > 0) begin
+      ready = 1'b0;
+      hold = hold - 1;
+    end else if (may_stall && memory_timing != "store" && $urandom_range(99, 0) < token_memory_stall_percent) begin
+      ready = 1'b0;
+      hold = $urandom_range(3, 0);
+    end else begin
+      ready = 1'b1;
+    end
+  endtask
+
+  function automatic int hold_after_access(input int hold);
+    if (memory_timing == "store") begin
+      return $urandom_range(2, 1);
+    end
+    return (hold > 0) ? hold : 1;
+  endfunction
+
+  initial begin
+    token_write_ready = 1'b0;
+    token_read_ready = 1'b0;
+    token_data_valid = 1'b0;
+    token_data = '0;
+    token_memory_latency = 3;
+    token_memory_stall_percent = 10;
+    token_memory_off = 1'b0;
+    token_write_hold = 0;
+    token_read_hold = 0;
+    memory_timing = "random";
+    void'($value$plusargs("memory_timing=%s", memory_timing));
+    memory_cycle = 0;
+    token_ring_write = 0;
+    token_ring_read = 0;
+    token_ring_used = 0;
+    token_ring_most = 0;
+    token_words_written = 0;
+    token_part_words = 0;
+    token_words_read = 0;
+    forever begin
+      @(posedge det_clk);
+      #0.1;
+      memory_cycle = memory_cycle + 1;
+
+      // drive the readies and returning data
+      drive_ready(token_write_hold, token_write_ready, 1'b0);
+      drive_ready(token_read_hold, token_read_ready, 1'b1);
+      if (token_return.exists(memory_cycle)) begin
+        token_data_valid = 1'b1;
+        token_data = token_return[memory_cycle];
+        token_return.delete(memory_cycle);
+      end else begin
+        token_data_valid = 1'b0;
+        token_data = 'x;
+      end
+
+      #0.7;
+
+      // take the accesses, the write first, and follow the ring
+      if (det_rst) begin
+        token_return.delete();
+        token_ring_write = 0;
+        token_ring_read = 0;
+        token_ring_used = 0;
+      end else begin
+        if (token_write_valid && token_write_ready) begin
+          int word;
+          int runs;
+          word = 3 * int'(token_write_row) + int'(token_write_bank);
+          runs = slot_runs(token_write_data);
+          token_write_hold = hold_after_access(token_write_hold);
+          if (token_write_bank > 2'd2 || word != token_ring_write) begin
+            fail($sformatf("token word written to bank %0d row %0d, expected ring word %0d", token_write_bank,
+                           token_write_row, token_ring_write));
+          end
+          if (token_ring_used == RING_WORDS) begin
+            fail("token word written into a full ring");
+          end
+          if (runs == 0) begin
+            fail("token word written with no run");
+          end
+          for (int slot = 0; slot < SLOTS; slot++) begin
+            if ((slot < runs) == (token_write_data[6*slot +: 6] == SLOT_PAD)) begin
+              fail($sformatf("token word %h has a pad slot before a run", token_write_data));
+              break;
+            end
+          end
+          if (runs < SLOTS && token_ring_used != 0) begin
+            fail($sformatf("part token word of %0d runs written with %0d words in the ring", runs, token_ring_used));
+          end
+          token_words[token_ring_write] = token_write_data;
+          token_ring_write = (token_ring_write + 1) % RING_WORDS;
+          token_ring_used = token_ring_used + 1;
+          token_words_written = token_words_written + 1;
+          if (runs < SLOTS) begin
+            token_part_words = token_part_words + 1;
+          end
+          if (token_ring_used > token_ring_most) begin
+            token_ring_most = token_ring_used;
+          end
+        end
+        if (token_read_valid && token_read_ready) begin
+          int word;
+          word = 3 * int'(token_read_row) + int'(token_read_bank);
+          token_read_hold = hold_after_access(token_read_hold);
+          if (token_read_bank > 2'd2 || word != token_ring_read || token_ring_used == 0) begin
+            fail($sformatf("token word read from bank %0d row %0d, expected ring word %0d with %0d words in the ring",
+                           token_read_bank, token_read_row, token_ring_read, token_ring_used));
+          end
+          token_return[memory_cycle + token_memory_latency] = token_words[token_ring_read];
+          token_ring_read = (token_ring_read + 1) % RING_WORDS;
+          token_ring_used = token_ring_used - 1;
+          token_words_read = token_words_read + 1;
         end
       end
     end
@@ -551,6 +740,10 @@ module output_stage_tb;
       fail($sformatf("%s: stream not drained, %0d items left", phase, items.size()));
     end
     repeat (20) @(posedge fab_clk);
+    if (!det_rst && (dut.u_token_queue.used != 0 || dut.u_token_queue.spilling || token_ring_used != 0)) begin
+      fail($sformatf("%s: stream drained but the queue holds %0d entries, spill %0d, %0d ring words", phase,
+                     dut.u_token_queue.used, dut.u_token_queue.spilling, token_ring_used));
+    end
     $display("%s: done at %0t, %0d beats taken, %0d errors", phase, $time, beats_taken, errors);
   endtask
 
@@ -626,45 +819,121 @@ module output_stage_tb;
     end
   end
 
-  // entries that a plan takes in the queue while the reader holds a sector
-  // A run token starts an entry unless it follows a token of its own kind in a
-  // run that is not full, so a sector between two runs keeps them apart.
-  function automatic int plan_entries(input int plan [$]);
-    int entries;
-    int previous;
-    int run_length;
-    entries = 0;
-    previous = SECTOR;
-    run_length = 0;
-    foreach (plan[index]) begin
-      if (plan[index] != SECTOR) begin
-        if (plan[index] != previous || run_length == RUN_FULL) begin
-          entries = entries + 1;
-          run_length = 0;
-        end
-        run_length = run_length + 1;
+  // count spills, returns to the entries and the entries taken
+  int spill_starts;
+  int spill_ends;
+  int entries_most;
+
+  initial begin
+    spill_starts = 0;
+    spill_ends = 0;
+    entries_most = 0;
+    forever begin
+      @(negedge det_clk);
+      if (!det_rst) begin
+        if (dut.u_token_queue.spill_start) spill_starts = spill_starts + 1;
+        if (dut.u_token_queue.open_push) spill_ends = spill_ends + 1;
+        if (int'(dut.u_token_queue.used) > entries_most) entries_most = int'(dut.u_token_queue.used);
       end
-      previous = plan[index];
     end
-    return entries;
+  end
+
+  // runs of one kind, as the queue keeps them
+  typedef struct {
+    int kind;
+    int count;
+  } run_t;
+
+  function automatic string runs_text(input run_t runs [$]);
+    string text;
+    text = "";
+    foreach (runs[index]) begin
+      text = {text, $sformatf(" %0d:%0d", runs[index].kind, runs[index].count)};
+    end
+    return text;
   endfunction
 
-  // send a plan with the port held and count the entries it takes
+  // runs that a plan leaves in the queue while the reader holds its first sector
+  // A token joins the newest run of its kind unless that run is full: 4,095 items
+  // in the entries, 16 (15 sectors) once the 16 entries are taken.
+  function automatic void plan_runs(input int plan [$], output run_t runs [$]);
+    runs.delete();
+    for (int index = 1; index < plan.size(); index++) begin
+      int full;
+      full = RUN_FULL;
+      if (runs.size() > ENTRIES) begin
+        full = (plan[index] == SECTOR) ? SLOT_SECTORS_FULL : SLOT_RUN_FULL;
+      end
+      if (runs.size() != 0 && runs[$].kind == plan[index] && runs[$].count < full) begin
+        runs[$].count = runs[$].count + 1;
+      end else begin
+        runs.push_back('{kind: plan[index], count: 1});
+      end
+    end
+  endfunction
+
+  // read the runs held in the entries and then in the spill path, oldest first
+  function automatic run_t slot_run(input logic [5:0] slot);
+    return '{kind: int'(slot[5:4]), count: int'(slot[3:0]) + 1};
+  endfunction
+
+  function automatic void queue_runs(output run_t runs [$]);
+    runs.delete();
+    for (int index = 0; index < int'(dut.u_token_queue.used); index++) begin
+      int entry;
+      entry = (int'(dut.u_token_queue.read_pointer) + index) % ENTRIES;
+      runs.push_back('{kind: int'(dut.u_token_queue.entry_kind[entry]),
+                       count: int'(dut.u_token_queue.entry_count[entry])});
+    end
+    for (int slot = 0; slot < int'(dut.u_token_queue.unpack_left); slot++) begin
+      if (dut.u_token_queue.unpack_slot[slot] != SLOT_PAD) begin
+        runs.push_back(slot_run(dut.u_token_queue.unpack_slot[slot]));
+      end
+    end
+    for (int index = 0; index < token_ring_used; index++) begin
+      logic [35:0] word;
+      word = token_words[(token_ring_read + index) % RING_WORDS];
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (word[6*slot +: 6] != SLOT_PAD) begin
+          runs.push_back(slot_run(word[6*slot +: 6]));
+        end
+      end
+    end
+    for (int slot = 0; slot < int'(dut.u_token_queue.pack_fill); slot++) begin
+      runs.push_back(slot_run(dut.u_token_queue.pack_slot[slot]));
+    end
+    if (dut.u_token_queue.spilling) begin
+      runs.push_back(slot_run({dut.u_token_queue.open_kind, dut.u_token_queue.open_count}));
+    end
+  endfunction
+
+  // send a plan with the port held and compare the runs that the queue holds
   // The plan must begin with a sector, which the reader takes and then holds.
   task automatic hold_plan(input string phase, input int plan [$], input int spacing);
-    int expected;
+    run_t expected [$];
+    run_t held [$];
+    logic same;
     ready_percent = 0;
     token_spacing = spacing;
     token_plan = plan;
     while (token_plan.size() != 0) begin
       @(posedge det_clk);
     end
-    repeat (spacing + 10) @(posedge det_clk);
-    expected = plan_entries(plan);
-    $display("  %s: %0d tokens, queue holds %0d entries, expected %0d", phase, plan.size(),
-             dut.u_token_queue.used, expected);
-    if (int'(dut.u_token_queue.used) != expected) begin
-      fail($sformatf("%s: queue holds %0d entries, expected %0d", phase, dut.u_token_queue.used, expected));
+    repeat (spacing + 20) @(posedge det_clk);
+    #0.5;
+    plan_runs(plan, expected);
+    queue_runs(held);
+    $display("  %s: %0d tokens, queue holds %0d entries and %0d runs in the spill path, expected %0d runs",
+             phase, plan.size(), dut.u_token_queue.used, held.size() - int'(dut.u_token_queue.used),
+             expected.size());
+    same = (held.size() == expected.size());
+    foreach (expected[index]) begin
+      if (same && (held[index].kind != expected[index].kind || held[index].count != expected[index].count)) begin
+        same = 1'b0;
+      end
+    end
+    if (!same) begin
+      fail($sformatf("%s: queue holds runs%s, expected%s", phase, runs_text(held), runs_text(expected)));
     end
     token_spacing = 40;
   endtask
@@ -674,6 +943,10 @@ module output_stage_tb;
   endfunction
 
   task automatic finish_bench();
+    $display("token queue: %0d spills, %0d returns to the entries, most entries %0d",
+             spill_starts, spill_ends, entries_most);
+    $display("token memory: %0d words written, %0d of them part words, %0d read, most words in the ring %0d",
+             token_words_written, token_part_words, token_words_read, token_ring_most);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -709,19 +982,31 @@ module output_stage_tb;
     first_command = 1'b1;
 
     // deliberate faults, one assertion each
+    // The token memory never takes a word, so the packed word fills and the
+    // next closed run is lost.
     if (fault == "token_overflow") begin
       ready_percent = 0;
+      token_memory_off = 1'b1;
       token_spacing = 2;
-      for (int index = 0; index < 40; index++) begin
+      for (int index = 0; index < 60; index++) begin
         token_plan.push_back((index % 2 == 0) ? DROP : MARKER);
       end
-      repeat (100) @(posedge fab_clk);
+      repeat (200) @(posedge fab_clk);
     end
-    if (fault == "sector_overflow") begin
+    if (fault == "ring_overflow") begin
       ready_percent = 0;
-      token_spacing = 2;
-      token_plan = '{SECTOR, SECTOR, SECTOR, SECTOR, SECTOR, SECTOR};
-      repeat (100) @(posedge fab_clk);
+      token_spacing = 0;
+      token_plan = '{SECTOR};
+      for (int index = 0; index < 2600; index++) begin
+        token_plan.push_back((index % 2 == 0) ? CUT : MARKER);
+      end
+      repeat (1500) @(posedge fab_clk);
+    end
+    if (fault == "read_unasked") begin
+      repeat (10) @(posedge det_clk);
+      #0.1;
+      force dut.u_token_queue.memory_data_valid = 1'b1;
+      repeat (2) @(posedge det_clk);
     end
     if (fault == "beat_withdrawn") begin
       token_plan = '{SECTOR};
@@ -780,7 +1065,7 @@ module output_stage_tb;
     end
 
     if (selected("sectors_between_runs")) begin
-      $display("sectors between runs: up to three before a run and three after the newest run");
+      $display("sectors between runs: sector runs among drop, marker and cut runs");
       hold_plan("sectors between runs", '{SECTOR, DROP, SECTOR, SECTOR, SECTOR, MARKER, SECTOR, MARKER, CUT, CUT,
                                           SECTOR, DROP, SECTOR, SECTOR, SECTOR}, 2);
       ready_percent = 70;
@@ -839,7 +1124,7 @@ module output_stage_tb;
     end
 
     if (selected("full_queue")) begin
-      $display("full queue: 16 runs wait while the port is held, then drain under back-pressure");
+      $display("full queue: 16 runs wait in the entries and the rest spill while the port is held, then drain under back-pressure");
       hold_plan("full queue", '{SECTOR, CUT, CUT, DROP, MARKER, MARKER, SECTOR, MARKER, CUT, DROP, DROP, DROP,
                                 SECTOR, SECTOR, CUT, CUT, MARKER, DROP, SECTOR, CUT, CUT, CUT, MARKER, MARKER, CUT,
                                 SECTOR, SECTOR, SECTOR, DROP, DROP, MARKER, CUT, DROP, DROP, DROP, SECTOR,
@@ -874,6 +1159,154 @@ module output_stage_tb;
       det_reset(6, '{MARKER, CUT, SECTOR}, 1'b1);
       ready_percent = 70;
       wait_drained("det reset on the drop beat of a cut");
+    end
+
+    if (selected("spill_order")) begin
+      int plan [$];
+      $display("spill order: cuts and markers alternate while the reader waits for a sector's data");
+      ready_percent = 100;
+      store_ready_percent = 0;
+      token_spacing = 0;
+      plan = '{SECTOR};
+      repeat (300) begin
+        plan.push_back(CUT);
+        plan.push_back(MARKER);
+      end
+      token_plan = plan;
+      while (token_plan.size() != 0) begin
+        @(posedge det_clk);
+      end
+      repeat (40) @(posedge det_clk);
+      $display("  spill order: %0d entries, %0d words in the ring, spill %0d", dut.u_token_queue.used,
+               token_ring_used, dut.u_token_queue.spilling);
+      if (!dut.u_token_queue.spilling || token_ring_used == 0) begin
+        fail("spill order: the tokens did not spill to the token memory");
+      end
+      store_ready_percent = 85;
+      wait_drained("spill order, all tokens in");
+
+      $display("spill order: the reader resumes while cuts and markers still arrive");
+      store_ready_percent = 0;
+      token_spacing = 1;
+      token_plan = plan;
+      while (token_plan.size() > 300) begin
+        @(posedge det_clk);
+      end
+      if (!dut.u_token_queue.spilling) begin
+        fail("spill order: no spill when the reader resumes");
+      end
+      store_ready_percent = 85;
+      wait_drained("spill order, tokens during the read-back");
+      token_spacing = 40;
+      ready_percent = 70;
+    end
+
+    if (selected("ring_wrap")) begin
+      longint written_before;
+      int most_before;
+      int previous;
+      int bursts;
+      $display("ring wrap: drop, marker and cut runs with the port held and released in bursts");
+      written_before = token_words_written;
+      most_before = token_ring_most;
+      token_ring_most = 0;
+      token_spacing = 3;
+      token_plan.delete();
+      previous = DROP;
+      repeat (16000) begin
+        int kind;
+        kind = previous;
+        if ($urandom_range(99, 0) < 80) begin
+          kind = DROP + (previous - DROP + $urandom_range(2, 1)) % 3;
+        end
+        token_plan.push_back(kind);
+        previous = kind;
+      end
+      bursts = 0;
+      while (token_plan.size() != 0) begin
+        ready_percent = 0;
+        repeat ($urandom_range(2000, 1000)) @(posedge fab_clk);
+        ready_percent = 100;
+        repeat ($urandom_range(4500, 3000)) @(posedge fab_clk);
+        bursts = bursts + 1;
+      end
+      ready_percent = 70;
+      wait_drained("ring wrap");
+      $display("token memory: ring wrap wrote %0d words in %0d bursts, most words in the ring %0d",
+               token_words_written - written_before, bursts, token_ring_most);
+      if (token_words_written - written_before < 3 * RING_WORDS) begin
+        fail($sformatf("ring wrap: %0d words written, fewer than three turns of the ring",
+                       token_words_written - written_before));
+      end
+      if (most_before > token_ring_most) begin
+        token_ring_most = most_before;
+      end
+      token_spacing = 40;
+    end
+
+    if (selected("slot_boundary")) begin
+      int plan [$];
+      $display("slot boundary: spilled runs of 16 and 17 items and a run of 16 sectors");
+      plan = '{SECTOR};
+      for (int index = 0; index < ENTRIES; index++) begin
+        plan.push_back((index % 2 == 0) ? DROP : MARKER);
+      end
+      repeat (16) plan.push_back(DROP);
+      repeat (17) plan.push_back(MARKER);
+      repeat (16) plan.push_back(SECTOR);
+      repeat (16) plan.push_back(CUT);
+      repeat (17) plan.push_back(DROP);
+      plan.push_back(MARKER);
+      repeat (17) plan.push_back(CUT);
+      plan.push_back(DROP);
+      hold_plan("slot boundary", plan, 1);
+      ready_percent = 80;
+      wait_drained("slot boundary");
+      ready_percent = 70;
+    end
+
+    if (selected("spill_again")) begin
+      int starts_before;
+      int ends_before;
+      starts_before = spill_starts;
+      ends_before = spill_ends;
+      $display("spill again: the queue spills, returns to its entries and spills again");
+      for (int round = 0; round < 3; round++) begin
+        int plan [$];
+        plan = '{SECTOR};
+        for (int index = 0; index < 40 + 20 * round; index++) begin
+          plan.push_back(DROP + index % 3);
+        end
+        hold_plan($sformatf("spill again, round %0d", round), plan, 1);
+        if (!dut.u_token_queue.spilling) begin
+          fail($sformatf("spill again: no spill in round %0d", round));
+        end
+        ready_percent = 70;
+        wait_drained($sformatf("spill again, round %0d", round));
+      end
+
+      // Space the tokens 16 cycles apart, longer than a run takes through the
+      // token memory, so that the queue can leave spill mode between two tokens.
+      $display("spill again: tokens keep arriving while the port is held and released");
+      token_spacing = 15;
+      token_plan.delete();
+      for (int index = 0; index < 800; index++) begin
+        token_plan.push_back((index % 2 == 0) ? DROP : MARKER);
+      end
+      while (token_plan.size() != 0) begin
+        ready_percent = 0;
+        repeat (300) @(posedge fab_clk);
+        ready_percent = 100;
+        repeat (1500) @(posedge fab_clk);
+      end
+      ready_percent = 70;
+      wait_drained("spill again, tokens arriving");
+      token_spacing = 40;
+      $display("spill again: %0d spills and %0d returns to the entries", spill_starts - starts_before,
+               spill_ends - ends_before);
+      if (spill_starts - starts_before < 5 || spill_ends - ends_before != spill_starts - starts_before) begin
+        fail("spill again: fewer than five spills, or a spill not left once drained");
+      end
     end
 
     if (scenario != "") begin

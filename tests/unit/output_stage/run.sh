@@ -18,20 +18,28 @@ fi
 
 failures=0
 
-# run the stream, reset and command scenarios
-echo "running the stream, reset and command scenarios"
-if "$build/obj/output_stage_tb" +seed=1 > "$build/scenarios.log" 2>&1 && grep -q "^BENCH PASS" "$build/scenarios.log" && ! grep -qE "BENCH FAIL|%Error|^ERROR" "$build/scenarios.log"; then
-  grep -E "done at|rate:|commands:|reactions:|entries|merges" "$build/scenarios.log"
-  echo "pass: scenarios"
-else
-  tail -n 5 "$build/scenarios.log"
-  echo "FAIL: scenarios"
-  failures=$((failures + 1))
-fi
+# run the stream, reset and command scenarios, with the token memory's ready
+# falling only as the store's does, and with its read ready falling at random times too
+for timing in store random; do
+  log="$build/scenarios.log"
+  if [ "$timing" != store ]; then
+    log="$build/scenarios_$timing.log"
+  fi
+  echo "running the stream, reset and command scenarios, token memory timing $timing"
+  if "$build/obj/output_stage_tb" +seed=1 +memory_timing=$timing > "$log" 2>&1 && grep -q "^BENCH PASS" "$log" && ! grep -qE "BENCH FAIL|%Error|^ERROR" "$log"; then
+    grep -E "done at|rate:|commands:|reactions:|entries|merges|^token |spill again:" "$log"
+    echo "pass: scenarios, $timing timing"
+  else
+    grep -m 3 -E "%Error|^ERROR" "$log"
+    tail -n 5 "$log"
+    echo "FAIL: scenarios, $timing timing"
+    failures=$((failures + 1))
+  fi
+done
 
 # each deliberate fault must trip its own assertion
 while read -r fault assertion; do
-  "$build/obj/output_stage_tb" +seed=1 +fault="$fault" > "$build/fault_$fault.log" 2>&1
+  "$build/obj/output_stage_tb" +seed=1 +memory_timing=store +fault="$fault" > "$build/fault_$fault.log" 2>&1
   if grep -q "Assertion failed.*\.$assertion:" "$build/fault_$fault.log"; then
     echo "pass: fault $fault trips $assertion"
   else
@@ -40,7 +48,8 @@ while read -r fault assertion; do
   fi
 done <<'FAULTS'
 token_overflow u_token_queue.a_no_overflow
-sector_overflow u_token_queue.a_sector_kept
+ring_overflow u_token_queue.a_no_overflow
+read_unasked u_token_queue.a_read_expected
 beat_withdrawn a_beat_held
 abandon_idle a_abandon_in_sector
 fifo_overflow u_beat_fifo.a_no_overflow
