@@ -272,6 +272,8 @@ module output_token_queue
   end
 
   // keep the ring of memory words
+  // A word counts as used until its data returns, so that a write into a full ring
+  // never reaches its row while the read of the old word still waits for the bank.
   always_ff @(posedge clk) begin
     if (rst) begin
       ring_used <= '0;
@@ -280,7 +282,7 @@ module output_token_queue
       ring_read_row <= '0;
       ring_read_bank <= '0;
     end else begin
-      ring_used <= ring_used + RING_BITS'(write_word) - RING_BITS'(read_word);
+      ring_used <= ring_used + RING_BITS'(write_word) - RING_BITS'(memory_data_valid);
       if (write_word) begin
         ring_write_bank <= (ring_write_bank == 2'd2) ? 2'd0 : ring_write_bank + 2'd1;
         if (ring_write_bank == 2'd2) begin
