@@ -162,8 +162,10 @@ export SPARE_TIE_INPUTS = 8
 export SPARE_PITCH = 20
 export SPARE_AIM = 20
 export SPARE_REACH = 21
-# The engine slices get a group for every so many of their cells.
-export SPARE_CELLS_PER_GROUP = 1750
+# The engine slices get a group for every so many of their cells. With every lattice point
+# kept, the lattice already covers the slices more densely, and 2,000 keeps the share of
+# spare cells within its 1.6%.
+export SPARE_CELLS_PER_GROUP = 2000
 # Units without a region of their own, each of which gets at least one group.
 export SPARE_UNITS = u_ingest u_sample_buffer u_offset_smoother u_llr_store u_output_stage
 # Groups stand this far from the core's edge (pins and port buffers), from the memories

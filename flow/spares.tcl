@@ -255,30 +255,6 @@ dict for {name box} $region_boxes {
 }
 set nearest [lrepeat [llength $point_x] 1e12]
 
-# bin the points by the aim, to find those near a place
-set aim [dbu $::env(SPARE_AIM)]
-set bins [dict create]
-set i 0
-foreach x $point_x y $point_y {
-  dict lappend bins "[expr {$x / $aim}] [expr {$y / $aim}]" $i
-  incr i
-}
-proc has_point_within {cx cy radius} {
-  global bins aim point_x point_y
-  set bx [expr {$cx / $aim}]
-  set by [expr {$cy / $aim}]
-  set reach [expr {int(ceil(double($radius) / $aim))}]
-  for {set u [expr {$bx - $reach}]} {$u <= $bx + $reach} {incr u} {
-    for {set v [expr {$by - $reach}]} {$v <= $by + $reach} {incr v} {
-      if {![dict exists $bins "$u $v"]} continue
-      foreach i [dict get $bins "$u $v"] {
-        if {abs([lindex $point_x $i] - $cx) + abs([lindex $point_y $i] - $cy) <= $radius} { return 1 }
-      }
-    }
-  }
-  return 0
-}
-
 # keep the groups so far: centre x, y and the reason each was set
 set groups {}
 proc add_group {px py reason {box {}}} {
@@ -323,10 +299,9 @@ proc claim {x y} {
 # along the core's sides, so that the diamonds of the edge points cover the band's edges
 # from inside. The band is the stretch of rows that span the core. The lines go on upward
 # at the same step into the pocket between the memories. A point whose nearest free place
-# lies more than half a step away stands over a memory, and a point with no logic cell or
-# region row within twice SPARE_AIM of its place stands in empty rows, so both are skipped.
-# The repair steps still place buffers on the long nets that leave the logic, so the
-# lattice keeps a point wherever logic lies within two reaches.
+# lies more than half a step away stands over a memory and is skipped. Every other point
+# is kept, also in rows that global placement left empty, because the repair steps after
+# this stage place buffers in any row.
 set band_bottom ""
 set band_top ""
 foreach row [$block getRows] {
@@ -343,26 +318,26 @@ set columns [expr {max(1, int(ceil(double([$core dx]) / $pitch)))}]
 set x_step [expr {double([$core dx]) / $columns}]
 puts [format "spares: logic band %.2f to %.2f um, lattice steps %.2f um across and %.2f um up" \
   [um $band_bottom] [um $band_top] [um $x_step] [um $y_step]]
-set idle 0
+set over_memory 0
 for {set j 0} {$band_bottom + $j * $y_step <= [$core yMax]} {incr j} {
   for {set i [expr {$j % 2}]} {$i <= $columns} {incr i 2} {
     set px [expr {round([$core xMin] + $i * $x_step)}]
     set py [expr {round($band_bottom + $j * $y_step)}]
     set place [find_place $px $py]
-    if {$place eq "" || [lindex $place 2] > $pitch / 2} continue
-    if {![has_point_within [expr {[lindex $place 0] + $span / 2}] [expr {[lindex $place 1] + $row_height}] [expr {2 * $aim}]]} {
-      incr idle
+    if {$place eq "" || [lindex $place 2] > $pitch / 2} {
+      incr over_memory
       continue
     }
     add_group $px $py lattice
   }
 }
-puts "spares: [llength $groups] groups on the lattice, $idle points in empty rows left out"
+puts "spares: [llength $groups] groups on the lattice, $over_memory points with no free place within half a step"
 
 # add a group near each point still beyond the aim
 # The group goes where it brings the most of those points within the aim, among the places
 # within half the aim of the farthest one. Should its free place still leave the farthest
 # point beyond the aim, the next group goes beside that point itself.
+set aim [dbu $::env(SPARE_AIM)]
 set reach [expr {$aim / 2}]
 set candidate_step [dbu 1]
 set last_worst -1
