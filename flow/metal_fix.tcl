@@ -85,12 +85,14 @@ for {set k 0} {$k < 40} {incr k} {
       }
     }
   }
-  if {[llength $loaded] != 1} {
-    error "fix: bit $k of $register has [llength $loaded] pins that take the offered value"
+  # Synthesis may tie two inputs of the gate to the loaded value, and both move with it.
+  set values [lsort -unique [lmap iterm $loaded {$iterm getNet}]]
+  if {[llength $values] != 1} {
+    error "fix: bit $k of $register takes the offered value on [llength $values] nets"
   }
-  set iterm [lindex $loaded 0]
-  dict set bits $k [dict create gate $gate pin $iterm value [$iterm getNet] inverted $slot_qn]
-  puts "fix: bit $k loads [[$iterm getNet] getName] on [$gate getName]/[[$iterm getMTerm] getName]"
+  set value [lindex $values 0]
+  dict set bits $k [dict create gate $gate pins $loaded value $value inverted $slot_qn]
+  puts "fix: bit $k loads [$value getName] on [$gate getName]/[join [lmap iterm $loaded {[$iterm getMTerm] getName}] ,]"
 }
 
 # inputs on a net and behind the buffers that it drives
@@ -283,7 +285,7 @@ foreach field $fields {
     set true($offset) [dict get $bits [expr {$base + $offset}] value]
     set inverted($offset) [dict get $bits [expr {$base + $offset}] inverted]
   }
-  set target [dict get $bits $base pin]
+  set targets [dict get $bits $base pins]
   set result [new_net f${i}_value]
   set upper [new_net f${i}_upper]
   set any [new_net f${i}_any]
@@ -305,9 +307,11 @@ foreach field $fields {
     hook [dict get $cells value] [list A1 $top A2 $none B1 $true(0) B2 $true(0) Y $result]
   }
   dict for {role inst} $cells { $inst setDoNotTouch 1 }
-  $target disconnect
-  $target connect $result
-  puts "fix: field $i drives [[$target getInst] getName]/[[$target getMTerm] getName] from [$result getName]"
+  foreach target $targets {
+    $target disconnect
+    $target connect $result
+    puts "fix: field $i drives [[$target getInst] getName]/[[$target getMTerm] getName] from [$result getName]"
+  }
 }
 
 # route every net whose pins changed
