@@ -460,13 +460,17 @@ is one detection after the last of them is whole at four engines (18.8 us), and
 two detections less the fill of a sector at three engines (28.8 us), so at most
 1,922 runs wait and no item is lost, whatever the resyncs and resets.
 
-When the decoder holds llr_ready low, each wait grows by at most the time for
-which it holds a beat back. An item can then be lost only if more than 2,327
-runs wait, which needs the oldest waiting item to have waited for more than
-34.9 us. No item is therefore lost as long as, in every 35 us, llr_ready is low
-while llr_valid is high for less than 6 us in total at three engines, or 16 us
-at four. Beyond that rule an item can be lost, and verification then accepts a
-missing drop or marker beat.
+When the decoder holds llr_ready low, it delays every item that waits, and a
+delay is made up only once no item waits, because items can arrive as fast as
+the port sends them. An item can be lost only if more than 2,327 runs wait,
+which needs the oldest waiting item to have waited for more than 34.9 us. No
+item is therefore lost as long as the time for which llr_ready is low while
+llr_valid is high, summed since the last moment at which every sector begun
+and every resync taken had been sent at the port, stays below 6 us at three
+engines, or 16 us at four. Beyond that rule an item can be lost, and
+verification then accepts a missing drop or marker beat. During fab reset no
+resync is taken, because cmd_ready is 0, so the items that wait then are
+sectors and their drops, at most one run per 21 us.
 
 Resynchronisation
 =================
@@ -706,6 +710,9 @@ Where requests meet
        This changes timing only, not the LLRs or their order.
    * - The output stage reads and an engine writes one bank in one cycle
      - The read goes first. Timing only.
+   * - The token queue's memory and an engine write one bank in one cycle
+     - The token queue goes first, after any read of the output stage. Timing
+       only.
    * - The output stage reaches a window that its writer has not finished
      - The output stage waits. A beat carries only LLRs of its sector.
    * - An engine reaches window k of a sector before window k of the sector
@@ -742,10 +749,10 @@ Where requests meet
    * - A command at the last fab_clk edge before fab reset takes effect
      - The configuration takes the reset values, and a resync acts, as in
        Commands and configuration, section Port register.
-   * - A drop beat, marker or cut that finds 16 runs waiting and cannot join
-       the newest
+   * - An item that finds at least 2,327 runs waiting and cannot join the
+       newest
      - The item is lost and later items are sent as they would have been, as
-       in Stream order. A detected sector is never lost for want of an entry.
+       in Stream order. With llr_ready held high this cannot happen.
    * - fab reset and a beat on offer
      - The beat is withdrawn and its item is replaced after the reset, as in
        Resets.

@@ -558,7 +558,8 @@ Memories
      - seven LLRs in bits 34:0, LLR 0 in bits 4:0, bits 38:35 written 0
      - word i (0 to 4) of window w holds LLRs 7i to 7i+6 of the window (word 4
        holds LLRs 28 to 31 in bits 19:0, the rest 0). Global word g = 5w + i is
-       in bank g mod 3 at address g / 3 (0 to 1919)
+       in bank g mod 3 at address g / 3 (0 to 1919). Addresses 1920 to 2047
+       hold the token memory (section Output stage)
    * - Forward messages
      - fakeram7_256x256
      - 1
@@ -647,8 +648,9 @@ of windows of pass R fully read, the rules are:
   a window in the order 4, 3, 2, 1, 0, and the window is complete when word 0
   wins its bank. The windows of one engine complete in ascending order, so a
   progress counter and a pass number per engine decide the rule.
-* A bank serves one access per cycle. The read has priority, then the writers by
-  lower engine number. Each engine has a write queue of three slots, and a
+* A bank serves one access per cycle. The read has priority, then the token
+  memory's write and read (section Output stage), then the writers by lower
+  engine number. Each engine has a write queue of three slots, and a
   writer that loses a bank or is held by the order rule waits there without
   blocking the others. wr_ready is low for a cycle when all three slots are
   full.
@@ -852,41 +854,68 @@ These figures are derived from the latencies above. The run record of release
 Output stage
 ============
 
-The output stage keeps the stream-order tokens of the ingest in a queue of 16
-entries. An entry holds a run, which is a kind (drop, marker or cut) and a
-count of 1 to 4,095, and the number of detected sectors (0 to 3) that come
-before the run in the stream. Detected sectors after the newest run are
-counted in a tail counter of the same width. A sector token adds one to the
-tail counter. A drop, marker or cut token joins the newest run when the kinds
-are equal, the tail counter is 0 and the count is not full, and otherwise
-starts an entry that takes over the tail counter. A token that can do neither
-is lost, and an assertion reports it in simulation. The head item is a sector
-while the head entry counts sectors before its run, or while the queue is empty
-and the tail counter is not 0. A cut gives the reader a drop item and then a
-marker item, and its run counts down after the marker. When the reader takes a
-sector from the tail counter in the cycle in which a token starts an entry, the
-entry takes over the count after the take, and a token that joins the head run
-in the cycle in which its count goes down leaves the count as it was.
+The output stage keeps the stream-order tokens of the ingest in a queue of runs.
+A run is a kind (detected sector, drop, marker or cut) and a count. A token
+joins the newest run when the kinds are equal and the run is not full, and
+otherwise starts a run. The reader takes the head item. A cut gives it a drop
+item and then a marker item, and its run counts down after the marker. A token
+that joins the head run in the cycle in which its count goes down leaves the
+count as it was.
 
-A sector token is never lost, because at most three detected sectors can wait:
-one in each sample group and one whose group is freed while its LLRs are still
+Sixteen entries in flops hold the oldest runs, with counts of 1 to 4,095. When
+they are full, a token that cannot join the newest entry starts an open run in
+a register, and the queue spills. While it spills, every token goes to the open
+run. A token of another kind, or a run of 16 items, closes the open run into a
+6-bit slot (kind and count less one) of a packed word of six slots. A sector
+run closes at 15 items, because a sector slot of 16 marks an empty slot. A full
+word is written to the token memory, a ring of 384 words of 36 bits in rows
+1,920 to 2,047 of the LLR store's three banks (word n in bank n mod 3, row
+1,920 + n / 3), which a sector's LLRs never use. While the ring and the
+unpacked word are empty and the entries have room, a part word is written too,
+padded with empty slots. The ring's words are read back in order whenever no
+word is being unpacked, and their slots move into the entries one per cycle as
+the entries drain. Once the ring, the packed word and the unpacked word are
+empty, the open run moves into the entries and the queue stops spilling.
+
+The store keeps one write and one read of the token memory pending and serves
+them after the reader and ahead of the engines, so each waits at most one cycle
+for its bank. A full word is therefore written within two cycles, long before
+the packed word can fill again, which takes six closes. A word of the ring
+counts as used until its read data returns, so that a new word never reaches a
+row whose old word still waits to be read. A token is lost only when a run
+closes while the ring is full and the packed word holds six slots, and an
+assertion reports it in simulation. At that point the 16 entries, the 2,304 slots of the ring, the six
+of the packed word and the open run hold at least 2,327 runs.
+
+At most three detected sectors can wait, one in each sample group and one whose group is freed while its LLRs are still
 written or wait for the reader. A sector frees its group once the engines have
 read its last samples, and an engine one pass ahead of the reader is held at
 the reader's window (section LLR store order), so no later sector can leave its
 group before the reader has begun that one. The sector being read has already
 left the queue.
 
-A run begins at the first waiting token, after each waiting sector and at each
-change of kind, and each marker or cut run holds at least one resync. While r
-resync tokens wait, at most 1 + 3 + 2r runs wait, unless a run fills its count,
-so no token is lost while at most six resyncs wait. A token waits from its
-arrival until the reader takes it, and the reader takes a sector's token as
-soon as it is the head and then waits for the sector's windows. A wait
-therefore includes the detection of the sectors ahead as well as any hold of
-the decoder. Cuts back to back form one run and markers back to back form
-another, so the queue fills only with sequences that change kind often, such
-as resyncs that alternate between cutting a sector and finding none, or a
-dropped sector or an adc reset cut followed by a resync, again and again.
+A run begins at the first waiting token, at each change of kind, and after
+4,095 items in an entry or 16 in a slot. A cut or a drop needs a sector that
+began after the resync before it, so its first valid word is sampled more than
+10 ns after that resync's accepting edge and more than 20 ns before the next
+one (the interface specification, section Resynchronisation). Two resyncs
+around a cut or a drop are thus more than 30 ns apart, and each such run adds
+at most one marker run before the next. A run of 16 markers takes at least
+16 fab_clk cycles, 32 ns. Over any stretch of time T, at most T / 15 ns + 2
+runs start. A token waits from its arrival until the reader takes it, and the
+reader takes a sector's token as soon as it is the head and then waits for the
+sector's windows. With llr_ready held high, the longest wait is that of a token
+that arrives just after a sector is whole. At four engines that sector's
+detection starts at once, because the one before it ended within 18,732 cycles
+of its own fill (section Cycle budget), and its last beat follows its last
+window about 100 cycles after the detection's 18,732, so the wait is at most
+18.8 us. At three engines the detection of the sector before can run on for
+24,876 - 21,065 cycles, so the wait is at most 2 x 24,876 - 21,065 + 100 cycles,
+28.8 us. At most 28,800 / 15 + 2 = 1,922 runs therefore wait, against 2,327,
+and no token is lost with llr_ready high, for any sequence of resyncs and resets
+that keeps the quiet window. A decoder that holds llr_ready low adds its hold
+to the waits, and the interface specification, section Stream order, gives the
+rule that follows at the ports.
 
 The reader takes the head entry. For a sector it reads the store in sector
 order, window by window, and packs the five words of each window into four
@@ -1305,15 +1334,19 @@ cover the rows and about 60 with the edges. That lattice is the floor. The
 engines hold three quarters of the cells from synthesis (4 x 15,283 of 81,608,
 run R20), and their slices get more groups by cell count.
 
-The logic does not fill the band. Its east end holds few cells at either
-grade, and a lattice laid over the rows' whole area sets groups where no cell
-will ever be. The lattice therefore follows the cells: a point with no logic
-cell or region row within 40 µm of its place (twice the aim) stands in empty
-rows and is left out. Points at the edge of the logic are kept, because the
-repair steps place buffers on the long nets that leave it. In a trial that kept
-only the points with a cell still farther than 20 µm from every group, such
-buffers came to lie 30.86 µm (four engines) and 26.92 µm (three engines) from
-a group on the final layout (run R25).
+The logic does not fill the band, and its east end holds few cells after
+global placement at either grade. The repair steps after the spare stage still
+place buffers there, in any row. The lattice therefore keeps every point that
+has a free place within half a step, also where global placement left the rows
+empty. Two rules that left points out failed on such buffers. Keeping only the
+points with a cell still farther than 20 µm from every group left repair
+buffers at the edge of the logic 30.86 µm (four engines) and 26.92 µm (three
+engines) from a group on the final layout (run R25). Leaving out the points
+with no logic cell or region row within 40 µm left a setup-repair inverter in
+the empty rows east of the engines 31.29 µm from a group (run R33). The whole
+lattice takes five groups more, so the engine slices get a group for each
+2,000 of their cells in place of 1,750, which keeps the share of spare cells
+within 1.6%.
 
 The repair steps after the spare stage add buffers, and in a placement region
 they place them anywhere in its rows, also where global placement left the rows
@@ -1338,12 +1371,12 @@ and places the groups in four steps:
 1. The diagonal lattice. Its lines run along the lower and upper edges of the
    logic band and go on upward at the same step into the pocket, and its
    columns run along the sides of the core. A point with no free place within
-   half a step stands over a memory and is left to the next step, and a point
-   with no logic cell or region row within 40 µm is left out.
+   half a step stands over a memory and is left to the next step, and every
+   other point gets a group.
 2. A group for each logic cell or region row that is still more than 20 µm
    from a group. The group goes where it brings the most of those points within
    20 µm, among the places within 10 µm of the farthest one.
-3. One group for each 1,750 cells of an engine slice, each placed where the
+3. One group for each 2,000 cells of an engine slice, each placed where the
    slice's cells lie farthest from a group.
 4. At least one group in each placement region and in each unit without a
    region of its own (the ingest, the sample buffer, the smoother, the LLR
@@ -1353,7 +1386,7 @@ Groups keep 1 µm from the core's edge, where the pins and their buffers stand,
 4 µm from the memories, whose inputs take hold buffers beside their pins, and 2
 sites from the tap cells.
 
-.. list-table:: Spare groups on the global placement of each grade (run R25)
+.. list-table:: Spare groups on the global placement of each grade
    :header-rows: 1
    :widths: 20 40 20 20
 
@@ -1363,13 +1396,14 @@ sites from the tap cells.
      - Three engines
    * - Lattice
      - lines 17.97 µm (four engines) and 19.53 µm (three) apart, columns
-       19.58 and 19.01 µm apart, points in empty rows left out
-     - 65 (4 left out)
-     - 56 (4 left out)
+       19.58 and 19.01 µm apart, every point with a free place within half a
+       step
+     - 69
+     - 60
    * - Reach
      - each logic cell and region row within 20 µm
      - 8
-     - 13
+     - 12
    * - Engine slices
      - 9 groups in each slice of about 15,700 cells
      - 12
@@ -1380,12 +1414,12 @@ sites from the tap cells.
      - 0
    * - **Total**
      -
-     - **85**
-     - **77**
+     - **89**
+     - **80**
    * - Usable spares
      - share of the cells from synthesis
-     - 1,275, 1.56%
-     - 1,001, 1.57%
+     - 1,335, 1.62% of 82,179
+     - 1,040, 1.60% of 64,877
 
 The band and the core are divided into whole steps, so the steps come out below
 the 20 µm pitch, and diagonal neighbours on the lattice stand about 26.6 µm
@@ -1422,8 +1456,8 @@ that group is the nearest one.
      - **85**
 
 The 10 groups without a unit are the nearest group of no logic cell after
-global placement. Each is a lattice point with logic within 40 µm whose cells
-all lie nearer to another group, or a group set for region rows.
+global placement. Each is a lattice point whose cells all lie nearer to another
+group, or a group set for region rows.
 
 .. list-table:: Spare figures on the four-engine global placement (run R25)
    :header-rows: 1
