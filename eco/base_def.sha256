@@ -1,1 +1,1 @@
-8d21658be3e3c39eb06b8e61ca0b0b5ee4f7d96cdeda22e5dcce0f08cc8aba58  build/flow/6_final.def
+403f620b4966b923e595fe229ff3b2160740087899865cdc8a9d38dca8b4c27e  build/flow/6_final.def
