@@ -866,3 +866,68 @@ framing order keeps the beats in the order of the events.
        clears the waiting sectors.
      - "never lost for want of an entry".
      - the specifications
+
+Token memory
+============
+
+The token memory of release 3.5, which spills the token queue's runs into the
+spare rows of the LLR store, was reviewed once on its RTL and the two
+specifications, with a standalone bench of the queue against the store, its
+writer queues and the word-replacing memory model, and a reference of the
+items and words. The review found the bound with llr_ready high sound: it
+worked every kind of item through the framer and re-derived the longest wait
+at both grades. It found the LLR reads and the readability rule undisturbed,
+because the reader keeps first priority and the token rows lie above a
+sector's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - TM-1
+     - serious
+     - The ring counted a word as read when its read was accepted. With the
+       ring full, the next full word went to the same bank and row and, since
+       the token write goes ahead of the token read, reached the bank first
+       while the LLR reader held it for a cycle. Items were lost, repeated and
+       reordered with no assertion, after about 2,327 runs waited.
+     - A word counts as used until its read data returns (detector
+       specification, section Output stage).
+     - the token_memory unit bench, mode full_ring, which fails on the first
+       queue and passes on the fixed one
+   * - TM-2
+     - serious
+     - The interface's rule for a decoder that holds llr_ready low counted the
+       hold in every 35 us. Items can arrive as fast as the port sends them,
+       so a hold is never made up while items wait, and a hold of 5.9 us in
+       every 35 us loses an item after about 1.2 ms of markers.
+     - The hold is summed since the last moment at which no item waited
+       (interface specification, section Stream order).
+     - the specifications
+   * - TM-3
+     - minor
+     - Where requests meet still gave the 16-run loss of release 3.4 and had
+       no row for the token memory and an engine on one bank.
+     - Both rows given.
+     - the specifications
+   * - TM-4
+     - minor
+     - "A word is written before the next run can close" does not hold: runs
+       can close in consecutive cycles. What holds is that the word is written
+       before the packed word can fill again.
+     - Reworded.
+     - the specifications
+   * - TM-5
+     - minor
+     - The handshake between the queue and the store crosses the die through
+       logic at both ends.
+     - Kept. Trial run R36's extracted timing at SS gives at least +111.7 ps
+       on every path into the queue, +292.9 ps into the store's pending
+       registers and +122.4 ps from them, against the flow's +53.4 ps for the
+       block.
+     - the sign-off's slack check
