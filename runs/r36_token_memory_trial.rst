@@ -88,9 +88,14 @@ Fix
 
 .. code-block:: text
 
-   fix: bit 0 loads u_output_stage._1574_ on u_output_stage._6107_/A2,A3
    rerouted: 33 new nets, 66 nets with other wires or pins (58 with changed pins, 8 neighbours)
    rerouted: 99 nets rerouted or new
+
+An earlier form of this record also quoted ``fix: bit 0 loads
+u_output_stage._1574_ on u_output_stage._6107_/A2,A3`` here. That line came from
+the fix trial on the netlist of 619ae48 after commit b3dc5ec, not from R36's
+base: run R37 rebuilt R36's base byte for byte, and on it the next-state gate of
+bit 0 takes the loaded value on one pin (``u_output_stage._6118_/B1``).
 
 The fix took 33 spares of groups 53, 54, 63, 70 and 71. The farthest, an AOI21
 of group 53, lies 57.6 um from its gate, and the others within 40.1 um. The

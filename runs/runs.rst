@@ -378,3 +378,27 @@ without fill and taps.
      - n/a
      - n/a
      - n/a
+   * - R36
+     - 0ffe67b, clean clones, ``make final gds`` at both grades, then the
+       fix's stages at four engines
+     - token memory layout and fix trial: 85 and 77 spare groups, reach
+       20.74 and 20.44 um, share 1.53 and 1.52%; the fix took 33 spares and
+       rerouted 99 nets (bound 100); base checksum and views of d4fa7fa
+     - +53.4 (flow)
+     - 0
+     - +14.2 (flow, FF)
+     - 0
+     - 0
+     - n/a (not signed off)
+   * - R37
+     - d2373fc, clean clone, ``make signoff``
+     - release build of 3.5: itd passed (27) and itd_metal_eco passed (29),
+       one after the other; base DEF equal to R36's; own checks 0 of 9 failed
+       on base and fix (spare reach 20.74 um), views 0 of 13 failed, extra
+       runs 6 of 6, the fix's function checks passed; 98 nets rerouted
+     - +66.3 (sign-off)
+     - 0
+     - +11.2 (sign-off, FF)
+     - 0
+     - 0
+     - 14,824

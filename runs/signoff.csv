@@ -5,19 +5,19 @@ itd,bench_dropped_sectors,0
 itd,bench_latency_cycles,18935
 itd,bench_line_rate_sector_cycles,21066
 itd,bench_sector_cycles,18608
-itd,cell_area_um2,14600
+itd,cell_area_um2,14824.5
 itd,core_area_um2,86294.9
 itd,die_area_um2,87568.6
 itd,excepted_endpoints,68
 itd,exceptions,14
-itd,hold_slack_ns,0.013225
+itd,hold_slack_ns,0.011198
 itd,max_delays_ns,1
 itd,period_ns,1
-itd,power_mw,94.3251
-itd,setup_slack_ns,0.050938
-itd,synth_cells,82179
-itd,timed_endpoints,92824
-itd,wire_length_um,886788
+itd,power_mw,94.3566
+itd,setup_slack_ns,0.066282
+itd,synth_cells,83186
+itd,timed_endpoints,93536
+itd,wire_length_um,906871
 itd-e3,bench_det_recovery_command_ps,5700
 itd-e3,bench_det_recovery_word_ps,16892
 itd-e3,bench_dropped_sectors,1
@@ -62,16 +62,16 @@ itd_metal_eco,bench_dropped_sectors,0
 itd_metal_eco,bench_latency_cycles,18935
 itd_metal_eco,bench_line_rate_sector_cycles,21066
 itd_metal_eco,bench_sector_cycles,18608
-itd_metal_eco,cell_area_um2,14600
+itd_metal_eco,cell_area_um2,14824.5
 itd_metal_eco,core_area_um2,86294.9
 itd_metal_eco,die_area_um2,87568.6
 itd_metal_eco,excepted_endpoints,68
 itd_metal_eco,exceptions,14
-itd_metal_eco,hold_slack_ns,0.013225
+itd_metal_eco,hold_slack_ns,0.011198
 itd_metal_eco,max_delays_ns,1
 itd_metal_eco,period_ns,1
-itd_metal_eco,power_mw,94.3309
-itd_metal_eco,setup_slack_ns,0.050938
-itd_metal_eco,synth_cells,82254
-itd_metal_eco,timed_endpoints,92824
-itd_metal_eco,wire_length_um,888342
+itd_metal_eco,power_mw,94.3627
+itd_metal_eco,setup_slack_ns,0.066282
+itd_metal_eco,synth_cells,83221
+itd_metal_eco,timed_endpoints,93536
+itd_metal_eco,wire_length_um,908342
