@@ -65,7 +65,7 @@ clocks, so your timer cannot see these paths. The block's sign-off assumes the
 two clocks in phase at the pins, and a phase difference that the chip brings
 moves the slack of every crossing path by the same amount. It must stay within
 the worst slack of those paths in the direction that it erodes, which the table
-gives for the released layout of release 3.4 (run R33's sign-off of the fix,
+gives for the released layout of release 3.5 (run R37's sign-off of the fix,
 read by scripts/crossing_slack.tcl from that sign-off's database, parasitics
 and constraints, with its hold uncertainty of 8 ps and its derates included).
 
@@ -77,18 +77,19 @@ and constraints, with its hold uncertainty of 8 ps and its derates included).
      - fab_clk later (det to fab hold, fab to det setup)
      - fab_clk earlier (fab to det hold, det to fab setup)
    * - SS
-     - 94.3 (94.3, 200.4)
-     - 47.2 (47.2, 244.7)
+     - 96.2 (98.8, 96.2)
+     - 53.1 (53.1, 277.7)
    * - TT
-     - 51.9 (51.9, 424.8)
-     - 28.0 (28.0, 489.1)
+     - 58.6 (58.6, 383.7)
+     - 30.0 (30.0, 508.5)
    * - FF
-     - 26.1 (26.1, 548.0)
-     - 14.8 (14.8, 627.5)
+     - 34.7 (34.7, 542.8)
+     - 13.4 (13.4, 636.9)
 
 The binding paths at FF are the det reset's crossing into its fab_clk register
-(fab_clk later) and a taps register of the command parser into the framer's
-sample register (fab_clk earlier). Between adc_clk and det_clk only the FIFO and
+(fab_clk later) and a spacing register of the command parser into the framer's
+sample register (fab_clk earlier). At SS the port's take toggle into the beat
+FIFO binds when fab_clk is later. Between adc_clk and det_clk only the FIFO and
 the reset indications cross, through synchronizers.
 
 Insertion delay
@@ -98,47 +99,43 @@ The block's trees start at buffers right behind the clock pins. The chip's tree
 balances against the mean arrival of each clock at the block's registers, which
 the hand-off constraints give in their comments, early (0.95 derate) and late
 (1.05 derate), and which the timing models contain in their arcs. The table
-below gives these means for the layout of release 2.1, from the hand-off
-constraints that run R13 built from the ECO's final database. For the layout of
-release 2.0, take them from the hand-off constraints built from it.
+below gives these means for the layout of release 3.5, from the hand-off
+constraints that its release build, run R37, wrote from the fix's final
+database. For an earlier release, take them from the hand-off constraints of
+that release.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 28 28 28
 
-   * - Run R13, clock
+   * - Run R37, clock
      - SS, early / late (ps)
      - TT (ps)
      - FF (ps)
    * - det_clk
-     - 262.1 / 314.5
-     - 196.6 / 234.4
-     - 159.7 / 189.6
+     - 261.5 / 316.4
+     - 199.4 / 237.6
+     - 162.7 / 194.3
    * - fab_clk
-     - 265.2 / 312.4
-     - 202.9 / 238.0
-     - 166.8 / 195.7
+     - 263.2 / 311.8
+     - 201.0 / 237.4
+     - 166.1 / 195.5
    * - adc_clk
-     - 247.7 / 302.4
-     - 188.4 / 229.6
-     - 155.1 / 189.2
+     - 243.1 / 295.9
+     - 184.8 / 224.6
+     - 152.1 / 185.3
    * - scan_clk (shift)
-     - 265.4 / 322.2
-     - 198.9 / 239.7
-     - 161.4 / 194.1
+     - 266.3 / 322.5
+     - 201.8 / 242.4
+     - 164.9 / 197.9
 
-The own clock check of run R13 measured the trees of the ECO's layout against
+The own clock check of run R37 measured the trees of the fix's layout against
 the specification's limits (insertion at most 350 ps, skew under 80 ps, det_clk
 and fab_clk means within 40 ps), with extracted wires. Its insertion and skew
-per domain are given in the Tautog-ITD release notes, section Release 2.1.
-
-The det_clk and fab_clk means at the registers lie 0.5 ps apart at SS (288.3
-and 288.8 ps) and 6.6 ps at FF (174.6 and 181.2 ps), against 0.0 and 6.4 ps in
-release 2.0 (run R11). det_clk's insertion is set by the latest memory clock pin, and its
-registers see the clock at 282.6 to 297.4 ps at SS. The new flops of the
-command port are clocked through one buffer that the ECO adds beside the
-command parser, so the leaf of the nearest configuration registers keeps its
-load.
+per domain are given in the README, section Targets and results. det_clk
+reaches its registers 1.6 ps before fab_clk at SS (means of 288.9 and 290.5 ps)
+and 4.4 ps at FF. det_clk's insertion is set by the latest memory clock pin
+(331.3 ps at SS), and its registers see the clock at 278.6 to 304.0 ps at SS.
 
 The root clock muxes of all three domains stand at the middle of the south
 edge, beside the det_clk, fab_clk and scan_clk pins. adc_clk therefore runs
@@ -608,6 +605,35 @@ fix's layout on the new base. The trees are new: det_clk reaches its registers
 17.1 ps before fab_clk at SS and 17.3 ps at FF (release 3.3: 12.4 and 1.9 ps),
 within the specification's 40 ps, and the phase allowed at the pins is given in
 section Clocks. The release notes, section Release 3.4, give its figures.
+
+Release 3.5
+===========
+
+Release 3.5 changes the output stage's token queue again, so that no drop beat,
+marker or sector is lost while llr_ready is high, for any sequence of resyncs
+that keeps the quiet window. The queue's newest runs spill into 128 rows of the
+LLR memories (rows 1,920 to 2,047 of each bank, which a sector's LLRs never
+use), and the queue holds 2,327 runs. An item can be lost only while the
+decoder holds llr_ready low, by the rule that the Tautog-ITD interface
+specification, section Stream order, gives at the ports. Nothing else changes
+at the ports: the handshake, the beats, the LLRs and their order are those of
+release 3.4, and cmd_ready stays 1 outside the resets.
+
+The block is laid out again from synthesis in release 2.1's outline, with the
+same pins, macro places and supply straps, and the LEF is byte for byte the
+committed one, so the abstract that you place does not change. The base holds
+85 spare groups, now on the whole lattice, and the metal-only fix of
+release 3.3 is made again on it with 33 of their gates, so the port's LLRs lie
+within -15 to 15 as before. The three-engine grade has the same token memory
+and no fix.
+
+The hand-off views of release 3.5, and the clock means in the comments of its
+hand-off constraints, are those that trial run R36 wrote from the fix's layout
+on the new base, and that its release build, run R37, wrote again byte for byte.
+The trees are new: det_clk reaches its registers
+1.6 ps before fab_clk at SS and 4.4 ps at FF (release 3.4: 17.1 and 17.3 ps),
+within the specification's 40 ps. The phase allowed at the pins is given in
+section Clocks. The release notes, section Release 3.5, give its figures.
 
 Hand-off views
 ==============

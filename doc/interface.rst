@@ -8,7 +8,7 @@ bus from its north edge to its south edge. The LLR values follow from the
 samples, the sector's configuration and the carried offset by the rules in the
 Tautog-ITD detector specification, section Detection algorithm. This document
 gives the rest of what you see at the ports and the configuration registers of
-release 3.4, including the outcome wherever two requests can meet.
+release 3.5, including the outcome wherever two requests can meet.
 
 Ports
 =====

@@ -18,10 +18,11 @@ take one sector per 21,000 det_clk cycles, which covers the top zone's 1.75 GS/s
 registers is given in the Tautog-ITD interface specification, and the chip-level
 view in the Tautog-ITD integration notes.
 
-This document describes release 3.4. Its RTL is that of release 2.1, which is
+This document describes release 3.5. Its RTL is that of release 2.1, which is
 release 2.0 (run R11) with a register at the command port (see Output stage,
 section Command port), with the clock gates of release 3.0 (see Power and power
-grid, section Clock gating) and the token queue of section Output stage. The
+grid, section Clock gating) and the token queue and token memory of section
+Output stage. The
 block is laid out in release 2.1's outline, with the same pins and macro
 places, so that the chip sees the same abstract, and its base layout holds
 groups of spare cells (see Floorplan, section Spare cells). A metal-only fix on
@@ -1359,11 +1360,11 @@ The number of groups follows the area that the logic covers, because the reach
 must hold over all of it, while the capacity for fixes follows the number of
 cells. The three-engine grade covers nearly the same area as the four-engine
 grade (a band of 285.12 by 117.2 µm against 293.76 by 125.8 µm, and the same
-pocket) with 78% of its cells (63,927 against 81,608). Its 77 groups with 15
-usable cells each would hold 1.81% of its cells, above the plan's 1.3 to 1.6%.
-Its group therefore holds 13 usable cells, one flop and the AOI22 fewer, and 4
-ties for its 32 inputs. That gives 1.57% of its cells, as the four-engine
-grade's 1.56%, and three of its 13 cells are still flops.
+pocket) with 79% of its cells (66,011 against 83,196, runs R38 and R37). Its 77
+groups with 15 usable cells each would hold 1.75% of its cells, above the
+plan's 1.3 to 1.6%. Its group therefore holds 13 usable cells, one flop and the
+AOI22 fewer, and 4 ties for its 32 inputs. That gives 1.52% of its cells, as
+the four-engine grade's 1.53%, and three of its 13 cells are still flops.
 
 The spare stage finds the rows, the placement regions and the memories by query
 and places the groups in four steps:
@@ -1386,7 +1387,7 @@ Groups keep 1 µm from the core's edge, where the pins and their buffers stand,
 4 µm from the memories, whose inputs take hold buffers beside their pins, and 2
 sites from the tap cells.
 
-.. list-table:: Spare groups on the global placement of each grade
+.. list-table:: Spare groups on the global placement of each grade (runs R37 and R38)
    :header-rows: 1
    :widths: 20 40 20 20
 
@@ -1405,21 +1406,22 @@ sites from the tap cells.
      - 8
      - 12
    * - Engine slices
-     - 9 groups in each slice of about 15,700 cells
-     - 12
+     - a group for each 2,000 cells, so 8 in each slice of about 15,700
+       cells
      - 8
+     - 5
    * - Regions and units
      - each already held a group
      - 0
      - 0
    * - **Total**
      -
-     - **89**
-     - **80**
+     - **85**
+     - **77**
    * - Usable spares
      - share of the cells from synthesis
-     - 1,335, 1.62% of 82,179
-     - 1,040, 1.60% of 64,877
+     - 1,275, 1.53% of 83,196
+     - 1,001, 1.52% of 66,011
 
 The band and the core are divided into whole steps, so the steps come out below
 the 20 µm pitch, and diagonal neighbours on the lattice stand about 26.6 µm
@@ -1546,10 +1548,10 @@ Metal-only ECO
 
 A metal-only fix starts from the final DEF of a release build and changes
 wiring only. The port's LLR range of section LLRs is such a fix, made first in
-release 3.3 on release 3.2's base and made again in release 3.4 on its new
-base. make rebuilds the base from the sources and compares its final DEF with
+release 3.3 on release 3.2's base and made again on the new bases of releases
+3.4 and 3.5. make rebuilds the base from the sources and compares its final DEF with
 the checksum in eco/base_def.sha256, that of the base on which the fix was
-tried (run R32), before the fix is applied, and it stops on a difference,
+tried (run R36), before the fix is applied, and it stops on a difference,
 because the fix's wiring fits only that base's layers.
 
 .. list-table:: Layers in a metal-only fix
@@ -1597,9 +1599,9 @@ Fix of the LLR range
 The rule of section LLRs could go on the det_clk slot register of the handover
 (slot_beat, loaded from the beat FIFO) or on the fab_clk beat register of the
 port (beat_data, loaded from the offered beat). Both have load enables and no
-reset. In the base's sign-off of release 3.4 (run R33) the worst setup slack at
-SS into bit 5i of the eight fields is +334.8 ps at slot_beat and +397.0 ps at
-beat_data (run R27, release 3.2's base: +334.0 and +410.4 ps), so the fix goes
+reset. In the base's sign-off of release 3.5 (run R37) the worst setup slack at
+SS into bit 5i of the eight fields is +303.0 ps at slot_beat and +343.9 ps at
+beat_data (run R33, release 3.4's base: +334.8 and +397.0 ps), so the fix goes
 on beat_data. The patched RTL applies the rule to the offered beat in the
 branch that loads it, ahead of the hold term, which is exactly where the gates
 go. Placed anywhere else, the two designs would differ for a held value of
@@ -1638,8 +1640,8 @@ joined in pairs. Field 0 takes a fifth gate because during a replacement beat
 loaded, so the term must be held off. A group holds one OAI21 and one AO22, so
 it serves two fields. The eight fields need 13 NORs where four groups hold 12,
 so the fix takes 33 gates from five groups: 32 from the four groups nearest to
-the register, within 44 µm of the gate they drive, and one NOR from a fifth
-group 63 µm away (run R33). Repair may put buffers on the nets that the fix
+the register (54, 63, 70 and 71), within 40.1 µm of the register's gate, and one
+NOR, an AOI21 of group 53, 57.6 µm away (run R37). Repair may put buffers on the nets that the fix
 follows, so the script follows each back over them. The inverter of recipe A keeps the old inverter of s0 loaded.
 The fix takes no flop, so the clock trees and the scan chains do not change.
 
