@@ -402,3 +402,14 @@ without fill and taps.
      - 0
      - 0
      - 14,824
+   * - R38
+     - d2373fc, clean clone, ``make signoff NUM_ENGINES=3``
+     - three-engine grade of 3.5: SIGNOFF OPEN itd-e3 (26 passed, only the two
+       throughput goals open), own checks 0 of 9 failed (spare reach
+       20.44 um), views 0 failed, extra runs 6 of 6
+     - +34.6 (sign-off)
+     - 0
+     - +11.3 (sign-off, FF)
+     - 0
+     - 0
+     - 11,634

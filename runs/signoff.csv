@@ -24,19 +24,19 @@ itd-e3,bench_dropped_sectors,1
 itd-e3,bench_latency_cycles,26032
 itd-e3,bench_line_rate_sector_cycles,31600
 itd-e3,bench_sector_cycles,24704
-itd-e3,cell_area_um2,11483.7
+itd-e3,cell_area_um2,11634.3
 itd-e3,core_area_um2,81293.4
 itd-e3,die_area_um2,82529.8
 itd-e3,excepted_endpoints,68
 itd-e3,exceptions,14
-itd-e3,hold_slack_ns,0.013321
+itd-e3,hold_slack_ns,0.011296
 itd-e3,max_delays_ns,1
 itd-e3,period_ns,1
-itd-e3,power_mw,84.7121
-itd-e3,setup_slack_ns,0.039066
-itd-e3,synth_cells,64877
-itd-e3,timed_endpoints,74304
-itd-e3,wire_length_um,683087
+itd-e3,power_mw,84.6935
+itd-e3,setup_slack_ns,0.034589
+itd-e3,synth_cells,66001
+itd-e3,timed_endpoints,75016
+itd-e3,wire_length_um,676236
 itd_eco,bench_det_recovery_command_ps,5700
 itd_eco,bench_det_recovery_word_ps,16932
 itd_eco,bench_dropped_sectors,0
