@@ -413,3 +413,13 @@ without fill and taps.
      - 0
      - 0
      - 11,634
+   * - R39
+     - 46d7ab6 (code of d2373fc), clean clone, ``.ci/run``
+     - CI of release 3.5 with an empty HOME: passed in 10 min 27 s beside the
+       release bars of R37's build
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
