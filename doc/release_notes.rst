@@ -10,6 +10,172 @@ takes the block from synthesis to GDS, views and picture and signs it off. That
 build is the release run, and its record under runs/ holds the reports behind
 the figures given here.
 
+Release 3.5
+===========
+
+Release 3.5 is built from commit d2373fc, run R37. ``make signoff`` on a clean
+clone rebuilt the base, whose final DEF equals the checksum of run R36's trial,
+and ended ``SIGNOFF PASS itd: 27 passed; not applicable: lock, frozen,
+antenna, rebuilt, levels, faults, record``. It then applied the metal-only fix
+of the port's LLR range on that base and ended ``SIGNOFF PASS itd_metal_eco: 29
+passed; not applicable: lock, antenna, levels, faults, record``, with no cell
+added, removed, resized or moved, 98 nets rerouted against the bound of 100 by
+the sign-off's count (99 by the fix's own), and the power goal of at most
+97.0 mW met (94.36 mW). The two sign-offs ran one after the other, and the
+make call took 95 min 45 s. The project's own checks (0 of 9 failed on the base
+and on the fix), the check of the hand-off views (0 of 13 failed), the six
+extra runs at four engines and the patched copy's function checks pass. The
+release bars on R37's build end ``SIGNOFF PASS itd_metal_eco: 30 passed`` and
+``SIGNOFF PASS itd: 28 passed``, each with its record check 21 of 21, and a
+DRC draw with seed 11 beside the default judged no violation, with every stock
+rule among the 14 classes of release 3.3's draws. ``make signoff
+NUM_ENGINES=3`` on a clean clone of the same commit ends ``SIGNOFF OPEN itd-e3
+(not signed off): 26 passed; open: goals; not applicable: lock, frozen,
+antenna, rebuilt, levels, faults, record`` (run R38), open only on the grade's
+two throughput goals, with its own checks (0 of 9 failed), views check and six
+extra runs passing. ``.ci/run`` passed on a clean clone of 46d7ab6, whose code
+is that of d2373fc, with an empty HOME in 10 min 27 s, beside the release bars
+(run R39).
+
+What changed, and why
+---------------------
+
+Token queue and token memory. Release 3.4's queue kept its runs in 16 entries,
+and a run started at each change of kind. The reader takes a sector as soon as
+it reaches it and waits about 18,600 det_clk cycles for its windows, so the
+items behind it wait in the queue. A resync that cut a short sector followed by
+a resync that found none started two runs, and eight such pairs during one
+detection filled the 16 entries: with llr_ready high the whole time, the ninth
+pair's drop beat and one marker were lost with no sign at the ports, at both
+grades, and the decoder then filed every later sector under the wrong resync.
+The queue now spills its runs into a token memory. The 16 entries keep the
+oldest runs; newer runs close into 6-bit slots, six to a 36-bit word, and the
+words go into a ring of 384 words in rows 1,920 to 2,047 of the three LLR
+banks, which a sector's LLRs never use, and come back in order as the entries
+drain. The LLR store serves the token writes and reads after its reader and
+ahead of the engines. The queue holds 2,327 runs, and with llr_ready high at
+most 1,922 can wait (runs start at most once per 15 ns on average, and an item
+waits at most 18.8 us at four engines and 28.8 us at three), so no drop beat,
+marker or sector is lost for any sequence of resyncs that keeps the quiet
+window. An item can be lost only while the decoder holds llr_ready low: the
+time for which llr_ready is low while llr_valid is high, summed since the last
+moment at which nothing waited, must reach 6 us at three engines or 16 us at
+four (Tautog-ITD interface specification, section Stream order, and the
+Tautog-ITD detector specification, section Output stage). A new top-level run,
+resync_pairs_in_detection, takes one whole sector with llr_ready high, 83 pairs
+of a cutting resync and a resync that finds none while it is detected, and a
+second sector, and checks every beat; it fails on release 3.4's RTL and passes
+on release 3.5's, at both grades. A new unit bench, token_memory, drives the
+queue against the real LLR store in seven modes and three seeds, with three
+faults; the output stage and LLR store benches gain token-memory scenarios and
+faults. The design review of the token memory (Tautog-ITD design review,
+section Token memory) found that the ring counted a word free when its read
+was taken, not when its data returned, which lost items once the ring was
+full; the queue was mended before layout.
+
+Spare reach. Release 3.4's spare stage left out the lattice points in rows
+where global placement left no logic, and detailed placement's setup repair
+later put a rebuffered chain there, 31.29 um from a group. The stage now keeps
+every lattice point with a free place within half a step, and the engine
+slices get a group for each 2,000 of their cells in place of 1,750, which holds
+the share of spare cells within the plan's 1.6% (Tautog-ITD detector
+specification, section Count and placement). The reach is 20.74 um at four
+engines and 20.44 um at three.
+
+Metal-only fix. The recipes and the register are those of release 3.3. On a
+netlist taken while the token memory was built, synthesis fed the loaded value
+of bit 0 of the port register into two pins of its next-state gate, and the fix
+script stopped; it now moves every pin on that net. On the released netlist
+that gate takes the value on one pin. The fix takes 33 spares of groups 53, 54,
+63, 70 and 71 and reroutes 98 nets by the sign-off's count against the bound
+of 100.
+
+Layout. The block is laid out again from synthesis in the same outline, with
+the same pins, macro places and grid, and the LEF is byte for byte the
+committed one. The committed Liberty models and hand-off constraints are those
+of the new fix.
+
+.. list-table:: Release 3.5 against release 3.4
+   :header-rows: 1
+
+   * - Figure
+     - 3.4, run R33 (the fix)
+     - 3.5, run R37 (the fix)
+   * - Cells from synthesis (base RTL)
+     - 82,189
+     - 83,196
+   * - Setup at SS / TT / FF, func
+     - +50.9 / +337.7 / +426.7 ps
+     - +66.3 / +332.1 / +418.8 ps
+   * - Hold at SS / TT / FF, func
+     - +26.4 / +23.3 / +13.2 ps
+     - +26.7 / +21.3 / +11.2 ps
+   * - Own hold at FF (registers, gate enables, memory inputs)
+     - 14.2 / 68.5 / 18.2 ps
+     - 14.2 / 69.0 / 17.8 ps
+   * - Skew at SS, det_clk
+     - 41.9 ps
+     - 52.8 ps
+   * - Insertion at SS, det_clk
+     - 322.0 ps
+     - 331.3 ps
+   * - det_clk and fab_clk means, SS / FF
+     - 17.1 / 17.3 ps apart
+     - 1.6 / 4.4 ps apart
+   * - Power at TT, workload run
+     - 94.33 mW
+     - 94.36 mW
+   * - Static IR drop, VDD / VSS
+     - 1.02 / 0.83%
+     - 1.14 / 0.93%
+   * - Standard-cell area
+     - 14,600 um2
+     - 14,824 um2
+   * - Starting utilization, spares counted
+     - 52.5%
+     - 52.7%
+   * - Spare groups, share, reach
+     - 84, 1.53%, 31.29 um (over 21 um)
+     - 85, 1.53%, 20.74 um
+   * - Farthest of the fix's 33 gates
+     - 62.9 um
+     - 57.6 um
+   * - Nets rerouted or new (sign-off's count)
+     - 95 (bound 100)
+     - 98 (bound 100; the fix's own count 99)
+   * - Mutants caught, over all / control
+     - 96.7 / 95.0%
+     - 93.3 / 95.0%
+   * - Line and branch coverage
+     - 99.6 / 99.4%
+     - 99.4 / 99.2%
+
+Weaknesses
+----------
+
+* The loss rule for a decoder that holds llr_ready low rests on budget figures
+  (the longest wait and the fastest pace of runs) and is not simulated: no run
+  holds llr_ready low long enough to fill the token memory at the top level.
+* The top-level run takes 83 pairs, which is what the bench's plans hold; the
+  ring reaches 23 of its 384 words there. Its wrap and its full state are
+  driven only in the unit benches (output_stage, token_memory).
+* Token accesses go ahead of the engines at the LLR banks. The goal runs give
+  the same totals as release 3.4 (18,608 cycles per sector, 0 of 4 sectors
+  dropped at line rate), but whether they spill was not read, and the cycles
+  that a spill costs engines that write at the same time were not measured.
+* The handshake between the token queue at the east edge and the store's
+  pending registers by the memories crosses the die through logic at both
+  ends (design review TM-5); it meets timing with margin and was kept.
+* The fix reroutes 98 nets by the sign-off's count, 99 by its own, against
+  the bound of 100, and the spare reach has 0.26 um to spare at four engines.
+* resync_pairs_in_detection and the other extra runs run on the RTL only,
+  since the sign-off's gate-level check takes the design file's twelve runs.
+* The output stage bench reads the queue's internals to check the ring.
+* det_clk's skew at SS grew from 41.9 to 52.8 ps, within the limit of 80 ps,
+  and the sign-off's hold slack at FF is 11.2 ps, at a write-back input.
+* The seed-12 DRC draw and the three-engine grade's release bars were not
+  run.
+
 Release 3.4
 ===========
 
@@ -1371,7 +1537,7 @@ committed, its pins are placed anew, and it has no power goal. At three engines
 synthesis also takes the enables of the beat FIFO storage and the LLR writer
 queues, 486 gates in all. Its extra bench runs the command port runs with
 command_reset_edges_e3 in place of command_reset_edges, whose expected beats
-follow four engines' pace, and the two token queue runs of release 3.4.
+follow four engines' pace, and the three token queue runs.
 
 Three engines cannot meet the throughput goals. At one sample per engine per
 cycle they need at least 2 x 36,864 / 3 = 24,576 cycles per sector, and they
@@ -1386,6 +1552,12 @@ signoff/pending narrowed to itd-e3.
      - Setup at SS, hold at FF
      - Power at TT
      - Cells from synthesis
+   * - 3.5, R38, d2373fc
+     - ``SIGNOFF OPEN itd-e3``, 26 passed, open only on the two throughput
+       goals; own checks 0 of 9 failed; views check passed; extra runs 6 of 6
+     - +34.6 ps, +11.3 ps
+     - 84.69 mW
+     - 66,001
    * - 3.4, R34, 7a31919
      - ``SIGNOFF OPEN itd-e3``, 26 passed, open only on the two throughput
        goals; own checks 0 of 9 failed; views check passed; extra runs 5 of 5

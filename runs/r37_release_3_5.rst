@@ -178,11 +178,34 @@ The mutant draw caught 28 of 30 (90.0% by the design's own bench alone) and 19
 of 20, on the base and on the fix, with survivors 26, 29 and 97. Each was
 written by hand into a scratch clone of d2373fc and failed the unit bench that
 the Tautog-ITD verification plan, section Mutants and coverage, names for it.
-The DRC deck ran on 180 of the die's 900 windows and judged no violation; its
-stock markers lie in 14 rules that stock blocks break too.
+The DRC deck ran on 180 of the die's 900 windows and judged no violation. Its
+89,843 stock markers on the fix lie in 14 rules that stock blocks break too:
+V4.M5.AUX.2, V5.M6.AUX.2, M1.S.2, LIG.S.4-5, V2.M3.AUX.2, M4.S.5,
+V6.M7.AUX.2, LIG.LISD.S.7, M5.S.5, V0.S.1, M4.S.3, M4.S.4, GATE.S.1 (11
+markers) and V1.S.4 (5). These are the 14 stock classes of run R30's three
+draws, of which run R33's two draws had 13.
 
-Not run
--------
+Release bars and a second DRC draw
+----------------------------------
 
-The release bars (``--release``) and seeded DRC draws were not run on R37's
-build.
+On R37's build, after R38 had ended, ``signoff run signoff/itd_metal_eco.toml
+--release`` took 37 min 0 s, beside run R39, and ``signoff run
+signoff/itd.toml --release`` on the base then took 39 min 36 s:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS itd_metal_eco: 30 passed; not applicable: lock, antenna, levels, faults
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS itd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Beside the base's bars, a DRC draw of the fix with ``--only drc --seed 11``
+took 18 min 25 s and judged no violation:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1102 s
+   note: 87646 markers lie in 13 rules that stock blocks break too, and are not judged
+
+Its 13 rules are those of the default draw without GATE.S.1. The seed-12 draw
+was not run.
