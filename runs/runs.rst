@@ -395,7 +395,8 @@ without fill and taps.
      - release build of 3.5: itd passed (27) and itd_metal_eco passed (29),
        one after the other; base DEF equal to R36's; own checks 0 of 9 failed
        on base and fix (spare reach 20.74 um), views 0 of 13 failed, extra
-       runs 6 of 6, the fix's function checks passed; 98 nets rerouted
+       runs 6 of 6, the fix's function checks passed; 98 nets rerouted;
+       release bars passed (itd_metal_eco 30, itd 28), seed-11 DRC draw clean
      - +66.3 (sign-off)
      - 0
      - +11.2 (sign-off, FF)
