@@ -237,10 +237,15 @@ module output_token_queue
     end
   end
 
-  // A token that finds the ring and the packed word full is lost, and the open run stays.
+  // While the ring is full, the packed word's last slot is kept for the run that a
+  // sector closes: a drop, marker or cut that would take it is lost, and so is any
+  // token that finds the ring and the packed word full. The open run stays. At most
+  // three sectors wait, so a sector always joins the open run or finds the kept slot.
+  logic last_slot_kept;
   logic pack_append;
 
-  assign pack_append = open_close && (!pack_full || write_word);
+  assign last_slot_kept = ring_full && pack_fill == 3'(SLOTS - 1) && token_kind_q != TOKEN_SECTOR;
+  assign pack_append = open_close && (!pack_full || write_word) && !last_slot_kept;
 
   always_ff @(posedge clk) begin
     if (spill_start || pack_append) begin
@@ -333,11 +338,20 @@ module output_token_queue
     end
   end
 
-  // check that no token is lost
+  // check that no sector is lost, and report a lost drop, marker or cut, which the
+  // stream order allows
+  logic token_kept;
+
+  assign token_kept = merge || direct_push || spill_start || open_merge || pack_append;
+
   always @(posedge clk) begin
-    if (!rst && token_valid_q) begin
-      a_no_overflow: assert (merge || direct_push || spill_start || open_merge || pack_append)
-        else $error("output_token_queue: token of kind %0d lost, token memory full", token_kind_q);
+    if (!rst && token_valid_q && token_kind_q == TOKEN_SECTOR) begin
+      a_sector_kept: assert (token_kept)
+        else $error("output_token_queue: sector token lost, token memory full");
+    end
+    if (!rst && token_valid_q && token_kind_q != TOKEN_SECTOR) begin
+      a_no_overflow: assert (token_kept)
+        else $warning("output_token_queue: token of kind %0d lost, token memory full", token_kind_q);
     end
     if (!rst && consume) begin
       a_consume_head: assert (head_valid)

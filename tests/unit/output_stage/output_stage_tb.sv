@@ -1002,6 +1002,21 @@ module output_stage_tb;
       end
       repeat (1500) @(posedge fab_clk);
     end
+    // With the kept slot given to a drop or marker, the two sectors that follow
+    // the full ring find no slot.
+    if (fault == "sector_lost") begin
+      ready_percent = 0;
+      token_spacing = 0;
+      force dut.u_token_queue.last_slot_kept = 1'b0;
+      token_plan = '{SECTOR};
+      for (int index = 0; index < 2600; index++) begin
+        token_plan.push_back((index % 2 == 0) ? CUT : MARKER);
+      end
+      token_plan.push_back(SECTOR);
+      token_plan.push_back(DROP);
+      token_plan.push_back(SECTOR);
+      repeat (1500) @(posedge fab_clk);
+    end
     if (fault == "read_unasked") begin
       repeat (10) @(posedge det_clk);
       #0.1;

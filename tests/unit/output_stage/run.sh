@@ -40,7 +40,8 @@ done
 # each deliberate fault must trip its own assertion
 while read -r fault assertion; do
   "$build/obj/output_stage_tb" +seed=1 +memory_timing=store +fault="$fault" > "$build/fault_$fault.log" 2>&1
-  if grep -q "Assertion failed.*\.$assertion:" "$build/fault_$fault.log"; then
+  # a lost drop or marker is allowed, so its assertion warns
+  if grep -qE "(Assertion failed|%Warning).*\.$assertion:" "$build/fault_$fault.log"; then
     echo "pass: fault $fault trips $assertion"
   else
     echo "FAIL: fault $fault did not trip $assertion"
@@ -49,6 +50,7 @@ while read -r fault assertion; do
 done <<'FAULTS'
 token_overflow u_token_queue.a_no_overflow
 ring_overflow u_token_queue.a_no_overflow
+sector_lost u_token_queue.a_sector_kept
 read_unasked u_token_queue.a_read_expected
 beat_withdrawn a_beat_held
 abandon_idle a_abandon_in_sector

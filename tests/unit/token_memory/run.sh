@@ -46,7 +46,7 @@ while read -r fault mode check; do
     failures=$((failures + 1))
   fi
 done <<'FAULTS'
-overflow full_ring Assertion.failed.*\.u_queue\.a_no_overflow:
+overflow full_ring %Warning.*\.u_queue\.a_no_overflow:
 word_corrupt burst ^ERROR.word:
 token_drop burst ^ERROR.item:
 FAULTS

@@ -334,10 +334,12 @@ module token_memory_tb;
   endtask
 
   // Alternate drops and markers so that every token fills a slot. Nothing is taken
-  // for 6,000 cycles, so the ring fills, and then it is held full.
+  // for 6,000 cycles, so the ring fills, and then it is held full. A drop or marker
+  // is held back from the packed word's last slot while the ring is full, since the
+  // queue keeps that slot for a sector.
   task automatic step_full_ring(input int cycle);
     if (cycle % 2 == 0) begin
-      if (fault == "overflow" || !(u_queue.ring_used >= 383 && u_queue.pack_fill == 6)) begin
+      if (fault == "overflow" || !(u_queue.ring_used >= 383 && u_queue.pack_fill >= 5)) begin
         send((cycle % 4 == 0) ? TOKEN_DROP : TOKEN_MARKER);
       end else begin
         tokens_held++;
