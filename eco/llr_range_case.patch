@@ -14,7 +14,7 @@ Apply with patch -p1 to a copy of the sources.
 
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -70,9 +70,14 @@
+@@ -71,9 +71,14 @@
  # sector inputs: channel seeds, chosen so that the workload's carried offset
  # is the same after sectors 1 and 2, which keeps the expected stream valid
  # when a sector is dropped there
@@ -30,7 +30,7 @@ Apply with patch -p1 to a copy of the sources.
  
  def word(operation, a=0, b=0):
      return (operation << 56) | ((a & 0xFFFFFF) << 32) | (b & 0xFFFFFFFF)
-@@ -83,8 +88,9 @@
+@@ -84,8 +89,9 @@
          self.names = sorted(SECTOR_SEEDS)
          self.samples = {}
          for name in self.names:
@@ -42,11 +42,10 @@ Apply with patch -p1 to a copy of the sources.
              self.samples[name] = source.sector().samples
          self.results = {}
          self.expected = []
-@@ -1035,10 +1041,57 @@
- A carries.
+@@ -1131,10 +1137,56 @@
  """
  
-+
+ 
 +def llr_range(library):
 +    run = Scenario(library, "llr_range", "LLRs at both ends of their range", 300)
 +
@@ -96,8 +95,8 @@ Apply with patch -p1 to a copy of the sources.
  SCENARIOS = (workload, detector_period, one_iteration, iteration_switch, config_midstream,
               backpressure, reset_adc, reset_det, reset_fab, resync_limits, token_queue,
               reset_overlap, resyncs_in_detection, sectors_after_full_queue,
--             resync_pairs_in_detection)
-+             resync_pairs_in_detection, llr_range)
+-             resync_pairs_in_detection, sector_after_full_token_memory)
++             resync_pairs_in_detection, sector_after_full_token_memory, llr_range)
  
  
  def write_words(path, values, digits, count):

@@ -82,4 +82,4 @@ reason = "bits 27:20 of a command word carry no field in any opcode of the inter
 top = "itd_tb"
 files = ["tests/tb/itd_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=resyncs_in_detection", "+test=sectors_after_full_queue", "+test=resync_pairs_in_detection"]
+plusargs = ["+test=resyncs_in_detection", "+test=sectors_after_full_queue", "+test=resync_pairs_in_detection", "+test=sector_after_full_token_memory"]
