@@ -357,6 +357,13 @@ module output_token_queue
       a_consume_head: assert (head_valid)
         else $error("output_token_queue: consume with the queue empty");
     end
+    // The kept slot holds only if a full packed word is taken at once while the
+    // ring has room: the store serves a pending token write within two cycles,
+    // long before five more closes can fill the word again.
+    if (!rst && pack_full && !ring_full) begin
+      a_write_taken: assert (memory_write_ready)
+        else $error("output_token_queue: full packed word not taken by the token memory");
+    end
     if (!rst && memory_data_valid) begin
       a_read_expected: assert (read_in_flight && unpack_left == '0)
         else $error("output_token_queue: token memory word returned unasked");

@@ -982,8 +982,8 @@ module output_stage_tb;
     first_command = 1'b1;
 
     // deliberate faults, one assertion each
-    // The token memory never takes a word, so the packed word fills and the
-    // next closed run is lost.
+    // The token memory never takes a word, so the packed word fills and waits
+    // with the ring empty.
     if (fault == "token_overflow") begin
       ready_percent = 0;
       token_memory_off = 1'b1;

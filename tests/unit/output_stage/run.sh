@@ -48,7 +48,7 @@ while read -r fault assertion; do
     failures=$((failures + 1))
   fi
 done <<'FAULTS'
-token_overflow u_token_queue.a_no_overflow
+token_overflow u_token_queue.a_write_taken
 ring_overflow u_token_queue.a_no_overflow
 sector_lost u_token_queue.a_sector_kept
 read_unasked u_token_queue.a_read_expected
