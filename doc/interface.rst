@@ -447,9 +447,12 @@ sector's drop beat and the resync's marker, and resets treat them as two. An
 item joins the newest run if it has the same form and the run is not full, and
 otherwise starts a run. The 16 oldest runs hold up to 4,095 items each, and the
 runs behind them, which wait in the token memory (see the Tautog-ITD detector
-specification, section Output stage), up to 16. An item is lost only when it
-would start a run while at least 2,327 runs wait. Its beats are then missing from the stream,
-with no sign at the ports, and every other item is sent as it would have been.
+specification, section Output stage), up to 16. A detected sector is never
+lost, whatever the decoder does. A drop beat, a marker or a cut is lost only
+when it would start a run while at least 2,326 runs wait, since the queue keeps
+its last place for a sector. Its beats are then missing from the stream, with
+no sign at the ports, and every other item is sent as it would have been:
+every later sector with its own LLRs.
 
 Runs start at most once per 15 ns on average. A cut or a drop needs a valid
 word between two resyncs, which the quiet window keeps more than 30 ns apart,
@@ -462,13 +465,14 @@ two detections less the fill of a sector at three engines (28.8 us), so at most
 
 When the decoder holds llr_ready low, it delays every item that waits, and a
 delay is made up only once no item waits, because items can arrive as fast as
-the port sends them. An item can be lost only if more than 2,327 runs wait,
-which needs the oldest waiting item to have waited for more than 34.9 us. No
-item is therefore lost as long as the time for which llr_ready is low while
-llr_valid is high, summed since the last moment at which every sector begun
-and every resync taken had been sent at the port, stays below 6 us at three
-engines, or 16 us at four. Beyond that rule an item can be lost, and
-verification then accepts a missing drop or marker beat. During fab reset no
+the port sends them. A drop beat or marker can be lost only if at least 2,326
+runs wait, which needs the oldest waiting item to have waited for more than
+34.8 us. No item is therefore lost as long as the time for which llr_ready is
+low while llr_valid is high, summed since the last moment at which every
+sector begun and every resync taken had been sent at the port, stays below
+6 us at three engines, or 16 us at four. Beyond that rule a drop beat or
+marker can be lost, and verification then accepts a missing drop or marker
+beat; a detected sector is still never lost. During fab reset no
 resync is taken, because cmd_ready is 0, so the items that wait then are
 sectors and their drops, at most one run per 21 us.
 
@@ -749,10 +753,14 @@ Where requests meet
    * - A command at the last fab_clk edge before fab reset takes effect
      - The configuration takes the reset values, and a resync acts, as in
        Commands and configuration, section Port register.
-   * - An item that finds at least 2,327 runs waiting and cannot join the
-       newest
-     - The item is lost and later items are sent as they would have been, as
-       in Stream order. With llr_ready held high this cannot happen.
+   * - A drop beat, marker or cut that finds at least 2,326 runs waiting and
+       cannot join the newest
+     - The item is lost and later items are sent as they would have been,
+       every sector with its own LLRs, as in Stream order. With llr_ready held
+       high this cannot happen.
+   * - A detected sector and a full queue
+     - The sector is kept: the queue's last place is kept for it, as in Stream
+       order.
    * - fab reset and a beat on offer
      - The beat is withdrawn and its item is replaced after the reset, as in
        Resets.

@@ -881,19 +881,37 @@ empty, the open run moves into the entries and the queue stops spilling.
 The store keeps one write and one read of the token memory pending and serves
 them after the reader and ahead of the engines, so each waits at most one cycle
 for its bank. A full word is therefore written within two cycles, long before
-the packed word can fill again, which takes six closes. A word of the ring
+the packed word can fill again, which takes six closes. The kept slot below
+needs this: a full packed word must be taken at once while the ring has room,
+and an assertion checks it in simulation. A word of the ring
 counts as used until its read data returns, so that a new word never reaches a
-row whose old word still waits to be read. A token is lost only when a run
-closes while the ring is full and the packed word holds six slots, and an
-assertion reports it in simulation. At that point the 16 entries, the 2,304 slots of the ring, the six
-of the packed word and the open run hold at least 2,327 runs.
+row whose old word still waits to be read.
 
-At most three detected sectors can wait, one in each sample group and one whose group is freed while its LLRs are still
-written or wait for the reader. A sector frees its group once the engines have
-read its last samples, and an engine one pass ahead of the reader is held at
-the reader's window (section LLR store order), so no later sector can leave its
-group before the reader has begun that one. The sector being read has already
-left the queue.
+While the ring is full, the packed word's last slot is kept for the run that a
+sector's token closes. A drop, marker or cut token that would close the open
+run into that slot is lost, and so is a token that closes a run while the ring
+is full and the packed word holds six slots. The open run stays as it was. A
+lost drop, marker or cut is reported by an assertion that warns in
+simulation. At a loss the 16 entries, the 2,304 slots of the ring, five or six
+slots of the packed word and the open run hold at least 2,326 runs.
+
+A sector token is never lost, and a second assertion fails the simulation if
+one is. At most three detected sectors can wait, one in each sample group and
+one whose group is freed while its LLRs are still written or wait for the
+reader. A sector frees its group once the engines have read its last samples,
+and an engine one pass ahead of the reader is held at the reader's window
+(section LLR store order), so no later sector can leave its group before the
+reader has begun that one. The sector being read has already left the queue.
+While the queue does not spill, a sector token joins the newest entry, takes an
+entry or starts the open run. While it spills, it joins the open run if that is
+a sector run, which closes only at 15 items, more than can wait. Otherwise it
+closes the open run into a slot: one is free unless the packed word holds six
+slots with the ring full, and the packed word reaches six slots with the ring
+full only by a sector's close, after which the open run is a sector run and
+every token of another kind is lost until the ring has room. So the reader
+takes every detected sector, reads the LLR store's passes in the order in
+which they were written, and sends every sector with its own LLRs, whatever
+drop beats and markers are lost.
 
 A run begins at the first waiting token, at each change of kind, and after
 4,095 items in an entry or 16 in a slot. A cut or a drop needs a sector that
@@ -912,7 +930,7 @@ of its own fill (section Cycle budget), and its last beat follows its last
 window about 100 cycles after the detection's 18,732, so the wait is at most
 18.8 us. At three engines the detection of the sector before can run on for
 24,876 - 21,065 cycles, so the wait is at most 2 x 24,876 - 21,065 + 100 cycles,
-28.8 us. At most 28,800 / 15 + 2 = 1,922 runs therefore wait, against 2,327,
+28.8 us. At most 28,800 / 15 + 2 = 1,922 runs therefore wait, against 2,326,
 and no token is lost with llr_ready high, for any sequence of resyncs and resets
 that keeps the quiet window. A decoder that holds llr_ready low adds its hold
 to the waits, and the interface specification, section Stream order, gives the
