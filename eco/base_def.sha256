@@ -1,1 +1,1 @@
-403f620b4966b923e595fe229ff3b2160740087899865cdc8a9d38dca8b4c27e  build/flow/6_final.def
+1d4a92fc2b54b902fac647993e8bf10523bdfca1d78b4e7e5bb7bacaa2d20758  build/flow/6_final.def

@@ -46,28 +46,28 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fa
 
 # budgets from the mean clock arrival at the registers
 set_propagated_clock [all_clocks]
-# The mean det_clk arrival at the registers is 162.7 ps early and 194.3 ps late at FF.
-# The mean fab_clk arrival at the registers is 166.1 ps early and 195.5 ps late at FF.
-# The mean adc_clk arrival at the registers is 152.1 ps early and 185.3 ps late at FF.
+# The mean det_clk arrival at the registers is 162.9 ps early and 194.4 ps late at FF.
+# The mean fab_clk arrival at the registers is 169.9 ps early and 199.8 ps late at FF.
+# The mean adc_clk arrival at the registers is 155.8 ps early and 189.5 ps late at FF.
 
 # ADC interface, west
 set adc_inputs [get_ports {adc_data[*] adc_valid}]
-set_input_delay -clock adc_clk -max 1215.3 $adc_inputs
-set_input_delay -clock adc_clk -min 212.1 $adc_inputs
+set_input_delay -clock adc_clk -max 1219.5 $adc_inputs
+set_input_delay -clock adc_clk -min 215.8 $adc_inputs
 
 # command and LLR interfaces, east
 set east_inputs [get_ports {cmd_data[*] cmd_valid llr_ready}]
 set east_outputs [get_ports {cmd_ready llr_data[*] llr_last llr_drop llr_valid}]
-set_input_delay -clock fab_clk -max 995.5 $east_inputs
-set_input_delay -clock fab_clk -min 206.1 $east_inputs
-set_output_delay -clock fab_clk -max 833.9 $east_outputs
-set_output_delay -clock fab_clk -min -225.5 $east_outputs
+set_input_delay -clock fab_clk -max 999.8 $east_inputs
+set_input_delay -clock fab_clk -min 209.9 $east_inputs
+set_output_delay -clock fab_clk -max 830.1 $east_outputs
+set_output_delay -clock fab_clk -min -229.8 $east_outputs
 
 # write-back pass-through, north to south
-set_input_delay -clock fab_clk -max 895.5 [get_ports {wb_in[*]}]
-set_input_delay -clock fab_clk -min 186.1 [get_ports {wb_in[*]}]
-set_output_delay -clock fab_clk -max 533.9 [get_ports {wb_out[*]}]
-set_output_delay -clock fab_clk -min -175.5 [get_ports {wb_out[*]}]
+set_input_delay -clock fab_clk -max 899.8 [get_ports {wb_in[*]}]
+set_input_delay -clock fab_clk -min 189.9 [get_ports {wb_in[*]}]
+set_output_delay -clock fab_clk -max 530.1 [get_ports {wb_out[*]}]
+set_output_delay -clock fab_clk -min -179.8 [get_ports {wb_out[*]}]
 
 # scan ports
 # The chains are idle in this mode, but each scan_in and scan_out still reaches the first
@@ -75,18 +75,18 @@ set_output_delay -clock fab_clk -min -175.5 [get_ports {wb_out[*]}]
 # chains 0 to 5 on det_clk, 6 on fab_clk and 7 on adc_clk.
 set det_chains_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set det_chains_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_input_delay -clock det_clk -max 494.3 $det_chains_in
-set_input_delay -clock det_clk -min 212.7 $det_chains_in
-set_output_delay -clock det_clk -max 137.3 $det_chains_out
-set_output_delay -clock det_clk -min -194.3 $det_chains_out
-set_input_delay -clock fab_clk -max 495.5 [get_ports {scan_in[6]}]
-set_input_delay -clock fab_clk -min 216.1 [get_ports {scan_in[6]}]
-set_output_delay -clock fab_clk -max 133.9 [get_ports {scan_out[6]}]
-set_output_delay -clock fab_clk -min -195.5 [get_ports {scan_out[6]}]
-set_input_delay -clock adc_clk -max 485.3 [get_ports {scan_in[7]}]
-set_input_delay -clock adc_clk -min 202.1 [get_ports {scan_in[7]}]
-set_output_delay -clock adc_clk -max 147.9 [get_ports {scan_out[7]}]
-set_output_delay -clock adc_clk -min -185.3 [get_ports {scan_out[7]}]
+set_input_delay -clock det_clk -max 494.4 $det_chains_in
+set_input_delay -clock det_clk -min 212.9 $det_chains_in
+set_output_delay -clock det_clk -max 137.1 $det_chains_out
+set_output_delay -clock det_clk -min -194.4 $det_chains_out
+set_input_delay -clock fab_clk -max 499.8 [get_ports {scan_in[6]}]
+set_input_delay -clock fab_clk -min 219.9 [get_ports {scan_in[6]}]
+set_output_delay -clock fab_clk -max 130.1 [get_ports {scan_out[6]}]
+set_output_delay -clock fab_clk -min -199.8 [get_ports {scan_out[6]}]
+set_input_delay -clock adc_clk -max 489.5 [get_ports {scan_in[7]}]
+set_input_delay -clock adc_clk -min 205.8 [get_ports {scan_in[7]}]
+set_output_delay -clock adc_clk -max 144.2 [get_ports {scan_out[7]}]
+set_output_delay -clock adc_clk -min -189.5 [get_ports {scan_out[7]}]
 
 # asynchronous resets
 # Each raw reset goes only to the two flops of its reset_sync, which settle it, so the

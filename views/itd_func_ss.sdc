@@ -46,28 +46,28 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fa
 
 # budgets from the mean clock arrival at the registers
 set_propagated_clock [all_clocks]
-# The mean det_clk arrival at the registers is 261.5 ps early and 316.4 ps late at SS.
-# The mean fab_clk arrival at the registers is 263.2 ps early and 311.8 ps late at SS.
-# The mean adc_clk arrival at the registers is 243.1 ps early and 295.9 ps late at SS.
+# The mean det_clk arrival at the registers is 264.9 ps early and 317.2 ps late at SS.
+# The mean fab_clk arrival at the registers is 268.0 ps early and 315.4 ps late at SS.
+# The mean adc_clk arrival at the registers is 249.0 ps early and 303.0 ps late at SS.
 
 # ADC interface, west
 set adc_inputs [get_ports {adc_data[*] adc_valid}]
-set_input_delay -clock adc_clk -max 1325.9 $adc_inputs
-set_input_delay -clock adc_clk -min 303.1 $adc_inputs
+set_input_delay -clock adc_clk -max 1333.0 $adc_inputs
+set_input_delay -clock adc_clk -min 309.0 $adc_inputs
 
 # command and LLR interfaces, east
 set east_inputs [get_ports {cmd_data[*] cmd_valid llr_ready}]
 set east_outputs [get_ports {cmd_ready llr_data[*] llr_last llr_drop llr_valid}]
-set_input_delay -clock fab_clk -max 1111.8 $east_inputs
-set_input_delay -clock fab_clk -min 303.2 $east_inputs
-set_output_delay -clock fab_clk -max 736.8 $east_outputs
-set_output_delay -clock fab_clk -min -341.8 $east_outputs
+set_input_delay -clock fab_clk -max 1115.4 $east_inputs
+set_input_delay -clock fab_clk -min 308.0 $east_inputs
+set_output_delay -clock fab_clk -max 732.0 $east_outputs
+set_output_delay -clock fab_clk -min -345.4 $east_outputs
 
 # write-back pass-through, north to south
-set_input_delay -clock fab_clk -max 1011.8 [get_ports {wb_in[*]}]
-set_input_delay -clock fab_clk -min 283.2 [get_ports {wb_in[*]}]
-set_output_delay -clock fab_clk -max 436.8 [get_ports {wb_out[*]}]
-set_output_delay -clock fab_clk -min -291.8 [get_ports {wb_out[*]}]
+set_input_delay -clock fab_clk -max 1015.4 [get_ports {wb_in[*]}]
+set_input_delay -clock fab_clk -min 288.0 [get_ports {wb_in[*]}]
+set_output_delay -clock fab_clk -max 432.0 [get_ports {wb_out[*]}]
+set_output_delay -clock fab_clk -min -295.4 [get_ports {wb_out[*]}]
 
 # scan ports
 # The chains are idle in this mode, but each scan_in and scan_out still reaches the first
@@ -75,18 +75,18 @@ set_output_delay -clock fab_clk -min -291.8 [get_ports {wb_out[*]}]
 # chains 0 to 5 on det_clk, 6 on fab_clk and 7 on adc_clk.
 set det_chains_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set det_chains_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_input_delay -clock det_clk -max 616.4 $det_chains_in
-set_input_delay -clock det_clk -min 311.5 $det_chains_in
-set_output_delay -clock det_clk -max 38.5 $det_chains_out
-set_output_delay -clock det_clk -min -316.4 $det_chains_out
-set_input_delay -clock fab_clk -max 611.8 [get_ports {scan_in[6]}]
-set_input_delay -clock fab_clk -min 313.2 [get_ports {scan_in[6]}]
-set_output_delay -clock fab_clk -max 36.8 [get_ports {scan_out[6]}]
-set_output_delay -clock fab_clk -min -311.8 [get_ports {scan_out[6]}]
-set_input_delay -clock adc_clk -max 595.9 [get_ports {scan_in[7]}]
-set_input_delay -clock adc_clk -min 293.1 [get_ports {scan_in[7]}]
-set_output_delay -clock adc_clk -max 56.9 [get_ports {scan_out[7]}]
-set_output_delay -clock adc_clk -min -295.9 [get_ports {scan_out[7]}]
+set_input_delay -clock det_clk -max 617.2 $det_chains_in
+set_input_delay -clock det_clk -min 314.9 $det_chains_in
+set_output_delay -clock det_clk -max 35.1 $det_chains_out
+set_output_delay -clock det_clk -min -317.2 $det_chains_out
+set_input_delay -clock fab_clk -max 615.4 [get_ports {scan_in[6]}]
+set_input_delay -clock fab_clk -min 318.0 [get_ports {scan_in[6]}]
+set_output_delay -clock fab_clk -max 32.0 [get_ports {scan_out[6]}]
+set_output_delay -clock fab_clk -min -315.4 [get_ports {scan_out[6]}]
+set_input_delay -clock adc_clk -max 603.0 [get_ports {scan_in[7]}]
+set_input_delay -clock adc_clk -min 299.0 [get_ports {scan_in[7]}]
+set_output_delay -clock adc_clk -max 51.0 [get_ports {scan_out[7]}]
+set_output_delay -clock adc_clk -min -303.0 [get_ports {scan_out[7]}]
 
 # asynchronous resets
 # Each raw reset goes only to the two flops of its reset_sync, which settle it, so the

@@ -46,28 +46,28 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fa
 
 # budgets from the mean clock arrival at the registers
 set_propagated_clock [all_clocks]
-# The mean det_clk arrival at the registers is 199.4 ps early and 237.6 ps late at TT.
-# The mean fab_clk arrival at the registers is 201.0 ps early and 237.4 ps late at TT.
-# The mean adc_clk arrival at the registers is 184.8 ps early and 224.6 ps late at TT.
+# The mean det_clk arrival at the registers is 199.2 ps early and 239.0 ps late at TT.
+# The mean fab_clk arrival at the registers is 205.9 ps early and 241.5 ps late at TT.
+# The mean adc_clk arrival at the registers is 189.4 ps early and 230.0 ps late at TT.
 
 # ADC interface, west
 set adc_inputs [get_ports {adc_data[*] adc_valid}]
-set_input_delay -clock adc_clk -max 1254.6 $adc_inputs
-set_input_delay -clock adc_clk -min 244.8 $adc_inputs
+set_input_delay -clock adc_clk -max 1260.0 $adc_inputs
+set_input_delay -clock adc_clk -min 249.4 $adc_inputs
 
 # command and LLR interfaces, east
 set east_inputs [get_ports {cmd_data[*] cmd_valid llr_ready}]
 set east_outputs [get_ports {cmd_ready llr_data[*] llr_last llr_drop llr_valid}]
-set_input_delay -clock fab_clk -max 1037.4 $east_inputs
-set_input_delay -clock fab_clk -min 241.0 $east_inputs
-set_output_delay -clock fab_clk -max 799.0 $east_outputs
-set_output_delay -clock fab_clk -min -267.4 $east_outputs
+set_input_delay -clock fab_clk -max 1041.5 $east_inputs
+set_input_delay -clock fab_clk -min 245.9 $east_inputs
+set_output_delay -clock fab_clk -max 794.1 $east_outputs
+set_output_delay -clock fab_clk -min -271.5 $east_outputs
 
 # write-back pass-through, north to south
-set_input_delay -clock fab_clk -max 937.4 [get_ports {wb_in[*]}]
-set_input_delay -clock fab_clk -min 221.0 [get_ports {wb_in[*]}]
-set_output_delay -clock fab_clk -max 499.0 [get_ports {wb_out[*]}]
-set_output_delay -clock fab_clk -min -217.4 [get_ports {wb_out[*]}]
+set_input_delay -clock fab_clk -max 941.5 [get_ports {wb_in[*]}]
+set_input_delay -clock fab_clk -min 225.9 [get_ports {wb_in[*]}]
+set_output_delay -clock fab_clk -max 494.1 [get_ports {wb_out[*]}]
+set_output_delay -clock fab_clk -min -221.5 [get_ports {wb_out[*]}]
 
 # scan ports
 # The chains are idle in this mode, but each scan_in and scan_out still reaches the first
@@ -75,18 +75,18 @@ set_output_delay -clock fab_clk -min -217.4 [get_ports {wb_out[*]}]
 # chains 0 to 5 on det_clk, 6 on fab_clk and 7 on adc_clk.
 set det_chains_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set det_chains_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_input_delay -clock det_clk -max 537.6 $det_chains_in
-set_input_delay -clock det_clk -min 249.4 $det_chains_in
-set_output_delay -clock det_clk -max 100.6 $det_chains_out
-set_output_delay -clock det_clk -min -237.6 $det_chains_out
-set_input_delay -clock fab_clk -max 537.4 [get_ports {scan_in[6]}]
-set_input_delay -clock fab_clk -min 251.0 [get_ports {scan_in[6]}]
-set_output_delay -clock fab_clk -max 99.0 [get_ports {scan_out[6]}]
-set_output_delay -clock fab_clk -min -237.4 [get_ports {scan_out[6]}]
-set_input_delay -clock adc_clk -max 524.6 [get_ports {scan_in[7]}]
-set_input_delay -clock adc_clk -min 234.8 [get_ports {scan_in[7]}]
-set_output_delay -clock adc_clk -max 115.2 [get_ports {scan_out[7]}]
-set_output_delay -clock adc_clk -min -224.6 [get_ports {scan_out[7]}]
+set_input_delay -clock det_clk -max 539.0 $det_chains_in
+set_input_delay -clock det_clk -min 249.2 $det_chains_in
+set_output_delay -clock det_clk -max 100.8 $det_chains_out
+set_output_delay -clock det_clk -min -239.0 $det_chains_out
+set_input_delay -clock fab_clk -max 541.5 [get_ports {scan_in[6]}]
+set_input_delay -clock fab_clk -min 255.9 [get_ports {scan_in[6]}]
+set_output_delay -clock fab_clk -max 94.1 [get_ports {scan_out[6]}]
+set_output_delay -clock fab_clk -min -241.5 [get_ports {scan_out[6]}]
+set_input_delay -clock adc_clk -max 530.0 [get_ports {scan_in[7]}]
+set_input_delay -clock adc_clk -min 239.4 [get_ports {scan_in[7]}]
+set_output_delay -clock adc_clk -max 110.6 [get_ports {scan_out[7]}]
+set_output_delay -clock adc_clk -min -230.0 [get_ports {scan_out[7]}]
 
 # asynchronous resets
 # Each raw reset goes only to the two flops of its reset_sync, which settle it, so the

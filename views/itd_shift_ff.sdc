@@ -37,9 +37,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fa
 # The tester drives every input and strobes every output on scan_clk: inputs settle within
 # 3,000 ps and hold 500 ps past the edge, and outputs are strobed 3,000 ps before the next edge.
 set_propagated_clock [all_clocks]
-# The mean scan_clk arrival at the registers is 164.9 ps early and 197.9 ps late at FF.
+# The mean scan_clk arrival at the registers is 165.1 ps early and 198.6 ps late at FF.
 set tester_inputs [delete_from_list [all_inputs -no_clocks] [get_ports {det_clk fab_clk adc_clk scan_mode scan_en}]]
-set_input_delay -clock scan_clk -max 3197.9 $tester_inputs
-set_input_delay -clock scan_clk -min 664.9 $tester_inputs
-set_output_delay -clock scan_clk -max 2835.1 [all_outputs]
-set_output_delay -clock scan_clk -min -197.9 [all_outputs]
+set_input_delay -clock scan_clk -max 3198.6 $tester_inputs
+set_input_delay -clock scan_clk -min 665.1 $tester_inputs
+set_output_delay -clock scan_clk -max 2834.9 [all_outputs]
+set_output_delay -clock scan_clk -min -198.6 [all_outputs]

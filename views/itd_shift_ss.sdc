@@ -37,9 +37,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fa
 # The tester drives every input and strobes every output on scan_clk: inputs settle within
 # 3,000 ps and hold 500 ps past the edge, and outputs are strobed 3,000 ps before the next edge.
 set_propagated_clock [all_clocks]
-# The mean scan_clk arrival at the registers is 266.3 ps early and 322.5 ps late at SS.
+# The mean scan_clk arrival at the registers is 267.3 ps early and 327.1 ps late at SS.
 set tester_inputs [delete_from_list [all_inputs -no_clocks] [get_ports {det_clk fab_clk adc_clk scan_mode scan_en}]]
-set_input_delay -clock scan_clk -max 3322.5 $tester_inputs
-set_input_delay -clock scan_clk -min 766.3 $tester_inputs
-set_output_delay -clock scan_clk -max 2733.7 [all_outputs]
-set_output_delay -clock scan_clk -min -322.5 [all_outputs]
+set_input_delay -clock scan_clk -max 3327.1 $tester_inputs
+set_input_delay -clock scan_clk -min 767.3 $tester_inputs
+set_output_delay -clock scan_clk -max 2732.7 [all_outputs]
+set_output_delay -clock scan_clk -min -327.1 [all_outputs]

@@ -37,9 +37,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fa
 # The tester drives every input and strobes every output on scan_clk: inputs settle within
 # 3,000 ps and hold 500 ps past the edge, and outputs are strobed 3,000 ps before the next edge.
 set_propagated_clock [all_clocks]
-# The mean scan_clk arrival at the registers is 201.8 ps early and 242.4 ps late at TT.
+# The mean scan_clk arrival at the registers is 202.4 ps early and 244.1 ps late at TT.
 set tester_inputs [delete_from_list [all_inputs -no_clocks] [get_ports {det_clk fab_clk adc_clk scan_mode scan_en}]]
-set_input_delay -clock scan_clk -max 3242.4 $tester_inputs
-set_input_delay -clock scan_clk -min 701.8 $tester_inputs
-set_output_delay -clock scan_clk -max 2798.2 [all_outputs]
-set_output_delay -clock scan_clk -min -242.4 [all_outputs]
+set_input_delay -clock scan_clk -max 3244.1 $tester_inputs
+set_input_delay -clock scan_clk -min 702.4 $tester_inputs
+set_output_delay -clock scan_clk -max 2797.6 [all_outputs]
+set_output_delay -clock scan_clk -min -244.1 [all_outputs]
