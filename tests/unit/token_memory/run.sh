@@ -19,7 +19,7 @@ fi
 failures=0
 
 # run each mode with three seeds
-for mode in burst boundary reset_spill reset_flight cap full_ring_idle full_ring; do
+for mode in burst boundary reset_spill reset_flight cap full_ring_idle full_ring kept_slot; do
   for seed in 1 2 3; do
     log="$build/${mode}_$seed.log"
     "$build/obj/token_memory_tb" +mode="$mode" +seed="$seed" > "$log" 2>&1

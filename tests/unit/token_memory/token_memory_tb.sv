@@ -31,7 +31,7 @@ module token_memory_tb;
       seed = 1;
     end
     if (!$value$plusargs("cycles=%d", cycles)) begin
-      cycles = (mode == "full_ring" || mode == "full_ring_idle") ? 60000 : 200000;
+      cycles = (mode == "full_ring" || mode == "full_ring_idle") ? 60000 : (mode == "kept_slot") ? 20000 : 200000;
     end
     reader_active = (mode != "full_ring_idle");
   end
@@ -348,6 +348,47 @@ module token_memory_tb;
     consume_enable = cycle > 6000 && $urandom % 4 == 0;
   endtask
 
+  // Fill the ring with alternating drops and markers, nothing taken, until the
+  // packed word holds five slots with the ring full. Then a token of the other
+  // kind would take the last slot, which is kept for a sector, so it is lost.
+  // Three sectors follow, the first closing the open run into the kept slot and
+  // the others joining it, and the drop and marker between them are lost, since
+  // the open run is then a sector run. Every item is then taken.
+  int         kept_phase;
+  logic [1:0] last_kind;
+  int         tokens_lost;
+
+  task automatic send_lost(input logic [1:0] kind);
+    token_valid = 1'b1;
+    token_kind = kind;
+    tokens_sent++;
+    tokens_lost++;
+  endtask
+
+  task automatic step_kept_slot(input int cycle);
+    if (cycle % 2 == 0) begin
+      if (kept_phase == 0) begin
+        if (u_queue.ring_used == 384 && u_queue.pack_fill == 5) begin
+          kept_phase = 1;
+          $display("  cycle %0d: ring full, five slots packed, open run of kind %0d", cycle, last_kind);
+        end else begin
+          last_kind = (cycle % 4 == 0) ? TOKEN_DROP : TOKEN_MARKER;
+          send(last_kind);
+        end
+      end
+      if (kept_phase >= 1 && kept_phase <= 6) begin
+        case (kept_phase)
+          1: send_lost((last_kind == TOKEN_DROP) ? TOKEN_MARKER : TOKEN_DROP);
+          3: send_lost(TOKEN_DROP);
+          5: send_lost(TOKEN_MARKER);
+          default: send(TOKEN_SECTOR);
+        endcase
+        kept_phase++;
+      end
+    end
+    consume_enable = kept_phase == 7 && $urandom % 4 == 0;
+  endtask
+
   // count cycles with an entry at the 4,095 cap
   longint cap_cycles;
 
@@ -372,6 +413,8 @@ module token_memory_tb;
     consume_enable = 1'b0;
     run_left = 0;
     token_gap = 0;
+    kept_phase = 0;
+    tokens_lost = 0;
     repeat (5) @(negedge clk);
     rst = 1'b0;
     $display("mode %s seed %0d fault %s: %0d cycles", mode, seed, fault, cycles);
@@ -399,6 +442,7 @@ module token_memory_tb;
         "boundary", "reset_spill", "reset_flight": step_boundary(cycle);
         "cap": step_cap(cycle);
         "full_ring", "full_ring_idle": step_full_ring(cycle);
+        "kept_slot": step_kept_slot(cycle);
         default: begin
           $display("BENCH FAIL: unknown mode %s", mode);
           $finish;
@@ -433,6 +477,13 @@ module token_memory_tb;
     if (lost != 0) begin
       $display("ERROR item: %0d items expected and %0d words in the ring after the drain, head valid %0b",
                expected_items.size(), written_words.size(), head_valid);
+    end
+    if (mode == "kept_slot" && kept_phase != 7) begin
+      $display("ERROR kept_slot: the ring never held 384 words with five slots packed");
+      item_errors++;
+    end
+    if (mode == "kept_slot") begin
+      $display("kept_slot: %0d tokens lost on purpose", tokens_lost);
     end
     if (mode == "cap" && cap_cycles == 0) begin
       $display("ERROR cap: no entry reached the 4,095 cap");
