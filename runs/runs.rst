@@ -424,3 +424,14 @@ without fill and taps.
      - n/a
      - n/a
      - n/a
+   * - R40
+     - ae4caf1, clean clone, ``make final gds``, then the fix's stages
+     - kept-slot layout and fix trial: 85 spare groups, reach 20.55 um, share
+       1.53%; the fix took 33 spares and rerouted 91 nets by its own count;
+       base checksum and views of 0041e96
+     - +41.3 (flow)
+     - 0
+     - +14.2 (flow, FF)
+     - 0
+     - 0
+     - n/a (not signed off)
