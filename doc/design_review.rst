@@ -931,3 +931,49 @@ sector's.
        registers and +122.4 ps from them, against the flow's +53.4 ps for the
        block.
      - the sign-off's slack check
+
+Kept slot
+=========
+
+The kept slot of release 3.6, which keeps the packed word's last slot for a
+sector while the ring is full, was reviewed once on its RTL and the detector
+specification, section Output stage, by reading and with a scratch bench of
+the queue alone, not kept in the repository. The scratch bench modelled the
+store's pending token write and its service after a reader that rotates its
+banks, sent tokens at up to one per cycle with at most three sectors waiting,
+stalled the consumer and reset the queue at random, and compared every item
+taken with those sent, less the losses that the queue reported. In 14 seeds of
+1 to 2 million cycles it found no sector lost and no item out of order; every
+seed filled the ring and sent sectors into the kept slot. The review did not
+check the bound of three waiting sectors, ran no top-level simulation and made
+no formal proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - KS-1
+     - minor
+     - The kept slot holds only if the store takes a full packed word at once
+       while the ring has room. A queue driven alone with memory_write_ready
+       held low loses a sector with the ring far from full: a drop closes the
+       open run into the sixth slot, and a sector in the next cycle finds the
+       word not taken.
+       The store serves a pending token write within two cycles, so it cannot
+       happen in the block, but nothing at the queue checked it.
+     - Assertion a_write_taken in the queue, and the condition stated in the
+       detector specification, section Output stage.
+     - the output_stage unit bench, fault token_overflow, which trips it
+   * - KS-2
+     - minor
+     - "Kept for a sector" can be read as a sector stored in the slot. The slot
+       takes the run that a sector's token closes, and the sector becomes the
+       open run.
+     - The RTL comment and the specification say "the run that a sector's
+       token closes".
+     - the specifications
