@@ -435,3 +435,26 @@ without fill and taps.
      - 0
      - 0
      - n/a (not signed off)
+   * - R41
+     - 0041e96, clean clone, ``make signoff``
+     - release build of 3.6: itd passed (27) and itd_metal_eco passed (29),
+       one after the other; base DEF equal to R40's; own checks 0 of 9 failed
+       on base and fix (spare reach 20.55 um), views 0 of 13 failed, extra
+       runs 7 of 7, the fix's function checks passed; 91 nets rerouted
+     - +51.4 (sign-off)
+     - 0
+     - +13.0 (sign-off, FF)
+     - 0
+     - 0
+     - 14,625
+   * - R42
+     - 0041e96, clean clone, ``make signoff NUM_ENGINES=3``
+     - three-engine grade of 3.6: SIGNOFF OPEN itd-e3 (26 passed, only the two
+       throughput goals open), own checks 0 of 9 failed (spare reach
+       20.84 um), views 0 failed, extra runs 7 of 7
+     - +54.9 (sign-off)
+     - 0
+     - +10.4 (sign-off, FF)
+     - 0
+     - 0
+     - 11,663
