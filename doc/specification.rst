@@ -1617,10 +1617,13 @@ Fix of the LLR range
 The rule of section LLRs could go on the det_clk slot register of the handover
 (slot_beat, loaded from the beat FIFO) or on the fab_clk beat register of the
 port (beat_data, loaded from the offered beat). Both have load enables and no
-reset. In the base's sign-off of release 3.5 (run R37) the worst setup slack at
-SS into bit 5i of the eight fields is +303.0 ps at slot_beat and +343.9 ps at
-beat_data (run R33, release 3.4's base: +334.8 and +397.0 ps), so the fix goes
-on beat_data. The patched RTL applies the rule to the offered beat in the
+reset. Release 3.3 put the fix on beat_data, which had the larger setup slack
+at SS into bit 5i of the eight fields, as it had in releases 3.4 and 3.5. In
+the base's sign-off of release 3.6 (run R41) the order turned: +376.0 ps at
+slot_beat and +351.9 ps at beat_data (release 3.5, run R37: +303.0 and
++343.9 ps). The fix stays on beat_data, whose patches, recipes and function
+checks it has, because its paths keep +226.8 ps of setup at SS and +44.6 ps of
+hold at FF after the fix. The patched RTL applies the rule to the offered beat in the
 branch that loads it, ahead of the hold term, which is exactly where the gates
 go. Placed anywhere else, the two designs would differ for a held value of
 10000.
