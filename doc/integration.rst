@@ -65,7 +65,7 @@ clocks, so your timer cannot see these paths. The block's sign-off assumes the
 two clocks in phase at the pins, and a phase difference that the chip brings
 moves the slack of every crossing path by the same amount. It must stay within
 the worst slack of those paths in the direction that it erodes, which the table
-gives for the released layout of release 3.5 (run R37's sign-off of the fix,
+gives for the released layout of release 3.6 (run R41's sign-off of the fix,
 read by scripts/crossing_slack.tcl from that sign-off's database, parasitics
 and constraints, with its hold uncertainty of 8 ps and its derates included).
 
@@ -77,19 +77,19 @@ and constraints, with its hold uncertainty of 8 ps and its derates included).
      - fab_clk later (det to fab hold, fab to det setup)
      - fab_clk earlier (fab to det hold, det to fab setup)
    * - SS
-     - 96.2 (98.8, 96.2)
-     - 53.1 (53.1, 277.7)
+     - 86.9 (86.9, 215.7)
+     - 51.5 (51.5, 226.8)
    * - TT
-     - 58.6 (58.6, 383.7)
-     - 30.0 (30.0, 508.5)
+     - 48.6 (48.6, 452.3)
+     - 31.0 (31.0, 479.9)
    * - FF
-     - 34.7 (34.7, 542.8)
-     - 13.4 (13.4, 636.9)
+     - 27.8 (27.8, 583.6)
+     - 15.3 (15.3, 619.8)
 
-The binding paths at FF are the det reset's crossing into its fab_clk register
-(fab_clk later) and a spacing register of the command parser into the framer's
-sample register (fab_clk earlier). At SS the port's take toggle into the beat
-FIFO binds when fab_clk is later. Between adc_clk and det_clk only the FIFO and
+At every corner the handover's slot register into the port's drop flag binds
+when fab_clk is later, and a configuration register of the command parser
+into the framer's sample register (the taps at SS and TT, the iteration count
+at FF) when fab_clk is earlier. Between adc_clk and det_clk only the FIFO and
 the reset indications cross, through synchronizers.
 
 Insertion delay
@@ -99,8 +99,8 @@ The block's trees start at buffers right behind the clock pins. The chip's tree
 balances against the mean arrival of each clock at the block's registers, which
 the hand-off constraints give in their comments, early (0.95 derate) and late
 (1.05 derate), and which the timing models contain in their arcs. The table
-below gives these means for the layout of release 3.5, from the hand-off
-constraints that its release build, run R37, wrote from the fix's final
+below gives these means for the layout of release 3.6, from the hand-off
+constraints that its release build, run R41, wrote from the fix's final
 database. For an earlier release, take them from the hand-off constraints of
 that release.
 
@@ -108,34 +108,35 @@ that release.
    :header-rows: 1
    :widths: 16 28 28 28
 
-   * - Run R37, clock
+   * - Run R41, clock
      - SS, early / late (ps)
      - TT (ps)
      - FF (ps)
    * - det_clk
-     - 261.5 / 316.4
-     - 199.4 / 237.6
-     - 162.7 / 194.3
+     - 264.9 / 317.2
+     - 199.2 / 239.0
+     - 162.9 / 194.4
    * - fab_clk
-     - 263.2 / 311.8
-     - 201.0 / 237.4
-     - 166.1 / 195.5
+     - 268.0 / 315.4
+     - 205.9 / 241.5
+     - 169.9 / 199.8
    * - adc_clk
-     - 243.1 / 295.9
-     - 184.8 / 224.6
-     - 152.1 / 185.3
+     - 249.0 / 303.0
+     - 189.4 / 230.0
+     - 155.8 / 189.5
    * - scan_clk (shift)
-     - 266.3 / 322.5
-     - 201.8 / 242.4
-     - 164.9 / 197.9
+     - 267.3 / 327.1
+     - 202.4 / 244.1
+     - 165.1 / 198.6
 
-The own clock check of run R37 measured the trees of the fix's layout against
+The own clock check of run R41 measured the trees of the fix's layout against
 the specification's limits (insertion at most 350 ps, skew under 80 ps, det_clk
 and fab_clk means within 40 ps), with extracted wires. Its insertion and skew
 per domain are given in the README, section Targets and results. det_clk
-reaches its registers 1.6 ps before fab_clk at SS (means of 288.9 and 290.5 ps)
-and 4.4 ps at FF. det_clk's insertion is set by the latest memory clock pin
-(331.3 ps at SS), and its registers see the clock at 278.6 to 304.0 ps at SS.
+reaches its registers 0.6 ps before fab_clk at SS (means over every sink of
+291.1 and 291.7 ps) and 6.2 ps at FF. det_clk's insertion is set by the latest
+memory clock pin (305.8 ps at SS), and its registers, gated ones among them,
+see the clock at 276.1 to 303.1 ps at SS.
 
 The root clock muxes of all three domains stand at the middle of the south
 edge, beside the det_clk, fab_clk and scan_clk pins. adc_clk therefore runs
@@ -634,6 +635,39 @@ The trees are new: det_clk reaches its registers
 1.6 ps before fab_clk at SS and 4.4 ps at FF (release 3.4: 17.1 and 17.3 ps),
 within the specification's 40 ps. The phase allowed at the pins is given in
 section Clocks. The release notes, section Release 3.5, give its figures.
+
+Release 3.6
+===========
+
+Release 3.6 mends the output stage's token queue for a decoder that holds
+llr_ready low for long. In release 3.5 a detected sector whose token found the
+token memory full was lost, and every later sector was then sent with the LLRs
+of the sector before it. The queue now keeps the last place of its token
+memory for a sector while the memory is full, so a detected sector is never
+lost, whatever the decoder does, and every sector is sent with its own LLRs.
+A drop beat or marker is still lost, with no sign at the ports, when it would
+start a run while at least 2,326 runs wait, which with llr_ready high cannot
+happen. The Tautog-ITD interface specification, section Stream order, gives
+the rule at the ports: no item is lost as long as the time for which
+llr_ready is low while llr_valid is high, summed since the last moment at
+which nothing waited, stays below 6 us at three engines or 16 us at four.
+Nothing else changes at the ports, and cmd_ready stays 1 outside the resets.
+
+The block is laid out again from synthesis in release 2.1's outline, with the
+same pins, macro places and supply straps, and the LEF is byte for byte the
+committed one, so the abstract that you place does not change. The base holds
+85 spare groups, and the metal-only fix of release 3.3 is made again on it
+with 33 of their gates, so the port's LLRs lie within -15 to 15 as in release
+3.3. The three-engine grade has the same token queue and no fix.
+
+The hand-off views of release 3.6, and the clock means in the comments of its
+hand-off constraints, are those that trial run R40 wrote from the fix's layout
+on the new base, and that its release build, run R41, wrote again byte for
+byte. The trees are new: det_clk reaches its registers 0.6 ps before fab_clk at
+SS and 6.2 ps at FF (release 3.5: 1.6 and 4.4 ps), within the specification's
+40 ps. The phase allowed at the pins, now 86.9 ps at SS down to 15.3 ps at FF,
+is given in section Clocks. The release notes, section Release 3.6, give its
+figures.
 
 Hand-off views
 ==============
