@@ -665,8 +665,8 @@ hand-off constraints, are those that trial run R40 wrote from the fix's layout
 on the new base, and that its release build, run R41, wrote again byte for
 byte. The trees are new: det_clk reaches its registers 0.6 ps before fab_clk at
 SS and 6.2 ps at FF (release 3.5: 1.6 and 4.4 ps), within the specification's
-40 ps. The phase allowed at the pins, now 86.9 ps at SS down to 15.3 ps at FF,
-is given in section Clocks. The release notes, section Release 3.6, give its
+40 ps. The phase allowed at the pins, from 15.3 ps (fab_clk earlier, FF) to
+86.9 ps (fab_clk later, SS), is given in section Clocks. The release notes, section Release 3.6, give its
 figures.
 
 Hand-off views
