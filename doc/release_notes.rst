@@ -10,6 +10,167 @@ takes the block from synthesis to GDS, views and picture and signs it off. That
 build is the release run, and its record under runs/ holds the reports behind
 the figures given here.
 
+Release 3.6
+===========
+
+Release 3.6 is built from commit 0041e96, run R41. ``make signoff`` on a clean
+clone rebuilt the base, whose final DEF equals the checksum of run R40's trial,
+and ended ``SIGNOFF PASS itd: 27 passed; not applicable: lock, frozen,
+antenna, rebuilt, levels, faults, record``. It then applied the metal-only fix
+of the port's LLR range on that base and ended ``SIGNOFF PASS itd_metal_eco: 29
+passed; not applicable: lock, antenna, levels, faults, record``, with no cell
+added, removed, resized or moved, 91 nets rerouted against the bound of 100,
+and the power goal of at most 97.0 mW met (93.57 mW). The two sign-offs ran one
+after the other, and the make call took 84 min 58 s. The project's own checks
+(0 of 9 failed on the base and on the fix), the check of the hand-off views (0
+of 13 failed), the seven extra runs at four engines and the patched copy's
+function checks pass. The release bars on R41's build end ``SIGNOFF PASS
+itd_metal_eco: 30 passed`` and ``SIGNOFF PASS itd: 28 passed``, each with its
+record check 21 of 21, and DRC draws with seeds 11 and 12 beside the default
+judged no violation, with every stock rule among the 14 classes of the default
+draw. ``make signoff NUM_ENGINES=3`` on a clean
+clone of the same commit ends ``SIGNOFF OPEN itd-e3 (not signed off): 26
+passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels,
+faults, record`` (run R42), open only on the grade's two throughput goals,
+with its own checks (0 of 9 failed), views check and seven extra runs passing.
+``.ci/run`` passed on a clean clone of 96afabe, which holds the code of
+0041e96 and this release's tests, with an empty HOME in 8 min 30 s (run
+R43).
+
+What changed, and why
+---------------------
+
+Token queue. Release 3.5's queue spilled its newest runs into a token memory
+and kept a detected sector as a run like any other. When the 16 entries, the
+ring of 384 words and the packed word were full, a token that could not join
+the open run was lost, and a sector's token was no exception. The sector was
+still detected and its LLRs written to the LLR store as the next pass, but the
+reader never took it, so the next sector's token was served from that pass and
+every later sector was sent with the LLRs of the sector before it, with no
+sign at the ports. It needed the decoder to hold llr_ready low long enough to
+fill the token memory, at both grades. The queue now keeps the packed word's
+last slot, while the ring is full, for the run that a sector's token closes: a
+drop, marker or cut that would take it is lost instead. At most three detected
+sectors wait, and a sector run closes only at 15 items, so each sector either
+joins the open run or finds the kept slot, and no detected sector is lost,
+whatever the decoder does (Tautog-ITD detector specification, section Output
+stage). A drop beat or marker is lost only when it would start a run while at
+least 2,326 runs wait, one run fewer than before, and the rule for a decoder
+that holds llr_ready low keeps its 6 us at three engines and 16 us at four
+(Tautog-ITD interface specification, section Stream order, which now gives the
+loss condition once). A lost drop, marker or cut warns in simulation
+(a_no_overflow), a lost sector fails it (a_sector_kept), and a new assertion
+(a_write_taken) checks the store's service that the kept slot rests on: a full
+packed word is taken at once while the ring has room.
+
+Runs. A new top-level run, sector_after_full_token_memory, holds llr_ready low
+from the middle of sector A while 1,200 pairs of a one-word sector cut by a
+resync and a lone marker overfill the queue, then takes in sectors B and C
+while the token memory is full, raises llr_ready, and after the drain sends
+three sectors with new taps and two iterations; every beat of the later
+sectors is checked. It fails on release 3.5's RTL at both grades and passes on
+release 3.6's. The testbench gained step repeats for its ADC and control plans
+and an expected step of drop and marker beats that may be missing, with bounds
+on their count. The token_memory unit bench gained a mode that drives the kept
+slot directly (it fails on release 3.5's queue), and the output_stage bench a
+fault that gives the kept slot away. The design review of the kept slot
+(Tautog-ITD design review, section Kept slot) led to the new assertion.
+
+Layout. The block is laid out again from synthesis in the same outline, with
+the same pins, macro places and grid, and the LEF is byte for byte the
+committed one. The metal-only fix is made again on the new base with the same
+recipes and 33 spares, of groups 54, 55, 63, 70 and 71. In the new base the
+handover's slot_beat has more setup slack at bit 5i than the port's
+beat_data, for the first time; the fix stays on beat_data (Tautog-ITD detector
+specification, section Fix of the LLR range). The committed Liberty models and
+hand-off constraints are those of the new fix.
+
+.. list-table:: Release 3.6 against release 3.5
+   :header-rows: 1
+
+   * - Figure
+     - 3.5, run R37 (the fix)
+     - 3.6, run R41 (the fix)
+   * - Cells from synthesis (base RTL)
+     - 83,196
+     - 83,095
+   * - Setup at SS / TT / FF, func
+     - +66.3 / +332.1 / +418.8 ps
+     - +51.4 / +334.4 / +436.5 ps
+   * - Hold at SS / TT / FF, func
+     - +26.7 / +21.3 / +11.2 ps
+     - +21.0 / +19.0 / +13.0 ps
+   * - Own hold at FF (registers, gate enables, memory inputs)
+     - 14.2 / 69.0 / 17.8 ps
+     - 14.2 / 72.6 / 18.1 ps
+   * - Skew at SS, det_clk
+     - 52.8 ps
+     - 29.7 ps
+   * - Insertion at SS, det_clk
+     - 331.3 ps
+     - 305.8 ps
+   * - det_clk and fab_clk means, SS / FF
+     - 1.6 / 4.4 ps apart
+     - 0.6 / 6.2 ps apart
+   * - Power at TT, workload run
+     - 94.36 mW
+     - 93.57 mW
+   * - Static IR drop, VDD / VSS
+     - 1.14 / 0.93%
+     - 0.78 / 0.62%
+   * - Standard-cell area
+     - 14,824 um2
+     - 14,625 um2
+   * - Starting utilization, spares counted
+     - 52.7%
+     - 52.7%
+   * - Spare groups, share, reach
+     - 85, 1.53%, 20.74 um
+     - 85, 1.53%, 20.55 um
+   * - Farthest of the fix's 33 gates
+     - 57.6 um
+     - 62.7 um
+   * - Nets rerouted or new (sign-off's count)
+     - 98 (bound 100; the fix's own count 99)
+     - 91 (bound 100; the fix's own count 91)
+   * - Mutants caught, over all / control
+     - 93.3 / 95.0%
+     - 93.3 / 95.0%
+   * - Line and branch coverage
+     - 99.4 / 99.2%
+     - 99.5 / 99.3%
+
+Weaknesses
+----------
+
+* The rule for a decoder that holds llr_ready low rests on budget figures
+  (the longest wait and the fastest pace of runs). sector_after_full_token_memory
+  holds llr_ready low far beyond it and fills the token memory at the top
+  level, but no run holds it just below or just above the bound.
+* That run checks the number of drop and marker beats that come between A and
+  B (3,489 to 3,600) but not their order, and the ring fills there without
+  wrapping; the wrap is driven in the unit benches only.
+* The kept slot rests on the store serving a pending token write within two
+  cycles. a_write_taken checks it in simulation; there is no formal proof, and
+  the bound of three waiting sectors rests on reasoning and the assertion
+  a_sector_kept.
+* Token accesses go ahead of the engines at the LLR banks; the cycles that a
+  spill costs engines that write at the same time were not measured.
+* The handshake between the token queue and the store's pending registers
+  crosses the die through logic at both ends (design review TM-5); it meets
+  timing with margin and was kept.
+* The fix stays on beat_data although slot_beat now has the larger slack at
+  bit 5i; one of its 33 gates lies 62.7 um from the register's gate.
+* The three-engine grade's spare reach is 20.84 um against 21 um, at a
+  setup-repair buffer; the four-engine reach has 0.45 um to spare.
+* The extra runs run on the RTL only, since the sign-off's gate-level check
+  takes the design file's twelve runs.
+* The output stage bench reads the queue's internals to check the ring.
+* The three-engine grade's release bars, run for the first time on R42's
+  build, end ``SIGNOFF FAIL itd-e3 (not signed off): 27 passed; failed:
+  goals``: a release bar takes the two pending throughput goals as failed.
+  Its record check passed 21 of 21.
+
 Release 3.5
 ===========
 
@@ -1537,7 +1698,7 @@ committed, its pins are placed anew, and it has no power goal. At three engines
 synthesis also takes the enables of the beat FIFO storage and the LLR writer
 queues, 486 gates in all. Its extra bench runs the command port runs with
 command_reset_edges_e3 in place of command_reset_edges, whose expected beats
-follow four engines' pace, and the three token queue runs.
+follow four engines' pace, and the four token queue runs.
 
 Three engines cannot meet the throughput goals. At one sample per engine per
 cycle they need at least 2 x 36,864 / 3 = 24,576 cycles per sector, and they
@@ -1552,6 +1713,12 @@ signoff/pending narrowed to itd-e3.
      - Setup at SS, hold at FF
      - Power at TT
      - Cells from synthesis
+   * - 3.6, R42, 0041e96
+     - ``SIGNOFF OPEN itd-e3``, 26 passed, open only on the two throughput
+       goals; own checks 0 of 9 failed; views check passed; extra runs 7 of 7
+     - +54.9 ps, +10.4 ps
+     - 85.62 mW
+     - 66,039
    * - 3.5, R38, d2373fc
      - ``SIGNOFF OPEN itd-e3``, 26 passed, open only on the two throughput
        goals; own checks 0 of 9 failed; views check passed; extra runs 6 of 6

@@ -199,3 +199,32 @@ Before and after
    * - DRC stock markers (rules)
      - 89,843 (14)
      - 88,912 (14)
+
+Release bars and DRC draws
+--------------------------
+
+On R41's build, after R41 had ended, ``signoff run signoff/itd_metal_eco.toml
+--release --out build/signoff/release_metal_eco`` took 30 min 42 s, beside
+the end of run R42, and ``signoff run signoff/itd.toml --release --out
+build/signoff/release_base`` then took 43 min 43 s:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS itd_metal_eco: 30 passed; not applicable: lock, antenna, levels, faults
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS itd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Beside the base's bars, DRC draws of the fix with ``--only drc --seed 11`` and
+``--seed 12``, each with its own --out, took 17 min 28 s and 16 min 56 s and
+judged no violation:
+
+.. code-block:: text
+
+   seed 11: PASS  drc          3 of 3 items passed, 1046 s
+            note: 87837 markers lie in 13 rules that stock blocks break too, and are not judged
+   seed 12: PASS  drc          3 of 3 items passed, 1014 s
+            note: 89037 markers lie in 14 rules that stock blocks break too, and are not judged
+
+The seed-11 draw has the default draw's rules without V1.S.4, and the seed-12
+draw the same 14 rules as the default draw.

@@ -88,3 +88,21 @@ three-engine draw. A scratch copy of 96afabe with window_turn never loaded on a
 port load (mutant 21) failed the trellis_engine unit bench (5 of 5 cases, 410
 port turn errors). Mutants 19, 26 and 96 are the changes 26, 29 and 97 of run
 R41's four-engine draw, which failed their unit benches there.
+
+Release bars
+------------
+
+On R42's build, after R41's base bars had ended, ``signoff run signoff/itd.toml
+-D grade=e3 -D tag=-e3 --release --out build/signoff/release_e3`` took
+22 min 4 s:
+
+.. code-block:: text
+
+   FAIL  goals        1 of 3 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL itd-e3 (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The goals that fail are the two throughput goals that the plain sign-off
+leaves open as pending (24,704 cycles per sector and 1 of 4 sectors dropped);
+a release bar does not take pending items. Every other check passed. This is
+the first run of the grade's release bars.

@@ -440,7 +440,9 @@ without fill and taps.
      - release build of 3.6: itd passed (27) and itd_metal_eco passed (29),
        one after the other; base DEF equal to R40's; own checks 0 of 9 failed
        on base and fix (spare reach 20.55 um), views 0 of 13 failed, extra
-       runs 7 of 7, the fix's function checks passed; 91 nets rerouted
+       runs 7 of 7, the fix's function checks passed; 91 nets rerouted;
+       release bars passed (itd_metal_eco 30, itd 28), seed-11 and seed-12
+       DRC draws clean
      - +51.4 (sign-off)
      - 0
      - +13.0 (sign-off, FF)
@@ -451,10 +453,22 @@ without fill and taps.
      - 0041e96, clean clone, ``make signoff NUM_ENGINES=3``
      - three-engine grade of 3.6: SIGNOFF OPEN itd-e3 (26 passed, only the two
        throughput goals open), own checks 0 of 9 failed (spare reach
-       20.84 um), views 0 failed, extra runs 7 of 7
+       20.84 um), views 0 failed, extra runs 7 of 7; release bars fail
+       only on the same two goals (record 21 of 21)
      - +54.9 (sign-off)
      - 0
      - +10.4 (sign-off, FF)
      - 0
      - 0
      - 11,663
+   * - R43
+     - 96afabe (code of 0041e96, this release's tests), clean clone,
+       ``.ci/run``
+     - CI of release 3.6 with an empty HOME: passed in 8 min 30 s beside the
+       start of R41 and R42
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
