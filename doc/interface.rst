@@ -465,8 +465,9 @@ two detections less the fill of a sector at three engines (28.8 us), so at most
 
 When the decoder holds llr_ready low, it delays every item that waits, and a
 delay is made up only once no item waits, because items can arrive as fast as
-the port sends them. The 2,326 waiting runs that a lost drop beat or marker
-needs (above) take the oldest waiting item more than 34.8 us to gather. No item is therefore lost as long as the time for which llr_ready is
+the port sends them. A lost drop beat or marker needs 2,326 waiting runs
+(above), and at the pace of runs the oldest waiting item has then waited for
+more than 34.8 us. No item is therefore lost as long as the time for which llr_ready is
 low while llr_valid is high, summed since the last moment at which every
 sector begun and every resync taken had been sent at the port, stays below
 6 us at three engines, or 16 us at four. Beyond that rule a drop beat or
