@@ -19,6 +19,14 @@ export NETLIST = $(RESULTS_DIR)/synth/itd.v
 
 all: place
 
+# the testbench for runs longer than the top-level testbench's plans
+LONG_TB = build/tb/itd_long_tb.sv
+$(LONG_TB): tests/tb/itd_tb.sv tests/tb/itd_long_tb.patch
+	@mkdir -p $(@D)
+	@patch -s -F0 -o - tests/tb/itd_tb.sv tests/tb/itd_long_tb.patch > $@.new
+	@mv $@.new $@
+long-tb: $(LONG_TB)
+
 # stamp of a stage's inputs
 # The stamp is rewritten only when the content of the inputs or the settings changes, so
 # a stage is redone for a real change and never for a newer date alone.
@@ -154,24 +162,25 @@ ci-lane-bad-inputs:
 	@scripts/step_time.sh bad-inputs bash tests/run_bad_inputs.sh build/bad_inputs
 
 # testbench, mutants and the lock
-ci-function:
+ci-function: $(LONG_TB)
 	@echo "make: sign-off of the function"
 	signoff run signoff/itd.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # design and bench of the three-engine grade
-ci-function-e3:
+ci-function-e3: $(LONG_TB)
 	@echo "make: sign-off of the three-engine grade's function"
 	signoff run signoff/itd.toml -D grade=e3 -D tag=-e3 --only design,bench --out build/signoff/function_e3
 
-# runs of the extra benches, by grade
-extra_runs = $(shell python3 scripts/extra_runs.py signoff/itd_common.toml signoff/itd_$(1).toml)
+# runs of the extra benches, by grade and testbench
 EXTRA_RUN_GRADES = $(if $(GRADE),e3,e4)
-extra-runs:
+EXTRA_RUN_BENCHES = tests/tb/itd_tb.sv $(LONG_TB)
+extra-runs: $(LONG_TB)
 	@set -e; for grade in $(EXTRA_RUN_GRADES); do \
-	  if [ $$grade = e3 ]; then engines="-n 3"; runs="$(call extra_runs,e3)"; else engines=""; runs="$(call extra_runs,e4)"; fi; \
-	  [ -n "$$runs" ] || { echo "make: no extra runs found for $$grade"; exit 1; }; \
-	  echo "make: extra runs at $$grade: $$runs"; \
-	  bash tests/run_bench.sh $$engines -b build/extra_runs/$$grade $$runs; done
+	  if [ $$grade = e3 ]; then engines="-n 3"; else engines=""; fi; \
+	  for bench in $(EXTRA_RUN_BENCHES); do \
+	    runs=$$(python3 scripts/extra_runs.py --bench $$bench signoff/itd_common.toml signoff/itd_$$grade.toml); \
+	    echo "make: extra runs at $$grade on $$bench: $$runs"; \
+	    bash tests/run_bench.sh $$engines -t $$bench -b build/extra_runs/$$grade/$$(basename $$bench .sv) $$runs; done; done
 
 # reference model
 ci-model:
@@ -277,7 +286,7 @@ include eco/metal_eco.mk
 signoff:
 	@$(MAKE) --no-print-directory -k $(SIGNOFF_TARGETS)
 
-signoff-base: $(RESULTS_DIR)/6_final.gds $(SIGNOFF_PICTURE) views
+signoff-base: $(RESULTS_DIR)/6_final.gds $(SIGNOFF_PICTURE) views $(LONG_TB)
 	@echo "make: sign-off"
 	@signoff run signoff/itd.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) --out build/signoff/full$(GRADE); echo $$? > $(RESULTS_DIR)/signoff.status
 	$(if $(strip $(OWN_CHECKS)),@$(MAKE) -k $(OWN_CHECKS))

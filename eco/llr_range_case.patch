@@ -14,7 +14,7 @@ Apply with patch -p1 to a copy of the sources.
 
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -71,9 +71,14 @@
+@@ -75,9 +75,14 @@
  # sector inputs: channel seeds, chosen so that the workload's carried offset
  # is the same after sectors 1 and 2, which keeps the expected stream valid
  # when a sector is dropped there
@@ -30,7 +30,7 @@ Apply with patch -p1 to a copy of the sources.
  
  def word(operation, a=0, b=0):
      return (operation << 56) | ((a & 0xFFFFFF) << 32) | (b & 0xFFFFFFFF)
-@@ -84,8 +89,9 @@
+@@ -88,8 +93,9 @@
          self.names = sorted(SECTOR_SEEDS)
          self.samples = {}
          for name in self.names:
@@ -42,7 +42,7 @@ Apply with patch -p1 to a copy of the sources.
              self.samples[name] = source.sector().samples
          self.results = {}
          self.expected = []
-@@ -1131,10 +1137,56 @@
+@@ -1150,10 +1156,56 @@
  """
  
  

@@ -30,6 +30,10 @@ EXPECT_FIGURES = 0x0D
 EXPECT_ADC_PERIOD = 0x0E
 EXPECT_WATCHDOG = 0x0F
 
+# ADC_REPEAT, CONTROL_REPEAT and EXPECT_ITEMS are steps of the testbench for longer
+# runs, which tests/tb/itd_long_tb.patch makes from the top-level testbench
+LONG_BENCH = "itd_long_tb"
+
 FIGURE_FLAG = 1 << 23
 MAY_DROP = 1
 CUT = 2
@@ -117,6 +121,9 @@ class Scenario:
         self.carried = 0
         self.beats = 0
         self.word_rate = "at line rate"
+        # the testbench that runs the scenario: the top-level one unless a step
+        # needs the one for longer runs
+        self.bench = "itd_tb"
 
     # stimulus
     def send(self, name, first=0, count=im.ADC_WORDS, figure=False):
@@ -141,6 +148,7 @@ class Scenario:
         self.adc_text.append(f"{len(self.adc) - 1}: adc_valid low for {cycles} adc_clk cycles")
 
     def repeat_adc(self, steps, times):
+        self.bench = LONG_BENCH
         self.adc.append(word(ADC_REPEAT, steps, times))
         self.adc_text.append(f"{len(self.adc) - 1}: steps {len(self.adc) - 1 - steps} to "
                              f"{len(self.adc) - 2} run {times} times in all")
@@ -201,6 +209,7 @@ class Scenario:
         self.control_text.append(text)
 
     def repeat_control(self, steps, times):
+        self.bench = LONG_BENCH
         self.control.append(word(CONTROL_REPEAT, steps, times))
         self.control_text.append(f"the {steps} step(s) before run {times} times in all")
 
@@ -268,6 +277,7 @@ class Scenario:
         self.beats += 1
 
     def items(self, most, fewest, text):
+        self.bench = LONG_BENCH
         self.expect.append(word(EXPECT_ITEMS, most, fewest))
         self.lines.append(f"{text}: drop and marker beats, any of which may be missing, "
                           f"at most {most} and at least {fewest}")
@@ -291,6 +301,12 @@ class Scenario:
                 handle.write(HEADER + "\n")
                 for value in plan + [word(operation)]:
                     handle.write(f"{value:016x}\n")
+        bench_file = os.path.join(folder, "bench.txt")
+        if self.bench != "itd_tb":
+            with open(bench_file, "w") as handle:
+                handle.write(HEADER + "\n" + self.bench + "\n")
+        elif os.path.exists(bench_file):
+            os.remove(bench_file)
         with open(os.path.join(folder, "scenario.txt"), "w") as handle:
             handle.write(HEADER + "\n\n")
             handle.write(self.title + "\n\n")
@@ -1057,9 +1073,8 @@ A carries.
 # kept for a sector, so a drop, marker or cut finds room in one run less
 QUEUE_RUNS = 16 + 384 * 6 + 6 + 1
 ITEM_RUNS = QUEUE_RUNS - 1
-LATER_TAPS = (5, -3, 8, 2)
 
-# gap between the last three sectors, so that three engines detect each of them
+# gap between the last four sectors, so that three engines detect each of them
 # before the next needs a group (24,876 detection cycles against 21,065 of fill)
 LATER_GAP_NS = 5000
 
@@ -1100,17 +1115,17 @@ def sector_after_full_token_memory(library):
     run.sector("C", iterations=1)
 
     # Wait a fixed time for the drain, not for the stream, so that a stream that
-    # lost a sector still reaches the last three sectors.
+    # lost a sector still reaches the last four sectors. Two iterations give
+    # each of them LLRs other than those of the sector before it.
     run.wait_ns(60000)
-    run.command(im.taps_command(LATER_TAPS))
     run.command(im.iterations_command(2))
     run.resync()
     run.marker()
-    for count, name in enumerate("DEB"):
+    for count, name in enumerate("ABCD"):
         if count:
             run.gap(LATER_GAP_NS)
         run.send(name)
-        run.sector(name, taps=LATER_TAPS)
+        run.sector(name)
     return run, f"""
 A, B and C are detected with one iteration and the reset taps. llr_ready goes
 low at A's word 4,608, after A's item has been taken, and stays low, so
@@ -1124,10 +1139,14 @@ holds llr_ready low this long. A drop, marker or cut finds room in {ITEM_RUNS} r
 so at least the first {ITEM_RUNS // 2} pairs ({3 * (ITEM_RUNS // 2)} beats) must come. B and C
 follow the pairs whole and are detected while the token memory is full; they
 must not be lost. llr_ready goes high 5 us after C's last word. After a fixed
-60 us, new taps {LATER_TAPS} and two iterations are set, a resync is taken, and
-D, E and B are sent whole, {LATER_GAP_NS // 1000} us apart so that three engines
-detect each of them. Every beat of B, C and the last three sectors must carry
-its own sector's LLRs.
+60 us, two iterations are set, a resync is taken, and A, B, C and D are sent
+whole, {LATER_GAP_NS // 1000} us apart so that three engines detect each of them. Every
+beat of B, C and the last four sectors must carry its own sector's LLRs, which
+differ from those of the sector before it in every beat.
+
+The run has more steps than a plan of the top-level testbench holds, so it runs
+on the testbench for longer runs (bench.txt), which repeats blocks of ADC and
+control steps and takes the drop and marker beats by one expected step.
 """
 
 

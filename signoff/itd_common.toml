@@ -82,4 +82,14 @@ reason = "bits 27:20 of a command word carry no field in any opcode of the inter
 top = "itd_tb"
 files = ["tests/tb/itd_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=resyncs_in_detection", "+test=sectors_after_full_queue", "+test=resync_pairs_in_detection", "+test=sector_after_full_token_memory"]
+plusargs = ["+test=resyncs_in_detection", "+test=sectors_after_full_queue", "+test=resync_pairs_in_detection"]
+
+# token queue run of both grades on the testbench for longer runs
+# Its plans repeat blocks of steps, which the top-level testbench's plans of 256 steps
+# cannot, so it runs on the bench that make writes from the top-level one and
+# tests/tb/itd_long_tb.patch (make long-tb).
+[[extra_bench]]
+top = "itd_long_tb"
+files = ["build/tb/itd_long_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=sector_after_full_token_memory"]

@@ -5,8 +5,9 @@ set -u
 
 usage() {
   cat >&2 <<EOF
-usage: $0 [-s SIMULATOR] [-b BUILD] [-n ENGINES] [RUN...]
-ENGINES builds the design with that many trellis engines, by the define
+usage: $0 [-s SIMULATOR] [-b BUILD] [-n ENGINES] [-t BENCH] [RUN...]
+BENCH is the testbench file, tests/tb/itd_tb.sv by default; its module has
+the file's base name. ENGINES builds the design with that many trellis engines, by the define
 ITD_ENGINES, in place of its default of four. SIMULATOR is verilator (the
 default) or NAME for a hook script \${BENCH_HOOKS:-tools}/bench_NAME.sh, called
 once per run as
@@ -19,24 +20,41 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 simulator=verilator
 build="$root/build/bench"
 engines=
-while getopts "s:b:n:" option; do
+bench=tests/tb/itd_tb.sv
+while getopts "s:b:n:t:" option; do
   case $option in
     s) simulator=$OPTARG ;;
     b) build=$OPTARG ;;
     n) engines=$OPTARG ;;
+    t) bench=$OPTARG ;;
     *) usage ;;
   esac
 done
 shift $((OPTIND - 1))
 cd "$root"
+top=$(basename "$bench" .sv)
+if [ ! -f "$bench" ]; then
+  echo "no testbench $bench" >&2
+  exit 1
+fi
 
-# list the runs
+# the testbench of a run: the last line of its bench.txt, else the top-level one
+run_bench() {
+  if [ -f "tests/cases/$1/bench.txt" ]; then
+    tail -n 1 "tests/cases/$1/bench.txt"
+  else
+    echo itd_tb
+  fi
+}
+
+# list the runs; with no names, every run of this testbench
 if [ $# -gt 0 ]; then
   runs=("$@")
 else
   runs=()
   for folder in tests/cases/*/; do
-    [ -f "$folder/control.hex" ] && runs+=("$(basename "$folder")")
+    name=$(basename "$folder")
+    [ -f "$folder/control.hex" ] && [ "$(run_bench "$name")" = "$top" ] && runs+=("$name")
   done
 fi
 if [ ${#runs[@]} -eq 0 ]; then
@@ -58,7 +76,7 @@ file_list="$build/files.f"
   echo tests/models/fakeram7_2048x39.v
   echo tests/models/fakeram7_256x256.v
   echo tests/models/ICGx1_ASAP7_75t_R.v
-  echo tests/tb/itd_tb.sv
+  echo "$bench"
 } > "$file_list"
 if [ -n "$engines" ]; then
   echo "building with ITD_ENGINES = $engines"
@@ -69,7 +87,7 @@ if [ "$simulator" = verilator ]; then
   echo "building the testbench in $build/verilator"
   start=$(date +%s)
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-      --top-module itd_tb --Mdir "$build/verilator" -j 2 \
+      --top-module "$top" --Mdir "$build/verilator" -j 2 \
       -f "$file_list" > "$build/logs/build.log" 2>&1; then
     tail -n 30 "$build/logs/build.log"
     echo "build failed"
@@ -92,12 +110,17 @@ failed=0
 total_start=$(date +%s.%N)
 for run in "${runs[@]}"; do
   log="$build/logs/$run.$simulator.log"
+  if [ "$(run_bench "$run")" != "$top" ]; then
+    failed=$((failed + 1))
+    printf "%-20s FAIL  (its testbench is %s, not %s)\n" "$run" "$(run_bench "$run")" "$top"
+    continue
+  fi
   plusargs=("+test=$run" "+period_ns=1")
   start=$(date +%s.%N)
   if [ "$simulator" = verilator ]; then
-    "$build/verilator/Vitd_tb" "${plusargs[@]}" > "$log" 2>&1
+    "$build/verilator/V$top" "${plusargs[@]}" > "$log" 2>&1
   else
-    "$hook" "$file_list" itd_tb "$build/$simulator" "$log" "${plusargs[@]}"
+    "$hook" "$file_list" "$top" "$build/$simulator" "$log" "${plusargs[@]}"
   fi
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)

@@ -12,7 +12,6 @@ module itd_tb;
   localparam logic [7:0] ADC_HOLD = 8'h04;
   localparam logic [7:0] ADC_WAIT_RELEASE = 8'h05;
   localparam logic [7:0] ADC_IDLE_CYCLES = 8'h06;
-  localparam logic [7:0] ADC_REPEAT = 8'h07;
 
   localparam logic [7:0] CONTROL_END = 8'h00;
   localparam logic [7:0] CONTROL_WAIT_NS = 8'h10;
@@ -21,7 +20,6 @@ module itd_tb;
   localparam logic [7:0] CONTROL_WAIT_STREAM = 8'h13;
   localparam logic [7:0] CONTROL_COMMAND = 8'h20;
   localparam logic [7:0] CONTROL_RESYNC = 8'h21;
-  localparam logic [7:0] CONTROL_REPEAT = 8'h22;
   localparam logic [7:0] CONTROL_RESET = 8'h30;
   localparam logic [7:0] CONTROL_RESET_PAIR = 8'h31;
   localparam logic [7:0] CONTROL_READY = 8'h40;
@@ -30,7 +28,6 @@ module itd_tb;
   localparam logic [7:0] EXPECT_SECTOR = 8'h01;
   localparam logic [7:0] EXPECT_DROP = 8'h02;
   localparam logic [7:0] EXPECT_MARKER = 8'h03;
-  localparam logic [7:0] EXPECT_ITEMS = 8'h04;
   localparam logic [7:0] EXPECT_WINDOW = 8'h0C;
   localparam logic [7:0] EXPECT_FIGURES = 8'h0D;
   localparam logic [7:0] EXPECT_ADC_PERIOD = 8'h0E;
@@ -203,7 +200,6 @@ module itd_tb;
   int          words_sent;
   real         probe_ns [PROBES];
   int          probes_sent;
-  int          adc_repeats;
 
   // control side
   int          control_step;
@@ -225,7 +221,6 @@ module itd_tb;
   int          ready_count;
   logic [31:0] ready_random;
   logic [31:0] bus_random;
-  int          control_repeats;
 
   // stream checker
   int          expect_step;
@@ -243,8 +238,6 @@ module itd_tb;
   int          figure_drops;
   logic        probe_taken [PROBES];
   int          probes_judged;
-  int          items_drops;
-  int          items_markers;
 
   // configuration window cases
   real         window_new_ns;
@@ -624,10 +617,6 @@ module itd_tb;
     words_sent = 0;
     probes_sent = 0;
     probes_judged = 0;
-    adc_repeats = 0;
-    control_repeats = 0;
-    items_drops = 0;
-    items_markers = 0;
     figure_drops = 0;
     det_rise_ns = 0.0;
     command_recovery_ns = 0.0;
@@ -896,20 +885,6 @@ module itd_tb;
             adc_count = adc_count + 1;
             adc_drive_idle();
             busy = 1'b0;
-          end
-        end
-
-        // run the steps before this one again, until they have run the given number of times
-        ADC_REPEAT: begin
-          adc_repeats = adc_repeats + 1;
-          if (adc_repeats < int'(step[31:0])) begin
-            adc_step = adc_step - int'(step[55:32]);
-            adc_count = 0;
-            adc_phase = 0;
-          end else begin
-            $display("[%10.3f us] ADC ran %0d steps %0d times", now_us(), step[55:32], adc_repeats);
-            adc_repeats = 0;
-            adc_advance();
           end
         end
 
@@ -1230,14 +1205,6 @@ module itd_tb;
           end
         end
         CONTROL_RESYNC: resync_at_limit(real'(step[31:0]) / 1000.0);
-        // run the steps before this one again, until they have run the given number of times
-        CONTROL_REPEAT: begin
-          control_repeats = control_repeats + 1;
-          if (control_repeats < int'(step[31:0]))
-            control_step = control_step - int'(step[55:32]) - 1;
-          else
-            control_repeats = 0;
-        end
         CONTROL_RESET: pulse_reset(int'(step[39:32]), int'(step[31:0]), int'(step[47:40]), step[48]);
         CONTROL_RESET_PAIR: pulse_two_resets(int'(step[35:32]), int'(step[39:36]), int'(step[7:0]),
                                              int'(step[15:8]), int'(step[43:40]), int'(step[23:16]),
@@ -1419,32 +1386,6 @@ module itd_tb;
             $display("[%10.3f us] stream step %0d: drop beat", now_us(), expect_step);
           end
           expect_advance();
-        end
-      end
-
-      // Drop and marker beats of items that the stream order allows to be lost: any
-      // of them may be missing, at most step[55:32] of them come, and at least
-      // step[31:0]. The first other beat belongs to the next step.
-      EXPECT_ITEMS: begin
-        if (beat === DROP_BEAT || beat === MARKER_BEAT) begin
-          if (beat === DROP_BEAT)
-            items_drops = items_drops + 1;
-          else
-            items_markers = items_markers + 1;
-          beat_index = beat_index + 1;
-          if (beat_index == int'(step[55:32]) + 1)
-            report_error($sformatf("stream step %0d (edge at %.1f ns): more than %0d drop and marker beats",
-                                   expect_step, edge_ns, step[55:32]));
-        end else begin
-          $display("[%10.3f us] stream step %0d: %0d drop beats and %0d marker beats of at most %0d, at least %0d",
-                   now_us(), expect_step, items_drops, items_markers, step[55:32], step[31:0]);
-          if (beat_index < int'(step[31:0]))
-            report_error($sformatf("stream step %0d: %0d drop and marker beats, fewer than %0d",
-                                   expect_step, beat_index, step[31:0]));
-          items_drops = 0;
-          items_markers = 0;
-          expect_advance();
-          check_beat(beat, edge_ns);
         end
       end
 
