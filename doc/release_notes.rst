@@ -13,29 +13,40 @@ the figures given here.
 Release 3.6
 ===========
 
-Release 3.6 is built from commit 0041e96, run R41. ``make signoff`` on a clean
-clone rebuilt the base, whose final DEF equals the checksum of run R40's trial,
-and ended ``SIGNOFF PASS itd: 27 passed; not applicable: lock, frozen,
-antenna, rebuilt, levels, faults, record``. It then applied the metal-only fix
-of the port's LLR range on that base and ended ``SIGNOFF PASS itd_metal_eco: 29
-passed; not applicable: lock, antenna, levels, faults, record``, with no cell
-added, removed, resized or moved, 91 nets rerouted against the bound of 100,
-and the power goal of at most 97.0 mW met (93.57 mW). The two sign-offs ran one
-after the other, and the make call took 84 min 58 s. The project's own checks
-(0 of 9 failed on the base and on the fix), the check of the hand-off views (0
-of 13 failed), the seven extra runs at four engines and the patched copy's
-function checks pass. The release bars on R41's build end ``SIGNOFF PASS
-itd_metal_eco: 30 passed`` and ``SIGNOFF PASS itd: 28 passed``, each with its
-record check 21 of 21, and DRC draws with seeds 11 and 12 beside the default
-judged no violation, with every stock rule among the 14 classes of the default
-draw. ``make signoff NUM_ENGINES=3`` on a clean
-clone of the same commit ends ``SIGNOFF OPEN itd-e3 (not signed off): 26
-passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels,
-faults, record`` (run R42), open only on the grade's two throughput goals,
-with its own checks (0 of 9 failed), views check and seven extra runs passing.
-``.ci/run`` passed on a clean clone of 96afabe, which holds the code of
-0041e96 and this release's tests, with an empty HOME in 8 min 30 s (run
-R43).
+Release 3.6 is built from commit 7aca3b9, run R44. ``make signoff`` on a clean
+clone, with the project's lock beside it, rebuilt the base, whose final DEF
+equals the checksum of runs R40 and R41, and ended ``SIGNOFF PASS itd: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``. It
+then applied the metal-only fix of the port's LLR range on that base and ended
+``SIGNOFF PASS itd_metal_eco: 30 passed; not applicable: antenna, levels,
+faults, record``, with no cell added, removed, resized or moved, 91 nets
+rerouted against the bound of 100, and the power goal of at most 97.0 mW met
+(93.57 mW). The lock check passed in both. The two sign-offs ran one after the
+other, and the make call took 68 min 31 s. The project's own checks (0 of 9
+failed on the base and on the fix), the check of the hand-off views (0 of 13
+failed), the seven extra runs at four engines and the patched copy's function
+checks pass. The release bars on R44's build end ``SIGNOFF PASS
+itd_metal_eco: 31 passed`` and ``SIGNOFF PASS itd: 29 passed``, each with its
+lock check and its record check 21 of 21. The three-engine grade of the same
+commit (run R45) ends ``SIGNOFF OPEN itd-e3 (not signed off): 27 passed; open: goals; not
+applicable: frozen, antenna, rebuilt, levels, faults, record``, open only on
+the grade's two throughput goals, with its lock check, own checks (0 of 9
+failed), views check and seven extra runs passing. Its release bars end
+``SIGNOFF FAIL itd-e3 (not signed off): 28 passed; failed: goals``, failing
+only on those two goals, which a release bar does not take as pending, with
+the lock and record checks passing. ``.ci/run`` passed on a clean clone of
+26776c4, which holds the code, tests and settings of 7aca3b9, with an empty
+HOME and the lock beside it, in 11 min 32 s (run R46).
+
+Commit 0041e96, run R41 (and R42 for the three-engine grade), built the same
+layout from the same RTL, constraints and flow, with the same figures, but it
+had changed two locked files, the top-level testbench and the index of
+expected files, and R41 to R43 ran on clones with no lock beside them, where
+the sign-off reports the lock as not applicable. CI, which finds the lock,
+failed on it. 7aca3b9 puts both files back and runs the new run on a second
+testbench that make writes from the locked one (run R44's record). R41's DRC
+draws with seeds 11 and 12 and its crossing table stand for the same layout
+and were not run again.
 
 What changed, and why
 ---------------------
@@ -67,11 +78,14 @@ Runs. A new top-level run, sector_after_full_token_memory, holds llr_ready low
 from the middle of sector A while 1,200 pairs of a one-word sector cut by a
 resync and a lone marker overfill the queue, then takes in sectors B and C
 while the token memory is full, raises llr_ready, and after the drain sends
-three sectors with new taps and two iterations; every beat of the later
-sectors is checked. It fails on release 3.5's RTL at both grades and passes on
-release 3.6's. The testbench gained step repeats for its ADC and control plans
-and an expected step of drop and marker beats that may be missing, with bounds
-on their count. The token_memory unit bench gained a mode that drives the kept
+sectors A, B, C and D with two iterations; every beat of the later sectors is
+checked. It fails on release 3.5's RTL at both grades and passes on release
+3.6's. Its plans need more steps than the top-level testbench's plans of 256
+steps hold, and the top-level testbench is locked, so the run stands on a
+second testbench, itd_long_tb, which make writes from the locked one and
+tests/tb/itd_long_tb.patch. The patch adds step repeats for the ADC and
+control plans and an expected step of drop and marker beats that may be
+missing, with bounds on their count, and changes nothing else. The token_memory unit bench gained a mode that drives the kept
 slot directly (it fails on release 3.5's queue), and the output_stage bench a
 fault that gives the kept slot away. The design review of the kept slot
 (Tautog-ITD design review, section Kept slot) led to the new assertion.
@@ -90,7 +104,7 @@ hand-off constraints are those of the new fix.
 
    * - Figure
      - 3.5, run R37 (the fix)
-     - 3.6, run R41 (the fix)
+     - 3.6, runs R41 and R44 (the fix)
    * - Cells from synthesis (base RTL)
      - 83,196
      - 83,095
@@ -166,10 +180,14 @@ Weaknesses
 * The extra runs run on the RTL only, since the sign-off's gate-level check
   takes the design file's twelve runs.
 * The output stage bench reads the queue's internals to check the ring.
-* The three-engine grade's release bars, run for the first time on R42's
-  build, end ``SIGNOFF FAIL itd-e3 (not signed off): 27 passed; failed:
-  goals``: a release bar takes the two pending throughput goals as failed.
-  Its record check passed 21 of 21.
+* The three-engine grade's release bars end ``SIGNOFF FAIL itd-e3 (not
+  signed off)``, failing only on goals: a release bar takes the two pending
+  throughput goals as failed. Its record check passed 21 of 21.
+* The release runs of this and earlier releases ran on clones where the
+  sign-off finds no lock, so a change to a locked file showed only in CI.
+  Runs R44 and R45 ran where the lock is found. sector_after_full_token_memory
+  runs on a second testbench, made from the locked one by a patch, and not on
+  the locked testbench itself, which cannot hold its plans.
 
 Release 3.5
 ===========
@@ -1713,9 +1731,17 @@ signoff/pending narrowed to itd-e3.
      - Setup at SS, hold at FF
      - Power at TT
      - Cells from synthesis
+   * - 3.6, R45, 7aca3b9
+     - ``SIGNOFF OPEN itd-e3``, 27 passed (the lock among them), open only on
+       the two throughput goals; own checks 0 of 9 failed; views check
+       passed; extra runs 7 of 7
+     - +54.9 ps, +10.4 ps
+     - 85.62 mW
+     - 66,039
    * - 3.6, R42, 0041e96
-     - ``SIGNOFF OPEN itd-e3``, 26 passed, open only on the two throughput
-       goals; own checks 0 of 9 failed; views check passed; extra runs 7 of 7
+     - ``SIGNOFF OPEN itd-e3``, 26 passed, lock not applicable, open only on
+       the two throughput goals; own checks 0 of 9 failed; views check
+       passed; extra runs 7 of 7
      - +54.9 ps, +10.4 ps
      - 85.62 mW
      - 66,039

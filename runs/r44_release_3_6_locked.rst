@@ -67,9 +67,26 @@ insertion 305.8 ps, hold margins at FF 14.2 / 72.6 / 18.1 ps, spare reach
 patched RTL failed config_midstream alone, as it must, and the data check
 found the regenerated data different from the base's by the port's rule alone.
 
+Release bars
+------------
+
+On R44's build, one after the other, ``signoff run signoff/itd_metal_eco.toml
+--release --out build/signoff/release_metal_eco`` took 29 min 20 s and
+``signoff run signoff/itd.toml --release --out build/signoff/release`` 28 min
+54 s, each with a largest process of about 20 GB:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS itd_metal_eco: 31 passed; not applicable: antenna, levels, faults
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS itd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Each passes one check more than on R41's build, the lock.
+
 What was not run again
 ----------------------
 
 The crossing table, the mutant survivors in scratch copies and the DRC draws
 with seeds 11 and 12 were run on R41's build and not on this one; the layout
-is the same. The release bars on this build are given in their own record.
+is the same.

@@ -37,3 +37,19 @@ and one on the testbench for longer runs:
    command_reset_edges_e3 pass     2.3 s
    command_window       pass     5.6 s
    sector_after_full_token_memory pass     1.9 s
+
+Release bars
+------------
+
+On R45's build, after R44's bars had ended, ``signoff run signoff/itd.toml -D
+grade=e3 -D tag=-e3 --release --out build/signoff/release_e3`` took 26 min
+26 s, with ``.ci/run`` (run R46) beside its first 12 minutes:
+
+.. code-block:: text
+
+   FAIL  goals        1 of 3 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL itd-e3 (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The goals that fail are the two pending throughput goals, which a release bar
+does not take as pending; every other check passed, the lock among them.
