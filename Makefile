@@ -20,11 +20,12 @@ export NETLIST = $(RESULTS_DIR)/synth/itd.v
 all: place
 
 # the testbench for runs longer than the top-level testbench's plans
+# Lanes of CI are sub-makes that may ask for it at once, so ci makes it before them, and each
+# recipe writes a file of its own before the rename.
 LONG_TB = build/tb/itd_long_tb.sv
 $(LONG_TB): tests/tb/itd_tb.sv tests/tb/itd_long_tb.patch
 	@mkdir -p $(@D)
-	@patch -s -F0 -o - tests/tb/itd_tb.sv tests/tb/itd_long_tb.patch > $@.new
-	@mv $@.new $@
+	@tmp=$@.new.$$$$; patch -s -F0 -o - tests/tb/itd_tb.sv tests/tb/itd_long_tb.patch > $$tmp && mv -f $$tmp $@
 long-tb: $(LONG_TB)
 
 # stamp of a stage's inputs
@@ -120,7 +121,7 @@ UNIT_BENCHES = $(notdir $(patsubst %/run.sh,%,$(wildcard tests/unit/*/run.sh)))
 CI_LANES = ci-lane-flow ci-lane-function ci-lane-function-e3 ci-lane-parser-mutants ci-lane-extra-runs \
   $(addprefix ci-lane-unit-,$(filter $(UNIT_BENCHES),$(UNIT_BENCH_ORDER)) $(filter-out $(UNIT_BENCH_ORDER),$(UNIT_BENCHES))) \
   ci-lane-bad-inputs ci-lane-model ci-lane-metal-eco
-ci:
+ci: $(LONG_TB)
 	@mkdir -p build; rm -f $(CI_STEP_TABLE)
 	@STEP_TABLE=$(abspath $(CI_STEP_TABLE)) scripts/step_time.sh ci \
 	  $(MAKE) -j$(CI_JOBS) --output-sync=target --no-print-directory ci-steps; status=$$?; \
