@@ -13,40 +13,43 @@ the figures given here.
 Release 3.6
 ===========
 
-Release 3.6 is built from commit 7aca3b9, run R44. ``make signoff`` on a clean
+Release 3.6 is built from commit 9e0a850, run R48. ``make signoff`` on a clean
 clone, with the project's lock beside it, rebuilt the base, whose final DEF
-equals the checksum of runs R40 and R41, and ended ``SIGNOFF PASS itd: 28
+equals the checksum of runs R40, R41 and R44, and ended ``SIGNOFF PASS itd: 28
 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``. It
 then applied the metal-only fix of the port's LLR range on that base and ended
 ``SIGNOFF PASS itd_metal_eco: 30 passed; not applicable: antenna, levels,
 faults, record``, with no cell added, removed, resized or moved, 91 nets
 rerouted against the bound of 100, and the power goal of at most 97.0 mW met
 (93.57 mW). The lock check passed in both. The two sign-offs ran one after the
-other, and the make call took 68 min 31 s. The project's own checks (0 of 9
+other, and the make call took 68 min 24 s. The project's own checks (0 of 9
 failed on the base and on the fix), the check of the hand-off views (0 of 13
 failed), the seven extra runs at four engines and the patched copy's function
-checks pass. The release bars on R44's build end ``SIGNOFF PASS
+checks pass. The release bars on R48's build end ``SIGNOFF PASS
 itd_metal_eco: 31 passed`` and ``SIGNOFF PASS itd: 29 passed``, each with its
 lock check and its record check 21 of 21. The three-engine grade of the same
-commit (run R45) ends ``SIGNOFF OPEN itd-e3 (not signed off): 27 passed; open: goals; not
+commit (run R49) ends ``SIGNOFF OPEN itd-e3 (not signed off): 27 passed; open: goals; not
 applicable: frozen, antenna, rebuilt, levels, faults, record``, open only on
 the grade's two throughput goals, with its lock check, own checks (0 of 9
 failed), views check and seven extra runs passing. Its release bars end
 ``SIGNOFF FAIL itd-e3 (not signed off): 28 passed; failed: goals``, failing
 only on those two goals, which a release bar does not take as pending, with
 the lock and record checks passing. ``.ci/run`` passed on a clean clone of
-26776c4, which holds the code, tests and settings of 7aca3b9, with an empty
-HOME and the lock beside it, in 11 min 32 s (run R46).
+9e0a850 with an empty HOME and the lock beside it, in 6 min 7 s (run R47).
 
-Commit 0041e96, run R41 (and R42 for the three-engine grade), built the same
-layout from the same RTL, constraints and flow, with the same figures, but it
+Three commits before 9e0a850 built the same layout from the same RTL,
+constraints and flow, with the same figures. Commit 0041e96 (runs R41 and R42)
 had changed two locked files, the top-level testbench and the index of
 expected files, and R41 to R43 ran on clones with no lock beside them, where
-the sign-off reports the lock as not applicable. CI, which finds the lock,
-failed on it. 7aca3b9 puts both files back and runs the new run on a second
-testbench that make writes from the locked one (run R44's record). R41's DRC
-draws with seeds 11 and 12 and its crossing table stand for the same layout
-and were not run again.
+the sign-off reports the lock as not applicable; CI, which finds the lock,
+failed on it. Commit 7aca3b9 (runs R44 and R45) put both files back and runs
+the new run on a second testbench that make writes from the locked one. CI
+then failed on it once, on a race: two of its lanes made that testbench at the
+same time, and one rename took the other's temporary file away (run R47's
+record). 9e0a850 makes the file before the lanes start and gives each recipe a
+temporary file of its own. The Makefile is among every stage's inputs, so R48
+rebuilt the block from synthesis. R41's DRC draws with seeds 11 and 12 and its
+crossing table stand for the same layout and were not run again.
 
 What changed, and why
 ---------------------
@@ -104,7 +107,7 @@ hand-off constraints are those of the new fix.
 
    * - Figure
      - 3.5, run R37 (the fix)
-     - 3.6, runs R41 and R44 (the fix)
+     - 3.6, runs R41, R44 and R48 (the fix)
    * - Cells from synthesis (base RTL)
      - 83,196
      - 83,095
@@ -185,7 +188,7 @@ Weaknesses
   throughput goals as failed. Its record check passed 21 of 21.
 * The release runs of this and earlier releases ran on clones where the
   sign-off finds no lock, so a change to a locked file showed only in CI.
-  Runs R44 and R45 ran where the lock is found. sector_after_full_token_memory
+  Runs R44, R45, R48 and R49 ran where the lock is found. sector_after_full_token_memory
   runs on a second testbench, made from the locked one by a patch, and not on
   the locked testbench itself, which cannot hold its plans.
 
@@ -1731,6 +1734,13 @@ signoff/pending narrowed to itd-e3.
      - Setup at SS, hold at FF
      - Power at TT
      - Cells from synthesis
+   * - 3.6, R49, 9e0a850
+     - ``SIGNOFF OPEN itd-e3``, 27 passed (the lock among them), open only on
+       the two throughput goals; own checks 0 of 9 failed; views check
+       passed; extra runs 7 of 7
+     - +54.9 ps, +10.4 ps
+     - 85.62 mW
+     - 66,039
    * - 3.6, R45, 7aca3b9
      - ``SIGNOFF OPEN itd-e3``, 27 passed (the lock among them), open only on
        the two throughput goals; own checks 0 of 9 failed; views check

@@ -509,3 +509,41 @@ without fill and taps.
      - n/a
      - n/a
      - n/a
+   * - R47
+     - 9e0a850, clean clone with the lock beside it, ``.ci/run``
+     - CI with the testbench for longer runs made before the lanes, after CI
+       had failed on 6962a8b on a race between two lanes: passed in 6 min
+       7 s with an empty HOME, the lock check passing in the function lane and
+       the early sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R48
+     - 9e0a850, clean clone with the lock beside it, ``make signoff``
+     - release build of 3.6: itd passed (28) and itd_metal_eco passed (30),
+       the lock among them; base DEF equal to R40's, R41's and R44's; own
+       checks 0 of 9 failed on base and fix (spare reach 20.55 um), views 0 of
+       13 failed, extra runs 7 of 7 on two testbenches; 91 nets rerouted;
+       release bars passed (itd_metal_eco 31, itd 29)
+     - +51.4 (sign-off)
+     - 0
+     - +13.0 (sign-off, FF)
+     - 0
+     - 0
+     - 14,625
+   * - R49
+     - 9e0a850, clean clone with the lock beside it, ``make signoff
+       NUM_ENGINES=3``
+     - three-engine grade of 3.6: SIGNOFF OPEN itd-e3 (27 passed, only the two
+       throughput goals open), own checks 0 of 9 failed (spare reach
+       20.84 um), views 0 failed, extra runs 7 of 7; release bars fail only on
+       the same two goals (28 passed, record 21 of 21)
+     - +54.9 (sign-off)
+     - 0
+     - +10.4 (sign-off, FF)
+     - 0
+     - 0
+     - 11,663
